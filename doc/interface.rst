@@ -254,8 +254,14 @@ You raise ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` and
 hold them until ``csr_ack`` is high for one cycle. For a read, ``csr_rdata``
 holds the data in that cycle. ``csr_rdata`` is zero in every other cycle and
 for writes. You may raise the next request in the cycle after ``csr_ack``.
-The access crosses to ``dp_clk`` through synchronizers and takes about six
-``reg_clk`` cycles.
+The access crosses to ``dp_clk`` through synchronizers. Counting from the
+``reg_clk`` edge that captures the request as edge 0, ``csr_ack`` is high after
+edge 3, and the next request is captured at edge 6 at the earliest, so back to
+back accesses take six ``reg_clk`` cycles each. This assumes that the ``dp_clk``
+period is shorter than the ``reg_clk`` period.
+
+If you drop ``csr_req`` before ``csr_ack``, the access is still performed and
+acknowledged.
 
 Requests are performed one at a time, in the order in which they are
 acknowledged. A write is performed before its ``csr_ack``, so a following read
@@ -266,7 +272,14 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are byte addresses. Reads of write-only or unmapped addresses return
-zero, and writes to them or to read-only fields are ignored.
+zero, and writes to them or to read-only fields are ignored. Addresses from
+0x1000 to 0x1FFF are table space and everything from 0x2000 up is unmapped.
+``STATUS`` shows LOADED, bank and pending as they are in the ``dp_clk`` cycle
+in which the read is performed, and one write can clear both W1C bits. A
+``SWAP`` write that arms one pending and one idle band arms the idle band and
+sets WRITE_ERROR. ``BANDn_CTRL``, ``BANDn_TAU`` and ``BANDn_DECAY`` writes are
+accepted while a swap is pending. A table write to a kernel that is not built
+is ignored and never sets WRITE_ERROR.
 
 =========  ============  ====  =======================================================
 Address    Name          Type  Fields (reset value)
@@ -319,11 +332,16 @@ completed. The outputs are zero from the second edge of the internal reset until
 the first accepted sample reaches them.
 
 While the ``dp_clk`` side is in reset the register port accepts no request. A
-request that is in flight when the reset starts is performed again after the
-reset ends, and acknowledged then. A write that was acknowledged within about
-two ``reg_clk`` cycles before the reset started can be cleared by it. After a
-possible ``dp_clk`` reset, read ``STATUS``: if RESET_SEEN is set, clear it and
-write your settings and tables again.
+request that is waiting when the reset starts is performed again after the
+reset ends, and acknowledged then. A write that the ``dp_clk`` side performed
+just before the reset can still be acknowledged up to three ``reg_clk`` cycles
+after ``dp_rst_n`` falls, and the reset clears its effect.
+
+To recover after a possible ``dp_clk`` reset, read ``STATUS``. If RESET_SEEN is
+set, first clear it, then write your settings and tables again, then read
+``STATUS`` once more and start over if RESET_SEEN is set again. Never make the
+clear the last write of a sequence, because a clear that is waiting when a
+reset starts is performed again after it and hides that reset.
 
 ``reg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
@@ -331,9 +349,11 @@ write your settings and tables again.
 The register port's pin side returns to idle, drops any request in flight and
 gives no ``csr_ack`` for it. The ``dp_clk`` side may or may not have performed
 that request, so repeat it after the reset. The settings, tables and the data
-path are not affected. The pin side accepts a request from the first
-``reg_clk`` edge after the internal reset is released, as soon as the
-``dp_clk`` side has finished any access that was in flight.
+path are not affected. The pin side accepts a request from the third
+``reg_clk`` edge after the internal reset is released (the fifth after
+``reg_rst_n`` rises), once the ``dp_clk`` side has finished any access that was
+in flight. A ``csr_req`` held high through the reset is taken as a new request
+then.
 
 Capture bus
 -----------

@@ -1,0 +1,556 @@
+Specification of the dual-band DPD actuator
+===========================================
+
+``dpd_actuator`` is the digital predistortion actuator of one transmit chain
+in a concurrent dual-band radio. It is built in ASAP7 and runs at 1228.8 MHz.
+Each band enters as one complex 16-bit sample per ``dp_clk`` cycle, is delayed
+to line up with the other band, and leaves after a fixed latency as the sum of
+up to four basis terms, each weighted by a complex gain. The gains are read
+from tables indexed by a magnitude and are interpolated on the index fraction.
+A register port loads coefficients into shadow banks and swaps them in on a
+frame strobe. The observation receiver's 256-bit capture bus passes through the
+block on its own clock. The coefficients are estimated by the adaptation engine
+beside the block, not here.
+
+Everything that you can see at the ports and registers, including the
+arithmetic, the latency and the reset behaviour, is defined in *Interface of
+the dual-band DPD actuator*. This document says how the
+block is built and laid out. Where the two seem to differ, the interface
+specification is the one to follow.
+
+The block is one flat level of about 50,000 instances and eight SRAM macros.
+No partition is hardened separately, because a flat run of this size reaches
+GDS in minutes. The parameter ``KERNELS`` (2 to 4) sets the number of kernels
+and tables in each band, and this design is built with 3.
+
+Data flow
+---------
+
+Both bands are built from one module, ``dpd_band``, instanced twice. A sample
+passes through these steps:
+
+1. The input register captures the sample and ``in_frame``. It also marks the
+   sample valid if it was accepted outside reset, and copies the swap arm bits
+   into the sample's swap mark when ``in_frame`` is high.
+2. An 8-stage CORDIC forms a 13-bit magnitude, whose top 6 bits are the table
+   entry and whose low 7 bits are the interpolation fraction.
+3. The word {swap mark, magnitude, Q, I} is written into the band's alignment
+   memory and read back ALIGN samples later.
+4. The filtered envelope is updated, and the read address of every table is
+   registered.
+5. Each table reads its active bank, and the gain is interpolated between
+   neighbouring entries.
+6. Beside the table read, the basis terms are formed. Each band hands its
+   conjugate product and its magnitude to the other band.
+7. Each kernel multiplies its basis term by its gain, and the kernels are
+   summed, rounded, saturated and registered at the output port.
+
+=======================  ===================  ==============================================
+Unit                     Module               Contents
+=======================  ===================  ==============================================
+band                     ``dpd_band``         one band's data path, instanced twice
+magnitude                ``magnitude``        CORDIC vectoring, one iteration a stage
+alignment                ``align_delay``      32x46 macro, pointer, valid-write count, ALIGN 0 register
+envelope                 ``envelope``         one-cycle envelope loop with its reset and valid gates
+table index              ``table_index``      registered read address of every table
+gain table               ``gain_table``       128x64 macro, bank select, interpolation
+basis                    ``basis``            delayed taps, conjugate product, cross-band product
+kernel                   ``kernel``           12x12 complex products, sum, saturation, output register
+register port, pin side  ``csr_port``         ``reg_clk`` holding registers and handshake
+register bank            ``csr_bank``         ``dp_clk`` settings, status, swap control, table write port
+capture bus              ``capture_pipe``     two ``obs_clk`` register stages
+wrappers                 ``sram_2p_32x46``,   macros, clock gates, clock muxes and synchronizers
+                         ``sram_2p_128x64``,
+                         ``clock_gate``,
+                         ``clock_mux``,
+                         ``reset_sync``,
+                         ``sync_2ff``
+=======================  ===================  ==============================================
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The cycles given to each unit are those of the stage table in the Latency
+section of the interface specification, and this design follows that table
+without change. The latency is 19 cycles at ALIGN 0, against the
+specification's limit of 22 at minimum alignment. The adaptation engine
+captures on this delay, so it is fixed. The three spare cycles are held back
+for long paths found at placement. If one of them is used, the interface
+specification, the reference model and the testbench must change together.
+
+The magnitude gets eight cycles, one CORDIC iteration each, because one 20-bit
+add and steer takes about 425 ps in RVT at SS. The CORDIC gain is not corrected
+in the data path. It is folded into the scale of the table index instead, which
+saves a multiplier.
+
+The basis terms are formed in four cycles beside the table read and the
+interpolation, so they add no latency.
+
+Alignment
+~~~~~~~~~
+
+The write pointer advances each cycle. For ALIGN 1 to 31 the read address
+is the write pointer minus ALIGN, presented on the same edge as the write, so a
+read and a write never address one entry in one cycle. ALIGN 0 takes the word
+from a register beside the macro with the same latency. A count of valid writes
+since reset, saturating at 32, zeroes the read word (swap mark included) until
+more than ALIGN valid words have been written. Entries left from before a reset
+or from power-up therefore never reach the output.
+
+Envelope loop
+~~~~~~~~~~~~~
+
+The envelope is a register loop of one cycle. It compares, shifts by DECAY,
+subtracts and selects, and holds its value on invalid samples. The reset and
+valid gates sit inside the loop. The envelope register itself drives the
+kernel 1 table address, so there is no separate index register for that
+kernel. The loop must close at SS without help, because a clock offset cannot
+help a register whose path starts and ends at itself.
+
+Kernels, enables and output hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each kernel's enable bit travels down that kernel's pipeline as an ungated
+valid bit, and the sum takes zero for the kernel until the bit arrives. The
+same bit opens a clock gate over the kernel's table read, interpolation and
+multiplier. The gate opens as soon as the enable is set and closes only after
+the pipeline has drained. A frozen or never-clocked register therefore cannot
+reach the sum. A kernel also counts only while its band's LOADED bit is set.
+
+The output register holds zero from reset until the first valid sample
+reaches it. In bypass (the reset state) the output is the aligned sample,
+delayed to the same latency.
+
+Bank swap
+~~~~~~~~~
+
+A ``SWAP`` write sets an arm bit for each band named in it. The arm bits are
+sampled when a valid sample with ``in_frame`` high is accepted. That sample
+carries the swap mark through the magnitude stages and into the alignment
+word. When the mark reaches the band's tables, the bank bit of the band flips,
+LOADED is set, and the pending flag clears. Both bands therefore swap on the
+same frame sample whatever their ALIGN. While a band's swap is pending, table
+writes and ALIGN writes to that band and a second arm of it are dropped and set
+WRITE_ERROR, as the interface specification lists. A mark that is read a second
+time after ALIGN was lowered finds no pending swap and does nothing.
+
+Reset validity
+~~~~~~~~~~~~~~
+
+Most data registers are not reset. A valid bit, set at the input register only
+for samples accepted after the internal reset is released, is carried through
+the magnitude stages into the alignment memory. Only valid writes are counted,
+the envelope updates only on valid aligned samples, and the output hold
+releases only on a valid sample. A ``dp_clk`` reset also clears LOADED for both
+bands. The table contents survive it but are treated as invalid, so the
+kernels stay out of the sum until a swap completes after the reset.
+
+Kernel form and interpolation
+-----------------------------
+
+The exact integer arithmetic is in the Basis terms, Gain tables and Kernels and
+output sections of the interface specification. This section gives where the
+form comes from.
+
+Each kernel is a basis term times a complex gain that is a function of one
+magnitude. Kernel 0, the sample weighted by a gain of its magnitude, is the
+memoryless polynomial predistorter ``y = sum of h_k |x|^(2(k-1)) x`` of
+*Digital Predistortion Based on Envelope Feedback*, Section 3.2 (PD Algorithm),
+with the polynomial in ``|x|`` held as a table of 64 entries.
+
+The kernels with memory follow the dynamic deviation reduction form with
+first-order dynamics in *Open-Loop Digital Predistorter for RF Power Amplifiers
+Using Dynamic Deviation Reduction-Based Volterra Series*, Section II-B (DPD
+Model Description), equation (4). Its terms in ``x(n - i)`` weighted by a
+function of the present magnitude give kernel 1. Here the weight is indexed by
+the filtered envelope instead of ``|x(n)|``, which is a choice of this design.
+Its terms in ``x(n)^2 conj(x(n - i))`` give the shape of kernel 2, in which the
+factor ``x(n) conj(x(n - i))`` is taken from the other band and the weight is
+indexed by the other band's magnitude. Kernel 3, a delayed sample weighted by
+its own magnitude, is a memory polynomial term, one of the basis sets in
+Section II (Background) of R. N. Braithwaite's paper on wide-bandwidth
+digital predistortion with a narrowband observation path. That section also
+shows that intermodulation between carriers spreads the distortion over a much
+wider band than either carrier, which is what the cross-band term
+corrects.
+
+The programmable tap spacing TAU (1 to 4) serves the parameter interpolation of
+Section III-D (Parameter Interpolation and Over-Sampling) of the open-loop
+paper. Kernels extracted at a lower sample rate are zero padded, and in
+hardware that is a longer unit delay. The tables assume the normalization of
+Section III-B (Expected Gain Selection and Data Normalization) of the same
+paper, with full scale at 1.0 and a gain of 1.0 at 1024.
+
+The interpolation between table entries, a coefficient plus a slope times the
+7-bit index fraction, is not taken from the references. It keeps 64 entries
+per bank within the error budget of -50 dB, which the testbench measures as
+``error_db`` on its sustained workload run.
+
+Every rounding to 12 bits saturates, and so does the interpolated gain, because
+full-scale peaks are normal in a predistorter. The conjugate product and the
+cross-band product are each scaled by one half, which keeps the corner where
+all parts are -32768 inside the 12-bit range.
+
+Memories
+--------
+
+Each macro is a two-port register file from the kit, behind a project
+wrapper. Both ports of each macro are clocked by ``dp_clk``.
+
+=================  ======================  =====================  =====  ===================
+Use                Kit macro               Size (um)              Count  Wrapper
+=================  ======================  =====================  =====  ===================
+alignment          ``fakeregfile_32x46``   6.08 x 16.8            2      ``sram_2p_32x46``
+gain table         ``fakeregfile_128x64``  8.36 x 33.6            6      ``sram_2p_128x64``
+=================  ======================  =====================  =====  ===================
+
+A gain table holds the active and the shadow bank, 64 entries each, selected by
+address bit 6. An entry is 64 bits, the coefficient and the slope with 16-bit I
+and Q parts. The data path reads only the active bank. The register port writes
+only the shadow bank, one 32-bit half at a time through the macro's write mask,
+so a table write and a data-path read never meet on one entry. The alignment
+macro is written each cycle with its whole 46-bit word.
+
+The kit's Verilog for these macros has other ports than their LEF and Liberty,
+so the project keeps behavioural models with the Liberty pin names.
+All signal pins are on the macro's west edge on M4, and the macros block M1 to
+M4. Their Liberty is typical only, with an access time of 218 ps and 50 ps of
+setup and hold on each input. Sign-off derates them by 10%. Any figure that
+rests on these views, which includes the read-cycle margins, the macro clock
+offsets and the macros' share of power and IR drop, is an estimate.
+
+Clocks, modes and resets
+------------------------
+
+==============  ===========  ==========  =============  ===============================
+Clock           Frequency    Period      Setup / hold   Drives
+                                         uncertainty
+==============  ===========  ==========  =============  ===============================
+``dp_clk``      1228.8 MHz   813.8 ps    25 / 10 ps     data path, macros, register bank
+``obs_clk``     491.52 MHz   2034.5 ps   60 / 10 ps     capture bus
+``reg_clk``     100 MHz      10 ns       300 / 10 ps    register port, pin side
+``scan_clk``    100 MHz      10 ns       300 / 10 ps    every register in shift mode
+==============  ===========  ==========  =============  ===============================
+
+The three functional clocks are asynchronous to each other. Each reaches its
+tree through a ``clock_mux`` that selects ``scan_clk`` when ``test_mode`` is
+high.
+
+=========  =============  ===========  ===================================
+Mode       ``test_mode``  ``scan_en``  Timed clocks
+=========  =============  ===========  ===================================
+``func``   0              0            ``dp_clk``, ``obs_clk``, ``reg_clk``
+``shift``  1              1            ``scan_clk`` on every tree
+=========  =============  ===========  ===================================
+
+``dp_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously
+and released through a ``reset_sync`` of two flops in its own domain. The logic
+uses the synchronized reset synchronously, because the kit's scan flops have no
+asynchronous reset. Only the flops of the two reset synchronizers use the
+kit's flop with an asynchronous clear, and they stay out of the scan chains. In shift mode
+``test_mode`` holds both synchronized resets inactive. Control state, the
+envelope loop and the valid bits are reset. The capture bus has no reset.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is the only crossing between clock domains. ``csr_port``
+captures a request into holding registers on ``reg_clk`` and raises a request
+line. ``csr_bank`` sees it through a ``sync_2ff``, reads the holding registers,
+performs the access and raises an acknowledge with the read data in a held
+register. The acknowledge returns through a ``sync_2ff``, and the handshake is
+four-phase. Holding registers are read only while the synchronized request or
+acknowledge qualifies them, so the data that crosses is stable when it is
+sampled.
+
+A ready flag from ``csr_bank`` is low while the ``dp_clk`` side is in reset and
+crosses through a third ``sync_2ff``. While it is low the pin side takes no new
+request. A request that was in flight when the reset started is lowered and
+raised again from the held copy once the flag returns, and is acknowledged
+then. The synchronizers of the request and the acknowledge read high in reset,
+so neither side can take the tail of a handshake from before a reset as a new
+one.
+
+Each crossing path is bounded at one period of the receiving clock (813.8 ps
+into ``dp_clk``, 10 ns into ``reg_clk``), counted without clock latency and
+with no hold check. The bound gives the first synchronizer stage a full period
+to resolve. It is safe for the holding registers because the receiving side
+reads them at least two edges of its clock after the qualifying signal is
+seen.
+
+Scan and test
+-------------
+
+The scan chains are inserted after the floorplan. In the RTL ``scan_out`` is
+tied low and ``scan_in`` is unread. The flops are swapped for the kit's scan
+flop (``SDFH``) after the floorplan, and the chains are stitched by location
+after the first global placement. The kit's scan flop has only an inverted
+output, so each chain's inversion parity follows from its length. The scan
+report gives both.
+
+===========  ===========  =============================================
+Chains       Clock tree   Contents
+===========  ===========  =============================================
+14           ``dp_clk``   data path, tables' logic, register bank
+1            ``obs_clk``  the 512 capture bus flops
+1            ``reg_clk``  register port, pin side
+===========  ===========  =============================================
+
+Each chain stays inside one clock tree, so no lockup latch is needed. The
+``dp_clk`` chains are balanced in length. The reset synchronizer flops stay out
+of the chains, and no chain ends on the first stage of a synchronizer. Clock
+gates are the kit's ICG with the test enable on ``scan_en``, so gated
+registers shift. ``scan_en`` gets a buffer tree.
+
+Two project scripts check this: a shift simulation through every chain, and a
+four-state simulation in which no control output is unknown after reset.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle, long east-west, sized for 52% utilization (see
+Sizes and margins). The die outline is frozen at RTL freeze. Data flows west to
+east. Band 0 occupies the north half and band 1 the south half, mirrored about
+the horizontal centerline, so that the cross-band logic of both bands meets at
+the centerline.
+
+================  ===============================================================
+Area              What is placed there
+================  ===============================================================
+west third        input registers, magnitude, both alignment macros back to back
+                  at the centerline
+middle-west       envelope, index registers, tap lines, conjugate products at the
+                  centerline
+middle third      the table macros in ``KERNELS`` columns, band 0 above and band 1
+                  below the centerline, each column with a channel for its
+                  interpolation
+east third        kernel multipliers, sum, saturation, output registers
+south edge strip  first capture bus stage
+north edge strip  second capture bus stage
+================  ===============================================================
+
+The macros' pins face east, toward the logic that reads them. Band 0's macros
+are therefore placed flipped about the y axis (``MY``), and band 1's are their
+mirror image (``R180``). Each macro sits on the placement grid with a halo and
+a keep-out on its pin edge. The row segments in the channel east of each table
+column need taps of their own within 30 um of every cell. The tap insertion
+leaves segments shorter than 14 um beside a macro without taps, so a narrower
+channel must get its taps placed by script. The table macros placed back to
+back at the centerline leave about 10 um along the north and south edges, less
+the halo, and these strips hold the capture bus stages.
+
+=======  =====  ===========================================================================
+Edge     Pins   Ports
+=======  =====  ===========================================================================
+west     67     ``in_band0`` (north half), ``in_band1`` (south half), and ``in_frame``,
+                ``dp_clk`` and ``dp_rst_n`` at the middle
+east     64     ``out_band0`` (north half), ``out_band1`` (south half)
+south    257    ``obs_in``, ``obs_clk``, within the x range of the table columns
+north    376    ``obs_out`` over the table columns, ``csr_*``, ``reg_clk`` and
+                ``reg_rst_n`` to their west, ``scan_*``, ``test_mode`` and
+                ``scan_clk`` to their east
+=======  =====  ===========================================================================
+
+The capture bus crosses the die from its south stage to its north stage on M5
+and M7 over the table macros, which block only M1 to M4. It therefore does not
+compete for tracks with the multiplier trees of the east third, where the
+cross-band products are dense.
+
+Signal routing stays within M1 to M7, and M1 is left to the cell pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 followpin rails on the rows, M5 and M6 straps, and an
+M8 and M9 top grid whose straps are the block's supply pins (``VDD`` and
+``VSS``). M7 carries no supply, so it stays free for signals and the capture
+bus. Each macro has horizontal M4 supply strips across its width. Each macro's
+strips of each supply are crossed by at least two M5 straps of that supply,
+which sets the M5 pitch over the table columns to at most 4 um. Static IR drop
+is held to the specification's 3% per rail at SS (see Sizes and margins).
+
+Clock trees and the skew schedule
+---------------------------------
+
+The ``dp_clk`` tree is driven from the middle of the core, with a trunk from the
+pin on the west edge. ``obs_clk`` and ``reg_clk`` have separate trees. For
+``dp_clk`` and ``obs_clk`` the insertion delay is at most 350 ps and the skew
+over the unscheduled registers at most 80 ps. The registers on port paths sit
+within sign-off's window of the mean clock arrival (for ASAP7, 5% of the
+period or 30 ps). Branches behind the kernels' clock gates are balanced with the
+free branches within the same skew.
+
+Two groups of clock pins are scheduled apart from the mean. The first is
+the ``rclk`` and ``wclk`` pins of the eight macros. They are clocked early, so
+that the read data gets more than one period for the macro access and the first
+interpolation step, and so that the 50 ps hold of the macro inputs is met
+without buffers at FF. The second is the envelope loop registers, whose offset
+balances the slack of the path into the loop against the slack of the path out
+of it to the kernel 1 address pins.
+
+An offset built from buffers and delay cells at FF is about half of its value
+at SS (a ``BUFx4`` stage is about 55 ps at SS and 30 ps at FF), while the
+macros' 50 ps hold is the same at all corners. Each macro offset is therefore
+sized for hold at FF, and its SS value follows from it. Any offset given to the
+loop registers counts against the hold margin at the kernel 1 tables, so those
+two macros take the loop offset on top of the macro offset.
+
+The macro clock pins are left off the register tree while it is built. A
+scripted stage after the register tree then connects each scheduled pin to a
+tree node upstream of the leaves for an early pin, or adds delay cells for a
+late one. The intended latencies are derived from placed timing and kept in
+a committed schedule file. The schedule report lists, for every macro clock
+pin and loop register, the intended and the achieved latency at SS, and each
+achieved value must be within 15 ps of the intended one. The
+hold-buffer area at FF is reported beside it.
+
+Sizes and margins
+-----------------
+
+These are planned figures. Those marked as resting on the macros' typical-only
+Liberty are estimates even after they are measured.
+
+Core area and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+Utilization counts the standard cells, tap cells and macros over the core area.
+The standard-cell figure is planned until the first synthesis gives the real
+one.
+
+===========================  ===========================  ==========
+Item                         Arithmetic                   Area (um2)
+===========================  ===========================  ==========
+table macros                 6 x 8.36 x 33.6              1,685.4
+alignment macros             2 x 6.08 x 16.8              204.3
+standard cells and taps      planned, before synthesis    6,000
+total                                                     7,889.7
+core at 52%                  7,889.7 / 0.52               15,172.5
+===========================  ===========================  ==========
+
+A 2:1 core of 15,172.5 um2 has a height of sqrt(15,172.5 / 2) = 87.1 um and a
+width of 174.2 um. The core is then rounded to whole rows (0.27 um) and sites
+(0.054 um), which moves utilization by less than 0.3 points. When the first
+synthesis is in, the standard-cell row of the table takes its real area and
+the outline is computed again before RTL freeze.
+
+Read cycle budget
+~~~~~~~~~~~~~~~~~
+
+The six tables are read each cycle. An index register clocked at the mean
+arrival launches the address. The macro samples it on ``rclk``, which is
+scheduled early by an offset ``D``, and the read data plus the first
+interpolation step must reach a register clocked at the mean one period later.
+
+===============================  =========================================
+Item                             Value
+===============================  =========================================
+period                           813.8 ps
+setup uncertainty                25 ps
+cell and net derate (OCV)        5%, early and late
+macro derate                     10%
+macro access at SS               218 ps, derated 239.8 ps
+macro setup, hold                50 ps, 50 ps
+===============================  =========================================
+
+The offset sets the budgets on both sides of the macro.
+
+=================  ======  ===========================================================
+Path               Corner  Condition
+=================  ======  ===========================================================
+into the macro     SS      1.05 x (clock to output + wire) <= 813.8 - D - 50 - 25
+out of the macro   SS      1.05 x (first interpolation step + wire) + flop setup
+                           <= 813.8 + D - 25 - 239.8
+hold at the macro  FF      D_FF + 0.95 x clock to output >= 50 + 10, plus the derate
+                           on the parts of the two clock paths that are not common
+=================  ======  ===========================================================
+
+The fastest flop that can drive a macro input is an SLVT scan flop at light
+load, about 25 ps from clock to output at FF in the kit's Liberty, derated to
+about 24 ps. The derate on the clock paths that are not common is taken as
+10 ps at FF (5% on each side of about 100 ps). So the offset at FF must be
+``D_FF >= 60 - 24 + 10 = 46 ps``. With the offset at FF about half its SS
+value, ``D_SS >= 92 ps``, and with the 15 ps tolerance of the schedule added
+the intended macro offset is 110 ps at SS.
+That leaves 628.8 ps into the macro and 659 ps out of it at SS. Hold out of the
+macro at FF is also safe, because the derated access of at least 196 ps is far
+more than ``D_FF`` plus the hold uncertainty. These figures rest on the macros'
+typical-only Liberty, so they are estimates, and the schedule file takes its
+values from placed timing.
+
+Envelope loop budget
+~~~~~~~~~~~~~~~~~~~~
+
+The loop starts and ends at the envelope register, so the clock path is common
+to launch and capture and its derate cancels. The loop gets
+``(813.8 - 25) / 1.05 = 751.2 ps`` at SS for clock to output, logic and setup.
+With the LVT scan flop that the flow uses for registers (about 55 to 70 ps from
+clock to output at SS) and its setup, about 650 ps is left for the shift by
+DECAY, the 21-bit subtract, the compare, the select and the valid and reset
+gates. One 20-bit add and steer alone takes about 425 ps in RVT and 325 ps in
+LVT at SS, so the loop is planned in LVT or SLVT. The offset of the loop
+registers moves slack between the path into the loop and the path out of it,
+not the loop itself.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay gives no extra time. Each budget below is the period less the
+specification's external delay and the setup uncertainty. It covers the wire,
+buffers and setup of an input, or the clock to output, buffers and wire of an
+output, with the 5% derate.
+
+==============  ==========  =========  ==============  ===========  ==========
+Ports           Clock       Period     External delay  Uncertainty  Budget
+==============  ==========  =========  ==============  ===========  ==========
+``in_*``        dp_clk      813.8 ps   325 ps          25 ps        463.8 ps
+``out_*``       dp_clk      813.8 ps   405 ps          25 ps        383.8 ps
+``obs_in``      obs_clk     2034.5 ps  1,120 ps        60 ps        854.5 ps
+``obs_out``     obs_clk     2034.5 ps  915 ps          60 ps        1,059.5 ps
+``csr_*`` in    reg_clk     10 ns      4.0 ns          0.3 ns       5.7 ns
+``csr_*`` out   reg_clk     10 ns      4.0 ns          0.3 ns       5.7 ns
+==============  ==========  =========  ==============  ===========  ==========
+
+The minimum external delays are zero, so hold at an input register depends on
+that register sitting no later than sign-off's window allows. The input and
+output registers are placed at their edges.
+
+IR drop
+~~~~~~~
+
+The SS supply is 0.63 V, so the specification's 3% allows 18.9 mV of static
+drop on each of ``VDD`` and ``VSS``. The specification gives 1.2 mW for each
+table macro and 0.6 mW for each alignment macro.
+
+=====================  ===============  ==========  ============
+Load                   Count            Power       Current
+=====================  ===============  ==========  ============
+table macro            6                1.2 mW      1.90 mA each
+alignment macro        2                0.6 mW      0.95 mA each
+all macros             8                8.4 mW      13.3 mA
+=====================  ===============  ==========  ============
+
+Two table macros stand in each column, so each column draws 3.8 mA through the
+M5 straps over it. The standard-cell power comes from sign-off's power check on
+the routed layout with the activity of the testbench's sustained workload run.
+The drop is measured from the block's M8 and M9 pins. Any drop in the chip's
+grid up to those pins adds to it and must be budgeted at the chip level.
+
+SLVT share
+~~~~~~~~~~
+
+SLVT cells may be at most 28% of the cells, for the radio unit's leakage
+budget. At about 50,000 instances that is about 14,000 cells. The share is
+counted over logic cells of the final netlist, without tap, fill and decap
+cells. SLVT is used first in the CORDIC add and steer stages, the envelope loop,
+the first interpolation step and the kernel multipliers.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers and delay cells added at FF must stay under 8% of the
+standard-cell area, which is about 480 um2 at the planned 6,000 um2. About
+1,000 macro inputs are timed. Meeting their 50 ps hold with buffers would take
+about five ``BUFx2`` cells (0.073 um2 each) per input, about 365 um2 or 6% of
+the cell area, before any other hold repair. This is why the macro hold is met
+by the clock offset and not by buffers.

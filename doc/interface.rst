@@ -93,7 +93,9 @@ kernel multiply            2       ``kernel``
 sum, saturation, output    2       ``kernel``
 =========================  ======  =================================
 
-The basis terms are formed in four cycles beside the table read.
+The cycles count from one register to the next, with the input register at
+edge 0 and the output register at edge 19. The basis terms are formed in four
+cycles beside the table read.
 
 Magnitude
 ~~~~~~~~~
@@ -240,7 +242,7 @@ While a band's swap is pending:
 - a second ``SWAP`` write that arms that band again is ignored for that band
   and sets ``WRITE_ERROR``.
 
-A mark that is read twice, which can happen after ALIGN is lowered once the swap
+A mark that is read twice, which can happen when ALIGN is raised once the swap
 has completed, does not swap again. Only the first read of a pending mark
 swaps.
 

@@ -1,0 +1,57 @@
+# Scan shift mode constraints
+
+# scan_clk
+# In shift mode scan_clk drives every tree root through the clock muxes.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# Mode
+# test_mode high selects scan_clk at every clock mux and holds the
+# synchronized resets inactive. scan_en high makes every scan flop load SI
+# and opens every clock gate.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are stopped during shift, so the muxes see no
+# transition on their functional side.
+set_case_analysis 0 [get_ports {dp_clk obs_clk reg_clk}]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The register file macros have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# Scan chains, north
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Functional ports
+# The tester drives and strobes the functional ports on scan_clk too, with
+# the same budget as the chains, so that no path is left untimed in shift.
+set functional_inputs [get_ports {in_band0* in_band1* in_frame obs_in* csr_req csr_write csr_addr* csr_wdata*}]
+set functional_outputs [get_ports {out_band0* out_band1* obs_out* csr_ack csr_rdata*}]
+set_input_delay {*}$outside -max 4000 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max 4000 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs
+
+# Resets
+# The raw resets still reach the clear pins of their synchronizers, which
+# run on scan_clk in this mode. Each is bounded by one scan_clk period and
+# has no hold check, as in functional mode.
+set resets [get_ports {dp_rst_n reg_rst_n}]
+set_input_delay -clock scan_clk 0 $resets
+set_max_delay -ignore_clock_latency 10000 -from $resets
+set_false_path -hold -from $resets

@@ -1,0 +1,186 @@
+# Floorplan
+
+source [file dirname [info script]]/setup.tcl
+read_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Sum the cell and macro areas of the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Size the core for the target utilization
+# Taps are estimated from the core size: two end caps a row, taps
+# staggered by tap_distance, so one every two tap_distance in a row, and two
+# more end caps in each row that a macro cuts. A second pass settles it.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+set cut_rows 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set cut_rows [expr {$cut_rows + ([$master getHeight] / double($dbu) + 2 * $macro_halo) / $row_height}]
+    }
+}
+set taps_area 0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set core_area [expr {($cell_area + $macro_area + $taps_area) / $target_utilization}]
+    set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+    set rows [expr {2 * round($core_height / $row_height / 2)}]
+    set core_height [expr {$rows * $row_height}]
+    set sites [expr {round($core_area / $core_height / $site_width)}]
+    set core_width [expr {$sites * $site_width}]
+    set taps [expr {$rows * (2 + floor($core_width / $tap_distance / 2)) + 2 * $cut_rows}]
+    set taps_area [expr {$taps * $tap_area}]
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps %.1f um2 (estimate)" $cell_area $macro_area $taps_area]
+puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites" $core_width $core_height $rows $sites]
+
+# Make the die and the rows
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_margin}]
+set die_y1 [expr {$core_y1 + $core_margin}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+set_layers
+
+# Snap a length in microns to the site grid
+proc on_sites {length} {
+    global site_width
+    expr {round($length / $site_width) * $site_width}
+}
+
+# Find the macros of each band
+# Band 0 lies north of the centerline and band 1 south of it.
+set align_macros {}
+set table_macros {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [$inst getName] $inst]
+    }
+}
+foreach entry [lsort -dictionary -index 0 $macros] {
+    lassign $entry name inst
+    if {![regexp {band([01])} $name -> band]} continue
+    switch [[$inst getMaster] getName] {
+        fakeregfile_32x46 { dict lappend align_macros $band $inst }
+        fakeregfile_128x64 { dict lappend table_macros $band $inst }
+    }
+}
+foreach band {0 1} {
+    if {[llength [dict get $align_macros $band]] != 1 || [llength [dict get $table_macros $band]] != $kernels} {
+        error "floorplan: band $band has [llength [dict get $align_macros $band]] alignment and [llength [dict get $table_macros $band]] table macros"
+    }
+}
+set centerline [expr {$core_y0 + $core_height / 2}]
+set placed_macros {}
+
+# Place the alignment macros back to back at the centerline
+# Their pins face east, towards the envelope and index logic, so the north
+# one is mirrored about its vertical axis and the south one turned by 180.
+set align_master [[ord::get_db] findMaster fakeregfile_32x46]
+set align_width [expr {[$align_master getWidth] / double($dbu)}]
+set align_height [expr {[$align_master getHeight] / double($dbu)}]
+set align_x [on_sites [expr {$core_x0 + $align_east_fraction * $core_width - $align_width}]]
+foreach band {0 1} orient {MY R180} y [list $centerline [expr {$centerline - $align_height}]] {
+    set inst [dict get $align_macros $band]
+    place_macro -macro_name [$inst getName] -location [list $align_x $y] -orientation $orient -exact
+    lappend placed_macros $inst
+}
+
+# Place the gain tables in one column a kernel in the middle third
+# The two bands meet back to back at the centerline, as the alignment
+# macros do, and each column leaves a channel east of its macros for the
+# interpolation.
+set table_master [[ord::get_db] findMaster fakeregfile_128x64]
+set table_height [expr {[$table_master getHeight] / double($dbu)}]
+set column_pitch [on_sites [expr {$core_width / 3 / $kernels}]]
+for {set kernel 0} {$kernel < $kernels} {incr kernel} {
+    set x [on_sites [expr {$core_x0 + $core_width / 3 + $kernel * $column_pitch}]]
+    foreach band {0 1} orient {MY R180} y [list $centerline [expr {$centerline - $table_height}]] {
+        set inst [lindex [dict get $table_macros $band] $kernel]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        lappend placed_macros $inst
+    }
+}
+
+# Keep cells off the pin edge of every macro
+# The blockage is soft, so global placement leaves the strip free while
+# the end caps of the cut rows and later buffers may still stand in it.
+foreach inst $placed_macros {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMax] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    create_blockage -region [list $x0 $y0 [expr {$x0 + $macro_pin_keepout}] $y1] -soft
+}
+
+# Cut the rows and place the taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place the pins by interface and edge
+# West: band inputs by half, frame strobe, clock and reset at the middle.
+# East: band outputs by half. South: capture bus in and its clock under
+# the table columns. North: capture bus out over the table columns, the
+# register port to the west of it and the scan ports to the east.
+proc port_names {pattern} {
+    lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]
+}
+set die_middle [expr {$die_y1 / 2}]
+set table_x0 [expr {$core_x0 + $core_width / 3}]
+set table_x1 [expr {$table_x0 + $kernels * $column_pitch}]
+set pin_groups [list \
+    in_band0* [format "left:%.2f-%.2f" [expr {$die_middle + 2}] [expr {$die_y1 - 2}]] \
+    in_band1* [format "left:%.2f-%.2f" 2 [expr {$die_middle - 2}]] \
+    {in_frame dp_clk dp_rst_n} [format "left:%.2f-%.2f" [expr {$die_middle - 2}] [expr {$die_middle + 2}]] \
+    out_band0* [format "right:%.2f-%.2f" [expr {$die_middle + 2}] [expr {$die_y1 - 2}]] \
+    out_band1* [format "right:%.2f-%.2f" 2 [expr {$die_middle - 2}]] \
+    {obs_clk obs_in*} [format "bottom:%.2f-%.2f" $table_x0 $table_x1] \
+    obs_out* [format "top:%.2f-%.2f" $table_x0 $table_x1] \
+    {reg_clk reg_rst_n csr_*} [format "top:%.2f-%.2f" 2 [expr {$table_x0 - 2}]] \
+    {scan_clk scan_en test_mode scan_in* scan_out*} [format "top:%.2f-%.2f" [expr {$table_x1 + 2}] [expr {$die_x1 - 2}]] \
+]
+foreach {pattern region} $pin_groups {
+    set names [concat {*}[lmap word $pattern {port_names $word}]]
+    set_io_pin_constraint -pin_names $names -region $region -group -order
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Report the utilization as built
+set taps_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        set taps_area [expr {$taps_area + $tap_area}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area + $taps_area) / ($core_width * $core_height)}]
+set summary [open $build_dir/floorplan/floorplan.txt w]
+puts $summary [format "core_width_um %.3f" $core_width]
+puts $summary [format "core_height_um %.3f" $core_height]
+puts $summary [format "cell_area_um2 %.3f" $cell_area]
+puts $summary [format "macro_area_um2 %.3f" $macro_area]
+puts $summary [format "tap_area_um2 %.3f" $taps_area]
+puts $summary [format "utilization %.4f" $utilization]
+close $summary
+puts [format "floorplan: utilization %.2f%% with %.1f um2 of taps" [expr {100 * $utilization}] $taps_area]
+
+report_stage floorplan
+write_db $build_dir/floorplan/$design.odb

@@ -1,0 +1,66 @@
+# Flow settings
+
+# Design
+set design $::env(DESIGN)
+set kernels $::env(KERNELS)
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+
+# Libraries
+# The first threshold gives the flops, taps and clock buffers.
+set vt_list {LVT RVT SLVT}
+set macro_cells {fakeregfile_128x64 fakeregfile_32x46}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# Synthesis
+set synth_effort high
+set synth_leak_price 0.04
+
+# Floorplan
+set target_utilization 0.52
+set aspect_ratio 2.0
+set core_margin 2.16
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+# Rows stop this far from every macro edge.
+set macro_halo 1.08
+# Cells keep this far from the pin edge, so that the M4 pins stay reachable.
+set macro_pin_keepout 2.16
+# East edge of the alignment macros, as a share of the core width
+set align_east_fraction 0.28
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 2.04 pitch 4.32 offset 0.54}
+set strap_m6 {width 0.288 spacing 1.872 pitch 4.32 offset 1.08}
+set strap_m8 {width 1.6 spacing 9.2 pitch 21.6 offset 2.7}
+set strap_m9 {width 1.6 spacing 9.2 pitch 21.6 offset 2.7}
+set macro_strap_m5 {width 0.12 spacing 0.6 pitch 1.44 offset 0.24}
+# Cut pitches that keep the stacked vias within the via spacing rules
+set via_cut_pitch_m6 0.078
+set via_cut_pitch_m8 0.114
+# The platform gives M8 and M9 no resistance, so the drop analysis stops
+set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Scan
+set scan_chains_dp 14
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_exclude_pattern {*reset_sync*}
+
+# Placement
+set place_density 0.62
+set setup_margin 20
+
+# Routing
+# M1 is left to the cell pins, and M8 and M9 to the supply grid.
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -10,6 +10,11 @@ PLACE_ROUTE = laypnr -no_splash -threads $(THREADS) -exit
 
 # Simulation
 SIMULATE = poppy
+SIM_THREADS = 4
+# Run a file list from X in four states: $(call SIM_RTL,FILES.f,TOP)
+SIM_RTL = $(SIMULATE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
+# Run a netlist with the kit's cell models and no specify blocks
+SIM_NETLIST = $(SIMULATE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
 
 # Equivalence of a netlist with the RTL
 EQUIVALENCE = bash tools/equiv.sh

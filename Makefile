@@ -119,3 +119,71 @@ clean:
 	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(STAGES)) $(BUILD)/equiv
 
 FORCE:
+
+# Own checks
+# The checks read the database and the netlist of the last layout stage
+# that has written one, in flow order, unless CHECK_DB and CHECK_NETLIST
+# name others. A stale later stage is still taken, so rebuild or remove it
+# after going back in the flow.
+.PHONY: scan-sim reset-sim figures own-checks
+OWN_DIR := $(BUILD)/own_checks
+CHECK_STAGES = $(STAGES) final
+last_built = $(or $(lastword $(foreach stage,$(CHECK_STAGES),$(wildcard $(BUILD)/$(stage)/$(DESIGN).$(1)))),$(BUILD)/detail_place/$(DESIGN).$(1))
+CHECK_DB ?= $(call last_built,odb)
+CHECK_NETLIST ?= $(call last_built,v)
+FIRST_DB ?= $(BUILD)/floorplan/$(DESIGN).odb
+SCAN_CHAINS ?= $(BUILD)/scan_stitch/chains.txt
+CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+SCAN_FLOP_CELLS := ^ *SDF[A-Za-z0-9]+_ASAP7_75t_
+MACRO_MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_32x46.sv
+RESET_RTL ?= rtl
+CHECK_TIMEOUT := 900
+EXTRA_CHECKS ?=
+RUN_CHECK := bash scripts/run_check.sh
+
+$(BUILD)/scan_stitch/chains.txt: $(BUILD)/scan_stitch/$(DESIGN).odb
+
+# Kit cell models under every threshold's names
+$(OWN_DIR)/cells/cells.f: scripts/cell_models.sh
+	bash scripts/cell_models.sh $(CELL_MODEL_DIR) $(OWN_DIR)/cells
+
+# Scan shift through every chain of the netlist
+scan-sim: $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN_DIR)/cells/cells.f
+	@echo "scan-sim: $(CHECK_NETLIST), chains of $(SCAN_CHAINS)"
+	@mkdir -p $(OWN_DIR)/scan_sim
+	@cp $(OWN_DIR)/cells/cells.f $(OWN_DIR)/scan_sim/files.f
+	@realpath $(MACRO_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv >> $(OWN_DIR)/scan_sim/files.f
+	@$(RUN_CHECK) scan-sim $(OWN_DIR)/scan_sim/log.txt "SCAN PASS" $(CHECK_TIMEOUT) \
+	    $(call SIM_NETLIST,$(OWN_DIR)/scan_sim/files.f,scan_shift_tb) +chains=$(abspath $(SCAN_CHAINS)) \
+	    +scan_flops=$$(grep -cE '$(SCAN_FLOP_CELLS)' $(CHECK_NETLIST))
+
+# Outputs known after reset, from an all-X start
+RESET_FILES = $(sort $(wildcard $(RESET_RTL)/*.sv)) $(sort $(wildcard $(RESET_RTL)/macros/*.sv))
+reset-sim: $(RESET_FILES) tb/reset_x_tb.sv
+	@echo "reset-sim: RTL of $(RESET_RTL)"
+	@test -n "$(RESET_FILES)" || { echo "reset-sim: FAIL, no RTL in $(RESET_RTL)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/reset_sim
+	@realpath $(RESET_FILES) tb/reset_x_tb.sv > $(OWN_DIR)/reset_sim/files.f
+	@$(RUN_CHECK) reset-sim $(OWN_DIR)/reset_sim/log.txt "RESET PASS" $(CHECK_TIMEOUT) \
+	    $(call SIM_RTL,$(OWN_DIR)/reset_sim/files.f,reset_x_tb)
+
+# Utilization, outline, threshold mix and size
+# Both databases are measured even when the first misses.
+figures: $(FIRST_DB) $(CHECK_DB)
+	@status=0; \
+	$(RUN_CHECK) figures $(OWN_DIR)/figures/synthesis.txt "FIGURES PASS" $(CHECK_TIMEOUT) \
+	    env FIGURES_DB=$(FIRST_DB) FIGURES_WHEN=synthesis $(PLACE_ROUTE) scripts/figures.tcl || status=1; \
+	$(RUN_CHECK) figures $(OWN_DIR)/figures/now.txt "FIGURES PASS" $(CHECK_TIMEOUT) \
+	    env FIGURES_DB=$(CHECK_DB) FIGURES_WHEN=now $(PLACE_ROUTE) scripts/figures.tcl || status=1; \
+	exit $$status
+
+# Every own check, the rest still run after a failure
+OWN_CHECKS = scan-sim reset-sim figures $(EXTRA_CHECKS)
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own-checks: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL,$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"

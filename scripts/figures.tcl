@@ -1,0 +1,103 @@
+# Layout figures
+
+set design $::env(DESIGN)
+set database $::env(FIGURES_DB)
+set when $::env(FIGURES_WHEN)
+set misses 0
+
+# Print a figure and judge it
+proc figure {name value format verdict bar} {
+    global misses
+    puts [format "FIGURE %s $format %s (%s)" $name $value $verdict $bar]
+    if {$verdict eq "FAIL"} {
+        incr misses
+    }
+}
+
+proc verdict {pass} {
+    expr {$pass ? "PASS" : "FAIL"}
+}
+
+puts "figures: reading $database"
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Sum the areas by kind
+# Fill and decap cells are physical only, so neither counts.
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt_cells 0
+set instances 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {$type eq "CORE_SPACER"} continue
+    incr instances
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {$type eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt_cells
+        }
+    }
+}
+if {$cells == 0 || $macro_area == 0.0} {
+    error "figures: $database holds $cells cells and no macro area, so nothing can be measured"
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+puts [format "figures: %.1f um2 of cells, %.1f of taps, %.1f of macros" $cell_area $tap_area $macro_area]
+puts [format "figures: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+# Utilization over the core
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
+if {$when eq "synthesis"} {
+    figure utilization_synthesis_pct $utilization %.2f [verdict [expr {abs($utilization - 52.0) <= 0.5}]] "52 +- 0.5"
+} else {
+    figure utilization_pct $utilization %.2f INFO "no bar after the first synthesis"
+}
+
+# Outline and core, 2:1 and long east-west
+set suffix [expr {$when eq "synthesis" ? "_synthesis" : ""}]
+set outline_ratio [expr {$die_width / $die_height}]
+set core_ratio [expr {$core_width / $core_height}]
+figure outline_ratio$suffix $outline_ratio %.3f [verdict [expr {abs($outline_ratio - 2.0) <= 0.02}]] "2 +- 0.02"
+figure core_ratio$suffix $core_ratio %.3f [verdict [expr {abs($core_ratio - 2.0) <= 0.02}]] "2 +- 0.02"
+
+# Threshold mix and size of the current layout
+if {$when ne "synthesis"} {
+    set slvt_share [expr {100.0 * $slvt_cells / $cells}]
+    figure slvt_share_pct $slvt_share %.2f [verdict [expr {$slvt_share <= 28.0}]] "at most 28, $slvt_cells of $cells cells"
+
+    # Take the size bar from the limits
+    set limits [open signoff/$design.limits.toml]
+    set size_bar ""
+    while {[gets $limits line] >= 0} {
+        regexp {^cells\s*=\s*(\d+)\s*(#.*)?$} $line -> size_bar
+    }
+    close $limits
+    if {$size_bar eq ""} {
+        error "figures: signoff/$design.limits.toml gives no cells setting"
+    }
+    figure flat_instances $instances %d [verdict [expr {$instances <= $size_bar}]] "at most $size_bar, fill and decap cells left out"
+}
+
+if {$misses} {
+    puts "figures: $misses missed on $database"
+    puts "FIGURES FAIL"
+    exit 1
+}
+puts "figures: all met on $database"
+puts "FIGURES PASS"

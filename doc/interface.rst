@@ -113,7 +113,7 @@ gain is not corrected, and the table index scale includes it.
    mag = min(8191, x >> 5)
 
 ``mag`` has 13 bits: a 6-bit table index in bits [12:7] and a 7-bit fraction in
-bits [6:0]. An index step is about 624 LSB of sample amplitude, so the tables
+bits [6:0]. An index step is about 621.8 LSB of sample amplitude, so the tables
 cover amplitudes up to about 39,800, which includes every single-axis full-scale
 sample. The corner sample (-32768, -32768) saturates at 8191.
 
@@ -168,8 +168,9 @@ Every basis term is a 12-bit complex value with 11 fraction bits.
 
 ``tau`` is the band's own TAU setting (1 to 4). ``p_other[t]`` is the other
 band's conjugate product at the same aligned cycle, formed with that band's own
-tau. The delayed samples are taken from the aligned stream, so they are zero
-before the first valid sample.
+tau. The delayed samples are taken from the aligned stream as it was read, so they
+are zero before the first valid sample, and after an ALIGN change they hold
+words read with the old setting for up to ``2 tau`` samples.
 
 Gain tables
 ~~~~~~~~~~~

@@ -1,0 +1,579 @@
+// DPD actuator testbench
+
+module dpd_actuator_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int STIM_LINES = 16384;
+  localparam int EXP_LINES = 16384;
+  localparam int ALT_LINES = 8192;
+  localparam int OP_LINES = 1024;
+  localparam int REF_LINES = 4096;
+  localparam int TONE_LINES = 4096;
+  localparam int TONES = 16;
+  localparam int REPORT_LIMIT = 12;
+  localparam int ACCESS_LIMIT = 64;
+  localparam logic [19:0] NO_DEADLINE = 20'hFFFFF;
+
+  localparam logic [3:0] OP_WRITE = 4'd1;
+  localparam logic [3:0] OP_READ = 4'd2;
+  localparam logic [3:0] OP_ABORT_WRITE = 4'd3;
+  localparam logic [3:0] OP_ABORT_READ = 4'd4;
+  localparam logic [3:0] OP_REG_RESET = 4'd5;
+  localparam logic [3:0] OP_CALIBRATE = 4'd6;
+  localparam logic [3:0] OP_ADAPTIVE = 4'd7;
+  localparam int LATENCY = 19;
+
+  // Ports
+  logic dp_clk = 1'b0;
+  logic dp_rst_n = 1'b0;
+  logic [31:0] in_band0 = '0;
+  logic [31:0] in_band1 = '0;
+  logic in_frame = 1'b0;
+  wire [31:0] out_band0;
+  wire [31:0] out_band1;
+  logic obs_clk = 1'b0;
+  logic [255:0] obs_in = '0;
+  wire [255:0] obs_out;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic csr_req = 1'b0;
+  logic csr_write = 1'b0;
+  logic [15:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  wire csr_ack;
+  wire [31:0] csr_rdata;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  dpd_actuator dut (
+    .dp_clk    (dp_clk),
+    .dp_rst_n  (dp_rst_n),
+    .in_band0  (in_band0),
+    .in_band1  (in_band1),
+    .in_frame  (in_frame),
+    .out_band0 (out_band0),
+    .out_band1 (out_band1),
+    .obs_clk   (obs_clk),
+    .obs_in    (obs_in),
+    .obs_out   (obs_out),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .csr_req   (csr_req),
+    .csr_write (csr_write),
+    .csr_addr  (csr_addr),
+    .csr_wdata (csr_wdata),
+    .csr_ack   (csr_ack),
+    .csr_rdata (csr_rdata),
+    .scan_clk  (scan_clk),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // Case files
+  logic [79:0] stim_mem [0:STIM_LINES-1];
+  logic [83:0] exp_mem [0:EXP_LINES-1];
+  logic [31:0] alt_mem [0:ALT_LINES-1];
+  logic [51:0] pre_mem [0:OP_LINES-1];
+  logic [123:0] ops_mem [0:OP_LINES-1];
+  logic [47:0] ref_mem [0:REF_LINES-1];
+  logic [79:0] tone_mem [0:TONE_LINES-1];
+  logic [15:0] sine_mem [0:1023];
+  logic [31:0] run_mem [0:15];
+
+  string test_name = "";
+  real dp_period_ns = 0.8138;
+  int cycles = 0;
+  int op_count = 0;
+  int pre_count = 0;
+  int watchdog_us = 100;
+  bit figures = 1'b0;
+  int figure_start [2] = '{0, 0};
+  int figure_length = 0;
+  int alt_next [2] = '{0, 0};
+  int compared = 0;
+  int change_overs = 0;
+  int change_edge [2] = '{-1, -1};
+  int calibration_edge = -1;
+  int calibration_band = 0;
+
+  // Progress seen by both threads
+  int last_edge = -1;
+  int errors = 0;
+  int reported = 0;
+  int accesses = 0;
+  bit idle_check = 1'b0;
+  bit port_check = 1'b0;
+  bit immediate = 1'b0;
+  logic req_at_edge = 1'b0;
+  logic write_at_edge = 1'b0;
+
+  // Phases of the run. Separate processes stand in for fork and join, which Verilator
+  // cannot compile once it splits large functions.
+  real dp_half = 0.4069;
+  bit clocks_on = 1'b0;
+  bit timeline_on = 1'b0;
+  bit timeline_done = 1'b0;
+
+  // Figures of the workload
+  int first_input = -1;
+  int first_output = -1;
+  int matched [2] = '{0, 0};
+  real error_power = 0.0;
+  real signal_power = 0.0;
+
+  function automatic void report(string message);
+    errors++;
+    if (reported < REPORT_LIMIT) begin
+      $display("[bench] error: %s", message);
+      reported++;
+    end else if (reported == REPORT_LIMIT) begin
+      $display("[bench] further errors are counted only");
+      reported++;
+    end
+  endfunction
+
+  function automatic real part(logic [11:0] value);
+    return real'($signed(value)) / 16.0;
+  endfunction
+
+  function automatic logic [15:0] clamp16(int value);
+    if (value > 32767)
+      return 16'h7FFF;
+    if (value < -32768)
+      return 16'h8000;
+    return 16'(value);
+  endfunction
+
+  // Traffic sample: a sum of tones from the sine table, as the generator computes it
+  function automatic logic [31:0] tone_sample(logic [31:0] field, int offset);
+    int set;
+    int index;
+    int total_i;
+    int total_q;
+    set = int'(field[7:0]);
+    index = int'(field[31:8]) + offset;
+    total_i = 0;
+    total_q = 0;
+    for (int tone = 0; tone < TONES; tone++) begin
+      logic [79:0] entry;
+      logic [31:0] angle;
+      logic [9:0] point;
+      int amplitude;
+      entry = tone_mem[set * TONES + tone];
+      amplitude = int'(entry[79:64]);
+      angle = entry[63:32] + entry[31:0] * 32'(index);
+      point = angle[31:22];
+      total_i += (amplitude * int'($signed(sine_mem[10'(point + 10'd256)]))) >>> 15;
+      total_q += (amplitude * int'($signed(sine_mem[point]))) >>> 15;
+    end
+    return {clamp16(total_q), clamp16(total_i)};
+  endfunction
+
+  // Register port
+
+  task automatic idle_port();
+    csr_req = 1'b0;
+    csr_write = 1'(($urandom >> 3) & 1);
+    csr_addr = 16'($urandom);
+    csr_wdata = $urandom;
+  endtask
+
+  task automatic raise(input logic write, input logic [15:0] addr, input logic [31:0] wdata);
+    csr_req = 1'b1;
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = write ? wdata : $urandom;
+  endtask
+
+  // One access, from the reg_clk negedge it is called at to the one that sees csr_ack
+  task automatic csr_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    waited = 0;
+    rdata = '0;
+    raise(write, addr, wdata);
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < ACCESS_LIMIT);
+    if (csr_ack !== 1'b1)
+      report($sformatf("no csr_ack %0d reg_clk cycles after a request to %h", waited, addr));
+    rdata = csr_rdata;
+    idle_port();
+    accesses++;
+  endtask
+
+  // Reset the pin side; return at the negedge before the first edge that accepts a request
+  task automatic port_reset(input int length);
+    reg_rst_n = 1'b0;
+    idle_port();
+    repeat (length) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (2) @(negedge reg_clk);
+    immediate = 1'b1;
+  endtask
+
+  task automatic interrupted_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
+                                    input int wait_cycles, input int length);
+    raise(write, addr, wdata);
+    repeat (wait_cycles) begin
+      @(negedge reg_clk);
+      if (csr_ack === 1'b1)
+        report($sformatf("access to %h finished before the port reset could interrupt it", addr));
+    end
+    port_reset(length);
+  endtask
+
+  task automatic run_op(input logic [123:0] op, input bit timed);
+    logic [3:0] kind;
+    int start;
+    int deadline;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] rdata;
+    kind = op[123:120];
+    start = int'(op[119:100]);
+    deadline = int'(op[99:80]);
+    addr = op[79:64];
+    data = op[63:32];
+    mask = op[31:0];
+
+    // Time an adaptive write by the measured delay from request to change-over
+    if (kind == OP_ADAPTIVE) begin
+      if (calibration_edge < 0 || change_edge[calibration_band] < 0)
+        report("adaptive write without a measured change-over");
+      else
+        start -= change_edge[calibration_band] - LATENCY - calibration_edge;
+      $display("[bench] adaptive write to %h from edge %0d, calibration request %0d, change-over %0d",
+               addr, start, calibration_edge, change_edge[calibration_band]);
+    end
+
+    // Leave one idle cycle after the last access, then wait for the start edge
+    if (!immediate) begin
+      @(negedge reg_clk);
+      while (timed && last_edge < start)
+        @(negedge reg_clk);
+    end
+    immediate = 1'b0;
+
+    case (kind)
+      OP_WRITE, OP_ADAPTIVE: csr_access(1'b1, addr, data, rdata);
+      OP_CALIBRATE: begin
+        calibration_edge = last_edge;
+        calibration_band = int'(addr[5:4]) - 1;
+        csr_access(1'b1, addr, data, rdata);
+      end
+      OP_READ: begin
+        csr_access(1'b0, addr, '0, rdata);
+        if (((rdata ^ data) & mask) != 0)
+          report($sformatf("read of %h gives %h, expected %h under mask %h", addr, rdata, data, mask));
+      end
+      OP_ABORT_WRITE: interrupted_access(1'b1, addr, data, int'(mask[7:0]), int'(mask[15:8]));
+      OP_ABORT_READ: interrupted_access(1'b0, addr, '0, int'(mask[7:0]), int'(mask[15:8]));
+      OP_REG_RESET: port_reset(int'(mask[15:8]));
+      default: report($sformatf("unknown access kind %0d in the case file", kind));
+    endcase
+    if (timed && op[99:80] != NO_DEADLINE && last_edge > deadline)
+      report($sformatf("access to %h ended at edge %0d, after its deadline %0d", addr, last_edge, deadline));
+  endtask
+
+  task automatic run_ops(input int count, input bit timed);
+    for (int index = 0; index < count; index++)
+      if (timed)
+        run_op(ops_mem[index], 1'b1);
+      else
+        run_op({pre_mem[index][51:48], 20'd0, NO_DEADLINE, pre_mem[index][47:0], 32'hFFFFFFFF}, 1'b0);
+  endtask
+
+  // Port monitors
+  always @(posedge reg_clk) begin
+    req_at_edge <= csr_req;
+    write_at_edge <= csr_write;
+  end
+
+  always @(negedge reg_clk) begin
+    if (port_check) begin
+      if (csr_ack === 1'b1 && req_at_edge !== 1'b1)
+        report("csr_ack without a request");
+      if (csr_ack !== 1'b1 && csr_ack !== 1'b0)
+        report("csr_ack unknown");
+      if ((csr_ack !== 1'b1 || write_at_edge === 1'b1) && csr_rdata !== '0)
+        report($sformatf("csr_rdata %h outside a read acknowledge", csr_rdata));
+    end
+  end
+
+  // Capture bus: each word leaves two obs_clk edges after it was sampled
+  logic [255:0] obs_sent [2];
+  int obs_edges = 0;
+  int obs_checked = 0;
+
+  always @(negedge obs_clk) begin
+    logic [255:0] word;
+    if (obs_edges >= 2) begin
+      if (obs_out !== obs_sent[1])
+        report($sformatf("obs_out %h differs from obs_in two edges earlier", obs_out[31:0]));
+      obs_checked++;
+    end
+    for (int index = 0; index < 8; index++)
+      word[32*index +: 32] = $urandom;
+    obs_in = word;
+    obs_sent[1] = obs_sent[0];
+    obs_sent[0] = word;
+    obs_edges++;
+  end
+
+  // Outputs before the timeline: zero once the reset has acted
+  always @(negedge dp_clk) begin
+    if (idle_check && (out_band0 !== '0 || out_band1 !== '0))
+      report($sformatf("output %h %h before any sample", out_band1, out_band0));
+  end
+
+  // Data path timeline
+  bit changed [2] = '{1'b0, 1'b0};
+
+  task automatic check_band(input int band, input int cycle, input logic [3:0] flags, input logic [31:0] got,
+                            input logic [31:0] want);
+    bit good;
+    int offset;
+    logic [31:0] old;
+    old = '0;
+    if (flags[1]) begin
+      old = alt_mem[alt_next[band]];
+      alt_next[band]++;
+    end
+    if (flags[0])
+      return;
+    compared++;
+    if (!flags[1]) begin
+      changed[band] = 1'b0;
+      good = (got === want);
+    end else if (!changed[band]) begin
+      good = (got === old) || (got === want);
+      if (got !== old && got === want) begin
+        changed[band] = 1'b1;
+        change_overs++;
+        change_edge[band] = cycle;
+      end
+    end else begin
+      good = (got === want);
+    end
+    if (!good)
+      report($sformatf("band %0d edge %0d: output %h, expected %h%s", band, cycle, got, want,
+                       flags[1] ? $sformatf(" or before the change-over %h", old) : ""));
+
+    // Count the sample for the workload figures
+    offset = cycle - figure_start[band];
+    if (figures && offset >= 0 && offset < figure_length) begin
+      logic [47:0] exact;
+      real ref_i;
+      real ref_q;
+      real got_i;
+      real got_q;
+      if (good)
+        matched[band]++;
+      exact = ref_mem[offset];
+      ref_i = real'($signed(want[15:0])) + part(band != 0 ? exact[35:24] : exact[11:0]);
+      ref_q = real'($signed(want[31:16])) + part(band != 0 ? exact[47:36] : exact[23:12]);
+      got_i = real'($signed(got[15:0]));
+      got_q = real'($signed(got[31:16]));
+      error_power += (got_i - ref_i) ** 2 + (got_q - ref_q) ** 2;
+      signal_power += ref_i ** 2 + ref_q ** 2;
+    end
+  endtask
+
+  task automatic drive_timeline();
+    int stim_line;
+    int stim_left;
+    int stim_offset;
+    int exp_line;
+    int exp_left;
+    logic [79:0] stim;
+    logic [83:0] expect_word;
+    stim_line = 0;
+    stim_offset = 0;
+    exp_line = 0;
+    exp_left = 0;
+    stim = stim_mem[0];
+    stim_left = int'(stim[79:68]) + 1;
+    expect_word = exp_mem[0];
+    exp_left = int'(expect_word[83:72]) + 1;
+    for (int cycle = 0; cycle <= cycles; cycle++) begin
+      @(negedge dp_clk);
+      idle_check = 1'b0;
+
+      // Check the outputs of the previous edge
+      if (cycle > 0) begin
+        if (exp_left == 0) begin
+          exp_line++;
+          expect_word = exp_mem[exp_line];
+          exp_left = int'(expect_word[83:72]) + 1;
+        end
+        exp_left--;
+        check_band(0, cycle - 1, expect_word[67:64], out_band0, expect_word[31:0]);
+        check_band(1, cycle - 1, expect_word[71:68], out_band1, expect_word[63:32]);
+        if (first_output < 0 && out_band0 != '0 && cycle - 1 > first_input && first_input >= 0)
+          first_output = cycle - 1;
+      end
+
+      // Drive the inputs of this edge
+      if (cycle < cycles) begin
+        if (stim_left == 0) begin
+          stim_line++;
+          stim = stim_mem[stim_line];
+          stim_left = int'(stim[79:68]) + 1;
+          stim_offset = 0;
+        end
+        stim_left--;
+        dp_rst_n = stim[65];
+        in_frame = stim[64];
+        if (stim[66]) begin
+          in_band1 = tone_sample(stim[63:32], stim_offset);
+          in_band0 = tone_sample(stim[31:0], stim_offset);
+        end else begin
+          in_band1 = stim[63:32];
+          in_band0 = stim[31:0];
+        end
+        stim_offset++;
+        if (first_input < 0 && in_band0 != '0)
+          first_input = cycle;
+      end else begin
+        in_frame = 1'b0;
+        in_band0 = '0;
+        in_band1 = '0;
+      end
+      last_edge = cycle - 1;
+      if (cycle > 0 && cycle % 4096 == 0)
+        $display("[bench] edge %0d of %0d, %0d accesses, %0d errors", cycle, cycles, accesses, errors);
+    end
+  endtask
+
+  // Clocks and watchdog
+  initial begin
+    wait (clocks_on);
+    forever #(dp_half) dp_clk = ~dp_clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever #(5.0) reg_clk = ~reg_clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever #(1.01725) obs_clk = ~obs_clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever #(5.0) scan_clk = ~scan_clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(real'(watchdog_us) * 1000.0);
+    $display("[bench] watchdog: no end after %0d us, at edge %0d", watchdog_us, last_edge);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    wait (timeline_on);
+    drive_timeline();
+    timeline_done = 1'b1;
+  end
+
+  // Run
+  initial begin
+    string folder;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", dp_period_ns))
+      dp_period_ns = 0.8138;
+    dp_half = dp_period_ns / 2.0;
+    folder = {"tests/cases/", test_name, "/"};
+
+    // Load the case
+    $readmemh({folder, "run.hex"}, run_mem);
+    $readmemh({folder, "stim.hex"}, stim_mem);
+    $readmemh({folder, "exp.hex"}, exp_mem);
+    $readmemh({folder, "alt.hex"}, alt_mem);
+    $readmemh({folder, "pre.hex"}, pre_mem);
+    $readmemh({folder, "ops.hex"}, ops_mem);
+    $readmemh({folder, "ref.hex"}, ref_mem);
+    $readmemh({folder, "tones.hex"}, tone_mem);
+    $readmemh("tests/cases/sine.hex", sine_mem);
+    if ($isunknown(run_mem[1]) || run_mem[1] == 0) begin
+      $display("[bench] no case files for test %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    cycles = int'(run_mem[1]);
+    op_count = int'(run_mem[4]);
+    pre_count = int'(run_mem[5]);
+    watchdog_us = int'(run_mem[6]);
+    figures = run_mem[7] != 0;
+    figure_start[0] = int'(run_mem[8]);
+    figure_start[1] = int'(run_mem[9]);
+    figure_length = int'(run_mem[10]);
+    alt_next[1] = int'(run_mem[3]);
+    $display("[bench] test %s: %0d preload accesses, %0d cycles, %0d accesses, dp_clk %0.4f ns",
+             test_name, pre_count, cycles, op_count, dp_period_ns);
+
+    clocks_on = 1'b1;
+
+    // Power-up reset of both domains. A reset held from time zero has no falling edge, so a
+    // synchronizer that starts inactive clears only at its first clock edge, and the outputs are
+    // checked from the fourth edge on.
+    idle_port();
+    repeat (4) @(negedge dp_clk);
+    idle_check = 1'b1;
+    repeat (3) @(negedge reg_clk);
+    port_check = 1'b1;
+    @(negedge dp_clk);
+    dp_rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (2) @(negedge reg_clk);
+
+    // Preload, then let the data path settle
+    run_ops(pre_count, 1'b0);
+    $display("[bench] preload done, %0d accesses, %0d errors", accesses, errors);
+    repeat (64) @(negedge dp_clk);
+
+    timeline_on = 1'b1;
+    run_ops(op_count, 1'b1);
+    wait (timeline_done);
+    $display("[bench] timeline done, %0d cycles, %0d accesses, %0d capture words checked",
+             cycles, accesses, obs_checked);
+    $display("[bench] %0d output samples compared, %0d change-overs seen", compared, change_overs);
+
+    if (figures) begin
+      real rate;
+      rate = real'(matched[0] < matched[1] ? matched[0] : matched[1]) / real'(figure_length);
+      if (first_output < 0)
+        report("no output from the workload");
+      if (signal_power <= 0.0)
+        report("no reference signal in the workload");
+      $display("FIGURE band_samples_per_cycle %0.4f", rate);
+      $display("FIGURE latency_cycles %0d", first_output - first_input);
+      $display("FIGURE error_db %0.2f", signal_power > 0.0 && error_power > 0.0 ?
+               10.0 * $log10(error_power / signal_power) : 0.0);
+    end
+    if (errors == 0) begin
+      $display("[bench] %s passed", test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("[bench] %s failed with %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+endmodule

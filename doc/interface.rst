@@ -44,7 +44,11 @@ Port               Dir    Bits  Clock       Function
 =================  =====  ====  ==========  ===================================
 
 The three functional clocks are asynchronous to each other. ``test_mode`` and
-``scan_en`` are low in functional operation. In the RTL ``scan_out`` is tied
+``scan_en`` are low in functional operation. With ``test_mode`` high and
+``scan_en`` low, every register is clocked by ``scan_clk`` and the block works
+as in functional operation, with one ``scan_clk`` edge in place of each edge of
+``dp_clk``, ``obs_clk`` and ``reg_clk``. Change ``test_mode`` only while
+``scan_clk`` and the functional clocks are low. In the RTL ``scan_out`` is tied
 low and ``scan_in`` is unread. The chains are inserted after the floorplan.
 
 Every input is expected from a driver equivalent to the kit's ``BUFx2`` cell,

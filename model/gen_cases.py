@@ -176,6 +176,7 @@ class Case:
         self.sources = []
         self.tone_sets = []
         self.figures = None
+        self.test_samples = 0
         self.saturation_sites = ()
         self.windows = []
         self.marks = set()
@@ -692,14 +693,15 @@ def write_case(build):
 
     # Run parameters
     preload_us = len(case.pre) * 0.1
-    watchdog_us = int(2 * (preload_us + timeline.length * 0.0008138) + 40)
+    test_us = (case.test_samples + 200) * 0.01 if case.test_samples else 0.0
+    watchdog_us = int(2 * (preload_us + timeline.length * 0.0008138 + test_us) + 40)
     parameters = [len(stimulus), timeline.length, len(expected), len(alternate[0]), len(case.ops),
                   len(case.pre), watchdog_us, 1 if case.figures else 0] + figures + \
-                 [len(reference), len(case.tone_sets)]
+                 [len(reference), len(case.tone_sets), case.test_samples]
     write_lines(os.path.join(folder, "run.hex"), f"{case.name}: {case.summary}; stimulus lines, "
                 "cycles, expected lines, flagged edges of band 0, accesses, preload accesses, "
                 "watchdog us, figures, band 0 and band 1 figure start, figure length, "
-                "reference lines, tone sets",
+                "reference lines, tone sets, test mode samples",
                 [hex_value(value, 8) for value in parameters])
     return sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
 
@@ -1140,8 +1142,11 @@ def case_regmap():
 
 
 def case_capture():
-    case = Case("capture", 1010, "capture bus with random data")
+    case = Case("capture", 1010, "capture bus with random data, then the block on scan_clk in test mode")
     case.silence(6000)
+
+    # Play samples on scan_clk after the timeline, which the testbench checks in bypass
+    case.test_samples = 96
     return case
 
 

@@ -23,6 +23,8 @@ module dpd_actuator_tb;
   localparam logic [3:0] OP_CALIBRATE = 4'd6;
   localparam logic [3:0] OP_ADAPTIVE = 4'd7;
   localparam int LATENCY = 19;
+  localparam logic [31:0] ID_VALUE = 32'h44504403;
+  localparam int TEST_ALIGN = 6;
 
   // Ports
   logic dp_clk = 1'b0;
@@ -75,6 +77,11 @@ module dpd_actuator_tb;
     .scan_out  (scan_out)
   );
 
+  // Clock of each tree, as test_mode selects it
+  wire dp_tree = test_mode ? scan_clk : dp_clk;
+  wire obs_tree = test_mode ? scan_clk : obs_clk;
+  wire reg_tree = test_mode ? scan_clk : reg_clk;
+
   // Case files
   logic [79:0] stim_mem [0:STIM_LINES-1];
   logic [83:0] exp_mem [0:EXP_LINES-1];
@@ -101,6 +108,7 @@ module dpd_actuator_tb;
   int change_edge [2] = '{-1, -1};
   int calibration_edge = -1;
   int calibration_band = 0;
+  int test_samples = 0;
 
   // Progress seen by both threads
   int last_edge = -1;
@@ -117,6 +125,7 @@ module dpd_actuator_tb;
   // cannot compile once it splits large functions.
   real dp_half = 0.4069;
   bit clocks_on = 1'b0;
+  bit functional_clocks = 1'b1;
   bit timeline_on = 1'b0;
   bit timeline_done = 1'b0;
 
@@ -199,7 +208,7 @@ module dpd_actuator_tb;
     rdata = '0;
     raise(write, addr, wdata);
     do begin
-      @(negedge reg_clk);
+      @(negedge reg_tree);
       waited++;
     end while (csr_ack !== 1'b1 && waited < ACCESS_LIMIT);
     if (csr_ack !== 1'b1)
@@ -213,9 +222,9 @@ module dpd_actuator_tb;
   task automatic port_reset(input int length);
     reg_rst_n = 1'b0;
     idle_port();
-    repeat (length) @(negedge reg_clk);
+    repeat (length) @(negedge reg_tree);
     reg_rst_n = 1'b1;
-    repeat (2) @(negedge reg_clk);
+    repeat (2) @(negedge reg_tree);
     immediate = 1'b1;
   endtask
 
@@ -223,7 +232,7 @@ module dpd_actuator_tb;
                                     input int wait_cycles, input int length);
     raise(write, addr, wdata);
     repeat (wait_cycles) begin
-      @(negedge reg_clk);
+      @(negedge reg_tree);
       if (csr_ack === 1'b1)
         report($sformatf("access to %h finished before the port reset could interrupt it", addr));
     end
@@ -257,9 +266,9 @@ module dpd_actuator_tb;
 
     // Leave one idle cycle after the last access, then wait for the start edge
     if (!immediate) begin
-      @(negedge reg_clk);
+      @(negedge reg_tree);
       while (timed && last_edge < start)
-        @(negedge reg_clk);
+        @(negedge reg_tree);
     end
     immediate = 1'b0;
 
@@ -293,12 +302,12 @@ module dpd_actuator_tb;
   endtask
 
   // Port monitors
-  always @(posedge reg_clk) begin
+  always @(posedge reg_tree) begin
     req_at_edge <= csr_req;
     write_at_edge <= csr_write;
   end
 
-  always @(negedge reg_clk) begin
+  always @(negedge reg_tree) begin
     if (port_check) begin
       if (csr_ack === 1'b1 && req_at_edge !== 1'b1)
         report("csr_ack without a request");
@@ -314,7 +323,7 @@ module dpd_actuator_tb;
   int obs_edges = 0;
   int obs_checked = 0;
 
-  always @(negedge obs_clk) begin
+  always @(negedge obs_tree) begin
     logic [255:0] word;
     if (obs_edges >= 2) begin
       if (obs_out !== obs_sent[1])
@@ -330,7 +339,7 @@ module dpd_actuator_tb;
   end
 
   // Outputs before the timeline: zero once the reset has acted
-  always @(negedge dp_clk) begin
+  always @(negedge dp_tree) begin
     if (idle_check && (out_band0 !== '0 || out_band1 !== '0))
       report($sformatf("output %h %h before any sample", out_band1, out_band0));
   end
@@ -405,7 +414,7 @@ module dpd_actuator_tb;
     expect_word = exp_mem[0];
     exp_left = int'(expect_word[83:72]) + 1;
     for (int cycle = 0; cycle <= cycles; cycle++) begin
-      @(negedge dp_clk);
+      @(negedge dp_tree);
       idle_check = 1'b0;
 
       // Check the outputs of the previous edge
@@ -454,20 +463,82 @@ module dpd_actuator_tb;
     end
   endtask
 
+  // Test mode
+
+  task automatic run_test_mode(input int samples);
+    logic [31:0] rdata;
+    logic [31:0] sent [2][$];
+    int latency [2];
+    int words;
+    int checked;
+
+    // Park the functional clocks low, then select scan_clk while it is low too, so that no tree
+    // sees an extra rising edge at the switch.
+    functional_clocks = 1'b0;
+    repeat (2) @(negedge scan_clk);
+    test_mode = 1'b1;
+    words = obs_checked;
+    $display("[bench] test mode on, scan_clk drives every tree");
+
+    // Read ID and set band 1 ALIGN on scan_clk
+    @(negedge reg_tree);
+    csr_access(1'b0, 16'h0000, '0, rdata);
+    if (rdata !== ID_VALUE)
+      report($sformatf("ID reads %h in test mode, expected %h", rdata, ID_VALUE));
+    @(negedge reg_tree);
+    csr_access(1'b1, 16'h0024, 32'(TEST_ALIGN), rdata);
+    @(negedge reg_tree);
+    csr_access(1'b0, 16'h0024, '0, rdata);
+    if (rdata !== 32'(TEST_ALIGN))
+      report($sformatf("BAND1_ALIGN reads %h in test mode, expected %h", rdata, TEST_ALIGN));
+    $display("[bench] test mode register accesses done, %0d errors", errors);
+
+    // Play random samples in bypass. The pipeline holds zeros from the silence before.
+    latency = '{LATENCY, LATENCY + TEST_ALIGN};
+    checked = 0;
+    for (int edge_count = 0; edge_count <= samples + latency[1]; edge_count++) begin
+      for (int band = 0; band < 2; band++) begin
+        int source;
+        logic [31:0] want;
+        logic [31:0] got;
+        source = edge_count - 1 - latency[band];
+        want = source >= 0 && source < samples ? sent[band][source] : '0;
+        got = band == 0 ? out_band0 : out_band1;
+        if (edge_count > 0) begin
+          checked++;
+          if (got !== want)
+            report($sformatf("test mode band %0d edge %0d: output %h, expected %h", band, edge_count - 1,
+                             got, want));
+        end
+      end
+      in_band0 = edge_count < samples ? $urandom : '0;
+      in_band1 = edge_count < samples ? $urandom : '0;
+      sent[0].push_back(in_band0);
+      sent[1].push_back(in_band1);
+      @(negedge dp_tree);
+    end
+
+    // Require the capture bus to have moved on scan_clk
+    words = obs_checked - words;
+    if (words < samples)
+      report($sformatf("only %0d capture words checked in test mode", words));
+    $display("[bench] test mode done, %0d output samples and %0d capture words checked", checked, words);
+  endtask
+
   // Clocks and watchdog
   initial begin
     wait (clocks_on);
-    forever #(dp_half) dp_clk = ~dp_clk;
+    forever #(dp_half) dp_clk = ~dp_clk & functional_clocks;
   end
 
   initial begin
     wait (clocks_on);
-    forever #(5.0) reg_clk = ~reg_clk;
+    forever #(5.0) reg_clk = ~reg_clk & functional_clocks;
   end
 
   initial begin
     wait (clocks_on);
-    forever #(1.01725) obs_clk = ~obs_clk;
+    forever #(1.01725) obs_clk = ~obs_clk & functional_clocks;
   end
 
   initial begin
@@ -523,6 +594,7 @@ module dpd_actuator_tb;
     figure_start[0] = int'(run_mem[8]);
     figure_start[1] = int'(run_mem[9]);
     figure_length = int'(run_mem[10]);
+    test_samples = int'(run_mem[13]);
     alt_next[1] = int'(run_mem[3]);
     $display("[bench] test %s: %0d preload accesses, %0d cycles, %0d accesses, dp_clk %0.4f ns",
              test_name, pre_count, cycles, op_count, dp_period_ns);
@@ -533,20 +605,20 @@ module dpd_actuator_tb;
     // synchronizer that starts inactive clears only at its first clock edge, and the outputs are
     // checked from the fourth edge on.
     idle_port();
-    repeat (4) @(negedge dp_clk);
+    repeat (4) @(negedge dp_tree);
     idle_check = 1'b1;
-    repeat (3) @(negedge reg_clk);
+    repeat (3) @(negedge reg_tree);
     port_check = 1'b1;
-    @(negedge dp_clk);
+    @(negedge dp_tree);
     dp_rst_n = 1'b1;
-    @(negedge reg_clk);
+    @(negedge reg_tree);
     reg_rst_n = 1'b1;
-    repeat (2) @(negedge reg_clk);
+    repeat (2) @(negedge reg_tree);
 
     // Preload, then let the data path settle
     run_ops(pre_count, 1'b0);
     $display("[bench] preload done, %0d accesses, %0d errors", accesses, errors);
-    repeat (64) @(negedge dp_clk);
+    repeat (64) @(negedge dp_tree);
 
     timeline_on = 1'b1;
     run_ops(op_count, 1'b1);
@@ -554,6 +626,8 @@ module dpd_actuator_tb;
     $display("[bench] timeline done, %0d cycles, %0d accesses, %0d capture words checked",
              cycles, accesses, obs_checked);
     $display("[bench] %0d output samples compared, %0d change-overs seen", compared, change_overs);
+    if (test_samples > 0)
+      run_test_mode(test_samples);
 
     if (figures) begin
       real rate;

@@ -4,7 +4,7 @@ include tools/tools.mk
 
 DESIGN := dpd_actuator
 KERNELS := 3
-THREADS := 8
+THREADS := 6
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -21,9 +21,13 @@ export QT_QPA_PLATFORM := offscreen
 
 SETTINGS := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk
 STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+ROUTE_STAGES := cts schedule global_route detail_route shift_hold eco final
+SCHEDULE := flow/schedule.csv
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture \
-        check-plan check-layout early equiv ci ci-bench ci-flow ci-early ci-equiv model versions clean FORCE
+        check-plan check-layout early equiv ci ci-bench ci-flow ci-early ci-equiv model versions clean FORCE \
+        cts schedule global_route detail_route shift_hold eco final route views reports schedule-report clock-report \
+        hold-report derive-schedule route-picture signoff-route
 
 all: place picture
 
@@ -43,6 +47,14 @@ $(eval $(call stamp,scan_swap,$(BUILD)/pdn/$(DESIGN).odb flow/scan_swap.tcl $(SE
 $(eval $(call stamp,global_place,$(BUILD)/scan_swap/$(DESIGN).odb flow/global_place.tcl $(SETTINGS)))
 $(eval $(call stamp,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb flow/scan_stitch.tcl $(SETTINGS)))
 $(eval $(call stamp,detail_place,$(BUILD)/scan_stitch/$(DESIGN).odb flow/detail_place.tcl $(SETTINGS)))
+$(eval $(call stamp,cts,$(BUILD)/detail_place/$(DESIGN).odb flow/cts.tcl $(SCHEDULE) $(SETTINGS)))
+$(eval $(call stamp,schedule,$(BUILD)/cts/$(DESIGN).odb flow/schedule.tcl $(SCHEDULE) $(SETTINGS)))
+$(eval $(call stamp,global_route,$(BUILD)/schedule/$(DESIGN).odb flow/global_route.tcl $(SETTINGS)))
+$(eval $(call stamp,detail_route,$(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl $(SETTINGS)))
+$(eval $(call stamp,shift_hold,$(BUILD)/detail_route/$(DESIGN).odb flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS)))
+$(eval $(call stamp,eco,$(BUILD)/shift_hold/$(DESIGN).odb flow/eco.tcl $(SCHEDULE) $(SETTINGS)))
+$(eval $(call stamp,final,$(BUILD)/eco/$(DESIGN).odb flow/final.tcl $(SETTINGS)))
+$(eval $(call stamp,views,$(BUILD)/final/$(DESIGN).odb flow/views.tcl constraints/shift.sdc $(SETTINGS)))
 
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -59,11 +71,56 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	$(PLACE_ROUTE) -log $(BUILD)/$(1)/log.txt flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
 	@grep -h "^$(1):" $(BUILD)/$(1)/log.txt || true
 endef
-$(foreach name,$(STAGES),$(eval $(call stage,$(name))))
+$(foreach name,$(STAGES) $(ROUTE_STAGES),$(eval $(call stage,$(name))))
 
 export SYNTH_NETLIST := $(abspath $(BUILD)/synth/$(DESIGN).v)
 
 place: detail_place
+route: final
+
+# Hand-off views, one session a corner
+VIEW_CORNERS := slow fast typical
+views: $(BUILD)/views/$(DESIGN).lef
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha
+	@echo "layout: views"
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(PLACE_ROUTE) -log $(BUILD)/views/log_$$corner.txt flow/views.tcl > /dev/null 2>&1 \
+	        || { tail -30 $(BUILD)/views/log_$$corner.txt; exit 1; }; \
+	    grep -h "^views:" $(BUILD)/views/log_$$corner.txt || true; \
+	done
+	@for mode in $(MODES); do \
+	    VIEW_MODE=$$mode $(PLACE_ROUTE) -log $(BUILD)/views/log_$$mode.txt flow/views.tcl > /dev/null 2>&1 \
+	        || { tail -30 $(BUILD)/views/log_$$mode.txt; exit 1; }; \
+	    grep -h "^views:" $(BUILD)/views/log_$$mode.txt || true; \
+	done
+
+# Skew schedule from the placed timing, to compare with the committed one
+derive-schedule: $(BUILD)/detail_place/$(DESIGN).odb
+	$(PLACE_ROUTE) scripts/derive_schedule.tcl
+	@diff -q $(BUILD)/detail_place/schedule.csv $(SCHEDULE) && echo "derive-schedule: the committed schedule is current" \
+	    || echo "derive-schedule: $(BUILD)/detail_place/schedule.csv differs from $(SCHEDULE)"
+
+# Reports of the schedule, the trees and the hold buffers
+REPORT_STAGE ?= final
+export REPORT_STAGE
+reports: schedule-report clock-report hold-report
+schedule-report: $(BUILD)/$(REPORT_STAGE)/$(DESIGN).odb
+	$(PLACE_ROUTE) scripts/schedule_report.tcl
+clock-report: $(BUILD)/$(REPORT_STAGE)/$(DESIGN).odb
+	$(PLACE_ROUTE) scripts/clock_report.tcl
+hold-report: $(BUILD)/$(REPORT_STAGE)/$(DESIGN).odb
+	$(PLACE_ROUTE) scripts/hold_report.tcl
+
+# Picture of the routed layout
+route-picture: $(BUILD)/final/$(DESIGN).png
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Sign-off checks of the routed layout, short of a full run
+signoff-route: $(BUILD)/final/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --only slack,clocks,electrical,routing --out $(BUILD)/signoff_route
 
 # Picture of the placed layout
 picture: $(BUILD)/detail_place/$(DESIGN).png
@@ -116,7 +173,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(STAGES)) $(BUILD)/equiv
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(STAGES) $(ROUTE_STAGES)) $(BUILD)/views $(BUILD)/equiv
 
 FORCE:
 

@@ -55,3 +55,21 @@ set resets [get_ports {dp_rst_n reg_rst_n}]
 set_input_delay -clock scan_clk 0 $resets
 set_max_delay -ignore_clock_latency 10000 -from $resets
 set_false_path -hold -from $resets
+
+# Register port crossings
+# Every flop loads its scan input while scan_en is high, so the functional
+# inputs of the crossing registers capture nothing in this mode, and each
+# chain stays inside one tree. The crossings keep the bounds of functional
+# mode, on scan_clk, without hold.
+set request_sync [get_cells u_csr_bank.u_req_sync.first_stage*]
+set_max_delay -ignore_clock_latency 10000 -from [get_cells u_csr_port.req*] -to $request_sync
+set_false_path -hold -from [get_cells u_csr_port.req*] -to $request_sync
+set held_request [get_cells {u_csr_port.hold_write* u_csr_port.hold_addr* u_csr_port.hold_wdata*}]
+set_max_delay -ignore_clock_latency 10000 -from $held_request -to [get_cells u_csr_bank.access_*]
+set_false_path -hold -from $held_request -to [get_cells u_csr_bank.access_*]
+set response_sync [get_cells {u_csr_port.u_ack_sync.first_stage* u_csr_port.u_ready_sync.first_stage*}]
+set_max_delay -ignore_clock_latency 10000 -from [get_cells {u_csr_bank.ack* u_csr_bank.ready*}] -to $response_sync
+set_false_path -hold -from [get_cells {u_csr_bank.ack* u_csr_bank.ready*}] -to $response_sync
+set held_response [get_cells u_csr_bank.read_data*]
+set_max_delay -ignore_clock_latency 10000 -from $held_response -to [get_cells u_csr_port.csr_rdata*]
+set_false_path -hold -from $held_response -to [get_cells u_csr_port.csr_rdata*]

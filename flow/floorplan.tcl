@@ -22,6 +22,8 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core for the target utilization
+# The die, not the core, keeps the 2:1 outline, so the core is a little
+# wider than twice its height.
 # Taps are estimated from the core size: two end caps a row, taps
 # staggered by tap_distance, so one every two tap_distance in a row, and two
 # more end caps in each row that a macro cuts. A second pass settles it.
@@ -37,10 +39,11 @@ foreach inst [$block getInsts] {
 set taps_area 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
     set core_area [expr {($cell_area + $macro_area + $taps_area) / $target_utilization}]
-    set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+    set ring [expr {2 * $core_margin * ($aspect_ratio - 1)}]
+    set core_height [expr {(sqrt($ring * $ring + 4 * $aspect_ratio * $core_area) - $ring) / (2 * $aspect_ratio)}]
     set rows [expr {2 * round($core_height / $row_height / 2)}]
     set core_height [expr {$rows * $row_height}]
-    set sites [expr {round($core_area / $core_height / $site_width)}]
+    set sites [expr {round(($aspect_ratio * ($core_height + 2 * $core_margin) - 2 * $core_margin) / $site_width)}]
     set core_width [expr {$sites * $site_width}]
     set taps [expr {$rows * (2 + floor($core_width / $tap_distance / 2)) + 2 * $cut_rows}]
     set taps_area [expr {$taps * $tap_area}]
@@ -63,6 +66,52 @@ set_layers
 proc on_sites {length} {
     global site_width
     expr {round($length / $site_width) * $site_width}
+}
+
+# Move a macro so that its pins lie on the tracks of their layer
+# The macro pins are small M4 squares at the edge, which the router
+# reaches only along an M4 track. Band 0 moves up and band 1 down, away
+# from the centerline, so that the two never overlap. Across the pins the
+# macro moves by less than a track, so that the pins stand midway between
+# two M5 tracks. A via dropped on a pin would bring its M4 landing within
+# the wide-metal spacing of the macro's M4 obstruction.
+proc on_tracks {master orient x y direction} {
+    global dbu
+    set block [ord::get_db_block]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        break
+    }
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$orient in {MY R180}} {
+        set pin_x [expr {[$master getWidth] - $pin_x}]
+    }
+    if {$orient in {MX R180}} {
+        set pin_y [expr {[$master getHeight] - $pin_y}]
+    }
+    set layer [$box getTechLayer]
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    set bottom [expr {round($y * $dbu)}]
+    set best ""
+    foreach track $tracks {
+        set moved [expr {$track - $pin_y}]
+        if {($direction > 0 && $moved >= $bottom) || ($direction < 0 && $moved <= $bottom)} {
+            if {$best eq "" || abs($moved - $bottom) < abs($best - $bottom)} {
+                set best $moved
+            }
+        }
+    }
+    set above [[$layer getUpperLayer] getUpperLayer]
+    set columns [[$block findTrackGrid $above] getGridX]
+    set pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+    set left [expr {round($x * $dbu)}]
+    set shift [expr {([lindex $columns 0] + $pitch / 2 - $left - $pin_x) % $pitch}]
+    if {$shift > $pitch / 2} {
+        set shift [expr {$shift - $pitch}]
+    }
+    list [expr {($left + $shift) / double($dbu)}] [expr {$best / double($dbu)}]
 }
 
 # Find the macros of each band
@@ -98,9 +147,10 @@ set align_master [[ord::get_db] findMaster fakeregfile_32x46]
 set align_width [expr {[$align_master getWidth] / double($dbu)}]
 set align_height [expr {[$align_master getHeight] / double($dbu)}]
 set align_x [on_sites [expr {$core_x0 + $align_east_fraction * $core_width - $align_width}]]
-foreach band {0 1} orient {MY R180} y [list $centerline [expr {$centerline - $align_height}]] {
+foreach band {0 1} orient {MY R180} y [list $centerline [expr {$centerline - $align_height}]] direction {1 -1} {
     set inst [dict get $align_macros $band]
-    place_macro -macro_name [$inst getName] -location [list $align_x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [on_tracks $align_master $orient $align_x $y $direction] \
+        -orientation $orient -exact
     lappend placed_macros $inst
 }
 
@@ -113,9 +163,10 @@ set table_height [expr {[$table_master getHeight] / double($dbu)}]
 set column_pitch [on_sites [expr {$core_width / 3 / $kernels}]]
 for {set kernel 0} {$kernel < $kernels} {incr kernel} {
     set x [on_sites [expr {$core_x0 + $core_width / 3 + $kernel * $column_pitch}]]
-    foreach band {0 1} orient {MY R180} y [list $centerline [expr {$centerline - $table_height}]] {
+    foreach band {0 1} orient {MY R180} y [list $centerline [expr {$centerline - $table_height}]] direction {1 -1} {
         set inst [lindex [dict get $table_macros $band] $kernel]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        place_macro -macro_name [$inst getName] -location [on_tracks $table_master $orient $x $y $direction] \
+            -orientation $orient -exact
         lappend placed_macros $inst
     }
 }

@@ -16,15 +16,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $strap_m8 M9 $strap_m9] {
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 run the same way, so M6 joins the top grid at the M9 straps
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $via_cut_pitch_m6
+# Join M6 to the top grid through narrow M7 straps
+# A via stack from M6 to M9 would leave M7 landings as wide as the M9
+# strap, over the M7 width limit.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch_m6
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_cut_pitch_m8
 
 # Cross the M4 supply strips of every macro with M5 straps

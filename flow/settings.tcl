@@ -12,6 +12,7 @@ set vt_list {LVT RVT SLVT}
 set macro_cells {fakeregfile_128x64 fakeregfile_32x46}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set site asap7sc7p5t
+set corner_libraries {slow SS fast FF typical TT}
 set row_height 0.27
 set site_width 0.054
 
@@ -38,11 +39,12 @@ set pin_layer_vertical M5
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 2.04 pitch 4.32 offset 0.54}
 set strap_m6 {width 0.288 spacing 1.872 pitch 4.32 offset 1.08}
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.35}
 set strap_m8 {width 1.6 spacing 9.2 pitch 21.6 offset 2.7}
 set strap_m9 {width 1.6 spacing 9.2 pitch 21.6 offset 2.7}
 set macro_strap_m5 {width 0.12 spacing 0.6 pitch 1.44 offset 0.24}
 # Cut pitches that keep the stacked vias within the via spacing rules
-set via_cut_pitch_m6 0.078
+set via_cut_pitch_m6 {0.34 0.08}
 set via_cut_pitch_m8 0.114
 # The platform gives M8 and M9 no resistance, so the drop analysis stops
 set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
@@ -60,7 +62,54 @@ set scan_exclude_pattern {*reset_sync*}
 set place_density 0.62
 set setup_margin 20
 
+# Clock tree
+# Clock wires are estimated as M5, whose resistance is about 19 ohm/um,
+# not with the platform's signal-wide figure of 51 ohm/um.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 40
+set tree_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_muxes {dp_clk obs_clk reg_clk}
+# Insertion delay and skew at SS over the unscheduled registers, in ps
+# (reg_clk has no limit of its own), and clock pin slew at TT
+set clock_limits {dp_clk {350 80} obs_clk {350 80} reg_clk {10000 10000}}
+set clock_slew_limit 60
+
+# Skew schedule
+set schedule_file [file dirname [info script]]/schedule.csv
+set schedule_corner slow
+set schedule_tolerance 15
+set loop_registers {u_band*.u_envelope.env*}
+# Taps hang no nearer the root than the second level behind the clock mux.
+set tap_depth 2
+set tap_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The early branch is built in SLVT. A macro's two clock pins load its tap
+# with 50 fF, and an LVT stage then takes about 60 ps at SS.
+set early_root_buffer BUFx24_ASAP7_75t_SL
+set early_tap_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# Timing repair after the tree
+# Hold repair may use the kit's delay cells, which the dont-use list bars
+# with the other *xp* cells. They give about twice the hold delay of a
+# buffer for their area.
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 10
+# Hold in shift mode is repaired to a smaller margin, because its port
+# paths and crossings are many and their hold counts in test alone.
+set shift_hold_margin 2
+set hold_buffer_share 0.08
+
 # Routing
 # M1 is left to the cell pins, and M8 and M9 to the supply grid.
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Finish
+# Fill keeps the threshold of the cells beside it, so every threshold
+# has its fillers.
+set fill_cells {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -3,15 +3,31 @@
 source [file dirname [info script]]/settings.tcl
 set lib_dir $platform_dir/lib/NLDM
 
-# Read the slow corner
-foreach vt $vt_list {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
-    }
+# Read the slow corner, or the corners that a stage names
+# A stage that repairs hold sets corners to {slow fast} before it sources
+# this file. The macros have a typical view only, which serves every
+# corner.
+if {![info exists corners]} {
+    set corners slow
 }
-foreach macro $macro_cells {
-    read_liberty $lib_dir/$macro.lib
+set corner_option {}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set tag [dict get $corner_libraries $corner]
+    if {[llength $corners] > 1} {
+        set corner_option [list -corner $corner]
+    }
+    foreach vt $vt_list {
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty {*}$corner_option [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz] 0]
+        }
+    }
+    foreach macro $macro_cells {
+        read_liberty {*}$corner_option $lib_dir/$macro.lib
+    }
 }
 
 # Read the layout views for the first stage only
@@ -35,6 +51,78 @@ proc report_stage {stage} {
     report_tns -digits 1 >> $report
     report_wns -digits 1 >> $report
     puts [format "%s: WNS %.1f ps, TNS %.1f ps" $stage [worst_slack -max] [total_negative_slack -max]]
+    if {[llength $::corners] > 1} {
+        report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $report
+        report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+        puts [format "%s: hold WNS %.1f ps, TNS %.1f ps" $stage [worst_slack -min] [total_negative_slack -min]]
+    }
+}
+
+# Read the skew schedule as a list of {pin clock offset reason}
+# Pin names may hold wildcards, and each pin that they match gets a row.
+proc read_schedule {} {
+    global schedule_file
+    set rows {}
+    set file [open $schedule_file]
+    gets $file
+    while {[gets $file line] >= 0} {
+        if {[string trim $line] eq ""} continue
+        set fields [split $line ,]
+        lassign $fields pattern clock offset
+        set reason [join [lrange $fields 3 end] ,]
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            error "schedule: $pattern matches no pin"
+        }
+        foreach pin $pins {
+            lappend rows [list [get_full_name $pin] $clock $offset $reason]
+        }
+    }
+    close $file
+    return $rows
+}
+
+# Clock arrival at a pin, midway between early and late, at one corner
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# Register clock pins of a clock, without macros, clock gates and the
+# pins named in skip
+proc register_clock_pins {clock skip} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro] || [get_full_name $pin] in $skip} continue
+        set gate 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+                set gate 1
+            }
+        }
+        if {!$gate} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Mean clock arrival over a list of pins at one corner
+proc mean_arrival {pins clock corner} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [clock_arrival $pin $clock $corner]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    expr {$count ? $sum / $count : 0.0}
 }
 
 # Set the wire model and the routing layers

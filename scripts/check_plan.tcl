@@ -59,10 +59,13 @@ if {abs($utilization - $target_utilization) > 0.005} {
 
 # Outline
 puts "check_plan: outline"
-set ratio [expr {$core_width / $core_height}]
-puts [format "check_plan: core %.3f x %.3f um, %.3f to 1" $core_width $core_height $ratio]
+set die_box [$block getDieArea]
+set die_width [expr {[$die_box dx] / double($dbu)}]
+set die_height [expr {[$die_box dy] / double($dbu)}]
+set ratio [expr {$die_width / $die_height}]
+puts [format "check_plan: die %.3f x %.3f um, %.3f to 1" $die_width $die_height $ratio]
 if {abs($ratio - 2.0) > 0.02} {
-    fail [format "the core is %.3f to 1, not 2 to 1 east-west" $ratio]
+    fail [format "the die is %.3f to 1, not 2 to 1 east-west" $ratio]
 }
 
 # Macros by band and kind
@@ -92,7 +95,9 @@ foreach inst [$block getInsts] {
         if {[$box xMax] > [$core xMin] + $third} {
             fail "$name is not in the west third"
         }
-        if {[$box yMin] != $centerline && [$box yMax] != $centerline} {
+        # The floorplan moves each macro by less than an M4 track to put its pins on tracks
+        set gap [expr {min(abs([$box yMin] - $centerline), abs([$box yMax] - $centerline))}]
+        if {$gap > 0.1 * $dbu} {
             fail "$name does not meet the centerline"
         }
     } else {

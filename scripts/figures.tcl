@@ -69,12 +69,12 @@ if {$when eq "synthesis"} {
     figure utilization_pct $utilization %.2f INFO "no bar after the first synthesis"
 }
 
-# Outline and core, 2:1 and long east-west
+# Outline 2:1 and long east-west, core for information
 set suffix [expr {$when eq "synthesis" ? "_synthesis" : ""}]
 set outline_ratio [expr {$die_width / $die_height}]
 set core_ratio [expr {$core_width / $core_height}]
 figure outline_ratio$suffix $outline_ratio %.3f [verdict [expr {abs($outline_ratio - 2.0) <= 0.02}]] "2 +- 0.02"
-figure core_ratio$suffix $core_ratio %.3f [verdict [expr {abs($core_ratio - 2.0) <= 0.02}]] "2 +- 0.02"
+figure core_ratio$suffix $core_ratio %.3f INFO "the die holds the outline"
 
 # Threshold mix and size of the current layout
 if {$when ne "synthesis"} {

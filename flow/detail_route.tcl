@@ -1,0 +1,37 @@
+# Detailed routing and timing repair
+
+set corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+read_db $build_dir/global_route/$design.odb
+read_guides $build_dir/global_route/$design.guide
+set_layers
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $delay_cells]
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+
+# Route
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build_dir/detail_route/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# Repair on extracted wires
+repair_routed_timing -hold_margin $hold_margin -extract_args $extraction \
+    -route_args [list -output_drc $build_dir/detail_route/drc.rpt]
+
+# Check the wiring
+detailed_route -check_only -output_drc $build_dir/detail_route/drc.rpt
+set markers [regexp -all {violation type} [read [set file [open $build_dir/detail_route/drc.rpt]]]]
+close $file
+set faults [check_wiring]
+puts "detail_route: $markers router markers, $faults wiring faults"
+
+# Write before extraction, which drops the router's patches
+write_db $build_dir/detail_route/$design.odb
+write_def $build_dir/detail_route/$design.def
+
+extract_parasitics -for_timing {*}$extraction
+report_stage detail_route

@@ -1,0 +1,108 @@
+# Engineering change on the routed design
+
+set corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+read_db $build_dir/shift_hold/$design.odb
+set_layers
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $delay_cells]
+set block [ord::get_db_block]
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extraction
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+
+# Find each tap and the error of its pins at SS
+proc tap_errors {} {
+    global scheduled skip schedule_corner
+    set means {}
+    set errors {}
+    foreach row $scheduled {
+        lassign $row name clock offset
+        if {![dict exists $means $clock]} {
+            dict set means $clock [mean_arrival [register_clock_pins $clock $skip] $clock $schedule_corner]
+        }
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                set tap [$driver getInst]
+            }
+        }
+        set error [expr {[clock_arrival [get_pins $name] $clock $schedule_corner] - [dict get $means $clock] - $offset}]
+        dict lappend errors $tap [list $name $clock $error]
+    }
+    return $errors
+}
+set scheduled [read_schedule]
+set skip [lmap row $scheduled {lindex $row 0}]
+
+# Resize the taps that routing moved off their latency
+# A tap is resized on the extracted wires, where the timer already counts
+# the new cell against the old wire, and then routed again.
+set retune [expr {$schedule_tolerance / 3.0}]
+set resized 0
+global_route -start_incremental
+dict for {tap pins} [tap_errors] {
+    set errors [lmap entry $pins {lindex $entry 2}]
+    set error [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+    if {abs($error) <= $retune} continue
+    set clock [lindex $pins 0 1]
+    set pin_objects [lmap entry $pins {get_pins [lindex $entry 0]}]
+    set target [expr {[mean_arrival $pin_objects $clock $schedule_corner] - $error}]
+    set sizes [expr {[string match *_SL [[$tap getMaster] getName]] ? $early_tap_buffers : $tap_buffers}]
+    set best [list $error [[$tap getMaster] getName]]
+    unset_dont_touch [sta::db_to_sta_inst $tap]
+    foreach size $sizes {
+        $tap swapMaster [[ord::get_db] findMaster $size]
+        set trial [expr {[mean_arrival $pin_objects $clock $schedule_corner] - $target}]
+        if {abs($trial) < abs([lindex $best 0])} {
+            set best [list $trial $size]
+        }
+    }
+    set size [[$tap getMaster] getName]
+    $tap swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    set_dont_touch [sta::db_to_sta_inst $tap]
+    if {[lindex $best 1] eq $size} {
+        puts [format "eco: %s off by %+.1f ps, and no size comes nearer" [$tap getName] $error]
+        continue
+    }
+    puts [format "eco: %s off by %+.1f ps, resized to %s for %+.1f ps" [$tap getName] $error [lindex $best 1] [lindex $best 0]]
+    incr resized
+}
+detailed_placement
+global_route -end_incremental
+if {$resized} {
+    detailed_route
+    extract_parasitics -for_timing {*}$extraction
+}
+puts "eco: $resized taps resized"
+
+# Repair the last violations
+repair_routed_timing -hold_margin $hold_margin -extract_args $extraction \
+    -route_args [list -output_drc $build_dir/eco/drc.rpt]
+
+# Mend the markers that the router left
+detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
+set markers [regexp -all {violation type} [read [set file [open $build_dir/eco/drc.rpt]]]]
+close $file
+if {$markers} {
+    set markers [finish_route]
+}
+puts "eco: $markers router markers, [check_wiring] wiring faults"
+
+# Write before extraction, which drops the router's patches
+write_db $build_dir/eco/$design.odb
+write_def $build_dir/eco/$design.def
+
+extract_parasitics -for_timing {*}$extraction
+dict for {tap pins} [tap_errors] {
+    foreach entry $pins {
+        lassign $entry name clock error
+        if {abs($error) > $schedule_tolerance} {
+            puts [format "eco: %s off by %+.1f ps" $name $error]
+        }
+    }
+}
+report_stage eco

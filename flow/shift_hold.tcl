@@ -1,0 +1,37 @@
+# Hold repair in shift mode
+
+set corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+read_db $build_dir/detail_route/$design.odb
+set_layers
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $delay_cells]
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extraction
+
+# Read the shift constraints alone
+# The functional constraints keep the scan inputs constant and bound the
+# crossings of the register port without hold, so the scan inputs, the
+# crossings and the register port's pins get their hold checks on
+# scan_clk only here.
+set ::clock_tree_built 1
+read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
+puts [format "shift_hold: hold WNS %.1f ps before repair" [worst_slack -min]]
+
+# Repair hold at both corners
+repair_routed_timing -hold_margin $shift_hold_margin -extract_args $extraction \
+    -route_args [list -output_drc $build_dir/shift_hold/drc.rpt]
+
+# Check the wiring
+detailed_route -check_only -output_drc $build_dir/shift_hold/drc.rpt
+set markers [regexp -all {violation type} [read [set file [open $build_dir/shift_hold/drc.rpt]]]]
+close $file
+puts "shift_hold: $markers router markers, [check_wiring] wiring faults"
+
+# Write before extraction, which drops the router's patches
+write_db $build_dir/shift_hold/$design.odb
+write_def $build_dir/shift_hold/$design.def
+
+extract_parasitics -for_timing {*}$extraction
+report_stage shift_hold

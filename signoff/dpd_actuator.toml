@@ -70,3 +70,9 @@ scheme = "reset"
 from = ["dp_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each released through its own reset_sync"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit words, so the two low bits select nothing"

@@ -25,7 +25,7 @@ ROUTE_STAGES := cts schedule global_route detail_route shift_hold eco final
 SCHEDULE := flow/schedule.csv
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture \
-        check-plan check-layout early equiv ci ci-bench ci-flow ci-early ci-equiv model versions clean FORCE \
+        check-plan check-layout early equiv ci ci-model ci-bench ci-flow ci-early ci-equiv model versions clean FORCE \
         cts schedule global_route detail_route shift_hold eco final route views reports schedule-report clock-report \
         hold-report derive-schedule route-picture signoff-route
 
@@ -149,15 +149,20 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIVALENCE) $(EQUIV_NETLIST)
 
 # Continuous integration
-ci: ci-bench ci-flow ci-early ci-equiv
+ci: ci-model ci-bench ci-flow ci-early ci-equiv
 
+# Reference model against its stated facts
+ci-model:
+	python3 model/test_dpd_model.py
+
+# Bench, mutants and coverage under the sign-off command
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench -j 8
 
 ci-flow: check-layout check-plan
 
 ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff_early
 
 ci-equiv: ci-flow
 	$(EQUIVALENCE) $(BUILD)/scan_stitch/$(DESIGN).v
@@ -244,3 +249,15 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL,$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
+
+# Whole sign-off
+# Rebuilds every stage whose inputs changed, then runs the sign-off command
+# and the project's own scripts, and fails if either fails.
+.PHONY: signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+signoff: final views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 || status=1; \
+	$(MAKE) --no-print-directory reports || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

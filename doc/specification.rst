@@ -407,31 +407,33 @@ hold-buffer area at FF is reported beside it.
 Sizes and margins
 -----------------
 
-These are planned figures. Those marked as resting on the macros' typical-only
+These are planned figures unless a run is named. Those marked as resting on the macros' typical-only
 Liberty are estimates even after they are measured.
 
 Core area and outline
 ~~~~~~~~~~~~~~~~~~~~~
 
 Utilization counts the standard cells, tap cells and macros over the core area.
-The standard-cell figure is planned until the first synthesis gives the real
-one.
+The cell area below is that of the first full-size synthesis (run 01), by the
+kit's LEF sizes.
 
 ===========================  ===========================  ==========
 Item                         Arithmetic                   Area (um2)
 ===========================  ===========================  ==========
 table macros                 6 x 8.36 x 33.6              1,685.4
 alignment macros             2 x 6.08 x 16.8              204.3
-standard cells and taps      planned, before synthesis    6,000
-total                                                     7,889.7
-core at 52%                  7,889.7 / 0.52               15,172.5
+standard cells               first synthesis              4,788.6
+tap cells                    placed                       86.8
+total                                                     6,765.1
+core at 52%                  6,765.1 / 0.52               13,009.8
 ===========================  ===========================  ==========
 
-A 2:1 core of 15,172.5 um2 has a height of sqrt(15,172.5 / 2) = 87.1 um and a
-width of 174.2 um. The core is then rounded to whole rows (0.27 um) and sites
-(0.054 um), which moves utilization by less than 0.3 points. When the first
-synthesis is in, the standard-cell row of the table takes its real area and
-the outline is computed again before RTL freeze.
+The outline is the die, which is the core plus a margin of 2.16 um on every
+side, and the die is 2:1. With a core height ``h`` the core width is then
+``2 h + 2.16``, and ``h (2 h + 2.16) = 13,009.8 um2`` gives ``h = 80.1 um``.
+Rounded to whole row pairs (0.27 um rows) and sites (0.054 um), the core is
+163.08 x 79.38 um (12,945.3 um2, 52.26% utilized) and the die is
+167.40 x 83.70 um (14,011.4 um2), exactly 2:1. This outline is frozen.
 
 Read cycle budget
 ~~~~~~~~~~~~~~~~~

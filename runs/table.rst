@@ -17,5 +17,5 @@ Run    Stage reached          WNS (ps)   TNS (ps)   Hold      Overflow    DRC   
 03     detailed route failed  --         --         --        0           1003      --     --           ``03_macro_pin_access.rst``
 04     detailed route         --         --         --        0           --        --     --           ``04_extraction_and_offsets.rst``
 05     final, sign-off        +32.7      0          -131.6    0           688       --     --           ``05_shift_mode_hold.rst``
-06     final, sign-off        S06        0          +10.2     1           0         44410  5858 (std)   ``06_outline_grid_shift.rst``
+06     final, sign-off        +34.2      0          +10.7     1           0         44410  5858 (std)   ``06_outline_grid_shift.rst``
 =====  =====================  =========  =========  ========  ==========  ========  =====  ===========  ===============================

@@ -69,7 +69,6 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_max_skew 40
-set tree_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_muxes {dp_clk obs_clk reg_clk}
 # Insertion delay and skew at SS over the unscheduled registers, in ps
 # (reg_clk has no limit of its own), and clock pin slew at TT

@@ -62,7 +62,6 @@ Sign-off report
 
 The verdict lines of the whole run on this layout::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
@@ -101,5 +100,5 @@ The verdict lines of the whole run on this layout::
            error run: runs/signoff.csv has no row for dpd_actuator: run once with --record, and commit it
    SIGNOFF FAIL dpd_actuator (not signed off): 26 passed; failed: ir, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``lock`` was not compared in this run because it ran in a copy of the
+The lock line is left out: lock was not compared in this run, because it ran in a copy of the
 project without the locked folder beside it. The same checks under CI pass it.

@@ -120,8 +120,9 @@ from run 06.
        reported to take 80,000 cells to GDS in about three minutes, and
        sign-off about 20 minutes at 90,000 cells. Ideas are judged on runs
        that stop at placement or global routing.
-     - The run table in ``runs/``. Run 06 took about 13 minutes from synthesis
-       to GDS on six threads, and the whole sign-off about 17 minutes.
+     - The run table in ``runs/``. Run 06 took about 10 minutes from
+       synthesis to GDS on six threads, and the whole sign-off about 22
+       minutes.
      - confirmed
    * - R9
      - A ``dp_clk`` reset alone returned the data path to bank 0, which had

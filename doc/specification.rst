@@ -479,6 +479,15 @@ more than ``D_FF`` plus the hold uncertainty. These figures rest on the macros'
 typical-only Liberty, so they are estimates, and the schedule file takes its
 values from placed timing.
 
+The schedule as built uses 90 ps, not 110 ps. The early branch that drives
+the macro clock pins reaches only about 90 ps ahead of the register mean once
+the wires are extracted, and on that branch the offset at FF came out at 0.35
+to 0.46 of its SS value (31 to 41 ps in run 06) rather than half. Each macro's
+hold floor was measured from placed timing instead of the worst-case flop
+above, at most 62 ps at SS, and 90 ps clears it. Sign-off hold at FF passes in
+both modes (run 06), and 22 macro inputs still carry hold cells, added by the
+flow's 10 ps hold margin rather than by a violation.
+
 Envelope loop budget
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -24,9 +24,12 @@ Causes and fixes
   ordinary paths on scan_clk between three trees that are balanced only for
   their own clocks. The shift constraints now bound the four crossings as the
   functional ones do, without hold. An earlier attempt delayed the obs_clk and
-  reg_clk trees to the dp_clk tree as scan_clk sees them. It closed hold but
-  put the obs_clk registers at 556 ps, far over the 350 ps insertion limit,
-  and was dropped.
+  reg_clk trees to the dp_clk tree as scan_clk sees them. It closed hold, but
+  the tree stage's placement estimate put the obs_clk registers' mean at
+  556 ps, and an extracted clock report of that layout measured 329 ps of
+  insertion, close to the 350 ps limit. The two measures were not reconciled.
+  The balancing was dropped, since the crossing bounds close shift hold
+  without delaying the functional trees.
 - The M6 straps joined the M9 straps through via stacks whose M7 landings were
   as wide as the 1.6 um M9 strap, over the 640 nm M7 width limit, and the V6
   cuts stood too close. M6 now joins M8 through M7 straps of 0.544 um at a

@@ -85,3 +85,9 @@ max = 22
 [[goal]]
 figure = "bench_error_db"
 max = -50.0
+
+# Outline fixed at RTL freeze: die 167.40 x 83.70 um, 2:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14011.0
+max = 14011.5

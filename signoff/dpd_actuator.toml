@@ -2,10 +2,14 @@
 include = "signoff/dpd_actuator.limits.toml"
 design = "design.json"
 
+# Build folder, set to another with -D build=PATH for a trial layout
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/dpd_actuator.v"
-def = "build/final/dpd_actuator.def"
-gds = "build/final/dpd_actuator.gds"
+synth = "$build/synth/dpd_actuator.v"
+def = "$build/final/dpd_actuator.def"
+gds = "$build/final/dpd_actuator.gds"
 
 # Modes
 [[mode]]

@@ -27,6 +27,7 @@ W_AFTER = 33
 REG_CYCLE = 13
 NO_DEADLINE = 0xFFFFF
 CANDIDATES = 16
+SPREAD_LIMIT = 48
 
 OP_WRITE = 1
 OP_READ = 2
@@ -160,6 +161,7 @@ class Op:
         self.high = None
         self.paired = False
         self.window = None
+        self.spread = False
 
 
 class Case:
@@ -179,6 +181,7 @@ class Case:
         self.test_samples = 0
         self.saturation_sites = ()
         self.windows = []
+        self.spreads = []
         self.marks = set()
         self.resets = []
 
@@ -234,6 +237,12 @@ class Case:
     def write(self, start, addr, data, label=""):
         op = Op(OP_WRITE, start, addr, data, label=label)
         self.ops.append(op)
+        return op
+
+    def spread_write(self, start, addr, data, label=""):
+        # An ALIGN write in traffic, whose change-over spreads over the delayed taps
+        op = self.write(start, addr, data, label)
+        op.spread = True
         return op
 
     def read(self, start, addr, expect=None, mask=0xFFFFFFFF, label=""):
@@ -446,6 +455,7 @@ class Build:
         self.reference = reference
         self.reads = reads
         self.alternate = {}
+        self.mixed = {}
         self.counted = [timeline.output_rule(cycle + LATENCY) is None for cycle in range(timeline.length)]
 
         for slot, (number, kind, low, high) in enumerate(self.effect_list):
@@ -474,45 +484,57 @@ class Build:
             if not model.rereads:
                 fail(case, f"access {number} at {cycle} does not read the mark again")
 
+    def moved(self, slot, cycle, snapshots):
+        """Aligned outputs from the first position of one operation on, with
+        that operation moved to `cycle`."""
+        case = self.case
+        timeline = self.timeline
+        number, kind, _, high = self.effect_list[slot]
+        start = self.positions[slot]
+        check = min(timeline.length, high + 40)
+
+        # Keep the order of later accesses that touch the same state
+        positions = list(self.positions)
+        positions[slot] = cycle
+        touched = set(self.touches[slot])
+        for later in range(slot + 1, len(positions)):
+            if positions[later] < cycle and touched & self.touches[later]:
+                positions[later] = cycle
+                if self.effect_list[later][1] == "write":
+                    touched |= self.touches[later]
+        reads = {}
+        model = snapshots[start].snapshot()
+        outputs, _, taken = dm.simulate(model, timeline, self.events(positions), begin=start,
+                                        end=check, snapshots={check}, reads=reads)
+        if check < timeline.length and taken[check].state() != snapshots[check].state():
+            more, _, _ = dm.simulate(taken[check], timeline, self.events(positions), begin=check,
+                                     reads=reads)
+            outputs += more
+        for read, value in reads.items():
+            if read != number and value != self.reads[read]:
+                fail(case, f"read {read} changes to {value:#x} when access {number} "
+                           f"moves to {cycle}")
+        if kind == "read" and reads[number] != self.reads[number]:
+            fail(case, f"read {number} ({case.ops[number].label}) gives {reads[number]:#x} "
+                       f"at {cycle} and {self.reads[number]:#x} at {start}")
+        return outputs
+
     def place(self, slot, snapshots):
         """Moves one operation over its window and checks that the outputs
         either do not change or change over at exactly one sample."""
         case = self.case
-        timeline = self.timeline
         number, kind, low, high = self.effect_list[slot]
+        if case.ops[number].spread:
+            self.place_spread(slot, snapshots)
+            return
         start = self.positions[slot]
         count = CANDIDATES if kind == "write" else 8
         candidates = sorted({start, start + 1, high - 1, high} |
                             set(range(start, high + 1, max(1, (high - start) // count))))
         candidates = [cycle for cycle in candidates if start <= cycle <= high]
-        check = min(timeline.length, high + 40)
 
         def moved(cycle):
-            # Keep the order of later accesses that touch the same state
-            positions = list(self.positions)
-            positions[slot] = cycle
-            touched = set(self.touches[slot])
-            for later in range(slot + 1, len(positions)):
-                if positions[later] < cycle and touched & self.touches[later]:
-                    positions[later] = cycle
-                    if self.effect_list[later][1] == "write":
-                        touched |= self.touches[later]
-            reads = {}
-            model = snapshots[start].snapshot()
-            outputs, _, taken = dm.simulate(model, timeline, self.events(positions), begin=start,
-                                            end=check, snapshots={check}, reads=reads)
-            if check < timeline.length and taken[check].state() != snapshots[check].state():
-                more, _, _ = dm.simulate(taken[check], timeline, self.events(positions), begin=check,
-                                         reads=reads)
-                outputs += more
-            for read, value in reads.items():
-                if read != number and value != self.reads[read]:
-                    fail(case, f"read {read} changes to {value:#x} when access {number} "
-                               f"moves to {cycle}")
-            if kind == "read" and reads[number] != self.reads[number]:
-                fail(case, f"read {number} ({case.ops[number].label}) gives {reads[number]:#x} "
-                           f"at {cycle} and {self.reads[number]:#x} at {start}")
-            return outputs
+            return self.moved(slot, cycle, snapshots)
 
         counted = self.counted
         late = moved(high)
@@ -552,6 +574,63 @@ class Build:
                         if (band, edge) in self.alternate:
                             fail(case, f"windows of band {band} overlap at edge {edge}")
                         self.alternate[(band, edge)] = values[band]
+
+    def place_spread(self, slot, snapshots):
+        """Moves an ALIGN write in traffic over every sample of its window. The
+        delayed taps hold words read with the old setting for a few samples
+        after the change-over, so each position gives a stream of its own, and
+        the testbench accepts any one of them."""
+        case = self.case
+        number, _, _, high = self.effect_list[slot]
+        label = case.ops[number].label
+        start = self.positions[slot]
+        late = self.moved(slot, high, snapshots)
+
+        def value(stream, cycle):
+            offset = cycle - start
+            return stream[offset] if offset < len(stream) else self.aligned[cycle]
+
+        # Find how far each position's stream departs from the new one
+        streams = []
+        length = 1
+        mixed = 0
+        for cycle in range(start, high + 1):
+            outputs = late if cycle == high else self.moved(slot, cycle, snapshots)
+            last = cycle
+            for aligned_cycle in range(start, start + len(outputs)):
+                values = value(outputs, aligned_cycle)
+                if not self.counted[aligned_cycle]:
+                    fail(case, f"access {number} ({label}) spreads into a reset at {aligned_cycle}")
+                if aligned_cycle < cycle:
+                    if values != value(late, aligned_cycle):
+                        fail(case, f"access {number} ({label}) at {cycle} changes sample "
+                                   f"{aligned_cycle} before it acts")
+                elif values != self.aligned[aligned_cycle]:
+                    last = aligned_cycle
+                    if aligned_cycle < high and values != value(late, aligned_cycle):
+                        mixed += 1
+            length = max(length, last - cycle + 1)
+            streams.append(outputs)
+        if not mixed:
+            fail(case, f"access {number} ({label}) gives no sample that is neither the old nor "
+                       f"the new stream")
+        if length > SPREAD_LIMIT:
+            fail(case, f"access {number} ({label}) spreads over {length} samples")
+
+        # Keep each position's stream from its change-over on
+        spread = []
+        for cycle, outputs in zip(range(start, high + 1), streams):
+            spread.append([value(outputs, aligned_cycle)
+                           for aligned_cycle in range(cycle, cycle + length)])
+        case.spreads.append((start + LATENCY, length, spread))
+        self.mixed[number] = mixed
+        for band in range(2):
+            case.windows.append((band, start + LATENCY, high + LATENCY, number))
+            for cycle in range(start, high + 1):
+                edge = cycle + LATENCY
+                if (band, edge) in self.alternate:
+                    fail(case, f"windows of band {band} overlap at edge {edge}")
+                self.alternate[(band, edge)] = value(late, cycle)[band]
 
 
 # Output files
@@ -638,6 +717,14 @@ def write_case(build):
     for band, first, last, _ in case.windows:
         for edge in range(first, min(last + 1, timeline.length)):
             windows[band][edge] = True
+    spreads = [False] * timeline.length
+    for first, length, streams in case.spreads:
+        for edge in range(first, first + len(streams) + length - 1):
+            if edge >= timeline.length or spreads[edge]:
+                fail(case, f"a spread change-over overlaps another or the end at edge {edge}")
+            if edge >= first + len(streams) and (windows[0][edge] or windows[1][edge]):
+                fail(case, f"a spread change-over overlaps a window at edge {edge}")
+            spreads[edge] = True
     entries = []
     alternate = [[], []]
     for edge, (values, rule) in enumerate(dm.output_stream(timeline, build.aligned)):
@@ -647,8 +734,10 @@ def write_case(build):
             if windows[band][edge]:
                 flag |= 2
                 alternate[band].append(hex_value(build.alternate[(band, edge)], 8))
+            if spreads[edge]:
+                flag |= 4
             flags.append(flag)
-        tag = None if (flags[0] | flags[1]) & 2 else 0
+        tag = None if (flags[0] | flags[1]) & 6 else 0
         entries.append((flags[1], flags[0], values[1], values[0], tag))
     expected = []
     for (flag1, flag0, value1, value0, _), repeat in run_length(entries):
@@ -658,6 +747,17 @@ def write_case(build):
                 "{repeat, flags1, flags0, out_band1, out_band0} per line", expected)
     write_lines(os.path.join(folder, "alt.hex"), f"{case.name} outputs before each change-over, "
                 "one per flagged edge, band 0 first", alternate[0] + alternate[1])
+
+    # Every stream that an ALIGN change in traffic may give, one per change-over edge
+    spread = []
+    for first, length, streams in case.spreads:
+        spread.append(hex_value(first, 8) + hex_value(len(streams), 4) + hex_value(length, 4))
+        for stream in streams:
+            for value0, value1 in stream:
+                spread.append(hex_value(value1, 8) + hex_value(value0, 8))
+    write_lines(os.path.join(folder, "spread.hex"), f"{case.name} spread change-overs, a line "
+                "{first edge, edges, length} and then {out_band1, out_band0} for each sample "
+                "from each edge on", spread)
 
     # Register operations
     write_lines(os.path.join(folder, "pre.hex"), f"{case.name} accesses before the timeline, "
@@ -914,7 +1014,8 @@ def case_swap():
 
 
 def case_align():
-    case = Case("align", 505, "ALIGN 0, 1, 30 and 31 per band, and a swap on one strobe")
+    case = Case("align", 505, "ALIGN 0, 1, 30 and 31 per band, a swap on one strobe, and ALIGN changed "
+                "in traffic")
     case.pre_write(ADDR_STATUS, STATUS_RESET_SEEN)
     case.pre_write(band_reg(1, REG_ALIGN), 31)
     case.pre_write(band_reg(0, REG_CTRL), 0x70)
@@ -941,6 +1042,17 @@ def case_align():
             case.silence(end - case.now)
         else:
             case.silence(60)
+
+    # Set the taps and band 1 in silence, then change ALIGN in traffic with the kernels counting
+    start = case.now + 220
+    case.write(start, band_reg(0, REG_TAU), 2, "tau 3")
+    case.write(start + W_ACCESS, band_reg(1, REG_TAU), 1, "tau 2")
+    case.write(start + 2 * W_ACCESS, band_reg(1, REG_ALIGN), 0, "align 0")
+    first = start + 3 * W_ACCESS + W_AFTER + 40
+    case.silence(first - case.now)
+    traffic(case, 700, peak, peak)
+    case.spread_write(first + 80, band_reg(0, REG_ALIGN), 0, "align 31 to 0 in traffic")
+    case.spread_write(first + 400, band_reg(1, REG_ALIGN), 17, "align 0 to 17 in traffic")
     case.pre_tables("A", entries)
     if top_entry(case.samples0, case.samples1) + 1 >= len(entries):
         fail(case, "signal reaches entries that are not loaded")
@@ -1238,6 +1350,9 @@ def generate(builder):
         lines.append(f"{case.name}: error {check_workload(build):.2f} dB")
     windows = ", ".join(f"band {band} {first}-{last}" for band, first, last, _ in case.windows)
     lines.append(f"{case.name}: change-over windows: {windows or 'none'}")
+    for (first, length, streams), mixed in zip(case.spreads, build.mixed.values()):
+        lines.append(f"{case.name}: spread change-over at edges {first}-{first + len(streams) - 1}, "
+                     f"{length} samples each, {mixed} samples neither old nor new")
     size = write_case(build)
     lines.append(f"{case.name}: {size} bytes written")
     return size, lines

@@ -4,7 +4,8 @@
 import sys
 
 import dpd_model as dm
-from dpd_model import ADDR_ID, ADDR_STATUS, ADDR_SWAP, REG_ALIGN, REG_CTRL, REG_DECAY, band_reg, table_addr
+from dpd_model import (ADDR_ID, ADDR_STATUS, ADDR_SWAP, REG_ALIGN, REG_CTRL, REG_DECAY, REG_TAU, band_reg,
+                       table_addr)
 
 
 def run(model, samples0, samples1=None, frames=(), start=0):
@@ -26,11 +27,11 @@ def settled(**writes):
     return model
 
 
-def load_unity(model, band):
-    # Kernel 0 at a gain of exactly 1.0 on every entry of the shadow bank
+def load_unity(model, band, kernel=0):
+    # A gain of exactly 1.0 on every entry of the shadow bank
     for entry in range(64):
-        model.write(table_addr(band, 0, entry, 0), 16384)
-        model.write(table_addr(band, 0, entry, 1), 0)
+        model.write(table_addr(band, kernel, entry, 0), 16384)
+        model.write(table_addr(band, kernel, entry, 1), 0)
 
 
 def test_magnitude_points():
@@ -80,6 +81,28 @@ def test_align_counts_writes_after_reset():
     outputs = [values[0] for values in run(model, samples)]
     assert outputs[:31] == [0] * 31
     assert outputs[31:] == samples[:9]
+
+
+def test_align_change_keeps_old_taps():
+    # Kernel 1 alone at unity gain returns the delayed tap, and 16 n rounds to n exactly
+    model = settled(writes=[(band_reg(0, REG_CTRL), 0x20), (band_reg(0, REG_ALIGN), 5),
+                            (band_reg(0, REG_TAU), 1)])
+    load_unity(model, 0, kernel=1)
+    model.write(ADDR_SWAP, 1)
+    samples = [dm.pack(16 * (n + 1), -16 * (n + 1)) for n in range(120)]
+    outputs = run(model, samples[:40], frames={0})
+    model.write(band_reg(0, REG_ALIGN), 2)
+    outputs += run(model, samples[40:80], start=40)
+    model.write(band_reg(0, REG_ALIGN), 9)
+    outputs += run(model, samples[80:], start=80)
+    taps = [values[0] for values in outputs]
+
+    # Lowering skips samples, but the taps keep the words read with ALIGN 5 for tau samples
+    assert taps[10:42] == samples[3:35]
+    assert taps[42:82] == samples[38:78]
+
+    # Raising repeats samples, again after tau samples
+    assert taps[82:] == samples[71:109]
 
 
 def test_swap_on_mark_and_collisions():

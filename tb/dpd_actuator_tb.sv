@@ -7,6 +7,8 @@ module dpd_actuator_tb;
   localparam int STIM_LINES = 16384;
   localparam int EXP_LINES = 16384;
   localparam int ALT_LINES = 8192;
+  localparam int SPREAD_LINES = 16384;
+  localparam int SPREAD_EDGES = 512;
   localparam int OP_LINES = 1024;
   localparam int REF_LINES = 4096;
   localparam int TONE_LINES = 4096;
@@ -86,6 +88,7 @@ module dpd_actuator_tb;
   logic [79:0] stim_mem [0:STIM_LINES-1];
   logic [83:0] exp_mem [0:EXP_LINES-1];
   logic [31:0] alt_mem [0:ALT_LINES-1];
+  logic [63:0] spread_mem [0:SPREAD_LINES-1];
   logic [51:0] pre_mem [0:OP_LINES-1];
   logic [123:0] ops_mem [0:OP_LINES-1];
   logic [47:0] ref_mem [0:REF_LINES-1];
@@ -347,6 +350,82 @@ module dpd_actuator_tb;
   // Data path timeline
   bit changed [2] = '{1'b0, 1'b0};
 
+  // Spread change-over: each edge of the window may be the change-over, each with its own stream
+  bit spread_open = 1'b0;
+  int spread_next = 0;
+  int spread_base = 0;
+  int spread_first = 0;
+  int spread_edges = 0;
+  int spread_length = 0;
+  int spread_left = 0;
+  bit spread_fits [SPREAD_EDGES];
+
+  task automatic open_spread(input int cycle);
+    logic [63:0] header;
+    header = spread_mem[spread_next];
+    spread_open = 1'b1;
+    spread_first = int'(header[63:32]);
+    spread_edges = int'(header[31:16]);
+    spread_length = int'(header[15:0]);
+    spread_base = spread_next + 1;
+    spread_next = spread_base + spread_edges * spread_length;
+    if ($isunknown(header) || spread_first != cycle || spread_edges > SPREAD_EDGES ||
+        spread_next > SPREAD_LINES) begin
+      report($sformatf("edge %0d opens a spread change-over that spread.hex does not describe", cycle));
+      spread_first = cycle;
+      spread_edges = 0;
+      spread_length = 1;
+      spread_left = 0;
+      return;
+    end
+    for (int index = 0; index < spread_edges; index++)
+      spread_fits[index] = 1'b1;
+    spread_left = spread_edges;
+  endtask
+
+  // Drop every change-over edge whose stream this output contradicts
+  function automatic bit check_spread(input int band, input int cycle, input logic [31:0] got,
+                                      input logic [31:0] old, input logic [31:0] want);
+    for (int index = 0; index < spread_edges; index++) begin
+      int change;
+      logic [63:0] line;
+      logic [31:0] expected;
+      if (!spread_fits[index])
+        continue;
+      change = spread_first + index;
+      if (cycle < change) begin
+        expected = old;
+      end else if (cycle < change + spread_length) begin
+        line = spread_mem[spread_base + index * spread_length + cycle - change];
+        expected = band != 0 ? line[63:32] : line[31:0];
+      end else begin
+        expected = want;
+      end
+      if (got !== expected) begin
+        spread_fits[index] = 1'b0;
+        spread_left--;
+        if (spread_left == 0)
+          report($sformatf("band %0d edge %0d: output %h, expected %h for change-over edge %0d, the last",
+                           band, cycle, got, expected, change));
+      end
+    end
+    return spread_left > 0;
+  endfunction
+
+  task automatic close_spread();
+    int found;
+    found = -1;
+    for (int index = spread_edges - 1; index >= 0; index--)
+      if (spread_fits[index])
+        found = spread_first + index;
+    if (found >= 0) begin
+      change_overs++;
+      $display("[bench] spread change-over at edge %0d, %0d of %0d edges fit", found, spread_left,
+               spread_edges);
+    end
+    spread_open = 1'b0;
+  endtask
+
   task automatic check_band(input int band, input int cycle, input logic [3:0] flags, input logic [31:0] got,
                             input logic [31:0] want);
     bit good;
@@ -360,7 +439,13 @@ module dpd_actuator_tb;
     if (flags[0])
       return;
     compared++;
-    if (!flags[1]) begin
+    if (flags[2]) begin
+      if (!spread_open)
+        open_spread(cycle);
+      good = check_spread(band, cycle, got, old, want);
+      if (band == 1 && cycle >= spread_first + spread_edges + spread_length - 2)
+        close_spread();
+    end else if (!flags[1]) begin
       changed[band] = 1'b0;
       good = (got === want);
     end else if (!changed[band]) begin
@@ -373,7 +458,7 @@ module dpd_actuator_tb;
     end else begin
       good = (got === want);
     end
-    if (!good)
+    if (!good && !flags[2])
       report($sformatf("band %0d edge %0d: output %h, expected %h%s", band, cycle, got, want,
                        flags[1] ? $sformatf(" or before the change-over %h", old) : ""));
 
@@ -576,6 +661,7 @@ module dpd_actuator_tb;
     $readmemh({folder, "stim.hex"}, stim_mem);
     $readmemh({folder, "exp.hex"}, exp_mem);
     $readmemh({folder, "alt.hex"}, alt_mem);
+    $readmemh({folder, "spread.hex"}, spread_mem);
     $readmemh({folder, "pre.hex"}, pre_mem);
     $readmemh({folder, "ops.hex"}, ops_mem);
     $readmemh({folder, "ref.hex"}, ref_mem);

@@ -27,7 +27,7 @@ SCHEDULE := flow/schedule.csv
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture \
         check-plan check-layout early equiv ci ci-model ci-bench ci-flow ci-early ci-equiv model versions clean FORCE \
         cts schedule global_route detail_route shift_hold eco final route views reports schedule-report clock-report \
-        hold-report derive-schedule route-picture signoff-route
+        hold-report report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture
 
 all: place picture
 
@@ -78,21 +78,45 @@ export SYNTH_NETLIST := $(abspath $(BUILD)/synth/$(DESIGN).v)
 place: detail_place
 route: final
 
-# Hand-off views, one session a corner
-VIEW_CORNERS := slow fast typical
-views: $(BUILD)/views/$(DESIGN).lef
-$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha
-	@echo "layout: views"
-	@for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(PLACE_ROUTE) -log $(BUILD)/views/log_$$corner.txt flow/views.tcl > /dev/null 2>&1 \
-	        || { tail -30 $(BUILD)/views/log_$$corner.txt; exit 1; }; \
-	    grep -h "^views:" $(BUILD)/views/log_$$corner.txt || true; \
-	done
-	@for mode in $(MODES); do \
-	    VIEW_MODE=$$mode $(PLACE_ROUTE) -log $(BUILD)/views/log_$$mode.txt flow/views.tcl > /dev/null 2>&1 \
-	        || { tail -30 $(BUILD)/views/log_$$mode.txt; exit 1; }; \
-	    grep -h "^views:" $(BUILD)/views/log_$$mode.txt || true; \
-	done
+# Hand-off views
+# One session writes the abstract, the netlist and the parasitics, and one
+# session a mode and corner writes each timing model, because with several
+# corners loaded the fast model takes the slow clock-to-output.
+.PHONY: handoff check-views
+VIEW_DIR := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := ss tt ff
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+views: $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_MODELS)
+
+$(VIEW_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(DESIGN).gds $@
+
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/inputs.sha
+	@echo "layout: views, abstract, netlist and parasitics"
+	@VIEW_CORNER=ss $(PLACE_ROUTE) -log $(VIEW_DIR)/log_layout.txt flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(VIEW_DIR)/log_layout.txt; exit 1; }
+	@grep -h "^views:" $(VIEW_DIR)/log_layout.txt || true
+
+define view_model
+$(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_DIR)/$(DESIGN).lef
+	@echo "layout: views, $(1) mode at $(2)"
+	@VIEW_MODE=$(1) VIEW_CORNER=$(2) $(PLACE_ROUTE) -log $(VIEW_DIR)/log_$(1)_$(2).txt flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(VIEW_DIR)/log_$(1)_$(2).txt; exit 1; }
+	@grep -h "^views:" $(VIEW_DIR)/log_$(1)_$(2).txt || true
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# Copy the abstract and the timing models to views/, where they are committed
+handoff: views
+	@mkdir -p views
+	cp $(VIEW_DIR)/$(DESIGN).lef $(VIEW_MODELS) views/
+
+# Read the views back as the chip sees them
+check-views:
+	@$(RUN_CHECK) check-views $(VIEW_DIR)/reports/check_views.log "VIEWS PASS" $(CHECK_TIMEOUT) \
+	    python3 scripts/read_views.py $(VIEW_DIR) --tables
 
 # Skew schedule from the placed timing, to compare with the committed one
 derive-schedule: $(BUILD)/detail_place/$(DESIGN).odb
@@ -101,15 +125,51 @@ derive-schedule: $(BUILD)/detail_place/$(DESIGN).odb
 	    || echo "derive-schedule: $(BUILD)/detail_place/schedule.csv differs from $(SCHEDULE)"
 
 # Reports of the schedule, the trees and the hold buffers
+# The reports read the database of REPORT_STAGE as it stands and never
+# rebuild it, so that a changed schedule or setting is judged against the
+# layout that was built. Each report fails if the database is missing.
 REPORT_STAGE ?= final
+REPORT_LOGS := $(BUILD)/reports
+REPORTS := schedule-report clock-report hold-report
 export REPORT_STAGE
-reports: schedule-report clock-report hold-report
-schedule-report: $(BUILD)/$(REPORT_STAGE)/$(DESIGN).odb
-	$(PLACE_ROUTE) scripts/schedule_report.tcl
-clock-report: $(BUILD)/$(REPORT_STAGE)/$(DESIGN).odb
-	$(PLACE_ROUTE) scripts/clock_report.tcl
-hold-report: $(BUILD)/$(REPORT_STAGE)/$(DESIGN).odb
-	$(PLACE_ROUTE) scripts/hold_report.tcl
+reports:
+	@failed=""; \
+	for report in $(REPORTS); do \
+	    $(MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reports: FAIL,$$failed"; exit 1; fi; \
+	echo "reports: all passed"
+schedule-report:
+	@$(RUN_CHECK) $@ $(REPORT_LOGS)/schedule_$(REPORT_STAGE).log "schedule_report: PASS" $(CHECK_TIMEOUT) \
+	    $(PLACE_ROUTE) scripts/schedule_report.tcl
+clock-report:
+	@$(RUN_CHECK) $@ $(REPORT_LOGS)/clock_$(REPORT_STAGE).log "clock_report: PASS" $(CHECK_TIMEOUT) \
+	    $(PLACE_ROUTE) scripts/clock_report.tcl
+hold-report:
+	@$(RUN_CHECK) $@ $(REPORT_LOGS)/hold_$(REPORT_STAGE).log "hold_report: PASS" $(CHECK_TIMEOUT) \
+	    $(PLACE_ROUTE) scripts/hold_report.tcl
+
+# Committed reports of the schedule and the hold buffers
+# Both name the run that built the database: make report-docs REPORT_RUN=NAME
+REPORT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+export REPORT_RUN REPORT_COMMIT
+report-docs:
+	@failed=""; \
+	$(RUN_CHECK) schedule-doc $(REPORT_LOGS)/schedule_doc.log "schedule_report: PASS" $(CHECK_TIMEOUT) \
+	    env REPORT_DOC=doc/schedule.rst $(PLACE_ROUTE) scripts/schedule_report.tcl || failed="$$failed schedule"; \
+	$(RUN_CHECK) hold-doc $(REPORT_LOGS)/hold_doc.log "hold_report: PASS" $(CHECK_TIMEOUT) \
+	    env REPORT_DOC=doc/hold_buffers.rst $(PLACE_ROUTE) scripts/hold_report.tcl || failed="$$failed hold"; \
+	if [ -n "$$failed" ]; then echo "report-docs: FAIL,$$failed"; exit 1; fi; \
+	echo "report-docs: wrote doc/schedule.rst and doc/hold_buffers.rst"
+
+# Planted faults for the fault runs of sign-off
+# A script of tests/faults damages a database in the project copy that
+# sign-off makes, and refuses a build folder that is a link, which would be
+# the real one: make plant-fault FAULT_SCRIPT=tests/faults/NAME.tcl
+FAULT_SCRIPT ?=
+plant-fault:
+	@test -f "$(FAULT_SCRIPT)" || { echo "plant-fault: FAIL, no script in FAULT_SCRIPT"; exit 1; }
+	$(PLACE_ROUTE) $(FAULT_SCRIPT)
 
 # Picture of the routed layout
 route-picture: $(BUILD)/final/$(DESIGN).png
@@ -127,6 +187,18 @@ picture: $(BUILD)/detail_place/$(DESIGN).png
 $(BUILD)/detail_place/$(DESIGN).png: $(BUILD)/detail_place/$(DESIGN).odb scripts/picture.tcl
 	openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/detail_place/picture.log 2>&1 || { tail -20 $(BUILD)/detail_place/picture.log; exit 1; }
 	@echo "picture: $@"
+
+# Floorplan picture for the README, from the routed DEF or else the placed one
+# It is written to the build folder unless FLOORPLAN_PICTURE names another
+# file, such as doc/layout.png.
+PYTHON_EXE ?= python3
+FLOORPLAN_DEF ?= $(or $(wildcard $(BUILD)/final/$(DESIGN).def),$(BUILD)/detail_place/$(DESIGN).def)
+FLOORPLAN_PICTURE ?= $(BUILD)/floorplan_picture/$(DESIGN).png
+FLOORPLAN_LEFS = $(foreach tag,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_*.lef)) \
+    $(foreach macro,fakeregfile_128x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+floorplan-picture: $(FLOORPLAN_DEF) scripts/floorplan_picture.py
+	@mkdir -p $(dir $(FLOORPLAN_PICTURE))
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(FLOORPLAN_DEF) $(FLOORPLAN_PICTURE) --lef $(FLOORPLAN_LEFS)
 
 # Floorplan and scan targets of the placed design
 check-plan: $(BUILD)/scan_stitch/$(DESIGN).odb

@@ -402,7 +402,10 @@ late one. The intended latencies are derived from placed timing and kept in
 a committed schedule file. The schedule report lists, for every macro clock
 pin and loop register, the intended and the achieved latency at SS, and each
 achieved value must be within 15 ps of the intended one. The
-hold-buffer area at FF is reported beside it.
+hold-buffer area at FF is reported beside it. The figures of the last run
+are kept in *Skew schedule as built* and *Hold buffers as built*, which
+``make report-docs REPORT_RUN=NAME`` writes from the final database with the
+run and commit that they come from.
 
 Sizes and margins
 -----------------
@@ -564,4 +567,5 @@ standard-cell area, which is about 480 um2 at the planned 6,000 um2. About
 1,000 macro inputs are timed. Meeting their 50 ps hold with buffers would take
 about five ``BUFx2`` cells (0.073 um2 each) per input, about 365 um2 or 6% of
 the cell area, before any other hold repair. This is why the macro hold is met
-by the clock offset and not by buffers.
+by the clock offset and not by buffers. *Hold buffers as built* says how a
+cell is counted as a hold buffer and where each one sits.

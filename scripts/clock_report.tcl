@@ -1,32 +1,11 @@
 # Clock tree report
 
+set report clock_report
 set corners {slow fast typical}
-source $::env(FLOW_DIR)/setup.tcl
-set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "final"}]
-puts "clock_report: reading the $stage database"
-read_db $build_dir/$stage/$design.odb
-set_layers
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-set block [ord::get_db_block]
-
-# Time the routed wires, or the placed ones before routing
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
+source [file dirname [info script]]/report_setup.tcl
+if {[catch {read_schedule} scheduled]} {
+    fail $scheduled
 }
-if {$routed} {
-    puts "clock_report: extracting the routed wires"
-    extract_parasitics -for_timing
-} else {
-    puts "clock_report: estimating the placed wires"
-    estimate_parasitics -placement
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set scheduled [read_schedule]
 set skip [lmap row $scheduled {lindex $row 0}]
 
 # Worst slew of a pin at one corner
@@ -43,46 +22,53 @@ proc pin_slew {pin corner} {
 # Insertion delay and skew are judged at SS, and the clock pin slew at
 # TT, which is where sign-off judges it. The scheduled pins count for
 # slew alone.
-set failures 0
-set report [open $build_dir/$stage/clocks.rpt w]
-set header [format "%-8s %9s %9s %9s %9s %9s %9s  %s" clock registers min mean insertion skew "TT slew" result]
-puts $header
-puts $report $header
+set failures {}
+set rows {}
 foreach clock $clock_muxes {
-    set pins [register_clock_pins $clock $skip]
-    set arrivals {}
-    foreach pin $pins {
-        set arrival [clock_arrival $pin $clock slow]
-        if {$arrival ne ""} {
-            lappend arrivals $arrival
-        }
+    if {![llength [get_clocks -quiet $clock]]} {
+        lappend rows [list $clock - - - - - - - "FAIL (no clock)"]
+        lappend failures "$clock is not a clock of the constraints"
+        continue
     }
+    set figures [tree_arrivals $clock $skip]
+    if {![llength $figures]} {
+        lappend rows [list $clock - - - - - - - "FAIL (no built tree)"]
+        lappend failures "$clock has no built tree"
+        continue
+    }
+    lassign $figures count earliest mean latest
+    set skew [expr {$latest - $earliest}]
     set own [lmap row $scheduled {if {[lindex $row 1] ne $clock} continue; get_pins [lindex $row 0]}]
-    set slews [lmap pin [concat $pins $own] {pin_slew $pin typical}]
-    if {![llength $arrivals] || ![get_property [get_clocks $clock] is_propagated]} {
-        set line [format "%-8s %9d %9s %9s %9s %9s %9s  FAIL (no built tree)" $clock [llength $pins] - - - - -]
-        incr failures
-    } else {
-        set arrivals [lsort -real $arrivals]
-        set insertion [lindex $arrivals end]
-        set skew [expr {$insertion - [lindex $arrivals 0]}]
-        set slew [tcl::mathfunc::max {*}$slews]
-        set result PASS
-        set limits [dict get $clock_limits $clock]
-        if {$insertion > [lindex $limits 0] || $skew > [lindex $limits 1] || $slew > $clock_slew_limit} {
-            set result FAIL
-            incr failures
-        }
-        set line [format "%-8s %9d %9.1f %9.1f %9.1f %9.1f %9.1f  %s" $clock [llength $arrivals] [lindex $arrivals 0] \
-            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $insertion $skew $slew $result]
+    set slews [lmap pin [concat [unscheduled_pins $clock $skip] $own] {pin_slew $pin typical}]
+    set slew [tcl::mathfunc::max {*}$slews]
+    lassign [dict get $clock_limits $clock] insertion_limit skew_limit
+    set result PASS
+    if {$latest > $insertion_limit} {
+        lappend failures [format "%s insertion %.1f ps is over %d ps" $clock $latest $insertion_limit]
     }
-    puts $line
-    puts $report $line
+    if {$skew > $skew_limit} {
+        lappend failures [format "%s skew %.1f ps is over %d ps" $clock $skew $skew_limit]
+    }
+    if {$slew > $clock_slew_limit} {
+        lappend failures [format "%s clock pin slew %.1f ps at TT is over %d ps" $clock $slew $clock_slew_limit]
+    }
+    if {$latest > $insertion_limit || $skew > $skew_limit || $slew > $clock_slew_limit} {
+        set result FAIL
+    }
+    puts [format "%s: %s insertion %.1f ps, skew %.1f ps, slew %.1f ps, %s" $report $clock $latest $skew $slew $result]
+    lappend rows [list $clock $count [format %.1f $earliest] [format %.1f $mean] [format %.1f $latest] \
+        [format %.1f $skew] [format %.1f $slew] "$insertion_limit, $skew_limit, $clock_slew_limit" $result]
 }
-close $report
 
-if {$failures} {
-    puts "clock_report: FAIL, $failures clocks miss their limits"
+# Write the report
+set lines [paragraph "Clock trees of ``$design``. [provenance] Arrivals, insertion and skew are at SS over the\
+    registers outside the schedule, and the clock pin slew is at TT over every register."]
+lappend lines "" {*}[table {Clock Registers "Min (ps)" "Mean (ps)" "Insertion (ps)" "Skew (ps)" "TT slew (ps)" \
+    "Limits (ps)" Result} $rows]
+write_report $build_dir/$stage/clocks.rpt $lines
+
+if {[llength $failures]} {
+    puts "$report: FAIL, [join $failures {; }]"
     exit 1
 }
-puts "clock_report: PASS"
+puts "$report: PASS"

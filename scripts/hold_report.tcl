@@ -1,113 +1,170 @@
 # Hold buffer report
 
+set report hold_report
 set corners {slow fast}
-source $::env(FLOW_DIR)/setup.tcl
-set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "final"}]
-puts "hold_report: reading the $stage database"
-read_db $build_dir/$stage/$design.odb
-set_layers
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-set block [ord::get_db_block]
+source [file dirname [info script]]/report_setup.tcl
+unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
 set dbu [$block getDefUnits]
 
-# Time the routed wires, or the placed ones before routing
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {$routed} {
-    puts "hold_report: extracting the routed wires"
-    extract_parasitics -for_timing
-} else {
-    puts "hold_report: estimating the placed wires"
-    estimate_parasitics -placement
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
-
-# Sum the standard cell area and the hold buffers
-# Hold repair names its cells hold<N>. Taps, fill and macros are no
-# standard cells of the logic.
+# Sum the standard-cell area and find the hold cells
+# Hold repair names every cell that it inserts hold<N>, and later sizing
+# keeps the name, so the name decides and not the master. The kit's
+# delay cells are no proof, because sizing for area also picks HB1xp67
+# as a small buffer once the flow allows the delay cells.
 set cell_area 0.0
-set hold_area 0.0
 set hold_cells {}
+set other_delay_cells 0
+set other_delay_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getName] eq $tap_cell || [$master getName] in $fill_cells} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-        set hold_area [expr {$hold_area + $area}]
-        lappend hold_cells $inst
+        lappend hold_cells [list $inst $area]
+    } elseif {[string match HB* [$master getName]]} {
+        incr other_delay_cells
+        set other_delay_area [expr {$other_delay_area + $area}]
     }
+}
+if {$cell_area == 0.0} {
+    fail "the $stage database holds no standard cells"
 }
 
-# Sort the hold buffers by the pin at the end of their chain
-proc chain_end {inst} {
-    while 1 {
-        set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
-        set next [lindex $loads 0]
-        if {[llength $loads] != 1 || ![regexp {^hold[0-9]+$} [[$next getInst] getName]]} {
-            return $loads
-        }
-        set inst [$next getInst]
-    }
-}
-set kinds {}
-set macro_inputs 0
-foreach inst $hold_cells {
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-            incr macro_inputs
-        }
-    }
-    foreach iterm [chain_end $inst] {
-        set master [[$iterm getInst] getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if {[$master isBlock]} {
-            set kind "macro input"
-        } elseif {$pin eq "SI"} {
-            set kind "scan input"
-        } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
-            set kind "register input"
-        } else {
-            set kind "logic"
-        }
-        dict incr kinds $kind
-    }
-    if {[llength [[[$inst findITerm Y] getNet] getBTerms]]} {
-        dict incr kinds "output port"
-    }
+# Buffer or delay cell, which a hold chain passes through
+proc is_buffer {inst} {
+    set name [[$inst getMaster] getName]
+    expr {[string match BUF* $name] || [string match HB* $name]}
 }
 
-# Judge the share at FF
-# The share counts only where hold is met, so hold at FF is checked too.
+# Group a hold cell by the pins that its chain of buffers reaches
+# The first group that applies is taken: macro inputs, scan inputs (SI or
+# SE), ports (the chain starts at an input port or ends at an output
+# port), functional paths.
+proc hold_group {inst} {
+    global macro_pins
+    set ends {}
+    set port 0
+    set queue [list [[$inst findITerm Y] getNet]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[llength [$net getBTerms]]} {
+            set port 1
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[is_buffer [$iterm getInst]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            } else {
+                lappend ends $iterm
+            }
+        }
+    }
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            set port 1
+            break
+        }
+        set drivers [lmap iterm [$net getITerms] {if {![$iterm isOutputSignal]} continue; $iterm getInst}]
+        if {[llength $drivers] != 1 || ![is_buffer [lindex $drivers 0]]} break
+        set net [[[lindex $drivers 0] findITerm A] getNet]
+    }
+    set group "functional paths"
+    foreach iterm $ends {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict set macro_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+            set group "macro inputs"
+        } elseif {[[$iterm getMTerm] getName] in {SI SE} && $group ne "macro inputs"} {
+            set group "scan inputs"
+        }
+    }
+    if {$port && $group eq "functional paths"} {
+        set group ports
+    }
+    return $group
+}
+
+# Sort the hold cells into their groups
+set groups {}
+foreach name {"macro inputs" "scan inputs" ports "functional paths"} {
+    dict set groups $name {0 0.0}
+}
+set macro_pins {}
+set hold_area 0.0
+foreach entry $hold_cells {
+    lassign $entry inst area
+    set group [hold_group $inst]
+    lassign [dict get $groups $group] count group_area
+    dict set groups $group [list [incr count] [expr {$group_area + $area}]]
+    set hold_area [expr {$hold_area + $area}]
+}
 set share [expr {$hold_area / $cell_area}]
-set hold_slack [worst_slack -min -scene fast]
-set report [open $build_dir/$stage/hold.rpt w]
-foreach line [list \
-    [format "hold buffers        %d" [llength $hold_cells]] \
-    [format "hold buffer area    %.1f um2" $hold_area] \
-    [format "standard cell area  %.1f um2" $cell_area] \
-    [format "share               %.2f%% (limit %.0f%%)" [expr {100 * $share}] [expr {100 * $hold_buffer_share}]] \
-    [format "hold WNS at FF      %.1f ps" $hold_slack] \
-    [format "macro inputs driven by hold cells  %d" $macro_inputs]] {
-    puts $line
-    puts $report $line
-}
-dict for {kind count} $kinds {
-    set line [format "  ends at %-15s %d" $kind $count]
-    puts $line
-    puts $report $line
-}
-close $report
+puts [format "%s: %d hold cells, %.1f um2 of %.1f um2, %.2f%%" $report [llength $hold_cells] $hold_area \
+    $cell_area [expr {100 * $share}]]
 
-if {$share >= $hold_buffer_share || $hold_slack < 0} {
-    puts "hold_report: FAIL"
+# Judge the share and hold at FF
+# The share counts only where hold is met, so hold at FF is checked too.
+set failures {}
+if {$share >= $hold_buffer_share} {
+    lappend failures [format "hold cells take %.2f%% of the standard-cell area, over the %g%% budget" \
+        [expr {100 * $share}] [expr {100 * $hold_buffer_share}]]
+}
+set hold_slack [worst_slack -min -scene fast]
+if {$hold_slack < 0} {
+    lappend failures [format "hold at FF misses by %.1f ps" [expr {-$hold_slack}]]
+}
+
+# Write the report
+set results [list \
+    [list "standard-cell area" [format "%.1f um2" $cell_area]] \
+    [list "hold cells" [llength $hold_cells]] \
+    [list "hold cell area" [format "%.1f um2" $hold_area]] \
+    [list share [format "%.2f%%" [expr {100 * $share}]]] \
+    [list budget [format "under %g%%" [expr {100 * $hold_buffer_share}]]] \
+    [list "hold WNS at FF" [format "%+.1f ps" $hold_slack]] \
+    [list result [expr {[llength $failures] ? "FAIL" : "PASS"}]]]
+set group_rows {}
+dict for {group figures} $groups {
+    lassign $figures count group_area
+    lappend group_rows [list $group $count [format %.1f $group_area] [format %.2f%% [expr {100 * $group_area / $cell_area}]]]
+}
+lappend group_rows [list total [llength $hold_cells] [format %.1f $hold_area] [format %.2f%% [expr {100 * $share}]]]
+
+set lines [generated_header "Hold buffers as built"]
+lappend lines {*}[paragraph "This is the area of the hold buffers and delay cells of ``$design`` against the\
+    budget of [format %g [expr {100 * $hold_buffer_share}]]% of the standard-cell area. [provenance] Hold is\
+    timed at FF with the functional constraints, and the scan ports are timed too, as in the flow's own hold\
+    repair."]
+lappend lines "" "Results" "-------" "" {*}[table {Item Value} $results] ""
+lappend lines "Where they sit" "--------------" ""
+lappend lines {*}[paragraph "Each hold cell is counted once, in the first group that its chain of buffers\
+    reaches, in this order: macro inputs, scan inputs (SI or SE of a scan flop), ports (the chain starts at an\
+    input port or ends at an output port), and functional paths for the rest. The chains reach\
+    [dict size $macro_pins] macro input pins."] ""
+lappend lines {*}[table {Group Cells "Area (um2)" "Share of cell area"} $group_rows] ""
+lappend lines "How cells are counted" "---------------------" ""
+lappend lines {*}[paragraph "A cell counts as a hold buffer when hold repair inserted it. The repair names every\
+    cell that it inserts ``hold`` followed by a number, and later sizing keeps the name, so the name decides\
+    whatever the master is now. The standard-cell area is that of every cell in the database except the macros,\
+    the taps and end caps, and the fill."] ""
+lappend lines {*}[paragraph [format "The flow allows the kit's delay cells wherever it repairs hold, so sizing for\
+    area also picks the smallest of them as an ordinary buffer, mostly behind ports and on rebuffered nets.\
+    These %d delay cells (%.1f um2) are not counted, because no hold repair inserted them." \
+    $other_delay_cells $other_delay_area]]
+if {[llength $failures]} {
+    lappend lines "" "Failures" "--------" ""
+    foreach failure $failures {
+        lappend lines "- $failure"
+    }
+}
+write_report $build_dir/$stage/hold.rpt $lines
+
+if {[llength $failures]} {
+    puts "$report: FAIL, [join $failures {; }]"
     exit 1
 }
-puts "hold_report: PASS"
+puts "$report: PASS"

@@ -164,12 +164,176 @@ Liberty               SS, TT, FF                    port timing, clock insertion
 netlist               one                           the routed Verilog netlist with scan
 SPEF                  one                           parasitics (ASAP7 has one RC set)
 SDC                   ``func``, ``shift``           the block's constraints per mode
-skew schedule         SS                            intended and achieved latency of
-                                                    every scheduled clock pin
+skew schedule         SS                            *Skew schedule as built*: intended
+                                                    and achieved latency of every
+                                                    scheduled clock pin
 ====================  ============================  ====================================
 
 The kit's register-file macros have no layout, so the GDS holds them as empty
 cells, and you must merge the final macro layouts at the chip level.
+
+Timing models and abstract
+--------------------------
+
+``make views`` writes the abstract and the timing models from the routed
+database, and ``make handoff`` copies them to ``views/``, where they are kept
+under version control. Sign-off compares the kept copies with the ones that
+``make views`` has just built. ``make check-views`` reads them back as this section describes
+(``scripts/read_views.py``). Every figure below comes from the current build,
+and the release run's figures will replace them.
+
+The abstract is a ``CLASS BLOCK`` macro of 167.40 x 83.70 um. Its signal pins
+sit on the die edge as listed below.
+
+=====  =====  ========================================================  =====
+Edge   Layer  Pins                                                      Count
+=====  =====  ========================================================  =====
+west   M4     ``in_band0``, ``in_band1``, ``in_frame``, ``dp_clk``,       67
+              ``dp_rst_n``
+east   M4     ``out_band0``, ``out_band1``                                64
+south  M5     ``obs_in``, ``obs_clk``                                     257
+north  M5     ``obs_out``, ``csr_*``, ``reg_clk``, ``reg_rst_n``, and     376
+              the scan ports
+=====  =====  ========================================================  =====
+
+``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps (``VDD`` on four
+M8 and seven M9 straps, ``VSS`` on four and eight). M1 to M7 are blocked over
+the whole block, which covers the macros. M8 and M9 carry no blockage, so your
+grid can cross the block on those layers and join the straps.
+
+There is one Liberty model for each mode and corner, named
+``dpd_actuator_MODE_CORNER.lib`` (for example ``dpd_actuator_func_ss.lib``),
+with times in ps and loads in fF. The modes time different clocks and ports,
+so each needs its own set.
+
+=====  ===============================  ===============================================
+Mode   Clock pins                       Pins without arcs
+=====  ===============================  ===============================================
+func   ``dp_clk``, ``obs_clk``,         ``scan_clk``, ``scan_en``, ``test_mode``,
+       ``reg_clk``                      ``scan_in``, ``csr_addr[1:0]``
+shift  ``scan_clk``                     ``dp_clk``, ``obs_clk``, ``reg_clk``,
+                                        ``scan_en``, ``test_mode``, ``csr_addr[1:0]``
+=====  ===============================  ===============================================
+
+``csr_addr[1:0]`` are not read. In ``shift`` all the remaining ports are timed
+against ``scan_clk`` with the 4.0 ns budget of the test interface.
+
+Read the models with these points in mind:
+
+- Each model was written in a session of its own, from the constraints without
+  their driving cells, so every arc starts at an ideal edge on the clock pin.
+  Your clock driver adds its own delay.
+- The setup and hold checks at the inputs include the block's 5% derate. The
+  clock-to-output arcs carry none, so your own derate applies to them.
+- Each output has a late and an early clock-to-output group. The early group
+  is the one with an ``sdf_cond``, so a timer that takes the longer arc for
+  setup and the shorter for hold reads both correctly.
+- The capacitance of an output pin (about 0.5 fF) counts into the load of its
+  tables.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers,
+which the table gives with the clock tree delays of the models. Both are
+counted from an ideal edge at the clock pin.
+
+==========  =====  ===================  ===================  ===================
+Clock       Mode   SS                   TT                   FF
+==========  =====  ===================  ===================  ===================
+dp_clk      func   267.2 (169.6-293.4)  198.5 (134.1-218.7)  160.3 (114.8-177.6)
+obs_clk     func   170.5 (151.7-183.8)  126.8 (112.6-137.2)  102.7 (91.2-111.5)
+reg_clk     func   116.4 (106.8-125.2)  87.4 (80.3-94.1)     71.4 (65.6-76.9)
+scan_clk    shift  528.4 (226.2-601.3)  361.5 (159.1-414.1)  271.1 (123.4-312.8)
+==========  =====  ===================  ===================  ===================
+
+Each cell gives the mean register arrival in ps, and in brackets the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the model. For
+``dp_clk`` the minimum is the early arrival at the macro clock pins, which are
+clocked about 90 ps ahead of the registers, so the midpoint of the two is
+36 ps before the mean at SS. Balance your tree to the mean given here, not to
+that midpoint.
+
+The scheduled offsets do not reach the functional ports, because no port path
+starts or ends at a macro or a loop flop. The one exception is ``scan_out[7]``,
+which is driven by the loop flop ``u_band0.u_envelope.env[2]`` and so leaves
+10 ps late in both modes.
+
+Port timing
+~~~~~~~~~~~
+
+The next table gives, for each port group in ``func``, the worst figure of the
+models and in brackets the least margin against the group's budget. The
+margin is read as your timer would read it, with the hand-off constraints, the
+clock uncertainty and a 5% derate on the clock-to-output arcs, at a 0 ps
+transition on the data and clock pins and the 4 fF load of the constraints.
+The input margins equal the block's own slack within 2 ps. The output margins
+are smaller than the block's own slack by the clock path that the launching
+register shares with the reference register of the budget (about 25 ps at SS
+in ``func``), because your timer cannot give that credit.
+
+=======================  =============  ==========  ===============  ===============  ===============
+Ports                    Clock, budget  Arc         SS               TT               FF
+=======================  =============  ==========  ===============  ===============  ===============
+``in_band0``,            dp_clk, 325    setup       113.4 (+57.0)    48.6 (+199.8)    16.1 (+273.9)
+``in_band1``                            hold        83.3 (+147.7)    77.4 (+94.2)     73.9 (+62.8)
+``in_frame``             dp_clk, 325    setup       104.4 (+66.0)    43.5 (+204.9)    11.8 (+278.2)
+                                        hold        64.9 (+166.1)    69.5 (+102.0)    73.9 (+62.9)
+``out_band0``,           dp_clk, 405    output max  559.4 (+37.4)    400.5 (+144.8)   310.6 (+204.5)
+``out_band1``                           output min  382.2 (+59.6)    277.5 (+38.2)    218.2 (+23.5)
+``obs_in``               obs_clk, 1120  setup       46.2 (+622.0)    13.5 (+702.8)    -1.7 (+744.4)
+                                        hold        90.4 (+54.3)     74.8 (+30.5)     69.3 (+14.3)
+``obs_out``              obs_clk, 915   output max  1078.4 (+81.9)   719.6 (+419.3)   520.0 (+607.1)
+                                        output min  596.4 (+370.3)   413.1 (+244.3)   307.6 (+170.5)
+``csr_req``,             reg_clk, 4000  setup       357.3 (+5212.1)  223.7 (+5378.4)  151.7 (+5468.5)
+``csr_write``,                          hold        25.1 (+67.0)     31.6 (+35.3)     34.0 (+18.9)
+``csr_addr``,
+``csr_wdata``
+``csr_ack``,             reg_clk, 4000  output max  721.2 (+5044.9)  482.3 (+5270.5)  351.2 (+5394.2)
+``csr_rdata``                           output min  532.5 (+365.2)   364.0 (+237.9)   270.5 (+167.1)
+``scan_out[13:0]``       dp_clk, 405    output max  530.0 (+68.3)    379.1 (+167.3)   295.0 (+220.8)
+                                        output min  402.9 (+79.3)    290.3 (+50.3)    226.8 (+31.7)
+``scan_out[14]``         obs_clk, 915   output max  1057.1 (+104.3)  703.3 (+436.4)   505.8 (+622.1)
+                                        output min  924.7 (+682.2)   620.9 (+441.7)   452.0 (+307.6)
+``scan_out[15]``         reg_clk, 4000  output max  661.5 (+5107.6)  446.5 (+5308.1)  325.4 (+5421.3)
+                                        output min  574.0 (+404.6)   395.1 (+267.4)   292.6 (+188.1)
+=======================  =============  ==========  ===============  ===============  ===============
+
+"Output max" and "output min" are the late and early clock-to-output arcs
+before your derate. The reset inputs are left out of the table, because their
+constraint bounds the wire to the reset synchronizer instead of giving a
+budget. Their models hold a setup arc only.
+
+The clock-to-output of ``obs_out`` and of ``csr_ack`` and ``csr_rdata`` is long
+for a register that drives a pin. All of these outputs but one ``obs_out`` bit
+are driven through a chain of hold delay cells (six on ``obs_out[31]``, about
+0.7 ns at SS). The hold budget of ``shift`` needs them, because their
+registers sit on the ``obs_clk`` and ``reg_clk`` trees and are clocked 130 to
+260 ps ahead of the ``scan_clk`` mean in that mode. ``obs_out`` keeps 82 ps of
+its setup budget at SS.
+
+In ``shift`` every setup margin is above 4.9 ns. The hold margins are listed
+below, and one group misses its budget.
+
+========================================  ==============  ==============  ==============
+Ports                                     SS              TT              FF
+========================================  ==============  ==============  ==============
+``in_band0``, ``in_band1``, ``in_frame``  +67.5           +38.3           +20.6
+``out_band0``, ``out_band1``              **-9.8**        **-6.1**        **-5.7**
+``obs_in``                                +272.9          +173.1          +112.7
+``obs_out``                               +14.9           +10.2           +3.6
+``csr_*`` inputs                          +137.1          +93.9           +69.3
+``csr_ack``, ``csr_rdata``                +127.3          +71.0           +39.4
+``scan_in``                               +75.9           +51.0           +31.5
+``scan_out``                              +10.0           +6.1            +2.7
+========================================  ==============  ==============  ==============
+
+The block's own sign-off passes ``out_band0`` and ``out_band1`` in ``shift``
+only with about 108 ps of credit for the clock path that their registers share
+with the reference register of the ``scan_clk`` budget. Until the block is
+changed, you must give these outputs at least 10 ps of hold delay to your
+first register in test, or time them at the chip level with the netlist and
+SPEF. ``make check-views`` fails on this miss.
 
 What is an estimate
 -------------------

@@ -80,3 +80,76 @@ reason = "asynchronous resets, each released through its own reset_sync"
 what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "register addresses are byte addresses of 32-bit words, so the two low bits select nothing"
+
+# Committed views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+# Own checks on planted faults
+[[fault]]
+name = "turned_table_macro"
+build = "make plant-fault FAULT_SCRIPT=tests/faults/turn_table_macro.tcl"
+command = "make check-plan"
+says = "is R0, not MY with its pins east"
+needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb"]
+
+[[fault]]
+name = "frame_pin_on_east_edge"
+build = "make plant-fault FAULT_SCRIPT=tests/faults/move_port_pin.tcl"
+command = "make check-plan"
+says = "in_frame is on the right edge"
+needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb"]
+
+[[fault]]
+name = "open_macro_supply"
+build = "make plant-fault FAULT_SCRIPT=tests/faults/open_supply_pin.tcl"
+command = "make check-layout"
+says = "supply pins are not on VDD or VSS"
+needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb"]
+
+[[fault]]
+name = "cut_scan_chain"
+build = "tclsh tests/faults/cut_scan_chain.tcl build/final/dpd_actuator.v"
+command = "make scan-sim"
+says = "1 of 16 chains failed"
+needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb", "build/*/dpd_actuator.v"]
+
+[[fault]]
+name = "csr_ack_without_reset"
+patch = "tests/faults/csr_ack_reset.patch"
+command = "make reset-sim"
+says = "csr_ack is unknown"
+
+[[fault]]
+name = "slvt_share_over_bound"
+build = "make plant-fault FAULT_SCRIPT=tests/faults/slvt_mix.tcl"
+command = "make figures"
+says = "FAIL (at most 28"
+needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb"]
+
+# Reports of the schedule, the trees and the hold buffers
+[[fault]]
+name = "schedule_shifted_40ps"
+build = "cp tests/cases/schedule_shifted.csv flow/schedule.csv"
+command = "make schedule-report THREADS=1"
+says = "pins miss the 15 ps tolerance"
+needs = ["build/final/dpd_actuator.odb"]
+
+[[fault]]
+name = "late_clock_branch"
+build = "make plant-fault FAULT_SCRIPT=tests/faults/late_clock_branch.tcl THREADS=1"
+command = "make clock-report THREADS=1"
+says = "dp_clk skew"
+needs = ["build/final/dpd_actuator.odb"]
+
+[[fault]]
+name = "hold_cells_over_budget"
+build = "make plant-fault FAULT_SCRIPT=tests/faults/extra_hold_cells.tcl THREADS=1"
+command = "make hold-report THREADS=1"
+says = "over the 8% budget"
+needs = ["build/final/dpd_actuator.odb"]

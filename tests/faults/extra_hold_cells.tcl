@@ -1,0 +1,41 @@
+# Extra hold cells
+
+source $::env(FLOW_DIR)/settings.tcl
+
+# Refuse a build folder that is a link, which is a real build
+if {[file type $build_dir] eq "link"} {
+    puts "extra_hold_cells: FAIL, $build_dir is a link, so this would damage a real build"
+    exit 1
+}
+set database $build_dir/final/$design.odb
+read_db $database
+set block [ord::get_db_block]
+
+# Put a delay cell ahead of the D pin of 2,000 registers
+# The cells are named as hold repair names its own, so the report counts
+# them. Their 204 um2 is about 3.5% of the cell area.
+set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set added 0
+foreach inst [$block getInsts] {
+    if {$added == 2000} break
+    set data_pin [$inst findITerm D]
+    if {[[$inst getMaster] isBlock] || $data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} continue
+    set net [$data_pin getNet]
+    $data_pin disconnect
+    set cell [odb::dbInst_create $block $delay_cell hold[expr {900000 + $added}]]
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block extra_hold_net_$added]
+    [$cell findITerm Y] connect $net
+    $data_pin connect $net
+    incr added
+}
+if {$added < 2000} {
+    puts "extra_hold_cells: FAIL, only $added registers have a D pin"
+    exit 1
+}
+puts "extra_hold_cells: $added delay cells named as hold cells"
+
+write_db $database
+puts "extra_hold_cells: wrote $database"

@@ -21,34 +21,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the target utilization
-# The die, not the core, keeps the 2:1 outline, so the core is a little
-# wider than twice its height.
-# Taps are estimated from the core size: two end caps a row, taps
-# staggered by tap_distance, so one every two tap_distance in a row, and two
-# more end caps in each row that a macro cuts. A second pass settles it.
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set cut_rows 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set cut_rows [expr {$cut_rows + ([$master getHeight] / double($dbu) + 2 * $macro_halo) / $row_height}]
-    }
-}
-set taps_area 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-    set core_area [expr {($cell_area + $macro_area + $taps_area) / $target_utilization}]
-    set ring [expr {2 * $core_margin * ($aspect_ratio - 1)}]
-    set core_height [expr {(sqrt($ring * $ring + 4 * $aspect_ratio * $core_area) - $ring) / (2 * $aspect_ratio)}]
-    set rows [expr {2 * round($core_height / $row_height / 2)}]
-    set core_height [expr {$rows * $row_height}]
-    set sites [expr {round(($aspect_ratio * ($core_height + 2 * $core_margin) - 2 * $core_margin) / $site_width)}]
-    set core_width [expr {$sites * $site_width}]
-    set taps [expr {$rows * (2 + floor($core_width / $tap_distance / 2)) + 2 * $cut_rows}]
-    set taps_area [expr {$taps * $tap_area}]
-}
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps %.1f um2 (estimate)" $cell_area $macro_area $taps_area]
+# Take the frozen outline
+# The core was sized once, at RTL freeze, for the target utilization at
+# the first synthesis, and the die keeps that outline since.
+lassign $frozen_die die_x1 die_y1
+set rows [expr {round(($die_y1 - 2 * $core_margin) / $row_height)}]
+set sites [expr {round(($die_x1 - 2 * $core_margin) / $site_width)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites" $core_width $core_height $rows $sites]
 
 # Make the die and the rows
@@ -56,8 +37,6 @@ set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $core_margin}]
-set die_y1 [expr {$core_y1 + $core_margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers
@@ -147,7 +126,7 @@ set align_master [[ord::get_db] findMaster fakeregfile_32x46]
 set align_width [expr {[$align_master getWidth] / double($dbu)}]
 set align_height [expr {[$align_master getHeight] / double($dbu)}]
 set align_x [on_sites [expr {$core_x0 + $align_east_fraction * $core_width - $align_width}]]
-foreach band {0 1} orient {MY R180} y [list $centerline [expr {$centerline - $align_height}]] direction {1 -1} {
+foreach band {0 1} orient {MY R180} y [list [expr {$centerline + $centerline_gap}] [expr {$centerline - $centerline_gap - $align_height}]] direction {1 -1} {
     set inst [dict get $align_macros $band]
     place_macro -macro_name [$inst getName] -location [on_tracks $align_master $orient $align_x $y $direction] \
         -orientation $orient -exact
@@ -163,7 +142,7 @@ set table_height [expr {[$table_master getHeight] / double($dbu)}]
 set column_pitch [on_sites [expr {$core_width / 3 / $kernels}]]
 for {set kernel 0} {$kernel < $kernels} {incr kernel} {
     set x [on_sites [expr {$core_x0 + $core_width / 3 + $kernel * $column_pitch}]]
-    foreach band {0 1} orient {MY R180} y [list $centerline [expr {$centerline - $table_height}]] direction {1 -1} {
+    foreach band {0 1} orient {MY R180} y [list [expr {$centerline + $centerline_gap}] [expr {$centerline - $centerline_gap - $table_height}]] direction {1 -1} {
         set inst [lindex [dict get $table_macros $band] $kernel]
         place_macro -macro_name [$inst getName] -location [on_tracks $table_master $orient $x $y $direction] \
             -orientation $orient -exact
@@ -216,6 +195,8 @@ foreach {pattern region} $pin_groups {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Report the utilization as built
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 set taps_area 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_cell} {

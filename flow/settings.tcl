@@ -21,13 +21,18 @@ set synth_effort high
 set synth_leak_price 0.04
 
 # Floorplan
+# The outline was frozen with the RTL. It gave 52.26% utilization at the
+# first synthesis, against the 52% target, in a 2:1 die.
+set frozen_die {167.400 83.700}
 set target_utilization 0.52
-set aspect_ratio 2.0
 set core_margin 2.16
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 # Rows stop this far from every macro edge.
 set macro_halo 1.08
+# Each band's macros keep this far from the centerline, so that the M4
+# obstructions of the two bands stand the 72 nm wide-metal spacing apart.
+set centerline_gap 0.036
 # Cells keep this far from the pin edge, so that the M4 pins stay reachable.
 set macro_pin_keepout 2.16
 # East edge of the alignment macros, as a share of the core width

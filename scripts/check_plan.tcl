@@ -100,6 +100,9 @@ foreach inst [$block getInsts] {
         if {$gap > 0.1 * $dbu} {
             fail "$name does not meet the centerline"
         }
+        if {$gap < round($centerline_gap * $dbu)} {
+            fail "$name stands within [expr {1000 * $centerline_gap}] nm of the centerline"
+        }
     } else {
         if {[$box xMin] < [$core xMin] + $third || [$box xMax] > [$core xMin] + 2 * $third} {
             fail "$name is not in the middle third"

@@ -30,7 +30,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch_m6
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_cut_pitch_m8
 
-# Cross the M4 supply strips of every macro with M5 straps
+# Cross the alignment macros' supply strips with denser M5 straps
+define_pdn_grid -name align -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo 0
+add_pdn_stripe -grid align -layer M5 -width [dict get $align_strap_m5 width] -spacing [dict get $align_strap_m5 spacing] \
+    -pitch [dict get $align_strap_m5 pitch] -offset [dict get $align_strap_m5 offset]
+add_pdn_connect -grid align -layers {M4 M5}
+add_pdn_connect -grid align -layers {M5 M6}
+
+# Cross the M4 supply strips of every other macro with M5 straps
 # The core straps stop at the macro edge, inside the row halo, so that the
 # last rail beside a macro still gets its vias.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0

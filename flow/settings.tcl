@@ -45,12 +45,20 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 2.04 pitch 4.32 offset 0.54}
 set strap_m6 {width 0.288 spacing 1.872 pitch 4.32 offset 1.08}
 set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.35}
-set strap_m8 {width 1.6 spacing 9.2 pitch 21.6 offset 2.7}
-set strap_m9 {width 1.6 spacing 9.2 pitch 21.6 offset 2.7}
+# M8 and M9 at half the M7 pitch keep every M7 strap within 5.4 um of an
+# M8 one, so that the macros' current has a short way up
+set strap_m8 {width 1.6 spacing 3.8 pitch 10.8 offset 2.7}
+set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 2.7}
 set macro_strap_m5 {width 0.12 spacing 0.6 pitch 1.44 offset 0.24}
+# An alignment macro draws almost as much as a table from about a third
+# of its area, so its straps stand twice as dense
+set align_strap_m5 {width 0.12 spacing 0.24 pitch 0.72 offset 0.24}
 # Cut pitches that keep the stacked vias within the via spacing rules
 set via_cut_pitch_m6 {0.34 0.08}
 set via_cut_pitch_m8 0.114
+# Static drop is judged at SS with the specification's macro powers in mW
+set supply_voltage 0.63
+set macro_power {fakeregfile_128x64 1.2 fakeregfile_32x46 0.6}
 # The platform gives M8 and M9 no resistance, so the drop analysis stops
 set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 

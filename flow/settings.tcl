@@ -10,7 +10,10 @@ set build_dir $::env(BUILD_DIR)
 # The first threshold gives the flops, taps and clock buffers.
 set vt_list {LVT RVT SLVT}
 set macro_cells {fakeregfile_128x64 fakeregfile_32x46}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# The RVT XOR and XNOR gates have an unconditional A and B to Y arc at FF
+# that SS lacks. A session with both corners drops it, and it is the faster
+# arc, so the flow would see more hold slack through them than sign-off.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R}
 set site asap7sc7p5t
 set corner_libraries {slow SS fast FF typical TT}
 set row_height 0.27
@@ -106,7 +109,9 @@ set early_tap_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 # with the other *xp* cells. They give about twice the hold delay of a
 # buffer for their area.
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_margin 10
+# The margin is twice the worst amount by which the flow's routed hold
+# slack at FF exceeded sign-off's over the 400 closest endpoints (2.1 ps)
+set hold_margin 4
 # Hold in shift mode is repaired to a smaller margin, because its port
 # paths and crossings are many and their hold counts in test alone.
 set shift_hold_margin 2

@@ -21,8 +21,10 @@ foreach corner $corners {
     }
     foreach vt $vt_list {
         read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        # Take the oldest issue of each library, as sign-off does, where a
+        # corner has two
         foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty {*}$corner_option [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz] 0]
+            read_liberty {*}$corner_option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
         }
     }
     foreach macro $macro_cells {

@@ -24,7 +24,7 @@ STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
 ROUTE_STAGES := cts schedule global_route detail_route shift_hold eco final
 SCHEDULE := flow/schedule.csv
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture \
+.PHONY: ir-map all synth floorplan pdn scan_swap global_place scan_stitch place picture \
         check-plan check-layout early equiv ci ci-model ci-bench ci-flow ci-early ci-equiv model versions clean FORCE \
         cts schedule global_route detail_route shift_hold eco final route views reports schedule-report clock-report \
         hold-report report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture
@@ -161,6 +161,18 @@ report-docs:
 	    env REPORT_DOC=doc/hold_buffers.rst $(PLACE_ROUTE) scripts/hold_report.tcl || failed="$$failed hold"; \
 	if [ -n "$$failed" ]; then echo "report-docs: FAIL,$$failed"; exit 1; fi; \
 	echo "report-docs: wrote doc/schedule.rst and doc/hold_buffers.rst"
+
+# Static drop map of the routed layout
+# It takes each instance's power from sign-off's power report of the
+# workload run, so sign-off's power check must have run on this layout.
+IR_POWER ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
+ir-map:
+	@test -f "$(IR_POWER)" || { echo "ir-map: FAIL, no power report $(IR_POWER)"; exit 1; }
+	@mkdir -p $(BUILD)/ir_map
+	IR_POWER=$(abspath $(IR_POWER)) $(PLACE_ROUTE) -log $(BUILD)/ir_map/log.txt scripts/ir_map.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/ir_map/log.txt; exit 1; }
+	@grep -h "^ir_map:" $(BUILD)/ir_map/log.txt
+	$(PYTHON_EXE) scripts/ir_map.py $(BUILD)/ir_map/VDD.csv $(BUILD)/ir_map/VSS.csv $(BUILD)/ir_map/drop.png
 
 # Planted faults for the fault runs of sign-off
 # A script of tests/faults damages a database in the project copy that

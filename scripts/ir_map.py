@@ -51,7 +51,7 @@ def main():
     parser.add_argument("--supply", type=float, default=0.63)
     parser.add_argument("--die", type=float, nargs=2, default=(167.4, 83.7))
     parser.add_argument("--full-scale", type=float, default=3.0, help="drop in percent drawn darkest")
-    parser.add_argument("--pixel", type=float, default=0.5, help="um a pixel")
+    parser.add_argument("--pixel", type=float, default=0.54, help="um a pixel, two rows")
     arguments = parser.parse_args()
 
     # Draw each rail in its own panel, VDD above VSS
@@ -69,8 +69,15 @@ def main():
         panel = colour(share)
         panel[worst == 0] = [235, 235, 235]
         panel[0, :] = panel[-1, :] = panel[:, 0] = panel[:, -1] = [0, 0, 0]
-        panels.append(panel)
         name, x, y, drop = max(((p[3], p[0], p[1], p[2]) for p in points), key=lambda item: item[3])
+
+        # Mark the worst point with a cross
+        column = min(width - 1, max(0, int(x / arguments.pixel)))
+        row = min(height - 1, max(0, height - 1 - int(y / arguments.pixel)))
+        for step in range(-4, 5):
+            panel[min(height - 1, max(0, row + step)), column] = [0, 0, 0]
+            panel[row, min(width - 1, max(0, column + step))] = [0, 0, 0]
+        panels.append(panel)
         print(f"ir_map: {path}: worst {1000 * drop:.1f} mV ({100 * drop / arguments.supply:.2f}%) at {name} ({x:.2f}, {y:.2f})")
     gap = np.full((6, width, 3), 255, dtype=np.uint8)
     write_png(arguments.output, np.concatenate([panels[0], gap, panels[1]]))

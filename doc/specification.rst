@@ -361,13 +361,32 @@ Signal routing stays within M1 to M7, and M1 is left to the cell pins.
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 followpin rails on the rows, M5 and M6 straps, and an
-M8 and M9 top grid whose straps are the block's supply pins (``VDD`` and
-``VSS``). M7 carries no supply, so it stays free for signals and the capture
-bus. Each macro has horizontal M4 supply strips across its width. Each macro's
-strips of each supply are crossed by at least two M5 straps of that supply,
-which sets the M5 pitch over the table columns to at most 4 um. Static IR drop
-is held to the specification's 3% per rail at SS (see Sizes and margins).
+The grid has M1 and M2 followpin rails on the rows, vertical M5 straps and
+horizontal M6 straps at a 4.32 um pitch, vertical M7 straps at 10.8 um, and
+an M8 and M9 top grid at 10.8 um whose straps are the block's supply pins
+(``VDD`` and ``VSS``).
+
+================  =========  ========  ==================================
+Layer             Width      Pitch     Joins
+================  =========  ========  ==================================
+M1, M2 rails      18 nm      0.27 um   cell rails, to M5 through a stack
+M5                0.12 um    4.32 um   rails, M6
+M6                0.288 um   4.32 um   M5, M7
+M7                0.544 um   10.8 um   M6, M8
+M8                1.6 um     10.8 um   M7, M9
+M9                1.6 um     10.8 um   M8, supply pins
+================  =========  ========  ==================================
+
+Each macro has horizontal M4 supply strips across its width, crossed by M5
+straps of a macro grid that join the M6 straps over the macro. The table
+macros' M5 straps stand at 1.44 um. The alignment macros draw almost as much
+current as a table from about a third of its area, so theirs stand at
+0.72 um. M7 straps are kept narrow (0.544 um) and the M6 to M7 cuts at
+0.34 by 0.08 um, because a via stack under a 1.6 um strap would break M7's
+width and V6's spacing rules. M8 and M9 at half the M7 pitch keep every M7
+strap within 5.4 um of an M8 strap, which sets the drop at the alignment
+macros (see Sizes and margins). Signal routing uses M2 to M7, and the M7
+straps take about a tenth of that layer.
 
 Clock trees and the skew schedule
 ---------------------------------
@@ -534,21 +553,29 @@ IR drop
 
 The SS supply is 0.63 V, so the specification's 3% allows 18.9 mV of static
 drop on each of ``VDD`` and ``VSS``. The specification gives 1.2 mW for each
-table macro and 0.6 mW for each alignment macro.
+table macro and 0.6 mW for each alignment macro. Sign-off adds these figures
+to the power that the macros' own views give at the workload (6.74 mW each,
+almost all of it internal power at the clock), so the grid is judged and
+sized for the sum. That is an estimate resting on the typical-only macro
+views, and a conservative one, since the specification's own figures are a
+tenth of it.
 
-=====================  ===============  ==========  ============
-Load                   Count            Power       Current
-=====================  ===============  ==========  ============
-table macro            6                1.2 mW      1.90 mA each
-alignment macro        2                0.6 mW      0.95 mA each
-all macros             8                8.4 mW      13.3 mA
-=====================  ===============  ==========  ============
+=====================  =====  =============  ===========  ============
+Load                   Count  Specification  Judged       Current
+=====================  =====  =============  ===========  ============
+table macro            6      1.2 mW         7.94 mW      12.6 mA each
+alignment macro        2      0.6 mW         7.34 mW      11.6 mA each
+all macros             8      8.4 mW         62.3 mW      99 mA
+standard cells                               9.2 mW       15 mA
+=====================  =====  =============  ===========  ============
 
-Two table macros stand in each column, so each column draws 3.8 mA through the
-M5 straps over it. The standard-cell power comes from sign-off's power check on
-the routed layout with the activity of the testbench's sustained workload run.
-The drop is measured from the block's M8 and M9 pins. Any drop in the chip's
-grid up to those pins adds to it and must be budgeted at the chip level.
+The standard-cell power comes from sign-off's power check on the routed layout
+with the activity of the testbench's sustained workload run. The drop is
+measured from the block's M9 pins, which are ideal sources. The worst points
+are the two alignment macros, where 11.6 mA leaves a 6.08 x 16.8 um macro
+through its M5 and M6 straps and the M7 strap beside it. Any drop in the
+chip's grid up to the M9 pins adds to the block's own and must be budgeted at
+the chip level (see *Integrating the dual-band DPD actuator*).
 
 SLVT share
 ~~~~~~~~~~

@@ -324,7 +324,7 @@ figures: $(FIRST_DB) $(CHECK_DB)
 	exit $$status
 
 # Every own check, the rest still run after a failure
-OWN_CHECKS = scan-sim reset-sim figures $(EXTRA_CHECKS)
+OWN_CHECKS = check-plan check-layout scan-sim reset-sim figures $(EXTRA_CHECKS)
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -339,9 +339,11 @@ own-checks:
 # and the project's own scripts, and fails if either fails.
 .PHONY: signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+# More options of the sign-off command, such as --record
+SIGNOFF_ARGS ?=
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -324,7 +324,7 @@ figures: $(FIRST_DB) $(CHECK_DB)
 	exit $$status
 
 # Every own check, the rest still run after a failure
-OWN_CHECKS = check-plan check-layout scan-sim reset-sim figures $(EXTRA_CHECKS)
+OWN_CHECKS = check-plan check-layout check-views scan-sim reset-sim figures $(EXTRA_CHECKS)
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

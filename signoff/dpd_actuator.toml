@@ -153,3 +153,10 @@ build = "make plant-fault FAULT_SCRIPT=tests/faults/extra_hold_cells.tcl THREADS
 command = "make hold-report THREADS=1"
 says = "over the 8% budget"
 needs = ["build/final/dpd_actuator.odb"]
+
+[[fault]]
+name = "view_pin_on_wrong_layer"
+build = "tclsh tests/faults/move_view_pin.tcl build/views/dpd_actuator.lef"
+command = "make check-views"
+says = "pin in_frame is on M5, not M4"
+needs = ["build/views/*"]

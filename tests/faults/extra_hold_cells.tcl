@@ -11,13 +11,24 @@ set database $build_dir/final/$design.odb
 read_db $database
 set block [ord::get_db_block]
 
-# Put a delay cell ahead of the D pin of 2,000 registers
+# Put a delay cell ahead of the D pin of enough registers
 # The cells are named as hold repair names its own, so the report counts
-# them. Their 204 um2 is about 3.5% of the cell area.
+# them. They add 9% of the cell area, which takes the share over the 8%
+# budget whatever the layout held before.
 set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set dbu [$block getDefUnits]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match FILLER* [$master getName]] && ![string match TAPCELL* [$master getName]]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+set delay_area [expr {[$delay_cell getWidth] * [$delay_cell getHeight] / double($dbu * $dbu)}]
+set wanted [expr {int(ceil(0.09 * $cell_area / $delay_area))}]
 set added 0
 foreach inst [$block getInsts] {
-    if {$added == 2000} break
+    if {$added == $wanted} break
     set data_pin [$inst findITerm D]
     if {[[$inst getMaster] isBlock] || $data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} continue
     set net [$data_pin getNet]
@@ -31,7 +42,7 @@ foreach inst [$block getInsts] {
     $data_pin connect $net
     incr added
 }
-if {$added < 2000} {
+if {$added < $wanted} {
     puts "extra_hold_cells: FAIL, only $added registers have a D pin"
     exit 1
 }

@@ -60,7 +60,10 @@ set_false_path -hold -from $resets
 # Every flop loads its scan input while scan_en is high, so the functional
 # inputs of the crossing registers capture nothing in this mode, and each
 # chain stays inside one tree. The crossings keep the bounds of functional
-# mode, on scan_clk, without hold.
+# mode, on scan_clk, without hold. The scan shift simulation checks every
+# bit that each chain shifts out while the functional inputs of its flops
+# carry the chain's own data, so a register here that loaded its functional
+# input in shift would fail it.
 set request_sync [get_cells u_csr_bank.u_req_sync.first_stage*]
 set_max_delay -ignore_clock_latency 10000 -from [get_cells u_csr_port.req*] -to $request_sync
 set_false_path -hold -from [get_cells u_csr_port.req*] -to $request_sync

@@ -19,4 +19,5 @@ Run    Stage reached          WNS (ps)   TNS (ps)   Hold      Overflow    DRC   
 05     final, sign-off        +32.7      0          -131.6    0           688       --     --           ``05_shift_mode_hold.rst``
 06     final, sign-off        +34.2      0          +10.7     1           0         44410  5858 (std)   ``06_outline_grid_shift.rst``
 07     final, sign-off    +32.1      0          +10.7     1           not run   --     5780 (std)   ``07_alignment_macro_drop.rst``
+08     final, sign-off    +34.8      0          +9.9      1           0         --     5623 (std)   ``08_timing_correlation.rst``
 =====  =====================  =========  =========  ========  ==========  ========  =====  ===========  ===============================

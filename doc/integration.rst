@@ -132,8 +132,9 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. Its pins are the straps of its
-M8 and M9 grid, shown as pins in the LEF abstract. Connect your grid to
-them over the whole block.
+top grid, 1.6 um wide at a 10.8 um pitch: 15 M9 straps of each net, running
+north to south over the whole block, and 7 M8 straps of ``VDD`` and 8 of
+``VSS`` under them. Connect your grid to every M9 strap of both nets.
 
 ======  =======  ===========
 Corner  Supply   Temperature
@@ -143,16 +144,33 @@ TT      0.70 V   25 C
 FF      0.77 V   0 C
 ======  =======  ===========
 
-The block's static IR drop is held to 3% of the supply per rail at SS, measured
-from its M8 and M9 pins. Any drop in your grid up to those pins adds to it,
-so you must budget it at the chip level. Signals inside the block use M1 to M7,
-and the abstract obstructs those layers over the whole block.
+At the testbench's sustained workload the block draws about 72 mW at SS, of
+which the eight macros take 62 mW. That is an estimate: the macros have a
+typical-only view, which gives each about 6.7 mW at the clock, and sign-off
+adds the specification's 1.2 mW for a table and 0.6 mW for an alignment
+memory on top. The standard cells take about 9 mW.
+
+The block's own static drop, with every M9 strap held at the supply, is
+2.19% on ``VDD`` and 2.26% on ``VSS`` at SS (13.8 and 14.2 mV), at the two
+alignment memories. Every standard cell is within 1.6%. The specification
+gives the block 3% per rail, so the drop in your grid up to the block's M9
+straps must stay within what your chip budget leaves after these figures:
+with a 3% budget for the whole path, that is 0.74% (4.7 mV) on each rail at
+SS. The block's drop was judged at the macros' conservative power, so its
+real share is likely smaller.
+
+Signals inside the block use M2 to M7, and the abstract obstructs M1 to M7
+over the whole block. M8 and M9 are left open, so that your grid can reach
+the straps.
 
 Hand-off views
 --------------
 
-Make is to build these views from a clean checkout, under ``build/``. The flow
-reaches placement at present, so none of them has been built yet.
+``make views`` builds these views from the routed database under
+``build/views/``. The LEF abstract and the Liberty models are kept in
+``views/`` (``make handoff`` copies them there), and sign-off checks that a
+rebuild reproduces them. The GDS, the netlist and the SPEF are built, not
+kept.
 
 ====================  ============================  ====================================
 View                  Corners or modes              Contents
@@ -160,13 +178,16 @@ View                  Corners or modes              Contents
 GDS                   one                           the layout, macros as empty cells
 LEF abstract          one                           outline, pins, obstructions, supply
                                                     straps
-Liberty               SS, TT, FF                    port timing, clock insertion, power
+Liberty               ``func`` and ``shift`` at     port timing, clock tree delays
+                      SS, TT and FF
 netlist               one                           the routed Verilog netlist with scan
 SPEF                  one                           parasitics (ASAP7 has one RC set)
 SDC                   ``func``, ``shift``           the block's constraints per mode
 skew schedule         SS                            *Skew schedule as built*: intended
                                                     and achieved latency of every
                                                     scheduled clock pin
+hold buffers          FF                            *Hold buffers as built*: count and
+                                                    area against the budget
 ====================  ============================  ====================================
 
 The kit's register-file macros have no layout, so the GDS holds them as empty
@@ -341,8 +362,7 @@ What is an estimate
 The macros have a typical timing view only. Sign-off derates them by 10%, but
 any figure that rests on them is an estimate: the read-cycle margins, the
 macro clock offsets in the skew schedule, and the hold at the macro inputs.
-Their power is taken from the specification (1.2 mW per table macro and 0.6 mW
-per alignment macro), so the block's power, its Liberty power figures and its
+Their power is the typical view's own figure plus the specification's (1.2 mW
+per table macro and 0.6 mW per alignment macro), so the block's power and its
 IR drop are estimates as well. The port timing in the Liberty views does not
-pass through a macro. Until the first synthesis, the cell area and the core
-outline in the specification are planned figures.
+pass through a macro.

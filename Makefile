@@ -48,7 +48,7 @@ $(eval $(call stamp,global_place,$(BUILD)/scan_swap/$(DESIGN).odb flow/global_pl
 $(eval $(call stamp,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb flow/scan_stitch.tcl $(SETTINGS)))
 $(eval $(call stamp,detail_place,$(BUILD)/scan_stitch/$(DESIGN).odb flow/detail_place.tcl $(SETTINGS)))
 $(eval $(call stamp,cts,$(BUILD)/detail_place/$(DESIGN).odb flow/cts.tcl $(SCHEDULE) $(SETTINGS)))
-$(eval $(call stamp,schedule,$(BUILD)/cts/$(DESIGN).odb flow/schedule.tcl $(SCHEDULE) $(SETTINGS)))
+$(eval $(call stamp,schedule,$(BUILD)/cts/$(DESIGN).odb $(BUILD)/scan_stitch/chains.txt flow/schedule.tcl flow/scan_order.tcl $(SCHEDULE) $(SETTINGS)))
 $(eval $(call stamp,global_route,$(BUILD)/schedule/$(DESIGN).odb flow/global_route.tcl $(SETTINGS)))
 $(eval $(call stamp,detail_route,$(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl $(SETTINGS)))
 $(eval $(call stamp,shift_hold,$(BUILD)/detail_route/$(DESIGN).odb flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS)))
@@ -278,7 +278,7 @@ last_built = $(or $(lastword $(foreach stage,$(CHECK_STAGES),$(wildcard $(BUILD)
 CHECK_DB ?= $(call last_built,odb)
 CHECK_NETLIST ?= $(call last_built,v)
 FIRST_DB ?= $(BUILD)/floorplan/$(DESIGN).odb
-SCAN_CHAINS ?= $(BUILD)/scan_stitch/chains.txt
+SCAN_CHAINS ?= $(or $(lastword $(wildcard $(BUILD)/scan_stitch/chains.txt $(BUILD)/schedule/chains.txt)),$(BUILD)/scan_stitch/chains.txt)
 CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_FLOP_CELLS := ^ *SDF[A-Za-z0-9]+_ASAP7_75t_
 MACRO_MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_32x46.sv

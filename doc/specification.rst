@@ -302,6 +302,16 @@ of the chains, and no chain ends on the first stage of a synchronizer. Clock
 gates are the kit's ICG with the test enable on ``scan_en``, so gated
 registers shift. ``scan_en`` gets a buffer tree.
 
+Once the clock trees and the schedule's taps are built, and before the first
+hold repair, the flops of each clock are stitched again in the order of the
+clock nets at their pins. The nets are visited nearest first, and the flops
+of each net nearest first, so that both flops of a scan pair hang on one
+clock net wherever they can. A pair on one net sees almost no skew in shift
+mode and needs a hold buffer less often than a pair that spans two branches
+of the tree. Each chain keeps its port, its clock and its length, and still
+ends on no synchronizer stage. The schedule stage writes the scan report
+again for the new order.
+
 Two project scripts check this: a shift simulation through every chain, and a
 four-state simulation in which no control output is unknown after reset.
 

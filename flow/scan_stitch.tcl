@@ -5,7 +5,6 @@ read_db $build_dir/global_place/$design.odb
 read_sdc $::env(SDC_FILE)
 set_layers
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
 # Find the clock port behind a clock net
 # The walk goes back through buffers, inverters, clock gates and the clock
@@ -90,13 +89,6 @@ foreach inst [concat {*}[dict values $domains]] {
 }
 puts "scan_stitch: [llength $crossing_flops] flops capture from another clock"
 
-# Place of a cell in microns
-proc location {inst} {
-    global dbu
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
 # Order flops along lanes from south to north, alternating east and west
 proc serpentine {insts} {
     set lane_height 2.7
@@ -135,28 +127,6 @@ foreach column [split_even $by_x [expr {$scan_chains_dp / 2}]] {
 }
 lappend chains [list obs_clk [serpentine [dict get $domains obs_clk]]]
 lappend chains [list reg_clk [serpentine [dict get $domains reg_clk]]]
-
-# Remove a net that nothing reads, and the ties and buffers that drive it
-proc remove_unread {net} {
-    if {$net eq "NULL" || [llength [$net getBTerms]]} return
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} return
-        lappend drivers [$iterm getInst]
-    }
-    odb::dbNet_destroy $net
-    foreach inst $drivers {
-        if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} continue
-        set inputs [lmap iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            $iterm getNet
-        }]
-        odb::dbInst_destroy $inst
-        foreach input $inputs {
-            remove_unread $input
-        }
-    }
-}
 
 # Stitch each chain from its scan input to its scan output
 # No chain may end on a flop that captures from another clock, such as a

@@ -252,6 +252,12 @@ foreach inst $tap_cells {
     set_dont_touch [sta::db_to_sta_inst $inst]
     set_dont_touch [sta::db_to_sta_net [[$inst findITerm Y] getNet]]
 }
+
+# Order the scan chains by clock net
+# The loop flops reach their clock nets only at the taps above, and the
+# chains must be in place before the first hold repair below.
+source [file dirname [info script]]/scan_order.tcl
+
 estimate_parasitics -placement
 foreach clock [lsort -unique [lmap row $scheduled {lindex $row 1}]] {
     set loads [register_clock_pins $clock $skip]

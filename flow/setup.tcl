@@ -136,3 +136,33 @@ proc set_layers {} {
     }
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# Middle of a cell in microns
+proc location {inst} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Remove a net that nothing reads, and the ties, buffers and inverters
+# that drive it
+proc remove_unread {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set inputs [lmap iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm getNet
+        }]
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_unread $input
+        }
+    }
+}

@@ -9,15 +9,16 @@ flow's. Overflow counts global-routing edges short of tracks after the last
 round, DRC counts router markers, or the sign-off deck's markers where
 sign-off ran. A dash is a figure that the run did not record.
 
-=====  =====================  =========  =========  ========  ==========  ========  =====  ===========  ===============================
-Run    Stage reached          WNS (ps)   TNS (ps)   Hold      Overflow    DRC       Cells  Area (um2)   Record
-=====  =====================  =========  =========  ========  ==========  ========  =====  ===========  ===============================
-01     detailed placement     +38.3      0          not run   not run     not run   38253  4789 (synth) ``01_trial_placement.rst``
-02     schedule at placement  +26.7      0          +10.2     not run     not run   --     --           ``02_clock_tree_and_schedule.rst``
-03     detailed route failed  --         --         --        0           1003      --     --           ``03_macro_pin_access.rst``
-04     detailed route         --         --         --        0           --        --     --           ``04_extraction_and_offsets.rst``
-05     final, sign-off        +32.7      0          -131.6    0           688       --     --           ``05_shift_mode_hold.rst``
-06     final, sign-off        +34.2      0          +10.7     1           0         44410  5858 (std)   ``06_outline_grid_shift.rst``
-07     final, sign-off    +32.1      0          +10.7     1           not run   --     5780 (std)   ``07_alignment_macro_drop.rst``
-08     final, sign-off    +34.8      0          +9.9      1           0         --     5623 (std)   ``08_timing_correlation.rst``
-=====  =====================  =========  =========  ========  ==========  ========  =====  ===========  ===============================
+===  =====================  ========  ========  =======  ========  =======  =====  ============  ==================================
+Run  Stage reached          WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cells  Area (um2)    Record
+===  =====================  ========  ========  =======  ========  =======  =====  ============  ==================================
+01   detailed placement     +38.3     0         not run  not run   not run  38253  4789 (synth)  ``01_trial_placement.rst``
+02   schedule at placement  +26.7     0         +10.2    not run   not run  --     --            ``02_clock_tree_and_schedule.rst``
+03   detailed route failed  --        --        --       0         1003     --     --            ``03_macro_pin_access.rst``
+04   detailed route         --        --        --       0         --       --     --            ``04_extraction_and_offsets.rst``
+05   final, sign-off        +32.7     0         -131.6   0         688      --     --            ``05_shift_mode_hold.rst``
+06   final, sign-off        +34.2     0         +10.7    1         0        44410  5858 (std)    ``06_outline_grid_shift.rst``
+07   final, sign-off        +32.1     0         +10.7    1         not run  --     5780 (std)    ``07_alignment_macro_drop.rst``
+08   final, sign-off        +34.8     0         +9.9     1         0        --     5623 (std)    ``08_timing_correlation.rst``
+09   final, sign-off        +35.1     0         +11.5    1         0        --     5565 (std)    ``09_scan_order_by_clock_net.rst``
+===  =====================  ========  ========  =======  ========  =======  =====  ============  ==================================

@@ -23,6 +23,39 @@ puts [format "shift_hold: hold WNS %.1f ps before repair" [worst_slack -min]]
 repair_routed_timing -hold_margin $shift_hold_margin -extract_args $extraction \
     -route_args [list -output_drc $build_dir/shift_hold/drc.rpt]
 
+# Hold the outputs without clock-path credit
+# A chip timer reads the block's outputs through its timing model, which
+# cannot carry the credit for the clock path that an output register
+# shares with the budget's reference register. Where an output meets hold
+# only with that credit, delay cells go in ahead of the port until it
+# meets hold without it.
+set ::sta_crpr_enabled 0
+set port_hold_cell HB1xp67_ASAP7_75t_R
+set padded 0
+global_route -start_incremental
+foreach port [get_ports -filter "direction == output" *] {
+    set name [get_full_name $port]
+    for {set step 0} {$step < 4} {incr step} {
+        set paths [find_timing_paths -to $port -path_delay min -corner fast]
+        if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $shift_hold_margin} break
+        set net [[[ord::get_db_block] findBTerm $name] getNet]
+        insert_buffer -net [$net getName] -buffer_cell $port_hold_cell \
+            -buffer_name port_hold -net_name port_hold
+        incr padded
+    }
+    if {$step == 4} {
+        puts [format "shift_hold: %s still %.1f ps short of hold without clock-path credit" $name \
+            [get_property [lindex $paths 0] slack]]
+    }
+}
+set ::sta_crpr_enabled 1
+detailed_placement
+global_route -end_incremental
+if {$padded} {
+    detailed_route -output_drc $build_dir/shift_hold/drc.rpt
+}
+puts "shift_hold: $padded delay cells ahead of outputs"
+
 # Check the wiring
 detailed_route -check_only -output_drc $build_dir/shift_hold/drc.rpt
 set markers [regexp -all {violation type} [read [set file [open $build_dir/shift_hold/drc.rpt]]]]

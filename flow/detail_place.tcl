@@ -21,6 +21,7 @@ detailed_placement
 # Repair setup at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_inputs detail_place
 detailed_placement
 check_placement
 

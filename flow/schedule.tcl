@@ -257,6 +257,7 @@ foreach inst $tap_cells {
 # The loop flops reach their clock nets only at the taps above, and the
 # chains must be in place before the first hold repair below.
 source [file dirname [info script]]/scan_order.tcl
+buffer_bare_inputs schedule
 
 estimate_parasitics -placement
 foreach clock [lsort -unique [lmap row $scheduled {lindex $row 1}]] {

@@ -166,3 +166,26 @@ proc remove_unread {net} {
         }
     }
 }
+
+# Buffer every data input port that drives a cell other than a buffer
+# buffer_ports passes by the reset inputs, whose nets reach only the clear
+# pins of their synchronizers, and later repairs and the scan order can
+# take a port's buffer away. The clock ports keep their direct connection
+# to the clock muxes.
+proc buffer_bare_inputs {stage} {
+    global clock_muxes
+    set block [ord::get_db_block]
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        set net [$port getNet]
+        if {[$port getIoType] ne "INPUT" || $net eq "NULL" || $name in [concat $clock_muxes scan_clk]} continue
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set bare [lmap iterm [$net getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            set iterm
+        }]
+        if {![llength $bare]} continue
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_port -net_name input_port
+        puts "$stage: $name buffered"
+    }
+}

@@ -128,6 +128,11 @@ runs on ``scan_clk`` at up to 100 MHz. The kit's scan flop has only an inverted
 output, so a chain inverts or not according to its length. The scan report
 gives each chain's length and parity. The block has no capture mode.
 
+The chains are ordered by the clock net of their flops once the trees are
+built, so each chain follows the clock tree rather than the floorplan, and
+the order changes from one layout to the next. The chain report of a layout
+is ``build/schedule/chains.txt``: chain, clock, length, first and last flop.
+
 Power
 -----
 
@@ -355,6 +360,25 @@ with the reference register of the ``scan_clk`` budget. Until the block is
 changed, you must give these outputs at least 10 ps of hold delay to your
 first register in test, or time them at the chip level with the netlist and
 SPEF. ``make check-views`` fails on this miss.
+
+Known limitations
+-----------------
+
+- The eight macros are the kit's register-file models. They have a typical
+  timing view only and no layout, so the GDS holds them as empty cells and
+  every figure that rests on them is an estimate (see below).
+- The register port's cycle counts in the interface specification assume
+  that ``dp_clk`` runs faster than ``reg_clk``. In test mode every tree runs
+  on ``scan_clk``, so an access takes more ``scan_clk`` cycles there.
+- ``obs_out``, ``csr_ack`` and ``csr_rdata`` are driven through chains of
+  hold delay cells that shift mode needs, so their clock-to-output is long
+  for a register output (see Port timing).
+- Outputs that met shift-mode hold only with clock-path credit have delay
+  cells ahead of the port, so that your timer, which reads the models without
+  that credit, sees hold met. The least such margin is a few picoseconds at
+  FF.
+- Four mutants of the RTL survive the testbench, because no port sequence can
+  show them. ``tb/README.rst`` gives the reason for each.
 
 What is an estimate
 -------------------

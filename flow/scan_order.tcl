@@ -57,14 +57,11 @@ proc nearest_path {items start} {
 }
 
 # Read the ports, clocks and lengths of the stitched chains
-# Each chain keeps the buffered net that fed its first flop
 set lengths {}
-set inputs {}
 set file [open $build_dir/scan_stitch/chains.txt]
 while {[gets $file line] >= 0} {
-    lassign [split $line] chain clock count first
+    lassign $line chain clock count
     dict lappend lengths $clock [list $chain $count]
-    dict set inputs $chain [[[$block findInst $first] findITerm SI] getNet]
 }
 close $file
 
@@ -141,48 +138,22 @@ foreach inst $flops {
     lappend old_nets [[$input getNet] getName]
     $input disconnect
 }
-# A scan output keeps its port buffers, and only the input of the buffer
-# next to the old last flop moves to the new one
-set outputs {}
 foreach entry $chains {
-    set chain [lindex $entry 0]
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set net [$port getNet]
-    set tail ""
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set tail [$driver getFirstInput]
-        set net [$tail getNet]
-    }
-    if {$tail ne ""} {
-        dict set outputs $chain $tail
-        $tail disconnect
-    } else {
-        lappend old_nets [[$port getNet] getName]
-        $port disconnect
-    }
+    set port [$block findBTerm "scan_out\[[lindex $entry 0]\]"]
+    lappend old_nets [[$port getNet] getName]
+    $port disconnect
 }
 
 # Stitch the new chains
 set report [open $build_dir/schedule/chains.txt w]
 foreach entry [lsort -integer -index 0 $chains] {
     lassign $entry chain clock part
-    set net [dict get $inputs $chain]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach flop $part {
         [$flop findITerm SI] connect $net
         set net [[$flop findITerm QN] getNet]
     }
-    if {[dict exists $outputs $chain]} {
-        [dict get $outputs $chain] connect $net
-    } else {
-        [$block findBTerm "scan_out\[$chain\]"] connect $net
-    }
+    [$block findBTerm "scan_out\[$chain\]"] connect $net
     puts $report "$chain $clock [llength $part] [[lindex $part 0] getName] [[lindex $part end] getName]"
     set nets [lsort -unique [lmap flop $part {[$flop findITerm CLK] getNet}]]
     puts "scan_order: chain $chain on $clock, [llength $part] flops on [llength $nets] clock nets"

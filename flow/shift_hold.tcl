@@ -40,7 +40,7 @@ foreach port [get_ports -filter "direction == output" *] {
         if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $shift_hold_margin} break
         set net [[[ord::get_db_block] findBTerm $name] getNet]
         insert_buffer -net [$net getName] -buffer_cell $port_hold_cell \
-            -buffer_name port_hold -net_name port_hold
+            -buffer_name hold -net_name port_hold
         incr padded
     }
     if {$step == 4} {

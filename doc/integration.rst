@@ -205,8 +205,7 @@ Timing models and abstract
 database, and ``make handoff`` copies them to ``views/``, where they are kept
 under version control. Sign-off compares the kept copies with the ones that
 ``make views`` has just built. ``make check-views`` reads them back as this section describes
-(``scripts/read_views.py``). Every figure below comes from the current build,
-and the release run's figures will replace them.
+(``scripts/read_views.py``).
 
 The abstract is a ``CLASS BLOCK`` macro of 167.40 x 83.70 um. Its signal pins
 sit on the die edge as listed below.
@@ -222,8 +221,8 @@ north  M5     ``obs_out``, ``csr_*``, ``reg_clk``, ``reg_rst_n``, and     376
               the scan ports
 =====  =====  ========================================================  =====
 
-``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps (``VDD`` on four
-M8 and seven M9 straps, ``VSS`` on four and eight). M1 to M7 are blocked over
+``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps (``VDD`` on seven
+M8 and 15 M9 straps, ``VSS`` on eight and 15). M1 to M7 are blocked over
 the whole block, which covers the macros. M8 and M9 carry no blockage, so your
 grid can cross the block on those layers and join the straps.
 
@@ -264,102 +263,98 @@ The port budgets count from the mean clock arrival at the block's registers,
 which the table gives with the clock tree delays of the models. Both are
 counted from an ideal edge at the clock pin.
 
-==========  =====  ===================  ===================  ===================
-Clock       Mode   SS                   TT                   FF
-==========  =====  ===================  ===================  ===================
-dp_clk      func   267.2 (169.6-293.4)  198.5 (134.1-218.7)  160.3 (114.8-177.6)
-obs_clk     func   170.5 (151.7-183.8)  126.8 (112.6-137.2)  102.7 (91.2-111.5)
-reg_clk     func   116.4 (106.8-125.2)  87.4 (80.3-94.1)     71.4 (65.6-76.9)
-scan_clk    shift  528.4 (226.2-601.3)  361.5 (159.1-414.1)  271.1 (123.4-312.8)
-==========  =====  ===================  ===================  ===================
+========  =====  ======================  ======================  ======================
+Clock     Mode   SS                      TT                      FF
+========  =====  ======================  ======================  ======================
+dp_clk    func   172.0 to 288.9 (268.3)  136.2 to 212.8 (198.7)  116.5 to 171.8 (160.2)
+obs_clk   func   156.5 to 176.4 (167.0)  116.5 to 131.1 (124.4)  94.6 to 106.8 (101.4)
+reg_clk   func   106.1 to 125.1 (116.2)  79.8 to 93.8 (87.3)     65.2 to 76.7 (71.3)
+scan_clk  shift  151.4 to 368.6 (324.3)  111.2 to 274.1 (240.0)  90.4 to 225.7 (196.0)
+========  =====  ======================  ======================  ======================
 
-Each cell gives the mean register arrival in ps, and in brackets the
-``min_clock_tree_path`` and ``max_clock_tree_path`` of the model. For
-``dp_clk`` the minimum is the early arrival at the macro clock pins, which are
-clocked about 90 ps ahead of the registers, so the midpoint of the two is
-36 ps before the mean at SS. Balance your tree to the mean given here, not to
-that midpoint.
+Each cell gives the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
+model in ps, and in brackets the mean register arrival. For ``dp_clk`` the
+minimum is the early arrival at the macro clock pins, which are clocked about
+90 ps ahead of the registers, so the midpoint of the two lies well before the
+mean. Balance your tree to the mean given here, not to that midpoint.
 
-The scheduled offsets do not reach the functional ports, because no port path
-starts or ends at a macro or a loop flop. The one exception is ``scan_out[7]``,
-which is driven by the loop flop ``u_band0.u_envelope.env[2]`` and so leaves
-10 ps late in both modes.
+The scheduled offsets do not reach the ports, because no port path starts or
+ends at a macro or a loop flop.
 
 Port timing
 ~~~~~~~~~~~
 
-The next table gives, for each port group in ``func``, the worst figure of the
+The next tables give, for each port group and mode, the worst figure of the
 models and in brackets the least margin against the group's budget. The
 margin is read as your timer would read it, with the hand-off constraints, the
 clock uncertainty and a 5% derate on the clock-to-output arcs, at a 0 ps
 transition on the data and clock pins and the 4 fF load of the constraints.
-The input margins equal the block's own slack within 2 ps. The output margins
-are smaller than the block's own slack by the clock path that the launching
-register shares with the reference register of the budget (about 25 ps at SS
-in ``func``), because your timer cannot give that credit.
+Your timer cannot give the credit for the clock path that an output register
+shares with the reference register of its budget, so an output margin here is
+smaller than the block's own slack by that credit. The figures come from the
+release layout (``make check-views``).
 
-=======================  =============  ==========  ===============  ===============  ===============
-Ports                    Clock, budget  Arc         SS               TT               FF
-=======================  =============  ==========  ===============  ===============  ===============
-``in_band0``,            dp_clk, 325    setup       113.4 (+57.0)    48.6 (+199.8)    16.1 (+273.9)
-``in_band1``                            hold        83.3 (+147.7)    77.4 (+94.2)     73.9 (+62.8)
-``in_frame``             dp_clk, 325    setup       104.4 (+66.0)    43.5 (+204.9)    11.8 (+278.2)
-                                        hold        64.9 (+166.1)    69.5 (+102.0)    73.9 (+62.9)
-``out_band0``,           dp_clk, 405    output max  559.4 (+37.4)    400.5 (+144.8)   310.6 (+204.5)
-``out_band1``                           output min  382.2 (+59.6)    277.5 (+38.2)    218.2 (+23.5)
-``obs_in``               obs_clk, 1120  setup       46.2 (+622.0)    13.5 (+702.8)    -1.7 (+744.4)
-                                        hold        90.4 (+54.3)     74.8 (+30.5)     69.3 (+14.3)
-``obs_out``              obs_clk, 915   output max  1078.4 (+81.9)   719.6 (+419.3)   520.0 (+607.1)
-                                        output min  596.4 (+370.3)   413.1 (+244.3)   307.6 (+170.5)
-``csr_req``,             reg_clk, 4000  setup       357.3 (+5212.1)  223.7 (+5378.4)  151.7 (+5468.5)
-``csr_write``,                          hold        25.1 (+67.0)     31.6 (+35.3)     34.0 (+18.9)
-``csr_addr``,
-``csr_wdata``
-``csr_ack``,             reg_clk, 4000  output max  721.2 (+5044.9)  482.3 (+5270.5)  351.2 (+5394.2)
-``csr_rdata``                           output min  532.5 (+365.2)   364.0 (+237.9)   270.5 (+167.1)
-``scan_out[13:0]``       dp_clk, 405    output max  530.0 (+68.3)    379.1 (+167.3)   295.0 (+220.8)
-                                        output min  402.9 (+79.3)    290.3 (+50.3)    226.8 (+31.7)
-``scan_out[14]``         obs_clk, 915   output max  1057.1 (+104.3)  703.3 (+436.4)   505.8 (+622.1)
-                                        output min  924.7 (+682.2)   620.9 (+441.7)   452.0 (+307.6)
-``scan_out[15]``         reg_clk, 4000  output max  661.5 (+5107.6)  446.5 (+5308.1)  325.4 (+5421.3)
-                                        output min  574.0 (+404.6)   395.1 (+267.4)   292.6 (+188.1)
-=======================  =============  ==========  ===============  ===============  ===============
+=======================================  =============  ====================  ===============  ===============  ===============
+Ports                                    Clock, budget  Arc                   SS               TT               FF
+=======================================  =============  ====================  ===============  ===============  ===============
+in_band0, in_band1                       dp_clk, 325    setup                 74.1 (+95.3)     24.1 (+223.9)    -0.9 (+290.4)
+                                                        hold                  96.0 (+136.2)    84.2 (+87.5)     77.7 (+58.4)
+in_frame                                 dp_clk, 325    setup                 84.3 (+85.1)     33.6 (+214.5)    8.1 (+281.5)
+                                                        hold                  77.4 (+154.7)    75.5 (+96.2)     73.2 (+62.9)
+out_band0, out_band1                     dp_clk, 405    clock to output, max  546.6 (+52.1)    391.5 (+154.4)   303.9 (+210.7)
+                                                        clock to output, min  389.0 (+65.1)    281.8 (+41.9)    221.1 (+25.8)
+obs_in                                   obs_clk, 1120  setup                 13.8 (+657.6)    -6.4 (+725.0)    -15.5 (+759.5)
+                                                        hold                  86.2 (+54.8)     70.5 (+32.3)     64.3 (+18.0)
+obs_out                                  obs_clk, 915   clock to output, max  748.8 (+424.2)   506.7 (+640.3)   372.1 (+761.1)
+                                                        clock to output, min  512.8 (+294.1)   355.2 (+191.5)   267.9 (+134.0)
+csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 319.3 (+5250.1)  204.7 (+5397.5)  143.0 (+5477.2)
+                                                        hold                  23.8 (+67.9)     29.1 (+37.6)     34.5 (+18.3)
+csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  716.1 (+5049.8)  478.7 (+5274.0)  347.9 (+5397.4)
+                                                        clock to output, min  520.4 (+353.8)   356.8 (+231.1)   265.6 (+162.4)
+scan_out                                 dp_clk, 405    clock to output, max  511.9 (+88.5)    368.7 (+178.4)   289.2 (+226.2)
+                                                        clock to output, min  398.9 (+74.5)    287.3 (+47.2)    224.6 (+29.1)
+scan_out                                 obs_clk, 915   clock to output, max  626.5 (+552.7)   430.5 (+720.3)   321.3 (+814.4)
+                                                        clock to output, min  568.3 (+346.8)   391.2 (+225.7)   293.4 (+158.2)
+scan_out                                 reg_clk, 4000  clock to output, max  673.7 (+5094.4)  449.3 (+5305.0)  325.5 (+5421.0)
+                                                        clock to output, min  578.4 (+408.9)   395.5 (+267.8)   291.0 (+186.6)
+=======================================  =============  ====================  ===============  ===============  ===============
 
-"Output max" and "output min" are the late and early clock-to-output arcs
-before your derate. The reset inputs are left out of the table, because their
+=======================================  ==============  ====================  ===============  ===============  ===============
+Ports                                    Clock, budget   Arc                   SS               TT               FF
+=======================================  ==============  ====================  ===============  ===============  ===============
+in_band0, in_band1                       scan_clk, 4000  setup                 25.0 (+5302.8)   -11.1 (+5434.2)  -29.9 (+5504.4)
+                                                         hold                  182.1 (+96.3)    148.8 (+53.2)    134.3 (+26.3)
+in_frame                                 scan_clk, 4000  setup                 34.8 (+5293.0)   -1.8 (+5425.0)   -21.0 (+5495.5)
+                                                         hold                  163.5 (+114.9)   140.1 (+61.9)    129.7 (+30.8)
+out_band0, out_band1                     scan_clk, 4000  clock to output, max  628.9 (+5328.0)  452.9 (+5436.5)  358.2 (+5494.5)
+                                                         clock to output, min  440.7 (+36.4)    318.8 (+16.1)    251.6 (+3.6)
+obs_in                                   scan_clk, 4000  setup                 -30.8 (+5358.6)  -37.4 (+5460.6)  -40.5 (+5515.0)
+                                                         hold                  165.3 (+113.0)   128.6 (+73.4)    114.6 (+45.9)
+obs_out                                  scan_clk, 4000  clock to output, max  824.5 (+5122.6)  561.8 (+5322.1)  419.9 (+5429.7)
+                                                         clock to output, min  559.7 (+149.5)   387.8 (+81.6)    294.2 (+44.1)
+csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 276.1 (+5051.7)  174.7 (+5248.5)  118.8 (+5355.7)
+                                                         hold                  95.8 (+182.6)    81.3 (+120.8)    79.6 (+80.9)
+csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  784.9 (+5164.1)  528.3 (+5357.4)  390.9 (+5460.2)
+                                                         clock to output, min  565.6 (+155.1)   388.1 (+81.9)    290.9 (+40.9)
+scan_in                                  scan_clk, 4000  setup                 51.7 (+5276.1)   9.6 (+5413.6)    -14.2 (+5488.7)
+                                                         hold                  168.4 (+109.9)   139.6 (+62.4)    128.3 (+32.2)
+scan_out                                 scan_clk, 4000  clock to output, max  742.5 (+5208.7)  498.8 (+5388.3)  369.2 (+5482.9)
+                                                         clock to output, min  450.6 (+45.8)    324.4 (+21.3)    255.1 (+6.9)
+=======================================  ==============  ====================  ===============  ===============  ===============
+
+"Clock to output, max" and "min" are the late and early clock-to-output arcs
+before your derate. The reset inputs are left out of the tables, because their
 constraint bounds the wire to the reset synchronizer instead of giving a
 budget. Their models hold a setup arc only.
 
 The clock-to-output of ``obs_out`` and of ``csr_ack`` and ``csr_rdata`` is long
-for a register that drives a pin. All of these outputs but one ``obs_out`` bit
-are driven through a chain of hold delay cells (six on ``obs_out[31]``, about
-0.7 ns at SS). The hold budget of ``shift`` needs them, because their
-registers sit on the ``obs_clk`` and ``reg_clk`` trees and are clocked 130 to
-260 ps ahead of the ``scan_clk`` mean in that mode. ``obs_out`` keeps 82 ps of
-its setup budget at SS.
-
-In ``shift`` every setup margin is above 4.9 ns. The hold margins are listed
-below, and one group misses its budget.
-
-========================================  ==============  ==============  ==============
-Ports                                     SS              TT              FF
-========================================  ==============  ==============  ==============
-``in_band0``, ``in_band1``, ``in_frame``  +67.5           +38.3           +20.6
-``out_band0``, ``out_band1``              **-9.8**        **-6.1**        **-5.7**
-``obs_in``                                +272.9          +173.1          +112.7
-``obs_out``                               +14.9           +10.2           +3.6
-``csr_*`` inputs                          +137.1          +93.9           +69.3
-``csr_ack``, ``csr_rdata``                +127.3          +71.0           +39.4
-``scan_in``                               +75.9           +51.0           +31.5
-``scan_out``                              +10.0           +6.1            +2.7
-========================================  ==============  ==============  ==============
-
-The block's own sign-off passes ``out_band0`` and ``out_band1`` in ``shift``
-only with about 108 ps of credit for the clock path that their registers share
-with the reference register of the ``scan_clk`` budget. Until the block is
-changed, you must give these outputs at least 10 ps of hold delay to your
-first register in test, or time them at the chip level with the netlist and
-SPEF. ``make check-views`` fails on this miss.
+for a register that drives a pin, because these outputs go through chains of
+hold delay cells that shift mode needs. Their registers sit on the ``obs_clk``
+and ``reg_clk`` trees, which are clocked ahead of the ``scan_clk`` mean in
+that mode. The least shift-mode hold margins, ``out_band`` and ``scan_out`` at
+FF, are a few picoseconds. The flow puts delay cells ahead of any output that
+meets shift-mode hold only with the clock-path credit, so that these margins
+are not negative.
 
 Known limitations
 -----------------

@@ -517,8 +517,8 @@ the wires are extracted, and on that branch the offset at FF came out at 0.35
 to 0.46 of its SS value (31 to 41 ps in run 06) rather than half. Each macro's
 hold floor was measured from placed timing instead of the worst-case flop
 above, at most 62 ps at SS, and 90 ps clears it. Sign-off hold at FF passes in
-both modes (run 06), and 22 macro inputs still carry hold cells, added by the
-flow's 10 ps hold margin rather than by a violation.
+both modes, and since the flow's hold margin came down to 4 ps (run 08), no
+macro input carries a hold cell.
 
 Envelope loop budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -606,3 +606,12 @@ about five ``BUFx2`` cells (0.073 um2 each) per input, about 365 um2 or 6% of
 the cell area, before any other hold repair. This is why the macro hold is met
 by the clock offset and not by buffers. *Hold buffers as built* says how a
 cell is counted as a hold buffer and where each one sits.
+
+The flow repairs hold to a margin of 4 ps above the specification's 10 ps
+uncertainty. The margin covers the difference between the flow's routed
+timing and sign-off's. Over the 400 endpoints closest to a hold miss at FF,
+the flow read between 0.02 and 2.06 ps more slack than sign-off (run 08), and
+the margin is twice the worst of these. Shift mode is repaired to 2 ps, since
+its paths count in test alone. Scan pairs whose flops hang on one clock net
+see almost no skew in shift mode, which is why the chains are ordered by
+clock net (see Scan and test).

@@ -40,15 +40,15 @@ reached M8.
 Each change was tried on the routed run 06 database, with the grid rebuilt
 and everything else kept:
 
-======================================================  ==========  ==========
-Grid (flow's own analysis, worst alignment macro)       VDD         VSS
-======================================================  ==========  ==========
-run 06: M8 and M9 at 21.6 um, macro M5 at 1.44 um      4.04%       5.28%
-macro M5 straps at 0.72 um                             3.60%       4.06%
-M8 and M9 at 10.8 um                                   2.34%       3.48%
-both                                                   1.96%       2.35%
-both, and M7 at 5.4 um                                 1.57%       1.87%
-======================================================  ==========  ==========
+=================================================  =====  =====
+Grid (flow's own analysis, worst alignment macro)  VDD    VSS
+=================================================  =====  =====
+run 06: M8 and M9 at 21.6 um, macro M5 at 1.44 um  4.04%  5.28%
+macro M5 straps at 0.72 um                         3.60%  4.06%
+M8 and M9 at 10.8 um                               2.34%  3.48%
+both                                               1.96%  2.35%
+both, and M7 at 5.4 um                             1.57%  1.87%
+=================================================  =====  =====
 
 The top grid's pitch is the main cause and the macro's own straps the
 second. M7 at 5.4 um would take signal tracks over the whole die, so it was

@@ -21,4 +21,5 @@ Run  Stage reached          WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell
 07   final, sign-off        +32.1     0         +10.7    1         not run  --     5780 (std)    ``07_alignment_macro_drop.rst``
 08   final, sign-off        +34.8     0         +9.9     1         0        --     5623 (std)    ``08_timing_correlation.rst``
 09   final, sign-off        +35.1     0         +11.5    1         0        --     5565 (std)    ``09_scan_order_by_clock_net.rst``
+10   final, sign-off        +38.9     0         +11.4    1         0        40358  5582 (std)    ``10_clean_checkout_signoff.rst``
 ===  =====================  ========  ========  =======  ========  =======  =====  ============  ==================================

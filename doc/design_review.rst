@@ -11,7 +11,7 @@ specification or the interface specification.
 The tests are runs of the top-level testbench ``tb/dpd_actuator_tb.sv``, whose
 run names and status are listed in ``tb/README.rst``. Flow runs are named by
 their record in ``runs/``. Status is from the testbench on the current RTL and
-from run 06.
+from run 10, the sign-off from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,8 @@ from run 06.
      - The magnitude gets eight cycles (latency 19 of 22), and the gain
        correction moves into the index scale. The iteration count is held
        to the error budget by the model.
-     - Placed timing at SS in run 01 (+38.3 ps) and routed timing in run 06.
+     - Placed timing at SS in run 01 (+38.3 ps) and routed timing in run 10
+       (+38.9 ps).
        The workload run's ``error_db`` figure, -60.09 dB.
      - passes
    * - R7
@@ -107,9 +108,9 @@ from run 06.
      - serious
      - Each macro offset is sized for hold at FF. The derivation is in the
        specification under Sizes and margins.
-     - Sign-off hold at FF in both modes (run 06). The schedule report (58 pins
-       within 15 ps, macro offsets about -31 to -41 ps at FF). The hold-
-       buffer report, 7.24% of cell area.
+     - Sign-off hold at FF in both modes (run 10, +11.4 ps). The schedule
+       report (58 pins within 15 ps, worst 6.5 ps). The hold-buffer report,
+       3.32% of cell area and no hold cell on a macro input.
      - passes
    * - R8
      - The plan claimed that a flat run takes minutes, while the stock flow's
@@ -120,9 +121,9 @@ from run 06.
        reported to take 80,000 cells to GDS in about three minutes, and
        sign-off about 20 minutes at 90,000 cells. Ideas are judged on runs
        that stop at placement or global routing.
-     - The run table in ``runs/``. Run 06 took about 10 minutes from
-       synthesis to GDS on six threads, and the whole sign-off about 22
-       minutes.
+     - The run table in ``runs/``. Run 10 took about 9 minutes from
+       synthesis to GDS on six threads, and ``make signoff`` from a clean
+       checkout 33 minutes.
      - confirmed
    * - R9
      - A ``dp_clk`` reset alone returned the data path to bank 0, which had

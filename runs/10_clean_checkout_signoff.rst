@@ -57,6 +57,18 @@ hold buffers) and ``make own-checks`` (check-plan, check-layout, check-views,
 scan-sim, reset-sim, figures). ``make signoff`` took 33 minutes and exited
 with 0.
 
+Release
+-------
+
+``signoff run signoff/dpd_actuator.toml --release`` then ran on the same
+checkout and build, with ``runs/signoff.csv`` as the recording run had
+written it. It took 23 minutes::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dpd_actuator: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.0 is commit 56979c0.
+
 What the checks left out, as their notes say: the RTL check proves 17,449 of
 19,237 compare points and rests the other 1,788 (table interpolation
 registers) on 20,000 random cycles; DRC ran on 36 of the die's 153 windows;

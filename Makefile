@@ -19,7 +19,7 @@ export SIGNOFF_HELPER_DIR := /opt/signoff
 export RTL_FILES
 export QT_QPA_PLATFORM := offscreen
 
-SETTINGS := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk
+SETTINGS := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk tools/place_route.tcl
 STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
 ROUTE_STAGES := cts schedule global_route detail_route shift_hold eco final
 SCHEDULE := flow/schedule.csv

@@ -7,7 +7,6 @@ read_guides $build_dir/global_route/$design.guide
 set_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $delay_cells]
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -19,14 +18,13 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build_dir/detail_route/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Repair on extracted wires
-repair_routed_timing -hold_margin $hold_margin -extract_args $extraction \
-    -route_args [list -output_drc $build_dir/detail_route/drc.rpt]
+repair_routed $hold_margin $extraction $build_dir/detail_route/drc.rpt
 
 # Check the wiring
 detailed_route -check_only -output_drc $build_dir/detail_route/drc.rpt
 set markers [regexp -all {violation type} [read [set file [open $build_dir/detail_route/drc.rpt]]]]
 close $file
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "detail_route: $markers router markers, $faults wiring faults"
 
 # Write before extraction, which drops the router's patches

@@ -6,7 +6,6 @@ read_db $build_dir/shift_hold/$design.odb
 set_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $delay_cells]
 set block [ord::get_db_block]
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics -for_timing {*}$extraction
@@ -80,17 +79,16 @@ if {$resized} {
 puts "eco: $resized taps resized"
 
 # Repair the last violations
-repair_routed_timing -hold_margin $hold_margin -extract_args $extraction \
-    -route_args [list -output_drc $build_dir/eco/drc.rpt]
+repair_routed $hold_margin $extraction $build_dir/eco/drc.rpt
 
 # Mend the markers that the router left
 detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
 set markers [regexp -all {violation type} [read [set file [open $build_dir/eco/drc.rpt]]]]
 close $file
 if {$markers} {
-    set markers [finish_route]
+    set markers [mend_markers]
 }
-puts "eco: $markers router markers, [check_wiring] wiring faults"
+puts "eco: $markers router markers, [wiring_faults] wiring faults"
 
 # Write before extraction, which drops the router's patches
 write_db $build_dir/eco/$design.odb

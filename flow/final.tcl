@@ -15,7 +15,7 @@ check_placement
 detailed_route -check_only -output_drc $build_dir/final/drc.rpt
 set markers [regexp -all {violation type} [read [set file [open $build_dir/final/drc.rpt]]]]
 close $file
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "final: $markers router markers, $faults wiring faults"
 
 # Write the database, DEF and netlist
@@ -28,7 +28,7 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/fin
 set cell_layouts [lmap vt $vt_list {
     glob $platform_dir/gds/asap7sc7p5t_28_[string map {LVT L RVT R SLVT SL} $vt]_*.gds
 }]
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {^fakeregfile_} $build_dir/final/$design.gds
+stream_layout $platform_dir/KLayout/asap7.lyt $cell_layouts $build_dir/final/$design.gds
 puts "final: wrote $build_dir/final/$design.gds"
 
 # Report the timing of the finished design

@@ -6,7 +6,6 @@ read_db $build_dir/schedule/$design.odb
 set_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $delay_cells]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
@@ -18,7 +17,7 @@ set ::clock_tree_built 1
 # and the functional constraints then replace the shift ones.
 read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
 puts [format "global_route: shift hold WNS %.1f ps before repair" [worst_slack -min]]
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_hold $shift_hold_margin
 detailed_placement
 puts [format "global_route: shift hold WNS %.1f ps" [worst_slack -min]]
 
@@ -34,7 +33,7 @@ global_route -congestion_report_file $build_dir/global_route/congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

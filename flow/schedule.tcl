@@ -9,7 +9,6 @@ set_layers
 # against extraction, and the rules come within about 2 ps of it.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $delay_cells]
 set block [ord::get_db_block]
 
 # Read the constraints against the built tree
@@ -269,7 +268,7 @@ foreach clock [lsort -unique [lmap row $scheduled {lindex $row 1}]] {
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -105,9 +105,10 @@ set early_root_buffer BUFx24_ASAP7_75t_SL
 set early_tap_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Timing repair after the tree
-# Hold repair may use the kit's delay cells, which the dont-use list bars
-# with the other *xp* cells. They give about twice the hold delay of a
-# buffer for their area.
+# Hold repair on placed and globally routed wires may use the kit's delay
+# cells, which the dont-use list bars with the other *xp* cells. They give
+# about twice the hold delay of a buffer for their area. Every other
+# repair leaves them barred.
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # The margin is twice the worst amount by which the flow's routed hold
 # slack at FF exceeded sign-off's over the 400 closest endpoints (2.1 ps)

@@ -1,6 +1,7 @@
 # Stage setup
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../tools/place_route.tcl
 set lib_dir $platform_dir/lib/NLDM
 
 # Read the slow corner, or the corners that a stage names

@@ -6,7 +6,6 @@ read_db $build_dir/detail_route/$design.odb
 set_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $delay_cells]
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics -for_timing {*}$extraction
 
@@ -20,8 +19,7 @@ read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
 puts [format "shift_hold: hold WNS %.1f ps before repair" [worst_slack -min]]
 
 # Repair hold at both corners
-repair_routed_timing -hold_margin $shift_hold_margin -extract_args $extraction \
-    -route_args [list -output_drc $build_dir/shift_hold/drc.rpt]
+repair_routed $shift_hold_margin $extraction $build_dir/shift_hold/drc.rpt
 
 # Hold the outputs without clock-path credit
 # A chip timer reads the block's outputs through its timing model, which
@@ -60,7 +58,7 @@ puts "shift_hold: $padded delay cells ahead of outputs"
 detailed_route -check_only -output_drc $build_dir/shift_hold/drc.rpt
 set markers [regexp -all {violation type} [read [set file [open $build_dir/shift_hold/drc.rpt]]]]
 close $file
-puts "shift_hold: $markers router markers, [check_wiring] wiring faults"
+puts "shift_hold: $markers router markers, [wiring_faults] wiring faults"
 
 # Write before extraction, which drops the router's patches
 write_db $build_dir/shift_hold/$design.odb

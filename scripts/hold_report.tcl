@@ -8,9 +8,8 @@ set dbu [$block getDefUnits]
 
 # Sum the standard-cell area and find the hold cells
 # Hold repair names every cell that it inserts hold<N>, and later sizing
-# keeps the name, so the name decides and not the master. The kit's
-# delay cells are no proof, because sizing for area also picks HB1xp67
-# as a small buffer once the flow allows the delay cells.
+# keeps the name, so the name decides and not the master. Delay cells
+# that carry another name are counted apart.
 set cell_area 0.0
 set hold_cells {}
 set other_delay_cells 0
@@ -151,10 +150,9 @@ lappend lines {*}[paragraph "A cell counts as a hold buffer when hold repair ins
     cell that it inserts ``hold`` followed by a number, and later sizing keeps the name, so the name decides\
     whatever the master is now. The standard-cell area is that of every cell in the database except the macros,\
     the taps and end caps, and the fill."] ""
-lappend lines {*}[paragraph [format "The flow allows the kit's delay cells wherever it repairs hold, so sizing for\
-    area also picks the smallest of them as an ordinary buffer, mostly behind ports and on rebuffered nets.\
-    These %d delay cells (%.1f um2) are not counted, because no hold repair inserted them." \
-    $other_delay_cells $other_delay_area]]
+lappend lines {*}[paragraph [format "The flow allows the kit's delay cells only for the length of a hold repair,\
+    and bars them for every other repair, so that no sizing takes one as an ordinary buffer. Delay cells that\
+    no hold repair inserted: %d (%.1f um2)." $other_delay_cells $other_delay_area]]
 if {[llength $failures]} {
     lappend lines "" "Failures" "--------" ""
     foreach failure $failures {

@@ -21,12 +21,12 @@ export QT_QPA_PLATFORM := offscreen
 
 SETTINGS := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk tools/place_route.tcl
 STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
-ROUTE_STAGES := cts schedule global_route detail_route shift_hold eco final
+ROUTE_STAGES := cts shift_clock schedule global_route detail_route shift_hold eco final
 SCHEDULE := flow/schedule.csv
 
 .PHONY: ir-map all synth floorplan pdn scan_swap global_place scan_stitch place picture \
         check-plan check-layout early equiv ci ci-model ci-bench ci-flow ci-early ci-equiv model versions clean FORCE \
-        cts schedule global_route detail_route shift_hold eco final route views reports schedule-report clock-report \
+        cts shift_clock schedule global_route detail_route shift_hold eco final route views reports schedule-report clock-report \
         hold-report report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture
 
 all: place picture
@@ -48,7 +48,8 @@ $(eval $(call stamp,global_place,$(BUILD)/scan_swap/$(DESIGN).odb flow/global_pl
 $(eval $(call stamp,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb flow/scan_stitch.tcl $(SETTINGS)))
 $(eval $(call stamp,detail_place,$(BUILD)/scan_stitch/$(DESIGN).odb flow/detail_place.tcl $(SETTINGS)))
 $(eval $(call stamp,cts,$(BUILD)/detail_place/$(DESIGN).odb flow/cts.tcl $(SCHEDULE) $(SETTINGS)))
-$(eval $(call stamp,schedule,$(BUILD)/cts/$(DESIGN).odb $(BUILD)/scan_stitch/chains.txt flow/schedule.tcl flow/scan_order.tcl $(SCHEDULE) $(SETTINGS)))
+$(eval $(call stamp,shift_clock,$(BUILD)/cts/$(DESIGN).odb flow/shift_clock.tcl constraints/shift.sdc $(SETTINGS)))
+$(eval $(call stamp,schedule,$(BUILD)/shift_clock/$(DESIGN).odb $(BUILD)/scan_stitch/chains.txt flow/schedule.tcl flow/scan_order.tcl $(SCHEDULE) $(SETTINGS)))
 $(eval $(call stamp,global_route,$(BUILD)/schedule/$(DESIGN).odb flow/global_route.tcl $(SETTINGS)))
 $(eval $(call stamp,detail_route,$(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl $(SETTINGS)))
 $(eval $(call stamp,shift_hold,$(BUILD)/detail_route/$(DESIGN).odb flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS)))

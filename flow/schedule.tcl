@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
-read_db $build_dir/cts/$design.odb
+read_db $build_dir/shift_clock/$design.odb
 set_layers
 # Estimate the wires by the extraction rules from here on. The M5 clock
 # wire model that built the tree puts clock arrivals about 12 ps late

@@ -91,6 +91,24 @@ set clock_muxes {dp_clk obs_clk reg_clk}
 set clock_limits {dp_clk {350 80} obs_clk {350 80} reg_clk {10000 10000}}
 set clock_slew_limit 60
 
+# Shift-mode clock balance
+# In shift mode scan_clk reaches all three trees through their muxes, and
+# the port budgets count from its mean arrival over all registers, which
+# the dp_clk tree sets. The scan_clk leg into each mux ends on a buffer
+# next to it, so that every mux sees a sharp edge. The legs into the
+# obs_clk and reg_clk muxes are chains of buffers, sized so that these
+# trees' mean arrivals meet the dp_clk tree's at SS, TT and FF. LVT
+# buffers gain about 1.9 times their FF delay at SS and the trees about
+# 1.6 times; SLVT buffers, at about 1.7, come nearer. The functional legs,
+# and so the functional trees, stay as built.
+set shift_balance_clocks {obs_clk reg_clk}
+set shift_balance_reference dp_clk
+set shift_balance_buffer BUFx4f_ASAP7_75t_SL
+set shift_balance_sizes {
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+}
+
 # Skew schedule
 set schedule_file [file dirname [info script]]/schedule.csv
 set schedule_corner slow

@@ -60,11 +60,60 @@ foreach clock $clock_muxes {
         [format %.1f $skew] [format %.1f $slew] "$insertion_limit, $skew_limit, $clock_slew_limit" $result]
 }
 
+# Measure the trees in shift mode
+# scan_clk reaches every tree through its mux, and the port budgets of
+# shift mode count from its mean arrival over all registers. Each tree's
+# mean is given against that mean at each corner. These figures are not
+# judged.
+set members {}
+foreach clock $clock_muxes {
+    if {[llength [get_clocks -quiet $clock]]} {
+        dict set members $clock [lmap pin [unscheduled_pins $clock $skip] {get_full_name $pin}]
+    }
+}
+set_mode shift
+read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
+set shift_rows {}
+set all_means {}
+set tree_means {}
+foreach corner {slow typical fast} {
+    set sum 0.0
+    set count 0
+    dict for {clock names} $members {
+        set arrivals [lmap name $names {clock_arrival [get_pins $name] scan_clk $corner}]
+        set arrivals [lsearch -all -inline -not -exact $arrivals {}]
+        if {![llength $arrivals]} {
+            fail "$clock has no scan_clk arrival at $corner in shift mode"
+        }
+        set total [tcl::mathop::+ {*}$arrivals]
+        dict set tree_means $clock $corner [expr {$total / [llength $arrivals]}]
+        set sum [expr {$sum + $total}]
+        incr count [llength $arrivals]
+    }
+    dict set all_means $corner [expr {$sum / $count}]
+}
+dict for {clock names} $members {
+    set row [list $clock [llength $names]]
+    foreach corner {slow typical fast} {
+        set mean [dict get $tree_means $clock $corner]
+        lappend row [format "%.1f (%+.1f)" $mean [expr {$mean - [dict get $all_means $corner]}]]
+    }
+    lappend shift_rows $row
+    puts [format "%s: %s in shift mode, mean %.1f, %.1f, %.1f ps at SS, TT, FF" $report $clock \
+        {*}[lmap corner {slow typical fast} {dict get $tree_means $clock $corner}]]
+}
+lappend shift_rows [list all [tcl::mathop::+ {*}[lmap names [dict values $members] {llength $names}]] \
+    {*}[lmap corner {slow typical fast} {format %.1f [dict get $all_means $corner]}]]
+
 # Write the report
 set lines [paragraph "Clock trees of ``$design``. [provenance] Arrivals, insertion and skew are at SS over the\
     registers outside the schedule, and the clock pin slew is at TT over every register."]
 lappend lines "" {*}[table {Clock Registers "Min (ps)" "Mean (ps)" "Insertion (ps)" "Skew (ps)" "TT slew (ps)" \
     "Limits (ps)" Result} $rows]
+lappend lines "" {*}[paragraph "In shift mode scan_clk drives every tree through its mux. The mean scan_clk\
+    arrival over each tree's registers outside the schedule is given in ps, with its offset from the mean over\
+    all of them, from which the shift-mode port budgets count. These figures are not judged."]
+lappend lines "" {*}[table {Tree Registers "Shift mean, SS" "Shift mean, TT" "Shift mean, FF"} $shift_rows]
 write_report $build_dir/$stage/clocks.rpt $lines
 
 if {[llength $failures]} {

@@ -75,12 +75,12 @@ set_output_delay {*}$outside -min 0 $csr_outputs
 # Scan outputs
 # Each scan output carries the last flop of its chain, so it is timed on
 # that chain's clock with the budget of the data outputs on that clock.
-# Chains 0 to 13 are on dp_clk, 14 on obs_clk and 15 on reg_clk.
+# Chains 0 to 12 are on dp_clk, 13 and 14 on obs_clk and 15 on reg_clk.
 set chain_clocks {}
-for {set chain 0} {$chain < 14} {incr chain} {
+for {set chain 0} {$chain < 13} {incr chain} {
     lappend chain_clocks $chain dp_clk 405
 }
-lappend chain_clocks 14 obs_clk 915 15 reg_clk 4000
+lappend chain_clocks 13 obs_clk 915 14 obs_clk 915 15 reg_clk 4000
 foreach {chain clock budget} $chain_clocks {
     set scan_output [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}[at_mean_arrival $clock] -max $budget $scan_output

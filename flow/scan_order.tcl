@@ -110,7 +110,11 @@ dict for {clock entries} $lengths {
     # Cut the path into the chains
     # No chain may end on a flop that captures from another clock, so the
     # last flop that does not is moved to the end, as in the stitch. It
-    # mostly shares the clock net of the flop before it.
+    # mostly shares the clock net of the flop before it. Nor may a chain end
+    # on a scheduled flop, whose offset would then reach the scan output.
+    # Nor may a chain start on one, for the same reason at the scan input.
+    set scheduled_flops [lmap pin $skip {sta::sta_to_db_inst [[get_pins $pin] instance]}]
+    set no_end [concat $crossing $scheduled_flops]
     set total [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]]
     if {[llength $path] != $total} {
         error "scan_order: $clock has [llength $path] scan flops, its stitched chains $total"
@@ -119,11 +123,13 @@ dict for {clock entries} $lengths {
         lassign $entry chain count
         set part [lrange $path 0 [expr {$count - 1}]]
         set path [lrange $path $count end]
-        for {set last [expr {$count - 1}]} {[lindex $part $last] in $crossing} {incr last -1} {}
+        for {set last [expr {$count - 1}]} {[lindex $part $last] in $no_end} {incr last -1} {}
         if {$last < 0} {
-            error "scan_order: every flop of chain $chain captures from another clock"
+            error "scan_order: every flop of chain $chain captures from another clock or is scheduled"
         }
         set part [concat [lreplace $part $last $last] [list [lindex $part $last]]]
+        for {set first 0} {[lindex $part $first] in $scheduled_flops} {incr first} {}
+        set part [concat [list [lindex $part $first]] [lreplace $part $first $first]]
         lappend chains [list $chain $clock $part]
     }
     puts "scan_order: $clock, [dict size $groups] clock nets, [llength [lsort -unique $crossing]] flops capture from another clock"

@@ -115,18 +115,19 @@ proc split_even {items parts} {
 }
 
 # Form the chains by location
-# The dp_clk flops are cut into columns from west to east, each column into
-# a south and a north half, and each part is one chain.
-set by_x [lmap entry [lsort -real -index 0 [lmap inst [dict get $domains dp_clk] {list [lindex [location $inst] 0] $inst}]] {lindex $entry 1}]
+# The flops of each tree are cut into columns from west to east, one chain
+# each. The schedule stage orders them again by clock net and keeps these
+# lengths.
+proc columns {insts parts} {
+    set by_x [lmap entry [lsort -real -index 0 [lmap inst $insts {list [lindex [location $inst] 0] $inst}]] {lindex $entry 1}]
+    lmap column [split_even $by_x $parts] {serpentine $column}
+}
 set chains {}
-foreach column [split_even $by_x [expr {$scan_chains_dp / 2}]] {
-    set by_y [lmap entry [lsort -real -index 0 [lmap inst $column {list [lindex [location $inst] 1] $inst}]] {lindex $entry 1}]
-    foreach half [split_even $by_y 2] {
-        lappend chains [list dp_clk [serpentine $half]]
+foreach {domain parts} [list dp_clk $scan_chains_dp obs_clk $scan_chains_obs reg_clk 1] {
+    foreach column [columns [dict get $domains $domain] $parts] {
+        lappend chains [list $domain $column]
     }
 }
-lappend chains [list obs_clk [serpentine [dict get $domains obs_clk]]]
-lappend chains [list reg_clk [serpentine [dict get $domains reg_clk]]]
 
 # Stitch each chain from its scan input to its scan output
 # No chain may end on a flop that captures from another clock, such as a

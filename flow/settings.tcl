@@ -66,7 +66,10 @@ set macro_power {fakeregfile_128x64 1.2 fakeregfile_32x46 0.6}
 set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Scan
-set scan_chains_dp 14
+# Sixteen chains, each inside one tree: 13 on dp_clk, 2 on obs_clk and 1
+# on reg_clk, so that no chain is longer than a dp_clk one.
+set scan_chains_dp 13
+set scan_chains_obs 2
 set scan_flop_map {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2

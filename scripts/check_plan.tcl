@@ -283,9 +283,10 @@ foreach inst [$block getInsts] {
         fail "[$inst getName] is a $master, not a scan flop"
     }
 }
-set dp_lengths {}
-for {set chain 0} {$chain < $scan_chains_dp + 2} {incr chain} {
-    set expected [expr {$chain < $scan_chains_dp ? "dp_clk" : $chain == $scan_chains_dp ? "obs_clk" : "reg_clk"}]
+set lengths {}
+set obs_end [expr {$scan_chains_dp + $scan_chains_obs}]
+for {set chain 0} {$chain <= $obs_end} {incr chain} {
+    set expected [expr {$chain < $scan_chains_dp ? "dp_clk" : $chain < $obs_end ? "obs_clk" : "reg_clk"}]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set last ""
@@ -323,17 +324,17 @@ for {set chain 0} {$chain < $scan_chains_dp + 2} {incr chain} {
     if {$last ne "" && [string match {*_sync.first_stage*} [$last getName]]} {
         fail "chain $chain ends on the synchronizer stage [$last getName]"
     }
-    if {$chain < $scan_chains_dp} {
-        lappend dp_lengths $length
-    }
+    dict lappend lengths $expected $length
     puts "check_plan: chain $chain on $expected, $length flops"
 }
 set missed [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$missed} {
     fail "$missed scan flops are on no chain"
 }
-if {[tcl::mathfunc::max {*}$dp_lengths] - [tcl::mathfunc::min {*}$dp_lengths] > 1} {
-    fail "the dp_clk chains are not balanced: $dp_lengths"
+dict for {clock counts} $lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+        fail "the $clock chains are not balanced: $counts"
+    }
 }
 
 # Routing layers

@@ -133,11 +133,14 @@ says = "FAIL (at most 28"
 needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb"]
 
 # Reports of the schedule, the trees and the hold buffers
+# One macro clock pin intended 20 ps later than built: its error, about
+# -1 ps in the release layout, becomes about -21 ps against the 15 ps
+# tolerance
 [[fault]]
-name = "schedule_shifted_40ps"
-build = "cp tests/cases/schedule_shifted.csv flow/schedule.csv"
+name = "schedule_pin_off_20ps"
+build = "cp tests/cases/schedule_pin_off_20ps.csv flow/schedule.csv"
 command = "make schedule-report THREADS=1"
-says = "pins miss the 15 ps tolerance"
+says = "1 of 58 pins miss the 15 ps tolerance"
 needs = ["build/final/dpd_actuator.odb"]
 
 [[fault]]

@@ -41,17 +41,19 @@ proc is_buffer {inst} {
 # SE), ports (the chain starts at an input port or ends at an output
 # port), functional paths.
 proc hold_group {inst} {
-    global macro_pins
+    global macro_pins port_buses
     set ends {}
     set port 0
+    set buses {}
     set queue [list [[$inst findITerm Y] getNet]]
     set seen {}
     while {[llength $queue]} {
         set queue [lassign $queue net]
         if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
-        if {[llength [$net getBTerms]]} {
+        foreach bterm [$net getBTerms] {
             set port 1
+            lappend buses [regsub {\[.*$} [$bterm getName] {}]
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -66,6 +68,9 @@ proc hold_group {inst} {
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} {
             set port 1
+            foreach bterm [$net getBTerms] {
+                lappend buses [regsub {\[.*$} [$bterm getName] {}]
+            }
             break
         }
         set drivers [lmap iterm [$net getITerms] {if {![$iterm isOutputSignal]} continue; $iterm getInst}]
@@ -83,6 +88,9 @@ proc hold_group {inst} {
     }
     if {$port && $group eq "functional paths"} {
         set group ports
+        foreach bus [lsort -unique $buses] {
+            dict incr port_buses $bus
+        }
     }
     return $group
 }
@@ -93,6 +101,7 @@ foreach name {"macro inputs" "scan inputs" ports "functional paths"} {
     dict set groups $name {0 0.0}
 }
 set macro_pins {}
+set port_buses {}
 set hold_area 0.0
 foreach entry $hold_cells {
     lassign $entry inst area
@@ -145,6 +154,13 @@ lappend lines {*}[paragraph "Each hold cell is counted once, in the first group 
     input port or ends at an output port), and functional paths for the rest. The chains reach\
     [dict size $macro_pins] macro input pins."] ""
 lappend lines {*}[table {Group Cells "Area (um2)" "Share of cell area"} $group_rows] ""
+lappend lines {*}[paragraph "The port group by port, counting each cell under every port that its chain\
+    reaches:"] ""
+set bus_rows [lmap bus [lsort [dict keys $port_buses]] {list "``$bus``" [dict get $port_buses $bus]}]
+if {![llength $bus_rows]} {
+    set bus_rows [list [list none 0]]
+}
+lappend lines {*}[table {Port Cells} $bus_rows] ""
 lappend lines "How cells are counted" "---------------------" ""
 lappend lines {*}[paragraph "A cell counts as a hold buffer when hold repair inserted it. The repair names every\
     cell that it inserts ``hold`` followed by a number, and later sizing keeps the name, so the name decides\

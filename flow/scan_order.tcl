@@ -159,7 +159,17 @@ foreach entry [lsort -integer -index 0 $chains] {
         [$flop findITerm SI] connect $net
         set net [[$flop findITerm QN] getNet]
     }
-    [$block findBTerm "scan_out\[$chain\]"] connect $net
+    # Each scan output gets a port buffer of its own next to the last flop,
+    # so that the port's net is never one with functional loads, whose
+    # timing model would then count them into the port's own arcs
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+    $port_buffer setLocation {*}[[lindex $part end] getLocation]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$port_buffer findITerm Y] connect $port_net
+    [$block findBTerm "scan_out\[$chain\]"] connect $port_net
+    set_dont_touch [sta::db_to_sta_inst $port_buffer]
     puts $report "$chain $clock [llength $part] [[lindex $part 0] getName] [[lindex $part end] getName]"
     set nets [lsort -unique [lmap flop $part {[$flop findITerm CLK] getNet}]]
     puts "scan_order: chain $chain on $clock, [llength $part] flops on [llength $nets] clock nets"

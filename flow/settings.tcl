@@ -76,6 +76,7 @@ set scan_flop_map {
     DFFHQNx3 SDFHx3
 }
 set scan_exclude_pattern {*reset_sync*}
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.62

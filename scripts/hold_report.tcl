@@ -8,8 +8,9 @@ set dbu [$block getDefUnits]
 
 # Sum the standard-cell area and find the hold cells
 # Hold repair names every cell that it inserts hold<N>, and later sizing
-# keeps the name, so the name decides and not the master. Delay cells
-# that carry another name are counted apart.
+# keeps the name. The flow allows the kit's delay cells only inside hold
+# repair, which also sizes a few buffers into delay cells, so every delay
+# cell counts as a hold cell too, whatever its name.
 set cell_area 0.0
 set hold_cells {}
 set other_delay_cells 0
@@ -22,6 +23,7 @@ foreach inst [$block getInsts] {
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
         lappend hold_cells [list $inst $area]
     } elseif {[string match HB* [$master getName]]} {
+        lappend hold_cells [list $inst $area]
         incr other_delay_cells
         set other_delay_area [expr {$other_delay_area + $area}]
     }
@@ -162,13 +164,14 @@ if {![llength $bus_rows]} {
 }
 lappend lines {*}[table {Port Cells} $bus_rows] ""
 lappend lines "How cells are counted" "---------------------" ""
-lappend lines {*}[paragraph "A cell counts as a hold buffer when hold repair inserted it. The repair names every\
-    cell that it inserts ``hold`` followed by a number, and later sizing keeps the name, so the name decides\
-    whatever the master is now. The standard-cell area is that of every cell in the database except the macros,\
-    the taps and end caps, and the fill."] ""
+lappend lines {*}[paragraph "A cell counts as a hold buffer when hold repair inserted it, or when it is one of\
+    the kit's delay cells. The repair names every cell that it inserts ``hold`` followed by a number, and later\
+    sizing keeps the name, so the name decides whatever the master is now. The standard-cell area is that of\
+    every cell in the database except the macros, the taps and end caps, and the fill."] ""
 lappend lines {*}[paragraph [format "The flow allows the kit's delay cells only for the length of a hold repair,\
     and bars them for every other repair, so that no sizing takes one as an ordinary buffer. Delay cells that\
-    no hold repair inserted: %d (%.1f um2)." $other_delay_cells $other_delay_area]]
+    carry another name than ``hold`` followed by a number, such as buffers that hold repair sized into delay\
+    cells: %d (%.1f um2), counted above as hold cells." $other_delay_cells $other_delay_area]]
 if {[llength $failures]} {
     lappend lines "" "Failures" "--------" ""
     foreach failure $failures {

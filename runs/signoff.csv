@@ -2,16 +2,16 @@ name,figure,value
 dpd_actuator,bench_band_samples_per_cycle,1
 dpd_actuator,bench_error_db,-60.09
 dpd_actuator,bench_latency_cycles,19
-dpd_actuator,cell_area_um2,5582.4
+dpd_actuator,cell_area_um2,5454.6
 dpd_actuator,core_area_um2,12945.3
 dpd_actuator,die_area_um2,14011.4
 dpd_actuator,excepted_endpoints,426
 dpd_actuator,exceptions,30
-dpd_actuator,hold_slack_ns,0.011352
+dpd_actuator,hold_slack_ns,0.00323
 dpd_actuator,max_delays_ns,10.8138
 dpd_actuator,period_ns,0.8138
-dpd_actuator,power_mw,71.4517
-dpd_actuator,setup_slack_ns,0.038928
+dpd_actuator,power_mw,71.4983
+dpd_actuator,setup_slack_ns,0.031158
 dpd_actuator,synth_cells,32628
 dpd_actuator,timed_endpoints,26412
-dpd_actuator,wire_length_um,218776
+dpd_actuator,wire_length_um,213788

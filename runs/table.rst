@@ -22,4 +22,8 @@ Run  Stage reached          WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell
 08   final, sign-off        +34.8     0         +9.9     1         0        --     5623 (std)    ``08_timing_correlation.rst``
 09   final, sign-off        +35.1     0         +11.5    1         0        --     5565 (std)    ``09_scan_order_by_clock_net.rst``
 10   final, sign-off        +38.9     0         +11.4    1         0        40358  5582 (std)    ``10_clean_checkout_signoff.rst``
+11a  final, flow            +27.2     0         +4.4     --        0        --     5502 (std)    ``11_shift_clock_balance.rst``
+11b  final, flow            +26.1     0         +4.9     --        0        --     5461 (std)    ``11_shift_clock_balance.rst``
+11c  final, flow            +25.0     0         +4.3     1         0        --     5469 (std)    ``11_shift_clock_balance.rst``
+11   final, sign-off        +31.2     0         +3.2     1         0        38652  5455 (std)    ``11_shift_clock_balance.rst``
 ===  =====================  ========  ========  =======  ========  =======  =====  ============  ==================================

@@ -11,7 +11,7 @@ specification or the interface specification.
 The tests are runs of the top-level testbench ``tb/dpd_actuator_tb.sv``, whose
 run names and status are listed in ``tb/README.rst``. Flow runs are named by
 their record in ``runs/``. Status is from the testbench on the current RTL and
-from run 10, the sign-off from a clean checkout.
+from run 11, the sign-off of release 1.1 from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +96,8 @@ from run 10, the sign-off from a clean checkout.
      - The magnitude gets eight cycles (latency 19 of 22), and the gain
        correction moves into the index scale. The iteration count is held
        to the error budget by the model.
-     - Placed timing at SS in run 01 (+38.3 ps) and routed timing in run 10
-       (+38.9 ps).
+     - Placed timing at SS in run 01 (+38.3 ps) and routed timing in run 11
+       (+31.2 ps).
        The workload run's ``error_db`` figure, -60.09 dB.
      - passes
    * - R7
@@ -108,9 +108,9 @@ from run 10, the sign-off from a clean checkout.
      - serious
      - Each macro offset is sized for hold at FF. The derivation is in the
        specification under Sizes and margins.
-     - Sign-off hold at FF in both modes (run 10, +11.4 ps). The schedule
-       report (58 pins within 15 ps, worst 6.5 ps). The hold-buffer report,
-       3.32% of cell area and no hold cell on a macro input.
+     - Sign-off hold at FF in both modes (run 11, +3.2 ps). The schedule
+       report (58 pins within 15 ps, worst 5.0 ps). The hold-buffer report,
+       0.83% of cell area and no hold cell on a macro input.
      - passes
    * - R8
      - The plan claimed that a flat run takes minutes, while the stock flow's
@@ -121,9 +121,9 @@ from run 10, the sign-off from a clean checkout.
        reported to take 80,000 cells to GDS in about three minutes, and
        sign-off about 20 minutes at 90,000 cells. Ideas are judged on runs
        that stop at placement or global routing.
-     - The run table in ``runs/``. Run 10 took about 9 minutes from
-       synthesis to GDS on six threads, and ``make signoff`` from a clean
-       checkout 33 minutes.
+     - The run table in ``runs/``. Run 11 took about 17 minutes from
+       synthesis to GDS on six threads, 12 of them in detailed routing, and
+       ``make signoff`` from a clean checkout 45 minutes.
      - confirmed
    * - R9
      - A ``dp_clk`` reset alone returned the data path to bank 0, which had

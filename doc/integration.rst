@@ -114,7 +114,7 @@ no reset and no logic. The inputs may arrive up to 1,120 ps after the
 pins sit within the x range of the table columns, ``obs_in`` on the south edge
 and ``obs_out`` on the north edge, so route your bus to and from that range.
 
-The capture flops form one scan chain. In shift mode they are clocked by
+The capture flops form two scan chains. In shift mode they are clocked by
 ``scan_clk`` and ``obs_out`` toggles, so the adaptation engine must ignore the
 bus while ``test_mode`` is high.
 
@@ -122,11 +122,14 @@ Test
 ----
 
 There are 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to
-13 are on the ``dp_clk`` tree, chain 14 on ``obs_clk`` and chain 15 on
-``reg_clk``. In shift mode (``test_mode`` and ``scan_en`` high) each tree
-runs on ``scan_clk`` at up to 100 MHz. The kit's scan flop has only an inverted
-output, so a chain inverts or not according to its length. The scan report
-gives each chain's length and parity. The block has no capture mode.
+12 are on the ``dp_clk`` tree (410 flops each), chains 13 and 14 on ``obs_clk``
+(256 each) and chain 15 on ``reg_clk`` (86). The longest chain has 410 flops,
+against 512 in release 1.0. In shift mode (``test_mode`` and ``scan_en`` high)
+each tree runs on ``scan_clk`` at up to 100 MHz, and the three trees reach
+their registers at the same mean arrival within a few picoseconds at every
+corner (see Clock insertion). The kit's scan flop has only an inverted output,
+so a chain inverts or not according to its length. The scan report gives each
+chain's length and parity. The block has no capture mode.
 
 The chains are ordered by the clock net of their flops once the trees are
 built, so each chain follows the clock tree rather than the floorplan, and
@@ -266,10 +269,10 @@ counted from an ideal edge at the clock pin.
 ========  =====  ======================  ======================  ======================
 Clock     Mode   SS                      TT                      FF
 ========  =====  ======================  ======================  ======================
-dp_clk    func   172.0 to 288.9 (268.3)  136.2 to 212.8 (198.7)  116.5 to 171.8 (160.2)
-obs_clk   func   156.5 to 176.4 (167.0)  116.5 to 131.1 (124.4)  94.6 to 106.8 (101.4)
-reg_clk   func   106.1 to 125.1 (116.2)  79.8 to 93.8 (87.3)     65.2 to 76.7 (71.3)
-scan_clk  shift  151.4 to 368.6 (324.3)  111.2 to 274.1 (240.0)  90.4 to 225.7 (196.0)
+dp_clk    func   165.5 to 291.8 (267.3)  132.3 to 219.5 (199.0)  113.0 to 178.9 (161.2)
+obs_clk   func   150.4 to 179.2 (167.8)  111.8 to 133.5 (124.9)  90.7 to 108.4 (101.1)
+reg_clk   func   106.0 to 124.4 (115.8)  79.6 to 93.3 (86.9)     64.8 to 76.2 (70.9)
+scan_clk  shift  239.8 to 370.0 (342.8)  186.8 to 282.8 (254.4)  158.5 to 234.1 (207.3)
 ========  =====  ======================  ======================  ======================
 
 Each cell gives the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
@@ -278,8 +281,28 @@ minimum is the early arrival at the macro clock pins, which are clocked about
 90 ps ahead of the registers, so the midpoint of the two lies well before the
 mean. Balance your tree to the mean given here, not to that midpoint.
 
+In shift mode ``scan_clk`` drives all three trees through their muxes. Since
+release 1.1 the ``scan_clk`` legs into the ``obs_clk`` and ``reg_clk`` muxes
+carry chains of buffers that bring those trees to the ``dp_clk`` tree's mean
+arrival at every corner, so the ``scan_clk`` range above starts at the
+macros' early clock pins, not at the ``reg_clk`` tree as in release 1.0 (151.4
+ps at SS). The clock report of run 11 (release 1.1) gives each tree's shift-mode
+mean over its registers outside the schedule:
+
+=======  =====  =====  =====
+Tree     SS     TT     FF
+=======  =====  =====  =====
+dp_clk   354.2  261.9  212.7
+obs_clk  352.1  258.1  207.6
+reg_clk  345.5  255.8  208.7
+=======  =====  =====  =====
+
+The functional legs of the muxes carry no such buffers, so the functional
+trees are as the table above gives them.
+
 The scheduled offsets do not reach the ports, because no port path starts or
-ends at a macro or a loop flop.
+ends at a macro or a loop flop: the scan order keeps loop flops off both ends
+of every chain.
 
 Port timing
 ~~~~~~~~~~~
@@ -292,69 +315,79 @@ transition on the data and clock pins and the 4 fF load of the constraints.
 Your timer cannot give the credit for the clock path that an output register
 shares with the reference register of its budget, so an output margin here is
 smaller than the block's own slack by that credit. The figures come from the
-release layout (``make check-views``).
+layout of run 11, release 1.1 (``make check-views``).
 
 =======================================  =============  ====================  ===============  ===============  ===============
 Ports                                    Clock, budget  Arc                   SS               TT               FF
 =======================================  =============  ====================  ===============  ===============  ===============
-in_band0, in_band1                       dp_clk, 325    setup                 74.1 (+95.3)     24.1 (+223.9)    -0.9 (+290.4)
-                                                        hold                  96.0 (+136.2)    84.2 (+87.5)     77.7 (+58.4)
-in_frame                                 dp_clk, 325    setup                 84.3 (+85.1)     33.6 (+214.5)    8.1 (+281.5)
-                                                        hold                  77.4 (+154.7)    75.5 (+96.2)     73.2 (+62.9)
-out_band0, out_band1                     dp_clk, 405    clock to output, max  546.6 (+52.1)    391.5 (+154.4)   303.9 (+210.7)
-                                                        clock to output, min  389.0 (+65.1)    281.8 (+41.9)    221.1 (+25.8)
-obs_in                                   obs_clk, 1120  setup                 13.8 (+657.6)    -6.4 (+725.0)    -15.5 (+759.5)
-                                                        hold                  86.2 (+54.8)     70.5 (+32.3)     64.3 (+18.0)
-obs_out                                  obs_clk, 915   clock to output, max  748.8 (+424.2)   506.7 (+640.3)   372.1 (+761.1)
-                                                        clock to output, min  512.8 (+294.1)   355.2 (+191.5)   267.9 (+134.0)
-csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 319.3 (+5250.1)  204.7 (+5397.5)  143.0 (+5477.2)
-                                                        hold                  23.8 (+67.9)     29.1 (+37.6)     34.5 (+18.3)
-csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  716.1 (+5049.8)  478.7 (+5274.0)  347.9 (+5397.4)
-                                                        clock to output, min  520.4 (+353.8)   356.8 (+231.1)   265.6 (+162.4)
-scan_out                                 dp_clk, 405    clock to output, max  511.9 (+88.5)    368.7 (+178.4)   289.2 (+226.2)
-                                                        clock to output, min  398.9 (+74.5)    287.3 (+47.2)    224.6 (+29.1)
-scan_out                                 obs_clk, 915   clock to output, max  626.5 (+552.7)   430.5 (+720.3)   321.3 (+814.4)
-                                                        clock to output, min  568.3 (+346.8)   391.2 (+225.7)   293.4 (+158.2)
-scan_out                                 reg_clk, 4000  clock to output, max  673.7 (+5094.4)  449.3 (+5305.0)  325.5 (+5421.0)
-                                                        clock to output, min  578.4 (+408.9)   395.5 (+267.8)   291.0 (+186.6)
+in_band0, in_band1                       dp_clk, 325    setup                 -25.3 (+195.7)   -42.6 (+290.4)   -48.8 (+337.9)
+                                                        hold                  165.8 (+65.4)    132.0 (+40.2)    115.2 (+22.6)
+in_frame                                 dp_clk, 325    setup                 27.5 (+142.9)    -4.5 (+252.3)    -19.8 (+309.0)
+                                                        hold                  154.4 (+76.8)    129.9 (+42.2)    114.9 (+22.9)
+out_band0, out_band1                     dp_clk, 405    clock to output, max  547.7 (+49.9)    390.7 (+155.7)   301.0 (+215.5)
+                                                        clock to output, min  386.9 (+64.2)    281.8 (+41.8)    222.3 (+26.5)
+obs_in                                   obs_clk, 1120  setup                 29.7 (+640.3)    2.8 (+715.1)     -9.4 (+753.7)
+                                                        hold                  93.3 (+49.9)     78.8 (+24.9)     71.1 (+10.8)
+obs_out                                  obs_clk, 915   clock to output, max  371.9 (+822.1)   260.2 (+900.1)   197.6 (+944.0)
+                                                        clock to output, min  284.2 (+75.5)    203.3 (+46.5)    157.6 (+29.5)
+csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 288.0 (+5281.9)  185.5 (+5417.1)  130.2 (+5490.4)
+                                                        hold                  25.3 (+66.1)     30.0 (+36.4)     35.2 (+17.3)
+csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  271.7 (+5516.2)  191.3 (+5575.5)  146.8 (+5608.3)
+                                                        clock to output, min  224.7 (+73.4)    161.1 (+45.6)    124.2 (+28.5)
+scan_out                                 dp_clk, 405    clock to output, max  506.0 (+93.7)    364.3 (+183.4)   286.8 (+230.4)
+                                                        clock to output, min  381.0 (+58.6)    279.1 (+39.2)    220.8 (+25.0)
+scan_out                                 obs_clk, 915   clock to output, max  386.9 (+806.5)   271.1 (+888.6)   206.5 (+934.6)
+                                                        clock to output, min  305.3 (+95.5)    218.3 (+60.9)    169.8 (+41.1)
+scan_out                                 reg_clk, 4000  clock to output, max  280.7 (+5506.6)  199.4 (+5567.0)  153.8 (+5600.9)
+                                                        clock to output, min  249.2 (+96.7)    178.0 (+61.7)    138.3 (+41.9)
 =======================================  =============  ====================  ===============  ===============  ===============
 
-=======================================  ==============  ====================  ===============  ===============  ===============
-Ports                                    Clock, budget   Arc                   SS               TT               FF
-=======================================  ==============  ====================  ===============  ===============  ===============
-in_band0, in_band1                       scan_clk, 4000  setup                 25.0 (+5302.8)   -11.1 (+5434.2)  -29.9 (+5504.4)
-                                                         hold                  182.1 (+96.3)    148.8 (+53.2)    134.3 (+26.3)
-in_frame                                 scan_clk, 4000  setup                 34.8 (+5293.0)   -1.8 (+5425.0)   -21.0 (+5495.5)
-                                                         hold                  163.5 (+114.9)   140.1 (+61.9)    129.7 (+30.8)
-out_band0, out_band1                     scan_clk, 4000  clock to output, max  628.9 (+5328.0)  452.9 (+5436.5)  358.2 (+5494.5)
-                                                         clock to output, min  440.7 (+36.4)    318.8 (+16.1)    251.6 (+3.6)
-obs_in                                   scan_clk, 4000  setup                 -30.8 (+5358.6)  -37.4 (+5460.6)  -40.5 (+5515.0)
-                                                         hold                  165.3 (+113.0)   128.6 (+73.4)    114.6 (+45.9)
-obs_out                                  scan_clk, 4000  clock to output, max  824.5 (+5122.6)  561.8 (+5322.1)  419.9 (+5429.7)
-                                                         clock to output, min  559.7 (+149.5)   387.8 (+81.6)    294.2 (+44.1)
-csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 276.1 (+5051.7)  174.7 (+5248.5)  118.8 (+5355.7)
-                                                         hold                  95.8 (+182.6)    81.3 (+120.8)    79.6 (+80.9)
-csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  784.9 (+5164.1)  528.3 (+5357.4)  390.9 (+5460.2)
-                                                         clock to output, min  565.6 (+155.1)   388.1 (+81.9)    290.9 (+40.9)
-scan_in                                  scan_clk, 4000  setup                 51.7 (+5276.1)   9.6 (+5413.6)    -14.2 (+5488.7)
-                                                         hold                  168.4 (+109.9)   139.6 (+62.4)    128.3 (+32.2)
-scan_out                                 scan_clk, 4000  clock to output, max  742.5 (+5208.7)  498.8 (+5388.3)  369.2 (+5482.9)
-                                                         clock to output, min  450.6 (+45.8)    324.4 (+21.3)    255.1 (+6.9)
-=======================================  ==============  ====================  ===============  ===============  ===============
+=======================================  ==============  ====================  ================  ================  ================
+Ports                                    Clock, budget   Arc                   SS                TT                FF
+=======================================  ==============  ====================  ================  ================  ================
+in_band0, in_band1                       scan_clk, 4000  setup                 -95.8 (+5423.6)   -94.4 (+5520.1)   -92.1 (+5568.0)
+                                                         hold                  246.8 (+56.6)     191.6 (+32.8)     165.1 (+15.4)
+in_frame                                 scan_clk, 4000  setup                 -43.2 (+5371.0)   -56.4 (+5482.1)   -63.1 (+5539.0)
+                                                         hold                  235.5 (+67.9)     189.6 (+34.9)     164.8 (+15.7)
+out_band0, out_band1                     scan_clk, 4000  clock to output, max  625.1 (+5357.0)   447.3 (+5464.8)   348.8 (+5524.3)
+                                                         clock to output, min  461.0 (+55.7)     336.4 (+35.3)     267.8 (+20.3)
+obs_in                                   scan_clk, 4000  setup                 -132.2 (+5460.0)  -115.1 (+5540.9)  -104.6 (+5580.5)
+                                                         hold                  277.7 (+25.7)     213.1 (+11.3)     179.2 (+1.3)
+obs_out                                  scan_clk, 4000  clock to output, max  547.7 (+5438.3)   388.0 (+5527.0)   300.7 (+5574.7)
+                                                         clock to output, min  454.6 (+49.6)     327.4 (+26.7)     257.7 (+10.7)
+csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 80.8 (+5246.9)    32.1 (+5393.7)    3.9 (+5471.9)
+                                                         hold                  255.8 (+47.5)     200.3 (+24.2)     174.8 (+5.7)
+csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  491.7 (+5497.1)   353.7 (+5563.1)   279.9 (+5596.5)
+                                                         clock to output, min  442.4 (+38.1)     322.2 (+21.9)     256.8 (+9.8)
+scan_in                                  scan_clk, 4000  setup                 -44.0 (+5371.8)   -57.8 (+5483.5)   -67.3 (+5543.2)
+                                                         hold                  248.1 (+55.3)     193.2 (+31.2)     166.3 (+14.2)
+scan_out                                 scan_clk, 4000  clock to output, max  583.5 (+5400.6)   420.9 (+5492.5)   334.6 (+5539.2)
+                                                         clock to output, min  455.3 (+50.3)     333.7 (+32.7)     266.3 (+18.9)
+=======================================  ==============  ====================  ================  ================  ================
 
 "Clock to output, max" and "min" are the late and early clock-to-output arcs
 before your derate. The reset inputs are left out of the tables, because their
 constraint bounds the wire to the reset synchronizer instead of giving a
 budget. Their models hold a setup arc only.
 
-The clock-to-output of ``obs_out`` and of ``csr_ack`` and ``csr_rdata`` is long
-for a register that drives a pin, because these outputs go through chains of
-hold delay cells that shift mode needs. Their registers sit on the ``obs_clk``
-and ``reg_clk`` trees, which are clocked ahead of the ``scan_clk`` mean in
-that mode. The least shift-mode hold margins, ``out_band`` and ``scan_out`` at
-FF, are a few picoseconds. The flow puts delay cells ahead of any output that
-meets shift-mode hold only with the clock-path credit, so that these margins
-are not negative.
+No output passes through a hold cell. In release 1.0 the ``obs_clk`` and
+``reg_clk`` trees reached their registers 100 to 150 ps before the
+``scan_clk`` mean in shift mode, so ``obs_out``, ``csr_ack`` and
+``csr_rdata`` left through chains of delay cells, and their clock-to-output at
+SS was 512.8 to 748.8 ps (``obs_out``) and 520.4 to 716.1 ps (``csr_ack``,
+``csr_rdata``). With the trees balanced in shift mode they leave through their
+port buffer alone: 284.2 to 371.9 ps and 224.7 to 271.7 ps. The flow still
+puts delay cells ahead of any output that meets shift-mode hold only with the
+clock-path credit; in release 1.1 none needed one.
+
+The inputs that a flop captures straight from the pin, ``obs_in``,
+``in_band0``, ``in_band1`` and ``in_frame``, pass through one or two hold
+delay cells, which functional mode needs with the minimum budget of 0: the
+10 ps uncertainty, the flop's hold time and the 5% derates exceed the delay
+of the pin and its buffer. Their setup figures include these cells. In shift
+mode the capture bus now sits at the ``scan_clk`` mean, and the least hold
+margin of ``obs_in`` as your timer reads it is +1.3 ps at FF, that of the
+register port's inputs +5.7 ps.
 
 Known limitations
 -----------------
@@ -365,13 +398,10 @@ Known limitations
 - The register port's cycle counts in the interface specification assume
   that ``dp_clk`` runs faster than ``reg_clk``. In test mode every tree runs
   on ``scan_clk``, so an access takes more ``scan_clk`` cycles there.
-- ``obs_out``, ``csr_ack`` and ``csr_rdata`` are driven through chains of
-  hold delay cells that shift mode needs, so their clock-to-output is long
-  for a register output (see Port timing).
-- Outputs that met shift-mode hold only with clock-path credit have delay
-  cells ahead of the port, so that your timer, which reads the models without
-  that credit, sees hold met. The least such margin is a few picoseconds at
-  FF.
+- The inputs that a flop captures straight from the pin carry hold delay
+  cells that the minimum input budget of 0 needs (see Port timing). In shift
+  mode the least hold margin at such an input, as your timer reads the
+  models, is +1.3 ps at FF (``obs_in``).
 - Four mutants of the RTL survive the testbench, because no port sequence can
   show them. ``tb/README.rst`` gives the reason for each.
 

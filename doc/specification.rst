@@ -291,16 +291,20 @@ report gives both.
 ===========  ===========  =============================================
 Chains       Clock tree   Contents
 ===========  ===========  =============================================
-14           ``dp_clk``   data path, tables' logic, register bank
-1            ``obs_clk``  the 512 capture bus flops
+13           ``dp_clk``   data path, tables' logic, register bank
+2            ``obs_clk``  the 512 capture bus flops
 1            ``reg_clk``  register port, pin side
 ===========  ===========  =============================================
 
-Each chain stays inside one clock tree, so no lockup latch is needed. The
-``dp_clk`` chains are balanced in length. The reset synchronizer flops stay out
-of the chains, and no chain ends on the first stage of a synchronizer. Clock
-gates are the kit's ICG with the test enable on ``scan_en``, so gated
-registers shift. ``scan_en`` gets a buffer tree.
+Chains 0 to 12 are on ``dp_clk``, 13 and 14 on ``obs_clk`` and 15 on
+``reg_clk``. Each chain stays inside one clock tree, so no lockup latch is
+needed. The chains of each tree are balanced in length, and the longest chain,
+which sets the shift time, is a ``dp_clk`` one of 410 flops. The reset
+synchronizer flops stay out of the chains, and no chain ends on the first
+stage of a synchronizer. No chain starts or ends on a scheduled flop, whose
+offset would otherwise reach a scan port. Clock gates are the kit's ICG with
+the test enable on ``scan_en``, so gated registers shift. ``scan_en`` gets a
+buffer tree.
 
 Once the clock trees and the schedule's taps are built, and before the first
 hold repair, the flops of each clock are stitched again in the order of the
@@ -309,7 +313,7 @@ of each net nearest first, so that both flops of a scan pair hang on one
 clock net wherever they can. A pair on one net sees almost no skew in shift
 mode and needs a hold buffer less often than a pair that spans two branches
 of the tree. Each chain keeps its port, its clock and its length, and still
-ends on no synchronizer stage. The schedule stage writes the scan report
+ends on no synchronizer stage and starts or ends on no scheduled flop. The schedule stage writes the scan report
 again for the new order.
 
 Two project scripts check this: a shift simulation through every chain, and a
@@ -423,6 +427,25 @@ macros' 50 ps hold is the same at all corners. Each macro offset is therefore
 sized for hold at FF, and its SS value follows from it. Any offset given to the
 loop registers counts against the hold margin at the kernel 1 tables, so those
 two macros take the loop offset on top of the macro offset.
+
+In shift mode ``scan_clk`` reaches all three trees through their
+``clock_mux`` cells, and the shift-mode port budgets count from its mean
+arrival over all registers, which the ``dp_clk`` tree sets with nine in ten of
+them. Left alone, the ``obs_clk`` and ``reg_clk`` trees would reach their
+registers about 107 and 162 ps before that mean at SS, and every output that
+they drive would need that much delay for hold. A stage after the tree
+therefore balances the ``scan_clk`` legs into the muxes. The leg into the
+``dp_clk`` mux ends on a buffer next to the mux, so that the mux sees a sharp
+edge and not the slow one of a 170 um wire, which would open about 50 ps
+between its fastest and slowest input arc at FF. The legs into the
+``obs_clk`` and ``reg_clk`` muxes are chains of buffers next to their muxes,
+built and sized until each tree's mean arrival meets the ``dp_clk`` tree's at
+SS, TT and FF together. Buffers of the trees' own LVT gain about 1.9 times
+their FF delay at SS and the trees about 1.6 times, so the chains are mostly
+SLVT, which gains about 1.7 times. The functional legs are not touched, so the
+functional trees, their insertion and skew and the skew schedule do not depend
+on this stage. The clock report gives each tree's shift-mode mean at the
+three corners.
 
 The macro clock pins are left off the register tree while it is built. A
 scripted stage after the register tree then connects each scheduled pin to a
@@ -606,6 +629,11 @@ about five ``BUFx2`` cells (0.073 um2 each) per input, about 365 um2 or 6% of
 the cell area, before any other hold repair. This is why the macro hold is met
 by the clock offset and not by buffers. *Hold buffers as built* says how a
 cell is counted as a hold buffer and where each one sits.
+
+The kit's delay cells serve hold repair alone: the flow allows them for the
+length of a hold repair and bars them for every other repair, so that no
+sizing takes one as an ordinary buffer. Hold repair puts cells only on
+endpoints that miss the margin, and leaves those that meet it as they are.
 
 The flow repairs hold to a margin of 4 ps above the specification's 10 ps
 uncertainty. The margin covers the difference between the flow's routed

@@ -171,7 +171,9 @@ written it, and took 22 minutes::
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS dpd_actuator: 31 passed; not applicable: frozen, antenna, levels
 
-Release 1.1 is commit ``5278ba2``.
+Release 1.1 is commit ``5278ba2``. Release 1.0 still builds: ``make final``
+in a clean clone of ``56979c0``, run after the release above, gave the same
+routed netlist as the release 1.0 layout that the work tree had built.
 
 Figures, before and after
 -------------------------

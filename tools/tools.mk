@@ -21,3 +21,6 @@ EQUIVALENCE = bash tools/equiv.sh
 
 # Tool versions, for the build record
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# Bench build with Verilator's options, for the ECO's mutant runs
+VERILATE = $(SIMULATE) verilate

@@ -57,3 +57,12 @@ proc clear_markers {layers extraction drc_report rounds} {
     }
     finish_route
 }
+
+# Check the routing and return the count of the router's markers
+proc count_markers {drc_report} {
+    detailed_route -check_only -output_drc $drc_report
+    set file [open $drc_report]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+    return $count
+}

@@ -8,16 +8,6 @@ if {[catch {read_schedule} scheduled]} {
 }
 set skip [lmap row $scheduled {lindex $row 0}]
 
-# Worst slew of a pin at one corner
-proc pin_slew {pin corner} {
-    with_output_to_variable text {report_slews -scene $corner $pin}
-    set worst 0.0
-    foreach {match early late} [regexp -all -inline {[\^v] (\S+):(\S+)} $text] {
-        set worst [expr {max($worst, $late)}]
-    }
-    return $worst
-}
-
 # Measure each clock over its unscheduled registers
 # Insertion delay and skew are judged at SS, and the clock pin slew at
 # TT, which is where sign-off judges it. The scheduled pins count for
@@ -71,8 +61,7 @@ foreach clock $clock_muxes {
         dict set members $clock [lmap pin [unscheduled_pins $clock $skip] {get_full_name $pin}]
     }
 }
-set_mode shift
-read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
+read_mode shift [file dirname $::env(SDC_FILE)]/shift.sdc
 set shift_rows {}
 set all_means {}
 set tree_means {}

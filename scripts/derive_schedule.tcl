@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
+source [file dirname [info script]]/../tools/report.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "detail_place"}]
 puts "derive_schedule: reading the $stage database"
 read_db $build_dir/$stage/$design.odb
@@ -23,10 +24,9 @@ set tree_reach 90.0
 # Worst slack in ps of the paths that a filter keeps
 proc worst_path_slack {filter args} {
     foreach path [find_timing_paths {*}$args -group_path_count 5000 -endpoint_path_count 20 -sort_by_slack] {
-        set from [get_full_name [[$path startpoint] instance]]
-        set to [get_full_name [[$path endpoint] instance]]
+        lassign [path_figures $path] slack from to
         if {[apply $filter $from $to]} {
-            return [list [expr {1e12 * [$path slack]}] $from $to]
+            return [list $slack $from $to]
         }
     }
     return [list 1e9 {} {}]

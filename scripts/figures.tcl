@@ -18,19 +18,45 @@ proc verdict {pass} {
     expr {$pass ? "PASS" : "FAIL"}
 }
 
+# Whether a cell drives a port or a cell other than a spare
+# A spare flop sits on a scan chain, so the next flop's scan input, and
+# any buffer or delay cell that leads only there, is no logic.
+proc drives_logic {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell [$load getInst]
+            if {[string match spare_* [$cell getName]] || [[$load getMTerm] getName] eq "SI"} continue
+            if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]] && ![drives_logic $cell]} continue
+            return 1
+        }
+    }
+    return 0
+}
+
 puts "figures: reading $database"
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Sum the areas by kind
-# Fill and decap cells are physical only, so neither counts.
+# Fill and decap cells are physical only, so neither counts. Spare cells
+# (spare_ followed by anything) count among the cells and are summed
+# apart too, and one that drives logic is no longer a spare.
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt_cells 0
 set instances 0
+set spare_cells 0
+set spare_area 0.0
+set used_spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -47,6 +73,13 @@ foreach inst [$block getInsts] {
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
             incr slvt_cells
         }
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_cells
+            set spare_area [expr {$spare_area + $area}]
+            if {[drives_logic $inst]} {
+                lappend used_spares [$inst getName]
+            }
+        }
     }
 }
 if {$cells == 0 || $macro_area == 0.0} {
@@ -59,6 +92,7 @@ set core_height [expr {[$core dy] / double($dbu)}]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 puts [format "figures: %.1f um2 of cells, %.1f of taps, %.1f of macros" $cell_area $tap_area $macro_area]
+puts [format "figures: %d spare cells, %.1f um2, counted among the cells" $spare_cells $spare_area]
 puts [format "figures: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 # Utilization over the core
@@ -91,7 +125,18 @@ if {$when ne "synthesis"} {
     if {$size_bar eq ""} {
         error "figures: signoff/$design.limits.toml gives no cells setting"
     }
-    figure flat_instances $instances %d [verdict [expr {$instances <= $size_bar}]] "at most $size_bar, fill and decap cells left out"
+    figure flat_instances $instances %d [verdict [expr {$instances <= $size_bar}]] \
+        "at most $size_bar, spare cells counted, fill and decap cells left out"
+    figure flat_instances_without_spares [expr {$instances - $spare_cells}] %d INFO "spare cells left out"
+
+    # Cell area with and without the spares
+    figure cell_area_um2 $cell_area %.1f INFO "spare cells counted"
+    figure cell_area_without_spares_um2 [expr {$cell_area - $spare_area}] %.1f INFO "spare cells left out"
+    set used [llength $used_spares]
+    set spare_note [expr {$used == 0 ? "none drives logic" : $used == 1 ? "[lindex $used_spares 0] drives logic" : \
+        "[lindex $used_spares 0] and [expr {$used - 1}] more drive logic"}]
+    figure spare_cells $spare_cells %d [verdict [expr {![llength $used_spares]}]] "named spare_, $spare_note"
+    figure spare_area_um2 $spare_area %.1f INFO "spare cells alone"
 }
 
 if {$misses} {

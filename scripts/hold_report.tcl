@@ -6,19 +6,55 @@ source [file dirname [info script]]/report_setup.tcl
 unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
 set dbu [$block getDefUnits]
 
+# Whether a cell drives a port or a cell other than a spare
+# A spare flop sits on a scan chain, so the next flop's scan input, and
+# any buffer or delay cell that leads only there, is no logic.
+proc drives_logic {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell [$load getInst]
+            if {[string match spare_* [$cell getName]] || [[$load getMTerm] getName] eq "SI"} continue
+            if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]] && ![drives_logic $cell]} continue
+            return 1
+        }
+    }
+    return 0
+}
+
 # Sum the standard-cell area and find the hold cells
 # Hold repair names every cell that it inserts hold<N>, and later sizing
 # keeps the name. The flow allows the kit's delay cells only inside hold
 # repair, which also sizes a few buffers into delay cells, so every delay
 # cell counts as a hold cell too, whatever its name.
+# Spare cells (spare_ followed by anything) carry no signal until an ECO
+# uses them, so they are left out of the area that the share divides by,
+# and none is a hold cell, not even a spare delay cell. A spare that
+# drives anything but other spares is in use, and fails the report.
 set cell_area 0.0
 set hold_cells {}
 set other_delay_cells 0
 set other_delay_area 0.0
+set spare_cells 0
+set spare_area 0.0
+set used_spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $area}]
+        if {[drives_logic $inst]} {
+            lappend used_spares [$inst getName]
+        }
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
         lappend hold_cells [list $inst $area]
@@ -115,10 +151,17 @@ foreach entry $hold_cells {
 set share [expr {$hold_area / $cell_area}]
 puts [format "%s: %d hold cells, %.1f um2 of %.1f um2, %.2f%%" $report [llength $hold_cells] $hold_area \
     $cell_area [expr {100 * $share}]]
+puts [format "%s: %d spare cells, %.1f um2, outside the standard-cell area" $report $spare_cells $spare_area]
 
 # Judge the share and hold at FF
 # The share counts only where hold is met, so hold at FF is checked too.
 set failures {}
+if {[llength $used_spares] == 1} {
+    lappend failures "[lindex $used_spares 0] is named spare_ but drives logic, so it can't be left out as a spare"
+} elseif {[llength $used_spares]} {
+    lappend failures "[lindex $used_spares 0] and [expr {[llength $used_spares] - 1}] more cells named spare_ drive logic,\
+        so they can't be left out as spares"
+}
 if {$share >= $hold_buffer_share} {
     lappend failures [format "hold cells take %.2f%% of the standard-cell area, over the %g%% budget" \
         [expr {100 * $share}] [expr {100 * $hold_buffer_share}]]
@@ -131,6 +174,7 @@ if {$hold_slack < 0} {
 # Write the report
 set results [list \
     [list "standard-cell area" [format "%.1f um2" $cell_area]] \
+    [list "spare cells, not in that area" [format "%d (%.1f um2)" $spare_cells $spare_area]] \
     [list "hold cells" [llength $hold_cells]] \
     [list "hold cell area" [format "%.1f um2" $hold_area]] \
     [list share [format "%.2f%%" [expr {100 * $share}]]] \
@@ -167,7 +211,12 @@ lappend lines "How cells are counted" "---------------------" ""
 lappend lines {*}[paragraph "A cell counts as a hold buffer when hold repair inserted it, or when it is one of\
     the kit's delay cells. The repair names every cell that it inserts ``hold`` followed by a number, and later\
     sizing keeps the name, so the name decides whatever the master is now. The standard-cell area is that of\
-    every cell in the database except the macros, the taps and end caps, and the fill."] ""
+    every cell in the database except the macros, the taps and end caps, the fill and the spare cells."] ""
+lappend lines {*}[paragraph "Spare cells, whose names begin with ``spare_``, carry no signal until an ECO\
+    uses them. They are left out of the standard-cell area, so that the share is taken over the logic that\
+    the budget is set against and spares cannot dilute it, and none of them counts as a hold cell, even a\
+    spare delay cell. Their count and area are given above. Cells that an ECO adds as logic count as\
+    logic, and as hold cells where the rules above make them so."] ""
 lappend lines {*}[paragraph [format "The flow allows the kit's delay cells only for the length of a hold repair,\
     and bars them for every other repair, so that no sizing takes one as an ordinary buffer. Delay cells that\
     carry another name than ``hold`` followed by a number, such as buffers that hold repair sized into delay\

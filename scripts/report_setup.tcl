@@ -1,6 +1,7 @@
 # Report setup
 
 source $::env(FLOW_DIR)/setup.tcl
+source [file dirname [info script]]/../tools/report.tcl
 
 # Stop with a failure line
 proc fail {message} {
@@ -34,7 +35,7 @@ if {![file exists $database]} {
 puts "$report: reading the $stage database"
 read_db $database
 set_layers
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_extraction_rules $platform_dir/rcx_patterns.rules
 set block [ord::get_db_block]
 
 # Time the routed wires, or the placed ones before routing
@@ -48,7 +49,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     puts "$report: extracting the routed wires"
-    extract_parasitics -for_timing
+    extract_routed_wires
 } elseif {$document ne ""} {
     fail "the $stage database has no routed wires, and $document needs extracted parasitics"
 } else {

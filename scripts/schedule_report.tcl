@@ -19,7 +19,7 @@ set failures {}
 set required {}
 set macros [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    sta::db_to_sta_inst $inst
+    timer_instance $inst
 }]
 set loops [get_cells -quiet $loop_registers]
 if {![llength $loops]} {

@@ -217,6 +217,14 @@ With ``b0 = r12(x)`` and ``g0 = 1024`` alone, the output is ``x`` rounded to
 invalid aligned sample, and the output register holds zero from reset until
 the first valid sample reaches it.
 
+A band's output clips when the rounded sum lies outside -32768 to 32767 in I
+or in Q, and the output register then takes the rail. Each clip sets the
+band's SAT flag in ``STATUS`` in the ``dp_clk`` cycle in which the output
+register takes the clipped sample. A rounded sum of exactly -32768 or 32767
+does not clip. In bypass, and while the output holds zero for an invalid
+sample, the flag is never set. The roundings to 12 bits and the saturation of
+the interpolated gain never set it. The flags are part of release 1.2.
+
 A kernel counts in the sum only if its enable bit in ``BANDn_CTRL`` is set and
 the band's tables have been swapped in since the last ``dp_clk`` reset (the
 ``LOADED`` status bit). Enables, bypass, TAU and DECAY take effect at a sample
@@ -281,8 +289,12 @@ Register map
 Addresses are byte addresses. Reads of write-only or unmapped addresses return
 zero, and writes to them or to read-only fields are ignored. Addresses from
 0x1000 to 0x1FFF are table space and everything from 0x2000 up is unmapped.
-``STATUS`` shows LOADED, bank and pending as they are in the ``dp_clk`` cycle
-in which the read is performed, and one write can clear both W1C bits. A
+``STATUS`` shows its flags, LOADED, bank and pending as they are in the
+``dp_clk`` cycle in which the read is performed, and one write can clear all
+four W1C bits. A W1C bit is cleared by a ``STATUS`` write with that bit at 1,
+and bits written as 0 are left as they are. A clip in the same ``dp_clk``
+cycle as the write that clears its SAT bit leaves the bit set, so that no clip
+is lost. A
 ``SWAP`` write that arms one pending and one idle band arms the idle band and
 sets WRITE_ERROR. ``BANDn_CTRL``, ``BANDn_TAU`` and ``BANDn_DECAY`` writes are
 accepted while a swap is pending. A table write to a kernel that is not built
@@ -294,6 +306,7 @@ Address    Name          Type  Fields (reset value)
 0x0000     ``ID``        RO    [31:8] 0x445044, [7:0] KERNELS
 0x0004     ``SWAP``      WO    [0] arm band 0, [1] arm band 1
 0x0008     ``STATUS``    mix   [0] RESET_SEEN (1, W1C), [1] WRITE_ERROR (0, W1C),
+                               [2] SAT band 0 (0, W1C), [3] SAT band 1 (0, W1C),
                                [5:4] LOADED per band (0, RO), [9:8] active bank
                                per band (0, RO), [13:12] swap pending per band
                                (0, RO)

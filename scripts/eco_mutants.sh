@@ -1,0 +1,163 @@
+#!/usr/bin/env bash
+# Saturation flag mutants
+#
+# Usage: scripts/eco_mutants.sh SOURCE_DIR [MUTANT_LIST]
+# Each mutant of eco/mutants.txt is applied to a copy of the patched RTL in
+# SOURCE_DIR, built with the patched testbench and run until one run fails.
+# The status_sat run goes first, then the other runs of the patched
+# design.json. VERILATE names the command that builds the bench.
+
+set -euo pipefail
+
+if [ $# -lt 1 ] || [ ! -d "$1/rtl" ]; then
+  echo "usage: $0 SOURCE_DIR [MUTANT_LIST]" >&2
+  echo "MUTANTS FAIL (no patched sources in ${1:-})"
+  exit 2
+fi
+if [ -z "${VERILATE:-}" ]; then
+  echo "MUTANTS FAIL (VERILATE names no bench build command)"
+  exit 2
+fi
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+source_dir=$(cd "$1" && pwd)
+rtl=$source_dir/rtl
+bench=$source_dir/tb/dpd_actuator_tb.sv
+list=$(realpath "${2:-$root/eco/mutants.txt}")
+cd "$root"
+
+# Keep to four build jobs, since the machine is shared
+jobs=4
+period_ns=0.8138
+run_limit_s=300
+
+work=$(mktemp -d "${TMPDIR:-/tmp}/eco_mutants.XXXXXX")
+trap 'rm -rf "$work"' EXIT
+
+# Take the runs from design.json, status_sat first
+mapfile -t runs < <(grep -o '+test=[a-z0-9_]*' "$source_dir/design.json" | sed 's/+test=//' | grep -v '^status_sat$')
+runs=(status_sat "${runs[@]}")
+
+build() {
+  local folder=$1
+  $VERILATE --binary --timing --top-module dpd_actuator_tb -Wno-fatal --timescale 1ns/1ps \
+    -j "$jobs" -Mdir "$folder/obj" "$folder"/rtl/*.sv "$folder"/rtl/macros/*.sv \
+    "$bench" > "$folder/build.log" 2>&1
+}
+
+# Print pass, fail or hang for one run
+bench_run() {
+  local folder=$1
+  local test=$2
+  local log="$folder/$test.log"
+  local code=0
+  timeout "$run_limit_s" "$folder/obj/Vdpd_actuator_tb" "+test=$test" "+period_ns=$period_ns" \
+    > "$log" 2>&1 || code=$?
+  if [ "$code" -eq 124 ]; then
+    echo hang
+  elif grep -q "Assertion failed" "$log"; then
+    echo fail
+  elif grep -q "BENCH FAIL" "$log"; then
+    if grep -q "\[bench\] watchdog" "$log"; then
+      echo hang
+    else
+      echo fail
+    fi
+  elif [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && [ "$code" -eq 0 ]; then
+    echo pass
+  else
+    echo crash
+  fi
+}
+
+# Check the unmutated RTL on every run
+echo "eco_mutants: building the unmutated RTL from $rtl"
+mkdir -p "$work/base"
+cp -r "$rtl" "$work/base/rtl"
+if ! build "$work/base"; then
+  tail -n 20 "$work/base/build.log"
+  echo "MUTANTS FAIL (the unmutated RTL does not build)"
+  exit 1
+fi
+for test in "${runs[@]}"; do
+  result=$(bench_run "$work/base" "$test")
+  echo "eco_mutants: unmutated $test: $result"
+  if [ "$result" != pass ]; then
+    tail -n 20 "$work/base/$test.log"
+    echo "MUTANTS FAIL (the unmutated RTL fails $test)"
+    exit 1
+  fi
+done
+
+# Apply, build and run each mutant
+mapfile -t lines < <(grep -v '^#' "$list" | grep -v '^[[:space:]]*$')
+total=${#lines[@]}
+caught=0
+survivors=()
+number=0
+for line in "${lines[@]}"; do
+  number=$((number + 1))
+  IFS=$'\t' read -r file original replacement what <<< "$line"
+  folder="$work/m$number"
+  mkdir -p "$folder"
+  cp -r "$rtl" "$folder/rtl"
+  target="$folder/rtl/${file#rtl/}"
+
+  # Replace the original text, which must occur exactly once
+  if ! python3 - "$target" "$original" "$replacement" <<'EOF'
+import sys
+path, original, replacement = sys.argv[1:]
+with open(path) as handle:
+    text = handle.read()
+count = text.count(original)
+if count != 1:
+    sys.exit(f"'{original}' occurs {count} times in {path}")
+with open(path, "w") as handle:
+    handle.write(text.replace(original, replacement))
+EOF
+  then
+    echo "MUTANTS FAIL (mutant $number does not apply)"
+    exit 1
+  fi
+
+  if ! build "$folder"; then
+    tail -n 20 "$folder/build.log"
+    echo "MUTANTS FAIL (mutant $number does not build)"
+    exit 1
+  fi
+
+  verdict="survived"
+  detail=""
+  for test in "${runs[@]}"; do
+    result=$(bench_run "$folder" "$test")
+    if [ "$result" = fail ] || [ "$result" = hang ]; then
+      verdict="caught by $test ($result)"
+      detail=$(grep -m 1 -E '\[bench\] (error|watchdog)' "$folder/$test.log" || true)
+      break
+    fi
+    if [ "$result" = crash ]; then
+      tail -n 5 "$folder/$test.log"
+      echo "MUTANTS FAIL (mutant $number crashes $test without BENCH FAIL)"
+      exit 1
+    fi
+  done
+  if [ "$verdict" = survived ]; then
+    survivors+=("$number")
+  else
+    caught=$((caught + 1))
+  fi
+  echo "eco_mutants: $number of $total, $file, $what: $verdict"
+  if [ -n "$detail" ]; then
+    echo "    first: ${detail#\[bench\] }"
+  fi
+  rm -rf "$folder"
+done
+
+echo "eco_mutants: $caught of $total caught"
+if [ "$caught" -eq "$total" ]; then
+  echo "MUTANTS PASS"
+else
+  echo "eco_mutants: survivors ${survivors[*]}"
+  echo "MUTANTS FAIL"
+  exit 1
+fi

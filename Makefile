@@ -9,12 +9,20 @@ BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+# Sign-off configuration of the release 1.1 layout, which the placed and
+# early checks still judge
+BASE_CONFIG := signoff/$(DESIGN).toml
+# Database of the release: the engineering change on the released layout
+LAYOUT_STAGE := eco_final
+# Patched copy of the sources for the change
+ECO_SRC := $(BUILD)/eco_src
 
 export DESIGN KERNELS THREADS PLATFORM_DIR
 export BUILD_DIR := $(abspath $(BUILD))
 export FLOW_DIR := $(abspath flow)
 export SDC_FILE := $(abspath constraints/func.sdc)
+export LAYOUT_STAGE
 export SIGNOFF_HELPER_DIR := /opt/signoff
 export RTL_FILES
 export QT_QPA_PLATFORM := offscreen
@@ -25,9 +33,9 @@ ROUTE_STAGES := cts shift_clock schedule global_route detail_route shift_hold ec
 SCHEDULE := flow/schedule.csv
 
 .PHONY: ir-map all synth floorplan pdn scan_swap global_place scan_stitch place picture \
-        check-plan check-layout early equiv ci ci-model ci-bench ci-flow ci-early ci-equiv model versions clean FORCE \
+        check-plan check-layout early equiv ci ci-model ci-bench ci-eco ci-flow ci-early ci-equiv model versions clean FORCE \
         cts shift_clock schedule global_route detail_route shift_hold eco final route views reports schedule-report clock-report \
-        hold-report report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture
+        hold-report report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture scan-pair-hold
 
 all: place picture
 
@@ -55,7 +63,7 @@ $(eval $(call stamp,detail_route,$(BUILD)/global_route/$(DESIGN).odb flow/detail
 $(eval $(call stamp,shift_hold,$(BUILD)/detail_route/$(DESIGN).odb flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS)))
 $(eval $(call stamp,eco,$(BUILD)/shift_hold/$(DESIGN).odb flow/eco.tcl $(SCHEDULE) $(SETTINGS)))
 $(eval $(call stamp,final,$(BUILD)/eco/$(DESIGN).odb flow/final.tcl $(SETTINGS)))
-$(eval $(call stamp,views,$(BUILD)/final/$(DESIGN).odb flow/views.tcl constraints/shift.sdc $(SETTINGS)))
+$(eval $(call stamp,views,$(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb flow/views.tcl constraints/shift.sdc $(SETTINGS)))
 
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -90,9 +98,9 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 views: $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_MODELS)
 
-$(VIEW_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
+$(VIEW_DIR)/$(DESIGN).gds: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/$(DESIGN).gds $@
+	cp $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).gds $@
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/inputs.sha
 	@echo "layout: views, abstract, netlist and parasitics"
@@ -129,7 +137,7 @@ derive-schedule: $(BUILD)/detail_place/$(DESIGN).odb
 # The reports read the database of REPORT_STAGE as it stands and never
 # rebuild it, so that a changed schedule or setting is judged against the
 # layout that was built. Each report fails if the database is missing.
-REPORT_STAGE ?= final
+REPORT_STAGE ?= $(LAYOUT_STAGE)
 REPORT_LOGS := $(BUILD)/reports
 REPORTS := schedule-report clock-report hold-report
 export REPORT_STAGE
@@ -149,6 +157,13 @@ clock-report:
 hold-report:
 	@$(RUN_CHECK) $@ $(REPORT_LOGS)/hold_$(REPORT_STAGE).log "hold_report: PASS" $(CHECK_TIMEOUT) \
 	    $(PLACE_ROUTE) scripts/hold_report.tcl
+
+# Hold of each scan pair at FF in shift mode, with and without its hold cells
+# It reads the database of REPORT_STAGE like the reports above, and is not
+# one of them.
+scan-pair-hold:
+	@$(RUN_CHECK) $@ $(REPORT_LOGS)/scan_pair_hold_$(REPORT_STAGE).log "scan_pair_hold: PASS" $(CHECK_TIMEOUT) \
+	    $(PLACE_ROUTE) scripts/scan_pair_hold.tcl
 
 # Committed reports of the schedule and the hold buffers
 # Both name the run that built the database: make report-docs REPORT_RUN=NAME
@@ -192,7 +207,7 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb scripts/picture.tcl
 	@echo "picture: $@"
 
 # Sign-off checks of the routed layout, short of a full run
-signoff-route: $(BUILD)/final/$(DESIGN).odb
+signoff-route: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --only slack,clocks,electrical,routing --out $(BUILD)/signoff_route
 
 # Picture of the placed layout
@@ -205,7 +220,7 @@ $(BUILD)/detail_place/$(DESIGN).png: $(BUILD)/detail_place/$(DESIGN).odb scripts
 # It is written to the build folder unless FLOORPLAN_PICTURE names another
 # file, such as doc/layout.png.
 PYTHON_EXE ?= python3
-FLOORPLAN_DEF ?= $(or $(wildcard $(BUILD)/final/$(DESIGN).def),$(BUILD)/detail_place/$(DESIGN).def)
+FLOORPLAN_DEF ?= $(firstword $(wildcard $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).def $(BUILD)/final/$(DESIGN).def) $(BUILD)/detail_place/$(DESIGN).def)
 FLOORPLAN_PICTURE ?= $(BUILD)/floorplan_picture/$(DESIGN).png
 FLOORPLAN_LEFS = $(foreach tag,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_*.lef)) \
     $(foreach macro,fakeregfile_128x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -224,9 +239,18 @@ check-layout: $(BUILD)/scan_stitch/$(DESIGN).odb
 	    CHECK_SDC=constraints/$$mode.sdc $(PLACE_ROUTE) scripts/check_layout.tcl || exit 1; \
 	done
 
+# The same checks on the released database
+.PHONY: check-plan-release check-layout-release
+check-plan-release: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
+	CHECK_STAGE=$(LAYOUT_STAGE) $(PLACE_ROUTE) scripts/check_plan.tcl
+check-layout-release: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
+	for mode in $(MODES); do \
+	    CHECK_STAGE=$(LAYOUT_STAGE) CHECK_SDC=constraints/$$mode.sdc $(PLACE_ROUTE) scripts/check_layout.tcl || exit 1; \
+	done
+
 # Early sign-off on the placed DEF
 early: $(BUILD)/scan_stitch/$(DESIGN).odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def
+	signoff run $(BASE_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def
 
 # Equivalence of the last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/detail_place/$(DESIGN).v
@@ -234,20 +258,25 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIVALENCE) $(EQUIV_NETLIST)
 
 # Continuous integration
-ci: ci-model ci-bench ci-flow ci-early ci-equiv
+ci: ci-model ci-bench ci-eco ci-flow ci-early ci-equiv
 
 # Reference model against its stated facts
 ci-model:
 	python3 model/test_dpd_model.py
 
-# Bench, mutants and coverage under the sign-off command
-ci-bench:
+# Bench, mutants and coverage of the release under the sign-off command
+ci-bench: $(ECO_SRC)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench -j 8
+
+# Model checks and mutants of the new logic, on the patched sources
+ci-eco: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && python3 model/test_dpd_model.py
+	$(MAKE) --no-print-directory eco-mutants
 
 ci-flow: check-layout check-plan
 
 ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff_early
+	signoff run $(BASE_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff_early
 
 ci-equiv: ci-flow
 	$(EQUIVALENCE) $(BUILD)/scan_stitch/$(DESIGN).v
@@ -274,16 +303,16 @@ FORCE:
 # after going back in the flow.
 .PHONY: scan-sim reset-sim figures own-checks
 OWN_DIR := $(BUILD)/own_checks
-CHECK_STAGES = $(STAGES) final
+CHECK_STAGES = $(STAGES) final $(LAYOUT_STAGE)
 last_built = $(or $(lastword $(foreach stage,$(CHECK_STAGES),$(wildcard $(BUILD)/$(stage)/$(DESIGN).$(1)))),$(BUILD)/detail_place/$(DESIGN).$(1))
 CHECK_DB ?= $(call last_built,odb)
 CHECK_NETLIST ?= $(call last_built,v)
 FIRST_DB ?= $(BUILD)/floorplan/$(DESIGN).odb
-SCAN_CHAINS ?= $(or $(lastword $(wildcard $(BUILD)/scan_stitch/chains.txt $(BUILD)/schedule/chains.txt)),$(BUILD)/scan_stitch/chains.txt)
+SCAN_CHAINS ?= $(or $(lastword $(wildcard $(BUILD)/scan_stitch/chains.txt $(BUILD)/schedule/chains.txt $(BUILD)/$(LAYOUT_STAGE)/chains.txt)),$(BUILD)/scan_stitch/chains.txt)
 CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_FLOP_CELLS := ^ *SDF[A-Za-z0-9]+_ASAP7_75t_
 MACRO_MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_32x46.sv
-RESET_RTL ?= rtl
+RESET_RTL ?= $(ECO_SRC)/rtl
 CHECK_TIMEOUT := 900
 EXTRA_CHECKS ?=
 RUN_CHECK := bash scripts/run_check.sh
@@ -306,7 +335,7 @@ scan-sim: $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN_DIR)/cells/cells.f
 
 # Outputs known after reset, from an all-X start
 RESET_FILES = $(sort $(wildcard $(RESET_RTL)/*.sv)) $(sort $(wildcard $(RESET_RTL)/macros/*.sv))
-reset-sim: $(RESET_FILES) tb/reset_x_tb.sv
+reset-sim: $(ECO_SRC)/design.json tb/reset_x_tb.sv
 	@echo "reset-sim: RTL of $(RESET_RTL)"
 	@test -n "$(RESET_FILES)" || { echo "reset-sim: FAIL, no RTL in $(RESET_RTL)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/reset_sim
@@ -325,7 +354,8 @@ figures: $(FIRST_DB) $(CHECK_DB)
 	exit $$status
 
 # Every own check, the rest still run after a failure
-OWN_CHECKS = check-plan check-layout check-views scan-sim reset-sim figures $(EXTRA_CHECKS)
+OWN_CHECKS = check-plan check-layout check-plan-release check-layout-release check-views scan-sim reset-sim figures \
+    equiv-final eco-mutants $(EXTRA_CHECKS)
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -342,9 +372,87 @@ own-checks:
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 # More options of the sign-off command, such as --record
 SIGNOFF_ARGS ?=
-signoff: final views
+signoff: check-start $(LAYOUT_STAGE) views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Engineering change of release 1.2
+# The change starts from the released layout, which the stages above
+# rebuild from the frozen RTL and scripts. The RTL and test changes are
+# patches in eco/, applied to a copy of the sources in ECO_SRC, whose
+# synthesis gives the cones of the changed registers. The ECO stages
+# then add those cones and the spare cells to the released database and
+# route them, without moving any of its cells.
+.PHONY: eco-source eco-synth eco-cone eco-place eco-route eco-repair eco-shift eco-final
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv tb/*.sv model/*.py)) design.json \
+    $(sort $(shell find tests/cases -type f 2>/dev/null))
+ECO_SETTINGS := $(SETTINGS) eco/settings.tcl tools/eco.tcl
+ECO_STAGES := eco_cone eco_place eco_route eco_repair eco_shift eco_final
+
+$(eval $(call stamp,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py))
+$(eval $(call stamp,eco_src/synth,$(ECO_SRC)/inputs.sha tools/synth.tcl $(SETTINGS)))
+$(eval $(call stamp,eco_cone,$(ECO_SRC)/synth/$(DESIGN).v eco/cone.tcl $(ECO_SETTINGS)))
+$(eval $(call stamp,eco_place,$(BUILD)/eco_cone/cone.tcl $(BUILD)/final/$(DESIGN).odb eco/place.tcl $(ECO_SETTINGS)))
+$(eval $(call stamp,eco_route,$(BUILD)/eco_place/$(DESIGN).odb eco/route.tcl $(ECO_SETTINGS)))
+$(eval $(call stamp,eco_repair,$(BUILD)/eco_route/$(DESIGN).odb eco/repair.tcl $(ECO_SETTINGS)))
+$(eval $(call stamp,eco_shift,$(BUILD)/eco_repair/$(DESIGN).odb eco/shift.tcl constraints/shift.sdc $(ECO_SETTINGS)))
+$(eval $(call stamp,eco_final,$(BUILD)/eco_shift/$(DESIGN).odb $(BUILD)/schedule/chains.txt eco/final.tcl $(ECO_SETTINGS)))
+
+# Patched copy of the sources
+# The copy's bench reads the copy's cases, and its design.json names the
+# copy's files from the project root.
+eco-source: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
+	@echo "eco: sources with $(ECO_PATCHES)"
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 --batch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@mv $(ECO_SRC)/design.json $(ECO_SRC)/design.base.json
+	@python3 scripts/eco_design.py $(ECO_SRC) $(BUILD)/eco_src
+
+# Synthesis of the patched RTL
+eco-synth: $(ECO_SRC)/synth/$(DESIGN).v
+$(ECO_SRC)/synth/$(DESIGN).v: $(ECO_SRC)/synth/inputs.sha $(ECO_SRC)/design.json
+	@echo "synthesis: $(DESIGN) with the patched RTL"
+	BUILD_DIR=$(abspath $(ECO_SRC)) RTL_FILES="$(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))" \
+	    $(SYNTH_RUN) > $(ECO_SRC)/synth/log.txt 2>&1 || { tail -20 $(ECO_SRC)/synth/log.txt; exit 1; }
+
+# ECO stages, one script and one database each
+define eco_stage
+$(subst _,-,$(1)): $(BUILD)/$(1)/$(if $(filter eco_cone,$(1)),cone.tcl,$(DESIGN).odb)
+$(BUILD)/$(1)/$(if $(filter eco_cone,$(1)),cone.tcl,$(DESIGN).odb): $(BUILD)/$(1)/inputs.sha
+	@echo "eco: $(subst eco_,,$(1))"
+	$(PLACE_ROUTE) -log $(BUILD)/$(1)/log.txt eco/$(subst eco_,,$(1)).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
+	@grep -h "^$(1):" $(BUILD)/$(1)/log.txt || true
+endef
+$(foreach name,$(ECO_STAGES),$(eval $(call eco_stage,$(name))))
+$(BUILD)/eco_cone/inputs.sha: $(ECO_SRC)/synth/$(DESIGN).v
+$(BUILD)/eco_final/$(DESIGN).v $(BUILD)/eco_final/$(DESIGN).def $(BUILD)/eco_final/chains.txt: $(BUILD)/eco_final/$(DESIGN).odb
+
+# The start is release 1.1 exactly
+# Its routed netlist, GDS and DEF, rebuilt here, must equal those of run 11.
+.PHONY: check-start equiv-final
+check-start: $(BUILD)/final/$(DESIGN).odb
+	@cd $(BUILD)/final && sha256sum -c $(abspath eco/release_1.1.sha256) \
+	    && echo "check-start: PASS, the start equals release 1.1" \
+	    || { echo "check-start: FAIL, the start differs from release 1.1"; exit 1; }
+
+# Proof of the routed netlist of the release against the patched RTL
+equiv-final: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).v $(ECO_SRC)/synth/$(DESIGN).v
+	@$(RUN_CHECK) equiv-final $(OWN_DIR)/equiv_final.log "equiv: PASS" 3600 \
+	    env SYNTH_NETLIST=$(abspath $(ECO_SRC)/synth/$(DESIGN).v) \
+	    RTL_FILES="$(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))" \
+	    $(EQUIVALENCE) $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).v
+
+# Mutants of the new logic, on the patched sources
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/design.json
+	@$(RUN_CHECK) eco-mutants $(OWN_DIR)/eco_mutants.log "MUTANTS PASS" 3600 \
+	    env VERILATE="$(VERILATE)" bash scripts/eco_mutants.sh $(ECO_SRC)

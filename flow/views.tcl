@@ -8,7 +8,9 @@ if {[llength $corners] != 1} {
     error "views: no corner has the library tag $corner_tag"
 }
 source [file dirname [info script]]/setup.tcl
-read_db $build_dir/final/$design.odb
+# Read the released database, final unless LAYOUT_STAGE names another stage
+set layout_stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "final"}]
+read_db $build_dir/$layout_stage/$design.odb
 set_layers
 set view_dir $build_dir/views
 set work_dir $view_dir/work

@@ -7,7 +7,7 @@ if {[file type $build_dir] eq "link"} {
     puts "extra_hold_cells: FAIL, $build_dir is a link, so this would damage a real build"
     exit 1
 }
-set database $build_dir/final/$design.odb
+set database $build_dir/[expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "final"}]/$design.odb
 read_db $database
 set block [ord::get_db_block]
 

@@ -7,7 +7,7 @@ if {[file type $::env(BUILD_DIR)] eq "link"} {
     error "plant-fault: $::env(BUILD_DIR) is a link to the real build, run this in a copy"
 }
 
-set database $::env(BUILD_DIR)/final/$::env(DESIGN).odb
+set database $::env(BUILD_DIR)/[expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "final"}]/$::env(DESIGN).odb
 
 puts "plant-fault: reading $database"
 read_db $database

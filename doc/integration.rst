@@ -2,8 +2,8 @@ Integrating the dual-band DPD actuator
 ======================================
 
 ``dpd_actuator`` is one of the four predistortion actuators of the transmit
-chains, a flat ASAP7 block of about 50,000 instances and eight register-file
-macros. Its band inputs enter on the west edge and its outputs leave on the
+chains, a flat ASAP7 block of 38,971 instances (fill left out, 156 spare
+cells included, run 12) and eight register-file macros. Its band inputs enter on the west edge and its outputs leave on the
 east edge toward the DAC interface. The capture bus enters on the south edge
 and leaves on the north edge, and the register port is on the north edge. The
 port list, the register map and the reset behaviour are in *Interface of the
@@ -105,6 +105,13 @@ synchronizers. You may raise the next request in the cycle after ``csr_ack``.
 The outcome of requests that meet on one register, table or bank is given in
 the Register port and Bank swap sections of the interface specification.
 
+From release 1.2, ``STATUS`` bits 2 and 3 are the SAT flags of band 0 and
+band 1. A flag is set when the band's output clips at its 16-bit rails and
+stays set until you write ``STATUS`` with the bit at 1. A clip in the cycle
+of that write keeps the flag set. The adaptation engine can poll them to learn
+that an output clipped without waiting for the capture bus, and clear both
+with the other W1C bits in one write.
+
 Capture bus
 -----------
 
@@ -122,9 +129,9 @@ Test
 ----
 
 There are 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to
-12 are on the ``dp_clk`` tree (410 flops each), chains 13 and 14 on ``obs_clk``
-(256 each) and chain 15 on ``reg_clk`` (86). The longest chain has 410 flops,
-against 512 in release 1.0. In shift mode (``test_mode`` and ``scan_en`` high)
+12 are on the ``dp_clk`` tree (412 flops each, two of them added by the
+release 1.2 change), chains 13 and 14 on ``obs_clk`` (256 each) and chain 15
+on ``reg_clk`` (86). The longest chain has 412 flops. In shift mode (``test_mode`` and ``scan_en`` high)
 each tree runs on ``scan_clk`` at up to 100 MHz, and the three trees reach
 their registers at the same mean arrival within a few picoseconds at every
 corner (see Clock insertion). The kit's scan flop has only an inverted output,
@@ -134,7 +141,19 @@ chain's length and parity. The block has no capture mode.
 The chains are ordered by the clock net of their flops once the trees are
 built, so each chain follows the clock tree rather than the floorplan, and
 the order changes from one layout to the next. The chain report of a layout
-is ``build/schedule/chains.txt``: chain, clock, length, first and last flop.
+is ``build/eco_final/chains.txt``: chain, clock, length, first and last flop.
+
+Spare cells
+-----------
+
+The layout holds 156 spare cells in twelve clusters on a 4 x 3 grid over the
+core, for later changes in metal alone: two scan flops, ten gates and a tie
+cell a cluster. Every register lies within 26.4 um of a cluster. The spare
+flops are clocked by ``dp_clk`` and sit on the ``dp_clk`` chains, so they
+shift with the rest, and their data inputs are tied low. They draw about
+37 uW at SS. The instance names begin with ``spare_``. Keep them in any
+flattening or renaming of the block, since a later change relies on them.
+
 
 Power
 -----

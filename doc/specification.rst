@@ -18,8 +18,11 @@ the dual-band DPD actuator*. This document says how the
 block is built and laid out. Where the two seem to differ, the interface
 specification is the one to follow.
 
-The block is one flat level of about 50,000 instances and eight SRAM macros.
-No partition is hardened separately, because a flat run of this size reaches
+The requirements put the block at about 50,000 instances, an estimate made
+before the design existed. At ``KERNELS = 3`` the first synthesis gave 33,168
+cells and placement 38,253 cells and taps (run 01), and the routed layout of
+release 1.2 holds 38,971 instances without fill, 156 spare cells included
+(run 12). The block is one flat level with eight SRAM macros. No partition is hardened separately, because a flat run of this size reaches
 GDS in minutes. The parameter ``KERNELS`` (2 to 4) sets the number of kernels
 and tables in each band, and this design is built with 3.
 
@@ -120,6 +123,20 @@ reach the sum. A kernel also counts only while its band's LOADED bit is set.
 The output register holds zero from reset until the first valid sample
 reaches it. In bypass (the reset state) the output is the aligned sample,
 delayed to the same latency.
+
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+From release 1.2 each band reports a clipped output in ``STATUS``. The
+kernel compares its two registered sums with the rails of the output rounding
+and raises ``out_clip`` in the cycle in which the output register takes the
+clipped sample, gated by the valid and bypass bits that the output register
+itself uses. The register bank keeps one flag a band (``saturated``), sets it
+from ``out_clip`` and clears it on a ``STATUS`` write with its bit at 1. The
+set wins, and an assertion in the register bank checks that no clip is lost.
+The flag is read like the other ``STATUS`` fields, so it needs no crossing of
+its own. The path from a band's sum registers to its flag crosses up to half
+the die, with about 190 ps of slack at SS (run 12).
 
 Bank swap
 ~~~~~~~~~
@@ -318,6 +335,107 @@ again for the new order.
 
 Two project scripts check this: a shift simulation through every chain, and a
 four-state simulation in which no control output is unknown after reset.
+
+Engineering change of release 1.2
+---------------------------------
+
+Release 1.2 adds the saturation flags as a change on the signed-off layout of
+release 1.1 rather than as a new run from synthesis, so that placement, clock
+trees, pins and outline stay as they were signed off. The RTL and scripts of
+release 1.1 stay as they are, and make rebuilds its layout from them. The RTL
+change and the test change are patches in ``eco/``, which make applies to a
+copy of the sources (``build/eco_src``). The change then runs as a sequence of
+stages on the rebuilt layout, each with its own script and database.
+
+==========  ================  ====================================================
+Stage       Script            Work
+==========  ================  ====================================================
+start       flow stages       release 1.1 rebuilt; its routed netlist, GDS and DEF
+                              must equal run 11's (``make check-start``)
+eco_src     ``eco/*.patch``   patched copy of the RTL, model, bench and cases
+synthesis   synthesis script  the patched RTL, for the changed registers' cones
+eco_cone    ``cone.tcl``      fan-in cones of the four changed registers, back to
+                              registers, macros and ports
+eco_place   ``place.tcl``     cones, new flops and spare cells placed and legalized
+                              with every start cell locked; scan stitching
+eco_route   ``route.tcl``     global and detailed routing of the changed nets only
+eco_repair  ``repair.tcl``    setup to 20 ps and hold to 8 ps in functional mode
+eco_shift   ``shift.tcl``     hold to 8 ps in shift mode
+eco_final   ``final.tcl``     fill, checks, DEF, netlist, GDS and the scan report
+==========  ================  ====================================================
+
+The changed registers are the two new flags and the read data bits 2 and 3,
+which now take them. The cones are copied from the synthesis of the patched
+RTL, cell for cell, and joined to the start design at the registers, macros
+and ports that bound them. Register names are the same in both syntheses, so
+each boundary is found by name. The old data nets of read data bits 2 and 3
+lose their load, and their driving cells stay in place, since no start cell
+is removed. Each new cell is put at the mean position of the pins it
+connects to, kept off the macros and out of the pin channels that the
+floorplan keeps free beside each macro's pin edge, and legalized into free
+sites with the start cells locked. The fill in the way of a new cell goes and
+is laid again in ``eco_final``.
+
+A new flop takes its clock from the leaf net of the chain flop that it goes
+in front of, which must be on the ungated ``dp_clk`` tree: the branches behind
+clock gates and the skew schedule's taps are left out. Each of the 13
+``dp_clk`` chains takes two of the 26 new flops (the two flags and the 24
+spare flops), the one nearest to its place, so the chains stay balanced at 412
+flops. The router then works only on the nets that the change made or moved.
+The repair stages use the margins of the Hold buffers section, and may not
+move late nets onto faster layers through other nets' wires.
+
+Sign-off judges the result with its own configuration
+(``signoff/dpd_actuator_eco.toml``), which names the same limits, and compares
+it with the release 1.1 DEF under ``[frozen]``: ports, pins, pin order,
+outline, placement and clock tree must stay as they were. The clock tree
+allows the 26 new sinks by name (``u_csr_bank.saturated*`` and ``spare_*``).
+The equivalence tool proves the routed netlist of the change equal to the
+patched RTL (``make equiv-final``).
+
+Spare cells
+~~~~~~~~~~~
+
+The next change is expected to be of the size of this one: a few flops and
+some tens of gates anywhere in the data path or the register bank, at
+1228.8 MHz, made in metal alone. The release 1.2 change took two flops and
+129 gates, most of them the two comparators of each band, so a cluster holds
+two flops and ten gates, and there is one cluster within reach of any
+register.
+
+=====================  =========  ====================================
+Cell                   A cluster  Use
+=====================  =========  ====================================
+``SDFHx1`` (LVT)       2          new register, clocked and on a chain
+``NAND2x1``            2          any logic, with the inverters
+``NOR2x1``             2          any logic, with the inverters
+``INVx2``              2          inversion, small buffer
+``AOI22x1``            1          two-way select, with an inverter
+``OAI22x1``            1          two-way select, with an inverter
+``XOR2x1``             1          compare, parity
+``BUFx2``              1          buffer, a repair on a long net
+``TIELOx1``            1          holds every spare input of the cluster
+=====================  =========  ====================================
+
+All are LVT, the flops' threshold, so that a patch closes at 1228.8 MHz
+without a threshold change. Twelve clusters stand on a 4 x 3 grid over the
+core, each moved off the macros and their pin channels, so that every
+register lies within 26.4 um of a cluster's center (run 12).
+
+The spare flops hang on the nearest ungated ``dp_clk`` leaf net and on a
+``dp_clk`` scan chain, with their ``D`` on the cluster's tie cell and their
+output driving only the next flop's scan input. A patch then changes metal
+alone: it moves ``D`` to the new logic and adds loads to the output, and the
+clock, scan enable and chain stay. Every gate input is on the cluster's tie
+cell, and every gate output is left open. The spares are ``dont_touch``, so
+no repair resizes or moves them, and their names begin with ``spare_c``
+and the cluster number. The hold report counts none as a hold cell, and the
+figures give instances and area with and without them.
+
+The pool costs 156 cells and 21.3 um2, 0.39% of the cell area and 0.16 points
+of utilization, 1.5 uW of leakage at SS, and 37 uW at SS in all with the 24
+flops clocked (run 12). ``make spare-report`` lists the clusters and these
+figures, and checks the ties and ``dont_touch``.
 
 Floorplan
 ---------
@@ -614,7 +732,8 @@ SLVT share
 ~~~~~~~~~~
 
 SLVT cells may be at most 28% of the cells, for the radio unit's leakage
-budget. At about 50,000 instances that is about 14,000 cells. The share is
+budget. At the 38,971 instances of release 1.2 that is about 10,900 cells.
+The share is
 counted over logic cells of the final netlist, without tap, fill and decap
 cells. SLVT is used first in the CORDIC add and steer stages, the envelope loop,
 the first interpolation step and the kernel multipliers.
@@ -635,11 +754,17 @@ length of a hold repair and bars them for every other repair, so that no
 sizing takes one as an ordinary buffer. Hold repair puts cells only on
 endpoints that miss the margin, and leaves those that meet it as they are.
 
-The flow repairs hold to a margin of 4 ps above the specification's 10 ps
-uncertainty. The margin covers the difference between the flow's routed
-timing and sign-off's. Over the 400 endpoints closest to a hold miss at FF,
-the flow read between 0.02 and 2.06 ps more slack than sign-off (run 08), and
-the margin is twice the worst of these. Shift mode is repaired to 2 ps, since
-its paths count in test alone. Scan pairs whose flops hang on one clock net
+The flow of release 1.1 repaired hold to a margin of 4 ps above the
+specification's 10 ps uncertainty, twice the worst amount by which the flow's
+routed timing read more slack than sign-off's over the 400 endpoints closest
+to a hold miss at FF (0.02 to 2.06 ps, run 08), and shift mode to 2 ps. That
+left +3.2 ps at sign-off, and +1.3 ps at ``obs_in`` in shift mode as the views
+give it. Neither allows for the chip. A chip's flat timing of the block, with
+the chip's clock arriving at ``dp_clk`` and the chip's parasitics around the
+block, reads hold inside a hardened block up to 6 ps worse than the block's own
+timing, as the sign-off command's notes on closing report. The margin of
+release 1.2 is therefore 8 ps in both modes: 6 ps for the chip and 2 ps for
+the flow against sign-off. The ECO repairs the whole layout to it,
+which took 27 cells (run 12). Scan pairs whose flops hang on one clock net
 see almost no skew in shift mode, which is why the chains are ordered by
 clock net (see Scan and test).

@@ -10,6 +10,17 @@ set_layers
 set_extraction_rules $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+
+# Lock every placed cell
+# Legalization after a repair then moves only the cells that this stage
+# adds, and no cell of the start moves.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 extract_routed_wires
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -21,6 +32,11 @@ repair_patch $eco_setup_margin $eco_hold_margin $extraction $build_dir/eco_repai
 # Route the nets of the router's markers again
 set markers [clear_markers $signal_layers $extraction $build_dir/eco_repair/drc.rpt $eco_marker_rounds]
 puts "eco_repair: $markers router markers, [wiring_faults] wiring faults"
+
+# Free the locked cells again
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # Write before extraction, which drops the router's patches
 write_db $build_dir/eco_repair/$design.odb

@@ -15,6 +15,17 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
+# Lock every placed cell
+# Legalization after a repair then moves only the cells that this stage
+# adds, and no cell of the start moves.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
 # Take up the nets that the patch made or changed
 # Their old wires no longer reach every pin, so they go, and each net is
 # touched once so that the router follows it.
@@ -57,6 +68,10 @@ foreach inst [$block getInsts] {
 
 set markers [count_markers $build_dir/eco_route/drc.rpt]
 puts "eco_route: $markers router markers, [wiring_faults] wiring faults"
+# Free the locked cells again
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 write_db $build_dir/eco_route/$design.odb
 
 extract_routed_wires

@@ -44,14 +44,21 @@ late timing the slow one, and the port budgets' reference register gets no
 credit for the shared clock path, so every shift-mode port path on
 ``dp_clk`` paid those 48 ps.
 
-**Scan inputs.** 858 cells sat on scan inputs. A scratch session that timed
-each scan pair at FF (its script is not kept) found 737 of them on pairs
-whose two flops hang on one clock net, with a skew of -1.1 to +2.5 ps. With the cell their hold slack was 25 to 28 ps;
-without it, about 13 ps, well above the 4 ps margin. The hold repair pads
-endpoints that meet the margin narrowly unless told to keep nothing in hand,
-and it had done so at every stage. Of the other 121, 97 were on pairs that
-change clock net (skew up to 7 ps), 23 behind scan input ports and one on
-``obs_clk``.
+**Scan inputs.** 858 cells sat on scan inputs (871 with every delay cell
+counted). ``make scan-pair-hold`` (``scripts/scan_pair_hold.tcl``), which
+times each scan pair at FF in shift mode with and without its hold cells,
+finds 737 of them on pairs whose two flops hang on one clock net, with a skew
+of -1.1 to +2.5 ps. With the cell their hold slack was 25.0 to 33.2 ps (28.5
+ps or less on 715); without it, 11.8 to 18.1 ps (13.3 ps at the median), well
+above the 4 ps margin. The hold repair pads endpoints that meet the margin
+narrowly unless told to keep nothing in hand, and it had done so at every
+stage. Of the other 121, 97 were on pairs that change clock net (skew -4.9 to
++7.2 ps), 23 behind scan input ports and one on ``obs_clk``. Without their
+cells, 10 of the 96 pairs that change clock net and 9 of the 10 port paths
+would miss the margin. These figures come from the script, rerun on the
+release 1.0 layout rebuilt from its own checkout; the first count came from a
+session whose script was not kept, which gave the slack as 25 to 28 ps with
+the cell and about 13 ps without it.
 
 **Delay cells as buffers.** The flow allowed the delay cells for a whole
 stage, so every repair of that stage could take them as small buffers: 220

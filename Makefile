@@ -389,17 +389,18 @@ signoff: check-start $(LAYOUT_STAGE) views
 # synthesis gives the cones of the changed registers. The ECO stages
 # then add those cones and the spare cells to the released database and
 # route them, without moving any of its cells.
-.PHONY: eco-source eco-synth eco-cone eco-place eco-route eco-repair eco-shift eco-final
+.PHONY: eco-source eco-synth eco-cone eco-netlist eco-place eco-route eco-repair eco-shift eco-final
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv tb/*.sv model/*.py)) design.json \
     $(sort $(shell find tests/cases -type f 2>/dev/null))
 ECO_SETTINGS := $(SETTINGS) eco/settings.tcl tools/eco.tcl
-ECO_STAGES := eco_cone eco_place eco_route eco_repair eco_shift eco_final
+ECO_STAGES := eco_cone eco_netlist eco_place eco_route eco_repair eco_shift eco_final
 
 $(eval $(call stamp,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py))
 $(eval $(call stamp,eco_src/synth,$(ECO_SRC)/inputs.sha tools/synth.tcl $(SETTINGS)))
 $(eval $(call stamp,eco_cone,$(ECO_SRC)/synth/$(DESIGN).v eco/cone.tcl $(ECO_SETTINGS)))
-$(eval $(call stamp,eco_place,$(BUILD)/eco_cone/cone.tcl $(BUILD)/final/$(DESIGN).odb eco/place.tcl $(ECO_SETTINGS)))
+$(eval $(call stamp,eco_netlist,$(BUILD)/eco_cone/cone.tcl $(BUILD)/synth/$(DESIGN).v eco/netlist.tcl eco/patch.tcl $(ECO_SETTINGS)))
+$(eval $(call stamp,eco_place,$(BUILD)/eco_cone/cone.tcl $(BUILD)/final/$(DESIGN).odb eco/place.tcl eco/patch.tcl $(ECO_SETTINGS)))
 $(eval $(call stamp,eco_route,$(BUILD)/eco_place/$(DESIGN).odb eco/route.tcl $(ECO_SETTINGS)))
 $(eval $(call stamp,eco_repair,$(BUILD)/eco_route/$(DESIGN).odb eco/repair.tcl $(ECO_SETTINGS)))
 $(eval $(call stamp,eco_shift,$(BUILD)/eco_repair/$(DESIGN).odb eco/shift.tcl constraints/shift.sdc $(ECO_SETTINGS)))
@@ -428,9 +429,12 @@ $(ECO_SRC)/synth/$(DESIGN).v: $(ECO_SRC)/synth/inputs.sha $(ECO_SRC)/design.json
 	    $(SYNTH_RUN) > $(ECO_SRC)/synth/log.txt 2>&1 || { tail -20 $(ECO_SRC)/synth/log.txt; exit 1; }
 
 # ECO stages, one script and one database each
+# The cone stage writes the cone, and the netlist stage the patched netlist
+# of the first synthesis, which sign-off takes as the synthesised netlist.
+eco_output = $(if $(filter eco_cone,$(1)),cone.tcl,$(if $(filter eco_netlist,$(1)),$(DESIGN).v,$(DESIGN).odb))
 define eco_stage
-$(subst _,-,$(1)): $(BUILD)/$(1)/$(if $(filter eco_cone,$(1)),cone.tcl,$(DESIGN).odb)
-$(BUILD)/$(1)/$(if $(filter eco_cone,$(1)),cone.tcl,$(DESIGN).odb): $(BUILD)/$(1)/inputs.sha
+$(subst _,-,$(1)): $(BUILD)/$(1)/$(call eco_output,$(1))
+$(BUILD)/$(1)/$(call eco_output,$(1)): $(BUILD)/$(1)/inputs.sha
 	@echo "eco: $(subst eco_,,$(1))"
 	$(PLACE_ROUTE) -log $(BUILD)/$(1)/log.txt eco/$(subst eco_,,$(1)).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
 	@grep -h "^$(1):" $(BUILD)/$(1)/log.txt || true
@@ -438,6 +442,7 @@ endef
 $(foreach name,$(ECO_STAGES),$(eval $(call eco_stage,$(name))))
 $(BUILD)/eco_cone/inputs.sha: $(ECO_SRC)/synth/$(DESIGN).v
 $(BUILD)/eco_final/$(DESIGN).v $(BUILD)/eco_final/$(DESIGN).def $(BUILD)/eco_final/chains.txt: $(BUILD)/eco_final/$(DESIGN).odb
+$(BUILD)/eco_final/$(DESIGN).odb: $(BUILD)/eco_netlist/$(DESIGN).v
 
 # The start is release 1.1 exactly
 # Its routed netlist, GDS and DEF, rebuilt here, must equal those of run 11.

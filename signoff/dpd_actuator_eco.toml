@@ -7,8 +7,11 @@ design = "$build/eco_src/design.json"
 [vars]
 build = "build"
 
+# The synthesised netlist is that of release 1.1 with the same patch as the
+# layout, so that equiv compares like structures; rtl and the project's own
+# proof compare the layout with the patched RTL
 [files]
-synth = "$build/eco_src/synth/dpd_actuator.v"
+synth = "$build/eco_netlist/dpd_actuator.v"
 def = "$build/eco_final/dpd_actuator.def"
 gds = "$build/eco_final/dpd_actuator.gds"
 

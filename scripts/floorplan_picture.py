@@ -37,6 +37,8 @@ STYLE = {
     "macro": (20, "#f6dfae", "#8c6a2f", 1, True),
     "pin_edge": (21, "#d0312d", "#d0312d", 0, True),
     "port": (30, "#1d5c96", "#1d5c96", 0, True),
+    "spare": (25, "#2e7d32", "#2e7d32", 2, False),
+    "change": (26, "#e07b00", "#e07b00", 0, True),
     "text": (40, "#202020", "#202020", 0, True),
     "port_text": (41, "#1d5c96", "#1d5c96", 0, True),
 }
@@ -215,6 +217,8 @@ def main():
     # Place every component and sort the macros from the cells
     macros = []
     cells = []
+    spares = defaultdict(db.Box)
+    changed = []
     for name, master, (x, y, orient) in design["components"]:
         view = views.get(master)
         if view is None:
@@ -228,6 +232,11 @@ def main():
             macros.append((name, box, pins))
         elif view["class"] != "CORE SPACER":
             cells.append(box)
+            cluster = re.match(r"spare_(c\d+)_", name)
+            if cluster:
+                spares[cluster.group(1)] += box
+            elif name.startswith("eco_") or ".saturated[" in name:
+                changed.append(box)
     macros.sort()
     print(f"floorplan-picture: {len(macros)} macros, {len(cells)} cells, {len(design['pins'])} signal pins")
     if len(macros) < 8:
@@ -323,6 +332,14 @@ def main():
             }[edge]
             shapes["port_text"].insert(text(label, PORT_TEXT, anchor, align, units))
 
+    # Mark the spare clusters and the cells of the functional change
+    for box in spares.values():
+        shapes["spare"].insert(db.Polygon(box.enlarged(um(0.8), um(0.8))))
+    for box in changed:
+        shapes["change"].insert(box.enlarged(um(0.3), um(0.3)))
+    if spares or changed:
+        print(f"floorplan-picture: {len(spares)} spare clusters, {len(changed)} cells of the change")
+
     # Write the title above the drawing
     content = top.bbox()
     state = "routed" if design["routed"] else "placed"
@@ -339,6 +356,10 @@ def main():
         ("port", "ports"),
         ("core", "core"),
     ]
+    if spares:
+        legend.append(("spare", "spare cells"))
+    if changed:
+        legend.append(("change", "cells of the change"))
     x = content.left
     swatch = um(LEGEND_TEXT)
     y = content.bottom - um(2) - swatch

@@ -35,7 +35,7 @@ SCHEDULE := flow/schedule.csv
 .PHONY: ir-map all synth floorplan pdn scan_swap global_place scan_stitch place picture \
         check-plan check-layout early equiv ci ci-model ci-bench ci-eco ci-flow ci-early ci-equiv model versions clean FORCE \
         cts shift_clock schedule global_route detail_route shift_hold eco final route views reports schedule-report clock-report \
-        hold-report spare-report report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture scan-pair-hold
+        hold-report spare-report eco-paths report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture scan-pair-hold
 
 all: place picture
 
@@ -160,6 +160,9 @@ hold-report:
 spare-report:
 	@$(RUN_CHECK) $@ $(REPORT_LOGS)/spare_$(REPORT_STAGE).log "spare_report: PASS" $(CHECK_TIMEOUT) \
 	    $(PLACE_ROUTE) scripts/spare_report.tcl
+eco-paths:
+	@$(RUN_CHECK) $@ $(REPORT_LOGS)/eco_paths_$(REPORT_STAGE).log "eco_paths: PASS" $(CHECK_TIMEOUT) \
+	    $(PLACE_ROUTE) scripts/eco_paths.tcl
 
 # Hold of each scan pair at FF in shift mode, with and without its hold cells
 # It reads the database of REPORT_STAGE like the reports above, and is not

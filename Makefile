@@ -378,7 +378,7 @@ own-checks:
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 # More options of the sign-off command, such as --record
 SIGNOFF_ARGS ?=
-signoff: check-start $(LAYOUT_STAGE) views
+signoff: check-start $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \

@@ -371,6 +371,12 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL,$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 
+# Instances added, removed and changed against the start, from the lists
+# that sign-off's frozen check writes
+.PHONY: frozen-lists
+frozen-lists:
+	python3 scripts/frozen_lists.py $(SIGNOFF_OUT)/frozen
+
 # Whole sign-off
 # Rebuilds every stage whose inputs changed, then runs the sign-off command
 # and the project's own scripts, and fails if either fails.

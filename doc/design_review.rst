@@ -11,7 +11,7 @@ specification or the interface specification.
 The tests are runs of the top-level testbench ``tb/dpd_actuator_tb.sv``, whose
 run names and status are listed in ``tb/README.rst``. Flow runs are named by
 their record in ``runs/``. Status is from the testbench on the current RTL and
-from run 11, the sign-off of release 1.1 from a clean checkout.
+from run 12, the sign-off of release 1.2 from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +96,8 @@ from run 11, the sign-off of release 1.1 from a clean checkout.
      - The magnitude gets eight cycles (latency 19 of 22), and the gain
        correction moves into the index scale. The iteration count is held
        to the error budget by the model.
-     - Placed timing at SS in run 01 (+38.3 ps) and routed timing in run 11
-       (+31.2 ps).
+     - Placed timing at SS in run 01 (+38.3 ps) and routed timing in run 12
+       (+29.2 ps).
        The workload run's ``error_db`` figure, -60.09 dB.
      - passes
    * - R7
@@ -108,9 +108,9 @@ from run 11, the sign-off of release 1.1 from a clean checkout.
      - serious
      - Each macro offset is sized for hold at FF. The derivation is in the
        specification under Sizes and margins.
-     - Sign-off hold at FF in both modes (run 11, +3.2 ps). The schedule
-       report (58 pins within 15 ps, worst 5.0 ps). The hold-buffer report,
-       0.83% of cell area and no hold cell on a macro input.
+     - Sign-off hold at FF in both modes (run 12, +7.5 ps). The schedule
+       report (58 pins within 15 ps, worst 5.3 ps). The hold-buffer report,
+       0.85% of cell area and no hold cell on a macro input.
      - passes
    * - R8
      - The plan claimed that a flat run takes minutes, while the stock flow's

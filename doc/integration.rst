@@ -2,7 +2,7 @@ Integrating the dual-band DPD actuator
 ======================================
 
 ``dpd_actuator`` is one of the four predistortion actuators of the transmit
-chains, a flat ASAP7 block of 38,971 instances (fill left out, 156 spare
+chains, a flat ASAP7 block of 39,074 instances (fill left out, 156 spare
 cells included, run 12) and eight register-file macros. Its band inputs enter on the west edge and its outputs leave on the
 east edge toward the DAC interface. The capture bus enters on the south edge
 and leaves on the north edge, and the register port is on the north edge. The
@@ -288,10 +288,10 @@ counted from an ideal edge at the clock pin.
 ========  =====  ======================  ======================  ======================
 Clock     Mode   SS                      TT                      FF
 ========  =====  ======================  ======================  ======================
-dp_clk    func   165.5 to 291.8 (267.3)  132.3 to 219.5 (199.0)  113.0 to 178.9 (161.2)
-obs_clk   func   150.4 to 179.2 (167.8)  111.8 to 133.5 (124.9)  90.7 to 108.4 (101.1)
-reg_clk   func   106.0 to 124.4 (115.8)  79.6 to 93.3 (86.9)     64.8 to 76.2 (70.9)
-scan_clk  shift  239.8 to 370.0 (342.8)  186.8 to 282.8 (254.4)  158.5 to 234.1 (207.3)
+dp_clk    func   165.6 to 291.9 (267.6)  132.4 to 219.5 (199.3)  113.1 to 179.0 (161.4)
+obs_clk   func   150.8 to 179.6 (168.3)  112.1 to 133.8 (125.1)  90.9 to 108.6 (101.3)
+reg_clk   func   106.0 to 124.5 (115.8)  79.6 to 93.3 (86.9)     64.8 to 76.2 (70.9)
+scan_clk  shift  239.9 to 370.2 (343.2)  187.0 to 283.0 (254.7)  158.7 to 234.2 (207.5)
 ========  =====  ======================  ======================  ======================
 
 Each cell gives the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
@@ -305,15 +305,15 @@ release 1.1 the ``scan_clk`` legs into the ``obs_clk`` and ``reg_clk`` muxes
 carry chains of buffers that bring those trees to the ``dp_clk`` tree's mean
 arrival at every corner, so the ``scan_clk`` range above starts at the
 macros' early clock pins, not at the ``reg_clk`` tree as in release 1.0 (151.4
-ps at SS). The clock report of run 11 (release 1.1) gives each tree's shift-mode
-mean over its registers outside the schedule:
+ps at SS). The clock report of run 12 (release 1.2) gives each tree's
+shift-mode mean over its registers outside the schedule:
 
 =======  =====  =====  =====
 Tree     SS     TT     FF
 =======  =====  =====  =====
-dp_clk   354.2  261.9  212.7
-obs_clk  352.1  258.1  207.6
-reg_clk  345.5  255.8  208.7
+dp_clk   354.6  262.2  213.0
+obs_clk  352.5  258.4  207.9
+reg_clk  345.6  255.8  208.8
 =======  =====  =====  =====
 
 The functional legs of the muxes carry no such buffers, so the functional
@@ -334,54 +334,54 @@ transition on the data and clock pins and the 4 fF load of the constraints.
 Your timer cannot give the credit for the clock path that an output register
 shares with the reference register of its budget, so an output margin here is
 smaller than the block's own slack by that credit. The figures come from the
-layout of run 11, release 1.1 (``make check-views``).
+layout of run 12, release 1.2 (``make check-views``).
 
 =======================================  =============  ====================  ===============  ===============  ===============
 Ports                                    Clock, budget  Arc                   SS               TT               FF
 =======================================  =============  ====================  ===============  ===============  ===============
-in_band0, in_band1                       dp_clk, 325    setup                 -25.3 (+195.7)   -42.6 (+290.4)   -48.8 (+337.9)
-                                                        hold                  165.8 (+65.4)    132.0 (+40.2)    115.2 (+22.6)
-in_frame                                 dp_clk, 325    setup                 27.5 (+142.9)    -4.5 (+252.3)    -19.8 (+309.0)
-                                                        hold                  154.4 (+76.8)    129.9 (+42.2)    114.9 (+22.9)
-out_band0, out_band1                     dp_clk, 405    clock to output, max  547.7 (+49.9)    390.7 (+155.7)   301.0 (+215.5)
-                                                        clock to output, min  386.9 (+64.2)    281.8 (+41.8)    222.3 (+26.5)
-obs_in                                   obs_clk, 1120  setup                 29.7 (+640.3)    2.8 (+715.1)     -9.4 (+753.7)
-                                                        hold                  93.3 (+49.9)     78.8 (+24.9)     71.1 (+10.8)
-obs_out                                  obs_clk, 915   clock to output, max  371.9 (+822.1)   260.2 (+900.1)   197.6 (+944.0)
-                                                        clock to output, min  284.2 (+75.5)    203.3 (+46.5)    157.6 (+29.5)
-csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 288.0 (+5281.9)  185.5 (+5417.1)  130.2 (+5490.4)
-                                                        hold                  25.3 (+66.1)     30.0 (+36.4)     35.2 (+17.3)
+in_band0, in_band1                       dp_clk, 325    setup                 -25.3 (+195.4)   -42.6 (+289.0)   -48.9 (+336.8)
+                                                        hold                  165.8 (+65.7)    132.0 (+39.1)    115.2 (+21.7)
+in_frame                                 dp_clk, 325    setup                 26.3 (+143.7)    -5.5 (+251.9)    -20.7 (+308.6)
+                                                        hold                  154.9 (+76.6)    130.3 (+40.9)    115.2 (+21.8)
+out_band0, out_band1                     dp_clk, 405    clock to output, max  548.2 (+49.7)    391.0 (+154.4)   301.3 (+214.4)
+                                                        clock to output, min  387.1 (+64.0)    281.9 (+40.4)    222.4 (+25.4)
+obs_in                                   obs_clk, 1120  setup                 29.3 (+640.3)    2.6 (+715.1)     -9.6 (+753.7)
+                                                        hold                  90.8 (+52.7)     76.4 (+27.6)     69.6 (+12.5)
+obs_out                                  obs_clk, 915   clock to output, max  372.3 (+822.1)   260.5 (+900.0)   197.8 (+944.0)
+                                                        clock to output, min  284.6 (+75.5)    203.5 (+46.5)    157.8 (+29.5)
+csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 320.0 (+5249.9)  207.4 (+5395.1)  145.5 (+5475.1)
+                                                        hold                  23.7 (+67.8)     28.7 (+37.7)     34.3 (+18.1)
 csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  271.7 (+5516.2)  191.3 (+5575.5)  146.8 (+5608.3)
                                                         clock to output, min  224.7 (+73.4)    161.1 (+45.6)    124.2 (+28.5)
-scan_out                                 dp_clk, 405    clock to output, max  506.0 (+93.7)    364.3 (+183.4)   286.8 (+230.4)
-                                                        clock to output, min  381.0 (+58.6)    279.1 (+39.2)    220.8 (+25.0)
-scan_out                                 obs_clk, 915   clock to output, max  386.9 (+806.5)   271.1 (+888.6)   206.5 (+934.6)
-                                                        clock to output, min  305.3 (+95.5)    218.3 (+60.9)    169.8 (+41.1)
-scan_out                                 reg_clk, 4000  clock to output, max  280.7 (+5506.6)  199.4 (+5567.0)  153.8 (+5600.9)
+scan_out                                 dp_clk, 405    clock to output, max  506.1 (+93.9)    364.4 (+182.3)   286.8 (+229.6)
+                                                        clock to output, min  382.0 (+59.2)    279.8 (+38.4)    221.3 (+24.4)
+scan_out                                 obs_clk, 915   clock to output, max  387.8 (+805.9)   271.7 (+888.2)   206.9 (+934.4)
+                                                        clock to output, min  305.7 (+95.5)    218.6 (+60.9)    170.0 (+41.0)
+scan_out                                 reg_clk, 4000  clock to output, max  280.7 (+5506.7)  199.4 (+5567.0)  153.8 (+5600.9)
                                                         clock to output, min  249.2 (+96.7)    178.0 (+61.7)    138.3 (+41.9)
 =======================================  =============  ====================  ===============  ===============  ===============
 
 =======================================  ==============  ====================  ================  ================  ================
 Ports                                    Clock, budget   Arc                   SS                TT                FF
 =======================================  ==============  ====================  ================  ================  ================
-in_band0, in_band1                       scan_clk, 4000  setup                 -95.8 (+5423.6)   -94.4 (+5520.1)   -92.1 (+5568.0)
-                                                         hold                  246.8 (+56.6)     191.6 (+32.8)     165.1 (+15.4)
-in_frame                                 scan_clk, 4000  setup                 -43.2 (+5371.0)   -56.4 (+5482.1)   -63.1 (+5539.0)
-                                                         hold                  235.5 (+67.9)     189.6 (+34.9)     164.8 (+15.7)
-out_band0, out_band1                     scan_clk, 4000  clock to output, max  625.1 (+5357.0)   447.3 (+5464.8)   348.8 (+5524.3)
-                                                         clock to output, min  461.0 (+55.7)     336.4 (+35.3)     267.8 (+20.3)
-obs_in                                   scan_clk, 4000  setup                 -132.2 (+5460.0)  -115.1 (+5540.9)  -104.6 (+5580.5)
-                                                         hold                  277.7 (+25.7)     213.1 (+11.3)     179.2 (+1.3)
-obs_out                                  scan_clk, 4000  clock to output, max  547.7 (+5438.3)   388.0 (+5527.0)   300.7 (+5574.7)
-                                                         clock to output, min  454.6 (+49.6)     327.4 (+26.7)     257.7 (+10.7)
-csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 80.8 (+5246.9)    32.1 (+5393.7)    3.9 (+5471.9)
-                                                         hold                  255.8 (+47.5)     200.3 (+24.2)     174.8 (+5.7)
-csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  491.7 (+5497.1)   353.7 (+5563.1)   279.9 (+5596.5)
-                                                         clock to output, min  442.4 (+38.1)     322.2 (+21.9)     256.8 (+9.8)
-scan_in                                  scan_clk, 4000  setup                 -44.0 (+5371.8)   -57.8 (+5483.5)   -67.3 (+5543.2)
-                                                         hold                  248.1 (+55.3)     193.2 (+31.2)     166.3 (+14.2)
-scan_out                                 scan_clk, 4000  clock to output, max  583.5 (+5400.6)   420.9 (+5492.5)   334.6 (+5539.2)
-                                                         clock to output, min  455.3 (+50.3)     333.7 (+32.7)     266.3 (+18.9)
+in_band0, in_band1                       scan_clk, 4000  setup                 -95.9 (+5423.5)   -94.5 (+5519.0)   -92.1 (+5567.7)
+                                                         hold                  246.9 (+57.0)     191.7 (+32.1)     165.2 (+15.4)
+in_frame                                 scan_clk, 4000  setup                 -44.5 (+5372.1)   -57.5 (+5482.0)   -64.0 (+5539.5)
+                                                         hold                  236.1 (+67.9)     189.9 (+33.8)     165.1 (+15.5)
+out_band0, out_band1                     scan_clk, 4000  clock to output, max  625.6 (+5357.0)   447.6 (+5463.8)   349.1 (+5524.1)
+                                                         clock to output, min  461.2 (+55.7)     336.6 (+34.2)     267.9 (+20.0)
+obs_in                                   scan_clk, 4000  setup                 -132.7 (+5460.2)  -115.4 (+5539.9)  -104.8 (+5580.3)
+                                                         hold                  275.3 (+28.7)     210.7 (+13.1)     177.7 (+2.9)
+obs_out                                  scan_clk, 4000  clock to output, max  548.2 (+5438.4)   388.3 (+5526.0)   300.9 (+5574.6)
+                                                         clock to output, min  455.0 (+49.8)     327.7 (+25.8)     258.0 (+10.6)
+csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 112.8 (+5214.8)   54.0 (+5370.5)    19.2 (+5456.3)
+                                                         hold                  254.3 (+49.6)     199.1 (+24.7)     174.0 (+6.6)
+csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  491.7 (+5497.6)   353.7 (+5562.4)   280.0 (+5596.6)
+                                                         clock to output, min  442.5 (+37.9)     322.3 (+20.6)     256.8 (+9.5)
+scan_in                                  scan_clk, 4000  setup                 -43.8 (+5371.3)   -57.6 (+5482.1)   -67.2 (+5542.7)
+                                                         hold                  248.7 (+55.2)     193.6 (+30.2)     166.4 (+14.2)
+scan_out                                 scan_clk, 4000  clock to output, max  583.7 (+5401.1)   421.0 (+5491.7)   334.6 (+5539.2)
+                                                         clock to output, min  456.4 (+51.1)     334.4 (+32.2)     266.9 (+19.1)
 =======================================  ==============  ====================  ================  ================  ================
 
 "Clock to output, max" and "min" are the late and early clock-to-output arcs
@@ -395,9 +395,9 @@ No output passes through a hold cell. In release 1.0 the ``obs_clk`` and
 ``csr_rdata`` left through chains of delay cells, and their clock-to-output at
 SS was 512.8 to 748.8 ps (``obs_out``) and 520.4 to 716.1 ps (``csr_ack``,
 ``csr_rdata``). With the trees balanced in shift mode they leave through their
-port buffer alone: 284.2 to 371.9 ps and 224.7 to 271.7 ps. The flow still
+port buffer alone: 284.6 to 372.3 ps and 224.7 to 271.7 ps in release 1.2. The flow still
 puts delay cells ahead of any output that meets shift-mode hold only with the
-clock-path credit; in release 1.1 none needed one.
+clock-path credit; in releases 1.1 and 1.2 none needed one.
 
 The inputs that a flop captures straight from the pin, ``obs_in``,
 ``in_band0``, ``in_band1`` and ``in_frame``, pass through one or two hold
@@ -405,8 +405,11 @@ delay cells, which functional mode needs with the minimum budget of 0: the
 10 ps uncertainty, the flop's hold time and the 5% derates exceed the delay
 of the pin and its buffer. Their setup figures include these cells. In shift
 mode the capture bus now sits at the ``scan_clk`` mean, and the least hold
-margin of ``obs_in`` as your timer reads it is +1.3 ps at FF, that of the
-register port's inputs +5.7 ps.
+margin of ``obs_in`` as your timer reads it is +2.9 ps at FF, that of the
+register port's inputs +6.6 ps. Release 1.2 repairs shift-mode hold to 8 ps
+in the block's own timing (release 1.1: 2 ps), which raised these from +1.3
+and +5.7 ps. The models read them about 5 ps lower than the block's own
+timing, which the flow repairs against.
 
 Known limitations
 -----------------
@@ -420,7 +423,7 @@ Known limitations
 - The inputs that a flop captures straight from the pin carry hold delay
   cells that the minimum input budget of 0 needs (see Port timing). In shift
   mode the least hold margin at such an input, as your timer reads the
-  models, is +1.3 ps at FF (``obs_in``).
+  models, is +2.9 ps at FF (``obs_in``).
 - Four mutants of the RTL survive the testbench, because no port sequence can
   show them. ``tb/README.rst`` gives the reason for each.
 

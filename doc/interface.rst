@@ -183,14 +183,14 @@ Each band has ``KERNELS`` tables (3 in this design). A table is a 128 x 64
 memory. Address bit 6 selects the bank, and bits [5:0] are the entry. The
 datapath reads only the active bank.
 
-==============  =========================  =====================================
-Kernel ``k``    Basis term                 Table index ``idx`` (13 bits)
-==============  =========================  =====================================
-0               ``b0``, the sample         ``mag`` of ``a[t]``
-1               ``b1``, the delayed tap    own envelope, ``env >> 8``
-2               ``b2``, cross-band product ``mag`` of the other band's ``a[t]``
-3 (KERNELS=4)   ``b3``                     ``mag`` of ``a[t - 2 tau]``
-==============  =========================  =====================================
+==============  ==========================  =====================================
+Kernel ``k``    Basis term                  Table index ``idx`` (13 bits)
+==============  ==========================  =====================================
+0               ``b0``, the sample          ``mag`` of ``a[t]``
+1               ``b1``, the delayed tap     own envelope, ``env >> 8``
+2               ``b2``, cross-band product  ``mag`` of the other band's ``a[t]``
+3 (KERNELS=4)   ``b3``                      ``mag`` of ``a[t - 2 tau]``
+==============  ==========================  =====================================
 
 A table entry holds a coefficient ``c`` and a slope ``s``, each complex with
 16-bit parts and 14 fraction bits. The word is {s_Q, s_I, c_Q, c_I} from bit
@@ -300,26 +300,26 @@ sets WRITE_ERROR. ``BANDn_CTRL``, ``BANDn_TAU`` and ``BANDn_DECAY`` writes are
 accepted while a swap is pending. A table write to a kernel that is not built
 is ignored and never sets WRITE_ERROR.
 
-=========  ============  ====  =======================================================
-Address    Name          Type  Fields (reset value)
-=========  ============  ====  =======================================================
-0x0000     ``ID``        RO    [31:8] 0x445044, [7:0] KERNELS
-0x0004     ``SWAP``      WO    [0] arm band 0, [1] arm band 1
-0x0008     ``STATUS``    mix   [0] RESET_SEEN (1, W1C), [1] WRITE_ERROR (0, W1C),
-                               [2] SAT band 0 (0, W1C), [3] SAT band 1 (0, W1C),
-                               [5:4] LOADED per band (0, RO), [9:8] active bank
-                               per band (0, RO), [13:12] swap pending per band
-                               (0, RO)
-0x0010     ``BAND0_CTRL``  RW  [0] BYPASS (1), [7:4] kernel enable KEN (0)
-0x0014     ``BAND0_ALIGN`` RW  [4:0] ALIGN (0)
-0x0018     ``BAND0_TAU``   RW  [1:0] TAU - 1 (0, so tau is 1)
-0x001C     ``BAND0_DECAY`` RW  [3:0] DECAY (4)
-0x0020     ``BAND1_CTRL``  RW  as band 0
-0x0024     ``BAND1_ALIGN`` RW  as band 0
-0x0028     ``BAND1_TAU``   RW  as band 0
-0x002C     ``BAND1_DECAY`` RW  as band 0
-0x1000     tables        WO  see below
-=========  ============  ====  =======================================================
+=========  ===============  ====  =======================================================
+Address    Name             Type  Fields (reset value)
+=========  ===============  ====  =======================================================
+0x0000     ``ID``           RO    [31:8] 0x445044, [7:0] KERNELS
+0x0004     ``SWAP``         WO    [0] arm band 0, [1] arm band 1
+0x0008     ``STATUS``       mix   [0] RESET_SEEN (1, W1C), [1] WRITE_ERROR (0, W1C),
+                                  [2] SAT band 0 (0, W1C), [3] SAT band 1 (0, W1C),
+                                  [5:4] LOADED per band (0, RO), [9:8] active bank
+                                  per band (0, RO), [13:12] swap pending per band
+                                  (0, RO)
+0x0010     ``BAND0_CTRL``   RW    [0] BYPASS (1), [7:4] kernel enable KEN (0)
+0x0014     ``BAND0_ALIGN``  RW    [4:0] ALIGN (0)
+0x0018     ``BAND0_TAU``    RW    [1:0] TAU - 1 (0, so tau is 1)
+0x001C     ``BAND0_DECAY``  RW    [3:0] DECAY (4)
+0x0020     ``BAND1_CTRL``   RW    as band 0
+0x0024     ``BAND1_ALIGN``  RW    as band 0
+0x0028     ``BAND1_TAU``    RW    as band 0
+0x002C     ``BAND1_DECAY``  RW    as band 0
+0x1000     tables           WO    see below
+=========  ===============  ====  =======================================================
 
 KEN bits of kernels that are not built read as zero and have no effect.
 

@@ -21,7 +21,7 @@ specification is the one to follow.
 The requirements put the block at about 50,000 instances, an estimate made
 before the design existed. At ``KERNELS = 3`` the first synthesis gave 33,168
 cells and placement 38,253 cells and taps (run 01), and the routed layout of
-release 1.2 holds 38,971 instances without fill, 156 spare cells included
+release 1.2 holds 39,074 instances without fill, 156 spare cells included
 (run 12). The block is one flat level with eight SRAM macros. No partition is hardened separately, because a flat run of this size reaches
 GDS in minutes. The parameter ``KERNELS`` (2 to 4) sets the number of kernels
 and tables in each band, and this design is built with 3.
@@ -136,7 +136,8 @@ from ``out_clip`` and clears it on a ``STATUS`` write with its bit at 1. The
 set wins, and an assertion in the register bank checks that no clip is lost.
 The flag is read like the other ``STATUS`` fields, so it needs no crossing of
 its own. The path from a band's sum registers to its flag crosses up to half
-the die, with about 190 ps of slack at SS (run 12).
+the die. It met setup at SS with 54.2 ps to spare in the flow's extracted
+timing (run 12, ``make eco-paths``).
 
 Bank swap
 ~~~~~~~~~
@@ -316,7 +317,8 @@ Chains       Clock tree   Contents
 Chains 0 to 12 are on ``dp_clk``, 13 and 14 on ``obs_clk`` and 15 on
 ``reg_clk``. Each chain stays inside one clock tree, so no lockup latch is
 needed. The chains of each tree are balanced in length, and the longest chain,
-which sets the shift time, is a ``dp_clk`` one of 410 flops. The reset
+which sets the shift time, is a ``dp_clk`` one of 412 flops (410 before
+release 1.2 added two flops to each ``dp_clk`` chain). The reset
 synchronizer flops stay out of the chains, and no chain ends on the first
 stage of a synchronizer. No chain starts or ends on a scheduled flop, whose
 offset would otherwise reach a scan port. Clock gates are the kit's ICG with
@@ -732,7 +734,7 @@ SLVT share
 ~~~~~~~~~~
 
 SLVT cells may be at most 28% of the cells, for the radio unit's leakage
-budget. At the 38,971 instances of release 1.2 that is about 10,900 cells.
+budget. At the 39,074 instances of release 1.2 that is about 10,900 cells.
 The share is
 counted over logic cells of the final netlist, without tap, fill and decap
 cells. SLVT is used first in the CORDIC add and steer stages, the envelope loop,
@@ -765,6 +767,6 @@ block, reads hold inside a hardened block up to 6 ps worse than the block's own
 timing, as the sign-off command's notes on closing report. The margin of
 release 1.2 is therefore 8 ps in both modes: 6 ps for the chip and 2 ps for
 the flow against sign-off. The ECO repairs the whole layout to it,
-which took 27 cells (run 12). Scan pairs whose flops hang on one clock net
+which added 16 hold cells (run 12). Scan pairs whose flops hang on one clock net
 see almost no skew in shift mode, which is why the chains are ordered by
 clock net (see Scan and test).

@@ -26,4 +26,8 @@ Run  Stage reached          WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell
 11b  final, flow            +26.1     0         +4.9     --        0        --     5461 (std)    ``11_shift_clock_balance.rst``
 11c  final, flow            +25.0     0         +4.3     1         0        --     5469 (std)    ``11_shift_clock_balance.rst``
 11   final, sign-off        +31.2     0         +3.2     1         0        38652  5455 (std)    ``11_shift_clock_balance.rst``
+12a  ECO final, flow        +12.8     0         +4.7     --        3        --     --            ``12_saturation_flags_eco.rst``
+12b  ECO final, flow        +24.0     0         +4.7     --        0        --     --            ``12_saturation_flags_eco.rst``
+12c  ECO final, sign-off    +28.8     0         +7.5     --        0        --     5488 (std)    ``12_saturation_flags_eco.rst``
+12   ECO final, sign-off    +29.2     0         +7.5     --        0        39074  5498 (std)    ``12_saturation_flags_eco.rst``
 ===  =====================  ========  ========  =======  ========  =======  =====  ============  ==================================

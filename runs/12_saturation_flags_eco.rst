@@ -13,6 +13,24 @@ Every layout below was built with six threads. Run 12 is
 ``c5dcc05``, followed by ``signoff run signoff/dpd_actuator_eco.toml
 --release`` on the same checkout and build.
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` took 55 minutes from the empty build
+folder, and its own scripts all passed (``reports: all passed``,
+``own-checks: all passed``). The release run on the same checkout and build
+took 23 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 282 s
+   PASS  equiv        6 of 6 items passed, 261 s
+   PASS  slack        42 of 42 items passed, 334 s
+   PASS  rtl          7 of 7 items passed, 714 s
+   PASS  faults       10 of 10 items passed, 294 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dpd_actuator_eco: 32 passed; not applicable: antenna, levels
+
 The start
 ---------
 

@@ -15,3 +15,19 @@ dpd_actuator,setup_slack_ns,0.031158
 dpd_actuator,synth_cells,32628
 dpd_actuator,timed_endpoints,26412
 dpd_actuator,wire_length_um,213788
+dpd_actuator_eco,bench_band_samples_per_cycle,1
+dpd_actuator_eco,bench_error_db,-60.09
+dpd_actuator_eco,bench_latency_cycles,19
+dpd_actuator_eco,cell_area_um2,5497.81
+dpd_actuator_eco,core_area_um2,12945.3
+dpd_actuator_eco,die_area_um2,14011.4
+dpd_actuator_eco,excepted_endpoints,426
+dpd_actuator_eco,exceptions,30
+dpd_actuator_eco,hold_slack_ns,0.007501
+dpd_actuator_eco,max_delays_ns,10.8138
+dpd_actuator_eco,period_ns,0.8138
+dpd_actuator_eco,power_mw,71.5719
+dpd_actuator_eco,setup_slack_ns,0.029186
+dpd_actuator_eco,synth_cells,32759
+dpd_actuator_eco,timed_endpoints,26468
+dpd_actuator_eco,wire_length_um,216558

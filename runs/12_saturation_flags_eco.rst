@@ -178,6 +178,28 @@ Findings from reading release 1.1
    specification and README give the measured instance count with its runs
    beside the requirements' estimate.
 
+New checks seen to fail
+-----------------------
+
+Each check added in this run was run once on a bad input and failed:
+
+- ``make check-start`` on a copy of the start whose netlist had one line
+  more: ``check-start: FAIL, the start differs from release 1.1``.
+- ``tools/equiv.sh``, which ``make equiv-final`` runs, on the routed
+  netlist of 12b, whose flag took a gated clock: no answer (exit 2, a
+  fail), and on a copy without the spare cells, not equivalent at
+  ``csr_rdata[2]``.
+- ``make eco-mutants``: each of the 23 mutants fails the bench, and the
+  script requires the unmutated RTL to pass every run first.
+- ``make spare-report`` and ``make eco-paths`` on the release 1.1 layout:
+  no spare cells, and 2 of the 4 changed registers with no cone cells.
+- ``make frozen-lists`` on 12c: 7 start cells moved.
+- The spare lines of the hold report and the figures, on a copy with a
+  buffer renamed ``spare_``: the spare drives logic, and both fail.
+- ``make scan-pair-hold`` on a missing database and on a copy with one scan
+  input disconnected.
+- The model checks of the flags, on eight wrong copies of the model.
+
 Not run or not met
 ------------------
 

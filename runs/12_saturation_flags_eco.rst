@@ -152,8 +152,9 @@ Spare cells: 156 in twelve clusters (24 flops, 120 gates, 12 tie cells),
 with the flops clocked; every register within 26.4 um of a cluster's center
 (``make spare-report``).
 
-Time: the full flow from synthesis to the routed, filled database took
-19 minutes 29 seconds; the ECO from the patched sources to its routed, filled database
+Time, at six threads with another sign-off running beside: the full flow
+from synthesis to the routed, filled database took 19 minutes 29 seconds;
+the ECO from the patched sources to its routed, filled database
 took 3 minutes 9 seconds, of which synthesis of the patched RTL was 35 seconds.
 
 Findings from reading release 1.1

@@ -23,3 +23,4 @@ rtl/dpd_actuator.sv	.clip(clip),	.clip({clip[0], clip[1]}),	bands swapped into t
 rtl/dpd_actuator.sv	.out_clip(clip[0]),	.out_clip(),	band 0 flag input left open
 rtl/dpd_band.sv	.out_clip      (out_clip)	.out_clip      ()	band output flag left open
 rtl/csr_bank.sv	if (clip[band]) begin	if (clip[band] && !(write_now && address == ADDR_STATUS && access_wdata[band+2])) begin	a clearing write wins over a clip in the same cycle
+rtl/kernel.sv	assign out_clip = out_valid & ~out_bypass & (	assign out_clip = ~out_bypass & (	valid gating dropped, an invalid sample sets the flag

@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Saturation flag mutants
+# Mutants of an engineering change
 #
 # Usage: scripts/eco_mutants.sh SOURCE_DIR [MUTANT_LIST]
-# Each mutant of eco/mutants.txt is applied to a copy of the patched RTL in
-# SOURCE_DIR, built with the patched testbench and run until one run fails.
-# The status_sat run goes first, then the other runs of the patched
-# design.json. VERILATE names the command that builds the bench.
+# Each mutant of MUTANT_LIST (eco/mutants.txt by default) is applied to a
+# copy of the patched RTL in SOURCE_DIR, built with the patched testbench
+# and run until one run fails. The runs named in FIRST_RUN (status_sat by
+# default) go first, then the other runs of the patched design.json, then
+# those of EXTRA_RUNS, each given as NAME:PERIOD_NS with its own dp_clk
+# period. VERILATE names the command that builds the bench.
 
 set -euo pipefail
 
@@ -34,9 +36,31 @@ run_limit_s=300
 work=$(mktemp -d "${TMPDIR:-/tmp}/eco_mutants.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 
-# Take the runs from design.json, status_sat first
-mapfile -t runs < <(grep -o '+test=[a-z0-9_]*' "$source_dir/design.json" | sed 's/+test=//' | grep -v '^status_sat$')
-runs=(status_sat "${runs[@]}")
+# Take the runs from design.json, the change's own first
+read -r -a first <<< "${FIRST_RUN:-status_sat}"
+mapfile -t runs < <(grep -o '+test=[a-z0-9_]*' "$source_dir/design.json" | sed 's/+test=//' |
+  grep -v -x $(printf -- '-e %s ' "${first[@]}"))
+runs=("${first[@]}" "${runs[@]}")
+
+# Add the runs outside design.json, each at its own period
+read -r -a extra <<< "${EXTRA_RUNS:-}"
+for run in "${extra[@]}"; do
+  if [[ ! "$run" =~ ^[a-z0-9_]+:[0-9]+(\.[0-9]+)?$ ]]; then
+    echo "MUTANTS FAIL (EXTRA_RUNS entry '$run' is not NAME:PERIOD_NS)"
+    exit 2
+  fi
+done
+runs=("${runs[@]}" "${extra[@]}")
+
+# Name a run in the progress lines
+run_name() {
+  local run=$1
+  if [[ "$run" == *:* ]]; then
+    echo "${run%%:*} at ${run#*:} ns"
+  else
+    echo "$run"
+  fi
+}
 
 build() {
   local folder=$1
@@ -45,13 +69,17 @@ build() {
     "$bench" > "$folder/build.log" 2>&1
 }
 
-# Print pass, fail or hang for one run
+# Print pass, fail or hang for one run, which may carry its own period
 bench_run() {
   local folder=$1
-  local test=$2
+  local test=${2%%:*}
+  local period=$period_ns
+  if [[ "$2" == *:* ]]; then
+    period=${2#*:}
+  fi
   local log="$folder/$test.log"
   local code=0
-  timeout "$run_limit_s" "$folder/obj/Vdpd_actuator_tb" "+test=$test" "+period_ns=$period_ns" \
+  timeout "$run_limit_s" "$folder/obj/Vdpd_actuator_tb" "+test=$test" "+period_ns=$period" \
     > "$log" 2>&1 || code=$?
   if [ "$code" -eq 124 ]; then
     echo hang
@@ -79,12 +107,12 @@ if ! build "$work/base"; then
   echo "MUTANTS FAIL (the unmutated RTL does not build)"
   exit 1
 fi
-for test in "${runs[@]}"; do
-  result=$(bench_run "$work/base" "$test")
-  echo "eco_mutants: unmutated $test: $result"
+for run in "${runs[@]}"; do
+  result=$(bench_run "$work/base" "$run")
+  echo "eco_mutants: unmutated $(run_name "$run"): $result"
   if [ "$result" != pass ]; then
-    tail -n 20 "$work/base/$test.log"
-    echo "MUTANTS FAIL (the unmutated RTL fails $test)"
+    tail -n 20 "$work/base/${run%%:*}.log"
+    echo "MUTANTS FAIL (the unmutated RTL fails $(run_name "$run"))"
     exit 1
   fi
 done
@@ -128,16 +156,16 @@ EOF
 
   verdict="survived"
   detail=""
-  for test in "${runs[@]}"; do
-    result=$(bench_run "$folder" "$test")
+  for run in "${runs[@]}"; do
+    result=$(bench_run "$folder" "$run")
     if [ "$result" = fail ] || [ "$result" = hang ]; then
-      verdict="caught by $test ($result)"
-      detail=$(grep -m 1 -E '\[bench\] (error|watchdog)' "$folder/$test.log" || true)
+      verdict="caught by $(run_name "$run") ($result)"
+      detail=$(grep -m 1 -E '\[bench\] (error|watchdog)' "$folder/${run%%:*}.log" || true)
       break
     fi
     if [ "$result" = crash ]; then
-      tail -n 5 "$folder/$test.log"
-      echo "MUTANTS FAIL (mutant $number crashes $test without BENCH FAIL)"
+      tail -n 5 "$folder/${run%%:*}.log"
+      echo "MUTANTS FAIL (mutant $number crashes $(run_name "$run") without BENCH FAIL)"
       exit 1
     fi
   done

@@ -9,14 +9,16 @@ BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)_metal.toml
 # Sign-off configuration of the release 1.1 layout, which the placed and
 # early checks still judge
 BASE_CONFIG := signoff/$(DESIGN).toml
-# Database of the release: the engineering change on the released layout
-LAYOUT_STAGE := eco_final
-# Patched copy of the sources for the change
+# Database of the release: the metal-only change of release 1.3 on the
+# release 1.2 layout
+LAYOUT_STAGE := metal_final
+# Patched copies of the sources for the changes of releases 1.2 and 1.3
 ECO_SRC := $(BUILD)/eco_src
+METAL_SRC := $(BUILD)/metal_src
 
 export DESIGN KERNELS THREADS PLATFORM_DIR
 export BUILD_DIR := $(abspath $(BUILD))
@@ -139,8 +141,10 @@ derive-schedule: $(BUILD)/detail_place/$(DESIGN).odb
 # layout that was built. Each report fails if the database is missing.
 REPORT_STAGE ?= $(LAYOUT_STAGE)
 REPORT_LOGS := $(BUILD)/reports
-REPORTS := schedule-report clock-report hold-report spare-report
-export REPORT_STAGE
+REPORTS := schedule-report clock-report hold-report spare-report metal-paths
+# Map of the spares that the release 1.3 layout takes
+SPARE_MAP ?= $(if $(filter metal_%,$(REPORT_STAGE)),$(METAL_DIR)/spare_map.txt)
+export REPORT_STAGE SPARE_MAP
 reports:
 	@failed=""; \
 	for report in $(REPORTS); do \
@@ -163,6 +167,9 @@ spare-report:
 eco-paths:
 	@$(RUN_CHECK) $@ $(REPORT_LOGS)/eco_paths_$(REPORT_STAGE).log "eco_paths: PASS" $(CHECK_TIMEOUT) \
 	    $(PLACE_ROUTE) scripts/eco_paths.tcl
+metal-paths:
+	@$(RUN_CHECK) $@ $(REPORT_LOGS)/metal_paths_$(REPORT_STAGE).log "metal_paths: PASS" $(CHECK_TIMEOUT) \
+	    $(PLACE_ROUTE) scripts/metal_paths.tcl
 
 # Hold of each scan pair at FF in shift mode, with and without its hold cells
 # It reads the database of REPORT_STAGE like the reports above, and is not
@@ -271,13 +278,14 @@ ci-model:
 	python3 model/test_dpd_model.py
 
 # Bench, mutants and coverage of the release under the sign-off command
-ci-bench: $(ECO_SRC)/design.json
+ci-bench: $(METAL_SRC)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench -j 8
 
 # Model checks and mutants of the new logic, on the patched sources
-ci-eco: $(ECO_SRC)/design.json
-	cd $(ECO_SRC) && python3 model/test_dpd_model.py
+ci-eco: $(ECO_SRC)/design.json $(METAL_SRC)/design.json
+	cd $(METAL_SRC) && python3 model/test_dpd_model.py
 	$(MAKE) --no-print-directory eco-mutants
+	$(MAKE) --no-print-directory metal-mutants
 
 ci-flow: check-layout check-plan
 
@@ -318,7 +326,7 @@ SCAN_CHAINS ?= $(or $(lastword $(wildcard $(BUILD)/scan_stitch/chains.txt $(BUIL
 CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_FLOP_CELLS := ^ *SDF[A-Za-z0-9]+_ASAP7_75t_
 MACRO_MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_32x46.sv
-RESET_RTL ?= $(ECO_SRC)/rtl
+RESET_RTL ?= $(METAL_SRC)/rtl
 CHECK_TIMEOUT := 900
 EXTRA_CHECKS ?=
 RUN_CHECK := bash scripts/run_check.sh
@@ -341,7 +349,7 @@ scan-sim: $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN_DIR)/cells/cells.f
 
 # Outputs known after reset, from an all-X start
 RESET_FILES = $(sort $(wildcard $(RESET_RTL)/*.sv)) $(sort $(wildcard $(RESET_RTL)/macros/*.sv))
-reset-sim: $(ECO_SRC)/design.json tb/reset_x_tb.sv
+reset-sim: $(METAL_SRC)/design.json tb/reset_x_tb.sv
 	@echo "reset-sim: RTL of $(RESET_RTL)"
 	@test -n "$(RESET_FILES)" || { echo "reset-sim: FAIL, no RTL in $(RESET_RTL)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/reset_sim
@@ -361,7 +369,7 @@ figures: $(FIRST_DB) $(CHECK_DB)
 
 # Every own check, the rest still run after a failure
 OWN_CHECKS = check-plan check-layout check-plan-release check-layout-release check-views scan-sim reset-sim figures \
-    equiv-final eco-mutants $(EXTRA_CHECKS)
+    equiv-final eco-mutants metal-mutants $(EXTRA_CHECKS)
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -453,23 +461,99 @@ $(BUILD)/eco_cone/inputs.sha: $(ECO_SRC)/synth/$(DESIGN).v
 $(BUILD)/eco_final/$(DESIGN).v $(BUILD)/eco_final/$(DESIGN).def $(BUILD)/eco_final/chains.txt: $(BUILD)/eco_final/$(DESIGN).odb
 $(BUILD)/eco_final/$(DESIGN).odb: $(BUILD)/eco_netlist/$(DESIGN).v
 
-# The start is release 1.1 exactly
-# Its routed netlist, GDS and DEF, rebuilt here, must equal those of run 11.
+# The starts are releases 1.1 and 1.2 exactly
+# Their routed netlists, GDS and DEF, rebuilt here, must equal those of
+# runs 11 and 12.
 .PHONY: check-start equiv-final
-check-start: $(BUILD)/final/$(DESIGN).odb
+check-start: $(BUILD)/final/$(DESIGN).odb $(BUILD)/eco_final/$(DESIGN).odb
 	@cd $(BUILD)/final && sha256sum -c $(abspath eco/release_1.1.sha256) \
-	    && echo "check-start: PASS, the start equals release 1.1" \
-	    || { echo "check-start: FAIL, the start differs from release 1.1"; exit 1; }
+	    && echo "check-start: PASS, the release 1.2 start equals release 1.1" \
+	    || { echo "check-start: FAIL, the release 1.2 start differs from release 1.1"; exit 1; }
+	@cd $(BUILD)/eco_final && sha256sum -c $(abspath $(METAL_DIR)/release_1.2.sha256) \
+	    && echo "check-start: PASS, the release 1.3 start equals release 1.2" \
+	    || { echo "check-start: FAIL, the release 1.3 start differs from release 1.2"; exit 1; }
 
-# Proof of the routed netlist of the release against the patched RTL
-equiv-final: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).v $(ECO_SRC)/synth/$(DESIGN).v
+# Proof of the routed netlist of the release against its RTL
+# The synthesis of the same RTL guides the search.
+equiv-final: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).v $(METAL_SRC)/synth/$(DESIGN).v
 	@$(RUN_CHECK) equiv-final $(OWN_DIR)/equiv_final.log "equiv: PASS" 3600 \
-	    env SYNTH_NETLIST=$(abspath $(ECO_SRC)/synth/$(DESIGN).v) \
-	    RTL_FILES="$(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))" \
+	    env SYNTH_NETLIST=$(abspath $(METAL_SRC)/synth/$(DESIGN).v) REGISTER_NAMES=$(abspath $(METAL_DIR)/register_names.txt) \
+	    RTL_FILES="$(abspath $(sort $(wildcard $(METAL_SRC)/rtl/*.sv)))" \
 	    $(EQUIVALENCE) $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).v
 
-# Mutants of the new logic, on the patched sources
+# Mutants of the release 1.2 logic
+# They run on the release 1.3 sources, whose bench holds the run at a slow
+# dp_clk that the valid gate of the clip needs.
 .PHONY: eco-mutants
-eco-mutants: $(ECO_SRC)/design.json
+ECO_EXTRA_RUNS := reset_align_sat:8
+eco-mutants: $(METAL_SRC)/design.json
 	@$(RUN_CHECK) eco-mutants $(OWN_DIR)/eco_mutants.log "MUTANTS PASS" 3600 \
-	    env VERILATE="$(VERILATE)" bash scripts/eco_mutants.sh $(ECO_SRC)
+	    env VERILATE="$(VERILATE)" EXTRA_RUNS="$(ECO_EXTRA_RUNS)" bash scripts/eco_mutants.sh $(METAL_SRC)
+
+# Release 1.3 in metal alone
+# The change starts from the release 1.2 layout, which the stages above
+# rebuild. Its RTL and test changes are patches in eco/release_1.3, applied
+# after those of release 1.2 to another copy of the sources. Its logic goes
+# onto spare cells of release 1.2: the edit stage reconnects them, the
+# route stage routes the changed nets beside the fixed wires of every other
+# net, and the final stage writes the release files. No cell is added,
+# removed, resized or moved.
+.PHONY: metal-source metal-edit metal-route metal-final metal-mutants
+METAL_DIR := eco/release_1.3
+METAL_PATCHES := $(sort $(wildcard $(METAL_DIR)/*.patch))
+METAL_FIRST_RUN := reset_seen regmap
+METAL_SETTINGS := $(SETTINGS) $(METAL_DIR)/settings.tcl tools/eco.tcl tools/report.tcl
+
+$(eval $(call stamp,metal_src,$(ECO_SOURCES) $(ECO_PATCHES) $(METAL_PATCHES) scripts/eco_design.py))
+$(eval $(call stamp,metal_edit,$(BUILD)/eco_final/$(DESIGN).odb $(METAL_DIR)/edit.tcl $(METAL_DIR)/spare_map.txt $(METAL_SETTINGS)))
+$(eval $(call stamp,metal_route,$(BUILD)/metal_edit/$(DESIGN).def $(METAL_DIR)/route.tcl scripts/splice_def.py $(METAL_SETTINGS)))
+$(eval $(call stamp,metal_final,$(BUILD)/metal_route/$(DESIGN).def $(BUILD)/schedule/chains.txt $(METAL_DIR)/final.tcl $(METAL_SETTINGS)))
+
+# Patched copy of the sources
+metal-source: $(METAL_SRC)/design.json
+$(METAL_SRC)/design.json: $(METAL_SRC)/inputs.sha
+	@echo "metal: sources with $(ECO_PATCHES) $(METAL_PATCHES)"
+	@rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(METAL_SRC)/tests
+	@mkdir -p $(METAL_SRC)
+	@cp -r rtl tb model tests design.json $(METAL_SRC)/
+	@for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
+	    patch -s -p1 --batch -d $(METAL_SRC) < $$patch || { echo "metal: $$patch does not apply"; exit 1; }; \
+	done
+	@mv $(METAL_SRC)/design.json $(METAL_SRC)/design.base.json
+	@python3 scripts/eco_design.py $(METAL_SRC) $(METAL_SRC)
+
+# Synthesis of the release 1.3 RTL
+# Its stages guide the proof of the routed netlist, and its netlist is not
+# laid out.
+$(eval $(call stamp,metal_src/synth,$(METAL_SRC)/inputs.sha tools/synth.tcl $(SETTINGS)))
+$(METAL_SRC)/synth/$(DESIGN).v: $(METAL_SRC)/synth/inputs.sha $(METAL_SRC)/design.json
+	@echo "synthesis: $(DESIGN) with the release 1.3 RTL"
+	BUILD_DIR=$(abspath $(METAL_SRC)) RTL_FILES="$(abspath $(sort $(wildcard $(METAL_SRC)/rtl/*.sv)))" \
+	    $(SYNTH_RUN) > $(METAL_SRC)/synth/log.txt 2>&1 || { tail -20 $(METAL_SRC)/synth/log.txt; exit 1; }
+
+# Stages, one script each
+metal-edit: $(BUILD)/metal_edit/$(DESIGN).def
+$(BUILD)/metal_edit/$(DESIGN).def: $(BUILD)/metal_edit/inputs.sha
+	@echo "metal: edit"
+	$(PLACE_ROUTE) -log $(BUILD)/metal_edit/log.txt $(METAL_DIR)/edit.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/metal_edit/log.txt; exit 1; }
+	@grep -h "^metal_edit:" $(BUILD)/metal_edit/log.txt
+
+metal-route: $(BUILD)/metal_route/$(DESIGN).def
+$(BUILD)/metal_route/$(DESIGN).def: $(BUILD)/metal_route/inputs.sha
+	@echo "metal: route"
+	$(PLACE_ROUTE) -log $(BUILD)/metal_route/log.txt $(METAL_DIR)/route.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/metal_route/log.txt; exit 1; }
+	@grep -h "^metal_route:" $(BUILD)/metal_route/log.txt
+	python3 scripts/splice_def.py $(BUILD)/metal_edit/$(DESIGN).def $(BUILD)/metal_route/routed.def \
+	    $(BUILD)/metal_edit/nets.txt $@
+
+metal-final: $(BUILD)/metal_final/$(DESIGN).odb
+$(BUILD)/metal_final/$(DESIGN).odb: $(BUILD)/metal_final/inputs.sha
+	@echo "metal: final"
+	$(PLACE_ROUTE) -log $(BUILD)/metal_final/log.txt $(METAL_DIR)/final.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/metal_final/log.txt; exit 1; }
+	@grep -h "^metal_final:" $(BUILD)/metal_final/log.txt
+$(BUILD)/metal_final/$(DESIGN).v $(BUILD)/metal_final/$(DESIGN).def $(BUILD)/metal_final/chains.txt $(BUILD)/metal_final/$(DESIGN).gds: $(BUILD)/metal_final/$(DESIGN).odb
+
+# Mutants of the release 1.3 logic, on its patched sources
+metal-mutants: $(METAL_SRC)/design.json
+	@$(RUN_CHECK) metal-mutants $(OWN_DIR)/metal_mutants.log "MUTANTS PASS" 3600 \
+	    env VERILATE="$(VERILATE)" FIRST_RUN="$(METAL_FIRST_RUN)" bash scripts/eco_mutants.sh $(METAL_SRC) $(METAL_DIR)/mutants.txt

@@ -34,17 +34,39 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# Spares that the map of a change takes
+# SPARE_MAP names the map, and is empty for a layout with every spare free.
+set mapped {}
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    set file [open $::env(SPARE_MAP)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*\S+\s+c[0-9]+\s+(spare_\S+)} $line -> name]} {
+            dict set mapped $name 1
+        }
+    }
+    close $file
+    puts "spare_report: $::env(SPARE_MAP) takes [dict size $mapped] spares"
+}
+
 # Check each cluster and find its center
+# A spare is used when one of its inputs leaves the tie, and exactly the
+# spares of the map may be used.
 set centers {}
 set mix {}
+set used_mix {}
+set left_mix {}
 foreach {cluster insts} $clusters {
+    set used_here {}
+    set left_here {}
     set sum_x 0.0
     set sum_y 0.0
     foreach inst $insts {
         lassign [center $inst] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        dict incr mix [[$inst getMaster] getName]
+        set kind [[$inst getMaster] getName]
+        dict incr mix $kind
+        set used 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
@@ -57,8 +79,22 @@ foreach {cluster insts} $clusters {
                 }
             }
             if {![string match spare_${cluster}_tie* $driver]} {
-                fail "[$inst getName]/$pin is driven by '$driver', not by its cluster's tie cell"
+                set used 1
+                if {![dict exists $mapped [$inst getName]]} {
+                    fail "[$inst getName]/$pin is driven by '$driver', not by its cluster's tie cell, and no map takes it"
+                }
             }
+        }
+        if {[dict exists $mapped [$inst getName]] && !$used} {
+            fail "[$inst getName] is in the map, but every input is still on the tie"
+        }
+        if {[string match *_tie [$inst getName]]} {
+        } elseif {$used} {
+            lappend used_here [regsub {_ASAP7.*} $kind ""]
+            dict incr used_mix $kind
+        } else {
+            lappend left_here [regsub {_ASAP7.*} $kind ""]
+            dict incr left_mix $kind
         }
         if {![$inst isDoNotTouch]} {
             fail "[$inst getName] is not dont_touch"
@@ -66,7 +102,21 @@ foreach {cluster insts} $clusters {
     }
     set here [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
     dict set centers $cluster $here
-    puts [format "spare_report: cluster %s, %d cells, at %.1f %.1f um" $cluster [llength $insts] {*}$here]
+    puts [format "spare_report: cluster %s, %d cells, at %.1f %.1f um, %d used, %d left" $cluster [llength $insts] {*}$here \
+        [llength $used_here] [llength $left_here]]
+    if {[llength $used_here]} {
+        puts "spare_report:   used [join [lsort $used_here] {, }]"
+        puts "spare_report:   left [join [lsort $left_here] {, }]"
+    }
+}
+set missing {}
+foreach name [dict keys $mapped] {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend missing $name
+    }
+}
+if {[llength $missing]} {
+    fail "the map names spares that the layout lacks: $missing"
 }
 
 # Distance from every register to the nearest cluster
@@ -111,6 +161,8 @@ foreach corner {slow fast} {
 }
 
 puts "spare_report: mix [join [lmap {master count} $mix {format "%s %d" $master $count}] {, }]"
+puts "spare_report: used [join [lmap {master count} $used_mix {format "%s %d" $master $count}] {, }]"
+puts "spare_report: left [join [lmap {master count} $left_mix {format "%s %d" $master $count}] {, }]"
 puts [format "spare_report: %d spare cells, %.1f um2, %.2f%% of the cell area of %.1f um2" \
     [llength $spares] $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 puts [format "spare_report: leakage %.3f uW at SS, %.3f uW at FF" \

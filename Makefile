@@ -239,7 +239,8 @@ FLOORPLAN_LEFS = $(foreach tag,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t
     $(foreach macro,fakeregfile_128x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
 floorplan-picture: $(FLOORPLAN_DEF) scripts/floorplan_picture.py
 	@mkdir -p $(dir $(FLOORPLAN_PICTURE))
-	$(PYTHON_EXE) scripts/floorplan_picture.py $(FLOORPLAN_DEF) $(FLOORPLAN_PICTURE) --lef $(FLOORPLAN_LEFS)
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(FLOORPLAN_DEF) $(FLOORPLAN_PICTURE) --lef $(FLOORPLAN_LEFS) \
+	    $(if $(filter metal_%,$(notdir $(patsubst %/,%,$(dir $(FLOORPLAN_DEF))))),--spare-map $(METAL_DIR)/spare_map.txt)
 
 # Floorplan and scan targets of the placed design
 check-plan: $(BUILD)/scan_stitch/$(DESIGN).odb

@@ -39,6 +39,7 @@ STYLE = {
     "port": (30, "#1d5c96", "#1d5c96", 0, True),
     "spare": (25, "#2e7d32", "#2e7d32", 2, False),
     "change": (26, "#e07b00", "#e07b00", 0, True),
+    "taken": (27, "#c2185b", "#c2185b", 0, True),
     "text": (40, "#202020", "#202020", 0, True),
     "port_text": (41, "#1d5c96", "#1d5c96", 0, True),
 }
@@ -199,6 +200,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--spare-map", help="map of the spares that a metal-only change takes")
     args = parser.parse_args()
 
     # Read the views and the design
@@ -219,6 +221,14 @@ def main():
     cells = []
     spares = defaultdict(db.Box)
     changed = []
+    taken = []
+    taken_names = set()
+    if args.spare_map:
+        for line in open(args.spare_map):
+            match = re.match(r"\s*\S+\s+c\d+\s+(spare_\S+)", line)
+            if match:
+                taken_names.add(match.group(1))
+        print(f"floorplan-picture: {args.spare_map} takes {len(taken_names)} spares")
     for name, master, (x, y, orient) in design["components"]:
         view = views.get(master)
         if view is None:
@@ -235,6 +245,8 @@ def main():
             cluster = re.match(r"spare_(c\d+)_", name)
             if cluster:
                 spares[cluster.group(1)] += box
+                if name in taken_names:
+                    taken.append(box)
             elif name.startswith("eco_") or ".saturated[" in name:
                 changed.append(box)
     macros.sort()
@@ -337,8 +349,13 @@ def main():
         shapes["spare"].insert(db.Polygon(box.enlarged(um(0.8), um(0.8))))
     for box in changed:
         shapes["change"].insert(box.enlarged(um(0.3), um(0.3)))
+    for box in taken:
+        shapes["taken"].insert(box.enlarged(um(0.5), um(0.5)))
+    if len(taken) != len(taken_names):
+        fail(f"{len(taken)} of the {len(taken_names)} spares of the map are in the layout")
     if spares or changed:
-        print(f"floorplan-picture: {len(spares)} spare clusters, {len(changed)} cells of the change")
+        print(f"floorplan-picture: {len(spares)} spare clusters, {len(changed)} cells of the release 1.2 change, "
+              f"{len(taken)} spares taken")
 
     # Write the title above the drawing
     content = top.bbox()
@@ -359,7 +376,9 @@ def main():
     if spares:
         legend.append(("spare", "spare cells"))
     if changed:
-        legend.append(("change", "cells of the change"))
+        legend.append(("change", "cells of the release 1.2 change"))
+    if taken:
+        legend.append(("taken", "spares taken by release 1.3"))
     x = content.left
     swatch = um(LEGEND_TEXT)
     y = content.bottom - um(2) - swatch

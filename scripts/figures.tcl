@@ -39,6 +39,19 @@ proc drives_logic {inst} {
     return 0
 }
 
+# Spares that the map of a change takes
+# SPARE_MAP names the map of a metal-only change, whose spares carry logic.
+set taken {}
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    set file [open $::env(SPARE_MAP)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*\S+\s+c[0-9]+\s+(spare_\S+)} $line -> name]} {
+            dict set taken $name 1
+        }
+    }
+    close $file
+}
+
 puts "figures: reading $database"
 read_db $database
 set block [ord::get_db_block]
@@ -47,7 +60,8 @@ set dbu [$block getDefUnits]
 # Sum the areas by kind
 # Fill and decap cells are physical only, so neither counts. Spare cells
 # (spare_ followed by anything) count among the cells and are summed
-# apart too, and one that drives logic is no longer a spare.
+# apart too, and one that drives logic is no longer a spare unless the map
+# of a change takes it.
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
@@ -57,6 +71,7 @@ set instances 0
 set spare_cells 0
 set spare_area 0.0
 set used_spares {}
+set taken_spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -76,7 +91,9 @@ foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} {
             incr spare_cells
             set spare_area [expr {$spare_area + $area}]
-            if {[drives_logic $inst]} {
+            if {[dict exists $taken [$inst getName]]} {
+                lappend taken_spares [$inst getName]
+            } elseif {[drives_logic $inst]} {
                 lappend used_spares [$inst getName]
             }
         }
@@ -137,6 +154,8 @@ if {$when ne "synthesis"} {
         "[lindex $used_spares 0] and [expr {$used - 1}] more drive logic"}]
     figure spare_cells $spare_cells %d [verdict [expr {![llength $used_spares]}]] "named spare_, $spare_note"
     figure spare_area_um2 $spare_area %.1f INFO "spare cells alone"
+    figure spares_taken [llength $taken_spares] %d [verdict [expr {[llength $taken_spares] == [dict size $taken]}]] \
+        "of the [dict size $taken] that the change's map names, counted among the spare cells"
 }
 
 if {$misses} {

@@ -27,6 +27,19 @@ proc drives_logic {inst} {
     return 0
 }
 
+# Spares that the map of a change takes
+# SPARE_MAP names the map of a metal-only change, whose spares carry logic.
+set taken {}
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    set file [open $::env(SPARE_MAP)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*\S+\s+c[0-9]+\s+(spare_\S+)} $line -> name]} {
+            dict set taken $name 1
+        }
+    }
+    close $file
+}
+
 # Sum the standard-cell area and find the hold cells
 # Hold repair names every cell that it inserts hold<N>, and later sizing
 # keeps the name. The flow allows the kit's delay cells only inside hold
@@ -34,7 +47,8 @@ proc drives_logic {inst} {
 # cell counts as a hold cell too, whatever its name.
 # Spare cells (spare_ followed by anything) carry no signal until an ECO
 # uses them, so they are left out of the area that the share divides by,
-# and none is a hold cell, not even a spare delay cell. A spare that
+# and none is a hold cell, not even a spare delay cell. A spare that the
+# map of a change takes counts as a standard cell. Any other spare that
 # drives anything but other spares is in use, and fails the report.
 set cell_area 0.0
 set hold_cells {}
@@ -47,7 +61,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![dict exists $taken [$inst getName]]} {
         incr spare_cells
         set spare_area [expr {$spare_area + $area}]
         if {[drives_logic $inst]} {

@@ -29,7 +29,7 @@ foreach name $spares {
         lappend outputs $pin
     }
 }
-set endpoints [lsearch -all -inline -glob [lmap pin [all_fanout -from $outputs -endpoints_only -flat] {get_full_name $pin}] */D]
+set endpoints [lsearch -all -inline -glob [lmap pin [get_fanout -from $outputs -endpoints_only -flat] {get_full_name $pin}] */D]
 set endpoints [get_pins $endpoints]
 if {![llength $spares] || ![llength $endpoints]} {
     fail "the map takes [llength $spares] spares that reach [llength $endpoints] register inputs"

@@ -59,7 +59,8 @@ internal resets are held inactive.
 At power-up, hold both resets low until the clocks run, then release them in
 either order. Then bring the block into service in this order:
 
-1. Read ``STATUS`` and clear RESET_SEEN.
+1. Read ``STATUS``, then clear RESET_SEEN. The clear takes effect only after
+   a ``STATUS`` read (release 1.3).
 2. Write ALIGN, TAU and DECAY for each band.
 3. Load the shadow bank of each table that you will enable.
 4. Write ``SWAP`` for both bands and wait until LOADED is set for both. The
@@ -112,6 +113,16 @@ of that write keeps the flag set. The adaptation engine can poll them to learn
 that an output clipped without waiting for the capture bus, and clear both
 with the other W1C bits in one write.
 
+From release 1.3, a ``STATUS`` write clears RESET_SEEN only if a ``STATUS``
+read has been performed since the last ``dp_clk`` reset. A clear that was
+waiting when a ``dp_clk`` reset started, and is performed after it, therefore
+leaves RESET_SEEN set, so you see every reset however the clear and the reset
+meet. Read ``STATUS`` before you clear it, as the power-up sequence above
+does. A write to an address that the register map does not name (0x000C,
+0x0030 to 0x0FFC, 0x2000 and up) is still ignored, and now also sets
+WRITE_ERROR. Writes to read-only fields and table writes to kernel 3, which
+is not built, stay silent, and reads never set it.
+
 Capture bus
 -----------
 
@@ -141,7 +152,7 @@ chain's length and parity. The block has no capture mode.
 The chains are ordered by the clock net of their flops once the trees are
 built, so each chain follows the clock tree rather than the floorplan, and
 the order changes from one layout to the next. The chain report of a layout
-is ``build/eco_final/chains.txt``: chain, clock, length, first and last flop.
+is ``build/metal_final/chains.txt``: chain, clock, length, first and last flop.
 
 Spare cells
 -----------

@@ -286,13 +286,22 @@ table never meet on one entry, because writes go only to the shadow bank.
 Register map
 ~~~~~~~~~~~~
 
-Addresses are byte addresses. Reads of write-only or unmapped addresses return
-zero, and writes to them or to read-only fields are ignored. Addresses from
-0x1000 to 0x1FFF are table space and everything from 0x2000 up is unmapped.
+Addresses are byte addresses of 32-bit words, and bits [1:0] are ignored.
+Addresses from 0x1000 to 0x1FFF are table space, and every word in it is
+mapped. Unmapped are the words from 0x0000 to 0x0FFF that the table below does
+not name (0x000C and 0x0030 to 0x0FFC) and everything from 0x2000 up. Reads of
+write-only or unmapped addresses return zero and never set WRITE_ERROR. Writes
+to read-only fields (``ID``, the RO fields of ``STATUS``) are ignored and never
+set WRITE_ERROR. A write to an unmapped address is ignored and sets
+WRITE_ERROR.
 ``STATUS`` shows its flags, LOADED, bank and pending as they are in the
 ``dp_clk`` cycle in which the read is performed, and one write can clear all
 four W1C bits. A W1C bit is cleared by a ``STATUS`` write with that bit at 1,
-and bits written as 0 are left as they are. A clip in the same ``dp_clk``
+and bits written as 0 are left as they are. RESET_SEEN is the exception: a
+``STATUS`` write with bit 0 at 1 clears it only if a ``STATUS`` read performed
+by the ``dp_clk`` side has returned RESET_SEEN as 1 since the last ``dp_clk``
+reset. Without such a read RESET_SEEN stays set, and the other W1C bits of the
+write are cleared as usual. A clip in the same ``dp_clk``
 cycle as the write that clears its SAT bit leaves the bit set, so that no clip
 is lost. A
 ``SWAP`` write that arms one pending and one idle band arms the idle band and
@@ -346,7 +355,8 @@ accepted, never counted as written and never reach the output or the envelope.
 
 The reset returns every register of the map to its reset value: both bands in
 bypass, kernels off, ALIGN 0, no swap armed or pending, bank 0 active, LOADED
-cleared and RESET_SEEN set. Table contents are kept but are treated as invalid,
+cleared and RESET_SEEN set, and it forgets any read of RESET_SEEN. Table
+contents are kept but are treated as invalid,
 so the kernels of a band stay off until you load a shadow bank and a swap has
 completed. The outputs are zero from the second edge of the internal reset until
 the first accepted sample reaches them.
@@ -358,10 +368,11 @@ just before the reset can still be acknowledged up to three ``reg_clk`` cycles
 after ``dp_rst_n`` falls, and the reset clears its effect.
 
 To recover after a possible ``dp_clk`` reset, read ``STATUS``. If RESET_SEEN is
-set, first clear it, then write your settings and tables again, then read
-``STATUS`` once more and start over if RESET_SEEN is set again. Never make the
-clear the last write of a sequence, because a clear that is waiting when a
-reset starts is performed again after it and hides that reset.
+set, clear it, write your settings and tables again, then read ``STATUS`` once
+more and start over if RESET_SEEN is set again. A clear that is waiting when a
+reset starts is performed after the reset, but it cannot hide that reset,
+because no read has returned RESET_SEEN since then. The clear may therefore be
+any write of the sequence, the last one included.
 
 ``reg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~

@@ -139,6 +139,32 @@ its own. The path from a band's sum registers to its flag crosses up to half
 the die. It met setup at SS with 54.2 ps to spare in the flow's extracted
 timing (run 12, ``make eco-paths``).
 
+Status flags of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes two rules of the register map. A ``STATUS`` write clears
+RESET_SEEN only once a ``STATUS`` read has been performed since the last
+``dp_clk`` reset. The register bank keeps this as one more flag
+(``reset_seen_read``), set by every ``STATUS`` read that the ``dp_clk`` side
+performs and cleared by the ``dp_clk`` reset. Only a reset sets RESET_SEEN,
+so every such read returned it as 1 while it was still set, which is the
+interface specification's rule. A clear that was waiting when a reset started
+is then performed after it with the flag clear, and RESET_SEEN stays set. An
+assertion in the register bank checks that RESET_SEEN falls only after the
+flag was set.
+
+A write to an address that the map does not name (0x000C, 0x0030 to 0x0FFC,
+0x2000 and up) is still ignored, and now sets WRITE_ERROR. The decode
+takes every name of the map, table space whole, so a table write to kernel 3,
+which is not built, stays an ignored write without an error. Reads never set
+it.
+
+The register bank resets synchronously, so the new flag returns to 0 through
+its data input while the internal ``dp_clk`` reset is asserted, and needs no
+reset pin. The spare flop that holds it in the layout has none. The four-state
+reset simulation starts every register at X and shows no control output
+unknown after the reset.
+
 Bank swap
 ~~~~~~~~~
 
@@ -398,12 +424,10 @@ patched RTL (``make equiv-final``).
 Spare cells
 ~~~~~~~~~~~
 
-The next change is expected to be of the size of this one: a few flops and
-some tens of gates anywhere in the data path or the register bank, at
-1228.8 MHz, made in metal alone. The release 1.2 change took two flops and
-129 gates, most of them the two comparators of each band, so a cluster holds
-two flops and ten gates, and there is one cluster within reach of any
-register.
+Release 1.2 placed a pool of spare cells for the next change, made in metal
+alone: two flops and ten gates a cluster, with one cluster within reach of
+any register. *Spare cells, as measured* gives what release 1.3 took from it
+and what the pool can absorb.
 
 =====================  =========  ====================================
 Cell                   A cluster  Use
@@ -438,6 +462,121 @@ The pool costs 156 cells and 21.3 um2, 0.39% of the cell area and 0.16 points
 of utilization, 1.5 uW of leakage at SS, and 37 uW at SS in all with the 24
 flops clocked (run 12). ``make spare-report`` lists the clusters and these
 figures, and checks the ties and ``dont_touch``.
+
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 makes the two register map changes of *Status flags of release
+1.3* on the spare cells of release 1.2, so that every cell of the base
+layers, fill included, stays where it was and only wires and vias change.
+The RTL and test changes are patches in ``eco/release_1.3``, which make
+applies after those of release 1.2 to another copy of the sources
+(``build/metal_src``). Make rebuilds release 1.2 from its own scripts and
+checks that its routed netlist, GDS and DEF equal run 12's
+(``make check-start``).
+
+===========  ========================  =================================================
+Stage        Script                    Work
+===========  ========================  =================================================
+start        flow and release 1.2      release 1.2 rebuilt, equal to run 12 by checksum
+metal_src    ``*.patch``               patched copy of the RTL, model, bench and cases
+synthesis    synthesis script          the release 1.3 RTL, whose stages guide the proof
+                                       and whose netlist is not laid out
+metal_edit   ``edit.tcl``,             spares connected as the map says, and the
+             ``spare_map.txt``         netlist of the change
+metal_route  ``route.tcl``,            the changed nets routed beside the fixed wires of
+             ``splice_def.py``         every other net, and spliced into the DEF
+metal_final  ``final.tcl``             router check, database, netlist, GDS, scan report
+===========  ========================  =================================================
+
+The map (``eco/release_1.3/spare_map.txt``) is the change in readable form:
+each gate and flop, the spare that takes it, its cluster, and its pins with
+their nets, which are either new or nets of the release 1.2 layout named
+with their function. The change reads the existing address decode, read
+strobe and inverted reset of the register bank where they carry what it
+needs, and so takes nine gates and one flop. Two cells of the start get a
+new net on one input: the D pin of the RESET_SEEN flop, and the input of
+the gate that gathers the causes of WRITE_ERROR. The old D net of
+RESET_SEEN keeps its driver with no load, since no cell may go.
+
+The router reroutes neighbours of the nets that it routes, so the route
+stage reads the edited layout from its DEF in a session of its own, turns
+the wires of every net outside the change into special wires of the same
+shapes, and routes only the 25 nets of the change: 10 new nets, 12 existing
+nets that gain a load, the old D net, and the tie nets of the two clusters,
+whose freed inputs leave them. It routes on M2 to M4 and reaches M1 and V1
+at the cell pins. The nets that the change reads were chosen among those
+with no wire above M4, so their old wires leave no mark on M5 either, and
+V4 and every layer above stay as released. ``scripts/splice_def.py`` puts
+the new wiring of the 25 nets into the edited DEF and keeps every other line
+of it as it was.
+
+The change aims at the margins of the release 1.2 change: 20 ps of setup at
+SS and 8 ps of hold at FF in both modes, with spare buffers and inverters,
+wire and layer choice, and no new cell. A first map ORed the new cause of
+WRITE_ERROR after the flag's old next state, which put an inverter and an
+OAI22 on a path through the ``STATUS`` decode and left 11.9 ps at SS in the
+flow. The map now joins the unnamed address to the flag's other causes
+ahead of that gate. The worst path into WRITE_ERROR then has +112.3 ps at SS,
+and no buffer was needed (``make metal-paths``, run 13).
+
+Sign-off judges the result with ``signoff/dpd_actuator_metal.toml``, which
+names the same limits and compares it with the release 1.2 DEF under
+``[frozen]``: ports, pins, pin order, outline, placement, clock tree and base
+layers must stay as they were, with no exception, and the layers from V4 up
+must be unchanged. Its synthesised netlist is that of ``metal_edit``: the
+release 1.2 layout's netlist with the spares connected. The equivalence
+tool proves the routed netlist equal to the release 1.3 RTL
+(``make equiv-final``), with the taken spare flop under the name that
+synthesis gives its register.
+
+Spare cells, as measured
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the first change made on the pool, and it corrects the plan
+above. The pool holds 120 gates in all, so no change of the size of release
+1.2 (129 gates, most of them two comparators on 27-bit sums) can be made on
+it. What it serves is a change of the size of release 1.3: control logic
+that reads existing nets for its decodes.
+
+==========  ====  ==============  ====
+Cell        Pool  Release 1.3     Left
+==========  ====  ==============  ====
+``SDFHx1``  24    1 (c09)         23
+``NAND2``   24    2 (c09)         22
+``NOR2``    24    1 (c08)         23
+``INVx2``   24    1 (c08)         23
+``AOI22``   12    2 (c08, c09)    10
+``OAI22``   12    2 (c08, c09)    10
+``XOR2``    12    1 (c08)         11
+``BUFx2``   12    0               12
+==========  ====  ==============  ====
+
+The register bank lies between clusters c09 (about 13 um east of the
+RESET_SEEN flop) and c08 (about 19 um west). The change needed two AOI22
+and two OAI22, as and-or terms and as a NAND2 with two inputs left on the
+tie, and a cluster holds one of each, so it took both clusters. Type and
+reach ran short together: c09 alone had the flop and the NAND2s, but not
+the second and-or pair. The longest net of the change is 40.3 um (the
+inverted reset, read from a buffer 26 um south of c09, and c08's inputs from
+the register bank). Timing did not run short: the paths of the change have
++160.2 ps of setup at SS and +27.8 ps of hold at FF into the changed
+registers, in both modes, and +19.7 ps of hold on the taken flop's scan
+output (run 13).
+
+The pool left can absorb a change of about ten gates of two-input logic,
+or one and-or term, and up to two flops near any one cluster, at
+1228.8 MHz, where the change can read existing nets for its decodes. At the
+register bank, c08 and c09 have no AOI22 or OAI22 left, so a further change
+there that needs an and-or term reaches c04 or c05. A change in the data
+path, such as a comparator on a sum, is beyond it.
+
+The next change of the base layers should add a cluster at the register
+bank and one beside each band's output stage, where both changes so far
+landed, and two AOI22 and two OAI22 to every cluster, with a tie-high cell
+so that a spare input can be held at 1. The flops can stay at two a cluster,
+since one of 24 was used. The same change should repair the input ports to
+the 16 ps of the *Hold buffers* section.
 
 Floorplan
 ---------
@@ -767,6 +906,23 @@ block, reads hold inside a hardened block up to 6 ps worse than the block's own
 timing, as the sign-off command's notes on closing report. The margin of
 release 1.2 is therefore 8 ps in both modes: 6 ps for the chip and 2 ps for
 the flow against sign-off. The ECO repairs the whole layout to it,
-which added 16 hold cells (run 12). Scan pairs whose flops hang on one clock net
+which added 16 hold cells (run 12).
+
+At an input port the basis needs 8 ps more. The constraints drive every
+input through a ``BUFx2``, and the flow and sign-off count that cell's
+delay into the pin's load, and the later edge that it gives the first cell
+inside, as hold slack. The hand-off views leave it out, since the chip
+times the pin with its own driver, and they are read with an ideal edge at
+the pin. The credit follows the load of the pin's net: up to 7.9 ps at
+``obs_in`` in shift mode at FF, a median of 5.4 ps on the capture bus, and
+2.2 ps or less at the other inputs. So the 8 ps of release 1.2 at
+``obs_in[106]`` read +2.9 ps in the views. An input port must therefore be
+repaired to 16 ps in the flow's timing: 8 ps as inside the block, and 8 ps
+for the driving cell. In the layouts of releases 1.2 and 1.3, 121 inputs
+fall short of it in shift mode at FF (103 ``obs_in``, 16 ``csr_wdata`` and
+2 ``csr_addr``), the worst by 5.1 ps, and none in functional mode. Each
+still meets hold in the views, by 2.9 ps or more. Their repair needs hold
+cells, which a metal-only change cannot add, so it waits for the next
+change of the base layers. Scan pairs whose flops hang on one clock net
 see almost no skew in shift mode, which is why the chains are ordered by
 clock net (see Scan and test).

@@ -140,12 +140,73 @@ reads the instance lists that the check writes (spare names abridged):
    frozen_lists: changed: 0 cells and 385 fill cells
    frozen_lists: PASS
 
-No start cell beside fill is removed, moved or resized. The lists add 422
-cells where sign-off counts 412 added and 10 removed; the difference is
-sign-off's own way of counting, which this run does not explain. The 99
-buffers are the repair's on the new paths and the nets that they load, and
-the 20 tie cells are ones that the repair split off the alignment macros' tie
-nets. On 12c the script fails, with 7 start cells moved.
+No start cell beside fill is moved or resized, and every start cell keeps
+its place. On 12c the script fails, with 7 start cells moved.
+
+Sign-off's count of 10 removed cells is right, which release 1.3 found from
+the check's own netlists (``frozen/start.v`` and ``frozen/final.v``). The
+check counts only cells with a pin on a net. The repair stages took ten
+start tie cells of the band 1 alignment macro
+(``u_band1.u_align_delay.u_memory.u_macro_2613`` and nine more) off their
+``wmask_in`` pins, gave each pin a new tie cell, and left the old one in its
+place on no net:
+
+.. code-block:: text
+
+   start.v:  TIEHIx1_ASAP7_75t_L \u_band1.u_align_delay.u_memory.u_macro_2613  (.H(net2597));
+   final.v:  TIEHIx1_ASAP7_75t_L \u_band1.u_align_delay.u_memory.u_macro_2613  ();
+
+Those ten are the cells removed. Ten of the 20 new tie cells are on no net
+either, so sign-off counts 412 added where the lists hold 422 new names. So
+"no start cell removed" holds for the placement, which ``[frozen]``
+placement reads as unchanged, and not for the netlist: the layout holds 20
+tie cells on no net. ``make frozen-lists`` now reads the two netlists too,
+prints sign-off's count, and fails on a start cell that lost every net. On
+this run it gives ``cut off: 10 start cells``, ``as sign-off counts: 412
+added, 10 removed`` and FAIL, where the version of this run printed PASS.
+
+Reach of the repair
+~~~~~~~~~~~~~~~~~~~
+
+The 20 tie cells come from the routed repair itself. At the end of each
+setup and hold repair the tool goes over every tie cell of the design, not
+only those of the change, and gives a tie whose wire it judges too long a
+new tie beside its load:
+
+.. code-block:: text
+
+   [WARNING RSZ-9918] 12 constant output(s), such as spare_c00_tie/L, hold too many pins or too much wire and were left so.
+   [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 10, moved 0, removed 0 buffers behind them.
+
+The ten ties split had the longest routed wires of the 94 alignment-macro
+ties (1.87 to 2.10 um, every one kept had 1.84 um or less). Every start cell
+was locked, so the old tie could neither move nor go, and the new one landed
+0.2 to 0.7 um farther away. ``eco_shift`` then split the same ten pins again.
+The spares escaped only because the route stage had set them ``dont_touch``.
+
+The 99 buffers are all from the setup repair of ``eco_repair``. No slew,
+capacitance or fanout limit was at stake. One end of the change failed
+(``saturated[1]``, -19.6 ps), but ``repair_timing -setup`` applies the 20 ps
+margin of ``eco/settings.tcl`` to every end of the design, and the next ends
+were old cross-product ends at +20.9 to +22.5 ps. Eight buffers went on the
+band 1 flag's new nets and the four sum bits that its comparator loads. The
+other 91 went on old nets of the multipliers, cross products and gain tables
+with no cone load, and moved the worst old end from +20.9 to +23.6 ps.
+
+The cone cells stand where ``eco/place.tcl`` put them: each new cell at the
+plain mean of the other pins of its nets. Band 0's sum registers are in the
+northwest beside the register bank (x 32.5 to 41.8 um, y 64.7 to 74.4 um),
+not in the east, so band 0's cone is compact and met setup by +87.3 ps
+without a buffer. Band 1's comparator stands beside its sums in the
+southeast, but its flag and last gate were pulled to the register bank,
+whose clear decode and read multiplexer hold most of their pins, and the
+gates between strung out over 119 um with 55 to 66 um wires from x1 cells.
+Keeping the flag and its last three gates beside the comparator, near
+(130, 13), would have put the long wire on the clear decode (+308 ps) and
+the read path (+449 ps) instead. That placement was not built. The release
+1.2 scripts stay as released, since they rebuild the start of release 1.3.
+The figures come from scripts that read the run 12 databases, which are not
+part of the flow and were run once.
 
 Spare cells: 156 in twelve clusters (24 flops, 120 gates, 12 tie cells),
 21.3 um2, 0.39% of the cell area, 1.5 uW of leakage at SS and 37.1 uW at SS
@@ -206,9 +267,15 @@ Not run or not met
 
 - Two mutants of the new logic are not caught at the ports. A clear that wins
   over a clip in the same cycle is caught by the register bank's assertion,
-  in the mutant list. A valid gate dropped from the clip changes nothing that
-  a test at 1228.8 MHz can reach, since an invalid sample has a zero sum; it
-  is not in the list, and the bench notes give the reason.
+  in the mutant list. A valid gate dropped from the clip was left out of the
+  list with the reason that an invalid sample has a zero sum. Release 1.3
+  found that reason wrong: after a ``dp_clk`` reset, an ALIGN raised after
+  the swap but before 32 valid words are written zeroes the aligned word
+  again, while the kernels still sum, so an invalid sample can carry a
+  clipping sum. The register port is too slow to reach that window at
+  1228.8 MHz, but at an 8 ns ``dp_clk``, which the interface allows, it is
+  reached. The mutant is now in the list and caught by the run
+  ``reset_align_sat`` at 8 ns (release 1.3).
 - The old data logic of read data bits 2 and 3 stays in the layout without a
   load, since no start cell may be removed.
 - The flags' priority over a clearing write is shown by the assertion in

@@ -393,7 +393,7 @@ frozen-lists:
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 # More options of the sign-off command, such as --record
 SIGNOFF_ARGS ?=
-signoff: check-start $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb views
+signoff: check-start $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb views $(METAL_SRC)/design.json
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \

@@ -14,7 +14,8 @@ set block [ord::get_db_block]
 # Put a delay cell ahead of the D pin of enough registers
 # The cells are named as hold repair names its own, so the report counts
 # them. They add 9% of the cell area, which takes the share over the 8%
-# budget whatever the layout held before.
+# budget whatever the layout held before. The spare flops are dont_touch,
+# which bars an edit of their pins, so they are passed over.
 set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
     if {$added == $wanted} break
     set data_pin [$inst findITerm D]
     if {[[$inst getMaster] isBlock] || $data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} continue
+    if {[$inst isDoNotTouch]} continue
     set net [$data_pin getNet]
     $data_pin disconnect
     set cell [odb::dbInst_create $block $delay_cell hold[expr {900000 + $added}]]

@@ -31,3 +31,19 @@ dpd_actuator_eco,setup_slack_ns,0.029186
 dpd_actuator_eco,synth_cells,32759
 dpd_actuator_eco,timed_endpoints,26468
 dpd_actuator_eco,wire_length_um,216558
+dpd_actuator_metal,bench_band_samples_per_cycle,1
+dpd_actuator_metal,bench_error_db,-60.09
+dpd_actuator_metal,bench_latency_cycles,19
+dpd_actuator_metal,cell_area_um2,5497.81
+dpd_actuator_metal,core_area_um2,12945.3
+dpd_actuator_metal,die_area_um2,14011.4
+dpd_actuator_metal,excepted_endpoints,426
+dpd_actuator_metal,exceptions,30
+dpd_actuator_metal,hold_slack_ns,0.007531
+dpd_actuator_metal,max_delays_ns,10.8138
+dpd_actuator_metal,period_ns,0.8138
+dpd_actuator_metal,power_mw,71.5713
+dpd_actuator_metal,setup_slack_ns,0.029186
+dpd_actuator_metal,synth_cells,36071
+dpd_actuator_metal,timed_endpoints,26470
+dpd_actuator_metal,wire_length_um,216882

@@ -162,8 +162,15 @@ core, for later changes in metal alone: two scan flops, ten gates and a tie
 cell a cluster. Every register lies within 26.4 um of a cluster. The spare
 flops are clocked by ``dp_clk`` and sit on the ``dp_clk`` chains, so they
 shift with the rest, and their data inputs are tied low. They draw about
-37 uW at SS. The instance names begin with ``spare_``. Keep them in any
+42 uW at SS. The instance names begin with ``spare_``. Keep them in any
 flattening or renaming of the block, since a later change relies on them.
+
+Release 1.3 takes ten of them, five in each of the two clusters beside the
+register bank (``spare_c08_*`` and ``spare_c09_*``): one flop, which holds
+the RESET_SEEN read flag, and nine gates. They now carry logic, and
+``eco/release_1.3/spare_map.txt`` lists each with its connections. The
+flop stays on its clock net and in its chain. 146 spares are left, and the
+clusters at the register bank have no AOI22 or OAI22 left.
 
 
 Power
@@ -316,7 +323,7 @@ release 1.1 the ``scan_clk`` legs into the ``obs_clk`` and ``reg_clk`` muxes
 carry chains of buffers that bring those trees to the ``dp_clk`` tree's mean
 arrival at every corner, so the ``scan_clk`` range above starts at the
 macros' early clock pins, not at the ``reg_clk`` tree as in release 1.0 (151.4
-ps at SS). The clock report of run 12 (release 1.2) gives each tree's
+ps at SS). The clock report of run 13 (release 1.3) gives each tree's
 shift-mode mean over its registers outside the schedule:
 
 =======  =====  =====  =====
@@ -345,17 +352,17 @@ transition on the data and clock pins and the 4 fF load of the constraints.
 Your timer cannot give the credit for the clock path that an output register
 shares with the reference register of its budget, so an output margin here is
 smaller than the block's own slack by that credit. The figures come from the
-layout of run 12, release 1.2 (``make check-views``).
+layout of run 13, release 1.3 (``make check-views``).
 
 =======================================  =============  ====================  ===============  ===============  ===============
 Ports                                    Clock, budget  Arc                   SS               TT               FF
 =======================================  =============  ====================  ===============  ===============  ===============
-in_band0, in_band1                       dp_clk, 325    setup                 -25.3 (+195.4)   -42.6 (+289.0)   -48.9 (+336.8)
-                                                        hold                  165.8 (+65.7)    132.0 (+39.1)    115.2 (+21.7)
-in_frame                                 dp_clk, 325    setup                 26.3 (+143.7)    -5.5 (+251.9)    -20.7 (+308.6)
-                                                        hold                  154.9 (+76.6)    130.3 (+40.9)    115.2 (+21.8)
-out_band0, out_band1                     dp_clk, 405    clock to output, max  548.2 (+49.7)    391.0 (+154.4)   301.3 (+214.4)
-                                                        clock to output, min  387.1 (+64.0)    281.9 (+40.4)    222.4 (+25.4)
+in_band0, in_band1                       dp_clk, 325    setup                 -25.3 (+196.4)   -42.6 (+288.9)   -48.9 (+337.8)
+                                                        hold                  165.8 (+66.7)    132.0 (+39.0)    115.2 (+22.7)
+in_frame                                 dp_clk, 325    setup                 26.3 (+144.7)    -5.5 (+251.8)    -20.7 (+309.6)
+                                                        hold                  155.0 (+77.6)    130.3 (+40.7)    115.2 (+22.8)
+out_band0, out_band1                     dp_clk, 405    clock to output, max  548.2 (+50.7)    391.0 (+154.3)   301.3 (+215.4)
+                                                        clock to output, min  387.1 (+65.0)    281.9 (+40.3)    222.4 (+26.4)
 obs_in                                   obs_clk, 1120  setup                 29.3 (+640.3)    2.6 (+715.1)     -9.6 (+753.7)
                                                         hold                  90.8 (+52.7)     76.4 (+27.6)     69.6 (+12.5)
 obs_out                                  obs_clk, 915   clock to output, max  372.3 (+822.1)   260.5 (+900.0)   197.8 (+944.0)
@@ -364,8 +371,8 @@ csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 32
                                                         hold                  23.7 (+67.8)     28.7 (+37.7)     34.3 (+18.1)
 csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  271.7 (+5516.2)  191.3 (+5575.5)  146.8 (+5608.3)
                                                         clock to output, min  224.7 (+73.4)    161.1 (+45.6)    124.2 (+28.5)
-scan_out                                 dp_clk, 405    clock to output, max  506.1 (+93.9)    364.4 (+182.3)   286.8 (+229.6)
-                                                        clock to output, min  382.0 (+59.2)    279.8 (+38.4)    221.3 (+24.4)
+scan_out                                 dp_clk, 405    clock to output, max  506.1 (+95.0)    364.4 (+182.2)   286.8 (+230.5)
+                                                        clock to output, min  382.0 (+60.2)    279.8 (+38.3)    221.3 (+25.4)
 scan_out                                 obs_clk, 915   clock to output, max  387.8 (+805.9)   271.7 (+888.2)   206.9 (+934.4)
                                                         clock to output, min  305.7 (+95.5)    218.6 (+60.9)    170.0 (+41.0)
 scan_out                                 reg_clk, 4000  clock to output, max  280.7 (+5506.7)  199.4 (+5567.0)  153.8 (+5600.9)
@@ -375,24 +382,24 @@ scan_out                                 reg_clk, 4000  clock to output, max  28
 =======================================  ==============  ====================  ================  ================  ================
 Ports                                    Clock, budget   Arc                   SS                TT                FF
 =======================================  ==============  ====================  ================  ================  ================
-in_band0, in_band1                       scan_clk, 4000  setup                 -95.9 (+5423.5)   -94.5 (+5519.0)   -92.1 (+5567.7)
-                                                         hold                  246.9 (+57.0)     191.7 (+32.1)     165.2 (+15.4)
-in_frame                                 scan_clk, 4000  setup                 -44.5 (+5372.1)   -57.5 (+5482.0)   -64.0 (+5539.5)
-                                                         hold                  236.1 (+67.9)     189.9 (+33.8)     165.1 (+15.5)
-out_band0, out_band1                     scan_clk, 4000  clock to output, max  625.6 (+5357.0)   447.6 (+5463.8)   349.1 (+5524.1)
-                                                         clock to output, min  461.2 (+55.7)     336.6 (+34.2)     267.9 (+20.0)
-obs_in                                   scan_clk, 4000  setup                 -132.7 (+5460.2)  -115.4 (+5539.9)  -104.8 (+5580.3)
-                                                         hold                  275.3 (+28.7)     210.7 (+13.1)     177.7 (+2.9)
-obs_out                                  scan_clk, 4000  clock to output, max  548.2 (+5438.4)   388.3 (+5526.0)   300.9 (+5574.6)
-                                                         clock to output, min  455.0 (+49.8)     327.7 (+25.8)     258.0 (+10.6)
-csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 112.8 (+5214.8)   54.0 (+5370.5)    19.2 (+5456.3)
-                                                         hold                  254.3 (+49.6)     199.1 (+24.7)     174.0 (+6.6)
-csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  491.7 (+5497.6)   353.7 (+5562.4)   280.0 (+5596.6)
-                                                         clock to output, min  442.5 (+37.9)     322.3 (+20.6)     256.8 (+9.5)
-scan_in                                  scan_clk, 4000  setup                 -43.8 (+5371.3)   -57.6 (+5482.1)   -67.2 (+5542.7)
-                                                         hold                  248.7 (+55.2)     193.6 (+30.2)     166.4 (+14.2)
-scan_out                                 scan_clk, 4000  clock to output, max  583.7 (+5401.1)   421.0 (+5491.7)   334.6 (+5539.2)
-                                                         clock to output, min  456.4 (+51.1)     334.4 (+32.2)     266.9 (+19.1)
+in_band0, in_band1                       scan_clk, 4000  setup                 -95.9 (+5421.4)   -94.5 (+5518.9)   -92.1 (+5567.8)
+                                                         hold                  246.9 (+54.9)     191.7 (+32.0)     165.2 (+15.6)
+in_frame                                 scan_clk, 4000  setup                 -44.5 (+5370.0)   -57.5 (+5481.9)   -64.0 (+5539.7)
+                                                         hold                  236.1 (+65.8)     190.0 (+33.8)     165.1 (+15.6)
+out_band0, out_band1                     scan_clk, 4000  clock to output, max  625.7 (+5354.9)   447.6 (+5463.7)   349.1 (+5524.3)
+                                                         clock to output, min  461.2 (+53.6)     336.6 (+34.1)     267.9 (+20.2)
+obs_in                                   scan_clk, 4000  setup                 -132.7 (+5458.1)  -115.4 (+5539.8)  -104.8 (+5580.5)
+                                                         hold                  275.3 (+26.6)     210.7 (+13.0)     177.7 (+3.1)
+obs_out                                  scan_clk, 4000  clock to output, max  548.2 (+5436.3)   388.3 (+5526.0)   300.9 (+5574.8)
+                                                         clock to output, min  455.0 (+47.7)     327.7 (+25.7)     258.0 (+10.8)
+csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 112.8 (+5212.7)   54.0 (+5370.4)    19.2 (+5456.5)
+                                                         hold                  254.3 (+47.5)     199.1 (+24.6)     174.0 (+6.8)
+csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  491.7 (+5495.5)   353.7 (+5562.3)   280.0 (+5596.8)
+                                                         clock to output, min  442.5 (+35.8)     322.3 (+20.6)     256.8 (+9.7)
+scan_in                                  scan_clk, 4000  setup                 -43.7 (+5369.1)   -57.6 (+5482.0)   -67.2 (+5542.9)
+                                                         hold                  248.8 (+53.1)     193.7 (+30.1)     166.4 (+14.4)
+scan_out                                 scan_clk, 4000  clock to output, max  583.7 (+5399.0)   421.0 (+5491.7)   334.6 (+5539.4)
+                                                         clock to output, min  456.4 (+49.0)     334.4 (+32.1)     266.9 (+19.2)
 =======================================  ==============  ====================  ================  ================  ================
 
 "Clock to output, max" and "min" are the late and early clock-to-output arcs
@@ -416,11 +423,18 @@ delay cells, which functional mode needs with the minimum budget of 0: the
 10 ps uncertainty, the flop's hold time and the 5% derates exceed the delay
 of the pin and its buffer. Their setup figures include these cells. In shift
 mode the capture bus now sits at the ``scan_clk`` mean, and the least hold
-margin of ``obs_in`` as your timer reads it is +2.9 ps at FF, that of the
-register port's inputs +6.6 ps. Release 1.2 repairs shift-mode hold to 8 ps
+margin of ``obs_in`` as your timer reads it is +3.1 ps at FF, that of the
+register port's inputs +6.8 ps (release 1.2: +2.9 and +6.6 ps). Release 1.2 repairs shift-mode hold to 8 ps
 in the block's own timing (release 1.1: 2 ps), which raised these from +1.3
-and +5.7 ps. The models read them about 5 ps lower than the block's own
-timing, which the flow repairs against.
+and +5.7 ps. The models read them lower than the block's own timing because
+they leave the driving cell to you: the block's constraints drive each
+input through a ``BUFx2``, whose delay into the pin's load counts as hold
+slack in the block's timing (up to 7.9 ps at ``obs_in``, 2.2 ps or less at
+the other inputs). The figures above take an ideal edge at the pin, so your own driver's
+delay adds to them. The specification now asks 16 ps at the input
+ports in the block's timing; in the release 1.2 layout, whose port paths
+release 1.3 keeps, 121 inputs have less in shift mode, which a later change
+of the base layers will repair.
 
 Known limitations
 -----------------
@@ -434,7 +448,7 @@ Known limitations
 - The inputs that a flop captures straight from the pin carry hold delay
   cells that the minimum input budget of 0 needs (see Port timing). In shift
   mode the least hold margin at such an input, as your timer reads the
-  models, is +2.9 ps at FF (``obs_in``).
+  models, is +3.1 ps at FF (``obs_in``).
 - Four mutants of the RTL survive the testbench, because no port sequence can
   show them. ``tb/README.rst`` gives the reason for each.
 

@@ -507,7 +507,8 @@ nets that gain a load, the old D net, and the tie nets of the two clusters,
 whose freed inputs leave them. It routes on M2 to M4 and reaches M1 and V1
 at the cell pins. The nets that the change reads were chosen among those
 with no wire above M4, so their old wires leave no mark on M5 either, and
-V4 and every layer above stay as released. ``scripts/splice_def.py`` puts
+V4 and every layer above stay as released. M4 changes in any case, since
+six of those nets, the tie net of c09 among them, had M4 wires before. ``scripts/splice_def.py`` puts
 the new wiring of the 25 nets into the edited DEF and keeps every other line
 of it as it was.
 
@@ -918,10 +919,10 @@ the pin. The credit follows the load of the pin's net: up to 7.9 ps at
 2.2 ps or less at the other inputs. So the 8 ps of release 1.2 at
 ``obs_in[106]`` read +2.9 ps in the views. An input port must therefore be
 repaired to 16 ps in the flow's timing: 8 ps as inside the block, and 8 ps
-for the driving cell. In the layouts of releases 1.2 and 1.3, 121 inputs
-fall short of it in shift mode at FF (103 ``obs_in``, 16 ``csr_wdata`` and
+for the driving cell. In the layout of release 1.2, whose port paths
+release 1.3 keeps, 121 inputs fall short of it in shift mode at FF (103 ``obs_in``, 16 ``csr_wdata`` and
 2 ``csr_addr``), the worst by 5.1 ps, and none in functional mode. Each
-still meets hold in the views, by 2.9 ps or more. Their repair needs hold
+still meets hold in the views, by 2.9 ps or more (3.1 ps in release 1.3). Their repair needs hold
 cells, which a metal-only change cannot add, so it waits for the next
 change of the base layers. Scan pairs whose flops hang on one clock net
 see almost no skew in shift mode, which is why the chains are ordered by

@@ -69,9 +69,10 @@ from clusters c08 and c09, beside the register bank, and reads twelve nets
 of the release 1.2 layout whose function the change needs: the address
 decode (address bits 15 to 6 clear, table space, ``STATUS``, bits 3 and 2
 both set), the read strobe, RESET_SEEN and the inverted reset of the
-register bank. They were found by simulating the routed netlist on random
-words with the register bank's flops free and comparing each net's values
-with the wanted functions; the proof of the routed netlist confirms them.
+register bank. ``scripts/net_functions.py`` found them: it simulates the
+routed netlist of release 1.2 on random words, with the register bank's
+flops free, and compares each net's values with the wanted functions. The
+proof of the routed netlist confirms them.
 
 ======================  =======  ======================  ========================
 Signal                  Cluster  Spare                   Function

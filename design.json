@@ -76,7 +76,9 @@
    "+test=enables",
    "+test=tau_decay",
    "+test=regmap",
-   "+test=capture"
+   "+test=capture",
+   "+test=status_sat",
+   "+test=reset_seen"
   ],
   "timescale": "1ns/1ps"
  },

@@ -57,6 +57,11 @@ def sat(value, width, site):
     return value
 
 
+def clips_output(value):
+    # A rounded sum of exactly a rail value fits, one step beyond it clips
+    return not -32768 <= value <= 32767
+
+
 def fit(value, width):
     # A stored value must already lie in its range: a wrap here is a model fault
     high = (1 << (width - 1)) - 1
@@ -153,18 +158,21 @@ class Band:
         self.env = 0
         self.history = [(0, 0)] * 9
         self.env_float = 0.0
+        self.saturated = 0
+        self.clips = [0] * LATENCY
 
     def copy(self):
         other = copy.copy(self)
         other.tables = [[[list(entry) for entry in kernel] for kernel in bank] for bank in self.tables]
         other.ring = list(self.ring)
         other.history = list(self.history)
+        other.clips = list(self.clips)
         return other
 
     def state(self):
         return (self.bypass, self.ken, self.align, self.tau_code, self.decay, self.active,
                 self.loaded, self.swap, self.mark, self.count, tuple(self.ring), self.env,
-                tuple(self.history), self.tables)
+                tuple(self.history), self.saturated, tuple(self.clips), self.tables)
 
 
 ZERO_WORD = (None, 0, 0, 0, 0)
@@ -180,6 +188,7 @@ class Actuator:
         self.reference = reference
         self.bands = [Band(0), Band(1)]
         self.reset_seen = 1
+        self.reset_seen_read = 0
         self.write_error = 0
         self.next_mark = 1
         self.used_entries = set()
@@ -192,10 +201,12 @@ class Actuator:
         for band in self.bands:
             band.reset()
         self.reset_seen = 1
+        self.reset_seen_read = 0
         self.write_error = 0
 
     def state(self):
-        return (self.reset_seen, self.write_error, self.bands[0].state(), self.bands[1].state())
+        return (self.reset_seen, self.reset_seen_read, self.write_error, self.bands[0].state(),
+                self.bands[1].state())
 
     def snapshot(self):
         other = copy.copy(self)
@@ -212,6 +223,8 @@ class Actuator:
     def write(self, addr, data):
         addr &= 0xFFFC
         data &= 0xFFFFFFFF
+        if addr == ADDR_ID:
+            return
         if addr == ADDR_SWAP:
             for number, band in enumerate(self.bands):
                 if not data >> number & 1:
@@ -223,10 +236,14 @@ class Actuator:
                 band.mark = self.next_mark
                 self.next_mark += 1
         elif addr == ADDR_STATUS:
-            if data & 1:
+            # RESET_SEEN clears only once a read has returned it since the last reset
+            if data & 1 and self.reset_seen_read:
                 self.reset_seen = 0
             if data & 2:
                 self.write_error = 0
+            for number, band in enumerate(self.bands):
+                if data >> (2 + number) & 1:
+                    band.saturated = 0
         elif 0x0010 <= addr < 0x0030:
             number = (addr - 0x0010) >> 4
             band = self.bands[number]
@@ -257,14 +274,19 @@ class Actuator:
             word = band.tables[1 - band.active][kernel][entry]
             word[2 * half] = s16(data)
             word[2 * half + 1] = s16(data >> 16)
+        else:
+            self.write_error = 1
 
     def read(self, addr):
         addr &= 0xFFFC
         if addr == ADDR_ID:
             return ID_VALUE
         if addr == ADDR_STATUS:
+            if self.reset_seen:
+                self.reset_seen_read = 1
             value = self.reset_seen | self.write_error << 1
             for number, band in enumerate(self.bands):
+                value |= band.saturated << (2 + number)
                 value |= band.loaded << (4 + number)
                 value |= band.active << (8 + number)
                 value |= (band.swap != IDLE) << (12 + number)
@@ -365,6 +387,7 @@ class Actuator:
 
         # Weight and sum the kernels
         outputs = []
+        clips = [0, 0]
         for number, band in enumerate(bands):
             valid, word = words[number]
             if not valid:
@@ -386,7 +409,17 @@ class Actuator:
                     bi, bq = terms[kernel]
                     sum_i += bi * gi - bq * gq
                     sum_q += bi * gq + bq * gi
-            outputs.append(pack(sat(rnd(sum_i, 6), 16, "output"), sat(rnd(sum_q, 6), 16, "output")))
+            rounded_i = rnd(sum_i, 6)
+            rounded_q = rnd(sum_q, 6)
+            clips[number] = int(clips_output(rounded_i) or clips_output(rounded_q))
+            outputs.append(pack(sat(rounded_i, 16, "output"), sat(rounded_q, 16, "output")))
+
+        # Set SAT when the output register takes a clipped sample, LATENCY steps on.
+        # The accesses of a step act before this, so a clip in the cycle of a
+        # clearing write keeps the flag.
+        for band, clip in zip(bands, clips):
+            band.clips.append(clip)
+            band.saturated |= band.clips.pop(0)
 
         if not self.reference:
             return outputs, None
@@ -498,8 +531,10 @@ def simulate(model, timeline, events, begin=0, end=None, snapshots=(), reads=Non
         for kind, addr, data, tag in events.get(cycle, ()):
             if kind == "write":
                 model.write(addr, data)
-            elif kind == "read" and reads is not None:
-                reads[tag] = model.read(addr)
+            elif kind == "read":
+                value = model.read(addr)
+                if reads is not None:
+                    reads[tag] = value
         outputs, floats = model.step(cycle, timeline.samples0[cycle], timeline.samples1[cycle],
                                      timeline.frames[cycle], timeline.accepted(cycle))
         aligned.append(outputs)

@@ -158,6 +158,54 @@ def test_register_reset_values():
     assert model.read(band_reg(0, REG_CTRL) | 3) == 0x1
 
 
+def test_reset_seen_clears_only_after_a_read():
+    model = settled()
+
+    # A clear without a read leaves RESET_SEEN set, and the other W1C bits still clear
+    model.write(0x000C, 1)
+    model.write(ADDR_STATUS, 0x3)
+    model.write(ADDR_STATUS, 0x1)
+    assert model.read(ADDR_ID) == 0x44504403
+    model.write(ADDR_STATUS, 0x1)
+    assert model.read(ADDR_STATUS) == 0x1
+
+    # A read that returned it arms the clear, and a read alone clears nothing
+    assert model.read(ADDR_STATUS) == 0x1
+    model.write(ADDR_STATUS, 0x1)
+    assert model.read(ADDR_STATUS) == 0x0
+
+    # A dp_clk reset forgets the read
+    model.reset()
+    assert model.read(ADDR_STATUS) == 0x1
+    model.reset()
+    model.write(ADDR_STATUS, 0x1)
+    assert model.read(ADDR_STATUS) == 0x1
+
+
+def test_unnamed_writes_set_write_error():
+    model = settled()
+    model.read(ADDR_STATUS)
+    model.write(ADDR_STATUS, 0x1)
+    for addr in (0x000C, 0x0030, 0x0040, 0x0FFC, 0x2000, 0x8004, 0xFFFC, 0x000E):
+        model.write(addr, 0xFFFFFFFF)
+        assert model.read(ADDR_STATUS) == 0x2, hex(addr)
+        model.write(ADDR_STATUS, 0x2)
+        assert model.read(ADDR_STATUS) == 0x0
+
+    # Named addresses, read-only fields, unbuilt kernels and reads set nothing
+    model.write(ADDR_ID, 0xFFFFFFFF)
+    model.write(ADDR_SWAP, 0)
+    model.write(ADDR_STATUS, 0xFFFFFFF0)
+    model.write(band_reg(0, REG_TAU), 0)
+    model.write(band_reg(1, REG_DECAY), 4)
+    model.write(table_addr(0, 0, 5, 1), 0)
+    model.write(table_addr(0, 3, 0, 0), 0x12345678)
+    model.write(table_addr(1, 3, 63, 1), 0x12345678)
+    for addr in (0x000C, 0x0FFC, 0x2000, 0xFFFC):
+        assert model.read(addr) == 0
+    assert model.read(ADDR_STATUS) == 0x0
+
+
 def test_unwritten_entry_is_an_error():
     model = settled(writes=[(band_reg(0, REG_CTRL), 0x10)])
     model.write(ADDR_SWAP, 1)
@@ -166,6 +214,157 @@ def test_unwritten_entry_is_an_error():
     except dm.ModelError:
         return
     raise AssertionError("a read of an unwritten entry went unnoticed")
+
+
+class Stepper:
+    """Steps a model one edge at a time from cycle 0 on, both bands given."""
+
+    def __init__(self, model):
+        self.model = model
+        self.cycle = 0
+
+    def play(self, samples0, samples1, frames=()):
+        outputs = run(self.model, samples0, samples1, {self.cycle + offset for offset in frames}, self.cycle)
+        self.cycle += len(samples0)
+        return outputs
+
+    def quiet(self, length):
+        return self.play([0] * length, [0] * length)
+
+    def sat(self):
+        return self.model.read(ADDR_STATUS) >> 2 & 3
+
+
+# Kernel 0 at a gain of (2047, 64) on every entry, so that the sample
+# (16 bi, 16 bq) gives I = 32752 - bq for bi = 1024 and Q = 32752 + bi for
+# bq = 1024, exactly and without a 12-bit rounding
+CLIP_GAIN = (2047, 64)
+RAIL_SAMPLES = {"I+": dm.pack(16384, -240), "I-": dm.pack(-16384, 256),
+                "Q+": dm.pack(240, 16384), "Q-": dm.pack(-256, -16384)}
+CLIP_SAMPLES = {"I+": dm.pack(16384, -256), "I-": dm.pack(-16384, 272),
+                "Q+": dm.pack(256, 16384), "Q-": dm.pack(-272, -16384)}
+
+
+def rounded_sum(sample):
+    bi, bq = (dm.r12(part) for part in dm.unpack(sample))
+    gi, gq = CLIP_GAIN
+    return dm.rnd(bi * gi - bq * gq, 6), dm.rnd(bi * gq + bq * gi, 6)
+
+
+def clip_model():
+    model = settled(writes=[(band_reg(0, REG_CTRL), 0x10), (band_reg(1, REG_CTRL), 0x10)])
+    for band in range(2):
+        for entry in range(64):
+            model.write(table_addr(band, 0, entry, 0), (16 * CLIP_GAIN[1]) << 16 | 16 * CLIP_GAIN[0])
+            model.write(table_addr(band, 0, entry, 1), 0)
+    model.write(ADDR_SWAP, 3)
+    model.write(ADDR_SWAP, 3)
+    stepper = Stepper(model)
+    stepper.play([0] * 4, [0] * 4, frames={0})
+    assert model.read(ADDR_STATUS) == 0x0333
+    return stepper
+
+
+def test_saturation_samples():
+    for kind in RAIL_SAMPLES:
+        part = 0 if kind[0] == "I" else 1
+        rail = 32767 if kind[1] == "+" else -32768
+        step = 1 if kind[1] == "+" else -1
+        assert rounded_sum(RAIL_SAMPLES[kind])[part] == rail, kind
+        assert rounded_sum(CLIP_SAMPLES[kind])[part] == rail + step, kind
+        assert abs(rounded_sum(RAIL_SAMPLES[kind])[1 - part]) < 1024, kind
+        assert abs(rounded_sum(CLIP_SAMPLES[kind])[1 - part]) < 1024, kind
+
+
+def test_saturation_flag_rails_and_cycle():
+    stepper = clip_model()
+    rails = list(RAIL_SAMPLES.values()) * 10
+    outputs = stepper.play(rails, rails[::-1])
+    stepper.quiet(dm.LATENCY)
+    assert stepper.sat() == 0
+    assert [values[0] for values in outputs] == [dm.pack(*rounded_sum(sample)) for sample in rails]
+
+    # Each clip, I or Q, either rail, sets its band's flag as the output register takes it
+    for band in range(2):
+        for kind, sample in CLIP_SAMPLES.items():
+            samples = [[0], [0]]
+            samples[band] = [sample]
+            outputs = stepper.play(*samples)
+            assert outputs[0][band] == dm.pack(*(max(-32768, min(32767, part)) for part in rounded_sum(sample)))
+            stepper.quiet(dm.LATENCY - 1)
+            assert stepper.sat() == 0, kind
+            stepper.quiet(1)
+            assert stepper.sat() == 1 << band, kind
+            stepper.model.write(ADDR_STATUS, 4 << band)
+            assert stepper.sat() == 0
+
+
+def test_saturation_flag_never_in_bypass_or_at_other_sites():
+    stepper = clip_model()
+    clips = list(CLIP_SAMPLES.values()) * 8
+    stepper.model.write(band_reg(0, REG_CTRL), 0x11)
+    stepper.model.write(band_reg(1, REG_CTRL), 0x11)
+    outputs = stepper.play(clips, clips[::-1])
+    stepper.quiet(dm.LATENCY)
+    assert [values[0] for values in outputs] == clips
+    assert stepper.sat() == 0
+
+    # A saturated gain and a saturated 12-bit basis term, with the sum inside the rails
+    stepper.model.write(band_reg(0, REG_CTRL), 0x10)
+    for entry in range(64):
+        stepper.model.write(table_addr(0, 0, entry, 0), 0x7FFF7FFF if entry < 8 else 0x4000)
+        stepper.model.write(table_addr(0, 0, entry, 1), 0x7FFF7FFF if entry < 8 else 0)
+    stepper.model.write(ADDR_SWAP, 1)
+    dm.saturations.clear()
+    corners = [dm.pack(1000, 0), dm.pack(32767, 0), dm.pack(-32768, -32768), dm.pack(0, 32767)] * 4
+    outputs = stepper.play(corners, [0] * len(corners), frames={0})
+    stepper.quiet(dm.LATENCY)
+    assert dm.saturations["gain"] and dm.saturations["basis"] and not dm.saturations["output"]
+    assert outputs[1][0] == dm.pack(32752, 0) and outputs[2][0] == dm.pack(-32768, -32768)
+    assert stepper.sat() == 0
+
+
+def test_saturation_flag_clear_and_reset():
+    stepper = clip_model()
+    model = stepper.model
+    clip = CLIP_SAMPLES["I+"]
+
+    # One write clears all four W1C bits
+    stepper.play([clip], [CLIP_SAMPLES["Q-"]])
+    stepper.quiet(dm.LATENCY)
+    assert model.read(ADDR_STATUS) == 0x033F
+    model.write(ADDR_STATUS, 0xF)
+    assert model.read(ADDR_STATUS) == 0x0330
+
+    # Bits written as 0 and writes to other addresses leave the flags alone
+    stepper.play([CLIP_SAMPLES["Q+"]], [CLIP_SAMPLES["I-"]])
+    stepper.quiet(dm.LATENCY)
+    model.write(ADDR_STATUS, 0x3)
+    model.write(ADDR_SWAP, 0xC)
+    model.write(ADDR_ID, 0xFFFFFFFF)
+    assert model.read(ADDR_STATUS) == 0x033C
+
+    # One band alone, then a clear in the cycle in which a clip reaches the output register
+    model.write(ADDR_STATUS, 0x4)
+    assert stepper.sat() == 2
+    stepper.play([clip], [0])
+    stepper.quiet(dm.LATENCY - 1)
+    model.write(ADDR_STATUS, 0xC)
+    stepper.quiet(1)
+    assert stepper.sat() == 1
+    stepper.play([clip], [0])
+    stepper.quiet(dm.LATENCY)
+    model.write(ADDR_STATUS, 0x4)
+    stepper.quiet(1)
+    assert stepper.sat() == 0
+
+    # A reset clears both flags and drops the clips still in flight
+    stepper.play([clip] * 30, [clip] * 30)
+    assert stepper.sat() == 3
+    model.reset()
+    assert model.read(ADDR_STATUS) & 0xF == 0x1
+    stepper.play([clip] * 40, [clip] * 40)
+    assert stepper.sat() == 0
 
 
 def main():

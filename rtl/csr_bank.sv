@@ -27,6 +27,7 @@ module csr_bank #(
   input  logic [1:0]      swap_pending,
   input  logic [1:0]      bank_active,
   input  logic [1:0]      loaded,
+  input  logic [1:0]      clip,
 
   // table write port, common to both bands
   output logic [1:0]      table_we,
@@ -65,7 +66,10 @@ module csr_bank #(
   logic [1:0]  arm_now;
   logic        error_now;
   logic        reset_seen;
+  logic        reset_seen_read;
+  logic        address_named;
   logic        write_error;
+  logic [1:0]  saturated;
   logic [31:0] read_value;
   logic [1:0][KERNELS-1:0] kernel_enable;
 
@@ -128,11 +132,17 @@ module csr_bank #(
     assign band_select[band] = address[15:6] == '0 && address[5:4] == 2'(band + 1);
   end
 
+  assign address_named = address == ADDR_ID || address == ADDR_SWAP || address == ADDR_STATUS
+                         || band_select[0] || band_select[1] || table_select;
+
   // Drop table writes, ALIGN writes and arms of a band with a swap pending
   always_comb begin
     table_write_now = '0;
     arm_now = '0;
     error_now = 1'b0;
+    if (write_now && !address_named) begin
+      error_now = 1'b1;
+    end
     if (write_now && table_select && table_built) begin
       if (swap_pending[table_band]) begin
         error_now = 1'b1;
@@ -202,13 +212,25 @@ module csr_bank #(
     end
   end
 
+  // Note a STATUS read since the last reset
+  // A clear is taken only after such a read, so that a clear replayed after
+  // a dp_clk reset leaves the reset visible. Only a reset sets RESET_SEEN, so
+  // every such read returned it as 1 while it was still set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_read <= 1'b0;
+    end else if (active && !access_write && address == ADDR_STATUS) begin
+      reset_seen_read <= 1'b1;
+    end
+  end
+
   // Set and clear the status flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
       write_error <= 1'b0;
     end else begin
-      if (write_now && address == ADDR_STATUS && access_wdata[0]) begin
+      if (write_now && address == ADDR_STATUS && access_wdata[0] && reset_seen_read) begin
         reset_seen <= 1'b0;
       end
       if (write_now && address == ADDR_STATUS && access_wdata[1]) begin
@@ -217,6 +239,31 @@ module csr_bank #(
         write_error <= 1'b1;
       end
     end
+  end
+
+  // Flag output saturation per band
+  // A clip in the cycle of a clearing write keeps the flag, so that no event
+  // is lost.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= '0;
+    end else begin
+      for (int band = 0; band < 2; band++) begin
+        if (clip[band]) begin
+          saturated[band] <= 1'b1;
+        end else if (write_now && address == ADDR_STATUS && access_wdata[band+2]) begin
+          saturated[band] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Check that RESET_SEEN is cleared only after a read returned it
+  assert property (@(posedge clk) disable iff (!rst_n) $fell(reset_seen) |-> $past(reset_seen_read));
+
+  // Check that no clip is lost, a clearing write included
+  for (genvar band = 0; band < 2; band++) begin : g_saturation_check
+    assert property (@(posedge clk) disable iff (!rst_n) clip[band] |=> saturated[band]);
   end
 
   // Select the read data
@@ -228,6 +275,7 @@ module csr_bank #(
     if (address == ADDR_STATUS) begin
       read_value[0] = reset_seen;
       read_value[1] = write_error;
+      read_value[3:2] = saturated;
       read_value[5:4] = loaded;
       read_value[9:8] = bank_active;
       read_value[13:12] = swap_pending;

@@ -56,6 +56,7 @@ module dpd_actuator #(
   logic [1:0]      swap_pending;
   logic [1:0]      bank_active;
   logic [1:0]      loaded;
+  logic [1:0]      clip;
   logic [1:0]      table_we;
   logic [1:0]      table_kernel;
   logic [5:0]      table_entry;
@@ -147,6 +148,7 @@ module dpd_actuator #(
     .swap_pending(swap_pending),
     .bank_active(bank_active),
     .loaded(loaded),
+    .clip(clip),
     .table_we(table_we),
     .table_kernel(table_kernel),
     .table_entry(table_entry),
@@ -164,6 +166,7 @@ module dpd_actuator #(
     .in_sample(in_band0),
     .in_frame(in_frame),
     .out_sample(out_band0),
+    .out_clip(clip[0]),
     .mag_out(band0_magnitude),
     .prod_out(band0_product),
     .mag_other(band1_magnitude),
@@ -193,6 +196,7 @@ module dpd_actuator #(
     .in_sample(in_band1),
     .in_frame(in_frame),
     .out_sample(out_band1),
+    .out_clip(clip[1]),
     .mag_out(band1_magnitude),
     .prod_out(band1_product),
     .mag_other(band0_magnitude),

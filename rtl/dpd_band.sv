@@ -9,6 +9,7 @@ module dpd_band #(
   input  logic [31:0] in_sample,
   input  logic        in_frame,
   output logic [31:0] out_sample,
+  output logic        out_clip,
   output logic [12:0] mag_out,
   output logic [23:0] prod_out,
   input  logic [12:0] mag_other,
@@ -279,7 +280,8 @@ module dpd_band #(
     .out_valid     (valid_line[CONTROL_DEPTH]),
     .out_bypass    (bypass_line[CONTROL_DEPTH]),
     .bypass_sample (sample_line[CONTROL_DEPTH]),
-    .out_sample    (out_sample)
+    .out_sample    (out_sample),
+    .out_clip      (out_clip)
   );
 
 endmodule

@@ -11,7 +11,8 @@ module kernel #(
   input  logic                      out_valid,
   input  logic                      out_bypass,
   input  logic [31:0]               bypass_sample,
-  output logic [31:0]               out_sample
+  output logic [31:0]               out_sample,
+  output logic                      out_clip
 );
 
   logic signed [24:0] product_i [KERNELS];
@@ -77,6 +78,9 @@ module kernel #(
     end
   end
 
+  // Flag a rounded sum that the output register clips
+  assign out_clip = out_valid & ~out_bypass & (clips_output(sum_i) | clips_output(sum_q));
+
   // Round by 6 bits and saturate to 16 bits
   function automatic logic [15:0] round_output(input logic signed [26:0] value);
     logic signed [20:0] rounded;
@@ -88,6 +92,12 @@ module kernel #(
     end else begin
       round_output = rounded[15:0];
     end
+  endfunction
+
+  function automatic logic clips_output(input logic signed [26:0] value);
+    logic signed [20:0] rounded;
+    rounded = 21'((value + 27'sd32) >>> 6);
+    clips_output = (rounded > 21'sd32767) || (rounded < -21'sd32768);
   endfunction
 
 endmodule

@@ -24,6 +24,8 @@ module dpd_actuator_tb;
   localparam logic [3:0] OP_REG_RESET = 4'd5;
   localparam logic [3:0] OP_CALIBRATE = 4'd6;
   localparam logic [3:0] OP_ADAPTIVE = 4'd7;
+  localparam logic [3:0] OP_EDGE_WRITE = 4'd8;
+  localparam real REG_HALF_NS = 5.0;
   localparam int LATENCY = 19;
   localparam logic [31:0] ID_VALUE = 32'h44504403;
   localparam int TEST_ALIGN = 6;
@@ -98,6 +100,7 @@ module dpd_actuator_tb;
 
   string test_name = "";
   real dp_period_ns = 0.8138;
+  real case_period_ns = 0.8138;
   int cycles = 0;
   int op_count = 0;
   int pre_count = 0;
@@ -270,13 +273,26 @@ module dpd_actuator_tb;
     // Leave one idle cycle after the last access, then wait for the start edge
     if (!immediate) begin
       @(negedge reg_tree);
-      while (timed && last_edge < start)
+      while (timed && kind != OP_EDGE_WRITE && last_edge < start)
         @(negedge reg_tree);
     end
     immediate = 1'b0;
 
+    // Raise an edge write on the dp_clk falling edge before edge start, or on the next one where
+    // that edge meets a reg_clk edge. A dp_rst_n fall two edges later then finds it waiting.
+    if (kind == OP_EDGE_WRITE) begin
+      real phase;
+      wait (last_edge >= start - 1);
+      phase = $realtime / REG_HALF_NS;
+      if (phase - $floor(phase) < 0.01 || phase - $floor(phase) > 0.99)
+        wait (last_edge >= start);
+      $display("[bench] write to %h raised before edge %0d, dp_rst_n %b", addr, last_edge + 1, dp_rst_n);
+      if (dp_rst_n !== 1'b1)
+        report($sformatf("write to %h raised after dp_rst_n fell", addr));
+    end
+
     case (kind)
-      OP_WRITE, OP_ADAPTIVE: csr_access(1'b1, addr, data, rdata);
+      OP_WRITE, OP_ADAPTIVE, OP_EDGE_WRITE: csr_access(1'b1, addr, data, rdata);
       OP_CALIBRATE: begin
         calibration_edge = last_edge;
         calibration_band = int'(addr[5:4]) - 1;
@@ -285,7 +301,8 @@ module dpd_actuator_tb;
       OP_READ: begin
         csr_access(1'b0, addr, '0, rdata);
         if (((rdata ^ data) & mask) != 0)
-          report($sformatf("read of %h gives %h, expected %h under mask %h", addr, rdata, data, mask));
+          report($sformatf("read of %h gives %h, expected %h under mask %h, %s", addr, rdata, data, mask,
+                           timed ? $sformatf("ended at edge %0d", last_edge) : "in the preload"));
       end
       OP_ABORT_WRITE: interrupted_access(1'b1, addr, data, int'(mask[7:0]), int'(mask[15:8]));
       OP_ABORT_READ: interrupted_access(1'b0, addr, '0, int'(mask[7:0]), int'(mask[15:8]));
@@ -618,7 +635,7 @@ module dpd_actuator_tb;
 
   initial begin
     wait (clocks_on);
-    forever #(5.0) reg_clk = ~reg_clk & functional_clocks;
+    forever #(REG_HALF_NS) reg_clk = ~reg_clk & functional_clocks;
   end
 
   initial begin
@@ -651,9 +668,6 @@ module dpd_actuator_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", dp_period_ns))
-      dp_period_ns = 0.8138;
-    dp_half = dp_period_ns / 2.0;
     folder = {"tests/cases/", test_name, "/"};
 
     // Load the case
@@ -672,6 +686,21 @@ module dpd_actuator_tb;
       $display("BENCH FAIL");
       $finish;
     end
+
+    // Run at the case's dp_clk period unless told otherwise. The access deadlines of a
+    // case count dp_clk cycles, so a run at another period stops here.
+    case_period_ns = real'(run_mem[14]) / 1.0e6;
+    if (!$value$plusargs("period_ns=%f", dp_period_ns))
+      dp_period_ns = case_period_ns;
+    if ($isunknown(run_mem[14]) || dp_period_ns < 0.99 * case_period_ns ||
+        dp_period_ns > 1.01 * case_period_ns) begin
+      $display("[bench] test %s is generated for a dp_clk period of %0.4f ns, not %0.4f ns", test_name,
+               case_period_ns, dp_period_ns);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    dp_half = dp_period_ns / 2.0;
+
     cycles = int'(run_mem[1]);
     op_count = int'(run_mem[4]);
     pre_count = int'(run_mem[5]);

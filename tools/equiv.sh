@@ -29,26 +29,12 @@ gatesyn ref --top "$DESIGN" -G KERNELS="$KERNELS" "${lib_flags[@]}" \
     -o "$work/ref/ref.v" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # Take the scan outputs off a copy of the netlist
-# A spare flop that a change took gets the name of the RTL register that it
-# holds, from REGISTER_NAMES (lines of instance and register), so that the
-# checker pairs the two.
-python3 - "$netlist" "$work/net/net.v" "${REGISTER_NAMES:-}" <<'EOF'
+python3 - "$netlist" "$work/net/net.v" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 head, sep, body = text.partition(";")
 head = re.sub(r",\s*scan_out\b", "", head)
 body = re.sub(r"^\s*output\s+\[15:0\]\s+scan_out\s*;", "  wire [15:0] scan_out;", body, count=1, flags=re.M)
-if sys.argv[3]:
-    for line in open(sys.argv[3]):
-        fields = line.split("#")[0].split()
-        if not fields:
-            continue
-        instance, register = fields
-        pattern = r"^(\s*\S+\s+)" + re.escape(instance) + r"(\s*\()"
-        body, count = re.subn(pattern, lambda match: match.group(1) + "\\" + register + " " + match.group(2), body, flags=re.M)
-        if count != 1:
-            sys.exit(f"equiv: {instance} is not an instance of {sys.argv[1]}")
-        print(f"equiv: {instance} holds {register}")
 open(sys.argv[2], "w").write(head + sep + body)
 EOF
 

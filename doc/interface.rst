@@ -248,8 +248,8 @@ bank. The swap also sets ``LOADED`` for that band.
 A swap is pending from the ``SWAP`` write until the mark reaches the tables.
 While a band's swap is pending:
 
-- a table write to that band is dropped and sets ``WRITE_ERROR``, since it
-  could land in either bank;
+- a table write to a built kernel of that band is dropped and sets
+  ``WRITE_ERROR``, since it could land in either bank;
 - an ALIGN write to that band is dropped and sets ``WRITE_ERROR``, since a new
   alignment could skip or repeat the mark;
 - a second ``SWAP`` write that arms that band again is ignored for that band
@@ -269,11 +269,6 @@ You raise ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` and
 hold them until ``csr_ack`` is high for one cycle. For a read, ``csr_rdata``
 holds the data in that cycle. ``csr_rdata`` is zero in every other cycle and
 for writes. You may raise the next request in the cycle after ``csr_ack``.
-The access crosses to ``dp_clk`` through synchronizers. Counting from the
-``reg_clk`` edge that captures the request as edge 0, ``csr_ack`` is high after
-edge 3, and the next request is captured at edge 6 at the earliest, so back to
-back accesses take six ``reg_clk`` cycles each. This assumes that the ``dp_clk``
-period is shorter than the ``reg_clk`` period.
 
 If you drop ``csr_req`` before ``csr_ack``, the access is still performed and
 acknowledged.
@@ -282,6 +277,53 @@ Requests are performed one at a time, in the order in which they are
 acknowledged. A write is performed before its ``csr_ack``, so a following read
 returns the written value. A table write and the data path's read of the same
 table never meet on one entry, because writes go only to the shadow bank.
+
+Access timing
+~~~~~~~~~~~~~
+
+The access crosses to ``dp_clk`` and back through two-flop synchronizers, so
+its timing depends on both clocks. The port works with any ``dp_clk`` period
+from the 0.8138 ns of normal operation up to, but not including, the
+``reg_clk`` period of 10 ns. Count the ``reg_clk`` edge that captures the
+request as edge 0, and call the edge after which ``csr_ack`` is high edge E.
+Then:
+
+#. The ``dp_clk`` side performs the access at the fourth ``dp_clk`` edge after
+   edge 0.
+#. ``csr_ack`` is high after the third ``reg_clk`` edge that follows that
+   ``dp_clk`` edge.
+#. A request that you raise in the cycle after ``csr_ack`` is captured at the
+   third ``reg_clk`` edge that follows the third ``dp_clk`` edge after edge E.
+   A request raised later is captured at that edge or at the first edge that
+   samples it, whichever comes later.
+
+With ``Tdp`` and ``Treg`` the two periods, this gives these bounds, and the
+table shows them over the allowed range:
+
+.. code-block:: text
+
+   3 + floor(3 Tdp / Treg)      <=  E                 <=  3 + floor(4 Tdp / Treg)
+   E + 3 + floor(2 Tdp / Treg)  <=  next capture edge <=  E + 3 + floor(3 Tdp / Treg)
+
+==========================  ==================  ==============================
+``dp_clk`` period           ``csr_ack`` after   Next request captured at edge
+                            edge
+==========================  ==================  ==============================
+below 2.5 ns (0.8138 ns)    3                   6
+7.5 ns to below 10 ns       5 or 6              9 to 11
+any allowed period          3 to 6              6 to 11
+==========================  ==================  ==============================
+
+Back to back accesses therefore take six ``reg_clk`` cycles each at 1228.8 MHz
+and at most 11 at the slowest ``dp_clk``.
+
+The counts take each synchronizer to pass a change at the first edge of its
+clock after the change, as the RTL does in simulation. In silicon a change that
+meets a sampling edge can pass one edge later, which adds up to one ``dp_clk``
+cycle to step 1 and one ``reg_clk`` edge to step 2. At 0.8138 ns ``csr_ack``
+still comes after edge 3, because the acknowledge rises at most five ``dp_clk``
+cycles (4.1 ns) after edge 0. Near the slowest ``dp_clk``, allow for
+``csr_ack`` up to edge 8.
 
 Register map
 ~~~~~~~~~~~~
@@ -307,7 +349,8 @@ is lost. A
 ``SWAP`` write that arms one pending and one idle band arms the idle band and
 sets WRITE_ERROR. ``BANDn_CTRL``, ``BANDn_TAU`` and ``BANDn_DECAY`` writes are
 accepted while a swap is pending. A table write to a kernel that is not built
-is ignored and never sets WRITE_ERROR.
+is ignored and never sets WRITE_ERROR, even while that band's swap is
+pending.
 
 =========  ===============  ====  =======================================================
 Address    Name             Type  Fields (reset value)

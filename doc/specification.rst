@@ -174,9 +174,17 @@ carries the swap mark through the magnitude stages and into the alignment
 word. When the mark reaches the band's tables, the bank bit of the band flips,
 LOADED is set, and the pending flag clears. Both bands therefore swap on the
 same frame sample whatever their ALIGN. While a band's swap is pending, table
-writes and ALIGN writes to that band and a second arm of it are dropped and set
-WRITE_ERROR, as the interface specification lists. A mark that is read a second
-time after ALIGN was lowered finds no pending swap and does nothing.
+writes to its built kernels, ALIGN writes to that band and a second arm of it
+are dropped and set WRITE_ERROR, as the interface specification lists. A mark
+that is read a second time after ALIGN was lowered finds no pending swap and
+does nothing.
+
+The swap exchanges the banks of the built tables and nothing else. A table
+write to a kernel that is not built (kernel 3 at ``KERNELS = 3``) reaches no
+bank, so a pending swap has nothing to protect from it. Such a write is
+therefore ignored without WRITE_ERROR whether or not its band's swap is
+pending, which keeps the register map's rule for unbuilt kernels without an
+exception. The register bank tests the kernel number before the pending flag.
 
 Reset validity
 ~~~~~~~~~~~~~~
@@ -303,9 +311,14 @@ captures a request into holding registers on ``reg_clk`` and raises a request
 line. ``csr_bank`` sees it through a ``sync_2ff``, reads the holding registers,
 performs the access and raises an acknowledge with the read data in a held
 register. The acknowledge returns through a ``sync_2ff``, and the handshake is
-four-phase. Holding registers are read only while the synchronized request or
-acknowledge qualifies them, so the data that crosses is stable when it is
-sampled.
+four-phase. The request passes its synchronizer in two ``dp_clk`` edges, and
+the access starts and is performed on the next two, so the acknowledge rises at
+the fourth ``dp_clk`` edge after the request. It reaches ``csr_ack`` at the
+third ``reg_clk`` edge after that, two in its synchronizer and one in the
+``csr_ack`` register. The interface specification gives the resulting bounds
+over the allowed ``dp_clk`` range. Holding registers are read only while the
+synchronized request or acknowledge qualifies them, so the data that crosses
+is stable when it is sampled.
 
 A ready flag from ``csr_bank`` is low while the ``dp_clk`` side is in reset and
 crosses through a third ``sync_2ff``. While it is low the pin side takes no new

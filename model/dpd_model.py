@@ -265,6 +265,8 @@ class Actuator:
             kernel = (addr >> 9) & 3
             entry = (addr >> 3) & 63
             half = (addr >> 2) & 1
+            # A kernel that is not built has no bank for the swap to protect, so its
+            # writes are ignored without WRITE_ERROR even while the swap is pending
             if kernel >= KERNELS:
                 return
             band = self.bands[number]

@@ -4,6 +4,7 @@
 import sys
 
 import dpd_model as dm
+import gen_cases
 from dpd_model import (ADDR_ID, ADDR_STATUS, ADDR_SWAP, REG_ALIGN, REG_CTRL, REG_DECAY, REG_TAU, band_reg,
                        table_addr)
 
@@ -122,6 +123,47 @@ def test_swap_on_mark_and_collisions():
     assert outputs[:5] == [0] * 5
     assert outputs[5] == dm.pack(4096, 0)
     assert model.read(ADDR_STATUS) == 0x0113
+
+
+def test_unbuilt_kernel_write_while_pending():
+    model = settled()
+    model.read(ADDR_STATUS)
+    model.write(ADDR_STATUS, 0x1)
+
+    # Kernel 3 is ignored without an error, a built kernel of the same band is refused
+    model.write(ADDR_SWAP, 2)
+    model.write(table_addr(1, 3, 0, 0), 0x12345678)
+    model.write(table_addr(1, 3, 63, 1), 0x12345678)
+    assert model.read(ADDR_STATUS) == 0x2000
+    model.write(ADDR_SWAP, 1)
+    model.write(table_addr(0, 3, 0, 0), 0x12345678)
+    assert model.read(ADDR_STATUS) == 0x3000
+    for band in range(2):
+        model.write(table_addr(band, 2, 63, 1), 0x12345678)
+        assert model.read(ADDR_STATUS) == 0x3002, band
+        model.write(ADDR_STATUS, 0x2)
+    assert model.read(ADDR_STATUS) == 0x3000
+
+    # The dropped writes reach neither bank
+    for band in range(2):
+        for bank in range(2):
+            assert model.bands[band].tables[bank][2][63] == [None] * 4
+
+
+def test_port_timing_bound():
+    # csr_ack after edge 3 at 1228.8 MHz, and at most after edge 6 below a 10 ns dp_clk
+    assert gen_cases.ack_latest(0.8138) == 3
+    assert gen_cases.next_latest(0.8138) == 3
+    assert gen_cases.ack_latest(2.49) == 3
+    assert gen_cases.ack_latest(8.0) == 6
+    assert gen_cases.ack_latest(9.9) == 6
+    assert gen_cases.next_latest(9.9) == 5
+
+    # The deadlines that hold the runs to it, in dp_clk cycles from the start edge
+    assert gen_cases.ack_deadline(0.8138) == 61
+    assert gen_cases.ack_deadline(9.9) == 8
+    assert gen_cases.ack_spacing(0.8138) == 87
+    assert gen_cases.ack_spacing(9.9) == 13
 
 
 def test_mark_read_twice_swaps_once():

@@ -9,16 +9,8 @@ BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SIGNOFF_CONFIG := signoff/$(DESIGN)_metal.toml
-# Sign-off configuration of the release 1.1 layout, which the placed and
-# early checks still judge
-BASE_CONFIG := signoff/$(DESIGN).toml
-# Database of the release: the metal-only change of release 1.3 on the
-# release 1.2 layout
-LAYOUT_STAGE := metal_final
-# Patched copies of the sources for the changes of releases 1.2 and 1.3
-ECO_SRC := $(BUILD)/eco_src
-METAL_SRC := $(BUILD)/metal_src
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+LAYOUT_STAGE := final
 
 export DESIGN KERNELS THREADS PLATFORM_DIR
 export BUILD_DIR := $(abspath $(BUILD))
@@ -31,13 +23,13 @@ export QT_QPA_PLATFORM := offscreen
 
 SETTINGS := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk tools/place_route.tcl
 STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
-ROUTE_STAGES := cts shift_clock schedule global_route detail_route shift_hold eco final
+ROUTE_STAGES := cts shift_clock schedule global_route detail_route shift_hold eco leakage final
 SCHEDULE := flow/schedule.csv
 
 .PHONY: ir-map all synth floorplan pdn scan_swap global_place scan_stitch place picture \
-        check-plan check-layout early equiv ci ci-model ci-bench ci-eco ci-flow ci-early ci-equiv model versions clean FORCE \
-        cts shift_clock schedule global_route detail_route shift_hold eco final route views reports schedule-report clock-report \
-        hold-report spare-report eco-paths report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture scan-pair-hold
+        check-plan check-layout early equiv ci ci-model ci-bench ci-changes ci-flow ci-early ci-equiv model versions clean FORCE \
+        cts shift_clock schedule global_route detail_route shift_hold eco leakage final route views reports schedule-report clock-report \
+        hold-report spare-report leakage-report report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture scan-pair-hold
 
 all: place picture
 
@@ -64,7 +56,8 @@ $(eval $(call stamp,global_route,$(BUILD)/schedule/$(DESIGN).odb flow/global_rou
 $(eval $(call stamp,detail_route,$(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl $(SETTINGS)))
 $(eval $(call stamp,shift_hold,$(BUILD)/detail_route/$(DESIGN).odb flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS)))
 $(eval $(call stamp,eco,$(BUILD)/shift_hold/$(DESIGN).odb flow/eco.tcl $(SCHEDULE) $(SETTINGS)))
-$(eval $(call stamp,final,$(BUILD)/eco/$(DESIGN).odb flow/final.tcl $(SETTINGS)))
+$(eval $(call stamp,leakage,$(BUILD)/eco/$(DESIGN).odb flow/leakage.tcl constraints/shift.sdc $(SETTINGS)))
+$(eval $(call stamp,final,$(BUILD)/leakage/$(DESIGN).odb flow/final.tcl $(SETTINGS)))
 $(eval $(call stamp,views,$(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb flow/views.tcl constraints/shift.sdc $(SETTINGS)))
 
 # Synthesis
@@ -141,10 +134,8 @@ derive-schedule: $(BUILD)/detail_place/$(DESIGN).odb
 # layout that was built. Each report fails if the database is missing.
 REPORT_STAGE ?= $(LAYOUT_STAGE)
 REPORT_LOGS := $(BUILD)/reports
-REPORTS := schedule-report clock-report hold-report spare-report metal-paths
-# Map of the spares that the release 1.3 layout takes
-SPARE_MAP ?= $(if $(filter metal_%,$(REPORT_STAGE)),$(METAL_DIR)/spare_map.txt)
-export REPORT_STAGE SPARE_MAP
+REPORTS := schedule-report clock-report hold-report spare-report leakage-report
+export REPORT_STAGE
 reports:
 	@failed=""; \
 	for report in $(REPORTS); do \
@@ -164,12 +155,6 @@ hold-report:
 spare-report:
 	@$(RUN_CHECK) $@ $(REPORT_LOGS)/spare_$(REPORT_STAGE).log "spare_report: PASS" $(CHECK_TIMEOUT) \
 	    $(PLACE_ROUTE) scripts/spare_report.tcl
-eco-paths:
-	@$(RUN_CHECK) $@ $(REPORT_LOGS)/eco_paths_$(REPORT_STAGE).log "eco_paths: PASS" $(CHECK_TIMEOUT) \
-	    $(PLACE_ROUTE) scripts/eco_paths.tcl
-metal-paths:
-	@$(RUN_CHECK) $@ $(REPORT_LOGS)/metal_paths_$(REPORT_STAGE).log "metal_paths: PASS" $(CHECK_TIMEOUT) \
-	    $(PLACE_ROUTE) scripts/metal_paths.tcl
 
 # Hold of each scan pair at FF in shift mode, with and without its hold cells
 # It reads the database of REPORT_STAGE like the reports above, and is not
@@ -239,8 +224,7 @@ FLOORPLAN_LEFS = $(foreach tag,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t
     $(foreach macro,fakeregfile_128x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
 floorplan-picture: $(FLOORPLAN_DEF) scripts/floorplan_picture.py
 	@mkdir -p $(dir $(FLOORPLAN_PICTURE))
-	$(PYTHON_EXE) scripts/floorplan_picture.py $(FLOORPLAN_DEF) $(FLOORPLAN_PICTURE) --lef $(FLOORPLAN_LEFS) \
-	    $(if $(filter metal_%,$(notdir $(patsubst %/,%,$(dir $(FLOORPLAN_DEF))))),--spare-map $(METAL_DIR)/spare_map.txt)
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(FLOORPLAN_DEF) $(FLOORPLAN_PICTURE) --lef $(FLOORPLAN_LEFS)
 
 # Floorplan and scan targets of the placed design
 check-plan: $(BUILD)/scan_stitch/$(DESIGN).odb
@@ -264,7 +248,7 @@ check-layout-release: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
 
 # Early sign-off on the placed DEF
 early: $(BUILD)/scan_stitch/$(DESIGN).odb
-	signoff run $(BASE_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def
 
 # Equivalence of the last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/detail_place/$(DESIGN).v
@@ -272,26 +256,23 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIVALENCE) $(EQUIV_NETLIST)
 
 # Continuous integration
-ci: ci-model ci-bench ci-eco ci-flow ci-early ci-equiv
+ci: ci-model ci-bench ci-changes ci-flow ci-early ci-equiv
 
 # Reference model against its stated facts
 ci-model:
 	python3 model/test_dpd_model.py
 
 # Bench, mutants and coverage of the release under the sign-off command
-ci-bench: $(METAL_SRC)/design.json
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench -j 8
 
-# Model checks and mutants of the new logic, on the patched sources
-ci-eco: $(ECO_SRC)/design.json $(METAL_SRC)/design.json
-	cd $(METAL_SRC) && python3 model/test_dpd_model.py
-	$(MAKE) --no-print-directory eco-mutants
-	$(MAKE) --no-print-directory metal-mutants
+# Mutants of the logic of the changes since release 1.1
+ci-changes: change-mutants extra-cases
 
 ci-flow: check-layout check-plan
 
 ci-early: ci-flow
-	signoff run $(BASE_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff_early
 
 ci-equiv: ci-flow
 	$(EQUIVALENCE) $(BUILD)/scan_stitch/$(DESIGN).v
@@ -327,7 +308,7 @@ SCAN_CHAINS ?= $(or $(lastword $(wildcard $(BUILD)/scan_stitch/chains.txt $(BUIL
 CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_FLOP_CELLS := ^ *SDF[A-Za-z0-9]+_ASAP7_75t_
 MACRO_MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_32x46.sv
-RESET_RTL ?= $(METAL_SRC)/rtl
+RESET_RTL ?= rtl
 CHECK_TIMEOUT := 900
 EXTRA_CHECKS ?=
 RUN_CHECK := bash scripts/run_check.sh
@@ -350,7 +331,7 @@ scan-sim: $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN_DIR)/cells/cells.f
 
 # Outputs known after reset, from an all-X start
 RESET_FILES = $(sort $(wildcard $(RESET_RTL)/*.sv)) $(sort $(wildcard $(RESET_RTL)/macros/*.sv))
-reset-sim: $(METAL_SRC)/design.json tb/reset_x_tb.sv
+reset-sim: tb/reset_x_tb.sv
 	@echo "reset-sim: RTL of $(RESET_RTL)"
 	@test -n "$(RESET_FILES)" || { echo "reset-sim: FAIL, no RTL in $(RESET_RTL)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/reset_sim
@@ -370,7 +351,7 @@ figures: $(FIRST_DB) $(CHECK_DB)
 
 # Every own check, the rest still run after a failure
 OWN_CHECKS = check-plan check-layout check-plan-release check-layout-release check-views scan-sim reset-sim figures \
-    equiv-final eco-mutants metal-mutants $(EXTRA_CHECKS)
+    equiv-final change-mutants extra-cases unloaded-cells port-hold $(EXTRA_CHECKS)
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -380,181 +361,99 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL,$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 
-# Instances added, removed and changed against the start, from the lists
-# that sign-off's frozen check writes
-.PHONY: frozen-lists
-frozen-lists:
-	python3 scripts/frozen_lists.py $(SIGNOFF_OUT)/frozen
-
 # Whole sign-off
-# Rebuilds every stage whose inputs changed, then runs the sign-off command
-# and the project's own scripts, and fails if either fails.
+# Rebuilds every stage whose inputs changed and, side by side with them,
+# the release whose abstract the layout must keep, then runs the sign-off
+# command and the project's own scripts, and fails if either fails.
 .PHONY: signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 # More options of the sign-off command, such as --record
 SIGNOFF_ARGS ?=
-signoff: check-start $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb views $(METAL_SRC)/design.json
+signoff:
+	$(MAKE) --no-print-directory -j2 check-start $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
+	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Engineering change of release 1.2
-# The change starts from the released layout, which the stages above
-# rebuild from the frozen RTL and scripts. The RTL and test changes are
-# patches in eco/, applied to a copy of the sources in ECO_SRC, whose
-# synthesis gives the cones of the changed registers. The ECO stages
-# then add those cones and the spare cells to the released database and
-# route them, without moving any of its cells.
-.PHONY: eco-source eco-synth eco-cone eco-netlist eco-place eco-route eco-repair eco-shift eco-final
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv tb/*.sv model/*.py)) design.json \
-    $(sort $(shell find tests/cases -type f 2>/dev/null))
-ECO_SETTINGS := $(SETTINGS) eco/settings.tcl tools/eco.tcl
-ECO_STAGES := eco_cone eco_netlist eco_place eco_route eco_repair eco_shift eco_final
+# Earlier releases
+# Each release builds from its own commit, in a folder of its own under
+# the build folder, with the scripts of that commit. Sign-off compares
+# this layout's abstract with the release 1.3 DEF, which must equal the
+# released one by checksum. Release 1.3's RTL is this commit's RTL.
+.PHONY: release-1.3 check-start
+RELEASE_1.3 := 7d7e616
+RELEASE_1.3_DIR := $(BUILD)/release_1.3
+RELEASE_1.3_LAYOUT := $(RELEASE_1.3_DIR)/source/build/metal_final
+release-1.3: $(RELEASE_1.3_LAYOUT)/$(DESIGN).def
+$(RELEASE_1.3_LAYOUT)/$(DESIGN).def: FORCE
+	@bash scripts/build_release.sh $(RELEASE_1.3) $(RELEASE_1.3_DIR) metal-final metal-source
+check-start: release-1.3
+	@cd $(RELEASE_1.3_LAYOUT) && sha256sum -c $(abspath releases/1.3.sha256) \
+	    && echo "check-start: PASS, the rebuilt release 1.3 equals the released one" \
+	    || { echo "check-start: FAIL, the rebuilt release 1.3 differs from the released one"; exit 1; }
+	@diff -r rtl $(RELEASE_1.3_DIR)/source/build/metal_src/rtl \
+	    && echo "check-start: PASS, the RTL is release 1.3's" \
+	    || { echo "check-start: FAIL, the RTL differs from release 1.3's"; exit 1; }
 
-$(eval $(call stamp,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py))
-$(eval $(call stamp,eco_src/synth,$(ECO_SRC)/inputs.sha tools/synth.tcl $(SETTINGS)))
-$(eval $(call stamp,eco_cone,$(ECO_SRC)/synth/$(DESIGN).v eco/cone.tcl $(ECO_SETTINGS)))
-$(eval $(call stamp,eco_netlist,$(BUILD)/eco_cone/cone.tcl $(BUILD)/synth/$(DESIGN).v eco/netlist.tcl eco/patch.tcl $(ECO_SETTINGS)))
-$(eval $(call stamp,eco_place,$(BUILD)/eco_cone/cone.tcl $(BUILD)/final/$(DESIGN).odb eco/place.tcl eco/patch.tcl $(ECO_SETTINGS)))
-$(eval $(call stamp,eco_route,$(BUILD)/eco_place/$(DESIGN).odb eco/route.tcl $(ECO_SETTINGS)))
-$(eval $(call stamp,eco_repair,$(BUILD)/eco_route/$(DESIGN).odb eco/repair.tcl $(ECO_SETTINGS)))
-$(eval $(call stamp,eco_shift,$(BUILD)/eco_repair/$(DESIGN).odb eco/shift.tcl constraints/shift.sdc $(ECO_SETTINGS)))
-$(eval $(call stamp,eco_final,$(BUILD)/eco_shift/$(DESIGN).odb $(BUILD)/schedule/chains.txt eco/final.tcl $(ECO_SETTINGS)))
-
-# Patched copy of the sources
-# The copy's bench reads the copy's cases, and its design.json names the
-# copy's files from the project root.
-eco-source: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
-	@echo "eco: sources with $(ECO_PATCHES)"
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb model tests design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -s -p1 --batch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@mv $(ECO_SRC)/design.json $(ECO_SRC)/design.base.json
-	@python3 scripts/eco_design.py $(ECO_SRC) $(BUILD)/eco_src
-
-# Synthesis of the patched RTL
-eco-synth: $(ECO_SRC)/synth/$(DESIGN).v
-$(ECO_SRC)/synth/$(DESIGN).v: $(ECO_SRC)/synth/inputs.sha $(ECO_SRC)/design.json
-	@echo "synthesis: $(DESIGN) with the patched RTL"
-	BUILD_DIR=$(abspath $(ECO_SRC)) RTL_FILES="$(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))" \
-	    $(SYNTH_RUN) > $(ECO_SRC)/synth/log.txt 2>&1 || { tail -20 $(ECO_SRC)/synth/log.txt; exit 1; }
-
-# ECO stages, one script and one database each
-# The cone stage writes the cone, and the netlist stage the patched netlist
-# of the first synthesis, which sign-off takes as the synthesised netlist.
-eco_output = $(if $(filter eco_cone,$(1)),cone.tcl,$(if $(filter eco_netlist,$(1)),$(DESIGN).v,$(DESIGN).odb))
-define eco_stage
-$(subst _,-,$(1)): $(BUILD)/$(1)/$(call eco_output,$(1))
-$(BUILD)/$(1)/$(call eco_output,$(1)): $(BUILD)/$(1)/inputs.sha
-	@echo "eco: $(subst eco_,,$(1))"
-	$(PLACE_ROUTE) -log $(BUILD)/$(1)/log.txt eco/$(subst eco_,,$(1)).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
-	@grep -h "^$(1):" $(BUILD)/$(1)/log.txt || true
-endef
-$(foreach name,$(ECO_STAGES),$(eval $(call eco_stage,$(name))))
-$(BUILD)/eco_cone/inputs.sha: $(ECO_SRC)/synth/$(DESIGN).v
-$(BUILD)/eco_final/$(DESIGN).v $(BUILD)/eco_final/$(DESIGN).def $(BUILD)/eco_final/chains.txt: $(BUILD)/eco_final/$(DESIGN).odb
-$(BUILD)/eco_final/$(DESIGN).odb: $(BUILD)/eco_netlist/$(DESIGN).v
-
-# The starts are releases 1.1 and 1.2 exactly
-# Their routed netlists, GDS and DEF, rebuilt here, must equal those of
-# runs 11 and 12.
-.PHONY: check-start equiv-final
-check-start: $(BUILD)/final/$(DESIGN).odb $(BUILD)/eco_final/$(DESIGN).odb
-	@cd $(BUILD)/final && sha256sum -c $(abspath eco/release_1.1.sha256) \
-	    && echo "check-start: PASS, the release 1.2 start equals release 1.1" \
-	    || { echo "check-start: FAIL, the release 1.2 start differs from release 1.1"; exit 1; }
-	@cd $(BUILD)/eco_final && sha256sum -c $(abspath $(METAL_DIR)/release_1.2.sha256) \
-	    && echo "check-start: PASS, the release 1.3 start equals release 1.2" \
-	    || { echo "check-start: FAIL, the release 1.3 start differs from release 1.2"; exit 1; }
-
-# Proof of the routed netlist of the release against its RTL
+# Proof of the routed netlist against the RTL
 # The synthesis of the same RTL guides the search.
-equiv-final: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).v $(METAL_SRC)/synth/$(DESIGN).v
+.PHONY: equiv-final
+equiv-final: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
 	@$(RUN_CHECK) equiv-final $(OWN_DIR)/equiv_final.log "equiv: PASS" 3600 \
-	    env SYNTH_NETLIST=$(abspath $(METAL_SRC)/synth/$(DESIGN).v) REGISTER_NAMES=$(abspath $(METAL_DIR)/register_names.txt) \
-	    RTL_FILES="$(abspath $(sort $(wildcard $(METAL_SRC)/rtl/*.sv)))" \
 	    $(EQUIVALENCE) $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).v
 
-# Mutants of the release 1.2 logic
-# They run on the release 1.3 sources, whose bench holds the run at a slow
-# dp_clk that the valid gate of the clip needs.
-.PHONY: eco-mutants
-ECO_EXTRA_RUNS := reset_align_sat:8
-eco-mutants: $(METAL_SRC)/design.json
-	@$(RUN_CHECK) eco-mutants $(OWN_DIR)/eco_mutants.log "MUTANTS PASS" 3600 \
-	    env VERILATE="$(VERILATE)" EXTRA_RUNS="$(ECO_EXTRA_RUNS)" bash scripts/eco_mutants.sh $(METAL_SRC)
+# Mutants of the changes since release 1.1
+# The saturation flags of release 1.2 and the status flags of release 1.3,
+# each list with its own runs first. The 8 ns case needs the slow dp_clk at
+# which the clip's valid gate matters, and runs outside sign-off's bench.
+.PHONY: change-mutants
+CHANGE_MUTANTS := saturation_flags:status_sat status_flags:reset_seen,regmap
+CHANGE_EXTRA_RUNS := reset_align_sat:8 port_slow:9.9
+change-mutants:
+	@status=0; \
+	for entry in $(CHANGE_MUTANTS); do \
+	    list=$${entry%%:*}; first=$$(echo $${entry#*:} | tr , ' '); \
+	    $(RUN_CHECK) change-mutants $(OWN_DIR)/mutants_$$list.log "MUTANTS PASS" 3600 \
+	        env VERILATE="$(VERILATE)" FIRST_RUN="$$first" EXTRA_RUNS="$(CHANGE_EXTRA_RUNS)" \
+	        bash scripts/change_mutants.sh tests/mutants/$$list.txt || status=1; \
+	done; \
+	exit $$status
 
-# Release 1.3 in metal alone
-# The change starts from the release 1.2 layout, which the stages above
-# rebuild. Its RTL and test changes are patches in eco/release_1.3, applied
-# after those of release 1.2 to another copy of the sources. Its logic goes
-# onto spare cells of release 1.2: the edit stage reconnects them, the
-# route stage routes the changed nets beside the fixed wires of every other
-# net, and the final stage writes the release files. No cell is added,
-# removed, resized or moved.
-.PHONY: metal-source metal-edit metal-route metal-final metal-mutants
-METAL_DIR := eco/release_1.3
-METAL_PATCHES := $(sort $(wildcard $(METAL_DIR)/*.patch))
-METAL_FIRST_RUN := reset_seen regmap
-METAL_SETTINGS := $(SETTINGS) $(METAL_DIR)/settings.tcl tools/eco.tcl tools/report.tcl
+# Bench runs outside design.json, each at its case's dp_clk period
+.PHONY: extra-cases
+extra-cases:
+	@$(RUN_CHECK) extra-cases $(OWN_DIR)/extra_cases.log "EXTRA CASES PASS" $(CHECK_TIMEOUT) \
+	    env VERILATE="$(VERILATE)" bash scripts/extra_cases.sh $(OWN_DIR)/extra_cases
 
-$(eval $(call stamp,metal_src,$(ECO_SOURCES) $(ECO_PATCHES) $(METAL_PATCHES) scripts/eco_design.py))
-$(eval $(call stamp,metal_edit,$(BUILD)/eco_final/$(DESIGN).odb $(METAL_DIR)/edit.tcl $(METAL_DIR)/spare_map.txt $(METAL_SETTINGS)))
-$(eval $(call stamp,metal_route,$(BUILD)/metal_edit/$(DESIGN).def $(METAL_DIR)/route.tcl scripts/splice_def.py $(METAL_SETTINGS)))
-$(eval $(call stamp,metal_final,$(BUILD)/metal_route/$(DESIGN).def $(BUILD)/schedule/chains.txt $(METAL_DIR)/final.tcl $(METAL_SETTINGS)))
+# Logic without a load, and the input ports' hold against their basis
+.PHONY: unloaded-cells port-hold leakage-report
+unloaded-cells:
+	@$(RUN_CHECK) $@ $(REPORT_LOGS)/unloaded_cells_$(REPORT_STAGE).log "unloaded_cells: PASS" $(CHECK_TIMEOUT) \
+	    $(PLACE_ROUTE) scripts/unloaded_cells.tcl
+port-hold:
+	@failed=""; \
+	for mode in func shift; do \
+	    HOLD_MODE=$$mode $(RUN_CHECK) port-hold-$$mode $(REPORT_LOGS)/port_hold_$${mode}_$(REPORT_STAGE).log \
+	        "port_hold: PASS" $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/port_hold.tcl || failed="$$failed $$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "port-hold: FAIL,$$failed"; exit 1; fi; \
+	echo "port-hold: both modes passed"
 
-# Patched copy of the sources
-metal-source: $(METAL_SRC)/design.json
-$(METAL_SRC)/design.json: $(METAL_SRC)/inputs.sha
-	@echo "metal: sources with $(ECO_PATCHES) $(METAL_PATCHES)"
-	@rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(METAL_SRC)/tests
-	@mkdir -p $(METAL_SRC)
-	@cp -r rtl tb model tests design.json $(METAL_SRC)/
-	@for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
-	    patch -s -p1 --batch -d $(METAL_SRC) < $$patch || { echo "metal: $$patch does not apply"; exit 1; }; \
-	done
-	@mv $(METAL_SRC)/design.json $(METAL_SRC)/design.base.json
-	@python3 scripts/eco_design.py $(METAL_SRC) $(METAL_SRC)
-
-# Synthesis of the release 1.3 RTL
-# Its stages guide the proof of the routed netlist, and its netlist is not
-# laid out.
-$(eval $(call stamp,metal_src/synth,$(METAL_SRC)/inputs.sha tools/synth.tcl $(SETTINGS)))
-$(METAL_SRC)/synth/$(DESIGN).v: $(METAL_SRC)/synth/inputs.sha $(METAL_SRC)/design.json
-	@echo "synthesis: $(DESIGN) with the release 1.3 RTL"
-	BUILD_DIR=$(abspath $(METAL_SRC)) RTL_FILES="$(abspath $(sort $(wildcard $(METAL_SRC)/rtl/*.sv)))" \
-	    $(SYNTH_RUN) > $(METAL_SRC)/synth/log.txt 2>&1 || { tail -20 $(METAL_SRC)/synth/log.txt; exit 1; }
-
-# Stages, one script each
-metal-edit: $(BUILD)/metal_edit/$(DESIGN).def
-$(BUILD)/metal_edit/$(DESIGN).def: $(BUILD)/metal_edit/inputs.sha
-	@echo "metal: edit"
-	$(PLACE_ROUTE) -log $(BUILD)/metal_edit/log.txt $(METAL_DIR)/edit.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/metal_edit/log.txt; exit 1; }
-	@grep -h "^metal_edit:" $(BUILD)/metal_edit/log.txt
-
-metal-route: $(BUILD)/metal_route/$(DESIGN).def
-$(BUILD)/metal_route/$(DESIGN).def: $(BUILD)/metal_route/inputs.sha
-	@echo "metal: route"
-	$(PLACE_ROUTE) -log $(BUILD)/metal_route/log.txt $(METAL_DIR)/route.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/metal_route/log.txt; exit 1; }
-	@grep -h "^metal_route:" $(BUILD)/metal_route/log.txt
-	python3 scripts/splice_def.py $(BUILD)/metal_edit/$(DESIGN).def $(BUILD)/metal_route/routed.def \
-	    $(BUILD)/metal_edit/nets.txt $@
-
-metal-final: $(BUILD)/metal_final/$(DESIGN).odb
-$(BUILD)/metal_final/$(DESIGN).odb: $(BUILD)/metal_final/inputs.sha
-	@echo "metal: final"
-	$(PLACE_ROUTE) -log $(BUILD)/metal_final/log.txt $(METAL_DIR)/final.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/metal_final/log.txt; exit 1; }
-	@grep -h "^metal_final:" $(BUILD)/metal_final/log.txt
-$(BUILD)/metal_final/$(DESIGN).v $(BUILD)/metal_final/$(DESIGN).def $(BUILD)/metal_final/chains.txt $(BUILD)/metal_final/$(DESIGN).gds: $(BUILD)/metal_final/$(DESIGN).odb
-
-# Mutants of the release 1.3 logic, on its patched sources
-metal-mutants: $(METAL_SRC)/design.json
-	@$(RUN_CHECK) metal-mutants $(OWN_DIR)/metal_mutants.log "MUTANTS PASS" 3600 \
-	    env VERILATE="$(VERILATE)" FIRST_RUN="$(METAL_FIRST_RUN)" bash scripts/eco_mutants.sh $(METAL_SRC) $(METAL_DIR)/mutants.txt
+# Leakage by threshold and group at each corner of the power figure and views
+# On the release layout, once sign-off's power check has run on it, the
+# workload's activity weights the leakage states as sign-off weights them.
+LEAKAGE_CORNERS := slow typical fast
+LEAKAGE_ACTIVITY ?= $(if $(filter $(LAYOUT_STAGE),$(REPORT_STAGE)),$(wildcard $(abspath $(SIGNOFF_OUT))/activity/activity.tcl))
+export LEAKAGE_ACTIVITY
+leakage-report:
+	@status=0; \
+	for corner in $(LEAKAGE_CORNERS); do \
+	    $(RUN_CHECK) $@ $(REPORT_LOGS)/leakage_$(REPORT_STAGE)_$$corner.log "leakage_report: PASS" $(CHECK_TIMEOUT) \
+	        env LEAKAGE_DB=$(abspath $(BUILD)/$(REPORT_STAGE)/$(DESIGN).odb) LEAKAGE_CORNER=$$corner \
+	        LEAKAGE_REPORT=$(abspath $(REPORT_LOGS))/leakage_$(REPORT_STAGE)_$$corner.txt \
+	        $(PLACE_ROUTE) scripts/leakage_report.tcl || status=1; \
+	done; \
+	exit $$status

@@ -1,43 +1,46 @@
 #!/usr/bin/env bash
-# Mutants of an engineering change
+# Mutants of a change of the register bank
 #
-# Usage: scripts/eco_mutants.sh SOURCE_DIR [MUTANT_LIST]
-# Each mutant of MUTANT_LIST (eco/mutants.txt by default) is applied to a
-# copy of the patched RTL in SOURCE_DIR, built with the patched testbench
-# and run until one run fails. The runs named in FIRST_RUN (status_sat by
-# default) go first, then the other runs of the patched design.json, then
-# those of EXTRA_RUNS, each given as NAME:PERIOD_NS with its own dp_clk
-# period. VERILATE names the command that builds the bench.
+# Usage: scripts/change_mutants.sh MUTANT_LIST
+# Each mutant of MUTANT_LIST is applied to a copy of rtl/, built with the
+# bench and run until one run fails. The runs named in FIRST_RUN go first,
+# then the other runs of design.json, then those of EXTRA_RUNS, each given
+# as NAME:PERIOD_NS with its own dp_clk period. VERILATE names the command
+# that builds the bench.
 
 set -euo pipefail
 
-if [ $# -lt 1 ] || [ ! -d "$1/rtl" ]; then
-  echo "usage: $0 SOURCE_DIR [MUTANT_LIST]" >&2
-  echo "MUTANTS FAIL (no patched sources in ${1:-})"
+if [ $# -ne 1 ] || [ ! -f "$1" ]; then
+  echo "usage: $0 MUTANT_LIST" >&2
+  echo "MUTANTS FAIL (no mutant list ${1:-})"
   exit 2
 fi
 if [ -z "${VERILATE:-}" ]; then
   echo "MUTANTS FAIL (VERILATE names no bench build command)"
   exit 2
 fi
+if [ -z "${FIRST_RUN:-}" ]; then
+  echo "MUTANTS FAIL (FIRST_RUN names no run)"
+  exit 2
+fi
 
+list=$(realpath "$1")
 root=$(cd "$(dirname "$0")/.." && pwd)
-source_dir=$(cd "$1" && pwd)
+cd "$root"
+source_dir=$root
 rtl=$source_dir/rtl
 bench=$source_dir/tb/dpd_actuator_tb.sv
-list=$(realpath "${2:-$root/eco/mutants.txt}")
-cd "$root"
 
 # Keep to four build jobs, since the machine is shared
 jobs=4
 period_ns=0.8138
 run_limit_s=300
 
-work=$(mktemp -d "${TMPDIR:-/tmp}/eco_mutants.XXXXXX")
+work=$(mktemp -d "${TMPDIR:-/tmp}/change_mutants.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 
 # Take the runs from design.json, the change's own first
-read -r -a first <<< "${FIRST_RUN:-status_sat}"
+read -r -a first <<< "$FIRST_RUN"
 mapfile -t runs < <(grep -o '+test=[a-z0-9_]*' "$source_dir/design.json" | sed 's/+test=//' |
   grep -v -x $(printf -- '-e %s ' "${first[@]}"))
 runs=("${first[@]}" "${runs[@]}")
@@ -99,7 +102,7 @@ bench_run() {
 }
 
 # Check the unmutated RTL on every run
-echo "eco_mutants: building the unmutated RTL from $rtl"
+echo "mutants: building the unmutated RTL from $rtl"
 mkdir -p "$work/base"
 cp -r "$rtl" "$work/base/rtl"
 if ! build "$work/base"; then
@@ -109,7 +112,7 @@ if ! build "$work/base"; then
 fi
 for run in "${runs[@]}"; do
   result=$(bench_run "$work/base" "$run")
-  echo "eco_mutants: unmutated $(run_name "$run"): $result"
+  echo "mutants: unmutated $(run_name "$run"): $result"
   if [ "$result" != pass ]; then
     tail -n 20 "$work/base/${run%%:*}.log"
     echo "MUTANTS FAIL (the unmutated RTL fails $(run_name "$run"))"
@@ -174,18 +177,18 @@ EOF
   else
     caught=$((caught + 1))
   fi
-  echo "eco_mutants: $number of $total, $file, $what: $verdict"
+  echo "mutants: $number of $total, $file, $what: $verdict"
   if [ -n "$detail" ]; then
     echo "    first: ${detail#\[bench\] }"
   fi
   rm -rf "$folder"
 done
 
-echo "eco_mutants: $caught of $total caught"
+echo "mutants: $caught of $total caught"
 if [ "$caught" -eq "$total" ]; then
   echo "MUTANTS PASS"
 else
-  echo "eco_mutants: survivors ${survivors[*]}"
+  echo "mutants: survivors ${survivors[*]}"
   echo "MUTANTS FAIL"
   exit 1
 fi

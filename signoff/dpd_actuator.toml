@@ -11,6 +11,14 @@ synth = "$build/synth/dpd_actuator.v"
 def = "$build/final/dpd_actuator.def"
 gds = "$build/final/dpd_actuator.gds"
 
+# Abstract of release 1.3, which the chip holds
+# The placement and the clock trees are built anew, so only the ports,
+# their pins and order, and the outline must stay as released.
+[frozen]
+start = "$build/release_1.3/source/build/metal_final/dpd_actuator.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip holds the release 1.3 abstract, and this layout is placed and clocked anew"
+
 # Modes
 [[mode]]
 name = "func"

@@ -34,6 +34,10 @@ set_case_analysis 0 [get_ports scan_in*]
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The flow repairs the inputs' hold to 8 ps more than inside the block,
+# for the driving cell above, whose delay the hand-off views leave out.
+# It sets input_hold_extra while it repairs, and sign-off reads none.
+set input_min [expr {[info exists ::input_hold_extra] ? -$::input_hold_extra : 0}]
 
 # Derates
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -49,7 +53,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival dp_clk]
 set band_inputs [get_ports {in_band0* in_band1* in_frame}]
 set_input_delay {*}$outside -max 325 $band_inputs
-set_input_delay {*}$outside -min 0 $band_inputs
+set_input_delay {*}$outside -min $input_min $band_inputs
 
 # Band outputs, east
 set band_outputs [get_ports {out_band0* out_band1*}]
@@ -59,7 +63,7 @@ set_output_delay {*}$outside -min 0 $band_outputs
 # Capture bus, south in and north out
 set outside [at_mean_arrival obs_clk]
 set_input_delay {*}$outside -max 1120 [get_ports obs_in*]
-set_input_delay {*}$outside -min 0 [get_ports obs_in*]
+set_input_delay {*}$outside -min $input_min [get_ports obs_in*]
 set_output_delay {*}$outside -max 915 [get_ports obs_out*]
 set_output_delay {*}$outside -min 0 [get_ports obs_out*]
 
@@ -68,7 +72,7 @@ set outside [at_mean_arrival reg_clk]
 set csr_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
 set csr_outputs [get_ports {csr_ack csr_rdata*}]
 set_input_delay {*}$outside -max 4000 $csr_inputs
-set_input_delay {*}$outside -min 0 $csr_inputs
+set_input_delay {*}$outside -min $input_min $csr_inputs
 set_output_delay {*}$outside -max 4000 $csr_outputs
 set_output_delay {*}$outside -min 0 $csr_outputs
 

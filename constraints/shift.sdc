@@ -19,6 +19,10 @@ set_case_analysis 0 [get_ports {dp_clk obs_clk reg_clk}]
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The flow repairs the inputs' hold to 8 ps more than inside the block,
+# for the driving cell above, whose delay the hand-off views leave out.
+# It sets input_hold_extra while it repairs, and sign-off reads none.
+set input_min [expr {[info exists ::input_hold_extra] ? -$::input_hold_extra : 0}]
 
 # Derates
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -33,7 +37,7 @@ set outside [at_mean_arrival scan_clk]
 
 # Scan chains, north
 set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min $input_min [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
@@ -43,7 +47,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set functional_inputs [get_ports {in_band0* in_band1* in_frame obs_in* csr_req csr_write csr_addr* csr_wdata*}]
 set functional_outputs [get_ports {out_band0* out_band1* obs_out* csr_ack csr_rdata*}]
 set_input_delay {*}$outside -max 4000 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+set_input_delay {*}$outside -min $input_min $functional_inputs
 set_output_delay {*}$outside -max 4000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 

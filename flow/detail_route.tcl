@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+set ::input_hold_extra $port_hold_extra
 read_db $build_dir/global_route/$design.odb
 read_guides $build_dir/global_route/$design.guide
 set_layers

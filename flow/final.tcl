@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
-read_db $build_dir/eco/$design.odb
+read_db $build_dir/leakage/$design.odb
 set_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 

@@ -166,33 +166,30 @@ foreach inst $placed_macros {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place the pins by interface and edge
-# West: band inputs by half, frame strobe, clock and reset at the middle.
-# East: band outputs by half. South: capture bus in and its clock under
-# the table columns. North: capture bus out over the table columns, the
+# Place the pins where release 1.3 has them
+# The chip holds that abstract. Its pins stand by interface and edge:
+# west, band inputs by half, frame strobe, clock and reset at the middle;
+# east, band outputs by half; south, capture bus in and its clock under
+# the table columns; north, capture bus out over the table columns, the
 # register port to the west of it and the scan ports to the east.
-proc port_names {pattern} {
-    lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]
+set file [open [file dirname [info script]]/pins.csv]
+set placed 0
+foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
 }
-set die_middle [expr {$die_y1 / 2}]
-set table_x0 [expr {$core_x0 + $core_width / 3}]
-set table_x1 [expr {$table_x0 + $kernels * $column_pitch}]
-set pin_groups [list \
-    in_band0* [format "left:%.2f-%.2f" [expr {$die_middle + 2}] [expr {$die_y1 - 2}]] \
-    in_band1* [format "left:%.2f-%.2f" 2 [expr {$die_middle - 2}]] \
-    {in_frame dp_clk dp_rst_n} [format "left:%.2f-%.2f" [expr {$die_middle - 2}] [expr {$die_middle + 2}]] \
-    out_band0* [format "right:%.2f-%.2f" [expr {$die_middle + 2}] [expr {$die_y1 - 2}]] \
-    out_band1* [format "right:%.2f-%.2f" 2 [expr {$die_middle - 2}]] \
-    {obs_clk obs_in*} [format "bottom:%.2f-%.2f" $table_x0 $table_x1] \
-    obs_out* [format "top:%.2f-%.2f" $table_x0 $table_x1] \
-    {reg_clk reg_rst_n csr_*} [format "top:%.2f-%.2f" 2 [expr {$table_x0 - 2}]] \
-    {scan_clk scan_en test_mode scan_in* scan_out*} [format "top:%.2f-%.2f" [expr {$table_x1 + 2}] [expr {$die_x1 - 2}]] \
-]
-foreach {pattern region} $pin_groups {
-    set names [concat {*}[lmap word $pattern {port_names $word}]]
-    set_io_pin_constraint -pin_names $names -region $region -group -order
+close $file
+foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        $bpin setPlacementStatus PLACED
+    }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+set ports [llength [get_ports *]]
+if {$placed != $ports} {
+    error "floorplan: $placed pins placed from pins.csv, but the design has $ports ports"
+}
 
 # Report the utilization as built
 set tap_master [[ord::get_db] findMaster $tap_cell]

@@ -5,6 +5,7 @@ read_db $build_dir/scan_swap/$design.odb
 read_sdc $::env(SDC_FILE)
 set_layers
 set_dont_use $dont_use_cells
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -65,6 +66,172 @@ foreach {name walk box} $strips {
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Spare cell clusters
+# Clusters stand on a grid over the core, and one more at the register
+# bank and beside each band's output register, each moved off the macros
+# and their pin channels. A cluster's gate inputs sit on its tie cells,
+# and its flops hang on the ungated dp_clk net and join the dp_clk chains
+# when they are stitched.
+proc centroid {insts} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        lassign [location $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+proc port_registers {pattern} {
+    set registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [[$driver getMaster] isSequential]} break
+            if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+            set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        }
+        if {$driver ne "" && [[$driver getMaster] isSequential]} {
+            lappend registers $driver
+        }
+    }
+    if {![llength $registers]} {
+        error "global_place: no register drives $pattern"
+    }
+    lsort -unique $registers
+}
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - $spare_macro_gap}] \
+            [expr {[$box yMin] / double($dbu) - $spare_macro_gap}] \
+            [expr {[$box xMax] / double($dbu) + $spare_macro_gap}] \
+            [expr {[$box yMax] / double($dbu) + $spare_macro_gap}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu) + $spare_macro_gap}] [expr {[$box yMax] / double($dbu)}]]
+}
+proc inside_macro {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return $box
+        }
+    }
+    return ""
+}
+proc off_macros {x y} {
+    global core_box
+    lassign $core_box cx0 cy0 cx1 cy1
+    set box [inside_macro $x $y]
+    if {$box eq ""} {
+        return [list $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set best ""
+    foreach candidate [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+        lassign $candidate px py
+        if {$px < $cx0 || $px > $cx1 || $py < $cy0 || $py > $cy1 || [inside_macro $px $py] ne ""} continue
+        set step [expr {hypot($px - $x, $py - $y)}]
+        if {$best eq "" || $step < [lindex $best 0]} {
+            set best [list $step $px $py]
+        }
+    }
+    if {$best eq ""} {
+        error "global_place: no room for a spare cluster beside the macro at $x $y"
+    }
+    lrange $best 1 2
+}
+
+# Find the cluster sites
+lassign $spare_grid columns rows
+lassign $core_box cx0 cy0 cx1 cy1
+set sites {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        lappend sites [list [expr {$cx0 + ($column + 0.5) * ($cx1 - $cx0) / $columns}] \
+            [expr {$cy0 + ($row + 0.5) * ($cy1 - $cy0) / $rows}]]
+    }
+}
+set bank [lmap inst [$block getInsts] {
+    if {![string match $spare_bank_pattern [$inst getName]]} continue
+    set inst
+}]
+lappend sites [centroid $bank]
+foreach pattern $spare_output_ports {
+    lappend sites [centroid [port_registers $pattern]]
+}
+
+# Find the ungated dp_clk net
+# Before the tree it is the net of the dp_clk clock mux's output.
+set mux [[lindex [[[$block findBTerm dp_clk] getNet] getITerms] 0] getInst]
+set clock_net ""
+foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set clock_net [$iterm getNet]
+    }
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Make the clusters
+set spare_count 0
+set cluster 0
+foreach site $sites {
+    set here [off_macros {*}$site]
+    set x [expr {round([lindex $here 0] * $dbu)}]
+    set y [expr {round([lindex $here 1] * $dbu)}]
+    set prefix [format "spare_c%02d" $cluster]
+    set ties {}
+    foreach {level master} $spare_ties {
+        set tie [odb::dbInst_create $block [$db findMaster $master] [expr {$level ? "${prefix}_tie_high" : "${prefix}_tie"}]]
+        set net [odb::dbNet_create $block [expr {$level ? "${prefix}_tie_high_net" : "${prefix}_tie_net"}]]
+        [$tie findITerm [expr {$level ? "H" : "L"}]] connect $net
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        $tie setDoNotTouch 1
+        dict set ties $level $net
+    }
+    foreach {master count} $spare_cells {
+        set kind [string tolower [lindex [split $master _] 0]]
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${kind}_$index]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getSigType] ni {SIGNAL CLOCK}} continue
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "CLK"} {
+                    $iterm connect $clock_net
+                } elseif {$pin eq "SE"} {
+                    $iterm connect $scan_enable
+                } elseif {$pin ne "SI"} {
+                    $iterm connect [dict get $ties [expr {[string match $spare_high_inputs $master:$pin]}]]
+                }
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            if {![[$inst getMaster] isSequential]} {
+                $inst setDoNotTouch 1
+            }
+            incr spare_count
+        }
+    }
+    incr cluster
+}
+puts "global_place: $spare_count spare cells in $cluster clusters"
 
 report_stage global_place
 write_db $build_dir/global_place/$design.odb

@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+set ::input_hold_extra $port_hold_extra
 read_db $build_dir/shift_clock/$design.odb
 set_layers
 # Estimate the wires by the extraction rules from here on. The M5 clock
@@ -257,6 +258,15 @@ foreach inst $tap_cells {
 # chains must be in place before the first hold repair below.
 source [file dirname [info script]]/scan_order.tcl
 buffer_bare_inputs schedule
+
+# Hold the spare flops from repair
+# The tree builder and the chain order stop on a dont_touch flop, so they
+# are held only now.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 estimate_parasitics -placement
 foreach clock [lsort -unique [lmap row $scheduled {lindex $row 1}]] {

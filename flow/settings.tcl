@@ -82,6 +82,29 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set place_density 0.62
 set setup_margin 20
 
+# Spare cells
+# Twelve clusters on a 4 x 3 grid, one at the register bank and one beside
+# each band's output register, where the changes of releases 1.2 and 1.3
+# landed. Each holds two scan flops and twelve gates, with the and-or
+# gates that ran short at the register bank doubled, and a tie-high cell
+# so that a patch can hold an input at 1. The NAND2s' B inputs sit on it.
+set spare_grid {4 3}
+set spare_bank_pattern u_csr_bank.*
+set spare_output_ports {out_band0* out_band1*}
+set spare_macro_gap 2.0
+set spare_ties {0 TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L}
+set spare_high_inputs NAND2x1_ASAP7_75t_L:B
+set spare_cells {
+    SDFHx1_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L 2
+    INVx2_ASAP7_75t_L 2
+    AOI22x1_ASAP7_75t_L 2
+    OAI22x1_ASAP7_75t_L 2
+    XOR2x1_ASAP7_75t_L 1
+    BUFx2_ASAP7_75t_L 1
+}
+
 # Clock tree
 # Clock wires are estimated as M5, whose resistance is about 19 ohm/um,
 # not with the platform's signal-wide figure of 51 ohm/um.
@@ -132,13 +155,33 @@ set early_tap_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 # about twice the hold delay of a buffer for their area. Every other
 # repair leaves them barred.
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-# The margin is twice the worst amount by which the flow's routed hold
-# slack at FF exceeded sign-off's over the 400 closest endpoints (2.1 ps)
-set hold_margin 4
-# Hold in shift mode is repaired to a smaller margin, because its port
-# paths and crossings are many and their hold counts in test alone.
-set shift_hold_margin 2
+# The margin allows 2 ps for the flow reading more hold slack than
+# sign-off (2.1 ps at most over the 400 closest endpoints at FF) and 6 ps
+# for a chip's flat timing, in both modes.
+set hold_margin 8
+set shift_hold_margin 8
+# Input ports need 8 ps more, for the constraints' driving cell, whose
+# delay the flow credits and the hand-off views do not, and 1 ps more
+# because the repair stops at the margin as a session of both corners
+# reads it, and a session of FF alone read up to 0.2 ps less. A stage that
+# repairs hold hands it to the constraints as input_hold_extra, which
+# takes it off every input's minimum delay.
+set port_hold_extra 9
 set hold_buffer_share 0.08
+
+# Leakage recovery
+# Every path through a cell that changes threshold keeps this much setup
+# slack at SS in both modes, in ps.
+set leakage_setup_margin 10
+# Each batch swaps the cells whose setup slack at SS, less the delay that
+# the swap adds, stays at or above its figure, in ps. Both passes run the
+# whole list. The margin comes twice, because the reverts of the first
+# batch at the margin free slack on paths that other cells share.
+set leakage_batches {300 150 100 70 50 40 32 26 21 17 14 12 10 10}
+# Delay that one threshold step adds to a cell at SS, in ps. The kit's
+# gates slow by about a fifth from SLVT to LVT and by about a third from
+# LVT to RVT at SS, on 30 to 40 ps stages.
+set leakage_step_delay {SL,L 8 L,R 12 SL,R 20}
 
 # Routing
 # M1 is left to the cell pins, and M8 and M9 to the supply grid.

@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+set ::input_hold_extra $port_hold_extra
 read_db $build_dir/detail_route/$design.odb
 set_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

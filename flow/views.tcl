@@ -59,10 +59,44 @@ if {![info exists ::env(VIEW_MODE)]} {
         lappend blocked M$level
     }
     set source [open $work_dir/$design.lef]
+    set lines [split [string trimright [read $source] \n] \n]
+    close $source
+
+    # Put the pins in a fixed order
+    # The writer lists them in the database's order, which changes when a
+    # layout is read from DEF, so two releases' abstracts would differ
+    # where nothing did. Signal pins go in name order and the supplies last.
+    set head {}
+    set pins {}
+    set tail {}
+    set pin ""
+    foreach line $lines {
+        if {[regexp {^  PIN (\S+)} $line -> name]} {
+            set pin $name
+            dict set pins $pin [list $line]
+        } elseif {$pin ne ""} {
+            dict lappend pins $pin $line
+            if {$line eq "  END $pin"} {
+                set pin ""
+            }
+        } elseif {[dict size $pins]} {
+            lappend tail $line
+        } else {
+            lappend head $line
+        }
+    }
+    set supplies [lsort [lmap name [dict keys $pins] {expr {$name in {VDD VSS} ? $name : [continue]}}]]
+    set signals [lsort [lmap name [dict keys $pins] {expr {$name in {VDD VSS} ? [continue] : $name}}]]
+    set lines $head
+    foreach name [concat $signals $supplies] {
+        lappend lines {*}[dict get $pins $name]
+    }
+    lappend lines {*}$tail
+
     set target [open $work_dir/$design.lef.blocked w]
     set layer ""
     set inside 0
-    foreach line [split [string trimright [read $source] \n] \n] {
+    foreach line $lines {
         set words [regexp -all -inline {\S+} $line]
         if {$words eq "OBS"} {
             set inside 1
@@ -74,7 +108,6 @@ if {![info exists ::env(VIEW_MODE)]} {
         if {$inside && [lindex $words 0] in {LAYER RECT} && $layer ni $blocked} continue
         puts $target $line
     }
-    close $source
     close $target
     file delete $work_dir/$design.lef
     copy_with_header $work_dir/$design.lef.blocked $view_dir/$design.lef \

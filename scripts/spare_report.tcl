@@ -88,7 +88,7 @@ foreach {cluster insts} $clusters {
         if {[dict exists $mapped [$inst getName]] && !$used} {
             fail "[$inst getName] is in the map, but every input is still on the tie"
         }
-        if {[string match *_tie [$inst getName]]} {
+        if {[regexp {_tie(_high)?$} [$inst getName]]} {
         } elseif {$used} {
             lappend used_here [regsub {_ASAP7.*} $kind ""]
             dict incr used_mix $kind

@@ -171,3 +171,18 @@ build = "tclsh tests/faults/move_view_pin.tcl build/views/dpd_actuator.lef"
 command = "make check-views"
 says = "pin in_frame is on M5, not M4"
 needs = ["build/views/*"]
+
+# Cells without a load, and hold at the input ports against their basis
+[[fault]]
+name = "gate_without_load"
+build = "make plant-fault FAULT_SCRIPT=tests/faults/dead_gate.tcl"
+command = "make unloaded-cells"
+says = "planted_dead_gate"
+needs = ["build/final/dpd_actuator.odb"]
+
+[[fault]]
+name = "capture_bus_hold_short"
+patch = "tests/faults/input_hold.patch"
+command = "make port-hold"
+says = "under the 16 ps basis in shift mode"
+needs = ["build/final/dpd_actuator.odb"]

@@ -231,6 +231,7 @@ foreach site $sites {
     }
     incr cluster
 }
+global_connect
 puts "global_place: $spare_count spare cells in $cluster clusters"
 
 report_stage global_place

@@ -67,9 +67,10 @@ proc cell_slack {inst} {
 
 # Worst slack in ps of the endpoints below a limit in one scene, and the
 # cells on their worst paths
-proc endpoint_paths {scene delay limit} {
+proc endpoint_paths {scene delay limit {to {}}} {
     set endpoints {}
-    foreach path [find_timing_paths -path_delay $delay -scene $scene -slack_max $limit \
+    set ends [expr {[llength $to] ? [list -to $to] : {}}]
+    foreach path [find_timing_paths -path_delay $delay -scene $scene -slack_max $limit {*}$ends \
         -group_path_count 1000000 -endpoint_path_count 1] {
         set name [get_full_name [get_property $path endpoint]]
         set slack [get_property $path slack]
@@ -459,6 +460,32 @@ if {$round} {
     set reverted [settle_setup]
     puts "leakage: $reverted more reverted for setup after the hold rounds"
 }
+
+# Hold the output ports to the margin without clock-path credit
+# A chip times the block's outputs through its timing model, which cannot
+# carry the credit for the clock path that an output register shares with
+# the budget's reference register. Where a swap leaves an output short of
+# the margin without that credit, the swap is taken back.
+set ::sta_crpr_enabled 0
+set outputs [get_ports -filter "direction == output" *]
+set round 0
+while {1} {
+    set cells {}
+    foreach {mode scene} $setup_scenes {
+        lassign [latest_swaps [endpoint_paths $scene max $leakage_setup_margin $outputs]] found unexplained
+        dict for {endpoint slack} $unexplained {
+            puts [format "leakage: %s output %s has %.1f ps without clock-path credit and no swapped cell" $mode $endpoint $slack]
+        }
+        set cells [lsort -unique [concat $cells $found]]
+    }
+    if {![llength $cells]} break
+    incr round
+    foreach name $cells {
+        revert $name
+    }
+    puts "leakage: output round $round, [llength $cells] swaps reverted"
+}
+set ::sta_crpr_enabled 1
 
 # Check the margins once more
 foreach {mode scene} $setup_scenes {

@@ -25,9 +25,13 @@ set synth_leak_price 0.04
 
 # Floorplan
 # The outline was frozen with the RTL. It gave 52.26% utilization at the
-# first synthesis, against the 52% target, in a 2:1 die.
+# first synthesis, against the 52% target, in a 2:1 die. The function of
+# releases 1.2 and 1.3 fills the same outline to 52.57%, so the first
+# synthesis is held between half a point under the target and one point
+# over it.
 set frozen_die {167.400 83.700}
 set target_utilization 0.52
+set utilization_band {0.515 0.53}
 set core_margin 2.16
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

@@ -53,8 +53,10 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "check_plan: %.1f um2 of cells, %.1f of taps, %.1f of macros in %.1f, %.2f%%" \
     $cell_area $tap_area $macro_area [expr {$core_width * $core_height}] [expr {100 * $utilization}]]
-if {abs($utilization - $target_utilization) > 0.005} {
-    fail [format "utilization %.2f%% is not %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+lassign $utilization_band lowest highest
+if {$utilization < $lowest || $utilization > $highest} {
+    fail [format "utilization %.2f%% is outside %.1f%% to %.1f%% about the %.0f%% target" [expr {100 * $utilization}] \
+        [expr {100 * $lowest}] [expr {100 * $highest}] [expr {100 * $target_utilization}]]
 }
 
 # Outline

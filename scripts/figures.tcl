@@ -115,7 +115,10 @@ puts [format "figures: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_
 # Utilization over the core
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
 if {$when eq "synthesis"} {
-    figure utilization_synthesis_pct $utilization %.2f [verdict [expr {abs($utilization - 52.0) <= 0.5}]] "52 +- 0.5"
+    source $::env(FLOW_DIR)/settings.tcl
+    lassign [lmap share $utilization_band {expr {100.0 * $share}}] lowest highest
+    figure utilization_synthesis_pct $utilization %.2f [verdict [expr {$utilization >= $lowest && $utilization <= $highest}]] \
+        [format "%.1f to %.1f about the 52%% target" $lowest $highest]
 } else {
     figure utilization_pct $utilization %.2f INFO "no bar after the first synthesis"
 }

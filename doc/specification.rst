@@ -137,7 +137,7 @@ set wins, and an assertion in the register bank checks that no clip is lost.
 The flag is read like the other ``STATUS`` fields, so it needs no crossing of
 its own. The path from a band's sum registers to its flag crosses up to half
 the die. It met setup at SS with 54.2 ps to spare in the flow's extracted
-timing (run 12, ``make eco-paths``).
+timing of release 1.2 (run 12).
 
 Status flags of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,7 +161,7 @@ it.
 
 The register bank resets synchronously, so the new flag returns to 0 through
 its data input while the internal ``dp_clk`` reset is asserted, and needs no
-reset pin. The spare flop that holds it in the layout has none. The four-state
+reset pin. Like the other flops of the register bank, its scan flop has none. The four-state
 reset simulation starts every register at X and shows no control output
 unknown after the reset.
 
@@ -377,70 +377,44 @@ again for the new order.
 Two project scripts check this: a shift simulation through every chain, and a
 four-state simulation in which no control output is unknown after reset.
 
-Engineering change of release 1.2
----------------------------------
+Releases and changes
+--------------------
 
-Release 1.2 adds the saturation flags as a change on the signed-off layout of
-release 1.1 rather than as a new run from synthesis, so that placement, clock
-trees, pins and outline stay as they were signed off. The RTL and scripts of
-release 1.1 stay as they are, and make rebuilds its layout from them. The RTL
-change and the test change are patches in ``eco/``, which make applies to a
-copy of the sources (``build/eco_src``). The change then runs as a sequence of
-stages on the rebuilt layout, each with its own script and database.
+Releases 1.2 and 1.3 were changes made on the layout of the release before,
+so that placement, clock trees, pins and outline stayed as signed off.
+Release 1.2 added the saturation flags as cones copied from a synthesis of
+the patched RTL into the release 1.1 layout, with 156 spare cells beside
+them. Release 1.3 changed the two status rules in metal alone, on nine spare
+gates and one spare flop of release 1.2. Each kept its RTL and test changes
+as patches applied to a copy of the sources, and its stages as scripts on the
+rebuilt layout of the release before.
 
-==========  ================  ====================================================
-Stage       Script            Work
-==========  ================  ====================================================
-start       flow stages       release 1.1 rebuilt; its routed netlist, GDS and DEF
-                              must equal run 11's (``make check-start``)
-eco_src     ``eco/*.patch``   patched copy of the RTL, model, bench and cases
-synthesis   synthesis script  the patched RTL, for the changed registers' cones
-eco_cone    ``cone.tcl``      fan-in cones of the four changed registers, back to
-                              registers, macros and ports
-eco_place   ``place.tcl``     cones, new flops and spare cells placed and legalized
-                              with every start cell locked; scan stitching
-eco_route   ``route.tcl``     global and detailed routing of the changed nets only
-eco_repair  ``repair.tcl``    setup to 20 ps and hold to 8 ps in functional mode
-eco_shift   ``shift.tcl``     hold to 8 ps in shift mode
-eco_final   ``final.tcl``     fill, checks, DEF, netlist, GDS and the scan report
-==========  ================  ====================================================
+Release 1.4 is a new layout from synthesis, and its sources hold the function
+of release 1.3 with no patch layer. Its base layers change because the
+thresholds change (see *Leakage*), and it takes the chance to carry no logic
+without a load, a new spare pool and input ports repaired to their hold
+basis. The chip keeps the abstract of release 1.3: the layout's ports, pins,
+pin order and outline must equal that release's (``[frozen]`` in
+``signoff/dpd_actuator.toml``, against the release 1.3 DEF that
+``make release-1.3`` rebuilds from its commit and checks by checksum). The
+floorplan therefore places every pin where release 1.3 has it, from
+``flow/pins.csv``, which ``scripts/pin_file.py`` wrote from that DEF. The
+placer's own pin assignment put them up to a few tracks away for the new
+netlist.
 
-The changed registers are the two new flags and the read data bits 2 and 3,
-which now take them. The cones are copied from the synthesis of the patched
-RTL, cell for cell, and joined to the start design at the registers, macros
-and ports that bound them. Register names are the same in both syntheses, so
-each boundary is found by name. The old data nets of read data bits 2 and 3
-lose their load, and their driving cells stay in place, since no start cell
-is removed. Each new cell is put at the mean position of the pins it
-connects to, kept off the macros and out of the pin channels that the
-floorplan keeps free beside each macro's pin edge, and legalized into free
-sites with the start cells locked. The fill in the way of a new cell goes and
-is laid again in ``eco_final``.
-
-A new flop takes its clock from the leaf net of the chain flop that it goes
-in front of, which must be on the ungated ``dp_clk`` tree: the branches behind
-clock gates and the skew schedule's taps are left out. Each of the 13
-``dp_clk`` chains takes two of the 26 new flops (the two flags and the 24
-spare flops), the one nearest to its place, so the chains stay balanced at 412
-flops. The router then works only on the nets that the change made or moved.
-The repair stages use the margins of the Hold buffers section, and may not
-move late nets onto faster layers through other nets' wires.
-
-Sign-off judges the result with its own configuration
-(``signoff/dpd_actuator_eco.toml``), which names the same limits, and compares
-it with the release 1.1 DEF under ``[frozen]``: ports, pins, pin order,
-outline, placement and clock tree must stay as they were. The clock tree
-allows the 26 new sinks by name (``u_csr_bank.saturated*`` and ``spare_*``).
-The equivalence tool proves the routed netlist of the change equal to the
-patched RTL (``make equiv-final``).
+Each earlier release builds from its own commit with the scripts of that
+commit, as the README says. The mutant lists of the two changes stay with
+the sources (``tests/mutants``) and run under ``make change-mutants``.
 
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.2 placed a pool of spare cells for the next change, made in metal
-alone: two flops and ten gates a cluster, with one cluster within reach of
-any register. *Spare cells, as measured* gives what release 1.3 took from it
-and what the pool can absorb.
+The layout holds a pool of spare cells for a change made in metal alone.
+Release 1.3, the first change made on a pool, measured what it needs: two
+and-or terms and a flop beside the register bank, where the first cluster
+had one AOI22 and one OAI22 and the change had to take two clusters 32 um
+apart, and reach from the decode to the flop. The pool is therefore laid out
+as the restated plan of release 1.3 asked:
 
 =====================  =========  ====================================
 Cell                   A cluster  Use
@@ -449,148 +423,32 @@ Cell                   A cluster  Use
 ``NAND2x1``            2          any logic, with the inverters
 ``NOR2x1``             2          any logic, with the inverters
 ``INVx2``              2          inversion, small buffer
-``AOI22x1``            1          two-way select, with an inverter
-``OAI22x1``            1          two-way select, with an inverter
+``AOI22x1``            2          two-way select, and-or term
+``OAI22x1``            2          two-way select, or-and term
 ``XOR2x1``             1          compare, parity
 ``BUFx2``              1          buffer, a repair on a long net
-``TIELOx1``            1          holds every spare input of the cluster
+``TIELOx1``            1          holds the spare inputs at 0
+``TIEHIx1``            1          holds the NAND2s' B inputs at 1, and
+                                  any input that a patch needs at 1
 =====================  =========  ====================================
 
 All are LVT, the flops' threshold, so that a patch closes at 1228.8 MHz
-without a threshold change. Twelve clusters stand on a 4 x 3 grid over the
-core, each moved off the macros and their pin channels, so that every
-register lies within 26.4 um of a cluster's center (run 12).
-
-The spare flops hang on the nearest ungated ``dp_clk`` leaf net and on a
-``dp_clk`` scan chain, with their ``D`` on the cluster's tie cell and their
-output driving only the next flop's scan input. A patch then changes metal
-alone: it moves ``D`` to the new logic and adds loads to the output, and the
-clock, scan enable and chain stay. Every gate input is on the cluster's tie
-cell, and every gate output is left open. The spares are ``dont_touch``, so
-no repair resizes or moves them, and their names begin with ``spare_c``
-and the cluster number. The hold report counts none as a hold cell, and the
-figures give instances and area with and without them.
-
-The pool costs 156 cells and 21.3 um2, 0.39% of the cell area and 0.16 points
-of utilization, 1.5 uW of leakage at SS, and 37 uW at SS in all with the 24
-flops clocked (run 12). ``make spare-report`` lists the clusters and these
-figures, and checks the ties and ``dont_touch``.
-
-Metal-only change of release 1.3
---------------------------------
-
-Release 1.3 makes the two register map changes of *Status flags of release
-1.3* on the spare cells of release 1.2, so that every cell of the base
-layers, fill included, stays where it was and only wires and vias change.
-The RTL and test changes are patches in ``eco/release_1.3``, which make
-applies after those of release 1.2 to another copy of the sources
-(``build/metal_src``). Make rebuilds release 1.2 from its own scripts and
-checks that its routed netlist, GDS and DEF equal run 12's
-(``make check-start``).
-
-===========  ========================  =================================================
-Stage        Script                    Work
-===========  ========================  =================================================
-start        flow and release 1.2      release 1.2 rebuilt, equal to run 12 by checksum
-metal_src    ``*.patch``               patched copy of the RTL, model, bench and cases
-synthesis    synthesis script          the release 1.3 RTL, whose stages guide the proof
-                                       and whose netlist is not laid out
-metal_edit   ``edit.tcl``,             spares connected as the map says, and the
-             ``spare_map.txt``         netlist of the change
-metal_route  ``route.tcl``,            the changed nets routed beside the fixed wires of
-             ``splice_def.py``         every other net, and spliced into the DEF
-metal_final  ``final.tcl``             router check, database, netlist, GDS, scan report
-===========  ========================  =================================================
-
-The map (``eco/release_1.3/spare_map.txt``) is the change in readable form:
-each gate and flop, the spare that takes it, its cluster, and its pins with
-their nets, which are either new or nets of the release 1.2 layout named
-with their function. The change reads the existing address decode, read
-strobe and inverted reset of the register bank where they carry what it
-needs, and so takes nine gates and one flop. Two cells of the start get a
-new net on one input: the D pin of the RESET_SEEN flop, and the input of
-the gate that gathers the causes of WRITE_ERROR. The old D net of
-RESET_SEEN keeps its driver with no load, since no cell may go.
-
-The router reroutes neighbours of the nets that it routes, so the route
-stage reads the edited layout from its DEF in a session of its own, turns
-the wires of every net outside the change into special wires of the same
-shapes, and routes only the 25 nets of the change: 10 new nets, 12 existing
-nets that gain a load, the old D net, and the tie nets of the two clusters,
-whose freed inputs leave them. It routes on M2 to M4 and reaches M1 and V1
-at the cell pins. The nets that the change reads were chosen among those
-with no wire above M4, so their old wires leave no mark on M5 either, and
-V4 and every layer above stay as released. M4 changes in any case, since
-six of those nets, the tie net of c09 among them, had M4 wires before. ``scripts/splice_def.py`` puts
-the new wiring of the 25 nets into the edited DEF and keeps every other line
-of it as it was.
-
-The change aims at the margins of the release 1.2 change: 20 ps of setup at
-SS and 8 ps of hold at FF in both modes, with spare buffers and inverters,
-wire and layer choice, and no new cell. A first map ORed the new cause of
-WRITE_ERROR after the flag's old next state, which put an inverter and an
-OAI22 on a path through the ``STATUS`` decode and left 11.9 ps at SS in the
-flow. The map now joins the unnamed address to the flag's other causes
-ahead of that gate. The worst path into WRITE_ERROR then has +112.3 ps at SS,
-and no buffer was needed (``make metal-paths``, run 13).
-
-Sign-off judges the result with ``signoff/dpd_actuator_metal.toml``, which
-names the same limits and compares it with the release 1.2 DEF under
-``[frozen]``: ports, pins, pin order, outline, placement, clock tree and base
-layers must stay as they were, with no exception, and the layers from V4 up
-must be unchanged. Its synthesised netlist is that of ``metal_edit``: the
-release 1.2 layout's netlist with the spares connected. The equivalence
-tool proves the routed netlist equal to the release 1.3 RTL
-(``make equiv-final``), with the taken spare flop under the name that
-synthesis gives its register.
-
-Spare cells, as measured
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 is the first change made on the pool, and it corrects the plan
-above. The pool holds 120 gates in all, so no change of the size of release
-1.2 (129 gates, most of them two comparators on 27-bit sums) can be made on
-it. What it serves is a change of the size of release 1.3: control logic
-that reads existing nets for its decodes.
-
-==========  ====  ==============  ====
-Cell        Pool  Release 1.3     Left
-==========  ====  ==============  ====
-``SDFHx1``  24    1 (c09)         23
-``NAND2``   24    2 (c09)         22
-``NOR2``    24    1 (c08)         23
-``INVx2``   24    1 (c08)         23
-``AOI22``   12    2 (c08, c09)    10
-``OAI22``   12    2 (c08, c09)    10
-``XOR2``    12    1 (c08)         11
-``BUFx2``   12    0               12
-==========  ====  ==============  ====
-
-The register bank lies between clusters c09 (about 13 um east of the
-RESET_SEEN flop) and c08 (about 19 um west). The change needed two AOI22
-and two OAI22, as and-or terms and as a NAND2 with two inputs left on the
-tie, and a cluster holds one of each, so it took both clusters. Type and
-reach ran short together: c09 alone had the flop and the NAND2s, but not
-the second and-or pair. The longest net of the change is 40.3 um (the
-inverted reset, read from a buffer 26 um south of c09, and c08's inputs from
-the register bank). Timing did not run short: the paths of the change have
-+160.2 ps of setup at SS and +27.8 ps of hold at FF into the changed
-registers, in both modes, and +19.7 ps of hold on the taken flop's scan
-output (run 13).
-
-The pool left can absorb a change of about ten gates of two-input logic,
-or one and-or term, and up to two flops near any one cluster, at
-1228.8 MHz, where the change can read existing nets for its decodes. At the
-register bank, c08 and c09 have no AOI22 or OAI22 left, so a further change
-there that needs an and-or term reaches c04 or c05. A change in the data
-path, such as a comparator on a sum, is beyond it.
-
-The next change of the base layers should add a cluster at the register
-bank and one beside each band's output stage, where both changes so far
-landed, and two AOI22 and two OAI22 to every cluster, with a tie-high cell
-so that a spare input can be held at 1. The flops can stay at two a cluster,
-since one of 24 was used. The same change should repair the input ports to
-the 16 ps of the *Hold buffers* section.
+without a threshold change, and the leakage stage leaves them as they are.
+Fifteen clusters are placed after global placement: twelve on a 4 x 3 grid
+over the core, one at the register bank (the mean place of its cells) and
+one beside each band's output register (the mean place of the flops that
+drive ``out_band0`` and ``out_band1``), each moved off the macros and their
+pin channels. The spare flops hang on the ungated ``dp_clk`` net before the
+tree is built, so the tree builder clocks them like any register, and the
+stitcher puts them on the ``dp_clk`` chains, whose lengths stay balanced.
+Their ``D`` sits on the cluster's tie-low cell and their output drives only
+the next flop's scan input. Every gate output is left open. The gates and
+ties are ``dont_touch`` from the start, and the flops from the schedule
+stage on, once the tree and the chain order are built (both stop on a
+``dont_touch`` flop). Their names begin with ``spare_c`` and the cluster
+number. The hold report counts none as a hold cell, the figures give
+instances and area with and without them, and ``make spare-report`` lists
+the clusters, checks the ties and ``dont_touch``, and measures the reach.
 
 Floorplan
 ---------
@@ -763,6 +621,12 @@ Rounded to whole row pairs (0.27 um rows) and sites (0.054 um), the core is
 163.08 x 79.38 um (12,945.3 um2, 52.26% utilized) and the die is
 167.40 x 83.70 um (14,011.4 um2), exactly 2:1. This outline is frozen.
 
+The function of releases 1.2 and 1.3 fills the same core to 52.57% at the
+first synthesis of release 1.4, 0.31 points more. The outline stays, since
+the chip holds the abstract, so the floorplan checks hold the first
+synthesis between 51.5% and 53% from release 1.4 on, where they held it to
+52% plus or minus 0.5 points before.
+
 Read cycle budget
 ~~~~~~~~~~~~~~~~~
 
@@ -919,8 +783,8 @@ the chip's clock arriving at ``dp_clk`` and the chip's parasitics around the
 block, reads hold inside a hardened block up to 6 ps worse than the block's own
 timing, as the sign-off command's notes on closing report. The margin of
 release 1.2 is therefore 8 ps in both modes: 6 ps for the chip and 2 ps for
-the flow against sign-off. The ECO repairs the whole layout to it,
-which added 16 hold cells (run 12).
+the flow against sign-off. Release 1.2's ECO repaired the whole layout to
+it, and from release 1.4 every hold repair of the flow uses it.
 
 At an input port the basis needs 8 ps more. The constraints drive every
 input through a ``BUFx2``, and the flow and sign-off count that cell's
@@ -929,14 +793,25 @@ inside, as hold slack. The hand-off views leave it out, since the chip
 times the pin with its own driver, and they are read with an ideal edge at
 the pin. The credit follows the load of the pin's net: up to 7.9 ps at
 ``obs_in`` in shift mode at FF, a median of 5.4 ps on the capture bus, and
-2.2 ps or less at the other inputs. So the 8 ps of release 1.2 at
-``obs_in[106]`` read +2.9 ps in the views. An input port must therefore be
-repaired to 16 ps in the flow's timing: 8 ps as inside the block, and 8 ps
-for the driving cell. In the layout of release 1.2, whose port paths
-release 1.3 keeps, 121 inputs fall short of it in shift mode at FF (103 ``obs_in``, 16 ``csr_wdata`` and
-2 ``csr_addr``), the worst by 5.1 ps, and none in functional mode. Each
-still meets hold in the views, by 2.9 ps or more (3.1 ps in release 1.3). Their repair needs hold
-cells, which a metal-only change cannot add, so it waits for the next
-change of the base layers. Scan pairs whose flops hang on one clock net
-see almost no skew in shift mode, which is why the chains are ordered by
-clock net (see Scan and test).
+2.2 ps or less at the other inputs. An input port must therefore meet 16 ps
+in the flow's timing: 8 ps as inside the block, and 8 ps for the driving
+cell. Every stage that repairs hold passes ``input_hold_extra`` to the
+constraints, which take it off each input's minimum delay, so the repair
+aims at 17 ps there. The extra picosecond is there because the repair stops
+at the margin as a session of both corners reads it, and a session of FF
+alone read up to 0.2 ps less. ``make port-hold`` times each input port at
+FF in each mode, in a session of its own with the constraints as sign-off
+reads them, and fails on any port under 16 ps.
+
+Release 1.3 kept the port paths of release 1.2, which were repaired to
+8 ps. ``make port-hold`` finds 261 of its inputs under 16 ps in shift mode
+(216 ``obs_in``, 29 ``csr_wdata``, 14 ``csr_addr``, ``csr_write`` and one
+``scan_in``), the worst 7.6 ps short, and none in functional mode. An
+earlier count in this document gave 121, which this check does not
+reproduce. The sign-off command's timer, run on release 1.3's FF parasitics,
+finds 238. The two timers agree on ``obs_in`` to 0.05 ps, and part on the
+register port's inputs at an AO32 whose A2 and A3 pins share a net, where
+the flow reads the A2 arc 6.6 ps faster.
+
+Scan pairs whose flops hang on one clock net see almost no skew in shift
+mode, which is why the chains are ordered by clock net (see Scan and test).

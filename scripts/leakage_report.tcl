@@ -259,7 +259,7 @@ proc traced_unit {inst} {
     } elseif {"(ports)" in $weak} {
         set unit "(ports)"
     } else {
-        set unit "(no load)"
+        set unit "(not traced)"
     }
     if {$unit eq ""} {
         set unit "(several units)"
@@ -586,8 +586,9 @@ lappend lines "" {*}[paragraph "Each cell is counted once, in the first group th
     the first level of the hierarchical name, and a first level that holds more than a fifth of the named\
     cells is split one level further ([join $deep_units {, }]). A gate without a prefix takes the common unit\
     of the named cells that its outputs reach through other such gates. Where they share no unit it counts as\
-    several units, where it reaches only ports or scan inputs as ports, and where it drives nothing as no\
-    load. Clock cells: [llength [lsearch -all [dict values $clock_tree] functional]] in functional mode,\
+    several units, and where it reaches only ports or scan inputs as ports. Where every load is a gate whose own\
+    trace is still open, so that no unit is reached, it counts as not traced (make unloaded-cells finds the\
+    cells that drive nothing). Clock cells: [llength [lsearch -all [dict values $clock_tree] functional]] in functional mode,\
     $shift_only more in shift mode."]
 lappend lines "" "Cells without a unit prefix" ""
 lappend lines {*}[table {"Name stem" Cells "Leakage (uW)" Share} $stem_rows]

@@ -2,8 +2,8 @@ Integrating the dual-band DPD actuator
 ======================================
 
 ``dpd_actuator`` is one of the four predistortion actuators of the transmit
-chains, a flat ASAP7 block of 39,074 instances (fill left out, 156 spare
-cells included, run 12) and eight register-file macros. Its band inputs enter on the west edge and its outputs leave on the
+chains, a flat ASAP7 block of 40,051 instances (fill left out, 240 spare
+cells included, run 14) and eight register-file macros. Its band inputs enter on the west edge and its outputs leave on the
 east edge toward the DAC interface. The capture bus enters on the south edge
 and leaves on the north edge, and the register port is on the north edge. The
 port list, the register map and the reset behaviour are in *Interface of the
@@ -100,9 +100,12 @@ Pins                               Dir    Timing at the block's pins
 
 The pins are synchronous to ``reg_clk``, and the times are counted from the
 mean clock arrival. You raise ``csr_req`` with the other request pins and hold
-them until ``csr_ack`` is high for one cycle. An access takes about six
-``reg_clk`` cycles, because it crosses to ``dp_clk`` and back through
-synchronizers. You may raise the next request in the cycle after ``csr_ack``.
+them until ``csr_ack`` is high for one cycle. An access crosses to ``dp_clk``
+and back through synchronizers, so its length depends on both clocks: six
+``reg_clk`` cycles at 1228.8 MHz, and up to 11 at the slowest ``dp_clk`` that
+the port allows, a period just under that of ``reg_clk``. *Access timing* in
+the interface specification gives the bounds. You may raise the next request
+in the cycle after ``csr_ack``.
 The outcome of requests that meet on one register, table or bank is given in
 the Register port and Bank swap sections of the interface specification.
 
@@ -121,7 +124,10 @@ meet. Read ``STATUS`` before you clear it, as the power-up sequence above
 does. A write to an address that the register map does not name (0x000C,
 0x0030 to 0x0FFC, 0x2000 and up) is still ignored, and now also sets
 WRITE_ERROR. Writes to read-only fields and table writes to kernel 3, which
-is not built, stay silent, and reads never set it.
+is not built, stay silent, and reads never set it. A table write to kernel 3
+stays silent even while its band's swap is pending: the swap exchanges only
+the banks of the built tables, so there is nothing for it to protect, and
+only writes to a built kernel's table are refused then.
 
 Capture bus
 -----------
@@ -140,9 +146,9 @@ Test
 ----
 
 There are 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to
-12 are on the ``dp_clk`` tree (412 flops each, two of them added by the
-release 1.2 change), chains 13 and 14 on ``obs_clk`` (256 each) and chain 15
-on ``reg_clk`` (86). The longest chain has 412 flops. In shift mode (``test_mode`` and ``scan_en`` high)
+12 are on the ``dp_clk`` tree (412 or 413 flops each, the 30 spare flops
+among them), chains 13 and 14 on ``obs_clk`` (256 each) and chain 15 on
+``reg_clk`` (86). The longest chain has 413 flops. In shift mode (``test_mode`` and ``scan_en`` high)
 each tree runs on ``scan_clk`` at up to 100 MHz, and the three trees reach
 their registers at the same mean arrival within a few picoseconds at every
 corner (see Clock insertion). The kit's scan flop has only an inverted output,
@@ -152,26 +158,25 @@ chain's length and parity. The block has no capture mode.
 The chains are ordered by the clock net of their flops once the trees are
 built, so each chain follows the clock tree rather than the floorplan, and
 the order changes from one layout to the next. The chain report of a layout
-is ``build/metal_final/chains.txt``: chain, clock, length, first and last flop.
+is ``build/schedule/chains.txt``: chain, clock, length, first and last flop.
 
 Spare cells
 -----------
 
-The layout holds 156 spare cells in twelve clusters on a 4 x 3 grid over the
-core, for later changes in metal alone: two scan flops, ten gates and a tie
-cell a cluster. Every register lies within 26.4 um of a cluster. The spare
-flops are clocked by ``dp_clk`` and sit on the ``dp_clk`` chains, so they
-shift with the rest, and their data inputs are tied low. They draw about
-42 uW at SS. The instance names begin with ``spare_``. Keep them in any
-flattening or renaming of the block, since a later change relies on them.
+The layout holds 240 spare cells in 15 clusters for later changes in metal
+alone: twelve on a 4 x 3 grid over the core, one at the register bank and
+one beside each band's output register. A cluster holds two scan flops, two
+each of NAND2, NOR2, INV, AOI22 and OAI22, an XOR2, a BUFx2, a tie-low and a
+tie-high cell. Every register lies within 25.7 um of a cluster's center.
+The spare flops are clocked by ``dp_clk`` and sit on the ``dp_clk`` chains,
+so they shift with the rest, and their data inputs are tied low. The pool
+leaks 2.2 uW and draws about 40 uW at SS with the flops clocked. The
+instance names begin with ``spare_``. Keep them in any flattening or
+renaming of the block, since a later change relies on them.
 
-Release 1.3 takes ten of them, five in each of the two clusters beside the
-register bank (``spare_c08_*`` and ``spare_c09_*``): one flop, which holds
-the RESET_SEEN read flag, and nine gates. They now carry logic, and
-``eco/release_1.3/spare_map.txt`` lists each with its connections. The
-flop stays on its clock net and in its chain. 146 spares are left, and the
-clusters at the register bank have no AOI22 or OAI22 left.
-
+The pool of release 1.3 is gone with its layout: release 1.4 is placed anew,
+and the logic that release 1.3 put on its spares is synthesized from the RTL
+like the rest.
 
 Power
 -----
@@ -189,20 +194,35 @@ TT      0.70 V   25 C
 FF      0.77 V   0 C
 ======  =======  ===========
 
-At the testbench's sustained workload the block draws about 72 mW at SS, of
+At the testbench's sustained workload the block draws about 71 mW at SS, of
 which the eight macros take 62 mW. That is an estimate: the macros have a
 typical-only view, which gives each about 6.7 mW at the clock, and sign-off
 adds the specification's 1.2 mW for a table and 0.6 mW for an alignment
-memory on top. The standard cells take about 9 mW.
+memory on top. The standard cells take about 8.6 mW.
+
+Release 1.4 raised the threshold of most cells that had slack to spare, for
+the radio unit's leakage budget. The leakage, with each cell's states
+weighted by the workload, is:
+
+======  ==============  ==============  ====================
+Corner  Standard cells  Macros          Release 1.3, cells
+======  ==============  ==============  ====================
+SS      334.6 uW        1,031.2 uW      725.3 uW
+TT      41.0 uW         1,031.2 uW      100.7 uW
+FF      24.8 uW         1,031.2 uW      61.5 uW
+======  ==============  ==============  ====================
+
+The macros' figure is their typical view's own leakage at every corner, so
+it is an estimate and does not follow the corner. The kit's SS library is
+characterized at 100 C, which is why SS leaks most.
 
 The block's own static drop, with every M9 strap held at the supply, is
-2.19% on ``VDD`` and 2.26% on ``VSS`` at SS (13.8 and 14.2 mV), at the two
-alignment memories. Every standard cell is within 1.6%. The specification
-gives the block 3% per rail, so the drop in your grid up to the block's M9
-straps must stay within what your chip budget leaves after these figures:
-with a 3% budget for the whole path, that is 0.74% (4.7 mV) on each rail at
-SS. The block's drop was judged at the macros' conservative power, so its
-real share is likely smaller.
+2.17% on ``VDD`` and 2.25% on ``VSS`` at SS (13.7 and 14.1 mV), at the
+alignment memory of band 1. The specification gives the block 3% per rail,
+so the drop in your grid up to the block's M9 straps must stay within what
+your chip budget leaves after these figures: with a 3% budget for the whole
+path, that is 0.75% (4.7 mV) on each rail at SS. The block's drop was judged
+at the macros' conservative power, so its real share is likely smaller.
 
 Signals inside the block use M2 to M7, and the abstract obstructs M1 to M7
 over the whole block. M8 and M9 are left open, so that your grid can reach
@@ -248,7 +268,13 @@ under version control. Sign-off compares the kept copies with the ones that
 (``scripts/read_views.py``).
 
 The abstract is a ``CLASS BLOCK`` macro of 167.40 x 83.70 um. Its signal pins
-sit on the die edge as listed below.
+sit on the die edge as listed below. Release 1.4 keeps the abstract of
+release 1.3: the same pins at the same places, the same outline, blockages
+and supply straps, which sign-off checks against the release 1.3 layout. The
+LEF lists the signal pins in name order and the supply pins last, whatever
+order the database holds them in, so that a diff of two releases' abstracts
+shows only a real change. Release 1.3's LEF listed the supplies first; in
+the fixed order the release 1.4 LEF equals release 1.2's byte for byte.
 
 =====  =====  ========================================================  =====
 Edge   Layer  Pins                                                      Count
@@ -306,10 +332,10 @@ counted from an ideal edge at the clock pin.
 ========  =====  ======================  ======================  ======================
 Clock     Mode   SS                      TT                      FF
 ========  =====  ======================  ======================  ======================
-dp_clk    func   165.6 to 291.9 (267.6)  132.4 to 219.5 (199.3)  113.1 to 179.0 (161.4)
-obs_clk   func   150.8 to 179.6 (168.3)  112.1 to 133.8 (125.1)  90.9 to 108.6 (101.3)
-reg_clk   func   106.0 to 124.5 (115.8)  79.6 to 93.3 (86.9)     64.8 to 76.2 (70.9)
-scan_clk  shift  239.9 to 370.2 (343.2)  187.0 to 283.0 (254.7)  158.7 to 234.2 (207.5)
+dp_clk    func   166.9 to 291.4 (266.7)  132.1 to 213.9 (197.3)  112.9 to 171.9 (158.9)
+obs_clk   func   154.9 to 175.4 (165.5)  115.3 to 130.9 (123.3)  93.7 to 107.0 (100.6)
+reg_clk   func   105.5 to 124.3 (115.4)  79.2 to 93.2 (86.5)     64.6 to 76.1 (70.6)
+scan_clk  shift  237.9 to 365.2 (338.7)  183.2 to 271.2 (249.2)  154.8 to 221.4 (201.6)
 ========  =====  ======================  ======================  ======================
 
 Each cell gives the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
@@ -323,15 +349,15 @@ release 1.1 the ``scan_clk`` legs into the ``obs_clk`` and ``reg_clk`` muxes
 carry chains of buffers that bring those trees to the ``dp_clk`` tree's mean
 arrival at every corner, so the ``scan_clk`` range above starts at the
 macros' early clock pins, not at the ``reg_clk`` tree as in release 1.0 (151.4
-ps at SS). The clock report of run 13 (release 1.3) gives each tree's
+ps at SS). The clock report of run 14 (release 1.4) gives each tree's
 shift-mode mean over its registers outside the schedule:
 
 =======  =====  =====  =====
 Tree     SS     TT     FF
 =======  =====  =====  =====
-dp_clk   354.6  262.2  213.0
-obs_clk  352.5  258.4  207.9
-reg_clk  345.6  255.8  208.8
+dp_clk   350.4  256.8  206.7
+obs_clk  345.9  253.4  204.8
+reg_clk  343.3  253.0  205.4
 =======  =====  =====  =====
 
 The functional legs of the muxes carry no such buffers, so the functional
@@ -352,55 +378,55 @@ transition on the data and clock pins and the 4 fF load of the constraints.
 Your timer cannot give the credit for the clock path that an output register
 shares with the reference register of its budget, so an output margin here is
 smaller than the block's own slack by that credit. The figures come from the
-layout of run 13, release 1.3 (``make check-views``).
+layout of run 14, release 1.4 (``make check-views``).
 
 =======================================  =============  ====================  ===============  ===============  ===============
 Ports                                    Clock, budget  Arc                   SS               TT               FF
 =======================================  =============  ====================  ===============  ===============  ===============
-in_band0, in_band1                       dp_clk, 325    setup                 -25.3 (+196.4)   -42.6 (+288.9)   -48.9 (+337.8)
-                                                        hold                  165.8 (+66.7)    132.0 (+39.0)    115.2 (+22.7)
-in_frame                                 dp_clk, 325    setup                 26.3 (+144.7)    -5.5 (+251.8)    -20.7 (+309.6)
-                                                        hold                  155.0 (+77.6)    130.3 (+40.7)    115.2 (+22.8)
-out_band0, out_band1                     dp_clk, 405    clock to output, max  548.2 (+50.7)    391.0 (+154.3)   301.3 (+215.4)
-                                                        clock to output, min  387.1 (+65.0)    281.9 (+40.3)    222.4 (+26.4)
-obs_in                                   obs_clk, 1120  setup                 29.3 (+640.3)    2.6 (+715.1)     -9.6 (+753.7)
-                                                        hold                  90.8 (+52.7)     76.4 (+27.6)     69.6 (+12.5)
-obs_out                                  obs_clk, 915   clock to output, max  372.3 (+822.1)   260.5 (+900.0)   197.8 (+944.0)
-                                                        clock to output, min  284.6 (+75.5)    203.5 (+46.5)    157.8 (+29.5)
-csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 320.0 (+5249.9)  207.4 (+5395.1)  145.5 (+5475.1)
-                                                        hold                  23.7 (+67.8)     28.7 (+37.7)     34.3 (+18.1)
-csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  271.7 (+5516.2)  191.3 (+5575.5)  146.8 (+5608.3)
-                                                        clock to output, min  224.7 (+73.4)    161.1 (+45.6)    124.2 (+28.5)
-scan_out                                 dp_clk, 405    clock to output, max  506.1 (+95.0)    364.4 (+182.2)   286.8 (+230.5)
-                                                        clock to output, min  382.0 (+60.2)    279.8 (+38.3)    221.3 (+25.4)
-scan_out                                 obs_clk, 915   clock to output, max  387.8 (+805.9)   271.7 (+888.2)   206.9 (+934.4)
-                                                        clock to output, min  305.7 (+95.5)    218.6 (+60.9)    170.0 (+41.0)
-scan_out                                 reg_clk, 4000  clock to output, max  280.7 (+5506.7)  199.4 (+5567.0)  153.8 (+5600.9)
-                                                        clock to output, min  249.2 (+96.7)    178.0 (+61.7)    138.3 (+41.9)
+in_band0, in_band1                       dp_clk, 325    setup                 2.0 (+170.3)     -24.2 (+273.4)   -34.3 (+325.7)
+                                                        hold                  149.9 (+81.9)    119.1 (+50.9)    104.7 (+30.6)
+in_frame                                 dp_clk, 325    setup                 22.4 (+149.9)    -7.0 (+256.2)    -19.2 (+310.6)
+                                                        hold                  135.3 (+96.5)    112.7 (+57.3)    100.6 (+34.7)
+out_band0, out_band1                     dp_clk, 405    clock to output, max  571.9 (+25.1)    402.9 (+140.8)   309.3 (+204.3)
+                                                        clock to output, min  387.4 (+66.5)    280.1 (+41.5)    218.8 (+25.4)
+obs_in                                   obs_clk, 1120  setup                 69.2 (+603.6)    27.3 (+692.2)    8.4 (+736.2)
+                                                        hold                  66.7 (+72.7)     58.8 (+42.9)     58.2 (+23.1)
+obs_out                                  obs_clk, 915   clock to output, max  387.2 (+802.3)   267.9 (+889.9)   201.9 (+938.8)
+                                                        clock to output, min  301.6 (+94.8)    214.0 (+58.3)    165.1 (+37.0)
+csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 432.6 (+5137.7)  276.3 (+5326.6)  190.9 (+5430.0)
+                                                        hold                  3.7 (+87.3)      11.6 (+54.4)     20.4 (+31.7)
+csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  293.4 (+5492.9)  203.5 (+5562.3)  155.3 (+5599.1)
+                                                        clock to output, min  224.5 (+73.5)    160.8 (+45.7)    123.9 (+28.7)
+scan_out                                 dp_clk, 405    clock to output, max  557.8 (+39.9)    391.1 (+153.2)   299.5 (+214.6)
+                                                        clock to output, min  396.0 (+74.7)    284.1 (+45.2)    220.0 (+26.6)
+scan_out                                 obs_clk, 915   clock to output, max  390.7 (+798.7)   274.6 (+882.9)   210.2 (+930.1)
+                                                        clock to output, min  323.6 (+115.7)   227.4 (+71.1)    174.7 (+46.0)
+scan_out                                 reg_clk, 4000  clock to output, max  307.7 (+5477.9)  215.0 (+5550.3)  163.6 (+5590.4)
+                                                        clock to output, min  276.7 (+123.1)   194.1 (+77.3)    148.4 (+51.9)
 =======================================  =============  ====================  ===============  ===============  ===============
 
-=======================================  ==============  ====================  ================  ================  ================
-Ports                                    Clock, budget   Arc                   SS                TT                FF
-=======================================  ==============  ====================  ================  ================  ================
-in_band0, in_band1                       scan_clk, 4000  setup                 -95.9 (+5421.4)   -94.5 (+5518.9)   -92.1 (+5567.8)
-                                                         hold                  246.9 (+54.9)     191.7 (+32.0)     165.2 (+15.6)
-in_frame                                 scan_clk, 4000  setup                 -44.5 (+5370.0)   -57.5 (+5481.9)   -64.0 (+5539.7)
-                                                         hold                  236.1 (+65.8)     190.0 (+33.8)     165.1 (+15.6)
-out_band0, out_band1                     scan_clk, 4000  clock to output, max  625.7 (+5354.9)   447.6 (+5463.7)   349.1 (+5524.3)
-                                                         clock to output, min  461.2 (+53.6)     336.6 (+34.1)     267.9 (+20.2)
-obs_in                                   scan_clk, 4000  setup                 -132.7 (+5458.1)  -115.4 (+5539.8)  -104.8 (+5580.5)
-                                                         hold                  275.3 (+26.6)     210.7 (+13.0)     177.7 (+3.1)
-obs_out                                  scan_clk, 4000  clock to output, max  548.2 (+5436.3)   388.3 (+5526.0)   300.9 (+5574.8)
-                                                         clock to output, min  455.0 (+47.7)     327.7 (+25.7)     258.0 (+10.8)
-csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 112.8 (+5212.7)   54.0 (+5370.4)    19.2 (+5456.5)
-                                                         hold                  254.3 (+47.5)     199.1 (+24.6)     174.0 (+6.8)
-csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  491.7 (+5495.5)   353.7 (+5562.3)   280.0 (+5596.8)
-                                                         clock to output, min  442.5 (+35.8)     322.3 (+20.6)     256.8 (+9.7)
-scan_in                                  scan_clk, 4000  setup                 -43.7 (+5369.1)   -57.6 (+5482.0)   -67.2 (+5542.9)
-                                                         hold                  248.8 (+53.1)     193.7 (+30.1)     166.4 (+14.4)
-scan_out                                 scan_clk, 4000  clock to output, max  583.7 (+5399.0)   421.0 (+5491.7)   334.6 (+5539.4)
-                                                         clock to output, min  456.4 (+49.0)     334.4 (+32.1)     266.9 (+19.2)
-=======================================  ==============  ====================  ================  ================  ================
+=======================================  ==============  ====================  ===============  ===============  ===============
+Ports                                    Clock, budget   Arc                   SS               TT               FF
+=======================================  ==============  ====================  ===============  ===============  ===============
+in_band0, in_band1                       scan_clk, 4000  setup                 -65.4 (+5397.6)  -72.7 (+5502.7)  -74.0 (+5555.5)
+                                                         hold                  227.4 (+72.1)    175.0 (+43.4)    150.7 (+23.9)
+in_frame                                 scan_clk, 4000  setup                 -45.2 (+5377.4)  -55.5 (+5485.5)  -59.0 (+5540.5)
+                                                         hold                  212.8 (+86.6)    168.7 (+49.8)    146.7 (+27.9)
+out_band0, out_band1                     scan_clk, 4000  clock to output, max  646.0 (+5331.1)  455.9 (+5449.7)  353.0 (+5513.9)
+                                                         clock to output, min  458.2 (+57.4)    331.2 (+34.6)    260.5 (+18.9)
+obs_in                                   scan_clk, 4000  setup                 -88.7 (+5420.8)  -87.4 (+5517.4)  -84.2 (+5565.7)
+                                                         hold                  247.3 (+52.2)    189.8 (+28.6)    164.0 (+10.6)
+obs_out                                  scan_clk, 4000  clock to output, max  559.5 (+5422.0)  392.8 (+5516.0)  302.7 (+5566.7)
+                                                         clock to output, min  467.8 (+66.6)    334.5 (+37.7)    262.6 (+20.9)
+csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 227.4 (+5104.8)  125.3 (+5304.7)  67.6 (+5413.8)
+                                                         hold                  232.1 (+67.3)    179.2 (+39.2)    156.8 (+17.8)
+csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  511.4 (+5472.5)  363.4 (+5546.9)  285.5 (+5584.8)
+                                                         clock to output, min  440.4 (+40.6)    319.5 (+23.5)    253.6 (+12.4)
+scan_in                                  scan_clk, 4000  setup                 -58.6 (+5390.8)  -64.5 (+5494.5)  -66.2 (+5547.6)
+                                                         hold                  261.1 (+38.4)    190.2 (+28.2)    158.6 (+16.0)
+scan_out                                 scan_clk, 4000  clock to output, max  632.0 (+5345.9)  444.2 (+5462.1)  343.6 (+5523.8)
+                                                         clock to output, min  467.0 (+65.8)    335.1 (+38.4)    261.8 (+20.2)
+=======================================  ==============  ====================  ===============  ===============  ===============
 
 "Clock to output, max" and "min" are the late and early clock-to-output arcs
 before your derate. The reset inputs are left out of the tables, because their
@@ -421,20 +447,19 @@ The inputs that a flop captures straight from the pin, ``obs_in``,
 ``in_band0``, ``in_band1`` and ``in_frame``, pass through one or two hold
 delay cells, which functional mode needs with the minimum budget of 0: the
 10 ps uncertainty, the flop's hold time and the 5% derates exceed the delay
-of the pin and its buffer. Their setup figures include these cells. In shift
-mode the capture bus now sits at the ``scan_clk`` mean, and the least hold
-margin of ``obs_in`` as your timer reads it is +3.1 ps at FF, that of the
-register port's inputs +6.8 ps (release 1.2: +2.9 and +6.6 ps). Release 1.2 repairs shift-mode hold to 8 ps
-in the block's own timing (release 1.1: 2 ps), which raised these from +1.3
-and +5.7 ps. The models read them lower than the block's own timing because
-they leave the driving cell to you: the block's constraints drive each
-input through a ``BUFx2``, whose delay into the pin's load counts as hold
-slack in the block's timing (up to 7.9 ps at ``obs_in``, 2.2 ps or less at
-the other inputs). The figures above take an ideal edge at the pin, so your own driver's
-delay adds to them. The specification now asks 16 ps at the input
-ports in the block's timing; in the release 1.2 layout, whose port paths
-release 1.3 keeps, 121 inputs have less in shift mode, which a later change
-of the base layers will repair.
+of the pin and its buffer. Their setup figures include these cells.
+
+The models read input hold lower than the block's own timing, because they
+leave the driving cell to you: the block's constraints drive each input
+through a ``BUFx2``, whose delay into the pin's load counts as hold slack in
+the block's timing (up to 7.9 ps at ``obs_in``, 2.2 ps or less at the other
+inputs). From release 1.4 the block repairs every input to 16 ps of hold in
+its own timing, 8 ps more than inside, so that the models keep the 8 ps of
+the inside. The least hold margin of an input as your timer reads the
+models is now +10.6 ps at FF in shift mode (``obs_in``), against +3.1 ps in
+release 1.3, and that of the register port's inputs +17.8 ps (+6.8 ps). The
+figures above take an ideal edge at the pin, so your own driver's delay adds
+to them.
 
 Known limitations
 -----------------
@@ -442,13 +467,13 @@ Known limitations
 - The eight macros are the kit's register-file models. They have a typical
   timing view only and no layout, so the GDS holds them as empty cells and
   every figure that rests on them is an estimate (see below).
-- The register port's cycle counts in the interface specification assume
-  that ``dp_clk`` runs faster than ``reg_clk``. In test mode every tree runs
-  on ``scan_clk``, so an access takes more ``scan_clk`` cycles there.
+- The register port's access timing holds for a ``dp_clk`` period shorter
+  than the ``reg_clk`` period. In test mode every tree runs on ``scan_clk``,
+  so an access takes more ``scan_clk`` cycles there.
 - The inputs that a flop captures straight from the pin carry hold delay
   cells that the minimum input budget of 0 needs (see Port timing). In shift
   mode the least hold margin at such an input, as your timer reads the
-  models, is +3.1 ps at FF (``obs_in``).
+  models, is +10.6 ps at FF (``obs_in``).
 - Four mutants of the RTL survive the testbench, because no port sequence can
   show them. ``tb/README.rst`` gives the reason for each.
 

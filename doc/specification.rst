@@ -21,8 +21,8 @@ specification is the one to follow.
 The requirements put the block at about 50,000 instances, an estimate made
 before the design existed. At ``KERNELS = 3`` the first synthesis gave 33,168
 cells and placement 38,253 cells and taps (run 01), and the routed layout of
-release 1.2 holds 39,074 instances without fill, 156 spare cells included
-(run 12). The block is one flat level with eight SRAM macros. No partition is hardened separately, because a flat run of this size reaches
+release 1.4 holds 40,051 instances without fill, 240 spare cells included
+(run 14). The block is one flat level with eight SRAM macros. No partition is hardened separately, because a flat run of this size reaches
 GDS in minutes. The parameter ``KERNELS`` (2 to 4) sets the number of kernels
 and tables in each band, and this design is built with 3.
 
@@ -356,8 +356,8 @@ Chains       Clock tree   Contents
 Chains 0 to 12 are on ``dp_clk``, 13 and 14 on ``obs_clk`` and 15 on
 ``reg_clk``. Each chain stays inside one clock tree, so no lockup latch is
 needed. The chains of each tree are balanced in length, and the longest chain,
-which sets the shift time, is a ``dp_clk`` one of 412 flops (410 before
-release 1.2 added two flops to each ``dp_clk`` chain). The reset
+which sets the shift time, is a ``dp_clk`` one of 413 flops, the 30 spare
+flops included (412 in releases 1.2 and 1.3, 410 before). The reset
 synchronizer flops stay out of the chains, and no chain ends on the first
 stage of a synchronizer. No chain starts or ends on a scheduled flop, whose
 offset would otherwise reach a scan port. Clock gates are the kit's ICG with
@@ -751,11 +751,100 @@ SLVT share
 ~~~~~~~~~~
 
 SLVT cells may be at most 28% of the cells, for the radio unit's leakage
-budget. At the 39,074 instances of release 1.2 that is about 10,900 cells.
-The share is
-counted over logic cells of the final netlist, without tap, fill and decap
-cells. SLVT is used first in the CORDIC add and steer stages, the envelope loop,
-the first interpolation step and the kernel multipliers.
+budget. At the 40,051 instances of release 1.4 that is about 11,200
+cells. The share is counted over logic cells of the final netlist, without
+tap, fill and decap cells. Synthesis uses SLVT first in the CORDIC add and
+steer stages, the envelope loop, the first interpolation step and the kernel
+multipliers, and the leakage stage takes back what their slack allows (see
+below).
+
+Leakage
+~~~~~~~
+
+Sign-off's power figure is taken at SS with the workload's activity. In
+release 1.3 it gave 1.757 mW of leakage, of which 1.031 mW is the eight
+register file macros' own Liberty leakage (128.9 uW each). That figure
+comes from a typical view, reads the same at every corner and is not
+touched by any threshold, so it is reported apart. The standard cells leaked
+0.725 mW at SS, 0.101 mW at TT and 0.062 mW at FF, with the states of each
+cell weighted by the workload's duty at its pins (``make leakage-report``).
+The kit characterizes SS at 100 C, TT at 25 C and FF at 0 C, which is why
+SS leaks most.
+
+=========  ======  ==============  ============  ================
+Class      Cells   Share of cells  Leakage (uW)  Share of leakage
+=========  ======  ==============  ============  ================
+SLVT       5,475   15.2%           427.8         59.0%
+LVT        15,642  43.3%           275.4         38.0%
+RVT        14,974  41.5%           22.2          3.1%
+=========  ======  ==============  ============  ================
+
+By group, the kernels' multipliers and sums held 258.3 uW (35.6%), the
+basis products 168.1 uW (23.2%), the flops 133.3 uW (18.4%, every one
+LVT), the gain tables' interpolation logic 97.2 uW (13.4%), the magnitude
+32.1 uW and the clock trees 13.7 uW (1.9%). Hold cells (0.3 uW) and spares
+(1.5 uW) were negligible. No SLVT cell lay on a path with less than 10 ps
+of setup at SS, and 3,882 of the 5,475 had 50 ps or more; 8,157 LVT cells
+had 100 ps or more. Most of the leakage therefore sat on paths with room,
+in cells whose threshold synthesis and repair had chosen for the worst
+path of the moment.
+
+The flow cuts it in these places:
+
+- Synthesis keeps its thresholds: LVT first, for the flops, taps and clock
+  buffers, and RVT and SLVT for logic with a price on leakage. Every repair
+  may use all three, so that the layout closes timing as before.
+- The clock trees keep the thresholds they were built with (LVT buffers,
+  SLVT legs of the shift-mode balance). They hold under 2% of the leakage,
+  and a slower buffer would move insertion delay, skew and every offset of
+  the skew schedule.
+- The leakage stage (``flow/leakage.tcl``), after the last repair and before
+  fill, raises a cell's threshold one step at a time (SLVT to LVT, LVT to
+  RVT, SLVT to RVT) where every path through it keeps 10 ps of setup at SS
+  in both modes. It swaps in batches from the most slack down, SLVT cells
+  first, and takes back the latest swap on any path that falls under the
+  margin. It then checks hold at FF in both modes at every endpoint, and
+  takes back swaps until every output port also keeps the margin without
+  the clock-path credit that the views cannot carry. A swap keeps the
+  footprint and the pins, so no wire moves, and the stage repeats exactly
+  at the pinned thread count.
+- The stage leaves the clock network, the spares, ties and taps, and the
+  registers on the clock nets of the port budgets' reference pins, whose
+  clock pin load would move every port budget. The RVT XOR and XNOR gates
+  stay barred, as everywhere in the flow.
+
+The margin of 10 ps is the flow's setup margin for the stage. Run 08
+measured the largest amount by which the flow's routed timing read more
+slack than sign-off's, 2.1 ps (for hold at FF). For setup the flow reads
+less than sign-off: 10.0 against 13.7 ps in run 14, and 5 to 6 ps
+less in runs 11 to 13. The margin covers the 2.1 ps four times over. The
+rest allows for the stage's own session, which loads both corners and both
+modes and reads up to 3.5 ps more slack than a session of SS alone.
+
+Release 1.4 (run 14) leaks 0.335 mW in its standard cells at SS, 53.9%
+less than release 1.3, 0.041 mW at TT and 0.025 mW at FF:
+
+=========  ======  ==============  ============  ================
+Class      Cells   Share of cells  Leakage (uW)  Share of leakage
+=========  ======  ==============  ============  ================
+SLVT       1,448   3.9%            133.0         39.8%
+LVT        9,217   24.9%           153.9         46.0%
+RVT        26,403  71.2%           47.6          14.2%
+=========  ======  ==============  ============  ================
+
+By group, the kernels now leak 117.0 uW, the basis products 75.1 uW, the
+flops 45.2 uW (4,585 of 5,935 RVT) and the gain tables' logic 57.3 uW. The
+clock trees, which the stage leaves alone, leak 15.0 uW. Sign-off's leakage
+figure, macros included, falls from 1.757 mW to
+1.365 mW, and its power at the workload from 71.57 mW to 70.89 mW.
+What stays at low threshold is on paths without room for a step
+(5,291 cells), taken back by the stage (3,101), the RVT XOR and
+XNOR that the flow bars (1,502), the clock trees (319) and the
+cells by the budgets' reference pins (115). The price is a denser slack
+wall: 617 functional endpoints lie within 25 ps of zero at SS and 6
+within 10 ps, where release 1.3 had 2 and none, in the timing of
+``make leakage-report``. That session reads the worst path at 6.5 ps, the
+stage's own at 10.0 ps and sign-off's at 13.7 ps.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -220,7 +220,6 @@ def main():
     macros = []
     cells = []
     spares = defaultdict(db.Box)
-    changed = []
     taken = []
     taken_names = set()
     if args.spare_map:
@@ -247,8 +246,6 @@ def main():
                 spares[cluster.group(1)] += box
                 if name in taken_names:
                     taken.append(box)
-            elif name.startswith("eco_") or ".saturated[" in name:
-                changed.append(box)
     macros.sort()
     print(f"floorplan-picture: {len(macros)} macros, {len(cells)} cells, {len(design['pins'])} signal pins")
     if len(macros) < 8:
@@ -344,18 +341,15 @@ def main():
             }[edge]
             shapes["port_text"].insert(text(label, PORT_TEXT, anchor, align, units))
 
-    # Mark the spare clusters and the cells of the functional change
+    # Mark the spare clusters and the spares that a change takes
     for box in spares.values():
         shapes["spare"].insert(db.Polygon(box.enlarged(um(0.8), um(0.8))))
-    for box in changed:
-        shapes["change"].insert(box.enlarged(um(0.3), um(0.3)))
     for box in taken:
         shapes["taken"].insert(box.enlarged(um(0.5), um(0.5)))
     if len(taken) != len(taken_names):
         fail(f"{len(taken)} of the {len(taken_names)} spares of the map are in the layout")
-    if spares or changed:
-        print(f"floorplan-picture: {len(spares)} spare clusters, {len(changed)} cells of the release 1.2 change, "
-              f"{len(taken)} spares taken")
+    if spares:
+        print(f"floorplan-picture: {len(spares)} spare clusters, {len(taken)} spares taken")
 
     # Write the title above the drawing
     content = top.bbox()
@@ -375,10 +369,8 @@ def main():
     ]
     if spares:
         legend.append(("spare", "spare cells"))
-    if changed:
-        legend.append(("change", "cells of the release 1.2 change"))
     if taken:
-        legend.append(("taken", "spares taken by release 1.3"))
+        legend.append(("taken", "spares taken by a change"))
     x = content.left
     swatch = um(LEGEND_TEXT)
     y = content.bottom - um(2) - swatch

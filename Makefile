@@ -445,14 +445,19 @@ port-hold:
 # Leakage by threshold and group at each corner of the power figure and views
 # On the release layout, once sign-off's power check has run on it, the
 # workload's activity weights the leakage states as sign-off weights them.
+# The file is looked for when the report runs, since sign-off writes it in
+# the same make run.
 LEAKAGE_CORNERS := slow typical fast
-LEAKAGE_ACTIVITY ?= $(if $(filter $(LAYOUT_STAGE),$(REPORT_STAGE)),$(wildcard $(abspath $(SIGNOFF_OUT))/activity/activity.tcl))
-export LEAKAGE_ACTIVITY
+LEAKAGE_ACTIVITY_FILE := $(abspath $(SIGNOFF_OUT))/activity/activity.tcl
 leakage-report:
-	@status=0; \
+	@status=0; activity=""; \
+	if [ "$(REPORT_STAGE)" = "$(LAYOUT_STAGE)" ] && [ -f $(LEAKAGE_ACTIVITY_FILE) ]; then \
+	    activity=$(LEAKAGE_ACTIVITY_FILE); \
+	fi; \
 	for corner in $(LEAKAGE_CORNERS); do \
 	    $(RUN_CHECK) $@ $(REPORT_LOGS)/leakage_$(REPORT_STAGE)_$$corner.log "leakage_report: PASS" $(CHECK_TIMEOUT) \
 	        env LEAKAGE_DB=$(abspath $(BUILD)/$(REPORT_STAGE)/$(DESIGN).odb) LEAKAGE_CORNER=$$corner \
+	        LEAKAGE_ACTIVITY=$$activity \
 	        LEAKAGE_REPORT=$(abspath $(REPORT_LOGS))/leakage_$(REPORT_STAGE)_$$corner.txt \
 	        $(PLACE_ROUTE) scripts/leakage_report.tcl || status=1; \
 	done; \

@@ -2,19 +2,19 @@ name,figure,value
 dpd_actuator,bench_band_samples_per_cycle,1
 dpd_actuator,bench_error_db,-60.09
 dpd_actuator,bench_latency_cycles,19
-dpd_actuator,cell_area_um2,5454.6
+dpd_actuator,cell_area_um2,5588.65
 dpd_actuator,core_area_um2,12945.3
 dpd_actuator,die_area_um2,14011.4
 dpd_actuator,excepted_endpoints,426
 dpd_actuator,exceptions,30
-dpd_actuator,hold_slack_ns,0.00323
+dpd_actuator,hold_slack_ns,0.008576
 dpd_actuator,max_delays_ns,10.8138
 dpd_actuator,period_ns,0.8138
-dpd_actuator,power_mw,71.4983
-dpd_actuator,setup_slack_ns,0.031158
-dpd_actuator,synth_cells,32628
-dpd_actuator,timed_endpoints,26412
-dpd_actuator,wire_length_um,213788
+dpd_actuator,power_mw,70.8952
+dpd_actuator,setup_slack_ns,0.013706
+dpd_actuator,synth_cells,33717
+dpd_actuator,timed_endpoints,26484
+dpd_actuator,wire_length_um,216442
 dpd_actuator_eco,bench_band_samples_per_cycle,1
 dpd_actuator_eco,bench_error_db,-60.09
 dpd_actuator_eco,bench_latency_cycles,19

@@ -30,6 +30,8 @@ Run  Stage reached          WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell
 12b  ECO final, flow        +24.0     0         +4.7     --        0        --     --            ``12_saturation_flags_eco.rst``
 12c  ECO final, sign-off    +28.8     0         +7.5     --        0        --     5488 (std)    ``12_saturation_flags_eco.rst``
 12   ECO final, sign-off    +29.2     0         +7.5     --        0        39074  5498 (std)    ``12_saturation_flags_eco.rst``
-13a  metal final, flow     +11.9     0         +8.0     --        0        --     --            ``13_metal_only_status_fixes.rst``
+13a  metal final, flow      +11.9     0         +8.0     --        0        --     --            ``13_metal_only_status_fixes.rst``
 13   metal final, sign-off  +29.2     0         +7.5     --        0        39074  5498 (std)    ``13_metal_only_status_fixes.rst``
+14a  final, sign-off        +13.7     0         +8.6     --        0        40051  5589 (std)    ``14_leakage_revision.rst``
+14   final, sign-off        +13.7     0         +8.6     --        0        40051  5589 (std)    ``14_leakage_revision.rst``
 ===  =====================  ========  ========  =======  ========  =======  =====  ============  ==================================

@@ -5,14 +5,25 @@ include tools/tools.mk
 DESIGN := dpd_actuator
 KERNELS := 3
 THREADS := 6
-BUILD := build
+
+# Speed grade
+# Each grade has its own build folder, sign-off configuration and skew
+# schedule, and its dp_clk period in constraints/grade.tcl.
+GRADES := 1228 1474
+GRADE ?= 1228
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+BUILD := build/$(GRADE)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_1228 := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_1474 := signoff/$(DESIGN)_1474.toml
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(GRADE))
 LAYOUT_STAGE := final
 
-export DESIGN KERNELS THREADS PLATFORM_DIR
+export DESIGN KERNELS THREADS PLATFORM_DIR GRADE
 export BUILD_DIR := $(abspath $(BUILD))
 export FLOW_DIR := $(abspath flow)
 export SDC_FILE := $(abspath constraints/func.sdc)
@@ -21,10 +32,10 @@ export SIGNOFF_HELPER_DIR := /opt/signoff
 export RTL_FILES
 export QT_QPA_PLATFORM := offscreen
 
-SETTINGS := flow/settings.tcl flow/setup.tcl constraints/func.sdc tools/tools.mk tools/place_route.tcl
+SETTINGS := flow/settings.tcl flow/setup.tcl constraints/func.sdc constraints/grade.tcl tools/tools.mk tools/place_route.tcl
 STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
 ROUTE_STAGES := cts shift_clock schedule global_route detail_route shift_hold eco leakage final
-SCHEDULE := flow/schedule.csv
+SCHEDULE := flow/schedule_$(GRADE).csv
 
 .PHONY: ir-map all synth floorplan pdn scan_swap global_place scan_stitch place picture \
         check-plan check-layout early equiv ci ci-model ci-bench ci-changes ci-flow ci-early ci-equiv model versions clean FORCE \
@@ -38,7 +49,7 @@ all: place picture
 define stamp
 $(BUILD)/$(1)/inputs.sha: FORCE $(filter $(BUILD)/%,$(2))
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "$(DESIGN) $(KERNELS) $(PLATFORM_DIR)"; } > $$@.new
+	@{ sha256sum $(2); echo "$(DESIGN) $(KERNELS) $(PLATFORM_DIR) $(GRADE)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -112,10 +123,10 @@ $(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_DIR)/$(DESIGN).lef
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
-# Copy the abstract and the timing models to views/, where they are committed
+# Copy the abstract and the timing models to views/GRADE, where they are committed
 handoff: views
-	@mkdir -p views
-	cp $(VIEW_DIR)/$(DESIGN).lef $(VIEW_MODELS) views/
+	@mkdir -p views/$(GRADE)
+	cp $(VIEW_DIR)/$(DESIGN).lef $(VIEW_MODELS) views/$(GRADE)/
 
 # Read the views back as the chip sees them
 check-views:
@@ -256,7 +267,24 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIVALENCE) $(EQUIV_NETLIST)
 
 # Continuous integration
-ci: ci-model ci-bench ci-changes ci-flow ci-early ci-equiv
+ci: ci-model ci-bench ci-changes ci-grades
+
+# Layout checks, early sign-off and proof of each grade, side by side
+.PHONY: ci-grades ci-layout
+ci-grades:
+	@status=0; \
+	for grade in $(GRADES); do \
+	    mkdir -p build/$$grade; \
+	    echo "ci: grade $$grade, log in build/$$grade/ci.log"; \
+	    $(MAKE) --no-print-directory ci-layout GRADE=$$grade > build/$$grade/ci.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for grade in $(GRADES); do \
+	    echo "ci: grade $$grade"; \
+	    tail -n 40 build/$$grade/ci.log; \
+	done; \
+	exit $$status
+ci-layout: ci-flow ci-early ci-equiv
 
 # Reference model against its stated facts
 ci-model:
@@ -264,7 +292,8 @@ ci-model:
 
 # Bench, mutants and coverage of the release under the sign-off command
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench -j 8
+	signoff run $(SIGNOFF_CONFIG_1228) --only lock,design,bench,mutants,coverage --out build/1228/signoff_bench -j 8
+	signoff run $(SIGNOFF_CONFIG_1474) --only lock,design,bench --out build/1474/signoff_bench -j 8
 
 # Mutants of the logic of the changes since release 1.1
 ci-changes: change-mutants extra-cases
@@ -362,15 +391,30 @@ own-checks:
 	echo "own-checks: all passed"
 
 # Whole sign-off
-# Rebuilds every stage whose inputs changed and, side by side with them,
-# the release whose abstract the layout must keep, then runs the sign-off
-# command and the project's own scripts, and fails if either fails.
-.PHONY: signoff
+# Builds the release whose abstract both grades must keep, then each grade
+# side by side, each in its own build folder with its log there. A grade
+# rebuilds every stage whose inputs changed, then runs the sign-off command
+# and the project's own scripts, and fails if either fails.
+.PHONY: signoff signoff-grade
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 # More options of the sign-off command, such as --record
 SIGNOFF_ARGS ?=
-signoff:
-	$(MAKE) --no-print-directory -j2 check-start $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
+SIGNOFF_GRADES ?= $(GRADES)
+signoff: check-start
+	@status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	    mkdir -p build/$$grade; \
+	    echo "signoff: grade $$grade, log in build/$$grade/signoff.log"; \
+	    $(MAKE) --no-print-directory signoff-grade GRADE=$$grade > build/$$grade/signoff.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	    echo "signoff: grade $$grade"; \
+	    grep -E "^(SIGNOFF |reports: |own-checks: )" build/$$grade/signoff.log || true; \
+	done; \
+	exit $$status
+signoff-grade:
+	$(MAKE) --no-print-directory $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
@@ -385,7 +429,7 @@ signoff:
 # released one by checksum. Release 1.3's RTL is this commit's RTL.
 .PHONY: release-1.3 check-start
 RELEASE_1.3 := 7d7e616
-RELEASE_1.3_DIR := $(BUILD)/release_1.3
+RELEASE_1.3_DIR := build/release_1.3
 RELEASE_1.3_LAYOUT := $(RELEASE_1.3_DIR)/source/build/metal_final
 release-1.3: $(RELEASE_1.3_LAYOUT)/$(DESIGN).def
 $(RELEASE_1.3_LAYOUT)/$(DESIGN).def: FORCE

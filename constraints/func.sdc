@@ -1,7 +1,11 @@
 # Functional mode constraints
 
+# Speed grade
+# The constraints are read from the project's root, where every tool runs.
+source constraints/grade.tcl
+
 # dp_clk
-create_clock -name dp_clk -period 813.8 [get_ports dp_clk]
+create_clock -name dp_clk -period $dp_period [get_ports dp_clk]
 set_clock_uncertainty -setup 25 [get_clocks dp_clk]
 set_clock_uncertainty -hold 10 [get_clocks dp_clk]
 
@@ -97,7 +101,7 @@ foreach {chain clock budget} $chain_clocks {
 # one period of that domain keeps the wire short enough for release at the
 # second edge. Hold has no meaning for an asynchronous assertion.
 set_input_delay -clock dp_clk 0 [get_ports dp_rst_n]
-set_max_delay -ignore_clock_latency 813.8 -from [get_ports dp_rst_n]
+set_max_delay -ignore_clock_latency $dp_period -from [get_ports dp_rst_n]
 set_false_path -hold -from [get_ports dp_rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports reg_rst_n]
@@ -108,14 +112,14 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # dp_clk period, so that the first stage always has a full period to
 # resolve. Hold is not checked on an asynchronous input.
 set request_sync [get_cells u_csr_bank.u_req_sync.first_stage*]
-set_max_delay -ignore_clock_latency 813.8 -from [get_clocks reg_clk] -to $request_sync
+set_max_delay -ignore_clock_latency $dp_period -from [get_clocks reg_clk] -to $request_sync
 set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
 # The holding registers are stable from before the request is raised until
 # the acknowledge returns, and the dp_clk side loads them only after the
 # synchronized request. One dp_clk period bounds their skew against the
 # request.
 set held_request [get_cells {u_csr_port.hold_write* u_csr_port.hold_addr* u_csr_port.hold_wdata*}]
-set_max_delay -ignore_clock_latency 813.8 -from $held_request -to [get_clocks dp_clk]
+set_max_delay -ignore_clock_latency $dp_period -from $held_request -to [get_clocks dp_clk]
 set_false_path -hold -from $held_request -to [get_clocks dp_clk]
 
 # Register port, dp_clk to reg_clk

@@ -1,5 +1,10 @@
 # Scan shift mode constraints
 
+# Speed grade
+# Shift mode times no dp_clk path, and reads the grade so that a run with
+# an unknown one stops here as in functional mode.
+source constraints/grade.tcl
+
 # scan_clk
 # In shift mode scan_clk drives every tree root through the clock muxes.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]

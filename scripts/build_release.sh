@@ -31,5 +31,5 @@ fi
 # Build with the commit's own Makefile
 echo "release: make $* at $commit"
 env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u BUILD_DIR -u FLOW_DIR -u SDC_FILE \
-  -u RTL_FILES -u LAYOUT_STAGE -u REPORT_STAGE -u SPARE_MAP -u SYNTH_NETLIST -u REPORT_RUN -u REPORT_COMMIT \
+  -u RTL_FILES -u GRADE -u LAYOUT_STAGE -u REPORT_STAGE -u SPARE_MAP -u SYNTH_NETLIST -u REPORT_RUN -u REPORT_COMMIT \
   make -C "$folder/source" --no-print-directory "$@"

@@ -1,10 +1,10 @@
-# Dual-band DPD actuator sign-off
-include = "signoff/dpd_actuator.limits.toml"
+# Dual-band DPD actuator sign-off, 1228.8 MHz grade
+include = ["signoff/dpd_actuator.limits.toml", "signoff/dpd_actuator_common.toml"]
 design = "design.json"
 
 # Build folder, set to another with -D build=PATH for a trial layout
 [vars]
-build = "build"
+build = "build/1228"
 
 [files]
 synth = "$build/synth/dpd_actuator.v"
@@ -15,7 +15,7 @@ gds = "$build/final/dpd_actuator.gds"
 # The placement and the clock trees are built anew, so only the ports,
 # their pins and order, and the outline must stay as released.
 [frozen]
-start = "$build/release_1.3/source/build/metal_final/dpd_actuator.def"
+start = "build/release_1.3/source/build/metal_final/dpd_actuator.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip holds the release 1.3 abstract, and this layout is placed and clocked anew"
 
@@ -23,80 +23,21 @@ reason = "the chip holds the release 1.3 abstract, and this layout is placed and
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "1228" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# Macros
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["rtl/macros/fakeregfile_32x46.sv"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
-
-# Port drive and load, and budgets of the scan ports
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.405]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-# Register port crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_csr_port.req", "u_csr_bank.ack", "u_csr_bank.ready"]
-reason = "four-phase request, acknowledge and ready flags of the register port, each through sync_2ff"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr_port.hold_write", "u_csr_port.hold_addr", "u_csr_port.hold_wdata"]
-reason = "request holding registers, stable while the synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr_bank.read_data"]
-reason = "read data holding register, stable while the synchronized acknowledge is high"
-
-[[crossing]]
-scheme = "reset"
-from = ["dp_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, each released through its own reset_sync"
-
-# Structure
-[[allow]]
-what = "unread_input"
-names = ["csr_addr[0]", "csr_addr[1]"]
-reason = "register addresses are byte addresses of 32-bit words, so the two low bits select nothing"
+vars = { GRADE = "1228" }
 
 # Committed views
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/views/*.lef"
+committed = "views/1228/*.lef"
+built = "build/1228/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/1228/*.lib"
+built = "build/1228/views/*.lib"
 
 # Own checks on planted faults
 [[fault]]
@@ -104,28 +45,28 @@ name = "turned_table_macro"
 build = "make plant-fault FAULT_SCRIPT=tests/faults/turn_table_macro.tcl"
 command = "make check-plan"
 says = "is R0, not MY with its pins east"
-needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb"]
+needs = ["build/1228/synth/dpd_actuator.v", "build/1228/*/dpd_actuator.odb"]
 
 [[fault]]
 name = "frame_pin_on_east_edge"
 build = "make plant-fault FAULT_SCRIPT=tests/faults/move_port_pin.tcl"
 command = "make check-plan"
 says = "in_frame is on the right edge"
-needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb"]
+needs = ["build/1228/synth/dpd_actuator.v", "build/1228/*/dpd_actuator.odb"]
 
 [[fault]]
 name = "open_macro_supply"
 build = "make plant-fault FAULT_SCRIPT=tests/faults/open_supply_pin.tcl"
 command = "make check-layout"
 says = "supply pins are not on VDD or VSS"
-needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb"]
+needs = ["build/1228/synth/dpd_actuator.v", "build/1228/*/dpd_actuator.odb"]
 
 [[fault]]
 name = "cut_scan_chain"
-build = "tclsh tests/faults/cut_scan_chain.tcl build/final/dpd_actuator.v"
+build = "tclsh tests/faults/cut_scan_chain.tcl build/1228/final/dpd_actuator.v"
 command = "make scan-sim"
 says = "1 of 16 chains failed"
-needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb", "build/*/dpd_actuator.v"]
+needs = ["build/1228/synth/dpd_actuator.v", "build/1228/*/dpd_actuator.odb", "build/1228/*/dpd_actuator.v"]
 
 [[fault]]
 name = "csr_ack_without_reset"
@@ -138,7 +79,7 @@ name = "slvt_share_over_bound"
 build = "make plant-fault FAULT_SCRIPT=tests/faults/slvt_mix.tcl"
 command = "make figures"
 says = "FAIL (at most 28"
-needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb"]
+needs = ["build/1228/synth/dpd_actuator.v", "build/1228/*/dpd_actuator.odb"]
 
 # Reports of the schedule, the trees and the hold buffers
 # One macro clock pin intended 20 ps later than built: its error, about
@@ -146,31 +87,31 @@ needs = ["build/synth/dpd_actuator.v", "build/*/dpd_actuator.odb"]
 # tolerance
 [[fault]]
 name = "schedule_pin_off_20ps"
-build = "cp tests/cases/schedule_pin_off_20ps.csv flow/schedule.csv"
+build = "cp tests/cases/schedule_pin_off_20ps.csv flow/schedule_1228.csv"
 command = "make schedule-report THREADS=1"
 says = "1 of 58 pins miss the 15 ps tolerance"
-needs = ["build/final/dpd_actuator.odb"]
+needs = ["build/1228/final/dpd_actuator.odb"]
 
 [[fault]]
 name = "late_clock_branch"
 build = "make plant-fault FAULT_SCRIPT=tests/faults/late_clock_branch.tcl THREADS=1"
 command = "make clock-report THREADS=1"
 says = "dp_clk skew"
-needs = ["build/final/dpd_actuator.odb"]
+needs = ["build/1228/final/dpd_actuator.odb"]
 
 [[fault]]
 name = "hold_cells_over_budget"
 build = "make plant-fault FAULT_SCRIPT=tests/faults/extra_hold_cells.tcl THREADS=1"
 command = "make hold-report THREADS=1"
 says = "over the 8% budget"
-needs = ["build/final/dpd_actuator.odb"]
+needs = ["build/1228/final/dpd_actuator.odb"]
 
 [[fault]]
 name = "view_pin_on_wrong_layer"
-build = "tclsh tests/faults/move_view_pin.tcl build/views/dpd_actuator.lef"
+build = "tclsh tests/faults/move_view_pin.tcl build/1228/views/dpd_actuator.lef"
 command = "make check-views"
 says = "pin in_frame is on M5, not M4"
-needs = ["build/views/*"]
+needs = ["build/1228/views/*"]
 
 # Cells without a load, and hold at the input ports against their basis
 [[fault]]
@@ -178,11 +119,11 @@ name = "gate_without_load"
 build = "make plant-fault FAULT_SCRIPT=tests/faults/dead_gate.tcl"
 command = "make unloaded-cells"
 says = "planted_dead_gate"
-needs = ["build/final/dpd_actuator.odb"]
+needs = ["build/1228/final/dpd_actuator.odb"]
 
 [[fault]]
 name = "capture_bus_hold_short"
 patch = "tests/faults/input_hold.patch"
 command = "make port-hold"
 says = "under the 16 ps basis in shift mode"
-needs = ["build/final/dpd_actuator.odb"]
+needs = ["build/1228/final/dpd_actuator.odb"]

@@ -3,8 +3,8 @@
 source $::env(FLOW_DIR)/settings.tcl
 
 # Refuse a build folder that is a link, which is a real build
-if {[file type $build_dir] eq "link"} {
-    puts "spare_cells: FAIL, $build_dir is a link, so this would damage a real build"
+if {"link" in [list [file type $build_dir] [file type [file dirname $build_dir]]]} {
+    puts "spare_cells: FAIL, $build_dir or its parent is a link, so this would damage a real build"
     exit 1
 }
 set database $build_dir/[expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "final"}]/$design.odb

@@ -3,8 +3,8 @@
 # Refuse the real build folder
 # A build folder that is a link leads to the real databases, which this
 # script would damage.
-if {[file type $::env(BUILD_DIR)] eq "link"} {
-    error "plant-fault: $::env(BUILD_DIR) is a link to the real build, run this in a copy"
+if {"link" in [list [file type $::env(BUILD_DIR)] [file type [file dirname $::env(BUILD_DIR)]]]} {
+    error "plant-fault: $::env(BUILD_DIR) or its parent is a link to the real build, run this in a copy"
 }
 
 set database $::env(BUILD_DIR)/scan_stitch/$::env(DESIGN).odb

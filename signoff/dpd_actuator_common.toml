@@ -1,0 +1,62 @@
+# Dual-band DPD actuator sign-off, what both speed grades share
+
+# Macros
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Port drive and load, and budgets of the scan ports
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.req", "u_csr_bank.ack", "u_csr_bank.ready"]
+reason = "four-phase request, acknowledge and ready flags of the register port, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.hold_write", "u_csr_port.hold_addr", "u_csr_port.hold_wdata"]
+reason = "request holding registers, stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_bank.read_data"]
+reason = "read data holding register, stable while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["dp_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its own reset_sync"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit words, so the two low bits select nothing"

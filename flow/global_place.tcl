@@ -65,7 +65,109 @@ foreach {name walk box} $strips {
     puts "global_place: [llength $flops] capture flops in $name"
 }
 
+# Keep each band's kernel between its tables and its output pins
+# The kernel takes the gains from the tables' east edges and drives the
+# out_bandN pins on the east edge. Its registers and the logic in front of
+# them go in a region against the east edge, level with the band's tables
+# and sized for the region density. The band's saturation flag in the
+# register bank and the last gates of its set term join them, beside the
+# comparator that sets it, and the flag's read path to the register bank
+# takes the distance instead. The placer closes a region to every other
+# cell, and repair and clock buffers join none, so the regions guide
+# global placement only and are removed after it.
+proc fanin_gates {iterm depth} {
+    set gates {}
+    set nets [list [$iterm getNet] $depth]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net level]
+        if {$net eq "NULL" || $level == 0} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master getType] ne "CORE" || [dict exists $seen $inst]} continue
+            dict set seen $inst 1
+            lappend gates $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend nets [$input getNet] [expr {$level - 1}]
+                }
+            }
+        }
+    }
+    return $gates
+}
+set kernel_regions {}
+for {set band 0} {$band < 2} {incr band} {
+    # Find the band's kernel registers and their saturation flag
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match [format $kernel_region_pattern $band] [string map {\\ {}} [$inst getName]]]} {
+            lappend registers $inst
+        }
+    }
+    set flags [lmap inst [$block getInsts] {
+        expr {[string match [format $saturation_flag_pattern $band] [string map {\\ {}} [$inst getName]]] ? $inst : [continue]}
+    }]
+    if {![llength $registers] || [llength $flags] != 1} {
+        error "global_place: band $band has [llength $registers] kernel registers and [llength $flags] saturation flags"
+    }
+    set flag [lindex $flags 0]
+
+    # Add the logic in front of the registers, up to the registers before
+    set members [dict create]
+    foreach inst $registers {
+        dict set members $inst 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+            foreach gate [fanin_gates $iterm 1000] {
+                dict set members $gate 1
+            }
+        }
+    }
+    set set_gates [fanin_gates [$flag findITerm D] $saturation_set_depth]
+    dict set members $flag 1
+    foreach gate $set_gates {
+        dict set members $gate 1
+    }
+    set area 0
+    foreach inst [dict keys $members] {
+        set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    }
+
+    # Size the region against the east edge, level with the band's tables
+    set boxes [lmap inst [$block getInsts] {
+        if {![string match "u_band$band.g_kernel*.u_macro" [$inst getName]]} continue
+        $inst getBBox
+    }]
+    set south [expr {max([$core yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]])}]
+    set north [expr {min([$core yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]])}]
+    set width [expr {round($area / ($north - $south) / $kernel_region_density)}]
+    set west [expr {max([$core xMax] - $width, [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + round($macro_pin_keepout * $dbu))}]
+    set box [list $west $south [$core xMax] $north]
+    set region [odb::dbRegion_create $block kernel_band$band]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region kernel_band$band]
+    foreach inst [dict keys $members] {
+        $group addInst $inst
+    }
+    lappend kernel_regions $region $group
+    puts [format "global_place: band %d kernel region %.1f %.1f %.1f %.1f um, %d registers and %d gates, %.0f um2, flag %s with %d set gates" \
+        $band {*}[lmap value $box {expr {$value / double($dbu)}}] [llength $registers] \
+        [expr {[dict size $members] - [llength $registers] - 1}] [expr {$area / double($dbu) / $dbu}] [$flag getName] [llength $set_gates]]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Release the kernels
+foreach {region group} $kernel_regions {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # Spare cell clusters
 # Clusters stand on a grid over the core, and one more at the register

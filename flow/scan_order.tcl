@@ -1,6 +1,7 @@
 # Scan order by clock leaf
 
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
 # Find the flop behind a scan input, through buffers, or none for a port
 proc scan_source {input} {
@@ -108,26 +109,50 @@ dict for {clock entries} $lengths {
     }
 
     # Cut the path into the chains
-    # No chain may end on a flop that captures from another clock, so the
-    # last flop that does not is moved to the end, as in the stitch. It
-    # mostly shares the clock net of the flop before it. Nor may a chain end
-    # on a scheduled flop, whose offset would then reach the scan output.
-    # Nor may a chain start on one, for the same reason at the scan input.
+    # No chain may end on a flop that captures from another clock, nor on a
+    # scheduled flop, whose offset would then reach the scan output. Nor may
+    # a chain start on a scheduled flop, for the same reason at the scan
+    # input.
     set scheduled_flops [lmap pin $skip {sta::sta_to_db_inst [[get_pins $pin] instance]}]
     set no_end [concat $crossing $scheduled_flops]
     set total [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]]
     if {[llength $path] != $total} {
         error "scan_order: $clock has [llength $path] scan flops, its stitched chains $total"
     }
+
+    # End each chain on the flop nearest its scan output
+    # The output then has a short wire and meets the data outputs' budget in
+    # functional mode, where it carries that flop's functional data.
+    set ends {}
+    foreach entry [lsort -integer -index 0 $entries] {
+        set chain [lindex $entry 0]
+        set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+        set best ""
+        set best_distance 1e9
+        foreach inst $path {
+            if {$inst in $no_end || $inst in [dict values $ends]} continue
+            lassign [location $inst] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "scan_order: no flop can end chain $chain"
+        }
+        dict set ends $chain $best
+        puts [format "scan_order: chain %d ends on %s, %.1f um from its scan output" $chain [$best getName] $best_distance]
+    }
+    set path [lmap inst $path {expr {$inst in [dict values $ends] ? [continue] : $inst}}]
+
     foreach entry [lsort -integer -index 0 $entries] {
         lassign $entry chain count
-        set part [lrange $path 0 [expr {$count - 1}]]
-        set path [lrange $path $count end]
-        for {set last [expr {$count - 1}]} {[lindex $part $last] in $no_end} {incr last -1} {}
-        if {$last < 0} {
-            error "scan_order: every flop of chain $chain captures from another clock or is scheduled"
-        }
-        set part [concat [lreplace $part $last $last] [list [lindex $part $last]]]
+        set part [lrange $path 0 [expr {$count - 2}]]
+        set path [lrange $path [expr {$count - 1}] end]
+        lappend part [dict get $ends $chain]
         for {set first 0} {[lindex $part $first] in $scheduled_flops} {incr first} {}
         set part [concat [list [lindex $part $first]] [lreplace $part $first $first]]
         lappend chains [list $chain $clock $part]

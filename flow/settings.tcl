@@ -84,6 +84,13 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
+# Each band's kernel registers with the logic in front of them, its
+# saturation flag and the flag's set gates this many levels deep are
+# placed in a region east of the band's tables, at this density.
+set kernel_region_pattern {u_band%d.u_kernel.*}
+set kernel_region_density 0.6
+set saturation_flag_pattern {u_csr_bank.saturated\[%d\]*}
+set saturation_set_depth 2
 set setup_margin 20
 
 # Spare cells
@@ -141,7 +148,7 @@ set shift_balance_sizes {
 }
 
 # Skew schedule
-set schedule_file [file dirname [info script]]/schedule.csv
+set schedule_file [file dirname [info script]]/schedule_$::env(GRADE).csv
 set schedule_corner slow
 set schedule_tolerance 15
 set loop_registers {u_band*.u_envelope.env*}

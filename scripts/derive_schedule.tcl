@@ -48,7 +48,7 @@ set macros [lsort [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     get_full_name [sta::find_instance [$inst getName]]
 }]]
-puts [format "%-52s %8s %8s %8s %8s %8s %8s %7s %7s %6s" macro read_ss write_ss out_ss read_ff write_ff out_ff floor ceiling offset]
+puts [format "%-52s %8s %8s %8s %8s %8s %8s %8s %7s %7s %7s %6s" macro read_ss write_ss out_ss sum read_ff write_ff out_ff floor ceiling hold_cap offset]
 foreach macro $macros {
     set reads [get_pins -quiet "$macro/r*" -filter "direction == input"]
     set writes [get_pins -quiet "$macro/w*" -filter "direction == input"]
@@ -64,7 +64,11 @@ foreach macro $macros {
     set floor [expr {($derate_reserve - min($read_hold, $write_hold)) / $fast_share + $schedule_tolerance}]
     set ceiling [expr {min($read_setup, $write_setup) - $setup_reserve}]
     set offset [step [expr {min($ceiling, $tree_reach)}]]
-    puts [format "%-52s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %7.1f %7.1f %6d" $macro $read_setup $write_setup $out_setup $read_hold $write_hold $out_hold $floor $ceiling -$offset]
+    # The sum of the two sides is the same at every offset, and hold out
+    # of the macro at FF caps how early it may be clocked.
+    set sides [expr {min($read_setup, $write_setup) + $out_setup}]
+    set hold_cap [expr {($out_hold - $derate_reserve) / $fast_share - $schedule_tolerance}]
+    puts [format "%-52s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %7.1f %7.1f %7.1f %6d" $macro $read_setup $write_setup $out_setup $sides $read_hold $write_hold $out_hold $floor $ceiling $hold_cap -$offset]
     if {$offset < $floor} {
         error "derive_schedule: $macro needs $floor ps for hold, and setup allows $ceiling ps"
     }

@@ -174,6 +174,15 @@ scan-pair-hold:
 	@$(RUN_CHECK) $@ $(REPORT_LOGS)/scan_pair_hold_$(REPORT_STAGE).log "scan_pair_hold: PASS" $(CHECK_TIMEOUT) \
 	    $(PLACE_ROUTE) scripts/scan_pair_hold.tcl
 
+# Setup by path class at the slow corner, on placement-estimated wires
+# It reads the database of PATHS_STAGE as it stands.
+PATHS_STAGE ?= detail_place
+.PHONY: path-classes
+path-classes:
+	@$(RUN_CHECK) $@ $(REPORT_LOGS)/path_classes_$(PATHS_STAGE).log "path_classes: PASS" $(CHECK_TIMEOUT) \
+	    env PATHS_STAGE=$(PATHS_STAGE) PATHS_REPORT=$(abspath $(REPORT_LOGS))/path_classes_$(PATHS_STAGE).txt \
+	    $(PLACE_ROUTE) scripts/path_classes.tcl
+
 # Committed reports of the schedule and the hold buffers
 # Both name the run that built the database: make report-docs REPORT_RUN=NAME
 REPORT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)

@@ -90,6 +90,9 @@ proc collect {mode sdc} {
     if {[llength $paths] >= $limit} {
         fail "more than $limit endpoints in $mode mode"
     }
+    if {![llength $paths]} {
+        fail "no timed endpoint in $mode mode"
+    }
     puts "path_classes: $mode mode, [llength $paths] endpoints"
     foreach path $paths {
         set slack [get_property $path slack]
@@ -131,3 +134,4 @@ puts $output [join $details \n]
 close $output
 puts [join $lines \n]
 puts "path_classes: wrote $out_file"
+puts "path_classes: PASS"

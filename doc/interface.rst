@@ -18,7 +18,7 @@ after that edge.
 =================  =====  ====  ==========  ===================================
 Port               Dir    Bits  Clock       Function
 =================  =====  ====  ==========  ===================================
-``dp_clk``         in     1     --          data path clock, 1228.8 MHz
+``dp_clk``         in     1     --          data path clock, 1228.8 or 1474.56 MHz
 ``dp_rst_n``       in     1     async       data path reset, active low
 ``in_band0``       in     32    dp_clk      band 0 sample, Q in [31:16], I in [15:0]
 ``in_band1``       in     32    dp_clk      band 1 sample, same format
@@ -53,6 +53,27 @@ low and ``scan_in`` is unread. The chains are inserted after the floorplan.
 
 Every input is expected from a driver equivalent to the kit's ``BUFx2`` cell,
 and every output drives 4 fF. These are the figures that the constraints use.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, each with its own
+layout and timing views. The grades differ only in the ``dp_clk`` period, and
+so in the sample rate of each band. ``obs_clk``, ``reg_clk`` and ``scan_clk``
+run at the rates in the port table at both grades.
+
+===========  =================  =================  =======================  ==================
+Grade        ``dp_clk`` period  Samples per band   Port budgets             Latency at ALIGN 0
+===========  =================  =================  =======================  ==================
+1228.8 MHz   0.8138 ns          1228.8 Msample/s   in ns                    19 cycles
+1474.56 MHz  0.67817 ns         1474.56 Msample/s  the same in ns           19 cycles
+===========  =================  =================  =======================  ==================
+
+The port budgets are given in *Integrating the dual-band DPD actuator*. They
+are not scaled with the period, so at the 1474.56 MHz grade they take a larger
+share of the ``dp_clk`` cycle.
+
+Everything else in this document holds at both grades.
 
 Sample format
 -------------
@@ -283,7 +304,7 @@ Access timing
 
 The access crosses to ``dp_clk`` and back through two-flop synchronizers, so
 its timing depends on both clocks. The port works with any ``dp_clk`` period
-from the 0.8138 ns of normal operation up to, but not including, the
+from the 0.67817 ns of the 1474.56 MHz grade up to, but not including, the
 ``reg_clk`` period of 10 ns. Count the ``reg_clk`` edge that captures the
 request as edge 0, and call the edge after which ``csr_ack`` is high edge E.
 Then:
@@ -309,20 +330,22 @@ table shows them over the allowed range:
 ``dp_clk`` period           ``csr_ack`` after   Next request captured at edge
                             edge
 ==========================  ==================  ==============================
-below 2.5 ns (0.8138 ns)    3                   6
+0.67817 ns to below 2.5 ns  3                   6
 7.5 ns to below 10 ns       5 or 6              9 to 11
 any allowed period          3 to 6              6 to 11
 ==========================  ==================  ==============================
 
-Back to back accesses therefore take six ``reg_clk`` cycles each at 1228.8 MHz
-and at most 11 at the slowest ``dp_clk``.
+Both speed grades fall in the first row, so back to back accesses take six
+``reg_clk`` cycles each at either grade and at most 11 at the slowest
+``dp_clk``.
 
 The counts take each synchronizer to pass a change at the first edge of its
 clock after the change, as the RTL does in simulation. In silicon a change that
 meets a sampling edge can pass one edge later, which adds up to one ``dp_clk``
-cycle to step 1 and one ``reg_clk`` edge to step 2. At 0.8138 ns ``csr_ack``
+cycle to step 1 and one ``reg_clk`` edge to step 2. At both grades ``csr_ack``
 still comes after edge 3, because the acknowledge rises at most five ``dp_clk``
-cycles (4.1 ns) after edge 0. Near the slowest ``dp_clk``, allow for
+cycles after edge 0 (4.1 ns at 0.8138 ns and 3.4 ns at 0.67817 ns), well
+before edge 1. Near the slowest ``dp_clk``, allow for
 ``csr_ack`` up to edge 8.
 
 Register map

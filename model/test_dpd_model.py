@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # Reference model checks
 
+import os
+import re
 import sys
 
 import dpd_model as dm
@@ -151,7 +153,9 @@ def test_unbuilt_kernel_write_while_pending():
 
 
 def test_port_timing_bound():
-    # csr_ack after edge 3 at 1228.8 MHz, and at most after edge 6 below a 10 ns dp_clk
+    # csr_ack after edge 3 at both speed grades, and at most after edge 6 below a 10 ns dp_clk
+    assert gen_cases.ack_latest(0.67817) == 3
+    assert gen_cases.next_latest(0.67817) == 3
     assert gen_cases.ack_latest(0.8138) == 3
     assert gen_cases.next_latest(0.8138) == 3
     assert gen_cases.ack_latest(2.49) == 3
@@ -160,10 +164,28 @@ def test_port_timing_bound():
     assert gen_cases.next_latest(9.9) == 5
 
     # The deadlines that hold the runs to it, in dp_clk cycles from the start edge
+    assert gen_cases.ack_deadline(0.67817) == 73
     assert gen_cases.ack_deadline(0.8138) == 61
     assert gen_cases.ack_deadline(9.9) == 8
+    assert gen_cases.ack_spacing(0.67817) == 104
     assert gen_cases.ack_spacing(0.8138) == 87
     assert gen_cases.ack_spacing(9.9) == 13
+
+    # Access times of the cases, scaled from the 1228.8 MHz grade's 130 cycles
+    fast = gen_cases.Case("fast", 0, "", period_ns=0.67817)
+    assert (fast.access, fast.reg_cycle, fast.cycles(gen_cases.WRITE_BEFORE_RESET)) == (156, 16, 48)
+
+
+def test_grade_periods():
+    # The cases are generated for the dp_clk periods that the constraints give each grade
+    with open(os.path.join(gen_cases.ROOT, "constraints", "grade.tcl")) as handle:
+        text = handle.read()
+    table = re.search(r"set grade_periods \{([^}]*)\}", text)
+    assert table, "constraints/grade.tcl has no grade_periods"
+    words = table.group(1).split()
+    periods = {words[index]: float(words[index + 1]) for index in range(0, len(words), 2)}
+    expected = {"1228": gen_cases.PERIOD_NS, "1474": gen_cases.FAST_PERIOD_NS}
+    assert periods == {grade: round(period * 1000.0, 3) for grade, period in expected.items()}, periods
 
 
 def test_mark_read_twice_swaps_once():

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bench runs outside design.json
+# Bench runs outside the design files
 
 set -uo pipefail
 
@@ -23,11 +23,20 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || fail "no project root at $root"
 run_limit_s=300
 
-# Find the case folders that design.json does not run
-mapfile -t listed < <(grep -o '+test=[a-z0-9_]*' design.json | sed 's/+test=//')
-if [ ${#listed[@]} -eq 0 ]; then
-  fail "design.json lists no bench runs"
-fi
+# Find the case folders that no design file runs, one design file for each speed grade
+designs=(design.json design_1474.json)
+listed=()
+for design in "${designs[@]}"; do
+  if [ ! -f "$design" ]; then
+    fail "no design file $design"
+  fi
+  mapfile -t runs < <(grep -o '+test=[a-z0-9_]*' "$design" | sed 's/+test=//')
+  if [ ${#runs[@]} -eq 0 ]; then
+    fail "$design lists no bench runs"
+  fi
+  echo "extra_cases: $design runs ${#runs[@]} cases"
+  listed+=("${runs[@]}")
+done
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
   for folder in tests/cases/*/; do
@@ -38,7 +47,7 @@ if [ ${#cases[@]} -eq 0 ]; then
   done
 fi
 if [ ${#cases[@]} -eq 0 ]; then
-  fail "no case folder outside design.json"
+  fail "no case folder outside ${designs[*]}"
 fi
 echo "extra_cases: ${#cases[@]} cases: ${cases[*]}"
 

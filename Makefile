@@ -190,20 +190,21 @@ export REPORT_RUN REPORT_COMMIT
 report-docs:
 	@failed=""; \
 	$(RUN_CHECK) schedule-doc $(REPORT_LOGS)/schedule_doc.log "schedule_report: PASS" $(CHECK_TIMEOUT) \
-	    env REPORT_DOC=doc/schedule.rst $(PLACE_ROUTE) scripts/schedule_report.tcl || failed="$$failed schedule"; \
+	    env REPORT_DOC=doc/schedule_$(GRADE).rst $(PLACE_ROUTE) scripts/schedule_report.tcl || failed="$$failed schedule"; \
 	$(RUN_CHECK) hold-doc $(REPORT_LOGS)/hold_doc.log "hold_report: PASS" $(CHECK_TIMEOUT) \
-	    env REPORT_DOC=doc/hold_buffers.rst $(PLACE_ROUTE) scripts/hold_report.tcl || failed="$$failed hold"; \
+	    env REPORT_DOC=doc/hold_buffers_$(GRADE).rst $(PLACE_ROUTE) scripts/hold_report.tcl || failed="$$failed hold"; \
 	if [ -n "$$failed" ]; then echo "report-docs: FAIL,$$failed"; exit 1; fi; \
-	echo "report-docs: wrote doc/schedule.rst and doc/hold_buffers.rst"
+	echo "report-docs: wrote doc/schedule_$(GRADE).rst and doc/hold_buffers_$(GRADE).rst"
 
 # Static drop map of the routed layout
 # It takes each instance's power from sign-off's power report of the
 # workload run, so sign-off's power check must have run on this layout.
 IR_POWER ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
+IR_MACRO_SCALE ?= 1
 ir-map:
 	@test -f "$(IR_POWER)" || { echo "ir-map: FAIL, no power report $(IR_POWER)"; exit 1; }
 	@mkdir -p $(BUILD)/ir_map
-	IR_POWER=$(abspath $(IR_POWER)) $(PLACE_ROUTE) -log $(BUILD)/ir_map/log.txt scripts/ir_map.tcl > /dev/null 2>&1 \
+	IR_POWER=$(abspath $(IR_POWER)) IR_MACRO_SCALE=$(IR_MACRO_SCALE) $(PLACE_ROUTE) -log $(BUILD)/ir_map/log.txt scripts/ir_map.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/ir_map/log.txt; exit 1; }
 	@grep -h "^ir_map:" $(BUILD)/ir_map/log.txt
 	$(PYTHON_EXE) scripts/ir_map.py $(BUILD)/ir_map/VDD.csv $(BUILD)/ir_map/VSS.csv $(BUILD)/ir_map/drop.png
@@ -379,12 +380,22 @@ reset-sim: tb/reset_x_tb.sv
 
 # Utilization, outline, threshold mix and size
 # Both databases are measured even when the first misses.
+# A figure listed under figures-GRADE in signoff/pending is open, not met:
+# its database then ends on FIGURES OPEN, which is reported as such.
 figures: $(FIRST_DB) $(CHECK_DB)
 	@status=0; \
-	$(RUN_CHECK) figures $(OWN_DIR)/figures/synthesis.txt "FIGURES PASS" $(CHECK_TIMEOUT) \
-	    env FIGURES_DB=$(FIRST_DB) FIGURES_WHEN=synthesis $(PLACE_ROUTE) scripts/figures.tcl || status=1; \
-	$(RUN_CHECK) figures $(OWN_DIR)/figures/now.txt "FIGURES PASS" $(CHECK_TIMEOUT) \
-	    env FIGURES_DB=$(CHECK_DB) FIGURES_WHEN=now $(PLACE_ROUTE) scripts/figures.tcl || status=1; \
+	for when in synthesis now; do \
+	    database=$$([ $$when = synthesis ] && echo $(FIRST_DB) || echo $(CHECK_DB)); \
+	    log=$(OWN_DIR)/figures/$$when.txt; \
+	    $(RUN_CHECK) figures $$log "FIGURES PASS" $(CHECK_TIMEOUT) \
+	        env FIGURES_DB=$$database FIGURES_WHEN=$$when $(PLACE_ROUTE) scripts/figures.tcl && continue; \
+	    if grep -qx "FIGURES OPEN" $$log; then \
+	        echo "figures: OPEN at $$when, the missed figures stand in signoff/pending"; \
+	        grep "^FIGURE .* OPEN " $$log; \
+	    else \
+	        status=1; \
+	    fi; \
+	done; \
 	exit $$status
 
 # Every own check, the rest still run after a failure

@@ -4,10 +4,36 @@ set design $::env(DESIGN)
 set database $::env(FIGURES_DB)
 set when $::env(FIGURES_WHEN)
 set misses 0
+set opens 0
+
+# Read the grade's open items
+# A row of signoff/pending keyed figures-GRADE:FIGURE holds a figure that
+# misses its bar open, with its reason. A row whose figure meets its bar
+# is a miss of its own, since it must be removed.
+set pending {}
+if {[file exists signoff/pending]} {
+    set rows [open signoff/pending]
+    while {[gets $rows line] >= 0} {
+        if {[regexp "^figures-$::env(GRADE):(\\S+)\\s+(.+)$" [string trim $line] -> name reason]} {
+            dict set pending $name $reason
+        }
+    }
+    close $rows
+}
 
 # Print a figure and judge it
 proc figure {name value format verdict bar} {
-    global misses
+    global misses opens pending
+    if {[dict exists $pending $name]} {
+        if {$verdict eq "FAIL"} {
+            set verdict OPEN
+            append bar ", open: [dict get $pending $name]"
+            incr opens
+        } elseif {$verdict eq "PASS"} {
+            set verdict FAIL
+            append bar ", but signoff/pending still lists it"
+        }
+    }
     puts [format "FIGURE %s $format %s (%s)" $name $value $verdict $bar]
     if {$verdict eq "FAIL"} {
         incr misses
@@ -165,6 +191,11 @@ if {$misses} {
     puts "figures: $misses missed on $database"
     puts "FIGURES FAIL"
     exit 1
+}
+if {$opens} {
+    puts "figures: $opens open on signoff/pending, the rest met on $database"
+    puts "FIGURES OPEN"
+    exit 0
 }
 puts "figures: all met on $database"
 puts "FIGURES PASS"

@@ -33,7 +33,10 @@ foreach layer {M8 M9} {
 
 # Take each instance's power from the workload's power report
 # The report gives watts a row, and the macros' stated power comes on
-# top, as sign-off adds it.
+# top, as sign-off adds it. IR_MACRO_SCALE scales the stated power, for an
+# estimate at another clock than the one it was stated at.
+set macro_scale [expr {[info exists ::env(IR_MACRO_SCALE)] ? $::env(IR_MACRO_SCALE) : 1.0}]
+puts [format "ir_map: stated macro power scaled by %.4f" $macro_scale]
 if {![info exists ::env(IR_POWER)] || ![file exists $::env(IR_POWER)]} {
     error "ir_map: IR_POWER must name the workload's power report of each instance"
 }
@@ -55,7 +58,7 @@ while {[gets $report line] >= 0} {
     set power [lindex $fields $power_column]
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_power $master]} {
-        set power [expr {$power + 1e-3 * [dict get $macro_power $master]}]
+        set power [expr {$power + 1e-3 * $macro_scale * [dict get $macro_power $master]}]
     }
     set_pdnsim_inst_power -inst [$inst getName] -power $power
     set total [expr {$total + $power}]

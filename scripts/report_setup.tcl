@@ -159,9 +159,11 @@ proc generated_header {title} {
 }
 
 # Run, commit and wires of the report, for its first paragraph
+source constraints/grade.tcl
+set grade_text [format "the %s grade (dp_clk period %s ps)" [dict get {1228 "1228.8 MHz" 1474 "1474.56 MHz"} $grade] $dp_period]
 proc provenance {} {
-    global run commit stage wires
+    global run commit stage wires grade_text
     set run_text [expr {$run ne "" ? "run ``$run``" : "a run that was not named"}]
     set commit_text [expr {$commit ne "" ? "commit ``$commit``" : "a commit that was not named"}]
-    return "It comes from $run_text at $commit_text, read from the $stage database with $wires."
+    return "It comes from $run_text at $commit_text for $grade_text, read from the $stage database with $wires."
 }

@@ -40,7 +40,7 @@ SCHEDULE := flow/schedule_$(GRADE).csv
 .PHONY: ir-map all synth floorplan pdn scan_swap global_place scan_stitch place picture \
         check-plan check-layout early equiv ci ci-model ci-bench ci-changes ci-flow ci-early ci-equiv model versions clean FORCE \
         cts shift_clock schedule global_route detail_route shift_hold eco leakage final route views reports schedule-report clock-report \
-        hold-report spare-report leakage-report report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture scan-pair-hold
+        hold-report spare-report leakage-report output-distance report-docs plant-fault derive-schedule route-picture signoff-route floorplan-picture scan-pair-hold
 
 all: place picture
 
@@ -145,7 +145,7 @@ derive-schedule: $(BUILD)/detail_place/$(DESIGN).odb
 # layout that was built. Each report fails if the database is missing.
 REPORT_STAGE ?= $(LAYOUT_STAGE)
 REPORT_LOGS := $(BUILD)/reports
-REPORTS := schedule-report clock-report hold-report spare-report leakage-report
+REPORTS := schedule-report clock-report hold-report spare-report leakage-report output-distance
 export REPORT_STAGE
 reports:
 	@failed=""; \
@@ -163,6 +163,9 @@ clock-report:
 hold-report:
 	@$(RUN_CHECK) $@ $(REPORT_LOGS)/hold_$(REPORT_STAGE).log "hold_report: PASS" $(CHECK_TIMEOUT) \
 	    $(PLACE_ROUTE) scripts/hold_report.tcl
+output-distance:
+	@$(RUN_CHECK) $@ $(REPORT_LOGS)/output_distance_$(REPORT_STAGE).log "output_distance: PASS" $(CHECK_TIMEOUT) \
+	    $(PLACE_ROUTE) scripts/output_distance.tcl
 spare-report:
 	@$(RUN_CHECK) $@ $(REPORT_LOGS)/spare_$(REPORT_STAGE).log "spare_report: PASS" $(CHECK_TIMEOUT) \
 	    $(PLACE_ROUTE) scripts/spare_report.tcl

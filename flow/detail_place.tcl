@@ -14,6 +14,16 @@ unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
 
 # Buffer the ports and repair slew, load and fanout
 buffer_ports
+
+# Keep scan_clk's wire to the clock muxes as buffered
+# With the test inputs free, setup repair takes scan_clk for data and may
+# rebuffer it with inverters, which the shift-mode balance does not trace.
+set scan_clock_port [[ord::get_db_block] findBTerm scan_clk]
+foreach iterm [[$scan_clock_port getNet] getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    set_dont_touch [sta::db_to_sta_net [[[$iterm getInst] findITerm Y] getNet]]
+}
+set_dont_touch [sta::db_to_sta_net [$scan_clock_port getNet]]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -188,7 +188,9 @@ foreach clock $shift_balance_clocks {
         set masters [concat [lmap inst $chain {[$inst getMaster] getName}] [list $shift_balance_buffer]]
         set chain [set_chain $chain $masters $scan_pins $clock $place]
         set error [expr {abs([worst_error [shift_means $pins]])}]
-        if {$error >= $worst} {
+        # The first buffer stays, for the mux's sharp edge, even where it
+        # speeds the tree up a little on a long wire.
+        if {$error >= $worst && [llength $chain] > 1} {
             set chain [set_chain $chain [lrange $masters 0 end-1] $scan_pins $clock $place]
             break
         }
@@ -212,6 +214,7 @@ proc chain_error {chain masters scan_pins clock place pins} {
 }
 dict for {clock entry} $chains {
     lassign $entry chain pins feed scan_pins place
+    unset_dont_touch [sta::db_to_sta_net $feed]
     set masters [lmap inst $chain {[$inst getMaster] getName}]
     set worst [expr {abs([worst_error [shift_means $pins]])}]
     for {set pass 0} {$pass < 20} {incr pass} {

@@ -30,8 +30,14 @@ proc path_class {start end start_clock end_clock} {
     if {[regexp {^(in_|obs_in|csr_)} $start]} {
         return "input ports"
     }
-    if {[regexp {^(out_band|scan_out)} $end]} {
-        return "output ports"
+    if {[regexp {^out_band} $end]} {
+        return "band output ports"
+    }
+    if {[regexp {^scan_out} $end]} {
+        return "scan outputs, functional"
+    }
+    if {[regexp {^obs_out} $end]} {
+        return "capture bus"
     }
     if {$start_clock ne $end_clock} {
         return "register-port crossings"

@@ -32,6 +32,14 @@ set ::sta_crpr_enabled 0
 set port_hold_cell HB1xp67_ASAP7_75t_R
 set padded 0
 global_route -start_incremental
+
+# Free the scan outputs' port buffers while the outputs are padded
+# Each chain ends on the flop nearest its scan output, so the scan outputs
+# have the shortest paths of all, and their buffers are dont_touch.
+set port_buffers [get_cells -quiet scan_out_buffer_*]
+foreach cell $port_buffers {
+    unset_dont_touch $cell
+}
 foreach port [get_ports -filter "direction == output" *] {
     set name [get_full_name $port]
     for {set step 0} {$step < 4} {incr step} {
@@ -46,6 +54,9 @@ foreach port [get_ports -filter "direction == output" *] {
         puts [format "shift_hold: %s still %.1f ps short of hold without clock-path credit" $name \
             [get_property [lindex $paths 0] slack]]
     }
+}
+foreach cell $port_buffers {
+    set_dont_touch $cell
 }
 set ::sta_crpr_enabled 1
 detailed_placement

@@ -78,9 +78,9 @@ offset taken as half the SS one). The 350 ps insertion limit allows about
 160 ps: the early branch reaches the macros at about 190 ps at SS, and the
 registers' tree could be made as late as 350 ps.
 
-=============================  ====  =====  ====  ===  =====  =======  ========
+=============================  ====  =====  ====  ===  =====  ========  ======
 Macro                          Read  Write  Out   Sum  Floor  Hold cap  Offset
-=============================  ====  =====  ====  ===  =====  =======  ========
+=============================  ====  =====  ====  ===  =====  ========  ======
 band 0 table 0                 436   264    36    300  55     361      -90
 band 0 table 1                 428   156    37    193  44     354      -75
 band 0 table 2                 424   150    35    185  49     359      -70
@@ -89,7 +89,7 @@ band 1 table 0                 366   161    37    197  55     358      -80
 band 1 table 1                 269   161    42    203  23     387      -80
 band 1 table 2                 264   169    38    207  40     359      -85
 band 1 alignment               434   435    56    490  48     356      -90
-=============================  ====  =====  ====  ===  =====  =======  ========
+=============================  ====  =====  ====  ===  =====  ========  ======
 
 Every sum is between 185 and 515 ps, so every table closes by its offset,
 with the write side binding, and neither a faster first interpolation step

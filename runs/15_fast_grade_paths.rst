@@ -81,14 +81,14 @@ registers' tree could be made as late as 350 ps.
 =============================  ====  =====  ====  ===  =====  ========  ======
 Macro                          Read  Write  Out   Sum  Floor  Hold cap  Offset
 =============================  ====  =====  ====  ===  =====  ========  ======
-band 0 table 0                 436   264    36    300  55     361      -90
-band 0 table 1                 428   156    37    193  44     354      -75
-band 0 table 2                 424   150    35    185  49     359      -70
-band 0 alignment               471   439    77    515  53     364      -90
-band 1 table 0                 366   161    37    197  55     358      -80
-band 1 table 1                 269   161    42    203  23     387      -80
-band 1 table 2                 264   169    38    207  40     359      -85
-band 1 alignment               434   435    56    490  48     356      -90
+band 0 table 0                 436   264    36    300  55     361       -90
+band 0 table 1                 428   156    37    193  44     354       -75
+band 0 table 2                 424   150    35    185  49     359       -70
+band 0 alignment               471   439    77    515  53     364       -90
+band 1 table 0                 366   161    37    197  55     358       -80
+band 1 table 1                 269   161    42    203  23     387       -80
+band 1 table 2                 264   169    38    207  40     359       -85
+band 1 alignment               434   435    56    490  48     356       -90
 =============================  ====  =====  ====  ===  =====  ========  ======
 
 Every sum is between 185 and 515 ps, so every table closes by its offset,

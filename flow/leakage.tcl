@@ -361,14 +361,14 @@ proc latest_of {names} {
 
 # Revert swaps on the setup paths below the margin until both modes meet
 proc settle_setup {} {
-    global setup_scenes floor leakage_setup_margin
+    global setup_scenes floor leakage_setup_margin leakage_slack_noise
     set reverted 0
     while {1} {
         set cells {}
         foreach {mode scene} $setup_scenes {
             lassign [latest_swaps [endpoint_paths $scene max $leakage_setup_margin]] found
             set cells [lsort -unique [concat $cells $found]]
-            if {[worst_slack -max -scene $scene] < [dict get $floor $mode] && ![llength $found]} {
+            if {[worst_slack -max -scene $scene] < [dict get $floor $mode] - $leakage_slack_noise && ![llength $found]} {
                 fail [format "%s WNS %.1f ps is below %.1f ps on paths without a swapped cell" $mode \
                     [worst_slack -max -scene $scene] [dict get $floor $mode]]
             }
@@ -487,10 +487,18 @@ while {1} {
 }
 set ::sta_crpr_enabled 1
 
+# Settle setup again after the output rounds
+# A reverted cell takes back its own input capacitance, which can slow the
+# path that drives it by a fraction of a ps.
+if {$round} {
+    set reverted [settle_setup]
+    puts "leakage: $reverted more reverted for setup after the output rounds"
+}
+
 # Check the margins once more
 foreach {mode scene} $setup_scenes {
-    if {[worst_slack -max -scene $scene] < [dict get $floor $mode]} {
-        fail [format "%s WNS %.1f ps is below %.1f ps" $mode [worst_slack -max -scene $scene] [dict get $floor $mode]]
+    if {[worst_slack -max -scene $scene] < [dict get $floor $mode] - $leakage_slack_noise} {
+        fail [format "%s WNS %.2f ps is below %.2f ps" $mode [worst_slack -max -scene $scene] [dict get $floor $mode]]
     }
 }
 

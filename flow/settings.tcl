@@ -88,7 +88,7 @@ set place_density 0.62
 # saturation flag and the flag's set gates this many levels deep are
 # placed in a region east of the band's tables, at this density.
 set kernel_region_pattern {u_band%d.u_kernel.*}
-set kernel_region_density 0.6
+set kernel_region_density 0.45
 set saturation_flag_pattern {u_csr_bank.saturated\[%d\]*}
 set saturation_set_depth 2
 set setup_margin 20
@@ -184,6 +184,11 @@ set hold_buffer_share 0.08
 # Every path through a cell that changes threshold keeps this much setup
 # slack at SS in both modes, in ps.
 set leakage_setup_margin 10
+# A swapped flop changes its clock pin's load by about 0.01 fF, which moves
+# the clock arrival of the other registers on its leaf by a fraction of a
+# ps, on paths that hold no swapped cell. The checks of the margin allow
+# this much of it, in ps.
+set leakage_slack_noise 0.1
 # Each batch swaps the cells whose setup slack at SS, less the delay that
 # the swap adds, stays at or above its figure, in ps. Both passes run the
 # whole list. The margin comes twice, because the reverts of the first

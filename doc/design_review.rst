@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan of ``dpd_actuator`` was reviewed before design work by readers who had
-no part in it and who had only the requirements and the plan. They worked
-concrete cases through it and recomputed its budgets. R1 to R8 are their
-findings. R9 to R12 were found in a second reading of the revised plan, and
-their fixes are part of the interface specification. Every fix below is in the
-specification or the interface specification.
+The plan of ``dpd_actuator`` was read before design work with only the
+requirements beside it. Concrete cases were worked through it and its budgets
+were recomputed. R1 to R8 are the faults that this found. R9 to R12 were found
+in a second reading of the revised plan, and their fixes are part of the
+interface specification. Every fix of R1 to R12 is in the specification or the
+interface specification. The plan of the 1474.56 MHz grade was read against
+its budgets before work on that grade began, and R13 to R19 under Release 1.5
+belong to that release.
 
 The tests are runs of the top-level testbench ``tb/dpd_actuator_tb.sv``, whose
 run names and status are listed in ``tb/README.rst``. Flow runs are named by
@@ -174,8 +176,121 @@ from run 12, the sign-off of release 1.2 from a clean checkout.
        cycle the port accepts).
      - passes
 
-The reviewers also checked the following and found them consistent: the area
-and outline (about 174 x 87 um at 52%), the word widths (46, 64 and 13 bits),
-the pins on each edge against the track pitch, the capture bus over the table
-columns, the port budgets counted from the mean clock arrival, and the rule that
-drops table writes while a swap is pending.
+The first reading also checked the following and found them consistent: the
+area and outline (about 174 x 87 um at 52%), the word widths (46, 64 and 13
+bits), the pins on each edge against the track pitch, the capture bus over the
+table columns, the port budgets counted from the mean clock arrival, and the
+rule that drops table writes while a swap is pending.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a 1474.56 MHz grade (``dp_clk`` at 678.17 ps) to the
+1228.8 MHz grade of release 1.4, built from the same sources with the same
+ports, pins, outline and latency, and with port budgets that stay the same in
+ns. Its plan was read against these budgets before work began. The rows
+below are what that reading, run 15a (the paths of the fast grade before any
+change) and the release 1.4 layout and its run showed. Each fix applies to
+both grades unless it names one.
+
+Rows marked open are judged by the sign-off of both grades in the release 1.5
+run (run 15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R13
+     - A band's kernel sits in the east and the register bank in the
+       northwest, so the path from the kernel's sum registers through the
+       rail compare to the band's SAT flag (``u_csr_bank.saturated[N]``)
+       crosses the die. Run 12 measured +54.2 ps over about 119 um at
+       813.8 ps, which leaves about -81 ps at 678.17 ps.
+     - serious
+     - The flag and its set gates are placed with the band's kernel, beside
+       the comparator, in the kernel region of R18. The flag's read path to
+       the register bank takes the distance instead.
+     - Run 15a, path class "sums to SAT flags" (+24.6 ps after global
+       routing, before the regions). Setup at SS in the sign-off of run 15.
+     - open
+   * - R14
+     - In functional mode the scan output of each ``dp_clk`` chain carries
+       its last flop's data and is held to the 405 ps output budget of the
+       band outputs. The chains ended wherever
+       the stitch left them, 101 um from their pins on average in release
+       1.4 and up to 190 um in run 15a. The release 1.4 views give +39.9 ps
+       at 813.8 ps, about -96 ps at 678.17 ps, and run 15a measured
+       -42.2 ps after the routing repair at the grade's placement.
+     - serious
+     - Each chain ends on the flop nearest its scan output, among those
+       that may end a chain (no scheduled flop and no flop that captures
+       from another clock). The chain keeps its port, clock and length.
+     - ``make output-distance`` (each chain end's distance to its pin).
+       Setup slack at the scan outputs in sign-off.
+     - open
+   * - R15
+     - The plan expected the two sides of some tables (setup into the ports
+       and out of the macro through the first interpolation step) to sum to
+       -14 to +50 ps at 678.17 ps, so that no clock offset would close them
+       and a faster first interpolation step would be needed. The figure
+       took the after-offset figure from the reasons of the release 1.4
+       schedule and the synthesis at 813.8 ps.
+     - minor
+     - None needed. Run 15a measured sums of 185 to 515 ps on a synthesis at
+       the grade's period, so every table closes by its offset. The
+       schedule of the grade is derived anew (``flow/schedule_1474.csv``,
+       macros 60 to 90 ps early, no loop offset).
+     - Run 15a, each macro's two sides. The schedule report of the grade.
+     - no change
+   * - R16
+     - The workload case is generated at 0.8138 ns. Used for the fast
+       grade it gives activity 1.2 times too slow, so power and the IR drop
+       judged at it come out low, and the testbench stops a run at a period
+       more than 1% away from its case's.
+     - serious
+     - ``workload_1474``, generated by the model at 678.17 ps, is the first
+       run of ``design_1474.json``, and sign-off's power check takes the
+       activity of that run.
+     - The power check in the sign-off of the 1474.56 MHz grade.
+     - open
+   * - R17
+     - The chip holds one abstract, that of release 1.4, for both grades. A
+       grade whose configuration did not freeze it could move a pin, the
+       pin order or the outline unnoticed.
+     - serious
+     - Both configurations keep ports, pins, pin order and outline under
+       ``[frozen]`` against the release 1.3 DEF, which ``make release-1.3``
+       rebuilds from its commit and checks by checksum. Release 1.4 equals
+       it in these four items.
+     - The ``frozen`` check in the sign-off of each grade.
+     - open
+   * - R18
+     - Global placement had no guide for a band's kernel and output
+       register, and one band's landed about 110 um west of its
+       ``out_bandN`` pins: band 0's kernel at x = 48 um in release 1.3,
+       band 1's at x = 42 um in release 1.4. The release 1.4 outputs met
+       their budget by +25.1 ps at 813.8 ps, less than the 135.63 ps that
+       the fast grade takes from the period.
+     - serious
+     - A kernel region for each band at both grades: the kernel registers
+       and the logic in front of them are placed against the east edge,
+       level with the band's tables, for global placement.
+     - ``make output-distance``. On the release 1.4 database
+       (``scripts/output_distance.tcl``) the ``out_band1`` registers lie
+       119 um from their pins on average and 126 um at worst.
+     - open
+   * - R19
+     - The reports of run 14 were not all its own. ``make reports`` weighted
+       the leakage by the timer's default activity, because make read the
+       path of sign-off's activity file before sign-off had written it.
+     - minor
+     - Fixed in commit ``bd21cb4``: the report looks the file up when it
+       runs. The release 1.5 run produces every figure itself.
+     - The reports of run 15, from a clean checkout.
+     - fixed

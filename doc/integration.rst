@@ -10,19 +10,56 @@ port list, the register map and the reset behaviour are in *Interface of the
 dual-band DPD actuator*. The floorplan and the budgets
 behind the figures below are in the specification.
 
+Speed grades
+------------
+
+The block comes in two speed grades, built from the same RTL. They differ
+only in the ``dp_clk`` frequency, which is the sample rate of each band. Load
+the views of the grade that your radio unit uses, and take every view of the
+block from that one grade.
+
+=========  ===========  ==============  ===============  ======================
+``GRADE``  ``dp_clk``   Period          Kept views       Built views
+=========  ===========  ==============  ===============  ======================
+1228       1228.8 MHz   813.8 ps        ``views/1228/``  ``build/1228/views/``
+1474       1474.56 MHz  678.17 ps       ``views/1474/``  ``build/1474/views/``
+=========  ===========  ==============  ===============  ======================
+
+Both grades keep the ports, pins, pin order and outline of release 1.4, and
+the latency of 19 cycles at ALIGN 0, so the abstract is common, and a chip
+floorplan made with one grade holds the other. Sign-off checks each grade's
+layout against the same released pins and outline. The port budgets are the
+same in ns at both grades, so the external delays of your band sources and
+DAC interface need not change.
+
+The kept views of a grade are its LEF abstract and its Liberty models, one
+for each mode and corner. The GDS, the netlist, the SPEF and the SDC of each
+mode differ between the grades and are built into the grade's build folder
+by ``make views GRADE=1474`` (or ``GRADE=1228``, the default). The block's
+own constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``
+for both grades. They take the ``dp_clk`` period from
+``constraints/grade.tcl`` and stop with an error unless ``GRADE`` is set to
+1228 or 1474, either in the environment or as the Tcl variable ``GRADE``
+before they are read. The SDC in the build's views folder has the period of
+its grade written in.
+
 Clocks
 ------
 
-============  ==========  =======================================  =====  ==============
-Clock         Frequency   Source                                   Edge   Insertion
-                                                                          delay
-============  ==========  =======================================  =====  ==============
-``dp_clk``    1228.8 MHz  transmit PLL                             west   at most 350 ps
-``obs_clk``   491.52 MHz  capture clock of the observation         south  at most 350 ps
-                          receiver
-``reg_clk``   100 MHz     control fabric                           north  not limited
-``scan_clk``  100 MHz     tester, shift only                       north  not limited
-============  ==========  =======================================  =====  ==============
+============  =============  =======================================  =====  ==============
+Clock         Frequency      Source                                   Edge   Insertion
+                                                                             delay
+============  =============  =======================================  =====  ==============
+``dp_clk``    1228.8 MHz or  transmit PLL                             west   at most 350 ps
+              1474.56 MHz
+``obs_clk``   491.52 MHz     capture clock of the observation         south  at most 350 ps
+                             receiver
+``reg_clk``   100 MHz        control fabric                           north  not limited
+``scan_clk``  100 MHz        tester, shift only                       north  not limited
+============  =============  =======================================  =====  ==============
+
+The ``dp_clk`` frequency is that of the grade (see Speed grades). Every other
+clock, and every uncertainty, is the same at both grades.
 
 The three functional clocks are asynchronous to each other, and the block
 synchronizes what crosses between them. The Liberty views give the insertion
@@ -102,10 +139,10 @@ The pins are synchronous to ``reg_clk``, and the times are counted from the
 mean clock arrival. You raise ``csr_req`` with the other request pins and hold
 them until ``csr_ack`` is high for one cycle. An access crosses to ``dp_clk``
 and back through synchronizers, so its length depends on both clocks: six
-``reg_clk`` cycles at 1228.8 MHz, and up to 11 at the slowest ``dp_clk`` that
-the port allows, a period just under that of ``reg_clk``. *Access timing* in
-the interface specification gives the bounds. You may raise the next request
-in the cycle after ``csr_ack``.
+``reg_clk`` cycles at either grade, and up to 11 at the slowest ``dp_clk``
+that the port allows, a period just under that of ``reg_clk``. *Access
+timing* in the interface specification gives the bounds. You may raise the
+next request in the cycle after ``csr_ack``.
 The outcome of requests that meet on one register, table or bank is given in
 the Register port and Bank swap sections of the interface specification.
 
@@ -158,7 +195,8 @@ chain's length and parity. The block has no capture mode.
 The chains are ordered by the clock net of their flops once the trees are
 built, so each chain follows the clock tree rather than the floorplan, and
 the order changes from one layout to the next. The chain report of a layout
-is ``build/schedule/chains.txt``: chain, clock, length, first and last flop.
+is ``build/GRADE/schedule/chains.txt``: chain, clock, length, first and last
+flop.
 
 Spare cells
 -----------
@@ -231,11 +269,11 @@ the straps.
 Hand-off views
 --------------
 
-``make views`` builds these views from the routed database under
-``build/views/``. The LEF abstract and the Liberty models are kept in
-``views/`` (``make handoff`` copies them there), and sign-off checks that a
-rebuild reproduces them. The GDS, the netlist and the SPEF are built, not
-kept.
+``make views`` builds these views of a grade from its routed database under
+``build/GRADE/views/``. The LEF abstract and the Liberty models are kept in
+``views/GRADE/`` (``make handoff`` copies them there), and sign-off checks
+that a rebuild reproduces them. The GDS, the netlist and the SPEF are built,
+not kept.
 
 ====================  ============================  ====================================
 View                  Corners or modes              Contents
@@ -262,10 +300,10 @@ Timing models and abstract
 --------------------------
 
 ``make views`` writes the abstract and the timing models from the routed
-database, and ``make handoff`` copies them to ``views/``, where they are kept
-under version control. Sign-off compares the kept copies with the ones that
-``make views`` has just built. ``make check-views`` reads them back as this section describes
-(``scripts/read_views.py``).
+database, and ``make handoff`` copies them to ``views/GRADE/``, where they
+are kept under version control. Sign-off compares the kept copies with the
+ones that ``make views`` has just built. ``make check-views`` reads them back
+as this section describes (``scripts/read_views.py``).
 
 The abstract is a ``CLASS BLOCK`` macro of 167.40 x 83.70 um. Its signal pins
 sit on the die edge as listed below. Release 1.4 keeps the abstract of

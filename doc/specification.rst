@@ -2,7 +2,8 @@ Specification of the dual-band DPD actuator
 ===========================================
 
 ``dpd_actuator`` is the digital predistortion actuator of one transmit chain
-in a concurrent dual-band radio. It is built in ASAP7 and runs at 1228.8 MHz.
+in a concurrent dual-band radio. It is built in ASAP7 in two speed grades, with
+``dp_clk`` at 1228.8 MHz or 1474.56 MHz.
 Each band enters as one complex 16-bit sample per ``dp_clk`` cycle, is delayed
 to line up with the other band, and leaves after a fixed latency as the sum of
 up to four basis terms, each weighted by a complex gain. The gains are read
@@ -271,6 +272,46 @@ setup and hold on each input. Sign-off derates them by 10%. Any figure that
 rests on these views, which includes the read-cycle margins, the macro clock
 offsets and the macros' share of power and IR drop, is an estimate.
 
+Speed grades
+------------
+
+The block is built in two speed grades from one source. They differ in the
+``dp_clk`` period alone, and so in the sample rate of each band. The
+1474.56 MHz grade (12 x 122.88 MHz) serves the radio unit's wider-band
+variant. The make variable ``GRADE`` selects the grade and defaults to 1228.
+
+========  ==========  =================  ==================================  ==============  ==========================  ===============
+Grade     ``dp_clk``  Sample rate        Configuration                       Build folder    Schedule                    Views
+          period
+========  ==========  =================  ==================================  ==============  ==========================  ===============
+``1228``  813.8 ps    1228.8 Msample/s   ``signoff/dpd_actuator.toml``       ``build/1228``  ``flow/schedule_1228.csv``  ``views/1228/``
+``1474``  678.17 ps   1474.56 Msample/s  ``signoff/dpd_actuator_1474.toml``  ``build/1474``  ``flow/schedule_1474.csv``  ``views/1474/``
+========  ==========  =================  ==================================  ==============  ==========================  ===============
+
+The outline, the macros and their places, the pins and their order, and the
+latency of 19 cycles at ALIGN 0 are common to both grades, so the chip holds
+one abstract for either. The port budgets keep their external delays in ns,
+because the band sources and the DAC interface do. ``obs_clk``, ``reg_clk``,
+``scan_clk``, every uncertainty and every other target are the same at both
+grades.
+
+Each grade has its own design file (``design.json``, ``design_1474.json``)
+and its own sign-off configuration, and both configurations include the
+specification's limits and ``signoff/dpd_actuator_common.toml``.
+``constraints/grade.tcl`` holds the ``dp_clk`` period of each grade. The
+constraints of both modes read it, and sign-off passes ``GRADE`` to them as a
+mode variable, so the reset and register-port crossing bounds of one
+``dp_clk`` period follow the grade. ``make signoff`` builds and judges both
+grades side by side, and ``make ci`` runs the flow through placement, the
+early sign-off and the equivalence proof for both.
+
+Synthesis runs at the grade's period, and every later stage runs the same
+scripts at both grades, with the grade's schedule. The budgets under Sizes
+and margins are derived at 813.8 ps. At the fast grade each budget of one
+``dp_clk`` period is 135.63 ps shorter, and Port budgets gives the ports'
+budgets at both grades. Figures of runs in this document are those of the
+1228.8 MHz grade unless the other is named.
+
 Clocks, modes and resets
 ------------------------
 
@@ -278,7 +319,8 @@ Clocks, modes and resets
 Clock           Frequency    Period      Setup / hold   Drives
                                          uncertainty
 ==============  ===========  ==========  =============  ===============================
-``dp_clk``      1228.8 MHz   813.8 ps    25 / 10 ps     data path, macros, register bank
+``dp_clk``      see Speed    813.8 or    25 / 10 ps     data path, macros, register bank
+                grades       678.17 ps
 ``obs_clk``     491.52 MHz   2034.5 ps   60 / 10 ps     capture bus
 ``reg_clk``     100 MHz      10 ns       300 / 10 ps    register port, pin side
 ``scan_clk``    100 MHz      10 ns       300 / 10 ps    every register in shift mode
@@ -328,9 +370,9 @@ then. The synchronizers of the request and the acknowledge read high in reset,
 so neither side can take the tail of a handshake from before a reset as a new
 one.
 
-Each crossing path is bounded at one period of the receiving clock (813.8 ps
-into ``dp_clk``, 10 ns into ``reg_clk``), counted without clock latency and
-with no hold check. The bound gives the first synchronizer stage a full period
+Each crossing path is bounded at one period of the receiving clock (the
+grade's ``dp_clk`` period into ``dp_clk``, 10 ns into ``reg_clk``), counted
+without clock latency and with no hold check. The bound gives the first synchronizer stage a full period
 to resolve. It is safe for the holding registers because the receiving side
 reads them at least two edges of its clock after the qualifying signal is
 seen.
@@ -371,8 +413,16 @@ of each net nearest first, so that both flops of a scan pair hang on one
 clock net wherever they can. A pair on one net sees almost no skew in shift
 mode and needs a hold buffer less often than a pair that spans two branches
 of the tree. Each chain keeps its port, its clock and its length, and still
-ends on no synchronizer stage and starts or ends on no scheduled flop. The schedule stage writes the scan report
-again for the new order.
+ends on no synchronizer stage and starts or ends on no scheduled flop. The
+schedule stage writes the scan report again for the new order.
+
+From release 1.5 this order ends each chain on the flop nearest its scan
+output, among the flops that may end a chain, and the rest of the chain
+follows the clock nets as before. In functional mode the scan output of a
+``dp_clk`` chain carries its last flop's data and is timed with the 405 ps
+output delay of the band outputs. That leaves 248.17 ps at the fast grade
+(see Port budgets), which a chain ending far from its pin on the north edge
+cannot meet.
 
 Two project scripts check this: a shift simulation through every chain, and a
 four-state simulation in which no control output is unknown after reset.
@@ -503,6 +553,42 @@ cross-band products are dense.
 
 Signal routing stays within M1 to M7, and M1 is left to the cell pins.
 
+Kernel regions
+~~~~~~~~~~~~~~
+
+From release 1.5 each band's kernel is placed in a region of its own during
+global placement, at both grades. Without a guide the placer put one band's
+kernel and output register in the west half, about 110 um from that band's
+``out_bandN`` pins (band 0 in release 1.3, band 1 in release 1.4), which the
+fast grade's output budget does not allow (see Port budgets).
+
+The global placement script finds the members of each band's region by
+query:
+
+- every register of ``u_bandN.u_kernel``;
+- the logic in front of those registers, back to the registers and macros
+  before it;
+- the band's saturation flag ``u_csr_bank.saturated[N]`` and its set gates
+  two levels deep.
+
+The flag sits in the register bank, in the northwest, but it is set in the
+cycle in which the kernel's rail compare sees a clip. It is therefore placed
+beside the comparator, and the flag's read path to the register bank takes
+the distance instead.
+
+The region spans the y range of the band's table macros
+(``u_bandN.g_kernel*.u_macro``) and stands against the east edge of the core.
+Its width is the members' area over that height at a density of 0.45, but its
+west side never lies west of the tables' east edge plus the keep-out of their
+pin edge. At this density the region starts at the tables' east edge. At
+0.6 it started further east, and the second interpolation cycle of one table
+had to cross the gap.
+
+The regions are removed after global placement. The placer keeps every other
+cell out of a region, and the repair and clock buffers that later stages add
+join none, so a region left in place would keep those buffers away from the
+nets that they serve.
+
 Power grid
 ~~~~~~~~~~
 
@@ -582,13 +668,14 @@ The macro clock pins are left off the register tree while it is built. A
 scripted stage after the register tree then connects each scheduled pin to a
 tree node upstream of the leaves for an early pin, or adds delay cells for a
 late one. The intended latencies are derived from placed timing and kept in
-a committed schedule file. The schedule report lists, for every macro clock
-pin and loop register, the intended and the achieved latency at SS, and each
-achieved value must be within 15 ps of the intended one. The
-hold-buffer area at FF is reported beside it. The figures of the last run
-are kept in *Skew schedule as built* and *Hold buffers as built*, which
-``make report-docs REPORT_RUN=NAME`` writes from the final database with the
-run and commit that they come from.
+a committed schedule file of each grade. The schedule report lists, for
+every macro clock pin and loop register, the intended and the achieved
+latency at SS, and each achieved value must be within 15 ps of the intended
+one. The hold-buffer area at FF is reported beside it. The figures of the
+last run are kept in *Skew schedule as built* and *Hold buffers as built*,
+one of each for every grade, which ``make report-docs REPORT_RUN=NAME``
+writes from the final database with the grade, run and commit that they come
+from.
 
 Sizes and margins
 -----------------
@@ -626,6 +713,13 @@ first synthesis of release 1.4, 0.31 points more. The outline stays, since
 the chip holds the abstract, so the floorplan checks hold the first
 synthesis between 51.5% and 53% from release 1.4 on, where they held it to
 52% plus or minus 0.5 points before.
+
+The 1474.56 MHz grade misses that bar. Synthesis at 678.17 ps upsizes the
+logic, and the synthesized area, macros included, grows from 6,644.3 um2 at
+813.8 ps to 6,919.7 um2, which fills the frozen core to 54.69%. The outline
+stays for the same reason. The figures check reports the miss as open, not
+failed, while ``signoff/pending`` lists it under
+``figures-1474:utilization_synthesis_pct``.
 
 Read cycle budget
 ~~~~~~~~~~~~~~~~~
@@ -680,6 +774,11 @@ above, at most 62 ps at SS, and 90 ps clears it. Sign-off hold at FF passes in
 both modes, and since the flow's hold margin came down to 4 ps (run 08), no
 macro input carries a hold cell.
 
+The schedule of the 1474.56 MHz grade is derived anew from its own guided
+placement at 678.17 ps. It clocks the macros 60 to 90 ps early and leaves the
+envelope loops at the mean, because hold into the loop at FF leaves no room
+for a late offset and the loop meets setup without one (run 15a).
+
 Envelope loop budget
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -708,11 +807,22 @@ Ports           Clock       Period     External delay  Uncertainty  Budget
 ==============  ==========  =========  ==============  ===========  ==========
 ``in_*``        dp_clk      813.8 ps   325 ps          25 ps        463.8 ps
 ``out_*``       dp_clk      813.8 ps   405 ps          25 ps        383.8 ps
+``in_*``        dp_clk      678.17 ps  325 ps          25 ps        328.17 ps
+``out_*``       dp_clk      678.17 ps  405 ps          25 ps        248.17 ps
 ``obs_in``      obs_clk     2034.5 ps  1,120 ps        60 ps        854.5 ps
 ``obs_out``     obs_clk     2034.5 ps  915 ps          60 ps        1,059.5 ps
 ``csr_*`` in    reg_clk     10 ns      4.0 ns          0.3 ns       5.7 ns
 ``csr_*`` out   reg_clk     10 ns      4.0 ns          0.3 ns       5.7 ns
 ==============  ==========  =========  ==============  ===========  ==========
+
+The band sources and the DAC interface keep their external delays in ns at
+both grades, so the fast grade's ``dp_clk`` ports lose the whole 135.63 ps of
+the shorter period. An output there has ``678.17 - 405 - 25 = 248.17 ps`` from
+the registers' mean clock arrival for the clock to output of its register,
+the wire to the east edge and the port buffer. This is the budget that sets
+the kernel regions (see Floorplan) and the chain ends (see Scan and test).
+The scan outputs of the ``dp_clk`` chains have the same budget in functional
+mode.
 
 The minimum external delays are zero, so hold at an input register depends on
 that register sitting no later than sign-off's window allows. The input and

@@ -285,13 +285,14 @@ ci: ci-model ci-bench ci-changes ci-grades
 # Layout checks, early sign-off and proof of each grade, side by side
 .PHONY: ci-grades ci-layout
 ci-grades:
-	@status=0; \
+	@status=0; jobs=""; \
 	for grade in $(GRADES); do \
 	    mkdir -p build/$$grade; \
 	    echo "ci: grade $$grade, log in build/$$grade/ci.log"; \
 	    $(MAKE) --no-print-directory ci-layout GRADE=$$grade > build/$$grade/ci.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
 	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
 	for grade in $(GRADES); do \
 	    echo "ci: grade $$grade"; \
 	    tail -n 40 build/$$grade/ci.log; \
@@ -424,13 +425,14 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 SIGNOFF_GRADES ?= $(GRADES)
 signoff: check-start
-	@status=0; \
+	@status=0; jobs=""; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    mkdir -p build/$$grade; \
 	    echo "signoff: grade $$grade, log in build/$$grade/signoff.log"; \
 	    $(MAKE) --no-print-directory signoff-grade GRADE=$$grade > build/$$grade/signoff.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
 	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    echo "signoff: grade $$grade"; \
 	    grep -E "^(SIGNOFF |reports: |own-checks: )" build/$$grade/signoff.log || true; \

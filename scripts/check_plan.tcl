@@ -4,11 +4,43 @@ source $::env(FLOW_DIR)/setup.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "scan_stitch"}]
 set failures 0
 
+set opens 0
+
+# Read the grade's open items
+# A row of signoff/pending keyed check-plan-GRADE:ITEM holds a miss of that
+# item open, with its reason. A listed item that is met fails, since its row
+# must be removed.
+set pending {}
+if {[file exists signoff/pending]} {
+    set rows [open signoff/pending]
+    while {[gets $rows line] >= 0} {
+        if {[regexp "^check-plan-$::env(GRADE):(\\S+)\\s+(.+)$" [string trim $line] -> item reason]} {
+            dict set pending $item $reason
+        }
+    }
+    close $rows
+}
+
 # Print a failure and count it
 proc fail {message} {
     global failures
     puts "check_plan: FAIL $message"
     incr failures
+}
+
+# Judge an item that signoff/pending may hold open
+proc judge {item met message} {
+    global pending opens
+    if {![dict exists $pending $item]} {
+        if {!$met} {
+            fail $message
+        }
+    } elseif {$met} {
+        fail "$item is met, but signoff/pending still lists it"
+    } else {
+        puts "check_plan: OPEN $message, open: [dict get $pending $item]"
+        incr opens
+    }
 }
 
 puts "check_plan: reading the $stage database"
@@ -54,10 +86,9 @@ set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $
 puts [format "check_plan: %.1f um2 of cells, %.1f of taps, %.1f of macros in %.1f, %.2f%%" \
     $cell_area $tap_area $macro_area [expr {$core_width * $core_height}] [expr {100 * $utilization}]]
 lassign $utilization_band lowest highest
-if {$utilization < $lowest || $utilization > $highest} {
-    fail [format "utilization %.2f%% is outside %.1f%% to %.1f%% about the %.0f%% target" [expr {100 * $utilization}] \
+judge utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+    [format "utilization %.2f%% is outside %.1f%% to %.1f%% about the %.0f%% target" [expr {100 * $utilization}] \
         [expr {100 * $lowest}] [expr {100 * $highest}] [expr {100 * $target_utilization}]]
-}
 
 # Outline
 puts "check_plan: outline"
@@ -361,5 +392,9 @@ foreach net {VDD VSS} {
 if {$failures} {
     puts "check_plan: $failures failed"
     exit 1
+}
+if {$opens} {
+    puts "check_plan: $opens open on signoff/pending, the rest passed"
+    exit 0
 }
 puts "check_plan: all passed"

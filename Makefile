@@ -415,21 +415,34 @@ own-checks:
 	echo "own-checks: all passed"
 
 # Whole sign-off
-# Builds the release whose abstract both grades must keep, then each grade
-# side by side, each in its own build folder with its log there. A grade
-# rebuilds every stage whose inputs changed, then runs the sign-off command
-# and the project's own scripts, and fails if either fails.
-.PHONY: signoff signoff-grade
+# Builds each grade's layout and views side by side, each in its own build
+# folder with its log there, and beside them the release whose abstract
+# both grades must keep. Once all three stand, each grade runs the sign-off
+# command and the project's own scripts, and the run fails if any of them
+# fails.
+.PHONY: signoff signoff-layout signoff-grade
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 # More options of the sign-off command, such as --record
 SIGNOFF_ARGS ?=
 SIGNOFF_GRADES ?= $(GRADES)
-signoff: check-start
-	@status=0; jobs=""; \
+signoff:
+	@status=0; jobs=""; mkdir -p build; \
+	echo "signoff: release 1.3, log in build/check_start.log"; \
+	$(MAKE) --no-print-directory check-start > build/check_start.log 2>&1 & \
+	start_job=$$!; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    mkdir -p build/$$grade; \
 	    echo "signoff: grade $$grade, log in build/$$grade/signoff.log"; \
-	    $(MAKE) --no-print-directory signoff-grade GRADE=$$grade > build/$$grade/signoff.log 2>&1 & \
+	    $(MAKE) --no-print-directory signoff-layout GRADE=$$grade > build/$$grade/signoff.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	wait $$start_job || status=1; \
+	grep "^check-start:" build/check_start.log || true; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, a layout or the start check failed"; exit 1; fi; \
+	jobs=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	    $(MAKE) --no-print-directory signoff-grade GRADE=$$grade >> build/$$grade/signoff.log 2>&1 & \
 	    jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
@@ -438,9 +451,10 @@ signoff: check-start
 	    grep -E "^(SIGNOFF |reports: |own-checks: )" build/$$grade/signoff.log || true; \
 	done; \
 	exit $$status
-signoff-grade:
+signoff-layout:
 	$(MAKE) --no-print-directory $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
 	$(MAKE) --no-print-directory views
+signoff-grade: signoff-layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \

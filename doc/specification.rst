@@ -983,7 +983,13 @@ block, reads hold inside a hardened block up to 6 ps worse than the block's own
 timing, as the sign-off command's notes on closing report. The margin of
 release 1.2 is therefore 8 ps in both modes: 6 ps for the chip and 2 ps for
 the flow against sign-off. Release 1.2's ECO repaired the whole layout to
-it, and from release 1.4 every hold repair of the flow uses it.
+it, and from release 1.4 every hold repair of the flow uses it. In release
+1.5 sign-off read up to 2.7 ps less than the flow on the scan pairs that the
+kernel regions stretch, so its worst hold in run 15 is 6.2 ps at the
+1474.56 MHz grade and 6.8 ps at the 1228.8 MHz grade: the chip's 6 ps still
+stand, with 0.2 ps to spare at the fast grade. A margin of 10 ps was tried and left
+router markers over a band 0 table that no round of routing cleared (run
+15).
 
 At an input port the basis needs 8 ps more. The constraints drive every
 input through a ``BUFx2``, and the flow and sign-off count that cell's
@@ -996,9 +1002,10 @@ the pin. The credit follows the load of the pin's net: up to 7.9 ps at
 in the flow's timing: 8 ps as inside the block, and 8 ps for the driving
 cell. Every stage that repairs hold passes ``input_hold_extra`` to the
 constraints, which take it off each input's minimum delay, so the repair
-aims at 17 ps there. The extra picosecond is there because the repair stops
-at the margin as a session of both corners reads it, and a session of FF
-alone read up to 0.2 ps less. ``make port-hold`` times each input port at
+aims at 19 ps there. The extra 3 ps are there because the repair stops at
+the margin as a session of both corners reads it, and a session of FF alone
+read up to 0.2 ps less at 813.8 ps and up to 1.4 ps less on the capture bus
+at 678.17 ps. ``make port-hold`` times each input port at
 FF in each mode, in a session of its own with the constraints as sign-off
 reads them, and fails on any port under 16 ps.
 

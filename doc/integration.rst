@@ -2,13 +2,15 @@ Integrating the dual-band DPD actuator
 ======================================
 
 ``dpd_actuator`` is one of the four predistortion actuators of the transmit
-chains, a flat ASAP7 block of 40,051 instances (fill left out, 240 spare
-cells included, run 14) and eight register-file macros. Its band inputs enter on the west edge and its outputs leave on the
-east edge toward the DAC interface. The capture bus enters on the south edge
-and leaves on the north edge, and the register port is on the north edge. The
-port list, the register map and the reset behaviour are in *Interface of the
-dual-band DPD actuator*. The floorplan and the budgets
-behind the figures below are in the specification.
+chains, a flat ASAP7 block with eight register-file macros. It holds 40,362
+instances at the 1228.8 MHz grade and 43,832 at the 1474.56 MHz grade, with
+the 240 spare cells and without fill (run 15). Its band inputs enter on the
+west edge and its outputs leave on the east edge toward the DAC interface.
+The capture bus enters on the south edge and leaves on the north edge, and
+the register port is on the north edge. The port list, the register map and
+the reset behaviour are in *Interface of the dual-band DPD actuator*. The
+floorplan and the budgets behind the figures below are in the
+specification.
 
 Speed grades
 ------------
@@ -185,12 +187,14 @@ Test
 There are 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to
 12 are on the ``dp_clk`` tree (412 or 413 flops each, the 30 spare flops
 among them), chains 13 and 14 on ``obs_clk`` (256 each) and chain 15 on
-``reg_clk`` (86). The longest chain has 413 flops. In shift mode (``test_mode`` and ``scan_en`` high)
-each tree runs on ``scan_clk`` at up to 100 MHz, and the three trees reach
-their registers at the same mean arrival within a few picoseconds at every
-corner (see Clock insertion). The kit's scan flop has only an inverted output,
-so a chain inverts or not according to its length. The scan report gives each
-chain's length and parity. The block has no capture mode.
+``reg_clk`` (86). The longest chain has 413 flops. In shift mode
+(``test_mode`` and ``scan_en`` high) each tree runs on ``scan_clk`` at up to
+100 MHz, and the mean arrivals of the three trees at their registers lie
+within 6 ps of each other at the 1228.8 MHz grade and within 11 ps at the
+1474.56 MHz grade, at every corner (see Clock insertion). The kit's scan
+flop has only an inverted output, so a chain inverts or not according to its
+length. The scan report gives each chain's length and parity. The block has
+no capture mode.
 
 The chains are ordered by the clock net of their flops once the trees are
 built, so each chain follows the clock tree rather than the floorplan, and
@@ -205,16 +209,18 @@ The layout holds 240 spare cells in 15 clusters for later changes in metal
 alone: twelve on a 4 x 3 grid over the core, one at the register bank and
 one beside each band's output register. A cluster holds two scan flops, two
 each of NAND2, NOR2, INV, AOI22 and OAI22, an XOR2, a BUFx2, a tie-low and a
-tie-high cell. Every register lies within 25.7 um of a cluster's center.
+tie-high cell. Every register lies within 28.2 um (1228.8 MHz grade) or
+28.5 um (1474.56 MHz grade) of a cluster's center.
 The spare flops are clocked by ``dp_clk`` and sit on the ``dp_clk`` chains,
 so they shift with the rest, and their data inputs are tied low. The pool
-leaks 2.2 uW and draws about 40 uW at SS with the flops clocked. The
-instance names begin with ``spare_``. Keep them in any flattening or
-renaming of the block, since a later change relies on them.
+leaks 2.2 uW and draws 40.5 uW (1228.8 MHz) or 47.6 uW (1474.56 MHz) at SS
+with the flops clocked. The instance names begin with ``spare_``. Keep them
+in any flattening or renaming of the block, since a later change relies on
+them.
 
-The pool of release 1.3 is gone with its layout: release 1.4 is placed anew,
-and the logic that release 1.3 put on its spares is synthesized from the RTL
-like the rest.
+The pool of release 1.3 is gone with its layout. Release 1.4 and both
+grades of release 1.5 are placed anew, and the logic that release 1.3 put on
+its spares is synthesized from the RTL like the rest.
 
 Power
 -----
@@ -232,39 +238,69 @@ TT      0.70 V   25 C
 FF      0.77 V   0 C
 ======  =======  ===========
 
-At the testbench's sustained workload the block draws about 71 mW at SS, of
-which the eight macros take 62 mW. That is an estimate: the macros have a
-typical-only view, which gives each about 6.7 mW at the clock, and sign-off
-adds the specification's 1.2 mW for a table and 0.6 mW for an alignment
-memory on top. The standard cells take about 8.6 mW.
+Signals inside the block use M2 to M7, and the abstract obstructs M1 to M7
+over the whole block. M8 and M9 are left open, so that your grid can reach
+the straps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The figures below come from sign-off in run 15, release 1.5, at commit
+``53c6045``, at SS with the activity of the testbench's sustained workload
+at each grade's ``dp_clk``. The drop is static, with every M9 strap held at
+the supply, and is worst at the alignment memory of band 1 at both grades.
+
+===================================  ================  =================
+Figure                               1228.8 MHz grade  1474.56 MHz grade
+===================================  ================  =================
+power at the workload                70.72 mW          83.07 mW
+leakage part                         1.38 mW           1.52 mW
+eight macros                         62.3 mW           72.9 mW
+standard cells                       8.4 mW            10.2 mW
+static drop, ``VDD``                 2.18% (13.8 mV)   2.58% (16.2 mV)
+static drop, ``VSS``                 2.26% (14.2 mV)   2.66% (16.8 mV)
+===================================  ================  =================
+
+The macro figures are estimates. Each macro has a typical-only view, which
+gives 6.74 mW at the workload at 1228.8 MHz and 8.07 mW at 1474.56 MHz, and
+sign-off adds the specification's 1.2 mW for a table and 0.6 mW for an
+alignment memory on top. The block's power and drop rest on these figures,
+so they are estimates as well.
+
+A macro's power grows with its clock, and the specification states its
+figures at 1228.8 MHz, so they understate the macros of the fast grade. For
+that grade the drop was also estimated with those figures scaled by
+1474.56/1228.8, to 1.44 mW a table and 0.72 mW an alignment memory. The
+estimate comes from the project's own analysis of the same grid
+(``make ir-map``), whose solver reads differently from sign-off's. It gives
+2.29% on ``VDD`` and 2.77% on ``VSS`` with the stated figures, and 2.32% and
+2.81% with the scaled ones, so the scaling adds 0.03 and 0.04 points.
+
+The specification gives the block 3% per rail, so the drop in your grid up
+to the block's M9 straps must stay within what your chip budget leaves after
+these figures. With a 3% budget for the whole path, that is 0.74% (4.7 mV)
+on each rail at SS at the 1228.8 MHz grade and 0.34% (2.1 mV) at the
+1474.56 MHz grade, a little less with the scaled macro power. At both
+grades the drop counts each macro at its view's power and the
+specification's together, several times the specification's figure even
+when scaled, so the block's real share is likely smaller.
 
 Release 1.4 raised the threshold of most cells that had slack to spare, for
-the radio unit's leakage budget. The leakage, with each cell's states
-weighted by the workload, is:
+the radio unit's leakage budget, and release 1.5 does the same at both
+grades. The leakage, with each cell's states weighted by the workload, is:
 
-======  ==============  ==============  ====================
-Corner  Standard cells  Macros          Release 1.3, cells
-======  ==============  ==============  ====================
-SS      334.6 uW        1,031.2 uW      725.3 uW
-TT      41.0 uW         1,031.2 uW      100.7 uW
-FF      24.8 uW         1,031.2 uW      61.5 uW
-======  ==============  ==============  ====================
+======  ================  =================  ==========  ==================
+Corner  Cells, 1228.8     Cells, 1474.56     Macros      Release 1.3, cells
+        MHz grade         MHz grade
+======  ================  =================  ==========  ==================
+SS      348.0 uW          490.7 uW           1,031.2 uW  725.3 uW
+TT      43.0 uW           61.4 uW            1,031.2 uW  100.7 uW
+FF      26.0 uW           36.7 uW            1,031.2 uW  61.5 uW
+======  ================  =================  ==========  ==================
 
 The macros' figure is their typical view's own leakage at every corner, so
 it is an estimate and does not follow the corner. The kit's SS library is
 characterized at 100 C, which is why SS leaks most.
-
-The block's own static drop, with every M9 strap held at the supply, is
-2.17% on ``VDD`` and 2.25% on ``VSS`` at SS (13.7 and 14.1 mV), at the
-alignment memory of band 1. The specification gives the block 3% per rail,
-so the drop in your grid up to the block's M9 straps must stay within what
-your chip budget leaves after these figures: with a 3% budget for the whole
-path, that is 0.75% (4.7 mV) on each rail at SS. The block's drop was judged
-at the macros' conservative power, so its real share is likely smaller.
-
-Signals inside the block use M2 to M7, and the abstract obstructs M1 to M7
-over the whole block. M8 and M9 are left open, so that your grid can reach
-the straps.
 
 Hand-off views
 --------------
@@ -306,13 +342,14 @@ ones that ``make views`` has just built. ``make check-views`` reads them back
 as this section describes (``scripts/read_views.py``).
 
 The abstract is a ``CLASS BLOCK`` macro of 167.40 x 83.70 um. Its signal pins
-sit on the die edge as listed below. Release 1.4 keeps the abstract of
-release 1.3: the same pins at the same places, the same outline, blockages
+sit on the die edge as listed below. Releases 1.4 and 1.5 keep the abstract
+of release 1.3: the same pins at the same places, the same outline, blockages
 and supply straps, which sign-off checks against the release 1.3 layout. The
 LEF lists the signal pins in name order and the supply pins last, whatever
 order the database holds them in, so that a diff of two releases' abstracts
 shows only a real change. Release 1.3's LEF listed the supplies first; in
-the fixed order the release 1.4 LEF equals release 1.2's byte for byte.
+the fixed order the release 1.4 LEF equals release 1.2's byte for byte, and
+the LEF of each grade of release 1.5 equals release 1.4's.
 
 =====  =====  ========================================================  =====
 Edge   Layer  Pins                                                      Count
@@ -364,20 +401,34 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers,
-which the table gives with the clock tree delays of the models. Both are
-counted from an ideal edge at the clock pin.
+which the tables give with the clock tree delays of the models. Both are
+counted from an ideal edge at the clock pin. The figures come from the views
+of run 15, release 1.5, at commit ``53c6045`` (``make check-views``).
 
-========  =====  ======================  ======================  ======================
-Clock     Mode   SS                      TT                      FF
-========  =====  ======================  ======================  ======================
-dp_clk    func   166.9 to 291.4 (266.7)  132.1 to 213.9 (197.3)  112.9 to 171.9 (158.9)
-obs_clk   func   154.9 to 175.4 (165.5)  115.3 to 130.9 (123.3)  93.7 to 107.0 (100.6)
-reg_clk   func   105.5 to 124.3 (115.4)  79.2 to 93.2 (86.5)     64.6 to 76.1 (70.6)
-scan_clk  shift  237.9 to 365.2 (338.7)  183.2 to 271.2 (249.2)  154.8 to 221.4 (201.6)
-========  =====  ======================  ======================  ======================
+.. table:: Clock tree delays of the models in ps, 1228.8 MHz grade
+
+   ========  =====  ======================  ======================  ======================
+   Clock     Mode   SS                      TT                      FF
+   ========  =====  ======================  ======================  ======================
+   dp_clk    func   176.9 to 305.7 (276.2)  138.5 to 225.3 (206.1)  117.0 to 182.8 (167.2)
+   obs_clk   func   162.8 to 180.3 (172.2)  120.8 to 133.9 (127.9)  97.2 to 108.5 (103.3)
+   reg_clk   func   105.6 to 124.7 (115.7)  79.5 to 93.5 (86.9)     65.0 to 76.3 (70.9)
+   scan_clk  shift  254.5 to 388.5 (355.1)  196.6 to 293.3 (265.1)  166.2 to 242.2 (217.2)
+   ========  =====  ======================  ======================  ======================
+
+.. table:: Clock tree delays of the models in ps, 1474.56 MHz grade
+
+   ========  =====  ======================  ======================  ======================
+   Clock     Mode   SS                      TT                      FF
+   ========  =====  ======================  ======================  ======================
+   dp_clk    func   175.3 to 295.0 (270.9)  138.2 to 219.8 (200.8)  118.4 to 178.2 (161.8)
+   obs_clk   func   162.1 to 188.9 (176.4)  120.1 to 140.8 (130.9)  96.7 to 114.3 (106.0)
+   reg_clk   func   105.9 to 124.6 (115.9)  79.5 to 93.2 (86.8)     64.8 to 75.9 (70.7)
+   scan_clk  shift  259.6 to 389.8 (357.2)  197.8 to 286.1 (261.3)  166.2 to 233.1 (210.1)
+   ========  =====  ======================  ======================  ======================
 
 Each cell gives the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-model in ps, and in brackets the mean register arrival. For ``dp_clk`` the
+model, and in brackets the mean register arrival. For ``dp_clk`` the
 minimum is the early arrival at the macro clock pins, which are clocked about
 90 ps ahead of the registers, so the midpoint of the two lies well before the
 mean. Balance your tree to the mean given here, not to that midpoint.
@@ -387,19 +438,22 @@ release 1.1 the ``scan_clk`` legs into the ``obs_clk`` and ``reg_clk`` muxes
 carry chains of buffers that bring those trees to the ``dp_clk`` tree's mean
 arrival at every corner, so the ``scan_clk`` range above starts at the
 macros' early clock pins, not at the ``reg_clk`` tree as in release 1.0 (151.4
-ps at SS). The clock report of run 14 (release 1.4) gives each tree's
-shift-mode mean over its registers outside the schedule:
+ps at SS). The clock report of run 15 gives each tree's shift-mode mean
+over its registers outside the schedule, in ps:
 
-=======  =====  =====  =====
-Tree     SS     TT     FF
-=======  =====  =====  =====
-dp_clk   350.4  256.8  206.7
-obs_clk  345.9  253.4  204.8
-reg_clk  343.3  253.0  205.4
-=======  =====  =====  =====
+=======  =====  =====  =====  =====
+Tree     Grade  SS     TT     FF
+=======  =====  =====  =====  =====
+dp_clk   1228   366.5  272.6  222.4
+obs_clk  1228   364.9  270.0  219.9
+reg_clk  1228   360.5  268.4  220.2
+dp_clk   1474   364.8  266.1  213.2
+obs_clk  1474   375.5  274.0  220.2
+reg_clk  1474   369.5  270.7  218.0
+=======  =====  =====  =====  =====
 
 The functional legs of the muxes carry no such buffers, so the functional
-trees are as the table above gives them.
+trees are as the tables above give them.
 
 The scheduled offsets do not reach the ports, because no port path starts or
 ends at a macro or a loop flop: the scan order keeps loop flops off both ends
@@ -416,70 +470,137 @@ transition on the data and clock pins and the 4 fF load of the constraints.
 Your timer cannot give the credit for the clock path that an output register
 shares with the reference register of its budget, so an output margin here is
 smaller than the block's own slack by that credit. The figures come from the
-layout of run 14, release 1.4 (``make check-views``).
+views of each grade in run 15, release 1.5, at commit ``53c6045``
+(``make check-views``).
 
-=======================================  =============  ====================  ===============  ===============  ===============
-Ports                                    Clock, budget  Arc                   SS               TT               FF
-=======================================  =============  ====================  ===============  ===============  ===============
-in_band0, in_band1                       dp_clk, 325    setup                 2.0 (+170.3)     -24.2 (+273.4)   -34.3 (+325.7)
-                                                        hold                  149.9 (+81.9)    119.1 (+50.9)    104.7 (+30.6)
-in_frame                                 dp_clk, 325    setup                 22.4 (+149.9)    -7.0 (+256.2)    -19.2 (+310.6)
-                                                        hold                  135.3 (+96.5)    112.7 (+57.3)    100.6 (+34.7)
-out_band0, out_band1                     dp_clk, 405    clock to output, max  571.9 (+25.1)    402.9 (+140.8)   309.3 (+204.3)
-                                                        clock to output, min  387.4 (+66.5)    280.1 (+41.5)    218.8 (+25.4)
-obs_in                                   obs_clk, 1120  setup                 69.2 (+603.6)    27.3 (+692.2)    8.4 (+736.2)
-                                                        hold                  66.7 (+72.7)     58.8 (+42.9)     58.2 (+23.1)
-obs_out                                  obs_clk, 915   clock to output, max  387.2 (+802.3)   267.9 (+889.9)   201.9 (+938.8)
-                                                        clock to output, min  301.6 (+94.8)    214.0 (+58.3)    165.1 (+37.0)
-csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 432.6 (+5137.7)  276.3 (+5326.6)  190.9 (+5430.0)
-                                                        hold                  3.7 (+87.3)      11.6 (+54.4)     20.4 (+31.7)
-csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  293.4 (+5492.9)  203.5 (+5562.3)  155.3 (+5599.1)
-                                                        clock to output, min  224.5 (+73.5)    160.8 (+45.7)    123.9 (+28.7)
-scan_out                                 dp_clk, 405    clock to output, max  557.8 (+39.9)    391.1 (+153.2)   299.5 (+214.6)
-                                                        clock to output, min  396.0 (+74.7)    284.1 (+45.2)    220.0 (+26.6)
-scan_out                                 obs_clk, 915   clock to output, max  390.7 (+798.7)   274.6 (+882.9)   210.2 (+930.1)
-                                                        clock to output, min  323.6 (+115.7)   227.4 (+71.1)    174.7 (+46.0)
-scan_out                                 reg_clk, 4000  clock to output, max  307.7 (+5477.9)  215.0 (+5550.3)  163.6 (+5590.4)
-                                                        clock to output, min  276.7 (+123.1)   194.1 (+77.3)    148.4 (+51.9)
-=======================================  =============  ====================  ===============  ===============  ===============
+.. table:: Functional mode, 1228.8 MHz grade, worst figure (least margin) in ps
 
-=======================================  ==============  ====================  ===============  ===============  ===============
-Ports                                    Clock, budget   Arc                   SS               TT               FF
-=======================================  ==============  ====================  ===============  ===============  ===============
-in_band0, in_band1                       scan_clk, 4000  setup                 -65.4 (+5397.6)  -72.7 (+5502.7)  -74.0 (+5555.5)
-                                                         hold                  227.4 (+72.1)    175.0 (+43.4)    150.7 (+23.9)
-in_frame                                 scan_clk, 4000  setup                 -45.2 (+5377.4)  -55.5 (+5485.5)  -59.0 (+5540.5)
-                                                         hold                  212.8 (+86.6)    168.7 (+49.8)    146.7 (+27.9)
-out_band0, out_band1                     scan_clk, 4000  clock to output, max  646.0 (+5331.1)  455.9 (+5449.7)  353.0 (+5513.9)
-                                                         clock to output, min  458.2 (+57.4)    331.2 (+34.6)    260.5 (+18.9)
-obs_in                                   scan_clk, 4000  setup                 -88.7 (+5420.8)  -87.4 (+5517.4)  -84.2 (+5565.7)
-                                                         hold                  247.3 (+52.2)    189.8 (+28.6)    164.0 (+10.6)
-obs_out                                  scan_clk, 4000  clock to output, max  559.5 (+5422.0)  392.8 (+5516.0)  302.7 (+5566.7)
-                                                         clock to output, min  467.8 (+66.6)    334.5 (+37.7)    262.6 (+20.9)
-csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 227.4 (+5104.8)  125.3 (+5304.7)  67.6 (+5413.8)
-                                                         hold                  232.1 (+67.3)    179.2 (+39.2)    156.8 (+17.8)
-csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  511.4 (+5472.5)  363.4 (+5546.9)  285.5 (+5584.8)
-                                                         clock to output, min  440.4 (+40.6)    319.5 (+23.5)    253.6 (+12.4)
-scan_in                                  scan_clk, 4000  setup                 -58.6 (+5390.8)  -64.5 (+5494.5)  -66.2 (+5547.6)
-                                                         hold                  261.1 (+38.4)    190.2 (+28.2)    158.6 (+16.0)
-scan_out                                 scan_clk, 4000  clock to output, max  632.0 (+5345.9)  444.2 (+5462.1)  343.6 (+5523.8)
-                                                         clock to output, min  467.0 (+65.8)    335.1 (+38.4)    261.8 (+20.2)
-=======================================  ==============  ====================  ===============  ===============  ===============
+   =======================================  =============  ====================  ===============  ===============  ===============
+   Ports                                    Clock, budget  Arc                   SS               TT               FF
+   =======================================  =============  ====================  ===============  ===============  ===============
+   in_band0, in_band1                       dp_clk, 325    setup                 4.6 (+158.2)     -25.4 (+264.3)   -36.7 (+319.2)
+                                                           hold                  144.8 (+96.7)    120.8 (+56.6)    109.2 (+33.9)
+   in_frame                                 dp_clk, 325    setup                 29.7 (+133.1)    -4.2 (+243.1)    -20.2 (+302.6)
+                                                           hold                  143.7 (+97.8)    123.1 (+54.2)    111.0 (+32.1)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  501.0 (+109.3)   352.8 (+200.6)   270.4 (+252.9)
+                                                           clock to output, min  401.6 (+70.5)    289.5 (+40.1)    226.2 (+23.6)
+   obs_in                                   obs_clk, 1120  setup                 82.1 (+584.3)    36.9 (+678.2)    15.6 (+726.3)
+                                                           hold                  68.5 (+77.8)     60.9 (+45.3)     58.5 (+25.6)
+   obs_out                                  obs_clk, 915   clock to output, max  464.6 (+728.0)   315.8 (+844.1)   234.2 (+907.7)
+                                                           clock to output, min  314.6 (+100.8)   221.8 (+61.2)    169.7 (+38.6)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 492.5 (+5077.5)  316.3 (+5286.2)  218.6 (+5401.9)
+                                                           hold                  3.3 (+88.0)      11.8 (+54.4)     21.0 (+31.4)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  301.6 (+5484.7)  208.3 (+5557.5)  157.9 (+5596.6)
+                                                           clock to output, min  227.3 (+75.9)    162.7 (+47.0)    125.5 (+29.7)
+   scan_out                                 dp_clk, 405    clock to output, max  497.3 (+113.1)   349.4 (+204.2)   266.7 (+256.9)
+                                                           clock to output, min  386.6 (+56.3)    278.6 (+29.8)    218.4 (+16.1)
+   scan_out                                 obs_clk, 915   clock to output, max  400.1 (+795.6)   277.5 (+884.3)   209.5 (+933.6)
+                                                           clock to output, min  348.6 (+133.1)   243.3 (+81.7)    184.8 (+53.0)
+   scan_out                                 reg_clk, 4000  clock to output, max  306.0 (+5480.0)  213.8 (+5551.7)  162.5 (+5591.8)
+                                                           clock to output, min  275.2 (+121.4)   192.9 (+75.7)    147.3 (+50.5)
+   =======================================  =============  ====================  ===============  ===============  ===============
+
+.. table:: Shift mode, 1228.8 MHz grade, worst figure (least margin) in ps
+
+   =======================================  ==============  ====================  ===============  ===============  ===============
+   Ports                                    Clock, budget   Arc                   SS               TT               FF
+   =======================================  ==============  ====================  ===============  ===============  ===============
+   in_band0, in_band1                       scan_clk, 4000  setup                 -69.2 (+5383.4)  -80.7 (+5492.8)  -83.4 (+5548.6)
+                                                            hold                  229.3 (+85.2)    184.1 (+48.2)    163.0 (+26.6)
+   in_frame                                 scan_clk, 4000  setup                 -44.2 (+5358.4)  -59.5 (+5471.6)  -66.9 (+5532.1)
+                                                            hold                  228.2 (+86.3)    186.5 (+45.8)    164.8 (+24.8)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  581.7 (+5413.7)  413.0 (+5508.7)  321.8 (+5561.7)
+                                                            clock to output, min  479.0 (+59.3)    347.5 (+32.2)    275.3 (+16.7)
+   obs_in                                   scan_clk, 4000  setup                 -87.9 (+5402.2)  -89.4 (+5501.5)  -89.0 (+5554.1)
+                                                            hold                  261.8 (+52.7)    204.5 (+27.8)    177.2 (+12.5)
+   obs_out                                  scan_clk, 4000  clock to output, max  648.8 (+5343.3)  452.5 (+5467.2)  347.5 (+5534.7)
+                                                            clock to output, min  493.3 (+72.8)    354.5 (+38.9)    279.6 (+20.8)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 271.3 (+5042.9)  151.2 (+5260.9)  81.6 (+5383.6)
+                                                            hold                  249.7 (+64.8)    195.4 (+36.9)    172.7 (+16.9)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  536.6 (+5461.0)  383.3 (+5539.9)  302.7 (+5581.8)
+                                                            clock to output, min  460.0 (+41.3)    336.3 (+21.6)    269.5 (+11.2)
+   scan_in                                  scan_clk, 4000  setup                 -56.8 (+5371.0)  -63.6 (+5475.7)  -66.7 (+5531.9)
+                                                            hold                  249.5 (+65.0)    192.5 (+39.9)    167.0 (+22.6)
+   scan_out                                 scan_clk, 4000  clock to output, max  584.5 (+5410.7)  414.4 (+5507.3)  322.7 (+5560.7)
+                                                            clock to output, min  464.3 (+45.3)    336.8 (+22.0)    267.4 (+9.2)
+   =======================================  ==============  ====================  ===============  ===============  ===============
+
+.. table:: Functional mode, 1474.56 MHz grade, worst figure (least margin) in ps
+
+   =======================================  =============  ====================  ===============  ===============  ===============
+   Ports                                    Clock, budget  Arc                   SS               TT               FF
+   =======================================  =============  ====================  ===============  ===============  ===============
+   in_band0, in_band1                       dp_clk, 325    setup                 -2.0 (+33.1)     -28.3 (+138.5)   -36.8 (+189.7)
+                                                           hold                  141.8 (+93.0)    114.6 (+59.0)    101.8 (+36.6)
+   in_frame                                 dp_clk, 325    setup                 -3.1 (+34.2)     -19.8 (+130.0)   -26.1 (+179.1)
+                                                           hold                  147.5 (+87.3)    119.5 (+54.2)    105.3 (+33.2)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  444.3 (+26.5)    317.3 (+98.6)    248.8 (+135.4)
+                                                           clock to output, min  380.7 (+54.6)    277.3 (+35.5)    218.5 (+22.4)
+   obs_in                                   obs_clk, 1120  setup                 122.9 (+536.1)   61.4 (+648.1)    32.0 (+705.3)
+                                                           hold                  62.5 (+84.8)     55.0 (+51.9)     56.1 (+28.8)
+   obs_out                                  obs_clk, 915   clock to output, max  490.4 (+701.9)   336.6 (+823.0)   249.0 (+893.0)
+                                                           clock to output, min  307.1 (+86.3)    219.8 (+53.8)    169.4 (+33.7)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 420.0 (+5149.9)  266.1 (+5336.5)  183.8 (+5436.9)
+                                                           hold                  -10.7 (+102.3)   3.0 (+63.3)      15.2 (+37.0)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  300.7 (+5485.9)  207.5 (+5558.4)  155.9 (+5598.5)
+                                                           clock to output, min  225.8 (+74.4)    161.6 (+46.1)    124.3 (+28.8)
+   scan_out                                 dp_clk, 405    clock to output, max  444.0 (+26.8)    317.3 (+98.6)    245.9 (+138.4)
+                                                           clock to output, min  373.9 (+48.1)    270.4 (+28.9)    212.2 (+16.3)
+   scan_out                                 obs_clk, 915   clock to output, max  347.6 (+851.8)   245.7 (+918.4)   189.2 (+955.8)
+                                                           clock to output, min  311.6 (+90.5)    221.1 (+55.1)    170.3 (+34.6)
+   scan_out                                 reg_clk, 4000  clock to output, max  295.2 (+5491.7)  207.4 (+5558.5)  158.4 (+5595.8)
+                                                           clock to output, min  267.2 (+113.7)   187.8 (+71.0)    143.9 (+47.4)
+   =======================================  =============  ====================  ===============  ===============  ===============
+
+.. table:: Shift mode, 1474.56 MHz grade, worst figure (least margin) in ps
+
+   =======================================  ==============  ====================  ===============  ===============  ===============
+   Ports                                    Clock, budget   Arc                   SS               TT               FF
+   =======================================  ==============  ====================  ===============  ===============  ===============
+   in_band0, in_band1                       scan_clk, 4000  setup                 -82.0 (+5393.9)  -84.4 (+5502.1)  -81.3 (+5553.9)
+                                                            hold                  232.2 (+84.0)    178.0 (+52.2)    152.5 (+30.3)
+   in_frame                                 scan_clk, 4000  setup                 -83.4 (+5395.3)  -76.0 (+5493.6)  -70.8 (+5543.4)
+                                                            hold                  237.9 (+78.3)    182.8 (+47.4)    155.9 (+26.9)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  530.4 (+5469.3)  377.9 (+5543.4)  297.0 (+5580.9)
+                                                            clock to output, min  464.7 (+43.3)    336.3 (+27.2)    265.4 (+14.7)
+   obs_in                                   scan_clk, 4000  setup                 -58.4 (+5370.3)  -69.6 (+5487.3)  -73.4 (+5545.9)
+                                                            hold                  262.3 (+53.9)    199.1 (+31.2)    171.6 (+11.2)
+   obs_out                                  scan_clk, 4000  clock to output, max  680.6 (+5311.6)  473.8 (+5442.7)  358.9 (+5516.0)
+                                                            clock to output, min  497.9 (+74.9)    357.7 (+47.4)    280.2 (+28.8)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 188.2 (+5123.7)  97.3 (+5320.4)   47.5 (+5425.1)
+                                                            hold                  247.6 (+68.6)    190.8 (+39.4)    166.1 (+16.7)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  546.8 (+5452.1)  386.7 (+5534.2)  299.6 (+5578.3)
+                                                            clock to output, min  469.4 (+47.9)    339.2 (+29.9)    267.5 (+16.7)
+   scan_in                                  scan_clk, 4000  setup                 -39.4 (+5351.3)  -49.3 (+5466.9)  -58.5 (+5531.1)
+                                                            hold                  260.3 (+55.9)    193.9 (+36.3)    163.0 (+19.8)
+   scan_out                                 scan_clk, 4000  clock to output, max  541.3 (+5457.9)  386.5 (+5534.4)  302.2 (+5575.5)
+                                                            clock to output, min  458.1 (+37.1)    329.4 (+20.6)    258.9 (+8.5)
+   =======================================  ==============  ====================  ===============  ===============  ===============
 
 "Clock to output, max" and "min" are the late and early clock-to-output arcs
 before your derate. The reset inputs are left out of the tables, because their
 constraint bounds the wire to the reset synchronizer instead of giving a
 budget. Their models hold a setup arc only.
 
-No output passes through a hold cell. In release 1.0 the ``obs_clk`` and
-``reg_clk`` trees reached their registers 100 to 150 ps before the
-``scan_clk`` mean in shift mode, so ``obs_out``, ``csr_ack`` and
-``csr_rdata`` left through chains of delay cells, and their clock-to-output at
-SS was 512.8 to 748.8 ps (``obs_out``) and 520.4 to 716.1 ps (``csr_ack``,
-``csr_rdata``). With the trees balanced in shift mode they leave through their
-port buffer alone: 284.6 to 372.3 ps and 224.7 to 271.7 ps in release 1.2. The flow still
-puts delay cells ahead of any output that meets shift-mode hold only with the
-clock-path credit; in releases 1.1 and 1.2 none needed one.
+The budgets are the same in ns at both grades, so the ``dp_clk`` ports have
+less margin at the fast grade. At SS in functional mode the least setup
+margin of an input is +133.1 ps at the 1228.8 MHz grade and +33.1 ps at the
+1474.56 MHz grade, and ``out_band0`` and ``out_band1`` leave +109.3 ps and
++26.5 ps. Every ``out_band`` register is placed within 20 um of its pin, and
+every ``dp_clk`` scan chain ends within 10 um of its scan output.
+
+In release 1.0 the ``obs_clk`` and ``reg_clk`` trees reached their
+registers 100 to 150 ps before the ``scan_clk`` mean in shift mode, so
+``obs_out``, ``csr_ack`` and ``csr_rdata`` left through chains of delay
+cells, and their clock-to-output at SS was 512.8 to 748.8 ps (``obs_out``)
+and 520.4 to 716.1 ps (``csr_ack``, ``csr_rdata``). With the trees balanced
+in shift mode they leave through their port buffer alone: 284.6 to 372.3 ps
+and 224.7 to 271.7 ps in release 1.2. The flow still puts delay cells ahead of any output that meets shift-mode hold
+only with the clock-path credit. At the 1474.56 MHz grade no output passes
+through one. At the 1228.8 MHz grade 16 outputs do, through a hold cell or a
+port buffer that hold repair sized into a delay cell: nine bits of
+``scan_out`` (seven ``dp_clk`` chains and both ``obs_clk`` chains), five of
+``obs_out`` and two of ``csr_rdata``. The figures above include these cells.
 
 The inputs that a flop captures straight from the pin, ``obs_in``,
 ``in_band0``, ``in_band1`` and ``in_frame``, pass through one or two hold
@@ -494,10 +615,11 @@ the block's timing (up to 7.9 ps at ``obs_in``, 2.2 ps or less at the other
 inputs). From release 1.4 the block repairs every input to 16 ps of hold in
 its own timing, 8 ps more than inside, so that the models keep the 8 ps of
 the inside. The least hold margin of an input as your timer reads the
-models is now +10.6 ps at FF in shift mode (``obs_in``), against +3.1 ps in
-release 1.3, and that of the register port's inputs +17.8 ps (+6.8 ps). The
-figures above take an ideal edge at the pin, so your own driver's delay adds
-to them.
+models is +12.5 ps at the 1228.8 MHz grade and +11.2 ps at the 1474.56 MHz
+grade, both at FF in shift mode (``obs_in``), against +3.1 ps in release
+1.3. That of the register port's inputs is +16.9 and +16.7 ps (+6.8 ps in
+release 1.3). The figures above take an ideal edge at the pin, so your own
+driver's delay adds to them.
 
 Known limitations
 -----------------
@@ -511,7 +633,8 @@ Known limitations
 - The inputs that a flop captures straight from the pin carry hold delay
   cells that the minimum input budget of 0 needs (see Port timing). In shift
   mode the least hold margin at such an input, as your timer reads the
-  models, is +10.6 ps at FF (``obs_in``).
+  models, is +12.5 ps (1228.8 MHz grade) and +11.2 ps (1474.56 MHz grade)
+  at FF (``obs_in``).
 - Four mutants of the RTL survive the testbench, because no port sequence can
   show them. ``tb/README.rst`` gives the reason for each.
 
@@ -522,6 +645,7 @@ The macros have a typical timing view only. Sign-off derates them by 10%, but
 any figure that rests on them is an estimate: the read-cycle margins, the
 macro clock offsets in the skew schedule, and the hold at the macro inputs.
 Their power is the typical view's own figure plus the specification's (1.2 mW
-per table macro and 0.6 mW per alignment macro), so the block's power and its
-IR drop are estimates as well. The port timing in the Liberty views does not
-pass through a macro.
+per table macro and 0.6 mW per alignment macro, stated at 1228.8 MHz and not
+scaled for the fast grade), so the block's power and its IR drop are
+estimates as well. The port timing in the Liberty views does not pass
+through a macro.

@@ -9,29 +9,40 @@ flow's. Overflow counts global-routing edges short of tracks after the last
 round, DRC counts router markers, or the sign-off deck's markers where
 sign-off ran. A dash is a figure that the run did not record.
 
-===  =====================  ========  ========  =======  ========  =======  =====  ============  ==================================
-Run  Stage reached          WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cells  Area (um2)    Record
-===  =====================  ========  ========  =======  ========  =======  =====  ============  ==================================
-01   detailed placement     +38.3     0         not run  not run   not run  38253  4789 (synth)  ``01_trial_placement.rst``
-02   schedule at placement  +26.7     0         +10.2    not run   not run  --     --            ``02_clock_tree_and_schedule.rst``
-03   detailed route failed  --        --        --       0         1003     --     --            ``03_macro_pin_access.rst``
-04   detailed route         --        --        --       0         --       --     --            ``04_extraction_and_offsets.rst``
-05   final, sign-off        +32.7     0         -131.6   0         688      --     --            ``05_shift_mode_hold.rst``
-06   final, sign-off        +34.2     0         +10.7    1         0        44410  5858 (std)    ``06_outline_grid_shift.rst``
-07   final, sign-off        +32.1     0         +10.7    1         not run  --     5780 (std)    ``07_alignment_macro_drop.rst``
-08   final, sign-off        +34.8     0         +9.9     1         0        --     5623 (std)    ``08_timing_correlation.rst``
-09   final, sign-off        +35.1     0         +11.5    1         0        --     5565 (std)    ``09_scan_order_by_clock_net.rst``
-10   final, sign-off        +38.9     0         +11.4    1         0        40358  5582 (std)    ``10_clean_checkout_signoff.rst``
-11a  final, flow            +27.2     0         +4.4     --        0        --     5502 (std)    ``11_shift_clock_balance.rst``
-11b  final, flow            +26.1     0         +4.9     --        0        --     5461 (std)    ``11_shift_clock_balance.rst``
-11c  final, flow            +25.0     0         +4.3     1         0        --     5469 (std)    ``11_shift_clock_balance.rst``
-11   final, sign-off        +31.2     0         +3.2     1         0        38652  5455 (std)    ``11_shift_clock_balance.rst``
-12a  ECO final, flow        +12.8     0         +4.7     --        3        --     --            ``12_saturation_flags_eco.rst``
-12b  ECO final, flow        +24.0     0         +4.7     --        0        --     --            ``12_saturation_flags_eco.rst``
-12c  ECO final, sign-off    +28.8     0         +7.5     --        0        --     5488 (std)    ``12_saturation_flags_eco.rst``
-12   ECO final, sign-off    +29.2     0         +7.5     --        0        39074  5498 (std)    ``12_saturation_flags_eco.rst``
-13a  metal final, flow      +11.9     0         +8.0     --        0        --     --            ``13_metal_only_status_fixes.rst``
-13   metal final, sign-off  +29.2     0         +7.5     --        0        39074  5498 (std)    ``13_metal_only_status_fixes.rst``
-14a  final, sign-off        +13.7     0         +8.6     --        0        40051  5589 (std)    ``14_leakage_revision.rst``
-14   final, sign-off        +13.7     0         +8.6     --        0        40051  5589 (std)    ``14_leakage_revision.rst``
-===  =====================  ========  ========  =======  ========  =======  =====  ============  ==================================
+===  ======================  ========  ========  =======  ========  =======  =====  ============  ==================================
+Run  Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cells  Area (um2)    Record
+===  ======================  ========  ========  =======  ========  =======  =====  ============  ==================================
+01   detailed placement      +38.3     0         not run  not run   not run  38253  4789 (synth)  ``01_trial_placement.rst``
+02   schedule at placement   +26.7     0         +10.2    not run   not run  --     --            ``02_clock_tree_and_schedule.rst``
+03   detailed route failed   --        --        --       0         1003     --     --            ``03_macro_pin_access.rst``
+04   detailed route          --        --        --       0         --       --     --            ``04_extraction_and_offsets.rst``
+05   final, sign-off         +32.7     0         -131.6   0         688      --     --            ``05_shift_mode_hold.rst``
+06   final, sign-off         +34.2     0         +10.7    1         0        44410  5858 (std)    ``06_outline_grid_shift.rst``
+07   final, sign-off         +32.1     0         +10.7    1         not run  --     5780 (std)    ``07_alignment_macro_drop.rst``
+08   final, sign-off         +34.8     0         +9.9     1         0        --     5623 (std)    ``08_timing_correlation.rst``
+09   final, sign-off         +35.1     0         +11.5    1         0        --     5565 (std)    ``09_scan_order_by_clock_net.rst``
+10   final, sign-off         +38.9     0         +11.4    1         0        40358  5582 (std)    ``10_clean_checkout_signoff.rst``
+11a  final, flow             +27.2     0         +4.4     --        0        --     5502 (std)    ``11_shift_clock_balance.rst``
+11b  final, flow             +26.1     0         +4.9     --        0        --     5461 (std)    ``11_shift_clock_balance.rst``
+11c  final, flow             +25.0     0         +4.3     1         0        --     5469 (std)    ``11_shift_clock_balance.rst``
+11   final, sign-off         +31.2     0         +3.2     1         0        38652  5455 (std)    ``11_shift_clock_balance.rst``
+12a  ECO final, flow         +12.8     0         +4.7     --        3        --     --            ``12_saturation_flags_eco.rst``
+12b  ECO final, flow         +24.0     0         +4.7     --        0        --     --            ``12_saturation_flags_eco.rst``
+12c  ECO final, sign-off     +28.8     0         +7.5     --        0        --     5488 (std)    ``12_saturation_flags_eco.rst``
+12   ECO final, sign-off     +29.2     0         +7.5     --        0        39074  5498 (std)    ``12_saturation_flags_eco.rst``
+13a  metal final, flow       +11.9     0         +8.0     --        0        --     --            ``13_metal_only_status_fixes.rst``
+13   metal final, sign-off   +29.2     0         +7.5     --        0        39074  5498 (std)    ``13_metal_only_status_fixes.rst``
+14a  final, sign-off         +13.7     0         +8.6     --        0        40051  5589 (std)    ``14_leakage_revision.rst``
+14   final, sign-off         +13.7     0         +8.6     --        0        40051  5589 (std)    ``14_leakage_revision.rst``
+15a  global route, flow      +5.2      0         +8.7     --        --       36622  6920 (synth)  ``15_fast_grade_paths.rst``
+15b  detailed placement      -11.9     -31.2     not run  not run   not run  --     --            ``15_two_grades.rst``
+15c  final, flow (1474)      +10.0     0         +9.4     --        0        --     --            ``15_two_grades.rst``
+15c  global route (1228)     -28.7     -28.9     +8.3     --        --       --     --            ``15_two_grades.rst``
+15d  final, sign-off (1228)  +13.5     0         +7.7     --        0        40332  5620 (std)    ``15_two_grades.rst``
+15d  final, sign-off (1474)  +11.3     0         +6.1     --        0        43817  5965 (std)    ``15_two_grades.rst``
+15e  detailed route (1474)   +19.7     0         +10.1    --        5        --     --            ``15_two_grades.rst``
+15f  final, flow (1228)      +10.0     0         +8.1     --        0        --     --            ``15_two_grades.rst``
+15f  final, flow (1474)      +10.0     0         +8.1     --        0        --     --            ``15_two_grades.rst``
+15   final, sign-off (1228)  +11.9     0         +6.8     --        0        40362  5617 (std)    ``15_two_grades.rst``
+15   final, sign-off (1474)  +12.7     0         +6.2     --        0        43832  5966 (std)    ``15_two_grades.rst``
+===  ======================  ========  ========  =======  ========  =======  =====  ============  ==================================

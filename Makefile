@@ -2,14 +2,14 @@
 
 include tools/tools.mk
 
-DESIGN := dpd_actuator
-KERNELS := 3
 THREADS := 6
 
-# Speed grade
-# Each grade has its own build folder, sign-off configuration and skew
-# schedule, and its dp_clk period in constraints/grade.tcl.
-GRADES := 1228 1474
+# Speed grade or derivative
+# dpd_actuator comes in two grades, 1228 and 1474, and the four-kernel
+# derivative dpd_actuator_k4 in one, named k4. Each has its own build
+# folder, sign-off configuration and skew schedule, and its dp_clk period
+# in constraints/grade.tcl.
+GRADES := 1228 1474 k4
 GRADE ?= 1228
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
@@ -18,8 +18,16 @@ BUILD := build/$(GRADE)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SIGNOFF_CONFIG_1228 := signoff/$(DESIGN).toml
-SIGNOFF_CONFIG_1474 := signoff/$(DESIGN)_1474.toml
+DESIGN := dpd_actuator
+KERNELS := 3
+ifeq ($(GRADE),k4)
+DESIGN := dpd_actuator_k4
+KERNELS := 4
+RTL_FILES += rtl_k4/dpd_actuator_k4.sv
+endif
+SIGNOFF_CONFIG_1228 := signoff/dpd_actuator.toml
+SIGNOFF_CONFIG_1474 := signoff/dpd_actuator_1474.toml
+SIGNOFF_CONFIG_k4 := signoff/dpd_actuator_k4.toml
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(GRADE))
 LAYOUT_STAGE := final
 

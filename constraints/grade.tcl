@@ -1,6 +1,7 @@
 # Speed grades
 
 # dp_clk period of each grade, in ps
+# The four-kernel derivative, k4, runs at the 1228.8 MHz grade's period.
 # The grade comes from GRADE, which make exports and sign-off sets as a
 # mode variable. Every other clock, budget and uncertainty is the same at
 # both grades, because the band sources and the DAC interface keep their
@@ -8,6 +9,7 @@
 set grade_periods {
     1228 813.8
     1474 678.17
+    k4 813.8
 }
 
 # Select the grade

@@ -393,20 +393,17 @@ reset-sim: tb/reset_x_tb.sv
 # Utilization, outline, threshold mix and size
 # Both databases are measured even when the first misses.
 # A figure listed under figures-GRADE in signoff/pending is open, not met:
-# its database then ends on FIGURES OPEN, which is reported as such.
+# its FIGURE line says OPEN with the row's reason, and the database ends on
+# FIGURES OPEN, which the check reports as open, not as a failure.
 figures: $(FIRST_DB) $(CHECK_DB)
 	@status=0; \
 	for when in synthesis now; do \
 	    database=$$([ $$when = synthesis ] && echo $(FIRST_DB) || echo $(CHECK_DB)); \
 	    log=$(OWN_DIR)/figures/$$when.txt; \
-	    $(RUN_CHECK) figures $$log "FIGURES PASS" $(CHECK_TIMEOUT) \
-	        env FIGURES_DB=$$database FIGURES_WHEN=$$when $(PLACE_ROUTE) scripts/figures.tcl && continue; \
-	    if grep -qx "FIGURES OPEN" $$log; then \
-	        echo "figures: OPEN at $$when, the missed figures stand in signoff/pending"; \
-	        grep "^FIGURE .* OPEN " $$log; \
-	    else \
-	        status=1; \
-	    fi; \
+	    $(RUN_CHECK) figures-$$when $$log "FIGURES PASS" $(CHECK_TIMEOUT) \
+	        env FIGURES_DB=$$database FIGURES_WHEN=$$when $(PLACE_ROUTE) scripts/figures.tcl; \
+	    code=$$?; \
+	    [ $$code -eq 0 ] || [ $$code -eq 3 ] || status=1; \
 	done; \
 	exit $$status
 

@@ -25,6 +25,14 @@ if [ "$status" -ne 0 ]; then
     exit 1
 fi
 fail_line=${pass_line/PASS/FAIL}
+open_line=${pass_line/PASS/OPEN}
+
+# Report a check whose only misses are listed as open, with exit code 3
+if [ "$open_line" != "$pass_line" ] && grep -qx "$open_line" "$log" \
+    && ! grep -qx "$pass_line" "$log" && ! grep -qx "$fail_line" "$log"; then
+    echo "$name: OPEN after $elapsed s, every miss is listed in signoff/pending (log $log)"
+    exit 3
+fi
 if ! grep -qx "$pass_line" "$log" || grep -qx "$fail_line" "$log"; then
     echo "$name: FAIL, the log has no '$pass_line' line or has '$fail_line' (log $log)"
     exit 1

@@ -133,15 +133,76 @@ foreach band {0 1} orient {MY R180} y [list [expr {$centerline + $centerline_gap
     lappend placed_macros $inst
 }
 
-# Place the gain tables in one column a kernel in the middle third
-# The two bands meet back to back at the centerline, as the alignment
-# macros do, and each column leaves a channel east of its macros for the
-# interpolation.
-set table_master [[ord::get_db] findMaster fakeregfile_128x64]
-set table_height [expr {[$table_master getHeight] / double($dbu)}]
-set column_pitch [on_sites [expr {$core_width / 3 / $kernels}]]
+# Measure each column's interpolation
+# It is the interpolation registers of the kernel's table and the gates in
+# front of them, back to the macro's read data and the fraction register.
+set interpolation_need 0.0
 for {set kernel 0} {$kernel < $kernels} {incr kernel} {
-    set x [on_sites [expr {$core_x0 + $core_width / 3 + $kernel * $column_pitch}]]
+    foreach band {0 1} {
+        set members {}
+        set nets {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isSequential]} continue
+            if {![string match [format $interpolation_pattern $band $kernel] [string map {\\ {}} [$inst getName]]]} continue
+            dict set members $inst 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set inst [$driver getInst]
+                set master [$inst getMaster]
+                if {[$master isSequential] || [$master getType] ne "CORE" || [dict exists $members $inst]} continue
+                dict set members $inst 1
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend nets [$input getNet]
+                    }
+                }
+            }
+        }
+        set area 0.0
+        foreach inst [dict keys $members] {
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+        if {$area == 0.0} {
+            error "floorplan: band $band kernel $kernel has no interpolation registers"
+        }
+        dict set interpolation_areas $band,$kernel $area
+        set interpolation_need [expr {max($interpolation_need, $area)}]
+    }
+}
+
+# Size the column pitch
+# A column holds the table, its halo and pin keep-out, and a channel of
+# the table's height that holds the interpolation at the channel fill.
+set table_master [[ord::get_db] findMaster fakeregfile_128x64]
+set table_width [expr {[$table_master getWidth] / double($dbu)}]
+set table_height [expr {[$table_master getHeight] / double($dbu)}]
+set channel_need [expr {$interpolation_need / ($table_height * $channel_fill)}]
+set third_pitch [on_sites [expr {$core_width / 3 / $kernels}]]
+set needed_pitch [on_sites [expr {ceil(($table_width + $macro_halo + $macro_pin_keepout + $channel_need) / $site_width) * $site_width}]]
+set column_pitch [expr {max($third_pitch, $needed_pitch)}]
+set channel_width [expr {$column_pitch - $table_width - $macro_halo - $macro_pin_keepout}]
+puts [format "floorplan: interpolation up to %.1f um2 a column and band, %.2f um of channel at %.2f fill" \
+    $interpolation_need $channel_need $channel_fill]
+puts [format "floorplan: column pitch %.3f um (a third of the core over the columns gives %.3f), channel %.2f um, %.1f um2, fill %.2f" \
+    $column_pitch $third_pitch $channel_width [expr {$channel_width * $table_height}] \
+    [expr {$interpolation_need / ($channel_width * $table_height)}]]
+
+# Place the gain tables in one column a kernel
+# The columns start a third of the core width in. The two bands meet
+# back to back at the centerline, as the alignment macros do, and each
+# column leaves a channel east of its macros for the interpolation.
+for {set kernel 0} {$kernel < $kernels} {incr kernel} {
+    set x [on_sites [expr {$core_x0 + $column_start_fraction * $core_width + $kernel * $column_pitch}]]
     foreach band {0 1} orient {MY R180} y [list [expr {$centerline + $centerline_gap}] [expr {$centerline - $centerline_gap - $table_height}]] direction {1 -1} {
         set inst [lindex [dict get $table_macros $band] $kernel]
         place_macro -macro_name [$inst getName] -location [on_tracks $table_master $orient $x $y $direction] \
@@ -172,7 +233,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # east, band outputs by half; south, capture bus in and its clock under
 # the table columns; north, capture bus out over the table columns, the
 # register port to the west of it and the scan ports to the east.
-set file [open [file dirname [info script]]/pins.csv]
+set pin_file [file dirname [info script]]/[dict get {dpd_actuator pins.csv dpd_actuator_k4 pins_k4.csv} $design]
+set file [open $pin_file]
 set placed 0
 foreach line [split [read $file] \n] {
     if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
@@ -188,7 +250,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set ports [llength [get_ports *]]
 if {$placed != $ports} {
-    error "floorplan: $placed pins placed from pins.csv, but the design has $ports ports"
+    error "floorplan: $placed pins placed from [file tail $pin_file], but the design has $ports ports"
 }
 
 # Report the utilization as built
@@ -208,6 +270,12 @@ puts $summary [format "cell_area_um2 %.3f" $cell_area]
 puts $summary [format "macro_area_um2 %.3f" $macro_area]
 puts $summary [format "tap_area_um2 %.3f" $taps_area]
 puts $summary [format "utilization %.4f" $utilization]
+puts $summary [format "column_pitch_um %.3f" $column_pitch]
+puts $summary [format "channel_width_um %.3f" $channel_width]
+puts $summary [format "interpolation_area_um2 %.1f" $interpolation_need]
+dict for {key area} $interpolation_areas {
+    puts $summary [format "interpolation_area_um2_%s %.1f" [string map {, _} $key] $area]
+}
 close $summary
 puts [format "floorplan: utilization %.2f%% with %.1f um2 of taps" [expr {100 * $utilization}] $taps_area]
 

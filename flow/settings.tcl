@@ -29,7 +29,14 @@ set synth_leak_price 0.04
 # releases 1.2 and 1.3 fills the same outline to 52.57%, so the first
 # synthesis is held between half a point under the target and one point
 # over it.
-set frozen_die {167.400 83.700}
+# The four-kernel derivative was sized the same way at its own first
+# synthesis, with the die, not the core, kept 2:1, so its core is twice
+# as wide as it is high plus twice the margin.
+set frozen_dies {
+    dpd_actuator {167.400 83.700}
+    dpd_actuator_k4 {185.760 92.880}
+}
+set frozen_die [dict get $frozen_dies $design]
 set target_utilization 0.52
 set utilization_band {0.515 0.53}
 set core_margin 2.16
@@ -44,6 +51,15 @@ set centerline_gap 0.036
 set macro_pin_keepout 2.16
 # East edge of the alignment macros, as a share of the core width
 set align_east_fraction 0.28
+# Table columns start a third of the core width in. A column is the table,
+# its halo, its pin keep-out and a channel that holds the band's
+# interpolation of that kernel (about 111 um2) at most at this fill. The
+# released third of the core over three columns leaves a 6.65 um channel,
+# at 0.50 fill, and stays. At four columns a third would leave 3.5 um, so
+# the derivative's pitch comes from the channel.
+set column_start_fraction [expr {1.0 / 3}]
+set interpolation_pattern {u_band%d.g_kernel?%d?.u_gain_table.g_part*}
+set channel_fill 0.55
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -94,12 +110,15 @@ set saturation_set_depth 2
 set setup_margin 20
 
 # Spare cells
-# Twelve clusters on a 4 x 3 grid, one at the register bank and one beside
+# Clusters on a grid, one at the register bank and one beside
 # each band's output register, where the changes of releases 1.2 and 1.3
 # landed. Each holds two scan flops and twelve gates, with the and-or
 # gates that ran short at the register bank doubled, and a tie-high cell
 # so that a patch can hold an input at 1. The NAND2s' B inputs sit on it.
-set spare_grid {4 3}
+# The released grid is 4 x 3. The derivative's core is 24% larger, so
+# its grid has a fifth column.
+set spare_grids {dpd_actuator {4 3} dpd_actuator_k4 {5 3}}
+set spare_grid [dict get $spare_grids $design]
 set spare_bank_pattern u_csr_bank.*
 set spare_output_ports {out_band0* out_band1*}
 set spare_macro_gap 2.0

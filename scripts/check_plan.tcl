@@ -137,8 +137,8 @@ foreach inst [$block getInsts] {
             fail "$name stands within [expr {1000 * $centerline_gap}] nm of the centerline"
         }
     } else {
-        if {[$box xMin] < [$core xMin] + $third || [$box xMax] > [$core xMin] + 2 * $third} {
-            fail "$name is not in the middle third"
+        if {[$box xMin] < [$core xMin] + round($column_start_fraction * [$core dx]) - $dbu} {
+            fail "$name stands west of the table columns' start"
         }
         dict incr columns [$box xMin]
     }
@@ -149,6 +149,37 @@ if {[dict size $columns] != $kernels} {
 dict for {x count} $columns {
     if {$count != 2} {
         fail "the table column at [expr {$x / double($dbu)}] um holds $count macros"
+    }
+}
+
+# Column pitch against the interpolation it must hold
+# Each channel holds its kernel's interpolation, as the floorplan measured
+# it on the netlist, at no more than the channel fill.
+set xs [lsort -integer [dict keys $columns]]
+set pitches [lsort -integer -unique [lmap a [lrange $xs 0 end-1] b [lrange $xs 1 end] {expr {$b - $a}}]]
+set pitch [expr {[llength $xs] > 1 ? [lindex $pitches 0] : round($core_width / 3 / $kernels * $dbu)}]
+if {[llength $pitches] > 1 && [lindex $pitches end] - [lindex $pitches 0] > $dbu / 10} {
+    fail "the table columns stand [join [lmap value $pitches {expr {$value / double($dbu)}}] {, }] um apart, not at one pitch"
+}
+set summary_file $build_dir/floorplan/floorplan.txt
+set interpolation ""
+if {[file exists $summary_file]} {
+    set handle [open $summary_file]
+    foreach line [split [read $handle] \n] {
+        regexp {^interpolation_area_um2 (\S+)$} $line -> interpolation
+    }
+    close $handle
+}
+if {$interpolation eq ""} {
+    fail "$summary_file gives no interpolation area"
+} else {
+    set table_master [$db findMaster fakeregfile_128x64]
+    set channel [expr {($pitch - [$table_master getWidth]) / double($dbu) - $macro_halo - $macro_pin_keepout}]
+    set fill [expr {$interpolation / ($channel * [$table_master getHeight] / double($dbu))}]
+    puts [format "check_plan: column pitch %.3f um, channel %.2f um, interpolation %.1f um2 at %.2f fill" \
+        [expr {$pitch / double($dbu)}] $channel $interpolation $fill]
+    if {$fill > $channel_fill + 0.005} {
+        fail [format "the channels hold the interpolation at %.2f fill, over %.2f" $fill $channel_fill]
     }
 }
 
@@ -202,7 +233,7 @@ puts "check_plan: pins"
 set die [$block getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set table_x0 [tcl::mathfunc::min {*}[dict keys $columns]]
-set table_x1 [expr {[tcl::mathfunc::max {*}[dict keys $columns]] + $third / $kernels}]
+set table_x1 [expr {[tcl::mathfunc::max {*}[dict keys $columns]] + $pitch}]
 set pin_plan [list \
     {in_band0*} left north \
     {in_band1*} left south \

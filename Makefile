@@ -2,7 +2,11 @@
 
 include tools/tools.mk
 
-THREADS := 6
+# Threads of each flow and sign-off run
+# The three layouts build side by side, so three flows take the 15 cores.
+# The count is pinned, since the placer's and router's results depend on it.
+THREADS := 5
+SIGNOFF_JOBS := 5
 
 # Speed grade or derivative
 # dpd_actuator comes in two grades, 1228 and 1474, and the four-kernel
@@ -288,21 +292,32 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIVALENCE) $(EQUIV_NETLIST)
 
 # Continuous integration
-ci: ci-model ci-bench ci-changes ci-grades
+ci: ci-model ci-bench ci-changes ci-derivative ci-grades
 
-# Layout checks, early sign-off and proof of each grade, side by side
+# Generated files of the derivative against their generators
+.PHONY: ci-derivative
+ci-derivative:
+	bash scripts/derivative_top.sh --check
+	@mkdir -p build
+	@python3 scripts/derivative_pins.py flow/pins.csv build/pins_k4.csv > /dev/null
+	@cmp -s flow/pins_k4.csv build/pins_k4.csv \
+	    && echo "derivative-pins: PASS, flow/pins_k4.csv is current" \
+	    || { echo "derivative-pins: FAIL, flow/pins_k4.csv differs from its generator's output"; exit 1; }
+
+# Layout checks, early sign-off and proof of each grade and the derivative,
+# side by side
 .PHONY: ci-grades ci-layout
 ci-grades:
 	@status=0; jobs=""; \
 	for grade in $(GRADES); do \
 	    mkdir -p build/$$grade; \
-	    echo "ci: grade $$grade, log in build/$$grade/ci.log"; \
+	    echo "ci: $$grade, log in build/$$grade/ci.log"; \
 	    $(MAKE) --no-print-directory ci-layout GRADE=$$grade > build/$$grade/ci.log 2>&1 & \
 	    jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for grade in $(GRADES); do \
-	    echo "ci: grade $$grade"; \
+	    echo "ci: $$grade"; \
 	    tail -n 40 build/$$grade/ci.log; \
 	done; \
 	exit $$status
@@ -420,11 +435,13 @@ own-checks:
 	echo "own-checks: all passed"
 
 # Whole sign-off
-# Builds each grade's layout and views side by side, each in its own build
-# folder with its log there, and beside them the release whose abstract
-# both grades must keep. Once all three stand, each grade runs the sign-off
-# command and the project's own scripts, and the run fails if any of them
-# fails.
+# Builds the layout and views of both grades and of the derivative side by
+# side, each in its own build folder with its log there, and beside them
+# the release whose abstract both grades must keep. The rebuild of that
+# release runs its own flow at its own six threads, so this first phase
+# asks for 21 threads of the 15 cores. Once all stand, each runs the
+# sign-off command and the project's own scripts, and the run fails if any
+# of them fails.
 .PHONY: signoff signoff-layout signoff-grade
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 # More options of the sign-off command, such as --record
@@ -437,7 +454,7 @@ signoff:
 	start_job=$$!; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    mkdir -p build/$$grade; \
-	    echo "signoff: grade $$grade, log in build/$$grade/signoff.log"; \
+	    echo "signoff: $$grade, log in build/$$grade/signoff.log"; \
 	    $(MAKE) --no-print-directory signoff-layout GRADE=$$grade > build/$$grade/signoff.log 2>&1 & \
 	    jobs="$$jobs $$!"; \
 	done; \
@@ -452,7 +469,7 @@ signoff:
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for grade in $(SIGNOFF_GRADES); do \
-	    echo "signoff: grade $$grade"; \
+	    echo "signoff: $$grade"; \
 	    grep -E "^(SIGNOFF |reports: |own-checks: )" build/$$grade/signoff.log || true; \
 	done; \
 	exit $$status
@@ -461,7 +478,7 @@ signoff-layout:
 	$(MAKE) --no-print-directory views
 signoff-grade: signoff-layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -2,11 +2,13 @@
 # Hand-off views as the chip reads them
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
 
-DESIGN = "dpd_actuator"
+# The cell of the build, which make exports
+DESIGN = os.environ.get("DESIGN", "dpd_actuator")
 MODES = ["func", "shift"]
 CORNERS = ["ss", "tt", "ff"]
 

@@ -160,7 +160,7 @@ proc generated_header {title} {
 
 # Run, commit and wires of the report, for its first paragraph
 source constraints/grade.tcl
-set grade_text [format "the %s grade (dp_clk period %s ps)" [dict get {1228 "1228.8 MHz" 1474 "1474.56 MHz"} $grade] $dp_period]
+set grade_text [format "%s (dp_clk period %s ps)" [dict get {1228 "the 1228.8 MHz grade" 1474 "the 1474.56 MHz grade" k4 "the four-kernel derivative"} $grade] $dp_period]
 proc provenance {} {
     global run commit stage wires grade_text
     set run_text [expr {$run ne "" ? "run ``$run``" : "a run that was not named"}]

@@ -433,6 +433,15 @@ reset ends, and acknowledged then. A write that the ``dp_clk`` side performed
 just before the reset can still be acknowledged up to three ``reg_clk`` cycles
 after ``dp_rst_n`` falls, and the reset clears its effect.
 
+The first rising edge of ``reg_clk`` after the ``dp_clk`` edge that performs
+the access decides between the two. If that edge comes before the first
+rising edge of ``dp_clk`` at which ``dp_rst_n`` is low, the access is
+acknowledged and the reset clears it. Otherwise the reset clears the
+acknowledge before the ``reg_clk`` side has seen it, the request is still
+waiting, and it is performed again after the reset. At both grades the
+deciding edge is the first ``reg_clk`` edge after the capture of the request
+(edge 1 in Access timing).
+
 To recover after a possible ``dp_clk`` reset, read ``STATUS``. If RESET_SEEN is
 set, clear it, write your settings and tables again, then read ``STATUS`` once
 more and start over if RESET_SEEN is set again. A clear that is waiting when a

@@ -472,6 +472,110 @@ class Actuator:
         return outputs
 
 
+# Register port crossing
+
+REG_PERIOD_PS = 10000
+
+
+def half_period_ps(period_ns):
+    # The testbench toggles each clock every half period, on its 1 ps grid
+    return round(period_ns * 500.0)
+
+
+class Crossing:
+    """The request and acknowledge of the register port, one flop at a time.
+    Each side resets synchronously, and each reset is asserted at once and
+    released through two flops of its own clock. A request captured on the
+    reg_clk side is performed at the dp_clk edge after `active`, and its
+    acknowledge is lost if the dp_clk reset clears it before the first
+    reg_clk stage samples it."""
+
+    def __init__(self):
+        self.dp_release = [0, 0]
+        self.reg_release = [0, 0]
+        self.dp_rst_n = 0
+        self.reg_rst_n = 0
+
+        # reg_clk side
+        self.req = 0
+        self.retry = 0
+        self.csr_ack = 0
+        self.ack_stages = [1, 1]
+        self.ready_stages = [0, 0]
+        self.held = None
+
+        # dp_clk side
+        self.req_stages = [1, 1]
+        self.ready = 0
+        self.active = 0
+        self.ack = 0
+        self.access = None
+
+    def set_dp_reset(self, level):
+        self.dp_rst_n = level
+        if not level:
+            self.dp_release = [0, 0]
+
+    def set_reg_reset(self, level):
+        self.reg_rst_n = level
+        if not level:
+            self.reg_release = [0, 0]
+
+    def reg_edge(self, csr_req, request):
+        """One rising edge of reg_clk. Returns True when it captures `request`."""
+        in_reset = not self.reg_release[1]
+        ack_sync = self.ack_stages[1]
+        ready_sync = self.ready_stages[1]
+        accept = (not in_reset and csr_req and not self.req and not self.retry and not self.csr_ack
+                  and not ack_sync and ready_sync)
+        done = self.req and ack_sync
+        dropped = self.req and not ack_sync and not ready_sync
+        resend = self.retry and not ack_sync and ready_sync
+
+        if in_reset:
+            self.req = self.retry = self.csr_ack = 0
+            self.ack_stages = [1, 1]
+            self.ready_stages = [0, 0]
+        else:
+            self.ack_stages = [self.ack, self.ack_stages[0]]
+            self.ready_stages = [self.ready, self.ready_stages[0]]
+            if accept or resend:
+                self.req, self.retry = 1, 0
+            elif done:
+                self.req = 0
+            elif dropped:
+                self.req, self.retry = 0, 1
+            self.csr_ack = int(bool(done))
+        if accept:
+            self.held = request
+        self.reg_release = [1, self.reg_release[0]] if self.reg_rst_n else [0, 0]
+        return bool(accept)
+
+    def dp_edge(self):
+        """One rising edge of dp_clk. Returns the request performed at it, or None."""
+        in_reset = not self.dp_release[1]
+        req_sync = self.req_stages[1]
+        start = self.ready and req_sync and not self.ack and not self.active
+        performed = self.access if self.active and not in_reset else None
+
+        if in_reset:
+            self.req_stages = [1, 1]
+            self.ready = self.active = self.ack = 0
+        else:
+            self.req_stages = [self.req, self.req_stages[0]]
+            if not req_sync:
+                self.ready = 1
+            if self.active:
+                self.ack = 1
+            elif not req_sync:
+                self.ack = 0
+            self.active = int(bool(start))
+        if start:
+            self.access = self.held
+        self.dp_release = [1, self.dp_release[0]] if self.dp_rst_n else [0, 0]
+        return performed
+
+
 class Timeline:
     """Stimulus of one case, with the two samples, the frame strobe and the
     level of dp_rst_n seen at each dp_clk edge."""

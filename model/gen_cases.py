@@ -31,7 +31,7 @@ W_ACCESS = 130
 W_BEFORE = 24
 W_AFTER = 33
 REG_CYCLE = 13
-WRITE_BEFORE_RESET = 40
+REG_HALF_PS = dm.REG_PERIOD_PS // 2
 NO_DEADLINE = 0xFFFFF
 CANDIDATES = 16
 SPREAD_LIMIT = 48
@@ -236,6 +236,7 @@ class Op:
         self.window = None
         self.spread = False
         self.bounded = False
+        self.ghost = None
 
 
 class Case:
@@ -386,6 +387,176 @@ class CaseError(Exception):
     pass
 
 
+# Register accesses on the testbench's clock edges
+
+class BenchTiming:
+    """Plays the testbench's power-up, preload and timed accesses against the
+    register port crossing, on the edges that the testbench's clocks give, and
+    records for each timed access its captures, the timeline edges at which
+    the dp_clk side performed it, and the edge after which csr_ack was seen.
+    Accesses from an adaptive write on are not timed, since the testbench
+    measures that write's start."""
+
+    def __init__(self, case, levels):
+        self.case = case
+        self.levels = levels
+        self.half = dm.half_period_ps(case.period_ns)
+        self.crossing = dm.Crossing()
+        self.now = 0
+        self.last_edge = -1
+        self.timeline_on = False
+        self.timeline_start = None
+        self.csr_req = 0
+        self.request = None
+        self.current = None
+        self.records = {}
+        self.raced = set()
+        self.untimed = None
+        self.tie = False
+        self.resumed_by = None
+
+    def race(self, reason):
+        if self.current is None:
+            raise CaseError(f"{self.case.name}: {reason} before the timeline, so its phase is unknown")
+        self.raced.add(self.current)
+
+    def access(self, number):
+        self.csr_req = 1
+        self.request = number
+        waited = 0
+        while True:
+            yield "reg"
+            waited += 1
+            if self.crossing.csr_ack or waited >= 64:
+                break
+        self.csr_req = 0
+
+    def port_reset(self, length):
+        self.crossing.set_reg_reset(0)
+        self.csr_req = 0
+        for _ in range(length):
+            yield "reg"
+        self.crossing.set_reg_reset(1)
+        for _ in range(2):
+            yield "reg"
+
+    def drive(self):
+        # Power-up of both domains
+        for _ in range(4):
+            yield "dp"
+        for _ in range(3):
+            yield "reg"
+        yield "dp"
+        self.crossing.set_dp_reset(1)
+        yield "reg"
+        self.crossing.set_reg_reset(1)
+        for _ in range(2):
+            yield "reg"
+
+        # Preload, then the settling cycles before the timeline
+        for op in self.case.pre:
+            yield "reg"
+            yield from self.access(None)
+        for _ in range(64):
+            yield "dp"
+        self.timeline_on = True
+
+        # Timed accesses
+        immediate = False
+        for number, op in enumerate(self.case.ops):
+            if op.kind == OP_ADAPTIVE:
+                self.untimed = number
+                return
+            self.current = number
+            record = self.records[number] = {"captures": [], "performs": [], "acked": None}
+            start = op.start if op.start is not None else 0
+            if not immediate:
+                yield "reg"
+                while op.kind != OP_EDGE_WRITE and self.last_edge < start:
+                    yield "reg"
+                if self.tie and self.resumed_by == "reg" and self.last_edge - 1 < start <= self.last_edge:
+                    self.race(f"access {number} is raised where dp_clk and reg_clk fall together")
+            immediate = False
+            if op.kind == OP_EDGE_WRITE:
+                yield ("edge", start - 1)
+                phase = self.now % REG_HALF_PS
+                if phase < 50 or phase > REG_HALF_PS - 50:
+                    yield ("edge", start)
+            if op.kind in (OP_ABORT_WRITE, OP_ABORT_READ):
+                self.csr_req = 1
+                self.request = number
+                for _ in range(op.param & 0xFF):
+                    yield "reg"
+                yield from self.port_reset(op.param >> 8)
+                immediate = True
+            elif op.kind == OP_REG_RESET:
+                yield from self.port_reset(op.param >> 8)
+                immediate = True
+            else:
+                yield from self.access(number)
+            record["acked"] = self.last_edge
+
+    def run(self):
+        driver = self.drive()
+        wait = next(driver)
+        dp_toggles = 0
+        reg_toggles = 0
+        negedges = 0
+        while wait is not None:
+            dp_time = (dp_toggles + 1) * self.half
+            reg_time = (reg_toggles + 1) * REG_HALF_PS
+            self.now = min(dp_time, reg_time)
+            self.tie = dp_time == reg_time
+            events = []
+            if dp_time == self.now:
+                dp_toggles += 1
+                events.append(("dp", dp_toggles % 2 == 1))
+            if reg_time == self.now:
+                reg_toggles += 1
+                events.append(("reg", reg_toggles % 2 == 1))
+            if self.tie and events[0][1] != events[1][1]:
+                self.tie = False
+            if self.tie and events[0][1]:
+                raise CaseError(f"{self.case.name}: dp_clk and reg_clk rise together at {self.now} ps")
+            for clock, rising in events:
+                if rising and clock == "dp":
+                    performed = self.crossing.dp_edge()
+                    if performed is not None:
+                        self.records[performed]["performs"].append(self.last_edge + 1)
+                    continue
+                if rising:
+                    if self.crossing.reg_edge(self.csr_req, self.request) and self.request is not None:
+                        self.records[self.request]["captures"].append(self.now)
+                    continue
+
+                # Falling edges: the timeline first, then the accesses that wait on this clock
+                if clock == "dp":
+                    negedges += 1
+                    if self.timeline_on and self.timeline_start is None:
+                        self.timeline_start = negedges
+                    if self.timeline_start is not None:
+                        cycle = negedges - self.timeline_start
+                        if cycle < len(self.levels):
+                            self.crossing.set_dp_reset(self.levels[cycle])
+                        self.last_edge = cycle - 1
+                # A wait on a clock edge that starts at this edge waits for the next one
+                resumable = True
+                while wait is not None:
+                    if isinstance(wait, tuple):
+                        if self.last_edge < wait[1]:
+                            break
+                    elif wait != clock or not resumable:
+                        break
+                    resumable = False
+                    self.resumed_by = clock
+                    wait = next(driver, None)
+                    if self.tie and wait in ("dp", "reg") and wait != clock:
+                        self.race(f"a wait on {wait}_clk starts where dp_clk and reg_clk fall together")
+        return self
+
+
+
+
 def fail(case, message):
     raise CaseError(f"{case.name}: {message}")
 
@@ -396,6 +567,7 @@ class Build:
 
     def run(self):
         case = self.case
+        self.timing = None
         self.pad()
         self.timeline = dm.Timeline(case.samples0, case.samples1, case.frames, case.levels)
         self.schedule()
@@ -468,15 +640,54 @@ class Build:
                 op.low, op.high = op.window
             for start, first in resets:
                 if op.low <= start <= op.high:
-                    if deadline < start - 3 * case.reg_cycle:
+                    performs = self.performs(number, start, first)
+                    if performs[-1] < start:
                         op.high = start - 1
-                    elif earliest < start - case.cycles(WRITE_BEFORE_RESET) and op.kind != OP_READ:
-                        fail(case, f"access {number} ({op.label}) may finish just before a reset")
                     else:
+                        if op.kind != OP_READ and performs[0] < start:
+                            op.ghost = (op.low, start - 1)
                         op.low = start + 1
             previous = op
         if previous is not None and previous.deadline + 8 > self.timeline.length:
             fail(case, "the timeline ends before the last access")
+        if self.timing is not None:
+            for number, record in self.timing.records.items():
+                op = case.ops[number]
+                if op.deadline is not None and record["acked"] is not None and record["acked"] > op.deadline:
+                    fail(case, f"access {number} ({op.label}) sees csr_ack after edge {record['acked']}, "
+                               f"past its deadline {op.deadline}")
+
+    def performs(self, number, start, first):
+        """Timeline edges at which the dp_clk side performs an access that
+        meets the dp_clk reset from edge `start`. The reset clears an access
+        performed before it once the first stage of the reg_clk side's
+        acknowledge synchronizer has taken the acknowledge. If the reset
+        clears the acknowledge before that, or catches the request waiting,
+        the reg_clk side sends it again after the reset."""
+        case = self.case
+        op = case.ops[number]
+
+        # Raised after the reset starts, so performed after it
+        if op.start is not None and op.start >= start and op.kind != OP_EDGE_WRITE:
+            return [first]
+
+        if op.kind not in (OP_WRITE, OP_READ, OP_CALIBRATE, OP_EDGE_WRITE):
+            fail(case, f"access {number} ({op.label}) meets a dp_clk reset, which is not modelled "
+                       f"for its kind")
+        if self.timing is None:
+            self.timing = BenchTiming(case, self.timeline.reset_levels).run()
+        record = self.timing.records.get(number)
+        if record is None:
+            fail(case, f"access {number} ({op.label}) meets a dp_clk reset after an adaptive write, "
+                       f"whose timing is not modelled")
+        if number in self.timing.raced:
+            fail(case, f"access {number} ({op.label}) is raised where dp_clk and reg_clk fall together, "
+                       f"so its outcome at the reset is a race")
+        performs = sorted(record["performs"])
+        if not performs or performs[-1] < first and performs[-1] >= start:
+            fail(case, f"access {number} ({op.label}) is performed at {performs} against the reset "
+                       f"from {start} to {first}")
+        return performs
 
     def preload(self):
         case = self.case
@@ -506,6 +717,10 @@ class Build:
                 repeat = case.ops[number + 1]
                 effects.append((number, "write", op.low, repeat.high))
             elif op.kind in (OP_WRITE, OP_CALIBRATE, OP_ADAPTIVE, OP_EDGE_WRITE) and not op.paired:
+                # A write performed before a reset whose acknowledge the reset
+                # cleared acts twice, and the first one can reach the outputs
+                if op.ghost is not None:
+                    effects.append((number, "write", op.ghost[0], op.ghost[1]))
                 effects.append((number, "write", op.low, op.high))
             elif op.kind == OP_READ:
                 effects.append((number, "read", op.low, op.high))
@@ -974,18 +1189,29 @@ def case_reset_dp(name="reset_dp", period_ns=PERIOD_NS, in_flight=25):
     case.frame(case.now)
     traffic(case, 400, 0.60, 0.25)
 
-    # Reset with an ALIGN write in flight, which is performed after it
-    align = case.write(480, band_reg(0, REG_ALIGN), 31, "align 31 in flight")
-    case.dp_reset(align.start + in_flight, 2)
+    # Reset both bands in traffic while the kernels count
+    case.dp_reset(case.now - 150, 2)
+
+    # An ALIGN 31 write across a two-cycle reset, first `in_flight` edges after its
+    # start and then at each reset edge of RESET_PHASES. Band 0 is silent before
+    # each reset, so that a perform ahead of it leaves the outputs unchanged, and
+    # the read after the reset shows which outcome the port gave.
+    writes = []
+    for phase, expect in [(None, None)] + RESET_PHASES:
+        first = case.now
+        band1_alone(case, 120)
+        align = case.write(first + 60, band_reg(0, REG_ALIGN), 31, f"align 31, reset {phase or 'in flight'}")
+        case.read(None, band_reg(0, REG_ALIGN), expect, label=f"align after reset {phase or 'in flight'}")
+        traffic(case, align.start + 3 * case.access + 40 - case.now, 0.25, 0.25)
+        writes.append((phase, align))
 
     # Enable kernels while the tables count as unloaded: the outputs go to zero
-    start = align.start + in_flight + 10 + 2 * case.access + 60
+    start = case.now
     case.write(start, band_reg(0, REG_CTRL), 0x30, "kernels on, unloaded")
     case.write(start + case.access, band_reg(1, REG_CTRL), 0x10, "kernels on, unloaded")
     traffic(case, start + 2 * case.access + W_AFTER + 40 - case.now, 0.25, 0.25)
     start += 2 * case.access
     for addr, value, label in ((ADDR_STATUS, status(reset_seen=1), "status after reset"),
-                               (band_reg(0, REG_ALIGN), 31, "align kept"),
                                (band_reg(0, REG_DECAY), 4, "decay reset"),
                                (band_reg(1, REG_ALIGN), 0, "band 1 align reset")):
         case.read(start, addr, value, label=label)
@@ -1018,7 +1244,66 @@ def case_reset_dp(name="reset_dp", period_ns=PERIOD_NS, in_flight=25):
     top = max(top_entry(case.samples0, case.samples1) + 2, 8)
     case.pre_tables("A", range(min(64, top)), bands=(0,), kernels=(0, 1))
     case.pre_tables("A", range(min(64, top)), bands=(1,), kernels=(0,))
+
+    # Place each reset from the edges of its write, which the preload fixes
+    for phase, align in writes:
+        if phase is None:
+            case.dp_reset(align.start + in_flight, 2)
+        else:
+            case.dp_reset(reset_edge(case, align, phase), 2)
     return case
+
+
+# Edges of a dp_clk reset against an ALIGN write, from the write's capture on
+# reg_clk (edge 0): the dp_clk side performs it at the fourth dp_clk edge, and
+# the first reg_clk edge after that takes its acknowledge. The read after the
+# reset returns 31 where the write is performed after the reset and 0 where the
+# reset clears it.
+RESET_PHASES = [
+    ("before the perform edge", 31),
+    ("at the perform edge", 31),
+    ("one edge after the perform edge", 31),
+    ("at the last edge before reg_clk edge 1", 31),
+    ("at the first edge after reg_clk edge 1", 0),
+    ("two edges after reg_clk edge 1", 0),
+]
+
+
+def band1_alone(case, length):
+    tones = tone_set(case.rng, 16, 0.096, 0.25, length)
+    case.play([0] * length, [tone_sample(tones, index) for index in range(length)])
+
+
+def reset_edge(case, write, phase):
+    """Timeline edge at which a dp_clk reset starts, placed at `phase` against
+    the capture of `write` that the testbench gives."""
+    levels = [1] * case.now
+    for cycle, length in case.resets:
+        for index in range(cycle, cycle + length):
+            levels[index] = 0
+    timing = BenchTiming(case, levels).run()
+    number = case.ops.index(write)
+    if number in timing.raced or not timing.records.get(number, {}).get("captures"):
+        fail(case, f"no capture of access {number} ({write.label}) to place its reset against")
+    capture = timing.records[number]["captures"][0]
+    half = timing.half
+
+    def rise(edge):
+        return (2 * (timing.timeline_start + edge) + 1) * half
+
+    first = next(edge for edge in range(write.start, case.now) if rise(edge) > capture)
+    perform = first + 3
+    sample = (rise(perform) // REG_HALF_PS + 1) | 1
+    last = max(edge for edge in range(perform, case.now) if rise(edge) < sample * REG_HALF_PS)
+    edges = {
+        "before the perform edge": perform - 1,
+        "at the perform edge": perform,
+        "one edge after the perform edge": perform + 1,
+        "at the last edge before reg_clk edge 1": last,
+        "at the first edge after reg_clk edge 1": last + 1,
+        "two edges after reg_clk edge 1": last + 2,
+    }
+    return edges[phase]
 
 
 def case_reset_reg():

@@ -173,7 +173,62 @@ def test_port_timing_bound():
 
     # Access times of the cases, scaled from the 1228.8 MHz grade's 130 cycles
     fast = gen_cases.Case("fast", 0, "", period_ns=0.67817)
-    assert (fast.access, fast.reg_cycle, fast.cycles(gen_cases.WRITE_BEFORE_RESET)) == (156, 16, 48)
+    assert (fast.access, fast.reg_cycle) == (156, 16)
+
+
+def crossing_run(period_ns, start, reset=None):
+    # One write from an idle port, with a two-cycle dp_clk reset at edge `reset`
+    case = gen_cases.Case("crossing", 0, "", period_ns=period_ns)
+    case.write(start, band_reg(0, REG_ALIGN), 31)
+    levels = [1] * (start + 200)
+    if reset is not None:
+        levels[reset:reset + 2] = [0, 0]
+    timing = gen_cases.BenchTiming(case, levels).run()
+    half = timing.half
+
+    def rise(edge):
+        return (2 * (timing.timeline_start + edge) + 1) * half
+
+    record = timing.records[0]
+    capture = record["captures"][0]
+    perform = next(edge for edge in range(start, start + 100) if rise(edge) > capture) + 3
+    sample = (rise(perform) // 5000 + 1) | 1
+    return record, rise, perform, sample * 5000
+
+
+def test_crossing_access_timing():
+    # Performed at the fourth dp_clk edge after the capture, csr_ack after reg_clk edge 3
+    for period in (gen_cases.PERIOD_NS, gen_cases.FAST_PERIOD_NS):
+        cycle = 2 * dm.half_period_ps(period)
+        for start in range(20, 40):
+            record, rise, perform, _ = crossing_run(period, start)
+            assert record["performs"] == [perform], (period, start, record)
+            seen = record["captures"][0] + 35000
+            assert rise(record["acked"] + 1) - cycle // 2 <= seen < rise(record["acked"] + 2) - cycle // 2, \
+                (period, start, record)
+
+
+def test_write_meeting_a_dp_clk_reset():
+    # A reset at or before the perform edge, or before the first reg_clk edge after
+    # it, has the write performed after the reset. Once that edge has taken the
+    # acknowledge, the reset clears the write and it is not sent again.
+    seen = {"pending": 0, "again": 0, "cleared": 0}
+    for period in (gen_cases.PERIOD_NS, gen_cases.FAST_PERIOD_NS):
+        for start in (20, 27):
+            _, _, perform, sample = crossing_run(period, start)
+            for reset in range(perform - 3, perform + 20):
+                record, rise, _, _ = crossing_run(period, start, reset)
+                performs = record["performs"]
+                if reset <= perform:
+                    assert len(performs) == 1 and performs[0] > reset + 2, (period, reset, performs)
+                    seen["pending"] += 1
+                elif rise(reset) < sample:
+                    assert performs[0] == perform and performs[1] > reset + 2, (period, reset, performs)
+                    seen["again"] += 1
+                else:
+                    assert performs == [perform], (period, reset, performs)
+                    seen["cleared"] += 1
+    assert all(seen.values()), seen
 
 
 def test_grade_periods():

@@ -239,7 +239,7 @@ def test_grade_periods():
     assert table, "constraints/grade.tcl has no grade_periods"
     words = table.group(1).split()
     periods = {words[index]: float(words[index + 1]) for index in range(0, len(words), 2)}
-    expected = {"1228": gen_cases.PERIOD_NS, "1474": gen_cases.FAST_PERIOD_NS}
+    expected = {"1228": gen_cases.PERIOD_NS, "1474": gen_cases.FAST_PERIOD_NS, "k4": gen_cases.PERIOD_NS}
     assert periods == {grade: round(period * 1000.0, 3) for grade, period in expected.items()}, periods
 
 

@@ -24,10 +24,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 DESIGN := dpd_actuator
 KERNELS := 3
+DERIVATIVE_FILES :=
+TB_DEFINES :=
 ifeq ($(GRADE),k4)
 DESIGN := dpd_actuator_k4
 KERNELS := 4
-RTL_FILES += rtl_k4/dpd_actuator_k4.sv
+DERIVATIVE_FILES := rtl_k4/dpd_actuator_k4.sv
+RTL_FILES += $(DERIVATIVE_FILES)
+TB_DEFINES := +define+DPD_TOP=dpd_actuator_k4 +define+DPD_KERNELS=4
 endif
 SIGNOFF_CONFIG_1228 := signoff/dpd_actuator.toml
 SIGNOFF_CONFIG_1474 := signoff/dpd_actuator_1474.toml
@@ -327,10 +331,11 @@ ci-layout: ci-flow ci-early ci-equiv
 ci-model:
 	python3 model/test_dpd_model.py
 
-# Bench, mutants and coverage of the release under the sign-off command
+# Bench, mutants and coverage of the release and of the derivative under the sign-off command
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG_1228) --only lock,design,bench,mutants,coverage --out build/1228/signoff_bench -j 8
 	signoff run $(SIGNOFF_CONFIG_1474) --only lock,design,bench --out build/1474/signoff_bench -j 8
+	signoff run $(SIGNOFF_CONFIG_k4) --only lock,design,bench,mutants,coverage --out build/k4/signoff_bench -j 8
 
 # Mutants of the logic of the changes since release 1.1
 ci-changes: change-mutants extra-cases
@@ -390,6 +395,7 @@ scan-sim: $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN_DIR)/cells/cells.f
 	@echo "scan-sim: $(CHECK_NETLIST), chains of $(SCAN_CHAINS)"
 	@mkdir -p $(OWN_DIR)/scan_sim
 	@cp $(OWN_DIR)/cells/cells.f $(OWN_DIR)/scan_sim/files.f
+	@for define in $(TB_DEFINES); do echo $$define; done >> $(OWN_DIR)/scan_sim/files.f
 	@realpath $(MACRO_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv >> $(OWN_DIR)/scan_sim/files.f
 	@$(RUN_CHECK) scan-sim $(OWN_DIR)/scan_sim/log.txt "SCAN PASS" $(CHECK_TIMEOUT) \
 	    $(call SIM_NETLIST,$(OWN_DIR)/scan_sim/files.f,scan_shift_tb) +chains=$(abspath $(SCAN_CHAINS)) \
@@ -401,7 +407,8 @@ reset-sim: tb/reset_x_tb.sv
 	@echo "reset-sim: RTL of $(RESET_RTL)"
 	@test -n "$(RESET_FILES)" || { echo "reset-sim: FAIL, no RTL in $(RESET_RTL)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/reset_sim
-	@realpath $(RESET_FILES) tb/reset_x_tb.sv > $(OWN_DIR)/reset_sim/files.f
+	@for define in $(TB_DEFINES); do echo $$define; done > $(OWN_DIR)/reset_sim/files.f
+	@realpath $(RESET_FILES) $(DERIVATIVE_FILES) tb/reset_x_tb.sv >> $(OWN_DIR)/reset_sim/files.f
 	@$(RUN_CHECK) reset-sim $(OWN_DIR)/reset_sim/log.txt "RESET PASS" $(CHECK_TIMEOUT) \
 	    $(call SIM_RTL,$(OWN_DIR)/reset_sim/files.f,reset_x_tb)
 

@@ -75,6 +75,31 @@ share of the ``dp_clk`` cycle.
 
 Everything else in this document holds at both grades.
 
+Four-kernel derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+``dpd_actuator_k4`` is the same block built with ``KERNELS = 4``, in the
+1228.8 MHz grade only. Its ports, clocks, modes and port budgets are those of
+``dpd_actuator``, and its latency at ALIGN 0 is also 19 cycles, so the same
+constraints and capture setting serve both cells. It differs at the registers
+only where this document names ``KERNELS``:
+
+=====================  =====================  ==================================
+Item                   ``dpd_actuator``       ``dpd_actuator_k4``
+=====================  =====================  ==================================
+``ID``                 0x44504403             0x44504404
+KEN bits in CTRL       [6:4], bit 7 reads 0   [7:4]
+Kernel 3 table space   ignored, no error      shadow bank of the fourth table
+Bank swap              three tables a band    four tables a band
+Kernel 3 write while   ignored, no error      dropped, sets WRITE_ERROR
+its band is pending
+=====================  =====================  ==================================
+
+Kernel 3 weights ``b3``, the aligned sample ``2 tau`` samples back, by the
+table entry that the magnitude of that same sample selects, so TAU 1 to 4 puts
+``b3`` 2 to 8 samples behind ``b0``. TAU is taken for ``b1``, ``b3`` and the
+kernel 3 index at the same sample boundary.
+
 Sample format
 -------------
 
@@ -200,7 +225,8 @@ words read with the old setting for up to ``2 tau`` samples.
 Gain tables
 ~~~~~~~~~~~
 
-Each band has ``KERNELS`` tables (3 in this design). A table is a 128 x 64
+Each band has ``KERNELS`` tables (3 in ``dpd_actuator`` and 4 in
+``dpd_actuator_k4``). A table is a 128 x 64
 memory. Address bit 6 selects the bank, and bits [5:0] are the entry. The
 datapath reads only the active bank.
 

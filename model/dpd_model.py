@@ -10,7 +10,13 @@ from functools import lru_cache
 KERNELS = 3
 LATENCY = 19
 CORDIC_ITERATIONS = 8
-ID_VALUE = (0x445044 << 8) | KERNELS
+
+
+def id_value(kernels):
+    return (0x445044 << 8) | kernels
+
+
+ID_VALUE = id_value(KERNELS)
 
 ADDR_ID = 0x0000
 ADDR_SWAP = 0x0004
@@ -138,9 +144,9 @@ def interpolate_float(entry, index):
 
 
 class Band:
-    def __init__(self, index):
+    def __init__(self, index, kernels=KERNELS):
         self.index = index
-        self.tables = [[[[None] * 4 for _ in range(64)] for _ in range(KERNELS)] for _ in range(2)]
+        self.tables = [[[[None] * 4 for _ in range(64)] for _ in range(kernels)] for _ in range(2)]
         self.reset()
 
     def reset(self):
@@ -156,7 +162,7 @@ class Band:
         self.count = 0
         self.ring = [None] * 32
         self.env = 0
-        self.history = [(0, 0)] * 9
+        self.history = [(0, 0, 0)] * 9
         self.env_float = 0.0
         self.saturated = 0
         self.clips = [0] * LATENCY
@@ -182,11 +188,14 @@ class Actuator:
     """Cycle model of both bands. One step is one dp_clk edge, and the aligned
     sample of step n leaves the output register after edge n + LATENCY."""
 
-    def __init__(self, cordic_iterations=CORDIC_ITERATIONS, reference=False, exact=False):
+    def __init__(self, cordic_iterations=CORDIC_ITERATIONS, reference=False, exact=False, kernels=KERNELS):
+        if kernels not in (3, 4):
+            raise ModelError(f"the model is built for 3 or 4 kernels, not {kernels}")
+        self.kernels = kernels
         self.iterations = cordic_iterations
         self.magnitude = rounded_magnitude if exact else cordic_magnitude
         self.reference = reference
-        self.bands = [Band(0), Band(1)]
+        self.bands = [Band(0, kernels), Band(1, kernels)]
         self.reset_seen = 1
         self.reset_seen_read = 0
         self.write_error = 0
@@ -250,7 +259,7 @@ class Actuator:
             offset = addr & 0xC
             if offset == REG_CTRL:
                 band.bypass = data & 1
-                band.ken = (data >> 4) & ((1 << KERNELS) - 1)
+                band.ken = (data >> 4) & ((1 << self.kernels) - 1)
             elif offset == REG_ALIGN:
                 if band.swap != IDLE:
                     self.write_error = 1
@@ -267,7 +276,7 @@ class Actuator:
             half = (addr >> 2) & 1
             # A kernel that is not built has no bank for the swap to protect, so its
             # writes are ignored without WRITE_ERROR even while the swap is pending
-            if kernel >= KERNELS:
+            if kernel >= self.kernels:
                 return
             band = self.bands[number]
             if band.swap != IDLE:
@@ -282,7 +291,7 @@ class Actuator:
     def read(self, addr):
         addr &= 0xFFFC
         if addr == ADDR_ID:
-            return ID_VALUE
+            return id_value(self.kernels)
         if addr == ADDR_STATUS:
             if self.reset_seen:
                 self.reset_seen_read = 1
@@ -364,7 +373,7 @@ class Actuator:
                     band.env -= band.env >> band.decay
                 if not 0 <= band.env < 1 << 21:
                     raise ModelError("envelope leaves 21 bits")
-            band.history.append((word[3], word[4]))
+            band.history.append((word[3], word[4], word[2]))
             del band.history[0]
             words.append((valid, word))
 
@@ -387,6 +396,13 @@ class Actuator:
             basis[number].append((fit(sat(rnd(real, 12), 12, "cross"), 12),
                                   fit(sat(rnd(imag, 12), 12, "cross"), 12)))
 
+        # Take the second tap b3 = b0[t - 2 tau] and its magnitude, the kernel 3 index
+        second = []
+        for number, band in enumerate(bands):
+            tap = band.history[-1 - 2 * (band.tau_code + 1)]
+            basis[number].append((r12(tap[0]), r12(tap[1])))
+            second.append(tap[2])
+
         # Weight and sum the kernels
         outputs = []
         clips = [0, 0]
@@ -401,9 +417,9 @@ class Actuator:
             sum_i = 0
             sum_q = 0
             if band.loaded:
-                indices = (word[2], band.env >> 8, words[1 - number][1][2])
-                terms = (basis[number][0], basis[number][1], basis[number][3])
-                for kernel in range(KERNELS):
+                indices = (word[2], band.env >> 8, words[1 - number][1][2], second[number])
+                terms = (basis[number][0], basis[number][1], basis[number][3], basis[number][4])
+                for kernel in range(self.kernels):
                     if not band.ken >> kernel & 1:
                         continue
                     index = indices[kernel]
@@ -459,12 +475,15 @@ class Actuator:
             total = 0j
             if band.loaded:
                 delayed = band.history[-1 - (band.tau_code + 1)]
+                tap = complex(*band.history[-1 - 2 * (band.tau_code + 1)][:2])
                 terms = (samples[number] / 32768.0,
                          complex(delayed[0], delayed[1]) / 32768.0,
-                         samples[number] / 32768.0 * products[1 - number] / 2.0)
-                indices = (magnitudes[number], band.env_float, magnitudes[1 - number])
+                         samples[number] / 32768.0 * products[1 - number] / 2.0,
+                         tap / 32768.0)
+                indices = (magnitudes[number], band.env_float, magnitudes[1 - number],
+                           min(gain * abs(tap) / 8.0, 8191.0))
                 table = band.tables[band.active]
-                for kernel in range(KERNELS):
+                for kernel in range(self.kernels):
                     if band.ken >> kernel & 1:
                         entry = table[kernel][min(63, int(min(indices[kernel], 8191.0) // 128))]
                         total += terms[kernel] * interpolate_float(entry, indices[kernel])

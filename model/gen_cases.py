@@ -97,11 +97,13 @@ def gain_functions(variant):
     if variant == "A":
         return (lambda r: (1.0 + 0.10 * r * r + 0.04 * r ** 4) * np.exp(1j * 0.15 * r * r),
                 lambda r: 0.05 * (1.0 + 0.8 * r * r) * np.exp(1j * 2.2),
-                lambda r: 0.6 * (1.0 - 0.3 * r * r) * np.exp(-1j * 0.7))
+                lambda r: 0.6 * (1.0 - 0.3 * r * r) * np.exp(-1j * 0.7),
+                lambda r: (0.05 + 0.3 * r * r) * np.exp(-1j * 1.9))
     if variant == "B":
         return (lambda r: 0.92 * (1.0 + 0.06 * r * r) * np.exp(1j * (0.25 + 0.10 * r * r)),
                 lambda r: -0.09 * (1.0 + r * r) * np.exp(1j * 0.4),
-                lambda r: 0.45 * (1.0 + 0.2 * r * r) * np.exp(1j * 1.1))
+                lambda r: 0.45 * (1.0 + 0.2 * r * r) * np.exp(1j * 1.1),
+                lambda r: -(0.04 + 0.35 * r * r) * np.exp(1j * 0.9))
     raise ValueError(variant)
 
 
@@ -240,10 +242,12 @@ class Op:
 
 
 class Case:
-    def __init__(self, name, seed, summary, period_ns=PERIOD_NS):
+    def __init__(self, name, seed, summary, period_ns=PERIOD_NS, kernels=dm.KERNELS):
         self.name = name
         self.summary = summary
         self.period_ns = period_ns
+        self.kernels = kernels
+        self.all_kernels = ((1 << kernels) - 1) << 4
         self.access = self.cycles(W_ACCESS)
         self.reg_cycle = self.cycles(REG_CYCLE)
         self.rng = np.random.default_rng(seed)
@@ -310,7 +314,8 @@ class Case:
     def pre_read(self, addr, expect=None, mask=0xFFFFFFFF):
         self.pre.append(Op(OP_READ, None, addr, 0, mask, expect))
 
-    def pre_tables(self, variant, entries, bands=(0, 1), kernels=range(dm.KERNELS)):
+    def pre_tables(self, variant, entries, bands=(0, 1), kernels=None):
+        kernels = range(self.kernels) if kernels is None else kernels
         for addr, data in table_writes(variant, entries, bands, kernels):
             self.pre_write(addr, data)
 
@@ -340,7 +345,8 @@ class Case:
         self.ops.append(op)
         return op
 
-    def tables(self, start, variant, entries, bands=(0, 1), kernels=range(dm.KERNELS)):
+    def tables(self, start, variant, entries, bands=(0, 1), kernels=None):
+        kernels = range(self.kernels) if kernels is None else kernels
         for addr, data in table_writes(variant, entries, bands, kernels):
             self.write(start, addr, data, label="table")
             start += self.access
@@ -691,7 +697,7 @@ class Build:
 
     def preload(self):
         case = self.case
-        model = dm.Actuator(reference=case.figures is not None)
+        model = dm.Actuator(reference=case.figures is not None, kernels=case.kernels)
         for number, op in enumerate(case.pre):
             if op.kind == OP_WRITE:
                 model.write(op.addr, op.data)
@@ -1145,9 +1151,9 @@ def entries_for(*streams, spare=1):
     return range(min(64, top_entry(*streams) + 1 + spare))
 
 
-def case_workload(name="workload", period_ns=PERIOD_NS):
+def case_workload(name="workload", period_ns=PERIOD_NS, kernels=dm.KERNELS):
     case = Case(name, 101, at_period("sustained traffic on both bands, all kernels, the bench figures",
-                                     period_ns), period_ns=period_ns)
+                                     period_ns), period_ns=period_ns, kernels=kernels)
     length = 3000
 
     # Load every entry of the shadow bank with the predistorter
@@ -1156,8 +1162,8 @@ def case_workload(name="workload", period_ns=PERIOD_NS):
     case.pre_write(band_reg(1, REG_TAU), 3)
     case.pre_write(band_reg(1, REG_DECAY), 6)
     case.pre_write(band_reg(1, REG_ALIGN), 7)
-    case.pre_write(band_reg(0, REG_CTRL), 0x70)
-    case.pre_write(band_reg(1, REG_CTRL), 0x70)
+    case.pre_write(band_reg(0, REG_CTRL), case.all_kernels)
+    case.pre_write(band_reg(1, REG_CTRL), case.all_kernels)
     case.pre_tables("A", range(64))
     case.pre_read(ADDR_STATUS, status())
     case.pre_read(band_reg(1, REG_ALIGN), 7)
@@ -1174,9 +1180,9 @@ def case_workload(name="workload", period_ns=PERIOD_NS):
     return case
 
 
-def case_reset_dp(name="reset_dp", period_ns=PERIOD_NS, in_flight=25):
+def case_reset_dp(name="reset_dp", period_ns=PERIOD_NS, in_flight=25, kernels=dm.KERNELS):
     case = Case(name, 202, at_period("dp_rst_n alone in mid-traffic and mid-access", period_ns),
-                period_ns=period_ns)
+                period_ns=period_ns, kernels=kernels)
     case.pre_clear_reset_seen()
     case.pre_write(band_reg(1, REG_ALIGN), 5)
     case.pre_write(band_reg(0, REG_DECAY), 15)
@@ -1306,11 +1312,11 @@ def reset_edge(case, write, phase):
     return edges[phase]
 
 
-def case_reset_reg():
-    case = Case("reset_reg", 303, "reg_rst_n alone in mid-traffic and mid-access")
+def case_reset_reg(name="reset_reg", kernels=dm.KERNELS):
+    case = Case(name, 303, "reg_rst_n alone in mid-traffic and mid-access", kernels=kernels)
     case.pre_clear_reset_seen()
-    case.pre_write(band_reg(0, REG_CTRL), 0x70)
-    case.pre_write(band_reg(1, REG_CTRL), 0x70)
+    case.pre_write(band_reg(0, REG_CTRL), case.all_kernels)
+    case.pre_write(band_reg(1, REG_CTRL), case.all_kernels)
     swap = case.write(0, ADDR_SWAP, 3, "swap both")
     case.silence(swap.start + W_ACCESS + W_AFTER + 40)
     case.frame(case.now)
@@ -1319,7 +1325,7 @@ def case_reset_reg():
     # Port reset during a TAU write, repeated in the first cycle after it
     case.abort_write(300, band_reg(0, REG_TAU), 3, label="tau 4 interrupted")
     case.reg_reset(700)
-    case.read(None, band_reg(0, REG_CTRL), 0x70, label="ctrl after idle reset")
+    case.read(None, band_reg(0, REG_CTRL), case.all_kernels, label="ctrl after idle reset")
     case.abort_read(940, ADDR_STATUS, label="status interrupted")
     case.ops[-1].expect = status(loaded=3, active=3)
     case.read(1320, band_reg(0, REG_TAU), 3, label="tau kept")
@@ -1327,12 +1333,12 @@ def case_reset_reg():
     return case
 
 
-def case_swap():
-    case = Case("swap", 404, "coefficient load, swap on the frame mark and every collision")
+def case_swap(name="swap", kernels=dm.KERNELS):
+    case = Case(name, 404, "coefficient load, swap on the frame mark and every collision", kernels=kernels)
     case.pre_clear_reset_seen()
     case.pre_write(band_reg(1, REG_ALIGN), 25)
-    case.pre_write(band_reg(0, REG_CTRL), 0x70)
-    case.pre_write(band_reg(1, REG_CTRL), 0x70)
+    case.pre_write(band_reg(0, REG_CTRL), case.all_kernels)
+    case.pre_write(band_reg(1, REG_CTRL), case.all_kernels)
 
     # First swap: the output goes from zero to the kernels at the marked sample
     case.write(0, ADDR_SWAP, 3, "swap both")
@@ -1373,6 +1379,13 @@ def case_swap():
         ("write", ADDR_STATUS, STATUS_WRITE_ERROR, "clear error"),
         ("read", ADDR_STATUS, status(loaded=3, active=3, pending=3), "both pending"),
     ]
+    if case.kernels > 3:
+        steps[5:5] = [
+            ("write", table_addr(0, 3, entry, 1), 0x7FFF7FFF, "kernel 3 write while pending"),
+            ("read", ADDR_STATUS, status(error=1, loaded=3, active=3, pending=1), "error set"),
+            ("write", ADDR_STATUS, STATUS_WRITE_ERROR, "clear error"),
+            ("write", table_addr(1, 3, entry, 1), 0x01000100, "other band accepts kernel 3"),
+        ]
     for kind, addr, value, label in steps:
         if kind == "write":
             case.write(start, addr, value, label)
@@ -1396,8 +1409,8 @@ def case_swap():
     # Raise ALIGN just after a swap, so that the marked word is read again
     start = mark + 200 + W_ACCESS + 10
     case.silence(start - case.now)
-    case.write(start, band_reg(0, REG_CTRL), 0x71, "band 0 bypass")
-    case.write(start + W_ACCESS, band_reg(1, REG_CTRL), 0x71, "band 1 bypass")
+    case.write(start, band_reg(0, REG_CTRL), case.all_kernels | 1, "band 0 bypass")
+    case.write(start + W_ACCESS, band_reg(1, REG_CTRL), case.all_kernels | 1, "band 1 bypass")
     case.silence(start + 2 * W_ACCESS + W_AFTER + 40 - case.now)
     first = case.now
     traffic(case, 520, 0.25, 0.25)
@@ -1414,13 +1427,13 @@ def case_swap():
     return case
 
 
-def case_align():
-    case = Case("align", 505, "ALIGN 0, 1, 30 and 31 per band, a swap on one strobe, and ALIGN changed "
-                "in traffic")
+def case_align(name="align", kernels=dm.KERNELS):
+    case = Case(name, 505, "ALIGN 0, 1, 30 and 31 per band, a swap on one strobe, and ALIGN changed "
+                "in traffic", kernels=kernels)
     case.pre_clear_reset_seen()
     case.pre_write(band_reg(1, REG_ALIGN), 31)
-    case.pre_write(band_reg(0, REG_CTRL), 0x70)
-    case.pre_write(band_reg(1, REG_CTRL), 0x70)
+    case.pre_write(band_reg(0, REG_CTRL), case.all_kernels)
+    case.pre_write(band_reg(1, REG_CTRL), case.all_kernels)
     peak = 0.25
     phases = [(None, None), (30, 1), (0, 20), (31, 30)]
     entries = range(16)
@@ -1483,8 +1496,8 @@ def corner_block(rng, kind, length):
     return [0] * length
 
 
-def case_corners():
-    case = Case("corners", 606, "full-scale and corner samples on both bands")
+def case_corners(name="corners", kernels=dm.KERNELS):
+    case = Case(name, 606, "full-scale and corner samples on both bands", kernels=kernels)
     rng = case.rng
     kinds = ["negative", "positive", "mixed", "axis", "alternate", "ties", "random", "zero"]
     order0 = kinds * 3
@@ -1501,15 +1514,15 @@ def case_corners():
     case.pre_write(band_reg(0, REG_DECAY), 0)
     case.pre_write(band_reg(1, REG_DECAY), 0)
     case.pre_write(band_reg(1, REG_TAU), 3)
-    case.pre_write(band_reg(0, REG_CTRL), 0x71)
-    case.pre_write(band_reg(1, REG_CTRL), 0x71)
+    case.pre_write(band_reg(0, REG_CTRL), case.all_kernels | 1)
+    case.pre_write(band_reg(1, REG_CTRL), case.all_kernels | 1)
     swap = case.write(0, ADDR_SWAP, 3, "swap both")
     case.silence(swap.start + W_ACCESS + W_AFTER + 40)
     case.frame(case.now)
     half = 200
     case.play(samples0[:half], samples1[:half])
-    case.write(case.now - 60, band_reg(0, REG_CTRL), 0x70, "bypass off")
-    case.write(case.now - 60 + W_ACCESS, band_reg(1, REG_CTRL), 0x70, "bypass off")
+    case.write(case.now - 60, band_reg(0, REG_CTRL), case.all_kernels, "bypass off")
+    case.write(case.now - 60 + W_ACCESS, band_reg(1, REG_CTRL), case.all_kernels, "bypass off")
     case.play(samples0[half:], samples1[half:])
     used = set([0])
     for word in samples0 + samples1:
@@ -1519,8 +1532,8 @@ def case_corners():
     return case
 
 
-def case_enables():
-    case = Case("enables", 707, "kernel enables and bypass toggled in mid-traffic")
+def case_enables(name="enables", kernels=dm.KERNELS):
+    case = Case(name, 707, "kernel enables and bypass toggled in mid-traffic", kernels=kernels)
     case.pre_clear_reset_seen()
     case.pre_write(band_reg(0, REG_CTRL), 0x10)
     case.pre_write(band_reg(1, REG_CTRL), 0x00)
@@ -1532,6 +1545,13 @@ def case_enables():
              (0, 0x60, "band 0 kernel 0 off"), (1, 0x51, "band 1 bypass on"),
              (0, 0x40, "band 0 kernel 1 off"), (1, 0x50, "band 1 bypass off"),
              (0, 0x00, "band 0 all off"), (1, 0x70, "band 1 kernel 1 on")]
+    if kernels > 3:
+        steps = [(0, 0x90, "band 0 kernel 3 on"), (1, 0x80, "band 1 kernel 3 first on"),
+                 (0, 0xB0, "band 0 kernel 1 on"), (1, 0xC0, "band 1 kernel 2 on"),
+                 (0, 0x30, "band 0 kernel 3 off"), (1, 0xC1, "band 1 bypass on"),
+                 (0, 0xF0, "band 0 all on"), (1, 0x40, "band 1 kernel 3 off, bypass off"),
+                 (0, 0x80, "band 0 kernel 3 alone"), (1, 0xD0, "band 1 kernels 0 and 3 on"),
+                 (0, 0x00, "band 0 all off"), (1, 0xF0, "band 1 all on")]
     spacing = W_ACCESS + 1
     length = 200 + spacing * len(steps) + 120
     samples0, samples1 = traffic(case, length, 0.30, 0.30)
@@ -1571,26 +1591,27 @@ def case_tau_decay():
     return case
 
 
-def case_regmap(name="regmap", period_ns=PERIOD_NS):
+def case_regmap(name="regmap", period_ns=PERIOD_NS, kernels=dm.KERNELS):
     case = Case(name, 909, at_period("reset values, read-back, ID and unmapped addresses, kernel 3 "
                                      "writes while pending, the acknowledge bound", period_ns),
-                period_ns=period_ns)
+                period_ns=period_ns, kernels=kernels)
     case.silence(16)
     plan = []
+    identity = dm.id_value(kernels)
     registers = [(band_reg(band, offset), mask, reset)
                  for band in range(2)
-                 for offset, mask, reset in ((REG_CTRL, 0x71, 0x1), (REG_ALIGN, 0x1F, 0),
+                 for offset, mask, reset in ((REG_CTRL, case.all_kernels | 1, 0x1), (REG_ALIGN, 0x1F, 0),
                                              (REG_TAU, 0x3, 0), (REG_DECAY, 0xF, 4))]
 
     # Reset values, ID, SWAP and STATUS
-    plan.append(("read", ADDR_ID, dm.ID_VALUE))
+    plan.append(("read", ADDR_ID, identity))
     plan.append(("read", ADDR_SWAP, 0))
     plan.append(("read", ADDR_STATUS, status(reset_seen=1)))
     for addr, mask, reset in registers:
         plan.append(("read", addr, reset))
 
     # Byte addresses ignore bits 1 and 0
-    plan.append(("read", ADDR_ID | 3, dm.ID_VALUE))
+    plan.append(("read", ADDR_ID | 3, identity))
     plan.append(("read", band_reg(0, REG_CTRL) | 2, 1))
     plan.append(("read", band_reg(1, REG_DECAY) | 1, 4))
 
@@ -1618,14 +1639,14 @@ def case_regmap(name="regmap", period_ns=PERIOD_NS):
         plan.append(("read", ADDR_STATUS, status(reset_seen=1, error=1)))
         plan.append(("write", ADDR_STATUS, STATUS_WRITE_ERROR))
 
-    # Writes to read-only and unbuilt addresses change nothing and set no error
+    # Writes to read-only addresses and to kernel 3 set no error
     plan.append(("write", 0x0000, 0xFFFFFFFF))
     plan.append(("write", table_addr(0, 3, 0, 0), 0x12345678))
     plan.append(("write", table_addr(1, 3, 63, 1), 0x12345678))
     plan.append(("read", ADDR_STATUS, status(reset_seen=1)))
     for number, (addr, mask, reset) in enumerate(registers):
         plan.append(("read", addr, (0x13 * (number + 1)) & mask))
-    plan.append(("read", ADDR_ID, dm.ID_VALUE))
+    plan.append(("read", ADDR_ID, identity))
 
     # STATUS: read-only bits ignore writes, W1C bits clear one at a time
     plan.append(("write", ADDR_STATUS, 0xFFFFFFFC))
@@ -1651,21 +1672,36 @@ def case_regmap(name="regmap", period_ns=PERIOD_NS):
     plan.append(("write", band_reg(1, REG_CTRL), 0x31))
     plan.append(("read", band_reg(1, REG_CTRL), 0x31))
 
-    # Kernel 3 has no table to swap, so its writes stay silent while the band is pending
-    plan.append(("write", table_addr(1, 3, 0, 0), 0x12345678))
-    plan.append(("write", table_addr(1, 3, 63, 1), 0x12345678))
-    plan.append(("read", ADDR_STATUS, status(pending=2)))
-    plan.append(("write", ADDR_SWAP, 1))
-    plan.append(("read", ADDR_STATUS, status(pending=3)))
-    plan.append(("write", table_addr(0, 3, 0, 0), 0x12345678))
-    plan.append(("write", table_addr(0, 3, 63, 1), 0x12345678))
-    plan.append(("read", ADDR_STATUS, status(pending=3)))
+    if kernels > 3:
+        # Kernel 3 is built, so only the pending band refuses its writes
+        plan.append(("write", table_addr(1, 3, 0, 0), 0x12345678))
+        plan.append(("read", ADDR_STATUS, status(error=1, pending=2)))
+        plan.append(("write", ADDR_STATUS, STATUS_WRITE_ERROR))
+        plan.append(("write", table_addr(0, 3, 63, 1), 0x12345678))
+        plan.append(("read", ADDR_STATUS, status(pending=2)))
+        plan.append(("write", ADDR_SWAP, 1))
+        plan.append(("read", ADDR_STATUS, status(pending=3)))
+        plan.append(("write", table_addr(0, 3, 0, 0), 0x12345678))
+        plan.append(("read", ADDR_STATUS, status(error=1, pending=3)))
+        plan.append(("write", ADDR_STATUS, STATUS_WRITE_ERROR))
+        plan.append(("read", ADDR_STATUS, status(pending=3)))
+    else:
+        # Kernel 3 has no table to swap, so its writes stay silent while the band is pending
+        plan.append(("write", table_addr(1, 3, 0, 0), 0x12345678))
+        plan.append(("write", table_addr(1, 3, 63, 1), 0x12345678))
+        plan.append(("read", ADDR_STATUS, status(pending=2)))
+        plan.append(("write", ADDR_SWAP, 1))
+        plan.append(("read", ADDR_STATUS, status(pending=3)))
+        plan.append(("write", table_addr(0, 3, 0, 0), 0x12345678))
+        plan.append(("write", table_addr(0, 3, 63, 1), 0x12345678))
+        plan.append(("read", ADDR_STATUS, status(pending=3)))
 
     # Built kernels of either band refuse the same writes
     for band in range(2):
-        plan.append(("write", table_addr(band, 2, 63, 1), 0x12345678))
-        plan.append(("read", ADDR_STATUS, status(error=1, pending=3)))
-        plan.append(("write", ADDR_STATUS, STATUS_WRITE_ERROR))
+        for kernel in range(2, kernels):
+            plan.append(("write", table_addr(band, kernel, 63, 1), 0x12345678))
+            plan.append(("read", ADDR_STATUS, status(error=1, pending=3)))
+            plan.append(("write", ADDR_STATUS, STATUS_WRITE_ERROR))
     plan.append(("read", ADDR_STATUS, status(pending=3)))
 
     # Hold every access to the acknowledge bound
@@ -1863,8 +1899,9 @@ def case_status_sat():
 RESET_LENGTH = 30
 
 
-def case_reset_seen():
-    case = Case("reset_seen", 1212, "RESET_SEEN clears only after a read, across dp_clk and reg_clk resets")
+def case_reset_seen(name="reset_seen", kernels=dm.KERNELS):
+    case = Case(name, 1212, "RESET_SEEN clears only after a read, across dp_clk and reg_clk resets",
+                kernels=kernels)
     start = 40
 
     def write(addr, value, label):
@@ -1893,7 +1930,7 @@ def case_reset_seen():
     write(0x000C, 0xFFFFFFFF, "hole sets WRITE_ERROR")
     write(ADDR_STATUS, STATUS_RESET_SEEN | STATUS_WRITE_ERROR, "clear both, no read")
     write(ADDR_STATUS, STATUS_RESET_SEEN, "clear again, no read")
-    read(ADDR_ID, dm.ID_VALUE, "ID")
+    read(ADDR_ID, dm.id_value(kernels), "ID")
     read(band_reg(0, REG_CTRL), 0x70, "band 0 ctrl")
     write(ADDR_STATUS, STATUS_RESET_SEEN, "clear after other reads")
     read(ADDR_STATUS, loaded | STATUS_RESET_SEEN, "still set, error cleared")
@@ -2047,10 +2084,93 @@ def case_reset_dp_1474():
     return case_reset_dp("reset_dp_1474", FAST_PERIOD_NS, in_flight=18)
 
 
+# Cases of the four-kernel derivative
+
+K4 = 4
+
+
+def case_workload_k4():
+    return case_workload("workload_k4", kernels=K4)
+
+
+def case_reset_dp_k4():
+    return case_reset_dp("reset_dp_k4", kernels=K4)
+
+
+def case_reset_reg_k4():
+    return case_reset_reg("reset_reg_k4", kernels=K4)
+
+
+def case_swap_k4():
+    return case_swap("swap_k4", kernels=K4)
+
+
+def case_align_k4():
+    return case_align("align_k4", kernels=K4)
+
+
+def case_corners_k4():
+    return case_corners("corners_k4", kernels=K4)
+
+
+def case_enables_k4():
+    return case_enables("enables_k4", kernels=K4)
+
+
+def case_regmap_k4():
+    return case_regmap("regmap_k4", kernels=K4)
+
+
+def case_reset_seen_k4():
+    return case_reset_seen("reset_seen_k4", kernels=K4)
+
+
+def case_tau_decay_k4():
+    case = Case("tau_decay_k4", 818, "TAU 1 to 4 per band, which puts b3 at 2 to 8 samples, with DECAY 0 "
+                "and 15", kernels=K4)
+    case.pre_clear_reset_seen()
+    case.pre_write(band_reg(0, REG_CTRL), case.all_kernels)
+    case.pre_write(band_reg(1, REG_CTRL), case.all_kernels)
+    case.pre_write(band_reg(1, REG_TAU), 3)
+    case.pre_write(band_reg(0, REG_DECAY), 0)
+    case.pre_write(band_reg(1, REG_DECAY), 15)
+    swap = case.write(0, ADDR_SWAP, 3, "swap both")
+    case.silence(swap.start + W_ACCESS + W_AFTER + 40)
+    case.frame(case.now)
+
+    # Step band 0 up from TAU 1 and band 1 down from TAU 4 in traffic. A band's TAU
+    # also moves the other band's cross-band term, so no two windows may overlap.
+    spacing = W_BEFORE + W_ACCESS + W_AFTER + 10
+    steps = [(0, 1, "band 0 tau 2"), (1, 2, "band 1 tau 3"), (0, 2, "band 0 tau 3"),
+             (1, 1, "band 1 tau 2"), (0, 3, "band 0 tau 4"), (1, 0, "band 1 tau 1")]
+    first = case.now
+    traffic(case, 150 + spacing * len(steps) + 150, 0.30, 0.30)
+    for number, (band, code, label) in enumerate(steps):
+        case.write(first + 150 + number * spacing, band_reg(band, REG_TAU), code, label)
+
+    # Swap the DECAY settings in silence, since the envelope carries them forward
+    case.silence(250)
+    start = case.now - 40
+    case.write(start, band_reg(0, REG_DECAY), 15, "band 0 decay 15")
+    case.write(start + W_ACCESS, band_reg(1, REG_DECAY), 0, "band 1 decay 0")
+    case.silence(start + 2 * W_ACCESS + W_AFTER + 40 - case.now)
+
+    # Jump back: band 0 from TAU 4 to 1, band 1 from TAU 1 to 4
+    first = case.now
+    traffic(case, 150 + 2 * spacing + 150, 0.30, 0.30)
+    case.write(first + 150, band_reg(0, REG_TAU), 0, "band 0 tau 1")
+    case.write(first + 150 + spacing, band_reg(1, REG_TAU), 3, "band 1 tau 4")
+    case.pre_tables("A", entries_for(case.samples0, case.samples1))
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_reset_dp, case_reset_reg, case_swap, case_align,
                  case_corners, case_enables, case_tau_decay, case_regmap, case_capture,
                  case_status_sat, case_reset_seen, case_reset_align_sat, case_port_slow,
-                 case_workload_1474, case_regmap_1474, case_reset_dp_1474]
+                 case_workload_1474, case_regmap_1474, case_reset_dp_1474,
+                 case_workload_k4, case_reset_dp_k4, case_reset_reg_k4, case_swap_k4, case_align_k4,
+                 case_corners_k4, case_enables_k4, case_tau_decay_k4, case_regmap_k4,
+                 case_reset_seen_k4]
 
 
 def workload_error(build):
@@ -2086,7 +2206,7 @@ def workload_run(iterations, exact=False):
     build.pad()
     build.timeline = dm.Timeline(case.samples0, case.samples1, case.frames, case.levels)
     build.schedule()
-    model = dm.Actuator(cordic_iterations=iterations, reference=True, exact=exact)
+    model = dm.Actuator(cordic_iterations=iterations, reference=True, exact=exact, kernels=case.kernels)
     for op in case.pre:
         if op.kind == OP_WRITE:
             model.write(op.addr, op.data)

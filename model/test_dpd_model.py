@@ -22,8 +22,8 @@ def run(model, samples0, samples1=None, frames=(), start=0):
     return outputs
 
 
-def settled(**writes):
-    model = dm.Actuator()
+def settled(kernels=dm.KERNELS, **writes):
+    model = dm.Actuator(kernels=kernels)
     for addr, data in writes.get("writes", []):
         model.write(addr, data)
     run(model, [0] * 64, start=-64)
@@ -484,6 +484,106 @@ def test_saturation_flag_clear_and_reset():
     assert model.read(ADDR_STATUS) & 0xF == 0x1
     stepper.play([clip] * 40, [clip] * 40)
     assert stepper.sat() == 0
+
+
+# Four kernels
+
+def test_four_kernel_identity_and_enables():
+    model = dm.Actuator(kernels=4)
+    assert model.read(ADDR_ID) == 0x44504404
+    model.write(band_reg(0, REG_CTRL), 0xFFFFFFFF)
+    assert model.read(band_reg(0, REG_CTRL)) == 0xF1
+    three = dm.Actuator()
+    three.write(band_reg(0, REG_CTRL), 0xFFFFFFFF)
+    assert three.read(band_reg(0, REG_CTRL)) == 0x71
+    for kernels in (2, 5):
+        try:
+            dm.Actuator(kernels=kernels)
+        except dm.ModelError:
+            continue
+        raise AssertionError(f"a model of {kernels} kernels was built")
+
+
+def test_second_tap_is_two_tau_back():
+    # Kernel 3 alone at unity gain returns b3, and 16 n rounds to n exactly
+    samples = [dm.pack(16 * (n + 1), -16 * (n + 1)) for n in range(60)]
+    for code in range(4):
+        model = settled(kernels=4, writes=[(band_reg(0, REG_CTRL), 0x80), (band_reg(0, REG_TAU), code)])
+        load_unity(model, 0, kernel=3)
+        model.write(ADDR_SWAP, 1)
+        taps = [values[0] for values in run(model, samples, frames={0})]
+        delay = 2 * (code + 1)
+        assert taps[:delay] == [0] * delay, code
+        assert taps[delay:] == samples[:len(samples) - delay], code
+
+
+def test_second_tap_index_is_its_own_magnitude():
+    # Entry e holds a gain of e / 64, so the output tells which magnitude chose it
+    model = settled(kernels=4, writes=[(band_reg(0, REG_CTRL), 0x80), (band_reg(0, REG_TAU), 1)])
+    for entry in range(64):
+        model.write(table_addr(0, 3, entry, 0), entry * 256)
+        model.write(table_addr(0, 3, entry, 1), 0)
+    model.write(ADDR_SWAP, 1)
+    samples = [dm.pack(16 * (977 * n % 2000 + 20), 0) for n in range(40)]
+    outputs = [values[0] for values in run(model, samples, frames={0})]
+    for cycle in range(4, len(samples)):
+        tap = samples[cycle - 4]
+        entry = dm.cordic_magnitude(*dm.unpack(tap)) >> 7
+        gain = dm.interpolate((entry * 256, 0, 0, 0), 0)
+        bi, _ = (dm.r12(part) for part in dm.unpack(tap))
+        assert outputs[cycle] == dm.pack(dm.rnd(bi * gain[0], 6), 0), cycle
+
+
+def test_fourth_table_swaps_with_the_others():
+    model = settled(kernels=4, writes=[(band_reg(1, REG_CTRL), 0x80)])
+    load_unity(model, 1, kernel=3)
+    assert model.read(ADDR_STATUS) == 0x1
+    assert model.bands[1].tables[1][3][0] == [16384, 0, 0, 0]
+    assert model.bands[1].tables[0][3][0] == [None] * 4
+    model.write(ADDR_SWAP, 2)
+    run(model, [0] * 4, [dm.pack(16, 0)] * 4, frames={0})
+    assert model.read(ADDR_STATUS) == 0x0221
+
+    # The next load goes to bank 0, the one just left
+    model.write(table_addr(1, 3, 5, 0), 0x00002000)
+    assert model.bands[1].tables[0][3][5] == [0x2000, 0, None, None]
+
+
+def test_kernel_3_write_while_pending():
+    model = settled(kernels=4)
+    model.read(ADDR_STATUS)
+    model.write(ADDR_STATUS, 0x1)
+
+    # A pending band refuses kernel 3 like its other kernels, the idle band accepts it
+    model.write(ADDR_SWAP, 2)
+    model.write(table_addr(1, 3, 0, 0), 0x12345678)
+    assert model.read(ADDR_STATUS) == 0x2002
+    model.write(ADDR_STATUS, 0x2)
+    model.write(table_addr(0, 3, 63, 1), 0x12345678)
+    assert model.read(ADDR_STATUS) == 0x2000
+    model.write(ADDR_SWAP, 1)
+    model.write(table_addr(0, 3, 0, 0), 0x12345678)
+    assert model.read(ADDR_STATUS) == 0x3002
+    for bank in range(2):
+        assert model.bands[1].tables[bank][3][0] == [None] * 4
+        assert model.bands[0].tables[bank][3][0] == [None] * 4
+    assert model.bands[0].tables[1][3][63] == [None, None, 0x5678, 0x1234]
+
+
+def test_three_kernel_cases_unchanged_by_the_fourth():
+    # A fourth kernel that is off leaves the outputs of the three
+    samples0 = [dm.pack(3000 * (n % 7) - 9000, 2000 * (n % 5) - 4000) for n in range(80)]
+    samples1 = samples0[::-1]
+    outputs = []
+    for kernels in (3, 4):
+        model = settled(kernels=kernels, writes=[(band_reg(0, REG_CTRL), 0x70), (band_reg(1, REG_CTRL), 0x70),
+                                                 (band_reg(0, REG_TAU), 3)])
+        for band in range(2):
+            for kernel in range(3):
+                load_unity(model, band, kernel)
+        model.write(ADDR_SWAP, 3)
+        outputs.append(run(model, samples0, samples1, frames={0}))
+    assert outputs[0] == outputs[1]
 
 
 def main():

@@ -24,7 +24,8 @@ cd "$root" || fail "no project root at $root"
 run_limit_s=300
 
 # Find the case folders that no design file runs, one design file for each speed grade
-designs=(design.json design_1474.json)
+# and one for the four-kernel derivative, whose cases need its own top
+designs=(design.json design_1474.json design_k4.json)
 listed=()
 for design in "${designs[@]}"; do
   if [ ! -f "$design" ]; then

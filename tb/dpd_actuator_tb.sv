@@ -1,5 +1,13 @@
 // DPD actuator testbench
 
+// Cell under test and its kernel count, the released cell unless the build defines others
+`ifndef DPD_TOP
+`define DPD_TOP dpd_actuator
+`endif
+`ifndef DPD_KERNELS
+`define DPD_KERNELS 3
+`endif
+
 module dpd_actuator_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -9,7 +17,7 @@ module dpd_actuator_tb;
   localparam int ALT_LINES = 8192;
   localparam int SPREAD_LINES = 16384;
   localparam int SPREAD_EDGES = 512;
-  localparam int OP_LINES = 1024;
+  localparam int OP_LINES = 2048;
   localparam int REF_LINES = 4096;
   localparam int TONE_LINES = 4096;
   localparam int TONES = 16;
@@ -27,7 +35,7 @@ module dpd_actuator_tb;
   localparam logic [3:0] OP_EDGE_WRITE = 4'd8;
   localparam real REG_HALF_NS = 5.0;
   localparam int LATENCY = 19;
-  localparam logic [31:0] ID_VALUE = 32'h44504403;
+  localparam logic [31:0] ID_VALUE = {24'h445044, 8'(`DPD_KERNELS)};
   localparam int TEST_ALIGN = 6;
 
   // Ports
@@ -55,7 +63,7 @@ module dpd_actuator_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  dpd_actuator dut (
+  `DPD_TOP dut (
     .dp_clk    (dp_clk),
     .dp_rst_n  (dp_rst_n),
     .in_band0  (in_band0),

@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Cell under test, the released cell unless the build defines another
+`ifndef DPD_TOP
+`define DPD_TOP dpd_actuator
+`endif
+
 module reset_x_tb;
 
   localparam real DP_PERIOD_NS = 0.8138;
@@ -30,7 +35,7 @@ module reset_x_tb;
   wire  [15:0]  scan_out;
 
   // Only the straps are known at the start
-  dpd_actuator dut (
+  `DPD_TOP dut (
     .dp_clk    (dp_clk),
     .dp_rst_n  (dp_rst_n),
     .in_band0  (in_band0),

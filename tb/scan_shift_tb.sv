@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Cell under test, the released cell unless the build defines another
+`ifndef DPD_TOP
+`define DPD_TOP dpd_actuator
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -18,7 +23,7 @@ module scan_shift_tb;
   wire  [31:0]  out_band1;
 
   // Shift mode, functional clocks stopped
-  dpd_actuator dut (
+  `DPD_TOP dut (
     .dp_clk    (1'b0),
     .dp_rst_n  (1'b1),
     .in_band0  (32'd0),

@@ -68,8 +68,8 @@ foreach {name walk box} $strips {
 # Keep each band's kernel between its tables and its output pins
 # The kernel takes the gains from the tables' east edges and drives the
 # out_bandN pins on the east edge. Its registers and the logic in front of
-# them go in a region against the east edge, level with the band's tables
-# and sized for the region density. The band's saturation flag in the
+# them go in a region against the east edge, from the centerline to the
+# band's edge of the core, sized for the region density. The band's saturation flag in the
 # register bank and the last gates of its set term join them, beside the
 # comparator that sets it, and the flag's read path to the register bank
 # takes the distance instead. The placer closes a region to every other
@@ -136,15 +136,18 @@ for {set band 0} {$band < 2} {incr band} {
         set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
     }
 
-    # Size the region against the east edge, level with the band's tables
+    # Size the region against the east edge, on the band's side of the centerline
+    # It starts no further west than the end of the last column, so that
+    # the last table's channel keeps its interpolation.
     set boxes [lmap inst [$block getInsts] {
         if {![string match "u_band$band.g_kernel*.u_macro" [$inst getName]]} continue
         $inst getBBox
     }]
-    set south [expr {max([$core yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]])}]
-    set north [expr {min([$core yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]])}]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set south [expr {$band == 0 ? $middle : [$core yMin]}]
+    set north [expr {$band == 0 ? [$core yMax] : $middle}]
     set width [expr {round($area / ($north - $south) / $kernel_region_density)}]
-    set west [expr {max([$core xMax] - $width, [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + round($macro_pin_keepout * $dbu))}]
+    set west [expr {max([$core xMax] - $width, $x1)}]
     set box [list $west $south [$core xMax] $north]
     set region [odb::dbRegion_create $block kernel_band$band]
     odb::dbBox_create $region {*}$box

@@ -64,6 +64,15 @@ foreach macro $macros {
     set floor [expr {($derate_reserve - min($read_hold, $write_hold)) / $fast_share + $schedule_tolerance}]
     set ceiling [expr {min($read_setup, $write_setup) - $setup_reserve}]
     set offset [step [expr {min($ceiling, $tree_reach)}]]
+    # Hold comes first where setup at placement allows less than the floor.
+    # The write ports' controls then run through the placer's buffer tree,
+    # which the repair after the clock tree shortens, while hold into the
+    # read ports needs the clock early.
+    set setup_note ""
+    if {$offset < $floor && $floor <= $tree_reach} {
+        set offset [expr {5 * int(ceil($floor / 5.0))}]
+        set setup_note ", under the [format %.0f $setup_reserve] ps reserve, which repair after the tree must restore"
+    }
     # The sum of the two sides is the same at every offset, and hold out
     # of the macro at FF caps how early it may be clocked.
     set sides [expr {min($read_setup, $write_setup) + $out_setup}]
@@ -73,8 +82,8 @@ foreach macro $macros {
         error "derive_schedule: $macro needs $floor ps for hold, and setup allows $ceiling ps"
     }
     dict set offsets $macro $offset
-    set reason [format "early for hold at FF (floor %.0f ps) and read time (out of the macro %+.0f ps); setup into the ports keeps %.0f ps" \
-        $floor $out_setup [expr {min($read_setup, $write_setup) - $offset}]]
+    set reason [format "early for hold at FF (floor %.0f ps) and read time (out of the macro %+.0f ps); setup into the ports keeps %.0f ps%s" \
+        $floor $out_setup [expr {min($read_setup, $write_setup) - $offset}] $setup_note]
     foreach clock_pin {rclk wclk} {
         lappend rows [list "$macro/$clock_pin" dp_clk -$offset $reason]
     }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Figures of a release by grade
+# Figures of a release by build folder
 
 import argparse
 import json
@@ -11,7 +11,23 @@ import subprocess
 import sys
 import tempfile
 
-DESIGN = "dpd_actuator"
+# Build folders of make signoff: design, column title, kernels per band and
+# whether the configuration freezes the abstract
+FOLDERS = {
+    "1228": ("dpd_actuator", "1228.8 MHz", 3, True),
+    "1474": ("dpd_actuator", "1474.56 MHz", 3, True),
+    "k4": ("dpd_actuator_k4", "dpd_actuator_k4", 4, False),
+}
+
+# Flow stages in make's order, each writing DESIGN.odb
+FLOW_STAGES = ["floorplan", "pdn", "scan_swap", "global_place", "scan_stitch", "detail_place", "cts",
+               "shift_clock", "schedule", "global_route", "detail_route", "shift_hold", "eco", "leakage", "final"]
+
+
+def folder_kind(folder):
+    name = os.path.basename(folder.rstrip("/"))
+    design, title, kernels, frozen = FOLDERS.get(name, ("dpd_actuator", name, 3, True))
+    return {"name": name, "design": design, "title": title, "kernels": kernels, "frozen": frozen}
 
 
 class Missing(Exception):
@@ -95,48 +111,123 @@ def column(path, rows, key, name, field):
     return number(path, hits[0][field], f"row '{name}'")
 
 
-# Release 1.4 as its documents give it (run 14, commit 6f00cf8)
-RELEASE_1_4 = {
+# Release 1.5, run 15 at commit 53c6045, typed in from its figures table
+RELEASE_1_5_1228 = {
     "period": "813.8 ps",
-    "setup_func": "+13.7 ps",
-    "setup_func_path": ["``u_band1.u_magnitude.x[6][7]``", "-> ``u_band1.u_magnitude.y[7][17]``"],
-    "setup_shift": "+5,101 ps",
-    "setup_shift_path": "--",
-    "hold_func": "+8.6 ps",
-    "hold_func_path": ["a kernel multiplier's", "``qq_low`` -> ``iq_low``"],
-    "hold_shift": "+8.6 ps",
-    "hold_shift_path": ["a kernel multiplier's", "``qq_low`` -> ``iq_low``"],
-    "wall_func": "6 / 617",
+    "setup_func": "+11.9 ps",
+    "setup_func_path": ["``u_band0.u_basis.g_cross.cross_term[13]``",
+                        "-> ``u_band0.u_kernel.g_kernel[2].u_multiply.qq_low[16]/D``"],
+    "setup_shift": "+5,044.1 ps",
+    "setup_shift_path": ["``csr_req``", "-> ``u_csr_port.hold_wdata[8]/D``"],
+    "hold_func": "+6.8 ps",
+    "hold_func_path": ["``u_band0.g_kernel[1].u_gain_table.g_part[0].upper[0]``",
+                       "-> ``u_band1.u_basis.rounded_line[4][23]/SI``"],
+    "hold_shift": "+6.8 ps",
+    "hold_shift_path": ["``u_band0.g_kernel[1].u_gain_table.g_part[0].upper[0]``",
+                        "-> ``u_band1.u_basis.rounded_line[4][23]/SI``"],
+    "wall_func": "1 / 564",
     "wall_shift": "0 / 0",
-    "slvt": "3.9%",
-    "leak_ss": "334.6 uW",
-    "leak_ss_parts": "133.0, 153.9, 47.6 uW",
-    "leak_tt": "41.0 uW",
-    "leak_ff": "24.8 uW",
-    "leak_groups": "117.0, 75.1, 45.2, 57.3 uW",
-    "leak_small": "15.0, 2.1, 0.3 uW",
+    "slvt": "4.18%",
+    "leak_ss": "348.0 uW",
+    "leak_ss_parts": "145.3, 155.0, 47.7 uW",
+    "leak_tt": "43.0 uW",
+    "leak_ff": "26.0 uW",
+    "leak_groups": "127.7, 80.9, 44.5, 57.5 uW",
+    "leak_small": "12.5, 2.1, 0.3 uW",
     "leak_macros": "1,031.2 uW",
-    "power": "70.90 mW, leakage 1.37 mW",
-    "dp_clk": "294.2 ps, 18.0 ps",
-    "obs_clk": "186.6 ps, 4.7 ps",
-    "schedule": "58 pins, worst 3.1 ps",
-    "hold_cells": "758 (1.13%, 62.5 um2)",
-    "instances": "40,051 / 39,811",
-    "area": "5,588.6 / 5,556.9 um2",
+    "power": "70.72 mW, leakage 1.38 mW",
+    "dp_clk": "307.6 ps, 23.1 ps",
+    "obs_clk": "192.4 ps, 3.1 ps",
+    "schedule": "58 pins, worst +5.4 ps",
+    "hold_cells": "768 (1.15%, 64.3 um2)",
+    "instances": "40,362 / 40,122",
+    "area": "5,616.6 / 5,584.9 um2",
     "util_synth": "52.57%",
-    "util_layout": "58.44%",
-    "ir": "PASS, 2.17%, 2.25%",
+    "util_layout": "58.65%",
+    "ir": "PASS, 2.18%, 2.26%",
     "drc": "PASS, 0, 0",
     "chains": "16, longest 413 flops",
-    "port_hold_func": ["+29.0 ps at ``obs_in[250]``,", "0 under 16 ps"],
-    "port_hold_shift": ["+16.9 ps at ``obs_in[250]``,", "0 under 16 ps"],
-    "distance_band0": "mean 10.5, worst 16.9 um",
-    "distance_band1": "mean 119.1, worst 126.0 um",
-    "distance_scan_dp": "mean 101.1, worst 189.6 um",
-    "distance_scan_all": "--",
+    "port_hold_func": ["+31.47 ps at ``obs_in[249]``,", "0 under 16 ps"],
+    "port_hold_shift": ["+18.72 ps at ``csr_addr[15]``,", "0 under 16 ps"],
+    "distance_band0": "mean 8.7, worst 13.6 um",
+    "distance_band1": "mean 10.6, worst 20.0 um",
+    "distance_scan_dp": "mean 4.8, worst 6.0 um",
+    "distance_scan_all": "mean 12.9, worst 84.4 um",
     "frozen": ["PASS, 4 of 4 items,", "0 changes each"],
     "verdict": ["PASS: 31 passed,", "not applicable: antenna, levels, record"],
     "own": ["reports: all passed,", "own checks: all passed"],
+
+    # From the run's record and the README's targets and results
+    "latency": "19 cycles",
+    "samples": "1.0 per band",
+    "error": "-60.09 dB",
+    "lvs": "PASS",
+    "layers": "M2 to M7",
+    "die": "167.40 x 83.70 um",
+    "core": "--",
+    "die_area": "--",
+    "macros": "8",
+    "time_flow": "14.1 min",
+    "time_run": "--",
+}
+
+RELEASE_1_5_1474 = {
+    "period": "678.17 ps",
+    "setup_func": "+12.7 ps",
+    "setup_func_path": ["``u_band0.g_kernel[1].u_gain_table.u_memory.u_macro/rdata_out[35]``",
+                        "-> ``u_band0.g_kernel[1].u_gain_table.g_part[0].lower[19]/D``"],
+    "setup_shift": "+5,127.8 ps",
+    "setup_shift_path": ["``csr_req``", "-> ``u_csr_port.hold_wdata[18]/D``"],
+    "hold_func": "+6.2 ps",
+    "hold_func_path": ["``u_band1.u_kernel.g_kernel[0].kernel_i[5]``",
+                       "-> ``u_band1.g_kernel[2].u_gain_table.g_part[1].upper[14]/SI``"],
+    "hold_shift": "+6.2 ps",
+    "hold_shift_path": ["``u_band1.u_kernel.g_kernel[0].kernel_i[5]``",
+                        "-> ``u_band1.g_kernel[2].u_gain_table.g_part[1].upper[14]/SI``"],
+    "wall_func": "4 / 1151",
+    "wall_shift": "0 / 0",
+    "slvt": "5.53%",
+    "leak_ss": "490.7 uW",
+    "leak_ss_parts": "217.3, 230.7, 42.7 uW",
+    "leak_tt": "61.4 uW",
+    "leak_ff": "36.7 uW",
+    "leak_groups": "193.2, 123.7, 56.7, 57.9 uW",
+    "leak_small": "14.4, 2.1, 0.4 uW",
+    "leak_macros": "1,031.2 uW",
+    "power": "83.07 mW, leakage 1.52 mW",
+    "dp_clk": "297.2 ps, 19.5 ps",
+    "obs_clk": "198.6 ps, 6.3 ps",
+    "schedule": "58 pins, worst +12.5 ps",
+    "hold_cells": "810 (1.14%, 67.7 um2)",
+    "instances": "43,832 / 43,592",
+    "area": "5,965.8 / 5,934.1 um2",
+    "util_synth": "54.69% (OPEN)",
+    "util_layout": "61.35%",
+    "ir": "PASS, 2.58%, 2.66%",
+    "drc": "PASS, 0, 0",
+    "chains": "16, longest 413 flops",
+    "port_hold_func": ["+33.84 ps at ``in_frame``,", "0 under 16 ps"],
+    "port_hold_shift": ["+17.50 ps at ``obs_in[228]``,", "0 under 16 ps"],
+    "distance_band0": "mean 8.1, worst 14.0 um",
+    "distance_band1": "mean 7.2, worst 10.4 um",
+    "distance_scan_dp": "mean 7.3, worst 9.1 um",
+    "distance_scan_all": "mean 14.9, worst 85.6 um",
+    "frozen": ["PASS, 4 of 4 items,", "0 changes each"],
+    "verdict": ["PASS: 30 passed,", "not applicable: antenna, levels, faults, record"],
+    "own": ["reports: all passed,", "own checks: all passed"],
+
+    # From the run's record and the README's targets and results
+    "latency": "19 cycles",
+    "samples": "1.0 per band",
+    "error": "-60.09 dB",
+    "lvs": "PASS",
+    "layers": "M2 to M7",
+    "die": "167.40 x 83.70 um",
+    "core": "--",
+    "die_area": "--",
+    "macros": "8",
+    "time_flow": "19.2 min",
+    "time_run": "--",
 }
 
 ROWS = [
@@ -151,6 +242,9 @@ ROWS = [
     ("hold_shift_path", "  worst path"),
     ("wall_func", "func endpoints under 10 / 25 ps, SS (flow)"),
     ("wall_shift", "shift endpoints under 10 / 25 ps, SS (flow)"),
+    ("latency", "latency at minimum alignment (bench)"),
+    ("samples", "samples a cycle (bench)"),
+    ("error", "output error (bench)"),
     ("slvt", "SLVT share of cells"),
     ("leak_ss", "standard-cell leakage, SS"),
     ("leak_ss_parts", "  SLVT, LVT, RVT"),
@@ -166,10 +260,16 @@ ROWS = [
     ("hold_cells", "hold cells (share, area)"),
     ("instances", "instances, with / without spares"),
     ("area", "cell area, with / without spares"),
+    ("macros", "macros"),
+    ("die", "die (sign-off)"),
+    ("core", "core (sign-off)"),
+    ("die_area", "die area (sign-off)"),
     ("util_synth", "utilization at first synthesis"),
     ("util_layout", "utilization after layout"),
     ("ir", "static IR drop VDD, VSS (sign-off)"),
+    ("layers", "signal routing layers (sign-off)"),
     ("drc", "DRC, deck and router markers (sign-off)"),
+    ("lvs", "LVS (sign-off)"),
     ("chains", "scan chains"),
     ("port_hold_func", "input-port hold at FF, func"),
     ("port_hold_shift", "input-port hold at FF, shift"),
@@ -180,7 +280,14 @@ ROWS = [
     ("frozen", "``[frozen]`` (sign-off)"),
     ("verdict", "sign-off verdict"),
     ("own", "reports, own checks"),
+    ("time_flow", "synthesis to final database"),
+    ("time_run", "make signoff to this folder's end"),
 ]
+
+
+def plain(value):
+    text = f"{value:.4f}".rstrip("0")
+    return text + "0" if text.endswith(".") else text
 
 
 def signed_ps(nanoseconds):
@@ -192,16 +299,18 @@ def register_name(name, pin):
     return re.sub(r"\$_[A-Z0-9_]+_(/\w+)$", lambda match: match.group(1) if pin else "", name)
 
 
-def sign_off(grade, figures):
-    path = f"{grade}/signoff/{DESIGN}/report.json"
+def sign_off(grade, kind, figures):
+    path = f"{grade}/signoff/{kind['design']}/report.json"
     lines = read_lines(path)
     try:
         report = json.loads("\n".join(lines))
     except json.JSONDecodeError as error:
         raise Missing(f"{path} is no JSON: {error}") from None
-    for key in ("name", "verdict", "checks"):
+    for key in ("name", "top", "verdict", "checks"):
         if key not in report:
             raise Missing(f"{path} has no '{key}'")
+    if report["top"] != kind["design"]:
+        raise Missing(f"{path} signs off {report['top']}, but folder {kind['name']} holds {kind['design']}")
 
     def check(name):
         if name not in report["checks"]:
@@ -220,18 +329,31 @@ def sign_off(grade, figures):
             raise Missing(f"{path}: check '{check_name}' has no figure '{name}'")
         return value
 
+    def goal(name):
+        result = item("goals", name)["status"]
+        return "" if result == "pass" else f" ({result.upper()})"
+
     figures["period"] = f"{figure('slack', 'period_dp_clk_ns') * 1000:.2f}".rstrip("0").rstrip(".") + " ps"
 
+    # Take the bench's figures, marked where a goal is missed
+    latency = [figure("bench", f"bench{part}_latency_cycles") for part in ("", "_min", "_max")]
+    shown = f"{latency[0]:g} cycles" if latency[1] == latency[2] else f"{latency[1]:g} to {latency[2]:g} cycles"
+    figures["latency"] = shown + goal("bench_latency_cycles")
+    samples = figure("bench", "bench_band_samples_per_cycle")
+    figures["samples"] = f"{plain(samples)} per band" + goal("bench_band_samples_per_cycle")
+    error = figure("bench", "bench_error_db")
+    figures["error"] = f"{error:.2f} dB" + goal("bench_error_db")
+
     # Take the worst slack and path of each mode
-    for kind, corner in (("setup", "SS"), ("hold", "FF")):
+    for side, corner in (("setup", "SS"), ("hold", "FF")):
         for mode in ("func", "shift"):
-            text = item("slack", f"{kind}/{mode}/{corner}")["text"]
+            text = item("slack", f"{side}/{mode}/{corner}")["text"]
             match = re.fullmatch(r"(-?\d+(?:\.\d+)?(?:e-?\d+)?) ns \(at least -?[\d.]+\), (\S+) to (\S+)", text)
             if not match:
-                raise Missing(f"{path}: cannot parse slack item {kind}/{mode}/{corner} '{text}'")
+                raise Missing(f"{path}: cannot parse slack item {side}/{mode}/{corner} '{text}'")
             slack, start, end = match.groups()
-            figures[f"{kind}_{mode}"] = signed_ps(float(slack))
-            figures[f"{kind}_{mode}_path"] = [f"``{register_name(start, False)}``",
+            figures[f"{side}_{mode}"] = signed_ps(float(slack))
+            figures[f"{side}_{mode}_path"] = [f"``{register_name(start, False)}``",
                                               f"-> ``{register_name(end, True)}``"]
 
     power = figure("power", "power_mw")
@@ -252,8 +374,37 @@ def sign_off(grade, figures):
     router = figure("routing", "router_violations")
     figures["drc"] = f"{check('drc')['status'].upper()}, {deck:g}, {router:g}"
 
+    counts = []
+    for name, pattern in (("shorts", r"(\d+) shorts"), ("opens", r"(\d+) of \d+ nets open")):
+        text = item("lvs", name)["text"]
+        match = re.fullmatch(pattern, text)
+        if not match:
+            raise Missing(f"{path}: cannot parse lvs item {name} '{text}'")
+        counts.append(f"{match.group(1)} {name}")
+    figures["lvs"] = f"{check('lvs')['status'].upper()}, {', '.join(counts)}"
+
+    # Name the lowest and highest metal that carry signal wires
+    lengths = [figure("routing", f"wire_length_M{layer}_um") for layer in range(1, 10)]
+    used = [layer for layer, length in enumerate(lengths, 1) if length > 0]
+    if not used:
+        raise Missing(f"{path}: check 'routing' gives no wire length on any of M1 to M9")
+    top = item("routing", "top_layer")
+    figures["layers"] = f"M{used[0]} to M{used[-1]}" + ("" if top["status"] == "pass" else f" ({top['text']})")
+
+    figures["die"] = f"{figure('placement', 'die_width_um'):.2f} x {figure('placement', 'die_height_um'):.2f} um"
+    figures["core"] = f"{figure('placement', 'core_width_um'):.2f} x {figure('placement', 'core_height_um'):.2f} um"
+    area = figure("placement", "die_area_um2")
+    figures["die_area"] = f"{area:,.1f} um2" + goal("die_area_um2/min") + goal("die_area_um2/max")
+
     # Count the changes of each frozen item
+    # The derivative's configuration freezes nothing, since its abstract is new.
     frozen = check("frozen")
+    if frozen.get("status") == "n/a":
+        if kind["frozen"]:
+            raise Missing(f"{path}: check 'frozen' is not applicable, but {kind['design']} in folder "
+                          f"{kind['name']} keeps release 1.3's abstract")
+        figures["frozen"] = "--"
+        return report
     items = frozen.get("items", [])
     if not items:
         raise Missing(f"{path}: check 'frozen' has no items")
@@ -384,14 +535,14 @@ def reports(grade, figures):
                                         f"{short.group(1)} under {short.group(2)} ps"]
 
 
-def leakage(grade, figures):
+def leakage(grade, kind, figures):
     corners = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
     for file_corner, corner in corners:
         path = f"{grade}/reports/leakage_final_{file_corner}.txt"
         lines = read_lines(path)
-        title = re.fullmatch(r"Leakage of \S+ at (SS|TT|FF)", lines[0] if lines else "")
-        if not title or title.group(1) != corner:
-            raise Missing(f"{path} does not begin 'Leakage of ... at {corner}'")
+        title = re.fullmatch(r"Leakage of (\S+) at (SS|TT|FF)", lines[0] if lines else "")
+        if not title or title.groups() != (kind["design"], corner):
+            raise Missing(f"{path} does not begin 'Leakage of {kind['design']} at {corner}'")
 
         # Refuse the default activity, which reads lower than the workload that release 1.4 used
         if "workload's activity file" not in " ".join(" ".join(lines).split()):
@@ -406,6 +557,7 @@ def leakage(grade, figures):
         figures["leak_ss_parts"] = ", ".join(f"{part:.1f}" for part in parts) + " uW"
         macros = column(path, classes, "Class", "macros", "Leakage (uW)")
         figures["leak_macros"] = f"{macros:,.1f} uW"
+        figures["macros"] = f"{column(path, classes, 'Class', 'macros', 'Cells'):.0f}"
 
         # Sum the groups over both bands
         groups = ruler_table(path, lines, "Groups")
@@ -419,6 +571,12 @@ def leakage(grade, figures):
             hits = [(match.group(1), row) for match, row in hits if match]
             if {band for band, _ in hits} != {"0", "1"}:
                 raise Missing(f"{path} has no group '{pattern}' for both bands")
+            if "g_kernel" in pattern:
+                for band in ("0", "1"):
+                    tables = sum(found == band for found, _ in hits)
+                    if tables != kind["kernels"]:
+                        raise Missing(f"{path} has {tables} gain-table groups in band {band}, "
+                                      f"{kind['design']} has {kind['kernels']} kernels")
             sums.append(sum(number(path, row["Leakage (uW)"], f"group {row['Group']}") for _, row in hits))
         figures["leak_groups"] = ", ".join(f"{value:.1f}" for value in sums) + " uW"
         small = [column(path, groups, "Group", name, "Leakage (uW)") for name in ("clock trees", "spares", "hold cells")]
@@ -430,6 +588,11 @@ def leakage(grade, figures):
             under_10 = column(path, endpoints, "Mode", name, "< 10 ps")
             under_25 = column(path, endpoints, "Mode", name, "< 25 ps")
             figures[f"wall_{mode}"] = f"{under_10:.0f} / {under_25:.0f}"
+
+
+def need_chains(path, chains):
+    if chains is None:
+        raise Missing(f"{path} cannot be held to the chains of check-plan, which signoff.log did not give")
 
 
 def own_checks(grade, chains, figures):
@@ -468,6 +631,7 @@ def own_checks(grade, chains, figures):
     lines = read_lines(path)
     match = one_line(path, lines, r"scan_shift_tb: \S+ chains from",
                      r"scan_shift_tb: (\d+) chains from \S+, longest (\d+) flops, shifting \d+ bits")
+    need_chains(path, chains)
     longest = max(length for _, length in chains.values())
     if (int(match.group(1)), int(match.group(2))) != (len(chains), longest):
         raise Missing(f"{path} shifts {match.group(1)} chains of at most {match.group(2)} flops, "
@@ -496,6 +660,7 @@ def distances(grade, chains, figures):
             ends[int(match.group(1))] = float(match.group(2))
     if len(ends) != int(groups["scan_out"][0]):
         raise Missing(f"{path} lists {len(ends)} chain ends, its scan_out line counts {groups['scan_out'][0]}")
+    need_chains(path, chains)
     dp_chains = [index for index, (clock, _) in chains.items() if clock == "dp_clk"]
     if not dp_chains or any(index not in ends for index in dp_chains):
         raise Missing(f"{path} lacks the end of a dp_clk chain ({sorted(dp_chains)})")
@@ -503,22 +668,77 @@ def distances(grade, chains, figures):
     figures["distance_scan_dp"] = f"mean {sum(dp_ends) / len(dp_ends):.1f}, worst {max(dp_ends):.1f} um"
 
 
+def run_times(grade, kind, figures):
+    path = f"{grade}/signoff.log"
+    lines = read_lines(path)
+
+    # Make sure that this make signoff ran every stage
+    # File times alone would also span the pauses of a folder built in parts.
+    ran = []
+    for line in lines:
+        if line.startswith("synthesis: "):
+            ran.append("synthesis")
+        match = re.fullmatch(r"layout: (\w+)", line)
+        if match:
+            ran.append(match.group(1))
+    if ran != ["synthesis"] + FLOW_STAGES:
+        skipped = [stage for stage in ["synthesis"] + FLOW_STAGES if stage not in ran]
+        raise Missing(f"{path} does not run the whole flow in order (" + (f"no {', '.join(skipped)}" if skipped
+                      else f"runs {', '.join(ran)}") + "), so the folder holds no time of a full run")
+
+    # Take the file times in flow order
+    # A copy keeps them only with cp -a, so every time must follow the one before.
+    design = kind["design"]
+    files = (["synth/inputs.sha", f"synth/{design}.v"] + [f"{stage}/{design}.odb" for stage in FLOW_STAGES]
+             + [f"signoff/{design}/report.json", "signoff.log"])
+    times = []
+    for relative in files:
+        file = os.path.join(grade, relative)
+        if not os.path.isfile(file):
+            raise Missing(f"{file} is missing")
+        times.append(os.stat(file).st_mtime)
+    for index in range(1, len(times)):
+        if times[index] < times[index - 1]:
+            raise Missing(f"{grade}/{files[index]} is older than {files[index - 1]}, so the file times are not "
+                          f"those of one run (copied without them, or built in parts)")
+    start = times[0]
+    figures["time_flow"] = f"{(times[files.index(f'final/{design}.odb')] - start) / 60:.1f} min"
+    figures["time_run"] = f"{(times[-1] - start) / 60:.1f} min"
+
+
 def grade_figures(grade):
+    """Every figure of one build folder, and every failure met on the way."""
     grade = grade.rstrip("/")
+    kind = folder_kind(grade)
     if not os.path.isdir(grade):
-        raise Missing(f"{grade} is no build folder")
-    progress(f"grade {os.path.basename(grade)} from {grade}")
+        return None, [f"{grade} is no build folder"]
+    progress(f"folder {kind['name']} ({kind['design']}) from {grade}")
     figures = {}
-    report = sign_off(grade, figures)
-    chains = make_log(grade, report, figures)
-    reports(grade, figures)
-    leakage(grade, figures)
-    own_checks(grade, chains, figures)
-    distances(grade, chains, figures)
+    errors = []
+
+    def attempt(step, *arguments):
+        try:
+            return step(*arguments)
+        except Missing as error:
+            if str(error) not in errors:
+                errors.append(str(error))
+            return None
+
+    report = attempt(sign_off, grade, kind, figures)
+    chains = None
+    if report is None:
+        errors.append(f"{grade}/signoff.log was not held to report.json, which could not be read")
+    else:
+        chains = attempt(make_log, grade, report, figures)
+    attempt(run_times, grade, kind, figures)
+    attempt(reports, grade, figures)
+    attempt(leakage, grade, kind, figures)
+    attempt(own_checks, grade, chains, figures)
+    attempt(distances, grade, chains, figures)
     missing = [key for key, _ in ROWS if key not in figures]
-    if missing:
-        raise Missing(f"{grade}: no figure for {', '.join(missing)}")
-    return figures
+    if missing and not errors:
+        errors.append(f"{grade}: no figure for {', '.join(missing)}")
+    return figures, errors
 
 
 def rst_table(head, rows):
@@ -545,103 +765,249 @@ def rst_table(head, rows):
 
 
 def table(grades):
-    columns = [grade_figures(grade) for grade in grades]
-    head = ["Figure", "Release 1.4"] + [f"Grade {os.path.basename(grade.rstrip('/'))}" for grade in grades]
-    rows = [(label, [RELEASE_1_4[key]] + [figures[key] for figures in columns]) for key, label in ROWS]
-    title = "Figures by grade"
-    return "\n".join([title, "=" * len(title), "", rst_table(head, rows), "",
-                      "Release 1.4 is run 14 at commit ``6f00cf8``, typed in from its records, and a dash marks a",
-                      "figure that they do not give."])
+    columns = []
+    failed = False
+    for grade in grades:
+        figures, errors = grade_figures(grade)
+        for error in errors:
+            progress(f"FAIL, {error}")
+        failed = failed or bool(errors)
+        columns.append(figures)
+    if failed:
+        raise Missing("no table, since the figures listed above are missing")
+
+    head = ["Figure", "Release 1.5, 1228.8 MHz", "Release 1.5, 1474.56 MHz"]
+    head += [folder_kind(grade)["title"] for grade in grades]
+    rows = [(label, [RELEASE_1_5_1228[key], RELEASE_1_5_1474[key]] + [figures[key] for figures in columns])
+            for key, label in ROWS]
+    names = [folder_kind(grade)["name"] for grade in grades]
+    title = "Figures by build folder"
+    note = """Release 1.5 is run 15 at commit ``53c6045``. Its two columns are typed in
+from the run's figures table (Figures by grade), and the bench, LVS, routing
+layers, die, macros and flow times from the run's record (Sign-off, and Both
+grades against release 1.4) and from the README (Targets and results). A dash
+marks a figure that these do not give, or one that does not apply, such as
+``[frozen]`` of the derivative, whose abstract is new. Run 15's whole
+``make signoff`` took 68 minutes 2 seconds for both grades at six threads.
+
+The times of the build folders come from their files' modification times,
+from the first synthesis input to the final database and to the last line of
+the folder's ``make signoff`` log. They hold only for a folder that one
+``make signoff`` built from a clean start, and they depend on the threads and
+on the other layouts that ran beside it."""
+    return "\n".join([f".. Generated by scripts/grade_table.py from the build folders {', '.join(names)}; do not edit.",
+                      "", title, "=" * len(title), "", rst_table(head, rows), "", note])
 
 
-def damage(folder, relative, change):
-    path = os.path.join(folder, relative)
-    if change is None:
-        os.remove(path)
-        return
-    with open(path, encoding="utf-8") as handle:
-        text = handle.read()
-    changed = change(text)
-    if changed == text:
-        raise Missing(f"the self-test could not damage {path}")
-    with open(path, "w", encoding="utf-8") as handle:
-        handle.write(changed)
+def edit(change):
+    """A damage that rewrites a file and keeps its time."""
+    def apply(path):
+        status = os.stat(path)
+        with open(path, encoding="utf-8") as handle:
+            text = handle.read()
+        changed = change(text)
+        if changed == text:
+            raise Missing(f"the self-test could not damage {path}")
+        with open(path, "w", encoding="utf-8") as handle:
+            handle.write(changed)
+        os.utime(path, ns=(status.st_atime_ns, status.st_mtime_ns))
+    return apply
 
 
-def without_slack(text):
-    report = json.loads(text)
-    report["checks"].pop("slack", None)
-    return json.dumps(report)
+def remove(path):
+    os.remove(path)
+
+
+def a_day_older(path):
+    status = os.stat(path)
+    os.utime(path, ns=(status.st_atime_ns, status.st_mtime_ns - 86400 * 10**9))
+
+
+def in_report(change):
+    def apply(text):
+        report = json.loads(text)
+        change(report)
+        return json.dumps(report)
+    return edit(apply)
+
+
+def drop_check(name):
+    return in_report(lambda report: report["checks"].pop(name))
+
+
+def drop_figure(check, name):
+    return in_report(lambda report: report["checks"][check]["figures"].pop(name))
+
+
+def frozen_not_applicable(report):
+    report["checks"]["frozen"].update(status="n/a", items=[])
+
+
+def garble_shorts(report):
+    for entry in report["checks"]["lvs"]["items"]:
+        if entry["name"] == "shorts":
+            entry["text"] = "n/a"
+
+
+def without_error_goal(report):
+    goals = report["checks"]["goals"]
+    goals["items"] = [entry for entry in goals["items"] if entry["name"] != "bench_error_db"]
+
+
+def without_wires(report):
+    for layer in range(1, 10):
+        report["checks"]["routing"]["figures"][f"wire_length_M{layer}_um"]["value"] = 0.0
+
+
+def other_top(report):
+    report["top"] = "dpd_actuator"
+
+
+def inputs(kind):
+    """Files that the table reads, and files whose time alone it reads."""
+    design = kind["design"]
+    read = [f"signoff/{design}/report.json", "signoff.log",
+            "reports/clock_final.log", "reports/schedule_final.log", "reports/hold_final.log",
+            "reports/port_hold_func_final.log", "reports/port_hold_shift_final.log",
+            "reports/leakage_final_slow.txt", "reports/leakage_final_typical.txt",
+            "reports/leakage_final_fast.txt", "reports/output_distance_final.txt",
+            "own_checks/figures/synthesis.txt", "own_checks/figures/now.txt", "own_checks/scan_sim/log.txt"]
+    timed = ["synth/inputs.sha", f"synth/{design}.v"] + [f"{stage}/{design}.odb" for stage in FLOW_STAGES]
+    return read, timed
+
+
+def damages(kind):
+    """Damaged inputs of one folder, each with the message that must name it."""
+    design = kind["design"]
+    report = f"signoff/{design}/report.json"
+    last_table = rf"^logic u_band1\.g_kernel\[{kind['kernels'] - 1}\] .*\n"
+    cases = [
+        ("slack_removed", report, drop_check("slack"), "has no check 'slack'"),
+        ("hold_report_missing", "reports/hold_final.log", remove, "hold_final.log is missing"),
+        ("slvt_figure_removed", "own_checks/figures/now.txt",
+         edit(lambda text: re.sub(r"^FIGURE slvt_share_pct .*\n", "", text, flags=re.M)), "no figure slvt_share_pct"),
+        ("clock_line_garbled", "reports/clock_final.log",
+         edit(lambda text: re.sub(r"(dp_clk insertion \S+ ps, skew )\S+", r"\1n/a", text)), "cannot parse"),
+        ("leakage_row_garbled", "reports/leakage_final_slow.txt",
+         edit(lambda text: re.sub(r"^(SLVT +\d+ +\S+ +\S+ +)\S+", lambda match: match.group(1) + "n/a", text,
+                                  count=1, flags=re.M)), "cannot parse 'n/a'"),
+        ("default_activity", "reports/leakage_final_typical.txt",
+         edit(lambda text: text.replace("workload's activity file", "default activity", 1)), "not weighted"),
+        ("verdict_other_run", "signoff.log",
+         edit(lambda text: re.sub(r"^SIGNOFF (\w+)", lambda match: "SIGNOFF FAIL" if match.group(1) == "PASS"
+                                  else "SIGNOFF PASS", text, flags=re.M)), "different runs"),
+        ("bench_latency_removed", report, drop_figure("bench", "bench_latency_cycles"),
+         "has no figure 'bench_latency_cycles'"),
+        ("lvs_shorts_garbled", report, in_report(garble_shorts), "cannot parse lvs item shorts"),
+        ("routing_layer_removed", report, drop_figure("routing", "wire_length_M7_um"),
+         "has no figure 'wire_length_M7_um'"),
+        ("die_width_removed", report, drop_figure("placement", "die_width_um"), "has no figure 'die_width_um'"),
+        ("error_goal_removed", report, in_report(without_error_goal), "has no item 'bench_error_db'"),
+        ("wires_removed", report, in_report(without_wires), "gives no wire length on any of M1 to M9"),
+        ("macro_row_removed", "reports/leakage_final_slow.txt",
+         edit(lambda text: re.sub(r"^macros +\d+ +- .*\n", "", text, count=1, flags=re.M)), "has 0 rows 'macros'"),
+        ("last_gain_table_removed", "reports/leakage_final_slow.txt",
+         edit(lambda text: re.sub(last_table, "", text, count=1, flags=re.M)),
+         f"has {kind['kernels'] - 1} gain-table groups in band 1"),
+        ("flow_stage_missing", "signoff.log",
+         edit(lambda text: text.replace("\nlayout: global_route\n", "\n", 1)),
+         "does not run the whole flow in order (no global_route)"),
+        ("final_database_older", f"final/{design}.odb", a_day_older, "is older than"),
+    ]
+    if kind["frozen"]:
+        cases.append(("frozen_not_applicable", report, in_report(frozen_not_applicable), "is not applicable"))
+    else:
+        cases += [
+            ("report_missing", report, remove, "report.json is missing"),
+            ("frozen_removed", report, drop_check("frozen"), "has no check 'frozen'"),
+            ("report_of_dpd_actuator", report, in_report(other_top), "signs off dpd_actuator,"),
+            ("leakage_of_dpd_actuator", "reports/leakage_final_fast.txt",
+             edit(lambda text: text.replace(f"Leakage of {design} ", "Leakage of dpd_actuator ", 1)),
+             f"does not begin 'Leakage of {design} at FF'"),
+        ]
+    return cases
 
 
 def selftest(grades, scratch):
-    inputs = [f"signoff/{DESIGN}/report.json", "signoff.log",
-              "reports/clock_final.log", "reports/schedule_final.log", "reports/hold_final.log",
-              "reports/port_hold_func_final.log", "reports/port_hold_shift_final.log",
-              "reports/leakage_final_slow.txt", "reports/leakage_final_typical.txt",
-              "reports/leakage_final_fast.txt", "reports/output_distance_final.txt",
-              "own_checks/figures/synthesis.txt", "own_checks/figures/now.txt", "own_checks/scan_sim/log.txt"]
+    grades = [grade.rstrip("/") for grade in grades]
 
     def copy(grade, case):
-        target = os.path.join(scratch, case, os.path.basename(grade.rstrip("/")))
-        for relative in inputs:
+        kind = folder_kind(grade)
+        target = os.path.join(scratch, case, kind["name"])
+        read, timed = inputs(kind)
+        for relative in read + timed:
             source = os.path.join(grade, relative)
             if not os.path.isfile(source):
-                raise Missing(f"{source} is missing")
-            os.makedirs(os.path.dirname(os.path.join(target, relative)), exist_ok=True)
-            shutil.copyfile(source, os.path.join(target, relative))
+                continue
+            destination = os.path.join(target, relative)
+            os.makedirs(os.path.dirname(destination), exist_ok=True)
+            if relative in read:
+                shutil.copy2(source, destination)
+            else:
+                open(destination, "w").close()
+                status = os.stat(source)
+                os.utime(destination, ns=(status.st_atime_ns, status.st_mtime_ns))
         return target
 
     def run(folders):
         return subprocess.run([sys.executable, os.path.abspath(__file__)] + folders, capture_output=True, text=True)
 
-    # Damage the first grade, one input at a time, and expect each message
-    damages = [
-        ("slack_removed", f"signoff/{DESIGN}/report.json", without_slack, "has no check 'slack'"),
-        ("hold_report_missing", "reports/hold_final.log", None, "hold_final.log is missing"),
-        ("slvt_figure_removed", "own_checks/figures/now.txt",
-         lambda text: re.sub(r"^FIGURE slvt_share_pct .*\n", "", text, flags=re.M), "no figure slvt_share_pct"),
-        ("clock_line_garbled", "reports/clock_final.log",
-         lambda text: re.sub(r"(dp_clk insertion \S+ ps, skew )\S+", r"\1n/a", text), "cannot parse"),
-        ("leakage_row_garbled", "reports/leakage_final_slow.txt",
-         lambda text: re.sub(r"^(SLVT +\d+ +\S+ +\S+ +)\S+", lambda match: match.group(1) + "n/a", text,
-                             count=1, flags=re.M), "cannot parse 'n/a'"),
-        ("default_activity", "reports/leakage_final_typical.txt",
-         lambda text: text.replace("workload's activity file", "default activity", 1), "not weighted"),
-        ("verdict_other_run", "signoff.log",
-         lambda text: re.sub(r"^SIGNOFF \w+", "SIGNOFF PASS", text, flags=re.M), "different runs"),
-    ]
+    def failures_of(result):
+        return [line for line in result.stderr.splitlines() if line.startswith("grade_table: FAIL")]
+
     progress(f"self-test in {scratch}")
-    try:
-        clean = [copy(grade, "clean") for grade in grades]
-        result = run(clean)
-        if result.returncode != 0:
-            raise Missing(f"the clean copy does not pass: {result.stderr.strip().splitlines()[-1:]}")
+    names = [folder_kind(grade)["name"] for grade in grades]
+    if len(set(names)) != len(names):
+        progress(f"self-test FAIL, two folders are named alike ({', '.join(names)})")
+        return 1
+    clean = [copy(grade, "clean") for grade in grades]
+    result = run(clean)
+    clean_passes = result.returncode == 0 and result.stdout
+    if clean_passes:
         progress("self-test: the clean copy passes")
-        failures = 0
-        for case, relative, change, expected in damages:
-            folder = copy(grades[0], case)
-            damage(folder, relative, change)
-            result = run([folder] + clean[1:])
-            last = (result.stderr.strip().splitlines() or [""])[-1]
-            if result.returncode == 1 and expected in last and not result.stdout:
-                progress(f"self-test: {case} fails as it must: {last}")
+    else:
+        progress(f"self-test: the clean copy FAILS, exit {result.returncode}:")
+        for line in failures_of(result) or result.stderr.strip().splitlines()[-1:]:
+            progress(f"self-test:   {line}")
+
+    # Damage each folder, one input at a time, and expect each message
+    cases = 0
+    missed = 0
+    for index, grade in enumerate(grades):
+        kind = folder_kind(grade)
+        for case, relative, change, expected in damages(kind):
+            cases += 1
+            name = f"{kind['name']}_{case}"
+            folder = copy(grade, name)
+            if not os.path.isfile(os.path.join(folder, relative)):
+                progress(f"self-test: {name} FAIL, {relative} is not in {grade} to damage")
+                missed += 1
+                continue
+            try:
+                change(os.path.join(folder, relative))
+            except Missing as error:
+                progress(f"self-test: {name} FAIL, {error}")
+                missed += 1
+                continue
+            result = run(clean[:index] + [folder] + clean[index + 1:])
+            hits = [line for line in failures_of(result) if expected in line]
+            if result.returncode == 1 and hits and not result.stdout:
+                progress(f"self-test: {name} fails as it must: {hits[0]}")
             else:
-                progress(f"self-test: {case} FAIL, exit {result.returncode}, last message '{last}'")
-                failures += 1
-    except Missing as error:
-        progress(f"self-test FAIL, {error}")
+                progress(f"self-test: {name} FAIL, exit {result.returncode}, no message with '{expected}'")
+                missed += 1
+
+    if missed or not clean_passes:
+        progress(f"self-test FAIL, {missed} of {cases} damaged copies not caught"
+                 + ("" if clean_passes else ", and the clean copy does not pass"))
         return 1
-    if failures:
-        progress(f"self-test FAIL, {failures} of {len(damages)} damaged copies were not caught")
-        return 1
-    progress(f"self-test PASS, {len(damages)} damaged copies caught")
+    progress(f"self-test PASS, {cases} damaged copies caught")
     return 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Figures of release 1.4 and of each grade's build folder")
-    parser.add_argument("grades", nargs="+", help="build folders of the grades, such as build/1228")
+    parser = argparse.ArgumentParser(description="Figures of release 1.5 and of each build folder of a release run")
+    parser.add_argument("grades", nargs="+", help="build folders, such as build/1228, build/1474 and build/k4")
     parser.add_argument("--selftest", action="store_true", help="damage copies of the inputs and expect failures")
     parser.add_argument("--scratch", help="folder for the self-test's copies, kept afterwards")
     arguments = parser.parse_args()

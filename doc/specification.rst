@@ -516,9 +516,9 @@ west third        input registers, magnitude, both alignment macros back to back
                   at the centerline
 middle-west       envelope, index registers, tap lines, conjugate products at the
                   centerline
-middle third      the table macros in ``KERNELS`` columns, band 0 above and band 1
-                  below the centerline, each column with a channel for its
-                  interpolation
+table columns     the table macros in ``KERNELS`` columns from a third of the
+                  core width, band 0 above and band 1 below the centerline,
+                  each column with a channel for its interpolation
 east third        kernel multipliers, sum, saturation, output registers
 south edge strip  first capture bus stage
 north edge strip  second capture bus stage
@@ -576,13 +576,17 @@ cycle in which the kernel's rail compare sees a clip. It is therefore placed
 beside the comparator, and the flag's read path to the register bank takes
 the distance instead.
 
-The region spans the y range of the band's table macros
-(``u_bandN.g_kernel*.u_macro``) and stands against the east edge of the core.
-Its width is the members' area over that height at a density of 0.45, but its
-west side never lies west of the tables' east edge plus the keep-out of their
-pin edge. At this density the region starts at the tables' east edge. At
-0.6 it started further east, and the second interpolation cycle of one table
-had to cross the gap.
+The region reaches from the centerline to the band's edge of the core and
+stands against the east edge of the core. Its width is the members' area
+over that height at a density of 0.45, but its west side never lies west of
+the end of the last table column, so that the last column's channel keeps
+its interpolation. In release 1.5 the region spanned only the tables' y
+range and could start at the last table's pin keep-out. It then covered that
+table's channel, and the placer moved the channel's interpolation out of it:
+at four columns the interpolation of kernel 3 missed setup by 22.9 ps at
+global route. With the region of release 1.6 that path meets it, and the
+worst global-route slack of the 1474.56 MHz grade rose from -9.8 to
++19.1 ps.
 
 The regions are removed after global placement. The placer keeps every other
 cell out of a region, and the repair and clock buffers that later stages add
@@ -702,8 +706,9 @@ core at 52%                  6,765.1 / 0.52               13,009.8
 ===========================  ===========================  ==========
 
 The outline is the die, which is the core plus a margin of 2.16 um on every
-side, and the die is 2:1. With a core height ``h`` the core width is then
-``2 h + 2.16``, and ``h (2 h + 2.16) = 13,009.8 um2`` gives ``h = 80.1 um``.
+side, and the die, not the core, is 2:1. With a core height ``h`` the core
+width is then ``2 h + 4.32``, and ``h (2 h + 4.32) = 13,009.8 um2`` gives
+``h = 79.6 um``.
 Rounded to whole row pairs (0.27 um rows) and sites (0.054 um), the core is
 163.08 x 79.38 um (12,945.3 um2, 52.26% utilized) and the die is
 167.40 x 83.70 um (14,011.4 um2), exactly 2:1. This outline is frozen.

@@ -45,6 +45,8 @@ export FLOW_DIR := $(abspath flow)
 export SDC_FILE := $(abspath constraints/func.sdc)
 export LAYOUT_STAGE
 export SIGNOFF_HELPER_DIR := /opt/signoff
+# The hold stages read their wires from OpenROAD's extraction, as sign-off does
+export EXTRACT := openroad -no_splash -threads $(THREADS) -exit
 export RTL_FILES
 export QT_QPA_PLATFORM := offscreen
 
@@ -81,8 +83,8 @@ $(eval $(call stamp,shift_clock,$(BUILD)/cts/$(DESIGN).odb flow/shift_clock.tcl 
 $(eval $(call stamp,schedule,$(BUILD)/shift_clock/$(DESIGN).odb $(BUILD)/scan_stitch/chains.txt flow/schedule.tcl flow/scan_order.tcl $(SCHEDULE) $(SETTINGS)))
 $(eval $(call stamp,global_route,$(BUILD)/schedule/$(DESIGN).odb flow/global_route.tcl $(SETTINGS)))
 $(eval $(call stamp,detail_route,$(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl $(SETTINGS)))
-$(eval $(call stamp,shift_hold,$(BUILD)/detail_route/$(DESIGN).odb flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS)))
-$(eval $(call stamp,eco,$(BUILD)/shift_hold/$(DESIGN).odb flow/eco.tcl $(SCHEDULE) $(SETTINGS)))
+$(eval $(call stamp,shift_hold,$(BUILD)/detail_route/$(DESIGN).odb flow/shift_hold.tcl flow/extract.tcl constraints/shift.sdc $(SETTINGS)))
+$(eval $(call stamp,eco,$(BUILD)/shift_hold/$(DESIGN).odb flow/eco.tcl flow/extract.tcl $(SCHEDULE) $(SETTINGS)))
 $(eval $(call stamp,leakage,$(BUILD)/eco/$(DESIGN).odb flow/leakage.tcl constraints/shift.sdc $(SETTINGS)))
 $(eval $(call stamp,final,$(BUILD)/leakage/$(DESIGN).odb flow/final.tcl $(SETTINGS)))
 $(eval $(call stamp,views,$(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb flow/views.tcl constraints/shift.sdc $(SETTINGS)))

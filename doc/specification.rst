@@ -989,12 +989,16 @@ timing, as the sign-off command's notes on closing report. The margin of
 release 1.2 is therefore 8 ps in both modes: 6 ps for the chip and 2 ps for
 the flow against sign-off. Release 1.2's ECO repaired the whole layout to
 it, and from release 1.4 every hold repair of the flow uses it. In release
-1.5 sign-off read up to 2.7 ps less than the flow on the scan pairs that the
-kernel regions stretch, so its worst hold in run 15 is 6.2 ps at the
-1474.56 MHz grade and 6.8 ps at the 1228.8 MHz grade: the chip's 6 ps still
-stand, with 0.2 ps to spare at the fast grade. A margin of 10 ps was tried and left
-router markers over a band 0 table that no round of routing cleared (run
-15).
+1.5 sign-off's worst hold was 6.2 ps at the 1474.56 MHz grade and 6.8 ps at
+the 1228.8 MHz grade (run 15), on scan pairs that leave the kernel regions.
+The router's own extraction gives about 10% more capacitance than
+sign-off's on short nets, and on it the flow read up to 3.8 ps more hold
+slack than sign-off. The shift-mode hold stage and the ECO stage therefore
+repair hold once more to the same margin on the parasitics that OpenROAD's
+extractor writes from the stage's layout, as sign-off's does, and the flow
+reads these within 0.2 ps of sign-off (run 16). A margin of 10 ps was tried
+and left router markers over a band 0 table that no round of routing
+cleared (run 15).
 
 At an input port the basis needs 8 ps more. The constraints drive every
 input through a ``BUFx2``, and the flow and sign-off count that cell's

@@ -82,6 +82,20 @@ puts "eco: $resized taps resized"
 # Repair the last violations
 repair_routed $hold_margin $extraction $build_dir/eco/drc.rpt
 
+# Repair hold again on sign-off's extraction
+read_signoff_parasitics eco
+puts [format "eco: hold WNS %.1f ps on sign-off's extraction" [worst_slack -min]]
+set cells [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set hold_cells [expr {[llength [$block getInsts]] - $cells}]
+detailed_placement
+global_route -end_incremental
+if {$hold_cells} {
+    detailed_route -output_drc $build_dir/eco/drc.rpt
+}
+puts "eco: $hold_cells hold buffers on sign-off's extraction"
+
 # Mend the markers that the router left
 detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
 set markers [regexp -all {violation type} [read [set file [open $build_dir/eco/drc.rpt]]]]

@@ -185,13 +185,21 @@ set early_tap_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 # about twice the hold delay of a buffer for their area. Every other
 # repair leaves them barred.
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-# The margin allows 2 ps for the flow reading more hold slack than
-# sign-off and 6 ps for a chip's flat timing, in both modes. On the scan
-# pairs of the kernel regions sign-off read up to 2.7 ps less, which the
-# chip's 6 ps still covers. A margin of 10 ps left five router markers over
-# a band 0 table at 678.17 ps that no round of routing cleared.
+# The margin is the chip's 6 ps for its flat timing and 2 ps for the
+# flow's timing against sign-off's, in both modes. The router's own
+# extraction gives about 10% more capacitance than sign-off's on short
+# nets, so on it the flow read up to 2.8 ps more hold slack at 813.8 ps
+# and 3.8 ps more at 678.17 ps, which left sign-off's worst hold on the
+# scan pairs that leave the kernel regions. The hold stages therefore
+# repair once more on sign-off's extraction, on which the flow's timer
+# reads within 0.2 ps of sign-off.
+# A margin of 10 ps left five router markers over a band 0 table at
+# 678.17 ps that no round of routing cleared.
 set hold_margin 8
 set shift_hold_margin 8
+# The technology LEF gives the cuts no resistance. Sign-off's extraction
+# gives them the platform's figures, in ohms, and so does the flow's.
+set via_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 # Input ports need 8 ps more, for the constraints' driving cell, whose
 # delay the flow credits and the hand-off views do not, and 3 ps more
 # because the repair stops at the margin as a session of both corners

@@ -138,6 +138,20 @@ proc set_layers {} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Read the routed wires as sign-off extracts them
+# The open extractor writes them from the stage's DEF, because the router's
+# own extraction reads more capacitance and so more hold slack.
+proc read_signoff_parasitics {stage} {
+    global build_dir
+    set def $build_dir/$stage/extract.def
+    set spef $build_dir/$stage/extract.spef
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$::env(EXTRACT) $::env(FLOW_DIR)/extract.tcl \
+        >& $build_dir/$stage/extract.log
+    read_spef $spef
+    puts "$stage: read $spef"
+}
+
 # Middle of a cell in microns
 proc location {inst} {
     set dbu [[ord::get_db_block] getDefUnits]

@@ -22,6 +22,20 @@ puts [format "shift_hold: hold WNS %.1f ps before repair" [worst_slack -min]]
 # Repair hold at both corners
 repair_routed $shift_hold_margin $extraction $build_dir/shift_hold/drc.rpt
 
+# Read the wires as sign-off does
+read_signoff_parasitics shift_hold
+puts [format "shift_hold: hold WNS %.1f ps on sign-off's extraction" [worst_slack -min]]
+
+# Repair hold again on sign-off's extraction
+# This comes ahead of the output padding, which times without clock-path
+# credit, and the wires of both are routed once after it.
+set block [ord::get_db_block]
+set cells [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only
+set hold_cells [expr {[llength [$block getInsts]] - $cells}]
+puts "shift_hold: $hold_cells hold buffers on sign-off's extraction"
+
 # Hold the outputs without clock-path credit
 # A chip timer reads the block's outputs through its timing model, which
 # cannot carry the credit for the clock path that an output register
@@ -31,7 +45,6 @@ repair_routed $shift_hold_margin $extraction $build_dir/shift_hold/drc.rpt
 set ::sta_crpr_enabled 0
 set port_hold_cell HB1xp67_ASAP7_75t_R
 set padded 0
-global_route -start_incremental
 
 # Free the scan outputs' port buffers while the outputs are padded
 # Each chain ends on the flop nearest its scan output, so the scan outputs
@@ -61,7 +74,7 @@ foreach cell $port_buffers {
 set ::sta_crpr_enabled 1
 detailed_placement
 global_route -end_incremental
-if {$padded} {
+if {$padded || $hold_cells} {
     detailed_route -output_drc $build_dir/shift_hold/drc.rpt
 }
 puts "shift_hold: $padded delay cells ahead of outputs"

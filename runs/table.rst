@@ -45,4 +45,6 @@ Run  Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cel
 15f  final, flow (1474)      +10.0     0         +8.1     --        0        --     --            ``15_two_grades.rst``
 15   final, sign-off (1228)  +11.9     0         +6.8     --        0        40362  5617 (std)    ``15_two_grades.rst``
 15   final, sign-off (1474)  +12.7     0         +6.2     --        0        43832  5966 (std)    ``15_two_grades.rst``
+16c  final, timing (1228)    +11.9     0         +8.5     --        0        --     --            ``16_hold_correlation.rst``
+16c  final, timing (1474)    +12.7     0         +8.0     --        0        --     --            ``16_hold_correlation.rst``
 ===  ======================  ========  ========  =======  ========  =======  =====  ============  ==================================

@@ -8,7 +8,8 @@ in a second reading of the revised plan, and their fixes are part of the
 interface specification. Every fix of R1 to R12 is in the specification or the
 interface specification. The plan of the 1474.56 MHz grade was read against
 its budgets before work on that grade began, and R13 to R19 under Release 1.5
-belong to that release.
+belong to that release. R20 to R28 under Release 1.6 belong to the
+four-kernel derivative and to a reading of release 1.5.
 
 The tests are runs of the top-level testbench ``tb/dpd_actuator_tb.sv``, whose
 run names and status are listed in ``tb/README.rst``. Flow runs are named by
@@ -71,9 +72,11 @@ from run 12, the sign-off of release 1.2 from a clean checkout.
      - serious
      - A count of valid writes since reset, saturating at 32, zeroes the
        read word until more than ALIGN valid words are written.
-     - Testbench run ``reset_dp``: a two-cycle ``dp_rst_n`` pulse with an ALIGN
-       31 write in flight, outputs held at zero for 32 samples. Sign-
-       off's gate-level run from all ones.
+     - Run ``reset_align_sat`` of ``make extra-cases`` at 8 ns, outside
+       sign-off. Sign-off's gate-level run from all ones. The testbench run
+       ``reset_dp`` was named here until run 16b showed that its ALIGN write
+       is performed again more than 50 samples after the reset, so the
+       output hold never shows in it.
      - passes
    * - R5
      - Gating the clock of a disabled kernel freezes its last product, which
@@ -300,4 +303,122 @@ Run 15, the release run of both grades, judged every row.
      - Fixed in commit ``bd21cb4``: the report looks the file up when it
        runs. The release 1.5 run produces every figure itself.
      - The reports of run 15, from a clean checkout.
+     - fixed
+
+Release 1.6
+-----------
+
+Release 1.6 adds the four-kernel derivative ``dpd_actuator_k4`` beside both
+grades of ``dpd_actuator``. Its plan was read against its budgets before
+work began. R20 and R21 are that reading's serious findings, and R22 to R25
+its smaller notes. R26 to R28 come from a reading of release 1.5.
+
+Run 16, the release run of all three designs, judged every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R20
+     - The plan sized the derivative's core as a 2:1 rectangle. The outline
+       is the die, the core plus 2.16 um on every side, and the released
+       cell's die is 2:1. A 2:1 core would give a die of about 1.95:1. The
+       specification's own derivation of the released outline wrote the
+       core width as ``2 h + 2.16``.
+     - serious
+     - The die is 2:1, so the core width is ``2 h + 4.32``. The
+       derivative's die is 185.76 x 92.88 um, and the released derivation
+       is corrected.
+     - ``make check-plan`` (die ratio 2.000 to 1) and the goal on
+       ``die_area_um2`` in the derivative's configuration.
+     - passes
+   * - R21
+     - The released column pitch, a third of the core width over the
+       columns, leaves about 3.5 um of rows beside each table at four
+       columns, against 6.5 um at three. A band's four interpolations of
+       about 110 um2 each would not fit beside their tables and would spill
+       20 um or more from the read-data pins.
+     - serious
+     - The pitch follows from the channel: the table, its halo and pin
+       keep-out, and a channel that holds the largest measured
+       interpolation at 0.55 fill (17.604 um, 6.00 um of channel). The
+       released cell keeps 18.144 um. The kernel regions now start east of
+       the last column's channel (run 16e), which they covered before.
+     - ``make check-plan`` (channel fill of every column at most 0.55).
+       Setup at SS in sign-off of run 16.
+     - passes
+   * - R22
+     - The derivative's ``dp_clk`` tree reaches further east than the
+       released cell's (307.6 ps of insertion in release 1.5), and the plan
+       expected 325 to 330 ps against the 350 ps limit.
+     - minor
+     - None needed beyond the released tree settings.
+     - ``make clock-report`` and sign-off's ``clocks`` check in run 16.
+     - passes
+   * - R23
+     - Sign-off adds the stated macro power (8 x 1.2 and 2 x 0.6 mW) to
+       each macro's own view power at the workload, so the grid is judged
+       at about eight times the stated 10.8 mW.
+     - minor
+     - The released grid is kept. The drop is judged at the sum.
+     - Sign-off's ``ir`` check in run 16, with the drop map of
+       ``make ir-map GRADE=k4``.
+     - passes
+   * - R24
+     - Three flows of six threads side by side, in CI and in
+       ``make signoff``, would ask for 18 threads of the 15 cores.
+     - minor
+     - Every flow is pinned at five threads and every sign-off run at five
+       jobs. The rebuild of release 1.3 keeps its own six threads beside
+       the three layouts in ``make signoff``.
+     - The Makefile (``THREADS``, ``SIGNOFF_JOBS``), CI.
+     - fixed
+   * - R25
+     - Each design file holds at most twelve bench runs, and the
+       derivative needs its own workload, register map, TAU and reset runs
+       at four kernels.
+     - minor
+     - ``design_k4.json`` names twelve runs: ten from the derivative's own
+       cases and ``capture`` and ``status_sat`` of the released cell, which
+       do not depend on the kernel count.
+     - Sign-off's ``bench``, ``mutants`` and ``coverage`` of the derivative.
+     - passes
+   * - R26
+     - ``reset_dp`` passed at the clock phase it met, but the model placed
+       every write raised up to 40 cycles before a ``dp_clk`` reset after
+       the reset, a fixed offset, and failed when the write moved a few
+       edges. The RTL follows the interface.
+     - serious
+     - The model decides each outcome from the crossing's edges: the first
+       ``reg_clk`` edge after the ``dp_clk`` edge that performs the write.
+       ``reset_dp``, ``reset_dp_1474`` and ``reset_dp_k4`` each meet an
+       ALIGN write at seven phases, including both sides of that edge. The
+       interface names the deciding edge. The RTL is unchanged.
+     - Run 16b. The three reset runs in sign-off's bench.
+     - passes
+   * - R27
+     - Sign-off read up to 2.7 ps less hold than the flow on the scan pairs
+       that the kernel regions stretch, +6.2 ps at FF against the flow's
+       8 ps margin.
+     - serious
+     - The router's own extraction reads about 10% more capacitance than
+       sign-off's on short nets. The shift-hold and ECO stages now extract
+       the layout as sign-off does and repair hold once more to the same
+       margin.
+     - Run 16c (+8.5 and +8.0 ps at FF in sign-off at the two grades).
+       Hold at FF in sign-off of run 16.
+     - passes
+   * - R28
+     - ``make figures`` printed a FAIL line for the fast grade's listed
+       utilization miss before it reported the miss open.
+     - minor
+     - A check whose only misses stand in ``signoff/pending`` reports OPEN,
+       and the figure's line carries its pending row.
+     - ``make figures GRADE=1474`` in run 16.
      - fixed

@@ -312,6 +312,106 @@ and margins are derived at 813.8 ps. At the fast grade each budget of one
 budgets at both grades. Figures of runs in this document are those of the
 1228.8 MHz grade unless the other is named.
 
+Four-kernel derivative
+----------------------
+
+``dpd_actuator_k4`` is a second cell built from the same source with
+``KERNELS = 4``, for transmit chains whose amplifiers need a second memory
+tap. Kernel 3 weights ``x[n - 2 tau]`` by a table indexed by that sample's own
+magnitude (the basis term ``b3`` of the interface specification). Its ports,
+clocks, modes, uncertainties, port budgets and latency are those of
+``dpd_actuator``, so the chip's constraints serve either cell. It is built in
+the 1228.8 MHz grade only, as ``GRADE=k4``, with its own design file
+(``design_k4.json``), sign-off configuration (``signoff/dpd_actuator_k4.toml``,
+which includes ``signoff/dpd_actuator_k4.limits.toml``), build folder
+(``build/k4``), schedule (``flow/schedule_k4.csv``) and views
+(``views/k4/``). Its top, ``rtl_k4/dpd_actuator_k4.sv``, is generated from
+the released top by ``scripts/derivative_top.sh``, which renames the module
+and sets the kernel count, so every instance keeps its released name. The
+derivative has eight table macros and two alignment macros, and its own
+outline, since its abstract is new.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The outline was sized at the derivative's first synthesis, as the released
+cell's was at RTL freeze, and is fixed since. Its die area is a goal of the
+derivative's configuration.
+
+===========================  ===========================  ==========
+Item                         Arithmetic                   Area (um2)
+===========================  ===========================  ==========
+table macros                 8 x 8.36 x 33.6              2,247.2
+alignment macros             2 x 6.08 x 16.8              204.3
+standard cells               first synthesis, 40,227      5,798.1
+tap cells                    placed                       107.8
+total                                                     8,357.4
+core at 52%                  8,357.4 / 0.52               16,071.9
+===========================  ===========================  ==========
+
+The die is 2:1, so the core width is ``2 h + 4.32`` for a core height ``h``,
+and ``h (2 h + 4.32) = 16,071.9 um2`` gives ``h = 88.6 um``. On whole rows
+and sites the core is 181.44 x 88.56 um (16,068.3 um2, 52.01%) and the die
+185.76 x 92.88 um (17,253.4 um2). The plan had estimated about 5,800 um2 of
+cells and 120 um2 of taps, a core of about 181.4 x 88.6 um and a die of about
+185.8 x 92.9 um.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the released plan, written in the same scripts, which
+find the macros and the regions by query: the alignment macros back to back
+at the centerline at 28% of the core width, the tables in four columns from a
+third of the core width with their pins east, the capture bus stages in the
+strips north and south of the tables, and each band's kernel region east of
+the fourth column beside its ``out_bandN`` pins. The pins stand on the same
+edges as the released cell's and in the same order along each edge.
+``scripts/derivative_pins.py`` writes them to ``flow/pins_k4.csv`` from the
+released ``flow/pins.csv``. West and east pins keep their distance from the
+centerline, and each group of adjacent north or south pins moves by a whole
+number of tracks so that the capture bus stays over the columns.
+
+The column pitch follows from the interpolation that each column's channel
+must hold. The floorplan measures each kernel's interpolation on the
+netlist (the registers of ``u_gain_table.g_part`` and the gates in front of
+them) and sizes the pitch as the table (8.36 um), its halo (1.08 um), its pin
+keep-out (2.16 um) and a channel of the table's height that holds the largest
+interpolation at no more than 0.55 fill. A third of the core width over the
+columns, the released rule, stays where it leaves more.
+
+===================  =======  ==============  =======  ===============  =============  =====
+Cell                 Columns  Pitch           Channel  Channel area     Interpolation  Fill
+===================  =======  ==============  =======  ===============  =============  =====
+``dpd_actuator``     3        18.144 um       6.54 um  219.9 um2        111.1 um2      0.51
+``dpd_actuator_k4``  4        17.604 um       6.00 um  201.7 um2        110.5 um2      0.55
+the released rule    4        15.120 um       3.52 um  118.3 um2        110.5 um2      0.93
+at four columns
+===================  =======  ==============  =======  ===============  =============  =====
+
+The floorplan check (``make check-plan``) holds every table column to the
+start at a third of the core width, one pitch between columns and a channel
+fill of at most 0.55.
+
+Schedule, trees and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's skew schedule is derived from its own placement, as each
+grade's is: the ``rclk`` and ``wclk`` pins of the ten macros and the
+envelope loop registers, each with its offset and reason. On the
+derivative's placement the write ports' controls from the register bank
+reach eight tables through the placer's buffer tree, and at four of the
+tables setup into the write ports leaves less than the 80 ps reserve above
+the hold floor at FF. Those macros take the floor (10 to 55 ps early), and
+the repair after the tree restores the setup. The ``dp_clk`` tree reaches
+further east than in the released cell, and the plan expected an insertion of
+325 to 330 ps.
+
+The power grid is the released one over the larger die. Sign-off judges the
+static drop with 10.8 mW of stated macro power (8 x 1.2 mW and 2 x 0.6 mW)
+added to each macro's own view power at the workload. The scan chains, the
+spare clusters (on a 5 x 3 grid for the larger core) and every later stage
+follow the released plan.
+
 Clocks, modes and resets
 ------------------------
 

@@ -112,11 +112,27 @@ of band 0, whose ``lower`` registers stood west of their macro and
 design ended at +10.0 ps in the flow, with hold of +8.5 ps (1228.8 MHz),
 +8.1 ps (1474.56 MHz) and +8.4 ps (derivative).
 
+16g, the hold repair of 16c at all three designs
+------------------------------------------------
+
+With the hold stages repairing once more on sign-off's extraction (run
+16c), all three designs were laid out again from synthesis, since the flow's
+common setup had changed. Every stage up to detailed routing gave the same
+figures as 16f. On sign-off's extraction the shift-hold stage read the worst
+hold at +6.9 ps (1228.8 MHz), +7.2 ps (1474.56 MHz) and +5.8 ps
+(derivative) and added 11, 26 and 10 buffers, after which the ECO stage read
++8.2, +8.1 and +8.2 ps and added none. Sign-off's ``slack`` check passed on
+the 1228.8 MHz layout. The views of all three were handed off from these
+layouts (``make handoff``), and both grades' LEF equals release 1.4's. The
+three layouts took 18.1, 27.2 and 24.3 minutes side by side, from synthesis
+to the views.
+
 What failed or was not checked
 ------------------------------
 
 16d's schedule was derived from its own placement, which 16e changed, and
 16e's layout used it. 16f's layouts were not signed off, since the hold
-repair of 16c came in next. The congestion of 16d's global routing was not
+repair of 16c came in next. Of 16g only the 1228.8 MHz layout's ``slack``
+was judged by sign-off before the release run. The congestion of 16d's global routing was not
 recorded. Sign-off does not report congestion, and the figures above are
 the router's own.

@@ -45,6 +45,18 @@ Run  Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cel
 15f  final, flow (1474)      +10.0     0         +8.1     --        0        --     --            ``15_two_grades.rst``
 15   final, sign-off (1228)  +11.9     0         +6.8     --        0        40362  5617 (std)    ``15_two_grades.rst``
 15   final, sign-off (1474)  +12.7     0         +6.2     --        0        43832  5966 (std)    ``15_two_grades.rst``
+16a  synthesis (k4)          --        --        not run  not run   not run  40227  5798 (synth)  ``16_derivative.rst``
+16b  bench, model            --        --        --       --        --       --     --            ``16_reset_phases.rst``
 16c  final, timing (1228)    +11.9     0         +8.5     --        0        --     --            ``16_hold_correlation.rst``
 16c  final, timing (1474)    +12.7     0         +8.0     --        0        --     --            ``16_hold_correlation.rst``
+16d  global route (k4)       -22.9     -31.8     +8.1     --        --       --     --            ``16_derivative.rst``
+16d  final, sign-off (k4)    +12.8     0         +7.4     --        0        --     --            ``16_derivative.rst``
+16e  global route (1228)     +23.5     0         +8.1     --        --       --     --            ``16_derivative.rst``
+16e  global route (1474)     +19.1     0         +8.0     --        --       --     --            ``16_derivative.rst``
+16e  global route (k4)       -3.6      -4.0      +7.9     0         --       --     --            ``16_derivative.rst``
+16e  final, sign-off (k4)    +12.3     0         +8.2     0         0        48701  6775 (std)    ``16_derivative.rst``
+16f  global route (k4)       -12.4     -45.1     +8.0     --        --       --     --            ``16_derivative.rst``
+16f  final, flow (1228)      +10.0     0         +8.5     --        0        --     --            ``16_derivative.rst``
+16f  final, flow (1474)      +10.0     0         +8.1     --        0        --     --            ``16_derivative.rst``
+16f  final, flow (k4)        +10.0     0         +8.4     --        0        --     --            ``16_derivative.rst``
 ===  ======================  ========  ========  =======  ========  =======  =====  ============  ==================================

@@ -184,13 +184,32 @@ dict for {key pins} $groups {
 
 # Start an early branch for each clock
 # Taps for early pins on the first levels of the register tree would slow
-# the whole tree with their load and wires. The early pins therefore get a
-# branch of their own, whose root buffer stands next to the driver of the
-# tree net that it hangs on and drives the taps.
+# the whole tree with their load and wires. The earliest pins therefore get
+# a branch of their own, whose root buffer stands next to the driver of the
+# tree net that it hangs on and drives the taps. Sizing a tap on the branch
+# moves it by no more than about 10 ps either way (a tap 15 ps later than
+# the earliest stayed 17.5 ps early at 678.17 ps), so a tap whose offset lies
+# further than that from its clock's earliest one hangs on the register tree
+# below its first levels, as a late tap does.
+set early_branch_spread 10
+set earliest {}
+dict for {key buffer} $taps {
+    lassign $key clock offset
+    if {![dict exists $earliest $clock] || $offset < [dict get $earliest $clock]} {
+        dict set earliest $clock $offset
+    }
+}
+set branched {}
+dict for {key buffer} $taps {
+    lassign $key clock offset
+    if {$offset < 0 && $offset <= [dict get $earliest $clock] + $early_branch_spread} {
+        dict set branched $key 1
+    }
+}
 set roots {}
 dict for {key buffer} $taps {
     lassign $key clock offset
-    if {$offset >= 0} continue
+    if {![dict exists $branched $key]} continue
     if {![dict exists $roots $clock]} {
         dict set roots $clock [clock_buffer "schedule_root_$clock" $early_root_buffer {0 0}]
     }
@@ -202,7 +221,7 @@ dict for {clock root} $roots {
     set intended 0.0
     dict for {key buffer} $taps {
         lassign $key tap_clock offset
-        if {$tap_clock ne $clock || $offset >= 0} continue
+        if {$tap_clock ne $clock || ![dict exists $branched $key]} continue
         set tap_pins [lmap pin [dict get $groups $key] {get_pins $pin}]
         lappend pins {*}$tap_pins
         set intended [expr {$intended + $offset * [llength $tap_pins]}]
@@ -215,8 +234,8 @@ dict for {clock root} $roots {
 }
 
 # Hang and size each tap
-# An early tap stays on its branch. A tap at or after the mean hangs on
-# the register tree net that suits it best, below the first levels, whose
+# A tap on the early branch stays there. Every other tap hangs on the
+# register tree net that suits it best, below the first levels, whose
 # load would move the mean. A second pass sizes the taps again against the
 # mean that the first one left.
 set order [lsort -integer -index 1 [dict keys $taps]]
@@ -227,14 +246,15 @@ foreach pass {1 2} {
         set tap_pins [lmap pin [dict get $groups $key] {get_pins $pin}]
         set mean [mean_arrival [register_clock_pins $clock $skip] $clock $schedule_corner]
         set target [expr {$mean + $offset}]
-        if {$pass == 1 && $offset >= 0} {
+        set on_branch [dict exists $branched $key]
+        if {$pass == 1 && !$on_branch} {
             set nets [lmap entry [tree_nets $clock] {
                 if {[lindex $entry 2] < $tap_depth} continue
                 set entry
             }]
             hang $buffer $tap_pins $clock $target $nets
         }
-        set sizes [expr {$offset < 0 ? $early_tap_buffers : $tap_buffers}]
+        set sizes [expr {$on_branch ? $early_tap_buffers : $tap_buffers}]
         set error [size_for $buffer $tap_pins $clock $target $sizes]
         puts [format "schedule: pass %d, %s on %s, %s, %d pins of %s, intended %.1f ps, off by %+.1f ps" \
             $pass [$buffer getName] [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName] \

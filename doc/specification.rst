@@ -402,7 +402,10 @@ derivative's placement the write ports' controls from the register bank
 reach eight tables through the placer's buffer tree, and at four of the
 tables setup into the write ports leaves less than the 80 ps reserve above
 the hold floor at FF. Those macros take the floor (10 to 55 ps early), and
-the repair after the tree restores the setup. The ``dp_clk`` tree reaches
+the repair after the tree restores the setup. The schedule stage hangs only
+the taps within 10 ps of a clock's earliest offset on the early branch, and
+the later early taps on the register tree below its first levels, so that
+offsets spread from -90 to -10 ps can all be met (run 16i). The ``dp_clk`` tree reaches
 further east than in the released cell, and the plan expected an insertion of
 325 to 330 ps.
 
@@ -771,7 +774,9 @@ three corners.
 The macro clock pins are left off the register tree while it is built. A
 scripted stage after the register tree then connects each scheduled pin to a
 tree node upstream of the leaves for an early pin, or adds delay cells for a
-late one. The intended latencies are derived from placed timing and kept in
+late one. The earliest pins of a clock, those within 10 ps of its earliest
+offset, share an early branch of their own, and later ones hang on the
+register tree below its first two levels. The intended latencies are derived from placed timing and kept in
 a committed schedule file of each grade. The schedule report lists, for
 every macro clock pin and loop register, the intended and the achieved
 latency at SS, and each achieved value must be within 15 ps of the intended

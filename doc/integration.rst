@@ -2,15 +2,17 @@ Integrating the dual-band DPD actuator
 ======================================
 
 ``dpd_actuator`` is one of the four predistortion actuators of the transmit
-chains, a flat ASAP7 block with eight register-file macros. It holds 40,362
-instances at the 1228.8 MHz grade and 43,832 at the 1474.56 MHz grade, with
-the 240 spare cells and without fill (run 15). Its band inputs enter on the
+chains, a flat ASAP7 block with eight register-file macros. It holds 40,124
+instances at the 1228.8 MHz grade and 43,471 at the 1474.56 MHz grade, with
+the 240 spare cells and without fill (run 16). Its band inputs enter on the
 west edge and its outputs leave on the east edge toward the DAC interface.
 The capture bus enters on the south edge and leaves on the north edge, and
 the register port is on the north edge. The port list, the register map and
 the reset behaviour are in *Interface of the dual-band DPD actuator*. The
-floorplan and the budgets behind the figures below are in the
-specification.
+floorplan and the budgets behind the figures below are in the specification.
+The four-kernel derivative ``dpd_actuator_k4`` has the same ports on the same
+edges, with ten macros and 48,766 instances, its 288 spare cells included
+(see Four-kernel derivative).
 
 Speed grades
 ------------
@@ -34,16 +36,88 @@ layout against the same released pins and outline. The port budgets are the
 same in ns at both grades, so the external delays of your band sources and
 DAC interface need not change.
 
-The kept views of a grade are its LEF abstract and its Liberty models, one
-for each mode and corner. The GDS, the netlist, the SPEF and the SDC of each
-mode differ between the grades and are built into the grade's build folder
-by ``make views GRADE=1474`` (or ``GRADE=1228``, the default). The block's
-own constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``
-for both grades. They take the ``dp_clk`` period from
-``constraints/grade.tcl`` and stop with an error unless ``GRADE`` is set to
-1228 or 1474, either in the environment or as the Tcl variable ``GRADE``
+The kept views of a grade are its LEF abstract and its Liberty models, one for
+each mode and corner. The GDS, the netlist, the SPEF and the SDC of each mode
+differ between the grades and are built into the grade's build folder by
+``make views GRADE=1474`` (or ``GRADE=1228``, the default). The block's own
+constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc`` for
+both grades. They take the ``dp_clk`` period from ``constraints/grade.tcl``
+and stop with an error unless ``GRADE`` is set to 1228, 1474 or k4 (the
+derivative below), either in the environment or as the Tcl variable ``GRADE``
 before they are read. The SDC in the build's views folder has the period of
 its grade written in.
+
+Four-kernel derivative
+----------------------
+
+``dpd_actuator_k4`` is the block built with ``KERNELS = 4``, for transmit
+chains whose amplifiers need a second memory tap. Each band has a fourth
+kernel, which weights the aligned sample ``2 tau`` samples back by a table
+indexed by the magnitude of that same sample. The derivative runs at the
+1228.8 MHz grade only and holds eight table macros and two alignment
+macros. It is a cell of its own with its own abstract, so your floorplan
+must give it its own place and cannot drop it into that of
+``dpd_actuator``.
+
+Build and check its views with ``GRADE=k4`` (for example
+``make views GRADE=k4`` and ``make check-views GRADE=k4``). The kept views are
+in ``views/k4/``: the LEF abstract ``dpd_actuator_k4.lef`` and one Liberty
+model for each mode and corner, ``dpd_actuator_k4_MODE_CORNER.lib``. The
+GDS, the netlist ``dpd_actuator_k4.v``, the SPEF and the SDC of each mode
+(``dpd_actuator_k4_func.sdc`` and ``dpd_actuator_k4_shift.sdc``) are built
+into ``build/k4/views/``. The instance names inside the cell are those of
+``dpd_actuator``.
+
+The following are the same as for ``dpd_actuator`` at the 1228.8 MHz grade,
+so your constraints, drivers and capture setting carry over:
+
+- the ports, their widths and directions, and the edge and layer of every
+  pin, with the pins in the same order along each edge
+- the clocks, the modes and the constraints of each mode, which are
+  ``constraints/func.sdc`` and ``constraints/shift.sdc`` read with ``GRADE``
+  set to ``k4`` (813.8 ps)
+- the port budgets in ns (see Port timing)
+- the latency of ``19 + ALIGN`` cycles, so 19 cycles at ALIGN 0
+- the 16 scan chains and their clocks, the supply pins on the M8 and M9
+  straps, and signal routing on M2 to M7 under a blockage of M1 to M7
+
+The register map is that of the interface specification at
+``KERNELS = 4``. ``ID`` reads 0x44504404, and the kernel enables are
+``BANDn_CTRL`` bits [7:4]. Kernel 3's table space holds the shadow bank of
+the fourth table (0x1600 to 0x17FC for band 0, 0x1E00 to 0x1FFC for
+band 1), a swap exchanges the banks of all four tables, and a kernel 3 write
+while its band's swap is pending is dropped and sets WRITE_ERROR, as for the
+other kernels.
+
+What differs is the abstract, the size and what follows from them. The
+figures are from run 16, the sign-off run of release 1.6 at commit
+``9546c12``, and their sources are named in the later sections.
+
+================================  ==========================  ==========================
+Item                              ``dpd_actuator``,           ``dpd_actuator_k4``
+                                  1228.8 MHz grade
+================================  ==========================  ==========================
+kernels per band                  3                           4
+macros                            6 tables, 2 alignment       8 tables, 2 alignment
+outline                           167.40 x 83.70 um           185.76 x 92.88 um
+instances, spares included        40,124                      48,766
+spare cells                       240 in 15 clusters          288 in 18 clusters
+flops of a ``dp_clk`` chain       412 or 413                  507 or 508
+M8 straps, ``VDD`` and ``VSS``    7 and 8                     8 and 8
+M9 straps, ``VDD`` and ``VSS``    15 and 15                   17 and 17
+``dp_clk`` insertion, skew, SS    322.2 ps, 41.8 ps           312.1 ps, 28.5 ps
+``dp_clk`` mean arrival, SS       271.4 ps (model)            276.5 ps (model)
+power at the workload             70.65 mW                    87.87 mW
+static drop, ``VDD`` and ``VSS``  2.19%, 2.26%                1.95%, 2.26%
+``ID``                            0x44504403                  0x44504404
+================================  ==========================  ==========================
+
+The pins keep their edges, layers and order, but not their positions. The
+west and east pins keep their distance from the horizontal centerline, so
+they sit about 4.6 um higher than on ``dpd_actuator``. Every pin on the south
+edge lies 17.952 um further east, and the north pins lie 5.376 to
+20.544 um further east, so the capture bus stays over the wider table
+columns. Route to the pins of the derivative's own LEF.
 
 Clocks
 ------
@@ -162,11 +236,12 @@ leaves RESET_SEEN set, so you see every reset however the clear and the reset
 meet. Read ``STATUS`` before you clear it, as the power-up sequence above
 does. A write to an address that the register map does not name (0x000C,
 0x0030 to 0x0FFC, 0x2000 and up) is still ignored, and now also sets
-WRITE_ERROR. Writes to read-only fields and table writes to kernel 3, which
-is not built, stay silent, and reads never set it. A table write to kernel 3
-stays silent even while its band's swap is pending: the swap exchanges only
-the banks of the built tables, so there is nothing for it to protect, and
-only writes to a built kernel's table are refused then.
+WRITE_ERROR. Writes to read-only fields stay silent, and reads never set
+it. In ``dpd_actuator`` table writes to kernel 3, which is not built, stay
+silent as well, even while their band's swap is pending. The swap exchanges
+only the banks of the built tables, so there is nothing for it to protect,
+and only writes to a built kernel's table are refused then. In the
+derivative kernel 3 is built and its writes are treated like the others.
 
 Capture bus
 -----------
@@ -185,16 +260,17 @@ Test
 ----
 
 There are 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to
-12 are on the ``dp_clk`` tree (412 or 413 flops each, the 30 spare flops
-among them), chains 13 and 14 on ``obs_clk`` (256 each) and chain 15 on
-``reg_clk`` (86). The longest chain has 413 flops. In shift mode
+12 are on the ``dp_clk`` tree, chains 13 and 14 on ``obs_clk`` (256 each) and
+chain 15 on ``reg_clk`` (86). A ``dp_clk`` chain holds 412 or 413 flops in
+``dpd_actuator`` and 507 or 508 in ``dpd_actuator_k4``, the spare flops (30 or
+36) among them, so the longest chain has 413 or 508 flops. In shift mode
 (``test_mode`` and ``scan_en`` high) each tree runs on ``scan_clk`` at up to
 100 MHz, and the mean arrivals of the three trees at their registers lie
-within 6 ps of each other at the 1228.8 MHz grade and within 11 ps at the
-1474.56 MHz grade, at every corner (see Clock insertion). The kit's scan
-flop has only an inverted output, so a chain inverts or not according to its
-length. The scan report gives each chain's length and parity. The block has
-no capture mode.
+within 4 ps of each other at the 1228.8 MHz grade, within 5 ps at the 1474.56
+MHz grade and within 18 ps in the derivative, at every corner (see Clock
+insertion). The kit's scan flop has only an inverted output, so a chain
+inverts or not according to its length. The scan report gives each chain's
+length and parity. The block has no capture mode.
 
 The chains are ordered by the clock net of their flops once the trees are
 built, so each chain follows the clock tree rather than the floorplan, and
@@ -206,21 +282,24 @@ Spare cells
 -----------
 
 The layout holds 240 spare cells in 15 clusters for later changes in metal
-alone: twelve on a 4 x 3 grid over the core, one at the register bank and
-one beside each band's output register. A cluster holds two scan flops, two
-each of NAND2, NOR2, INV, AOI22 and OAI22, an XOR2, a BUFx2, a tie-low and a
-tie-high cell. Every register lies within 28.2 um (1228.8 MHz grade) or
-28.5 um (1474.56 MHz grade) of a cluster's center.
-The spare flops are clocked by ``dp_clk`` and sit on the ``dp_clk`` chains,
-so they shift with the rest, and their data inputs are tied low. The pool
-leaks 2.2 uW and draws 40.5 uW (1228.8 MHz) or 47.6 uW (1474.56 MHz) at SS
-with the flops clocked. The instance names begin with ``spare_``. Keep them
-in any flattening or renaming of the block, since a later change relies on
-them.
+alone: twelve on a 4 x 3 grid over the core, one at the register bank and one
+beside each band's output register. The derivative's larger core holds 288 in
+18 clusters, fifteen of them on a 5 x 3 grid. A cluster holds two scan flops,
+two each of NAND2, NOR2, INV, AOI22 and OAI22, an XOR2, a BUFx2, a tie-low and
+a tie-high cell. Every register lies within 28.1 um (1228.8 MHz grade), 28.6
+um (1474.56 MHz grade) or 23.2 um (derivative) of a cluster's center. The
+spare flops are clocked by ``dp_clk`` and sit on the ``dp_clk`` chains, so
+they shift with the rest, and their data inputs are tied low. At SS with the
+flops clocked, the pool leaks 2.2 uW and draws 39.6 uW at the 1228.8 MHz grade
+and 48.7 uW at the 1474.56 MHz grade, and in the derivative it leaks 2.6 uW
+and draws 48.5 uW (run 16, ``make reports``). The instance names begin with
+``spare_``. Keep them in any flattening or renaming of the block, since a
+later change relies on them.
 
-The pool of release 1.3 is gone with its layout. Release 1.4 and both
-grades of release 1.5 are placed anew, and the logic that release 1.3 put on
-its spares is synthesized from the RTL like the rest.
+The pool of release 1.3 is gone with its layout. Release 1.4, both grades
+of releases 1.5 and 1.6 and the derivative are placed anew, and the logic
+that release 1.3 put on its spares is synthesized from the RTL like the
+rest.
 
 Power
 -----
@@ -228,7 +307,9 @@ Power
 The block has one supply, ``VDD`` and ``VSS``. Its pins are the straps of its
 top grid, 1.6 um wide at a 10.8 um pitch: 15 M9 straps of each net, running
 north to south over the whole block, and 7 M8 straps of ``VDD`` and 8 of
-``VSS`` under them. Connect your grid to every M9 strap of both nets.
+``VSS`` under them. The derivative's larger die carries 17 M9 straps and 8 M8
+straps of each net at the same width and pitch. Connect your grid to every M9
+strap of both nets.
 
 ======  =======  ===========
 Corner  Supply   Temperature
@@ -245,58 +326,61 @@ the straps.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The figures below come from sign-off in run 15, release 1.5, at commit
-``53c6045``, at SS with the activity of the testbench's sustained workload
+The figures below come from sign-off in run 16, release 1.6, at commit
+``9546c12``, at SS with the activity of the testbench's sustained workload
 at each grade's ``dp_clk``. The drop is static, with every M9 strap held at
-the supply, and is worst at the alignment memory of band 1 at both grades.
+the supply. It is worst at the alignment memory of band 1 at both grades,
+and in the derivative at that of band 0 on ``VDD`` and band 1 on ``VSS``.
 
-===================================  ================  =================
-Figure                               1228.8 MHz grade  1474.56 MHz grade
-===================================  ================  =================
-power at the workload                70.72 mW          83.07 mW
-leakage part                         1.38 mW           1.52 mW
-eight macros                         62.3 mW           72.9 mW
-standard cells                       8.4 mW            10.2 mW
-static drop, ``VDD``                 2.18% (13.8 mV)   2.58% (16.2 mV)
-static drop, ``VSS``                 2.26% (14.2 mV)   2.66% (16.8 mV)
-===================================  ================  =================
+===================================  ================  =================  ===================
+Figure                               1228.8 MHz grade  1474.56 MHz grade  ``dpd_actuator_k4``
+===================================  ================  =================  ===================
+power at the workload                70.65 mW          82.78 mW           87.87 mW
+leakage part                         1.37 mW           1.51 mW            1.74 mW
+macros (eight, or ten)               62.3 mW           72.9 mW            78.2 mW
+standard cells                       8.3 mW            9.9 mW             9.7 mW
+static drop, ``VDD``                 2.19% (13.8 mV)   2.58% (16.3 mV)    1.95% (12.3 mV)
+static drop, ``VSS``                 2.26% (14.2 mV)   2.67% (16.8 mV)    2.26% (14.2 mV)
+===================================  ================  =================  ===================
 
 The macro figures are estimates. Each macro has a typical-only view, which
-gives 6.74 mW at the workload at 1228.8 MHz and 8.07 mW at 1474.56 MHz, and
-sign-off adds the specification's 1.2 mW for a table and 0.6 mW for an
-alignment memory on top. The block's power and drop rest on these figures,
-so they are estimates as well.
+gives 6.74 mW at the workload at 1228.8 MHz, in both cells, and 8.06 mW at
+1474.56 MHz, and sign-off adds the specification's 1.2 mW for a table and
+0.6 mW for an alignment memory on top. The block's power and drop rest on
+these figures, so they are estimates as well.
 
 A macro's power grows with its clock, and the specification states its
 figures at 1228.8 MHz, so they understate the macros of the fast grade. For
-that grade the drop was also estimated with those figures scaled by
-1474.56/1228.8, to 1.44 mW a table and 0.72 mW an alignment memory. The
-estimate comes from the project's own analysis of the same grid
-(``make ir-map``), whose solver reads differently from sign-off's. It gives
-2.29% on ``VDD`` and 2.77% on ``VSS`` with the stated figures, and 2.32% and
-2.81% with the scaled ones, so the scaling adds 0.03 and 0.04 points.
+that grade the drop was also estimated in run 15 (release 1.5) with those
+figures scaled by 1474.56/1228.8, to 1.44 mW a table and 0.72 mW an
+alignment memory. The estimate comes from the project's own analysis of the
+same grid (``make ir-map``), whose solver reads differently from
+sign-off's. It gave 2.29% on ``VDD`` and 2.77% on ``VSS`` with the stated
+figures, and 2.32% and 2.81% with the scaled ones, so the scaling added 0.03
+and 0.04 points. Run 16 did not repeat that analysis.
 
 The specification gives the block 3% per rail, so the drop in your grid up
 to the block's M9 straps must stay within what your chip budget leaves after
 these figures. With a 3% budget for the whole path, that is 0.74% (4.7 mV)
-on each rail at SS at the 1228.8 MHz grade and 0.34% (2.1 mV) at the
-1474.56 MHz grade, a little less with the scaled macro power. At both
-grades the drop counts each macro at its view's power and the
+on each rail at SS at the 1228.8 MHz grade and in the derivative, and 0.33%
+(2.1 mV) at the 1474.56 MHz grade, a little less with the scaled macro
+power. The drop counts each macro at its view's power and the
 specification's together, several times the specification's figure even
 when scaled, so the block's real share is likely smaller.
 
 Release 1.4 raised the threshold of most cells that had slack to spare, for
-the radio unit's leakage budget, and release 1.5 does the same at both
-grades. The leakage, with each cell's states weighted by the workload, is:
+the radio unit's leakage budget, and releases 1.5 and 1.6 do the same at both
+grades and in the derivative. The leakage, with each cell's states weighted
+by the workload, is:
 
-======  ================  =================  ==========  ==================
-Corner  Cells, 1228.8     Cells, 1474.56     Macros      Release 1.3, cells
-        MHz grade         MHz grade
-======  ================  =================  ==========  ==================
-SS      348.0 uW          490.7 uW           1,031.2 uW  725.3 uW
-TT      43.0 uW           61.4 uW            1,031.2 uW  100.7 uW
-FF      26.0 uW           36.7 uW            1,031.2 uW  61.5 uW
-======  ================  =================  ==========  ==================
+======  =============  ==============  ===================  ==========  ===================  ==================
+Corner  Cells, 1228.8  Cells, 1474.56  Cells,               Macros      Macros,              Release 1.3, cells
+        MHz grade      MHz grade       ``dpd_actuator_k4``              ``dpd_actuator_k4``
+======  =============  ==============  ===================  ==========  ===================  ==================
+SS      340.3 uW       479.3 uW        452.3 uW             1,031.2 uW  1,289.0 uW           725.3 uW
+TT      41.8 uW        59.8 uW         56.3 uW              1,031.2 uW  1,289.0 uW           100.7 uW
+FF      25.2 uW        35.7 uW         33.9 uW              1,031.2 uW  1,289.0 uW           61.5 uW
+======  =============  ==============  ===================  ==========  ===================  ==================
 
 The macros' figure is their typical view's own leakage at every corner, so
 it is an estimate and does not follow the corner. The kit's SS library is
@@ -341,15 +425,18 @@ are kept under version control. Sign-off compares the kept copies with the
 ones that ``make views`` has just built. ``make check-views`` reads them back
 as this section describes (``scripts/read_views.py``).
 
-The abstract is a ``CLASS BLOCK`` macro of 167.40 x 83.70 um. Its signal pins
-sit on the die edge as listed below. Releases 1.4 and 1.5 keep the abstract
-of release 1.3: the same pins at the same places, the same outline, blockages
-and supply straps, which sign-off checks against the release 1.3 layout. The
-LEF lists the signal pins in name order and the supply pins last, whatever
-order the database holds them in, so that a diff of two releases' abstracts
-shows only a real change. Release 1.3's LEF listed the supplies first; in
-the fixed order the release 1.4 LEF equals release 1.2's byte for byte, and
-the LEF of each grade of release 1.5 equals release 1.4's.
+The abstract is a ``CLASS BLOCK`` macro of 167.40 x 83.70 um
+(``dpd_actuator``) or 185.76 x 92.88 um (``dpd_actuator_k4``). Its signal
+pins sit on the die edge as listed below, in the same numbers on both cells.
+Releases 1.4 to 1.6 keep the abstract of ``dpd_actuator`` from release 1.3:
+the same pins at the same places, the same outline, blockages and supply
+straps, which sign-off checks against the release 1.3 layout. The LEF lists
+the signal pins in name order and the supply pins last, whatever order the
+database holds them in, so that a diff of two releases' abstracts shows only
+a real change. Release 1.3's LEF listed the supplies first. In the fixed
+order the release 1.4 LEF equals release 1.2's byte for byte, and the LEF of
+each grade of releases 1.5 and 1.6 equals release 1.4's (run 16 for
+release 1.6).
 
 =====  =====  ========================================================  =====
 Edge   Layer  Pins                                                      Count
@@ -363,14 +450,16 @@ north  M5     ``obs_out``, ``csr_*``, ``reg_clk``, ``reg_rst_n``, and     376
 =====  =====  ========================================================  =====
 
 ``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps (``VDD`` on seven
-M8 and 15 M9 straps, ``VSS`` on eight and 15). M1 to M7 are blocked over
-the whole block, which covers the macros. M8 and M9 carry no blockage, so your
-grid can cross the block on those layers and join the straps.
+M8 and 15 M9 straps, ``VSS`` on eight and 15, and each on eight and 17 in the
+derivative). M1 to M7 are blocked over the whole block, which covers the
+macros. M8 and M9 carry no blockage, so your grid can cross the block on those
+layers and join the straps.
 
 There is one Liberty model for each mode and corner, named
 ``dpd_actuator_MODE_CORNER.lib`` (for example ``dpd_actuator_func_ss.lib``),
-with times in ps and loads in fF. The modes time different clocks and ports,
-so each needs its own set.
+or ``dpd_actuator_k4_MODE_CORNER.lib`` for the derivative, with times in ps
+and loads in fF. The modes time different clocks and ports, so each needs its
+own set.
 
 =====  ===============================  ===============================================
 Mode   Clock pins                       Pins without arcs
@@ -403,17 +492,17 @@ Clock insertion
 The port budgets count from the mean clock arrival at the block's registers,
 which the tables give with the clock tree delays of the models. Both are
 counted from an ideal edge at the clock pin. The figures come from the views
-of run 15, release 1.5, at commit ``53c6045`` (``make check-views``).
+of run 16, release 1.6, at commit ``9546c12`` (``make check-views``).
 
 .. table:: Clock tree delays of the models in ps, 1228.8 MHz grade
 
    ========  =====  ======================  ======================  ======================
    Clock     Mode   SS                      TT                      FF
    ========  =====  ======================  ======================  ======================
-   dp_clk    func   176.9 to 305.7 (276.2)  138.5 to 225.3 (206.1)  117.0 to 182.8 (167.2)
-   obs_clk   func   162.8 to 180.3 (172.2)  120.8 to 133.9 (127.9)  97.2 to 108.5 (103.3)
-   reg_clk   func   105.6 to 124.7 (115.7)  79.5 to 93.5 (86.9)     65.0 to 76.3 (70.9)
-   scan_clk  shift  254.5 to 388.5 (355.1)  196.6 to 293.3 (265.1)  166.2 to 242.2 (217.2)
+   dp_clk    func   174.0 to 316.9 (271.4)  137.3 to 232.7 (201.1)  116.1 to 185.3 (162.1)
+   obs_clk   func   164.3 to 183.7 (174.5)  121.0 to 136.4 (129.2)  97.0 to 110.5 (104.3)
+   reg_clk   func   107.3 to 125.4 (116.8)  80.1 to 93.3 (87.0)     64.9 to 75.6 (70.5)
+   scan_clk  shift  260.1 to 406.1 (359.4)  196.4 to 298.1 (261.5)  162.6 to 239.2 (209.7)
    ========  =====  ======================  ======================  ======================
 
 .. table:: Clock tree delays of the models in ps, 1474.56 MHz grade
@@ -421,36 +510,54 @@ of run 15, release 1.5, at commit ``53c6045`` (``make check-views``).
    ========  =====  ======================  ======================  ======================
    Clock     Mode   SS                      TT                      FF
    ========  =====  ======================  ======================  ======================
-   dp_clk    func   175.3 to 295.0 (270.9)  138.2 to 219.8 (200.8)  118.4 to 178.2 (161.8)
-   obs_clk   func   162.1 to 188.9 (176.4)  120.1 to 140.8 (130.9)  96.7 to 114.3 (106.0)
-   reg_clk   func   105.9 to 124.6 (115.9)  79.5 to 93.2 (86.8)     64.8 to 75.9 (70.7)
-   scan_clk  shift  259.6 to 389.8 (357.2)  197.8 to 286.1 (261.3)  166.2 to 233.1 (210.1)
+   dp_clk    func   176.0 to 297.5 (273.0)  137.7 to 220.2 (201.2)  116.3 to 178.2 (161.3)
+   obs_clk   func   153.5 to 185.1 (171.9)  113.0 to 138.1 (128.0)  90.7 to 112.8 (104.4)
+   reg_clk   func   106.3 to 125.2 (116.2)  79.4 to 93.2 (86.6)     64.4 to 75.7 (70.3)
+   scan_clk  shift  259.7 to 386.6 (358.1)  196.6 to 285.8 (261.4)  163.5 to 233.1 (209.7)
+   ========  =====  ======================  ======================  ======================
+
+.. table:: Clock tree delays of the models in ps, ``dpd_actuator_k4``
+
+   ========  =====  ======================  ======================  ======================
+   Clock     Mode   SS                      TT                      FF
+   ========  =====  ======================  ======================  ======================
+   dp_clk    func   185.7 to 308.1 (276.5)  146.8 to 229.0 (205.6)  126.1 to 185.1 (166.5)
+   obs_clk   func   161.7 to 187.4 (175.5)  120.5 to 139.6 (130.8)  97.2 to 113.2 (105.9)
+   reg_clk   func   106.6 to 125.7 (116.5)  80.1 to 94.2 (87.4)     65.3 to 76.9 (71.2)
+   scan_clk  shift  269.4 to 401.2 (363.0)  210.9 to 299.4 (269.0)  181.0 to 246.3 (219.2)
    ========  =====  ======================  ======================  ======================
 
 Each cell gives the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-model, and in brackets the mean register arrival. For ``dp_clk`` the
-minimum is the early arrival at the macro clock pins, which are clocked about
-90 ps ahead of the registers, so the midpoint of the two lies well before the
-mean. Balance your tree to the mean given here, not to that midpoint.
+model, and in brackets the mean register arrival. For ``dp_clk`` the minimum
+is the early arrival at the macro clock pins, which are clocked 90 to 100 ps
+ahead of the registers, so the midpoint of the two lies well before the mean.
+Balance your tree to the mean given here, not to that midpoint.
 
 In shift mode ``scan_clk`` drives all three trees through their muxes. Since
 release 1.1 the ``scan_clk`` legs into the ``obs_clk`` and ``reg_clk`` muxes
 carry chains of buffers that bring those trees to the ``dp_clk`` tree's mean
 arrival at every corner, so the ``scan_clk`` range above starts at the
 macros' early clock pins, not at the ``reg_clk`` tree as in release 1.0 (151.4
-ps at SS). The clock report of run 15 gives each tree's shift-mode mean
+ps at SS). The clock report of run 16 gives each tree's shift-mode mean
 over its registers outside the schedule, in ps:
 
 =======  =====  =====  =====  =====
 Tree     Grade  SS     TT     FF
 =======  =====  =====  =====  =====
-dp_clk   1228   366.5  272.6  222.4
-obs_clk  1228   364.9  270.0  219.9
-reg_clk  1228   360.5  268.4  220.2
-dp_clk   1474   364.8  266.1  213.2
-obs_clk  1474   375.5  274.0  220.2
-reg_clk  1474   369.5  270.7  218.0
+dp_clk   1228   369.2  268.1  214.2
+obs_clk  1228   371.7  268.4  213.7
+reg_clk  1228   370.8  270.1  217.4
+dp_clk   1474   365.8  266.3  212.8
+obs_clk  1474   365.5  267.3  216.1
+reg_clk  1474   365.8  268.3  217.0
+dp_clk   k4     372.5  275.1  223.4
+obs_clk  k4     390.4  286.8  232.2
+reg_clk  k4     383.4  283.9  232.0
 =======  =====  =====  =====  =====
+
+In the derivative the ``obs_clk`` and ``reg_clk`` trees reach their registers
+up to 17.9 ps after the ``dp_clk`` tree in shift mode, against 4.2 ps or less
+in ``dpd_actuator``. The shift-mode tables under Port timing include this.
 
 The functional legs of the muxes carry no such buffers, so the functional
 trees are as the tables above give them.
@@ -470,111 +577,164 @@ transition on the data and clock pins and the 4 fF load of the constraints.
 Your timer cannot give the credit for the clock path that an output register
 shares with the reference register of its budget, so an output margin here is
 smaller than the block's own slack by that credit. The figures come from the
-views of each grade in run 15, release 1.5, at commit ``53c6045``
-(``make check-views``).
+views of each grade and of the derivative in run 16, release 1.6, at commit
+``9546c12`` (``make check-views``). The derivative's ports have the budgets of
+``dpd_actuator``.
 
 .. table:: Functional mode, 1228.8 MHz grade, worst figure (least margin) in ps
 
    =======================================  =============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget  Arc                   SS               TT               FF
    =======================================  =============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       dp_clk, 325    setup                 4.6 (+158.2)     -25.4 (+264.3)   -36.7 (+319.2)
-                                                           hold                  144.8 (+96.7)    120.8 (+56.6)    109.2 (+33.9)
-   in_frame                                 dp_clk, 325    setup                 29.7 (+133.1)    -4.2 (+243.1)    -20.2 (+302.6)
-                                                           hold                  143.7 (+97.8)    123.1 (+54.2)    111.0 (+32.1)
-   out_band0, out_band1                     dp_clk, 405    clock to output, max  501.0 (+109.3)   352.8 (+200.6)   270.4 (+252.9)
-                                                           clock to output, min  401.6 (+70.5)    289.5 (+40.1)    226.2 (+23.6)
-   obs_in                                   obs_clk, 1120  setup                 82.1 (+584.3)    36.9 (+678.2)    15.6 (+726.3)
-                                                           hold                  68.5 (+77.8)     60.9 (+45.3)     58.5 (+25.6)
-   obs_out                                  obs_clk, 915   clock to output, max  464.6 (+728.0)   315.8 (+844.1)   234.2 (+907.7)
-                                                           clock to output, min  314.6 (+100.8)   221.8 (+61.2)    169.7 (+38.6)
-   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 492.5 (+5077.5)  316.3 (+5286.2)  218.6 (+5401.9)
-                                                           hold                  3.3 (+88.0)      11.8 (+54.4)     21.0 (+31.4)
-   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  301.6 (+5484.7)  208.3 (+5557.5)  157.9 (+5596.6)
-                                                           clock to output, min  227.3 (+75.9)    162.7 (+47.0)    125.5 (+29.7)
-   scan_out                                 dp_clk, 405    clock to output, max  497.3 (+113.1)   349.4 (+204.2)   266.7 (+256.9)
-                                                           clock to output, min  386.6 (+56.3)    278.6 (+29.8)    218.4 (+16.1)
-   scan_out                                 obs_clk, 915   clock to output, max  400.1 (+795.6)   277.5 (+884.3)   209.5 (+933.6)
-                                                           clock to output, min  348.6 (+133.1)   243.3 (+81.7)    184.8 (+53.0)
-   scan_out                                 reg_clk, 4000  clock to output, max  306.0 (+5480.0)  213.8 (+5551.7)  162.5 (+5591.8)
-                                                           clock to output, min  275.2 (+121.4)   192.9 (+75.7)    147.3 (+50.5)
+   in_band0, in_band1                       dp_clk, 325    setup                 1.6 (+165.8)     -26.3 (+271.9)   -36.1 (+323.3)
+                                                           hold                  136.1 (+100.4)   111.7 (+62.3)    98.8 (+38.8)
+   in_frame                                 dp_clk, 325    setup                 39.8 (+127.7)    1.3 (+244.3)     -14.7 (+301.9)
+                                                           hold                  137.0 (+99.5)    113.9 (+60.1)    103.9 (+33.7)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  503.1 (+102.0)   351.6 (+198.7)   267.2 (+250.8)
+                                                           clock to output, min  394.0 (+68.0)    285.2 (+42.8)    222.4 (+24.7)
+   obs_in                                   obs_clk, 1120  setup                 66.2 (+597.3)    26.6 (+686.7)    9.1 (+731.9)
+                                                           hold                  66.8 (+81.2)     56.6 (+50.6)     56.5 (+28.5)
+   obs_out                                  obs_clk, 915   clock to output, max  472.7 (+721.2)   320.9 (+839.8)   236.4 (+906.3)
+                                                           clock to output, min  311.4 (+94.9)    220.2 (+58.1)    169.1 (+37.1)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 561.7 (+5007.1)  364.1 (+5238.3)  254.9 (+5366.1)
+                                                           hold                  -19.9 (+112.3)   -3.9 (+70.3)     7.4 (+44.6)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  313.1 (+5473.6)  215.1 (+5550.6)  160.0 (+5594.0)
+                                                           clock to output, min  228.0 (+75.3)    162.3 (+46.6)    124.6 (+29.4)
+   scan_out                                 dp_clk, 405    clock to output, max  483.0 (+123.2)   339.4 (+211.4)   259.4 (+259.0)
+                                                           clock to output, min  382.1 (+56.7)    275.8 (+33.8)    216.1 (+18.7)
+   scan_out                                 obs_clk, 915   clock to output, max  366.4 (+832.8)   257.2 (+906.7)   195.9 (+948.7)
+                                                           clock to output, min  341.2 (+123.1)   239.0 (+75.9)    182.6 (+49.9)
+   scan_out                                 reg_clk, 4000  clock to output, max  297.6 (+5489.9)  207.4 (+5558.7)  157.0 (+5597.2)
+                                                           clock to output, min  269.0 (+114.3)   187.5 (+70.6)    142.4 (+46.3)
    =======================================  =============  ====================  ===============  ===============  ===============
 
 .. table:: Shift mode, 1228.8 MHz grade, worst figure (least margin) in ps
 
-   =======================================  ==============  ====================  ===============  ===============  ===============
-   Ports                                    Clock, budget   Arc                   SS               TT               FF
-   =======================================  ==============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       scan_clk, 4000  setup                 -69.2 (+5383.4)  -80.7 (+5492.8)  -83.4 (+5548.6)
-                                                            hold                  229.3 (+85.2)    184.1 (+48.2)    163.0 (+26.6)
-   in_frame                                 scan_clk, 4000  setup                 -44.2 (+5358.4)  -59.5 (+5471.6)  -66.9 (+5532.1)
-                                                            hold                  228.2 (+86.3)    186.5 (+45.8)    164.8 (+24.8)
-   out_band0, out_band1                     scan_clk, 4000  clock to output, max  581.7 (+5413.7)  413.0 (+5508.7)  321.8 (+5561.7)
-                                                            clock to output, min  479.0 (+59.3)    347.5 (+32.2)    275.3 (+16.7)
-   obs_in                                   scan_clk, 4000  setup                 -87.9 (+5402.2)  -89.4 (+5501.5)  -89.0 (+5554.1)
-                                                            hold                  261.8 (+52.7)    204.5 (+27.8)    177.2 (+12.5)
-   obs_out                                  scan_clk, 4000  clock to output, max  648.8 (+5343.3)  452.5 (+5467.2)  347.5 (+5534.7)
-                                                            clock to output, min  493.3 (+72.8)    354.5 (+38.9)    279.6 (+20.8)
-   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 271.3 (+5042.9)  151.2 (+5260.9)  81.6 (+5383.6)
-                                                            hold                  249.7 (+64.8)    195.4 (+36.9)    172.7 (+16.9)
-   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  536.6 (+5461.0)  383.3 (+5539.9)  302.7 (+5581.8)
-                                                            clock to output, min  460.0 (+41.3)    336.3 (+21.6)    269.5 (+11.2)
-   scan_in                                  scan_clk, 4000  setup                 -56.8 (+5371.0)  -63.6 (+5475.7)  -66.7 (+5531.9)
-                                                            hold                  249.5 (+65.0)    192.5 (+39.9)    167.0 (+22.6)
-   scan_out                                 scan_clk, 4000  clock to output, max  584.5 (+5410.7)  414.4 (+5507.3)  322.7 (+5560.7)
-                                                            clock to output, min  464.3 (+45.3)    336.8 (+22.0)    267.4 (+9.2)
-   =======================================  ==============  ====================  ===============  ===============  ===============
+   =======================================  ==============  ====================  ================  ===============  ===============
+   Ports                                    Clock, budget   Arc                   SS                TT               FF
+   =======================================  ==============  ====================  ================  ===============  ===============
+   in_band0, in_band1                       scan_clk, 4000  setup                 -80.1 (+5392.8)   -82.5 (+5498.3)  -80.3 (+5553.8)
+                                                            hold                  229.8 (+91.6)     176.2 (+52.6)    149.7 (+33.1)
+   in_frame                                 scan_clk, 4000  setup                 -42.1 (+5354.7)   -54.9 (+5470.7)  -58.9 (+5532.4)
+                                                            hold                  230.7 (+90.7)     178.5 (+50.3)    154.8 (+28.0)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  592.7 (+5409.1)   412.9 (+5505.3)  316.0 (+5561.0)
+                                                            clock to output, min  479.9 (+58.5)     344.4 (+32.9)    268.8 (+18.8)
+   obs_in                                   scan_clk, 4000  setup                 -109.1 (+5421.7)  -97.6 (+5513.4)  -89.3 (+5562.8)
+                                                            hold                  266.0 (+55.4)     197.7 (+31.1)    168.1 (+14.8)
+   obs_out                                  scan_clk, 4000  clock to output, max  662.6 (+5335.7)   455.4 (+5460.6)  342.9 (+5532.8)
+                                                            clock to output, min  495.6 (+73.5)     350.8 (+39.0)    272.5 (+22.4)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 330.9 (+4981.7)   197.1 (+5218.7)  119.7 (+5353.8)
+                                                            hold                  237.4 (+84.0)     182.1 (+46.7)    157.3 (+25.6)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  558.5 (+5445.0)   392.4 (+5526.8)  302.9 (+5574.7)
+                                                            clock to output, min  470.5 (+49.6)     338.0 (+26.9)    266.7 (+16.9)
+   scan_in                                  scan_clk, 4000  setup                 -15.3 (+5327.9)   -35.5 (+5451.3)  -51.3 (+5524.8)
+                                                            hold                  249.1 (+72.3)     183.9 (+44.9)    157.2 (+25.7)
+   scan_out                                 scan_clk, 4000  clock to output, max  572.4 (+5430.4)   401.0 (+5517.7)  308.1 (+5569.3)
+                                                            clock to output, min  468.2 (+47.5)     334.9 (+23.9)    262.4 (+12.8)
+   =======================================  ==============  ====================  ================  ===============  ===============
 
 .. table:: Functional mode, 1474.56 MHz grade, worst figure (least margin) in ps
 
    =======================================  =============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget  Arc                   SS               TT               FF
    =======================================  =============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       dp_clk, 325    setup                 -2.0 (+33.1)     -28.3 (+138.5)   -36.8 (+189.7)
-                                                           hold                  141.8 (+93.0)    114.6 (+59.0)    101.8 (+36.6)
-   in_frame                                 dp_clk, 325    setup                 -3.1 (+34.2)     -19.8 (+130.0)   -26.1 (+179.1)
-                                                           hold                  147.5 (+87.3)    119.5 (+54.2)    105.3 (+33.2)
-   out_band0, out_band1                     dp_clk, 405    clock to output, max  444.3 (+26.5)    317.3 (+98.6)    248.8 (+135.4)
-                                                           clock to output, min  380.7 (+54.6)    277.3 (+35.5)    218.5 (+22.4)
-   obs_in                                   obs_clk, 1120  setup                 122.9 (+536.1)   61.4 (+648.1)    32.0 (+705.3)
-                                                           hold                  62.5 (+84.8)     55.0 (+51.9)     56.1 (+28.8)
-   obs_out                                  obs_clk, 915   clock to output, max  490.4 (+701.9)   336.6 (+823.0)   249.0 (+893.0)
-                                                           clock to output, min  307.1 (+86.3)    219.8 (+53.8)    169.4 (+33.7)
-   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 420.0 (+5149.9)  266.1 (+5336.5)  183.8 (+5436.9)
-                                                           hold                  -10.7 (+102.3)   3.0 (+63.3)      15.2 (+37.0)
-   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  300.7 (+5485.9)  207.5 (+5558.4)  155.9 (+5598.5)
-                                                           clock to output, min  225.8 (+74.4)    161.6 (+46.1)    124.3 (+28.8)
-   scan_out                                 dp_clk, 405    clock to output, max  444.0 (+26.8)    317.3 (+98.6)    245.9 (+138.4)
-                                                           clock to output, min  373.9 (+48.1)    270.4 (+28.9)    212.2 (+16.3)
-   scan_out                                 obs_clk, 915   clock to output, max  347.6 (+851.8)   245.7 (+918.4)   189.2 (+955.8)
-                                                           clock to output, min  311.6 (+90.5)    221.1 (+55.1)    170.3 (+34.6)
-   scan_out                                 reg_clk, 4000  clock to output, max  295.2 (+5491.7)  207.4 (+5558.5)  158.4 (+5595.8)
-                                                           clock to output, min  267.2 (+113.7)   187.8 (+71.0)    143.9 (+47.4)
+   in_band0, in_band1                       dp_clk, 325    setup                 -13.8 (+42.9)    -32.9 (+142.6)   -37.4 (+189.8)
+                                                           hold                  157.2 (+79.7)    123.1 (+50.9)    107.1 (+29.7)
+   in_frame                                 dp_clk, 325    setup                 -5.0 (+34.1)     -22.6 (+132.4)   -26.7 (+179.1)
+                                                           hold                  148.3 (+88.6)    119.5 (+54.6)    102.8 (+34.0)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  456.5 (+15.8)    324.1 (+91.8)    250.0 (+132.5)
+                                                           clock to output, min  375.5 (+47.7)    273.0 (+30.9)    214.1 (+17.7)
+   obs_in                                   obs_clk, 1120  setup                 71.6 (+591.3)    28.7 (+683.5)    9.4 (+729.3)
+                                                           hold                  65.6 (+76.7)     56.5 (+47.4)     56.6 (+26.5)
+   obs_out                                  obs_clk, 915   clock to output, max  455.6 (+733.4)   311.7 (+846.1)   232.0 (+909.1)
+                                                           clock to output, min  308.2 (+91.2)    217.8 (+54.7)    165.8 (+31.8)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 405.5 (+5163.9)  255.9 (+5346.9)  175.2 (+5446.0)
+                                                           hold                  -18.9 (+110.7)   -0.5 (+66.5)     9.7 (+42.1)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  296.4 (+5490.5)  203.9 (+5561.9)  152.8 (+5601.2)
+                                                           clock to output, min  231.3 (+79.1)    164.7 (+49.2)    126.7 (+31.6)
+   scan_out                                 dp_clk, 405    clock to output, max  448.3 (+24.3)    315.9 (+100.5)   243.5 (+139.3)
+                                                           clock to output, min  385.1 (+56.7)    278.1 (+35.7)    217.9 (+21.3)
+   scan_out                                 obs_clk, 915   clock to output, max  340.3 (+854.4)   240.1 (+921.3)   185.4 (+958.0)
+                                                           clock to output, min  308.7 (+91.7)    219.2 (+56.0)    169.3 (+35.1)
+   scan_out                                 reg_clk, 4000  clock to output, max  302.7 (+5483.9)  210.8 (+5554.7)  159.8 (+5594.0)
+                                                           clock to output, min  272.7 (+118.4)   190.4 (+73.7)    144.9 (+48.9)
    =======================================  =============  ====================  ===============  ===============  ===============
 
 .. table:: Shift mode, 1474.56 MHz grade, worst figure (least margin) in ps
 
+   =======================================  ==============  ====================  ================  ===============  ===============
+   Ports                                    Clock, budget   Arc                   SS                TT               FF
+   =======================================  ==============  ====================  ================  ===============  ===============
+   in_band0, in_band1                       scan_clk, 4000  setup                 -93.3 (+5406.8)   -88.8 (+5506.8)  -82.2 (+5555.0)
+                                                            hold                  248.0 (+71.8)     187.2 (+43.6)    158.6 (+23.7)
+   in_frame                                 scan_clk, 4000  setup                 -85.2 (+5398.7)   -78.9 (+5496.9)  -71.6 (+5544.4)
+                                                            hold                  239.1 (+80.6)     183.3 (+47.4)    154.3 (+28.0)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  542.9 (+5459.7)   385.4 (+5536.1)  299.0 (+5578.4)
+                                                            clock to output, min  459.1 (+39.7)     331.9 (+23.3)    261.2 (+11.0)
+   obs_in                                   scan_clk, 4000  setup                 -105.8 (+5419.3)  -99.4 (+5517.4)  -93.9 (+5566.7)
+                                                            hold                  260.3 (+59.5)     197.1 (+33.7)    169.9 (+12.4)
+   obs_out                                  scan_clk, 4000  clock to output, max  640.8 (+5356.9)   445.8 (+5472.6)  339.9 (+5535.4)
+                                                            clock to output, min  494.4 (+73.2)     352.6 (+43.0)    274.5 (+23.6)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 176.3 (+5137.2)   88.3 (+5329.7)   39.1 (+5433.7)
+                                                            hold                  236.1 (+83.7)     185.5 (+45.2)    160.2 (+22.1)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  539.3 (+5463.5)   381.4 (+5540.3)  296.2 (+5581.3)
+                                                            clock to output, min  472.1 (+52.0)     340.9 (+31.9)    269.8 (+19.1)
+   scan_in                                  scan_clk, 4000  setup                 -22.3 (+5335.8)   -40.1 (+5458.2)  -52.4 (+5525.2)
+                                                            hold                  257.7 (+62.1)     189.8 (+41.0)    158.2 (+24.1)
+   scan_out                                 scan_clk, 4000  clock to output, max  545.5 (+5457.0)   388.2 (+5533.1)  303.1 (+5574.0)
+                                                            clock to output, min  468.7 (+48.7)     337.0 (+28.1)    264.9 (+14.5)
+   =======================================  ==============  ====================  ================  ===============  ===============
+
+.. table:: Functional mode, ``dpd_actuator_k4``, worst figure (least margin) in ps
+
+   =======================================  =============  ====================  ===============  ===============  ===============
+   Ports                                    Clock, budget  Arc                   SS               TT               FF
+   =======================================  =============  ====================  ===============  ===============  ===============
+   in_band0, in_band1                       dp_clk, 325    setup                 3.4 (+157.7)     -26.1 (+266.5)   -36.8 (+319.4)
+                                                           hold                  141.9 (+98.4)    115.7 (+62.2)    102.4 (+39.4)
+   in_frame                                 dp_clk, 325    setup                 46.0 (+115.1)    6.0 (+234.4)     -13.2 (+295.8)
+                                                           hold                  133.4 (+106.8)   111.3 (+66.6)    102.1 (+39.7)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  543.2 (+63.8)    383.2 (+169.3)   293.5 (+227.5)
+                                                           clock to output, min  420.4 (+86.7)    301.8 (+53.4)    235.8 (+32.9)
+   obs_in                                   obs_clk, 1120  setup                 95.2 (+564.8)    44.7 (+664.9)    22.3 (+715.1)
+                                                           hold                  54.7 (+91.7)     51.6 (+55.1)     53.9 (+30.6)
+   obs_out                                  obs_clk, 915   clock to output, max  427.8 (+766.7)   294.6 (+866.8)   220.6 (+922.4)
+                                                           clock to output, min  311.7 (+91.6)    221.4 (+55.4)    169.7 (+34.0)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 384.8 (+5184.0)  244.4 (+5357.4)  170.0 (+5450.0)
+                                                           hold                  -38.6 (+130.4)   -15.6 (+82.1)    2.3 (+50.2)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  299.3 (+5487.6)  206.8 (+5559.4)  155.4 (+5599.3)
+                                                           clock to output, min  248.8 (+95.2)    175.2 (+58.3)    133.5 (+36.8)
+   scan_out                                 dp_clk, 405    clock to output, max  503.7 (+105.2)   354.0 (+200.0)   270.4 (+251.8)
+                                                           clock to output, min  391.5 (+59.3)    282.6 (+35.1)    221.7 (+19.5)
+   scan_out                                 obs_clk, 915   clock to output, max  348.8 (+849.6)   246.1 (+917.8)   188.7 (+955.9)
+                                                           clock to output, min  316.9 (+96.5)    224.4 (+58.3)    172.0 (+36.3)
+   scan_out                                 reg_clk, 4000  clock to output, max  269.7 (+5518.6)  193.4 (+5573.5)  151.1 (+5603.9)
+                                                           clock to output, min  241.5 (+88.2)    173.8 (+57.0)    136.5 (+39.7)
+   =======================================  =============  ====================  ===============  ===============  ===============
+
+.. table:: Shift mode, ``dpd_actuator_k4``, worst figure (least margin) in ps
+
    =======================================  ==============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget   Arc                   SS               TT               FF
    =======================================  ==============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       scan_clk, 4000  setup                 -82.0 (+5393.9)  -84.4 (+5502.1)  -81.3 (+5553.9)
-                                                            hold                  232.2 (+84.0)    178.0 (+52.2)    152.5 (+30.3)
-   in_frame                                 scan_clk, 4000  setup                 -83.4 (+5395.3)  -76.0 (+5493.6)  -70.8 (+5543.4)
-                                                            hold                  237.9 (+78.3)    182.8 (+47.4)    155.9 (+26.9)
-   out_band0, out_band1                     scan_clk, 4000  clock to output, max  530.4 (+5469.3)  377.9 (+5543.4)  297.0 (+5580.9)
-                                                            clock to output, min  464.7 (+43.3)    336.3 (+27.2)    265.4 (+14.7)
-   obs_in                                   scan_clk, 4000  setup                 -58.4 (+5370.3)  -69.6 (+5487.3)  -73.4 (+5545.9)
-                                                            hold                  262.3 (+53.9)    199.1 (+31.2)    171.6 (+11.2)
-   obs_out                                  scan_clk, 4000  clock to output, max  680.6 (+5311.6)  473.8 (+5442.7)  358.9 (+5516.0)
-                                                            clock to output, min  497.9 (+74.9)    357.7 (+47.4)    280.2 (+28.8)
-   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 188.2 (+5123.7)  97.3 (+5320.4)   47.5 (+5425.1)
-                                                            hold                  247.6 (+68.6)    190.8 (+39.4)    166.1 (+16.7)
-   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  546.8 (+5452.1)  386.7 (+5534.2)  299.6 (+5578.3)
-                                                            clock to output, min  469.4 (+47.9)    339.2 (+29.9)    267.5 (+16.7)
-   scan_in                                  scan_clk, 4000  setup                 -39.4 (+5351.3)  -49.3 (+5466.9)  -58.5 (+5531.1)
-                                                            hold                  260.3 (+55.9)    193.9 (+36.3)    163.0 (+19.8)
-   scan_out                                 scan_clk, 4000  clock to output, max  541.3 (+5457.9)  386.5 (+5534.4)  302.2 (+5575.5)
-                                                            clock to output, min  458.1 (+37.1)    329.4 (+20.6)    258.9 (+8.5)
+   in_band0, in_band1                       scan_clk, 4000  setup                 -76.1 (+5382.5)  -84.3 (+5492.5)  -85.1 (+5547.4)
+                                                            hold                  232.7 (+89.8)    182.3 (+53.8)    157.9 (+32.7)
+   in_frame                                 scan_clk, 4000  setup                 -33.5 (+5339.9)  -52.2 (+5460.3)  -61.5 (+5523.8)
+                                                            hold                  224.2 (+98.2)    177.9 (+58.2)    157.6 (+33.0)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  630.1 (+5370.8)  446.5 (+5477.3)  346.5 (+5536.8)
+                                                            clock to output, min  503.8 (+75.0)    363.1 (+43.1)    286.7 (+24.7)
+   obs_in                                   scan_clk, 4000  setup                 -98.7 (+5405.1)  -97.0 (+5505.2)  -93.3 (+5555.6)
+                                                            hold                  269.1 (+53.3)    208.0 (+28.2)    181.2 (+9.4)
+   obs_out                                  scan_clk, 4000  clock to output, max  632.3 (+5368.5)  443.5 (+5480.5)  342.0 (+5541.5)
+                                                            clock to output, min  515.5 (+86.0)    370.3 (+49.9)    291.3 (+29.0)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 142.1 (+5164.3)  64.6 (+5343.6)   21.9 (+5440.4)
+                                                            hold                  231.3 (+91.2)    184.1 (+52.1)    166.1 (+24.6)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  556.7 (+5447.9)  397.1 (+5529.2)  311.6 (+5573.4)
+                                                            clock to output, min  503.8 (+74.9)    364.2 (+44.1)    289.0 (+26.9)
+   scan_in                                  scan_clk, 4000  setup                 24.0 (+5282.4)   -15.5 (+5423.6)  -39.5 (+5501.8)
+                                                            hold                  254.9 (+67.5)    195.0 (+41.2)    167.3 (+23.3)
+   scan_out                                 scan_clk, 4000  clock to output, max  590.5 (+5412.5)  417.5 (+5507.7)  323.4 (+5561.0)
+                                                            clock to output, min  475.2 (+47.8)    343.8 (+24.8)    272.5 (+11.1)
    =======================================  ==============  ====================  ===============  ===============  ===============
 
 "Clock to output, max" and "min" are the late and early clock-to-output arcs
@@ -584,23 +744,28 @@ budget. Their models hold a setup arc only.
 
 The budgets are the same in ns at both grades, so the ``dp_clk`` ports have
 less margin at the fast grade. At SS in functional mode the least setup
-margin of an input is +133.1 ps at the 1228.8 MHz grade and +33.1 ps at the
-1474.56 MHz grade, and ``out_band0`` and ``out_band1`` leave +109.3 ps and
-+26.5 ps. Every ``out_band`` register is placed within 20 um of its pin, and
-every ``dp_clk`` scan chain ends within 10 um of its scan output.
+margin of an input is +127.7 ps at the 1228.8 MHz grade, +34.1 ps at the
+1474.56 MHz grade and +115.1 ps in the derivative, and ``out_band0`` and
+``out_band1`` leave +102.0 ps, +15.8 ps and +63.8 ps. The ``out_band``
+registers lie within 30.3 um of their pins at the 1228.8 MHz grade, 33.5 um
+at the 1474.56 MHz grade and 34.2 um in the derivative, and the ``dp_clk``
+scan chains end within 7.1, 10.5 and 7.6 um of their scan outputs
+(``make output-distance``).
 
-In release 1.0 the ``obs_clk`` and ``reg_clk`` trees reached their
-registers 100 to 150 ps before the ``scan_clk`` mean in shift mode, so
-``obs_out``, ``csr_ack`` and ``csr_rdata`` left through chains of delay
-cells, and their clock-to-output at SS was 512.8 to 748.8 ps (``obs_out``)
-and 520.4 to 716.1 ps (``csr_ack``, ``csr_rdata``). With the trees balanced
-in shift mode they leave through their port buffer alone: 284.6 to 372.3 ps
-and 224.7 to 271.7 ps in release 1.2. The flow still puts delay cells ahead of any output that meets shift-mode hold
-only with the clock-path credit. At the 1474.56 MHz grade no output passes
-through one. At the 1228.8 MHz grade 16 outputs do, through a hold cell or a
-port buffer that hold repair sized into a delay cell: nine bits of
-``scan_out`` (seven ``dp_clk`` chains and both ``obs_clk`` chains), five of
-``obs_out`` and two of ``csr_rdata``. The figures above include these cells.
+In release 1.0 the ``obs_clk`` and ``reg_clk`` trees reached their registers
+100 to 150 ps before the ``scan_clk`` mean in shift mode, so ``obs_out``,
+``csr_ack`` and ``csr_rdata`` left through chains of delay cells, and their
+clock-to-output at SS was 512.8 to 748.8 ps (``obs_out``) and 520.4 to 716.1
+ps (``csr_ack``, ``csr_rdata``). With the trees balanced in shift mode they
+leave through their port buffer alone: 284.6 to 372.3 ps and 224.7 to 271.7 ps
+in release 1.2. The flow still puts a delay cell ahead of any output that
+meets shift-mode hold only with the clock-path credit, either a hold cell or a
+port buffer that hold repair sized into a delay cell. In the netlists of run
+16, 12 outputs pass through one at the 1228.8 MHz grade: eight bits of
+``scan_out`` (six ``dp_clk`` chains and both ``obs_clk`` chains) and four of
+``obs_out``. At the 1474.56 MHz grade 36 do (17 bits of ``out_band0`` and 19
+of ``out_band1``), and in the derivative 11 bits of ``scan_out``, all on
+``dp_clk`` chains. The figures above include these cells.
 
 The inputs that a flop captures straight from the pin, ``obs_in``,
 ``in_band0``, ``in_band1`` and ``in_frame``, pass through one or two hold
@@ -613,30 +778,41 @@ leave the driving cell to you: the block's constraints drive each input
 through a ``BUFx2``, whose delay into the pin's load counts as hold slack in
 the block's timing (up to 7.9 ps at ``obs_in``, 2.2 ps or less at the other
 inputs). From release 1.4 the block repairs every input to 16 ps of hold in
-its own timing, 8 ps more than inside, so that the models keep the 8 ps of
-the inside. The least hold margin of an input as your timer reads the
-models is +12.5 ps at the 1228.8 MHz grade and +11.2 ps at the 1474.56 MHz
-grade, both at FF in shift mode (``obs_in``), against +3.1 ps in release
-1.3. That of the register port's inputs is +16.9 and +16.7 ps (+6.8 ps in
-release 1.3). The figures above take an ideal edge at the pin, so your own
-driver's delay adds to them.
+its own timing, 8 ps more than inside, so that the models keep the 8 ps of the
+inside. The least hold margin of an input as your timer reads the models is
++14.8 ps at the 1228.8 MHz grade, +12.4 ps at the 1474.56 MHz grade and +9.4
+ps in the derivative, each at FF in shift mode (``obs_in``), against +3.1 ps
+in release 1.3. That of the register port's inputs is +25.6, +22.1 and +24.6
+ps, also at FF in shift mode (+6.8 ps in release 1.3). The figures above take
+an ideal edge at the pin, so your own driver's delay adds to them.
 
 Known limitations
 -----------------
 
-- The eight macros are the kit's register-file models. They have a typical
-  timing view only and no layout, so the GDS holds them as empty cells and
-  every figure that rests on them is an estimate (see below).
+- The eight macros (ten in the derivative) are the kit's register-file
+  models. They have a typical timing view only and no layout, so the GDS
+  holds them as empty cells and every figure that rests on them is an
+  estimate (see below).
 - The register port's access timing holds for a ``dp_clk`` period shorter
   than the ``reg_clk`` period. In test mode every tree runs on ``scan_clk``,
   so an access takes more ``scan_clk`` cycles there.
 - The inputs that a flop captures straight from the pin carry hold delay
   cells that the minimum input budget of 0 needs (see Port timing). In shift
   mode the least hold margin at such an input, as your timer reads the
-  models, is +12.5 ps (1228.8 MHz grade) and +11.2 ps (1474.56 MHz grade)
-  at FF (``obs_in``).
+  models, is +14.8 ps (1228.8 MHz grade), +12.4 ps (1474.56 MHz grade) and
+  +9.4 ps (derivative) at FF (``obs_in``), in run 16.
+- In run 16 the skew schedule as built misses its 15 ps tolerance at two
+  pins of the 1474.56 MHz grade (both clock pins of one band 1 table, by up
+  to 24.8 ps) and at ten pins of the derivative (five tables, by 16.7 to
+  41.6 ps), so ``make reports`` fails there. Sign-off's timing, which
+  includes these offsets, passes: setup +12.8 and +12.2 ps at SS, hold +7.9
+  and +8.2 ps at FF. The offsets are internal and reach no port.
 - Four mutants of the RTL survive the testbench, because no port sequence can
-  show them. ``tb/README.rst`` gives the reason for each.
+  show them. The derivative has a fifth, which drops the reset of a flag
+  that only a ``reg_rst_n`` reset inside a ``dp_clk`` reset could leave set.
+  The testbench applies each reset alone, and the four-state reset run
+  catches it. *Testbench* gives the reason for each, under Surviving mutants
+  and Runs of the four-kernel derivative.
 
 What is an estimate
 -------------------

@@ -351,7 +351,7 @@ Run 16, the release run of all three designs, judged every row.
        released cell keeps 18.144 um. The kernel regions now start east of
        the last column's channel (run 16e), which they covered before.
      - ``make check-plan`` (channel fill of every column at most 0.55).
-       Setup at SS in sign-off of run 16.
+       Setup at SS in sign-off of run 16 (+10.4 ps in the derivative).
      - passes
    * - R22
      - The derivative's ``dp_clk`` tree reaches further east than the
@@ -359,7 +359,9 @@ Run 16, the release run of all three designs, judged every row.
        expected 325 to 330 ps against the 350 ps limit.
      - minor
      - None needed beyond the released tree settings.
-     - ``make clock-report`` and sign-off's ``clocks`` check in run 16.
+     - ``make clock-report`` and sign-off's ``clocks`` check in run 16:
+       311.2 ps of insertion and 23.6 ps of skew, less than the plan
+       expected.
      - passes
    * - R23
      - Sign-off adds the stated macro power (8 x 1.2 and 2 x 0.6 mW) to
@@ -367,8 +369,10 @@ Run 16, the release run of all three designs, judged every row.
        at about eight times the stated 10.8 mW.
      - minor
      - The released grid is kept. The drop is judged at the sum.
-     - Sign-off's ``ir`` check in run 16, with the drop map of
-       ``make ir-map GRADE=k4``.
+     - Sign-off's ``ir`` check in run 16: 1.95% on ``VDD`` and 2.26% on
+       ``VSS`` in the derivative. The drop map of ``make ir-map GRADE=k4``
+       on run 16's build (``runs/16_drop_k4.png``), whose own solver reads
+       1.72% and 2.23%, worst at the alignment memories.
      - passes
    * - R24
      - Three flows of six threads side by side, in CI and in
@@ -412,7 +416,8 @@ Run 16, the release run of all three designs, judged every row.
        the layout as sign-off does and repair hold once more to the same
        margin.
      - Run 16c (+8.5 and +8.0 ps at FF in sign-off at the two grades).
-       Hold at FF in sign-off of run 16.
+       Hold at FF in sign-off of run 16: +8.3 ps (1228.8 MHz), +7.9 ps
+       (1474.56 MHz) and +8.3 ps (derivative).
      - passes
    * - R28
      - ``make figures`` printed a FAIL line for the fast grade's listed

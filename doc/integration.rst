@@ -3,7 +3,7 @@ Integrating the dual-band DPD actuator
 
 ``dpd_actuator`` is one of the four predistortion actuators of the transmit
 chains, a flat ASAP7 block with eight register-file macros. It holds 40,124
-instances at the 1228.8 MHz grade and 43,471 at the 1474.56 MHz grade, with
+instances at the 1228.8 MHz grade and 43,481 at the 1474.56 MHz grade, with
 the 240 spare cells and without fill (run 16). Its band inputs enter on the
 west edge and its outputs leave on the east edge toward the DAC interface.
 The capture bus enters on the south edge and leaves on the north edge, and
@@ -11,7 +11,7 @@ the register port is on the north edge. The port list, the register map and
 the reset behaviour are in *Interface of the dual-band DPD actuator*. The
 floorplan and the budgets behind the figures below are in the specification.
 The four-kernel derivative ``dpd_actuator_k4`` has the same ports on the same
-edges, with ten macros and 48,766 instances, its 288 spare cells included
+edges, with ten macros and 48,724 instances, its 288 spare cells included
 (see Four-kernel derivative).
 
 Speed grades
@@ -100,14 +100,14 @@ Item                              ``dpd_actuator``,           ``dpd_actuator_k4`
 kernels per band                  3                           4
 macros                            6 tables, 2 alignment       8 tables, 2 alignment
 outline                           167.40 x 83.70 um           185.76 x 92.88 um
-instances, spares included        40,124                      48,766
+instances, spares included        40,124                      48,724
 spare cells                       240 in 15 clusters          288 in 18 clusters
 flops of a ``dp_clk`` chain       412 or 413                  507 or 508
 M8 straps, ``VDD`` and ``VSS``    7 and 8                     8 and 8
 M9 straps, ``VDD`` and ``VSS``    15 and 15                   17 and 17
-``dp_clk`` insertion, skew, SS    322.2 ps, 41.8 ps           312.1 ps, 28.5 ps
-``dp_clk`` mean arrival, SS       271.4 ps (model)            276.5 ps (model)
-power at the workload             70.65 mW                    87.87 mW
+``dp_clk`` insertion, skew, SS    322.2 ps, 41.8 ps           311.2 ps, 23.6 ps
+``dp_clk`` mean arrival, SS       271.4 ps (model)            285.6 ps (model)
+power at the workload             70.65 mW                    87.84 mW
 static drop, ``VDD`` and ``VSS``  2.19%, 2.26%                1.95%, 2.26%
 ``ID``                            0x44504403                  0x44504404
 ================================  ==========================  ==========================
@@ -266,8 +266,8 @@ chain 15 on ``reg_clk`` (86). A ``dp_clk`` chain holds 412 or 413 flops in
 36) among them, so the longest chain has 413 or 508 flops. In shift mode
 (``test_mode`` and ``scan_en`` high) each tree runs on ``scan_clk`` at up to
 100 MHz, and the mean arrivals of the three trees at their registers lie
-within 4 ps of each other at the 1228.8 MHz grade, within 5 ps at the 1474.56
-MHz grade and within 18 ps in the derivative, at every corner (see Clock
+within 4 ps of each other at the 1228.8 MHz grade, within 7 ps at the 1474.56
+MHz grade and within 14 ps in the derivative, at every corner (see Clock
 insertion). The kit's scan flop has only an inverted output, so a chain
 inverts or not according to its length. The scan report gives each chain's
 length and parity. The block has no capture mode.
@@ -292,7 +292,7 @@ spare flops are clocked by ``dp_clk`` and sit on the ``dp_clk`` chains, so
 they shift with the rest, and their data inputs are tied low. At SS with the
 flops clocked, the pool leaks 2.2 uW and draws 39.6 uW at the 1228.8 MHz grade
 and 48.7 uW at the 1474.56 MHz grade, and in the derivative it leaks 2.6 uW
-and draws 48.5 uW (run 16, ``make reports``). The instance names begin with
+and draws 48.6 uW (run 16, ``make reports``). The instance names begin with
 ``spare_``. Keep them in any flattening or renaming of the block, since a
 later change relies on them.
 
@@ -335,10 +335,10 @@ and in the derivative at that of band 0 on ``VDD`` and band 1 on ``VSS``.
 ===================================  ================  =================  ===================
 Figure                               1228.8 MHz grade  1474.56 MHz grade  ``dpd_actuator_k4``
 ===================================  ================  =================  ===================
-power at the workload                70.65 mW          82.78 mW           87.87 mW
-leakage part                         1.37 mW           1.51 mW            1.74 mW
+power at the workload                70.65 mW          82.75 mW           87.84 mW
+leakage part                         1.37 mW           1.51 mW            1.75 mW
 macros (eight, or ten)               62.3 mW           72.9 mW            78.2 mW
-standard cells                       8.3 mW            9.9 mW             9.7 mW
+standard cells                       8.3 mW            9.8 mW             9.7 mW
 static drop, ``VDD``                 2.19% (13.8 mV)   2.58% (16.3 mV)    1.95% (12.3 mV)
 static drop, ``VSS``                 2.26% (14.2 mV)   2.67% (16.8 mV)    2.26% (14.2 mV)
 ===================================  ================  =================  ===================
@@ -377,9 +377,9 @@ by the workload, is:
 Corner  Cells, 1228.8  Cells, 1474.56  Cells,               Macros      Macros,              Release 1.3, cells
         MHz grade      MHz grade       ``dpd_actuator_k4``              ``dpd_actuator_k4``
 ======  =============  ==============  ===================  ==========  ===================  ==================
-SS      340.3 uW       479.3 uW        452.3 uW             1,031.2 uW  1,289.0 uW           725.3 uW
-TT      41.8 uW        59.8 uW         56.3 uW              1,031.2 uW  1,289.0 uW           100.7 uW
-FF      25.2 uW        35.7 uW         33.9 uW              1,031.2 uW  1,289.0 uW           61.5 uW
+SS      340.3 uW       479.7 uW        462.1 uW             1,031.2 uW  1,289.0 uW           725.3 uW
+TT      41.8 uW        59.9 uW         57.5 uW              1,031.2 uW  1,289.0 uW           100.7 uW
+FF      25.2 uW        35.8 uW         34.6 uW              1,031.2 uW  1,289.0 uW           61.5 uW
 ======  =============  ==============  ===================  ==========  ===================  ==================
 
 The macros' figure is their typical view's own leakage at every corner, so
@@ -510,10 +510,10 @@ of run 16, release 1.6, at commit ``9546c12`` (``make check-views``).
    ========  =====  ======================  ======================  ======================
    Clock     Mode   SS                      TT                      FF
    ========  =====  ======================  ======================  ======================
-   dp_clk    func   176.0 to 297.5 (273.0)  137.7 to 220.2 (201.2)  116.3 to 178.2 (161.3)
-   obs_clk   func   153.5 to 185.1 (171.9)  113.0 to 138.1 (128.0)  90.7 to 112.8 (104.4)
-   reg_clk   func   106.3 to 125.2 (116.2)  79.4 to 93.2 (86.6)     64.4 to 75.7 (70.3)
-   scan_clk  shift  259.7 to 386.6 (358.1)  196.6 to 285.8 (261.4)  163.5 to 233.1 (209.7)
+   dp_clk    func   171.4 to 301.9 (279.0)  133.4 to 223.5 (205.1)  112.1 to 180.9 (164.1)
+   obs_clk   func   153.5 to 185.4 (172.2)  113.0 to 138.3 (128.2)  90.7 to 113.0 (104.6)
+   reg_clk   func   106.3 to 125.0 (116.2)  79.4 to 93.0 (86.6)     64.4 to 75.5 (70.2)
+   scan_clk  shift  250.4 to 385.4 (358.9)  188.7 to 284.8 (261.3)  156.1 to 232.0 (209.2)
    ========  =====  ======================  ======================  ======================
 
 .. table:: Clock tree delays of the models in ps, ``dpd_actuator_k4``
@@ -521,16 +521,17 @@ of run 16, release 1.6, at commit ``9546c12`` (``make check-views``).
    ========  =====  ======================  ======================  ======================
    Clock     Mode   SS                      TT                      FF
    ========  =====  ======================  ======================  ======================
-   dp_clk    func   185.7 to 308.1 (276.5)  146.8 to 229.0 (205.6)  126.1 to 185.1 (166.5)
-   obs_clk   func   161.7 to 187.4 (175.5)  120.5 to 139.6 (130.8)  97.2 to 113.2 (105.9)
-   reg_clk   func   106.6 to 125.7 (116.5)  80.1 to 94.2 (87.4)     65.3 to 76.9 (71.2)
-   scan_clk  shift  269.4 to 401.2 (363.0)  210.9 to 299.4 (269.0)  181.0 to 246.3 (219.2)
+   dp_clk    func   182.5 to 308.6 (285.6)  139.8 to 229.9 (212.0)  116.0 to 186.7 (171.6)
+   obs_clk   func   161.9 to 188.3 (176.1)  120.6 to 140.4 (131.3)  97.2 to 113.8 (106.3)
+   reg_clk   func   106.5 to 125.5 (116.4)  80.0 to 94.1 (87.3)     65.3 to 76.8 (71.2)
+   scan_clk  shift  257.7 to 398.7 (363.3)  195.8 to 295.7 (269.9)  163.2 to 244.0 (220.4)
    ========  =====  ======================  ======================  ======================
 
 Each cell gives the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
 model, and in brackets the mean register arrival. For ``dp_clk`` the minimum
-is the early arrival at the macro clock pins, which are clocked 90 to 100 ps
-ahead of the registers, so the midpoint of the two lies well before the mean.
+is the early arrival at the macro clock pins, which are clocked 97 to 108 ps
+ahead of the registers at SS, so the midpoint of the two lies well before the
+mean.
 Balance your tree to the mean given here, not to that midpoint.
 
 In shift mode ``scan_clk`` drives all three trees through their muxes. Since
@@ -547,16 +548,16 @@ Tree     Grade  SS     TT     FF
 dp_clk   1228   369.2  268.1  214.2
 obs_clk  1228   371.7  268.4  213.7
 reg_clk  1228   370.8  270.1  217.4
-dp_clk   1474   365.8  266.3  212.8
-obs_clk  1474   365.5  267.3  216.1
-reg_clk  1474   365.8  268.3  217.0
-dp_clk   k4     372.5  275.1  223.4
-obs_clk  k4     390.4  286.8  232.2
-reg_clk  k4     383.4  283.9  232.0
+dp_clk   1474   367.1  266.5  212.5
+obs_clk  1474   362.1  265.0  214.2
+reg_clk  1474   360.7  264.6  213.8
+dp_clk   k4     373.3  276.3  224.8
+obs_clk  k4     386.8  286.1  232.5
+reg_clk  k4     374.5  278.6  228.2
 =======  =====  =====  =====  =====
 
 In the derivative the ``obs_clk`` and ``reg_clk`` trees reach their registers
-up to 17.9 ps after the ``dp_clk`` tree in shift mode, against 4.2 ps or less
+up to 13.5 ps after the ``dp_clk`` tree in shift mode, against 3.2 ps or less
 in ``dpd_actuator``. The shift-mode tables under Port timing include this.
 
 The functional legs of the muxes carry no such buffers, so the functional
@@ -638,104 +639,104 @@ views of each grade and of the derivative in run 16, release 1.6, at commit
    =======================================  =============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget  Arc                   SS               TT               FF
    =======================================  =============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       dp_clk, 325    setup                 -13.8 (+42.9)    -32.9 (+142.6)   -37.4 (+189.8)
-                                                           hold                  157.2 (+79.7)    123.1 (+50.9)    107.1 (+29.7)
-   in_frame                                 dp_clk, 325    setup                 -5.0 (+34.1)     -22.6 (+132.4)   -26.7 (+179.1)
-                                                           hold                  148.3 (+88.6)    119.5 (+54.6)    102.8 (+34.0)
-   out_band0, out_band1                     dp_clk, 405    clock to output, max  456.5 (+15.8)    324.1 (+91.8)    250.0 (+132.5)
-                                                           clock to output, min  375.5 (+47.7)    273.0 (+30.9)    214.1 (+17.7)
-   obs_in                                   obs_clk, 1120  setup                 71.6 (+591.3)    28.7 (+683.5)    9.4 (+729.3)
-                                                           hold                  65.6 (+76.7)     56.5 (+47.4)     56.6 (+26.5)
-   obs_out                                  obs_clk, 915   clock to output, max  455.6 (+733.4)   311.7 (+846.1)   232.0 (+909.1)
-                                                           clock to output, min  308.2 (+91.2)    217.8 (+54.7)    165.8 (+31.8)
-   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 405.5 (+5163.9)  255.9 (+5346.9)  175.2 (+5446.0)
-                                                           hold                  -18.9 (+110.7)   -0.5 (+66.5)     9.7 (+42.1)
-   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  296.4 (+5490.5)  203.9 (+5561.9)  152.8 (+5601.2)
-                                                           clock to output, min  231.3 (+79.1)    164.7 (+49.2)    126.7 (+31.6)
-   scan_out                                 dp_clk, 405    clock to output, max  448.3 (+24.3)    315.9 (+100.5)   243.5 (+139.3)
-                                                           clock to output, min  385.1 (+56.7)    278.1 (+35.7)    217.9 (+21.3)
-   scan_out                                 obs_clk, 915   clock to output, max  340.3 (+854.4)   240.1 (+921.3)   185.4 (+958.0)
-                                                           clock to output, min  308.7 (+91.7)    219.2 (+56.0)    169.3 (+35.1)
-   scan_out                                 reg_clk, 4000  clock to output, max  302.7 (+5483.9)  210.8 (+5554.7)  159.8 (+5594.0)
-                                                           clock to output, min  272.7 (+118.4)   190.4 (+73.7)    144.9 (+48.9)
+   in_band0, in_band1                       dp_clk, 325    setup                 -19.6 (+41.6)    -36.6 (+142.6)   -40.2 (+191.1)
+                                                           hold                  165.5 (+76.4)    128.3 (+49.7)    110.8 (+30.2)
+   in_frame                                 dp_clk, 325    setup                 -21.4 (+43.4)    -29.6 (+135.6)   -29.8 (+180.7)
+                                                           hold                  161.6 (+80.3)    126.2 (+51.9)    108.7 (+32.3)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  461.0 (+16.0)    327.1 (+92.8)    252.2 (+134.4)
+                                                           clock to output, min  381.8 (+46.6)    277.5 (+31.5)    217.3 (+19.2)
+   obs_in                                   obs_clk, 1120  setup                 91.5 (+570.9)    44.4 (+667.6)    20.0 (+718.6)
+                                                           hold                  67.0 (+75.5)     57.2 (+46.7)     56.2 (+27.0)
+   obs_out                                  obs_clk, 915   clock to output, max  453.3 (+736.0)   310.0 (+847.9)   230.8 (+910.4)
+                                                           clock to output, min  314.8 (+97.0)    222.7 (+59.0)    171.2 (+36.7)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 382.2 (+5187.2)  240.9 (+5361.9)  165.7 (+5455.5)
+                                                           hold                  -10.1 (+101.9)   4.2 (+61.8)      13.5 (+38.2)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  294.9 (+5492.1)  202.8 (+5563.0)  152.2 (+5602.0)
+                                                           clock to output, min  231.9 (+79.8)    165.4 (+50.0)    127.1 (+32.0)
+   scan_out                                 dp_clk, 405    clock to output, max  451.8 (+25.7)    318.1 (+102.2)   245.4 (+141.5)
+                                                           clock to output, min  389.6 (+53.9)    280.8 (+34.6)    219.9 (+21.7)
+   scan_out                                 obs_clk, 915   clock to output, max  382.4 (+810.4)   267.7 (+892.3)   204.4 (+938.2)
+                                                           clock to output, min  340.7 (+121.7)   240.1 (+75.5)    184.0 (+49.0)
+   scan_out                                 reg_clk, 4000  clock to output, max  299.0 (+5487.8)  208.3 (+5557.3)  157.8 (+5596.0)
+                                                           clock to output, min  269.8 (+115.7)   188.2 (+71.6)    143.1 (+47.2)
    =======================================  =============  ====================  ===============  ===============  ===============
 
 .. table:: Shift mode, 1474.56 MHz grade, worst figure (least margin) in ps
 
-   =======================================  ==============  ====================  ================  ===============  ===============
-   Ports                                    Clock, budget   Arc                   SS                TT               FF
-   =======================================  ==============  ====================  ================  ===============  ===============
-   in_band0, in_band1                       scan_clk, 4000  setup                 -93.3 (+5406.8)   -88.8 (+5506.8)  -82.2 (+5555.0)
-                                                            hold                  248.0 (+71.8)     187.2 (+43.6)    158.6 (+23.7)
-   in_frame                                 scan_clk, 4000  setup                 -85.2 (+5398.7)   -78.9 (+5496.9)  -71.6 (+5544.4)
-                                                            hold                  239.1 (+80.6)     183.3 (+47.4)    154.3 (+28.0)
-   out_band0, out_band1                     scan_clk, 4000  clock to output, max  542.9 (+5459.7)   385.4 (+5536.1)  299.0 (+5578.4)
-                                                            clock to output, min  459.1 (+39.7)     331.9 (+23.3)    261.2 (+11.0)
-   obs_in                                   scan_clk, 4000  setup                 -105.8 (+5419.3)  -99.4 (+5517.4)  -93.9 (+5566.7)
-                                                            hold                  260.3 (+59.5)     197.1 (+33.7)    169.9 (+12.4)
-   obs_out                                  scan_clk, 4000  clock to output, max  640.8 (+5356.9)   445.8 (+5472.6)  339.9 (+5535.4)
-                                                            clock to output, min  494.4 (+73.2)     352.6 (+43.0)    274.5 (+23.6)
-   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 176.3 (+5137.2)   88.3 (+5329.7)   39.1 (+5433.7)
-                                                            hold                  236.1 (+83.7)     185.5 (+45.2)    160.2 (+22.1)
-   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  539.3 (+5463.5)   381.4 (+5540.3)  296.2 (+5581.3)
-                                                            clock to output, min  472.1 (+52.0)     340.9 (+31.9)    269.8 (+19.1)
-   scan_in                                  scan_clk, 4000  setup                 -22.3 (+5335.8)   -40.1 (+5458.2)  -52.4 (+5525.2)
-                                                            hold                  257.7 (+62.1)     189.8 (+41.0)    158.2 (+24.1)
-   scan_out                                 scan_clk, 4000  clock to output, max  545.5 (+5457.0)   388.2 (+5533.1)  303.1 (+5574.0)
-                                                            clock to output, min  468.7 (+48.7)     337.0 (+28.1)    264.9 (+14.5)
-   =======================================  ==============  ====================  ================  ===============  ===============
+   =======================================  ==============  ====================  ===============  ===============  ===============
+   Ports                                    Clock, budget   Arc                   SS               TT               FF
+   =======================================  ==============  ====================  ===============  ===============  ===============
+   in_band0, in_band1                       scan_clk, 4000  setup                 -94.6 (+5406.7)  -89.1 (+5505.1)  -82.0 (+5555.3)
+                                                            hold                  251.2 (+68.6)    188.5 (+40.1)    158.9 (+22.9)
+   in_frame                                 scan_clk, 4000  setup                 -97.2 (+5409.3)  -82.3 (+5498.3)  -71.7 (+5545.0)
+                                                            hold                  247.3 (+72.6)    186.3 (+42.3)    156.8 (+25.0)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  542.6 (+5460.2)  384.7 (+5534.7)  298.0 (+5578.9)
+                                                            clock to output, min  460.7 (+39.7)    332.8 (+22.2)    261.2 (+11.4)
+   obs_in                                   scan_clk, 4000  setup                 -82.3 (+5394.4)  -81.4 (+5497.4)  -81.4 (+5554.7)
+                                                            hold                  257.8 (+62.1)    195.2 (+33.4)    167.4 (+14.3)
+   obs_out                                  scan_clk, 4000  clock to output, max  634.7 (+5363.4)  441.5 (+5475.1)  336.5 (+5538.4)
+                                                            clock to output, min  497.4 (+74.6)    355.0 (+43.2)    277.9 (+27.3)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 157.8 (+5154.3)  76.9 (+5339.1)   32.4 (+5440.9)
+                                                            hold                  239.6 (+80.3)    186.3 (+42.3)    160.9 (+20.9)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  532.7 (+5470.5)  376.6 (+5543.2)  292.4 (+5584.7)
+                                                            clock to output, min  467.6 (+46.3)    337.9 (+27.0)    267.2 (+17.1)
+   scan_in                                  scan_clk, 4000  setup                 -31.6 (+5343.7)  -45.6 (+5461.6)  -56.4 (+5529.7)
+                                                            hold                  260.2 (+59.7)    195.3 (+33.4)    164.7 (+17.0)
+   scan_out                                 scan_clk, 4000  clock to output, max  564.0 (+5437.7)  399.3 (+5519.3)  310.2 (+5566.0)
+                                                            clock to output, min  468.4 (+47.1)    336.0 (+25.2)    263.8 (+13.9)
+   =======================================  ==============  ====================  ===============  ===============  ===============
 
 .. table:: Functional mode, ``dpd_actuator_k4``, worst figure (least margin) in ps
 
    =======================================  =============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget  Arc                   SS               TT               FF
    =======================================  =============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       dp_clk, 325    setup                 3.4 (+157.7)     -26.1 (+266.5)   -36.8 (+319.4)
-                                                           hold                  141.9 (+98.4)    115.7 (+62.2)    102.4 (+39.4)
-   in_frame                                 dp_clk, 325    setup                 46.0 (+115.1)    6.0 (+234.4)     -13.2 (+295.8)
-                                                           hold                  133.4 (+106.8)   111.3 (+66.6)    102.1 (+39.7)
-   out_band0, out_band1                     dp_clk, 405    clock to output, max  543.2 (+63.8)    383.2 (+169.3)   293.5 (+227.5)
-                                                           clock to output, min  420.4 (+86.7)    301.8 (+53.4)    235.8 (+32.9)
-   obs_in                                   obs_clk, 1120  setup                 95.2 (+564.8)    44.7 (+664.9)    22.3 (+715.1)
-                                                           hold                  54.7 (+91.7)     51.6 (+55.1)     53.9 (+30.6)
-   obs_out                                  obs_clk, 915   clock to output, max  427.8 (+766.7)   294.6 (+866.8)   220.6 (+922.4)
-                                                           clock to output, min  311.7 (+91.6)    221.4 (+55.4)    169.7 (+34.0)
-   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 384.8 (+5184.0)  244.4 (+5357.4)  170.0 (+5450.0)
-                                                           hold                  -38.6 (+130.4)   -15.6 (+82.1)    2.3 (+50.2)
-   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  299.3 (+5487.6)  206.8 (+5559.4)  155.4 (+5599.3)
-                                                           clock to output, min  248.8 (+95.2)    175.2 (+58.3)    133.5 (+36.8)
-   scan_out                                 dp_clk, 405    clock to output, max  503.7 (+105.2)   354.0 (+200.0)   270.4 (+251.8)
-                                                           clock to output, min  391.5 (+59.3)    282.6 (+35.1)    221.7 (+19.5)
-   scan_out                                 obs_clk, 915   clock to output, max  348.8 (+849.6)   246.1 (+917.8)   188.7 (+955.9)
-                                                           clock to output, min  316.9 (+96.5)    224.4 (+58.3)    172.0 (+36.3)
-   scan_out                                 reg_clk, 4000  clock to output, max  269.7 (+5518.6)  193.4 (+5573.5)  151.1 (+5603.9)
-                                                           clock to output, min  241.5 (+88.2)    173.8 (+57.0)    136.5 (+39.7)
+   in_band0, in_band1                       dp_clk, 325    setup                 17.0 (+134.5)    -18.1 (+251.8)   -32.3 (+310.4)
+                                                           hold                  151.8 (+97.1)    121.7 (+62.3)    106.7 (+40.8)
+   in_frame                                 dp_clk, 325    setup                 21.2 (+130.4)    -9.5 (+243.2)    -23.7 (+301.8)
+                                                           hold                  158.6 (+90.4)    129.0 (+55.0)    115.8 (+31.7)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  583.7 (+29.9)    407.2 (+150.2)   308.1 (+217.8)
+                                                           clock to output, min  402.8 (+60.4)    293.4 (+38.7)    231.8 (+24.6)
+   obs_in                                   obs_clk, 1120  setup                 82.1 (+577.1)    36.8 (+672.4)    16.1 (+720.8)
+                                                           hold                  56.5 (+90.4)     51.9 (+55.3)     54.6 (+30.3)
+   obs_out                                  obs_clk, 915   clock to output, max  427.6 (+767.5)   294.4 (+867.6)   220.5 (+922.9)
+                                                           clock to output, min  309.6 (+88.8)    222.0 (+55.5)    172.2 (+36.0)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 385.9 (+5183.0)  246.1 (+5355.9)  172.1 (+5448.0)
+                                                           hold                  -37.4 (+129.2)   -15.7 (+82.3)    3.5 (+49.1)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  298.0 (+5488.9)  205.8 (+5560.5)  154.7 (+5600.1)
+                                                           clock to output, min  227.4 (+74.9)    163.1 (+46.9)    125.8 (+29.6)
+   scan_out                                 dp_clk, 405    clock to output, max  512.3 (+104.8)   359.5 (+200.3)   274.4 (+253.2)
+                                                           clock to output, min  397.8 (+55.6)    287.4 (+32.9)    225.9 (+18.9)
+   scan_out                                 obs_clk, 915   clock to output, max  348.2 (+850.9)   245.8 (+918.7)   188.7 (+956.4)
+                                                           clock to output, min  319.1 (+97.9)    226.1 (+59.4)    173.1 (+36.9)
+   scan_out                                 reg_clk, 4000  clock to output, max  296.0 (+5491.0)  207.9 (+5558.3)  159.2 (+5595.4)
+                                                           clock to output, min  267.6 (+113.2)   188.1 (+70.6)    144.4 (+47.3)
    =======================================  =============  ====================  ===============  ===============  ===============
 
 .. table:: Shift mode, ``dpd_actuator_k4``, worst figure (least margin) in ps
 
-   =======================================  ==============  ====================  ===============  ===============  ===============
-   Ports                                    Clock, budget   Arc                   SS               TT               FF
-   =======================================  ==============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       scan_clk, 4000  setup                 -76.1 (+5382.5)  -84.3 (+5492.5)  -85.1 (+5547.4)
-                                                            hold                  232.7 (+89.8)    182.3 (+53.8)    157.9 (+32.7)
-   in_frame                                 scan_clk, 4000  setup                 -33.5 (+5339.9)  -52.2 (+5460.3)  -61.5 (+5523.8)
-                                                            hold                  224.2 (+98.2)    177.9 (+58.2)    157.6 (+33.0)
-   out_band0, out_band1                     scan_clk, 4000  clock to output, max  630.1 (+5370.8)  446.5 (+5477.3)  346.5 (+5536.8)
-                                                            clock to output, min  503.8 (+75.0)    363.1 (+43.1)    286.7 (+24.7)
-   obs_in                                   scan_clk, 4000  setup                 -98.7 (+5405.1)  -97.0 (+5505.2)  -93.3 (+5555.6)
-                                                            hold                  269.1 (+53.3)    208.0 (+28.2)    181.2 (+9.4)
-   obs_out                                  scan_clk, 4000  clock to output, max  632.3 (+5368.5)  443.5 (+5480.5)  342.0 (+5541.5)
-                                                            clock to output, min  515.5 (+86.0)    370.3 (+49.9)    291.3 (+29.0)
-   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 142.1 (+5164.3)  64.6 (+5343.6)   21.9 (+5440.4)
-                                                            hold                  231.3 (+91.2)    184.1 (+52.1)    166.1 (+24.6)
-   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  556.7 (+5447.9)  397.1 (+5529.2)  311.6 (+5573.4)
-                                                            clock to output, min  503.8 (+74.9)    364.2 (+44.1)    289.0 (+26.9)
-   scan_in                                  scan_clk, 4000  setup                 24.0 (+5282.4)   -15.5 (+5423.6)  -39.5 (+5501.8)
-                                                            hold                  254.9 (+67.5)    195.0 (+41.2)    167.3 (+23.3)
-   scan_out                                 scan_clk, 4000  clock to output, max  590.5 (+5412.5)  417.5 (+5507.7)  323.4 (+5561.0)
-                                                            clock to output, min  475.2 (+47.8)    343.8 (+24.8)    272.5 (+11.1)
-   =======================================  ==============  ====================  ===============  ===============  ===============
+   =======================================  ==============  ====================  ================  ================  ===============
+   Ports                                    Clock, budget   Arc                   SS                TT                FF
+   =======================================  ==============  ====================  ================  ================  ===============
+   in_band0, in_band1                       scan_clk, 4000  setup                 -54.5 (+5360.6)   -71.3 (+5479.6)   -77.1 (+5539.1)
+                                                            hold                  233.8 (+89.0)     182.8 (+55.3)     158.3 (+34.5)
+   in_frame                                 scan_clk, 4000  setup                 -50.3 (+5356.5)   -62.6 (+5470.9)   -68.5 (+5530.5)
+                                                            hold                  240.5 (+82.2)     190.1 (+48.0)     167.4 (+25.4)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  662.2 (+5337.4)   465.2 (+5459.6)   357.2 (+5527.8)
+                                                            clock to output, min  477.9 (+50.1)     349.4 (+30.2)     279.0 (+17.0)
+   obs_in                                   scan_clk, 4000  setup                 -107.7 (+5413.8)  -103.8 (+5512.1)  -99.4 (+5561.3)
+                                                            hold                  266.3 (+56.5)     206.9 (+31.2)     181.8 (+11.1)
+   obs_out                                  scan_clk, 4000  clock to output, max  627.4 (+5374.0)   441.8 (+5484.2)   341.9 (+5543.8)
+                                                            clock to output, min  509.3 (+80.0)     369.9 (+49.7)     293.7 (+31.0)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 151.8 (+5154.4)   71.4 (+5336.9)    27.6 (+5434.3)
+                                                            hold                  223.1 (+99.7)     178.3 (+59.8)     163.4 (+29.5)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  546.5 (+5458.9)   390.7 (+5537.8)   307.2 (+5580.3)
+                                                            clock to output, min  473.3 (+45.8)     346.6 (+27.5)     277.7 (+15.7)
+   scan_in                                  scan_clk, 4000  setup                 -17.8 (+5324.0)   -42.5 (+5450.8)   -44.4 (+5506.4)
+                                                            hold                  254.5 (+68.2)     193.7 (+44.4)     166.4 (+26.5)
+   scan_out                                 scan_clk, 4000  clock to output, max  590.7 (+5412.5)   417.8 (+5509.4)   323.8 (+5562.8)
+                                                            clock to output, min  473.0 (+45.6)     343.1 (+24.3)     272.9 (+11.2)
+   =======================================  ==============  ====================  ================  ================  ===============
 
 "Clock to output, max" and "min" are the late and early clock-to-output arcs
 before your derate. The reset inputs are left out of the tables, because their
@@ -744,9 +745,9 @@ budget. Their models hold a setup arc only.
 
 The budgets are the same in ns at both grades, so the ``dp_clk`` ports have
 less margin at the fast grade. At SS in functional mode the least setup
-margin of an input is +127.7 ps at the 1228.8 MHz grade, +34.1 ps at the
-1474.56 MHz grade and +115.1 ps in the derivative, and ``out_band0`` and
-``out_band1`` leave +102.0 ps, +15.8 ps and +63.8 ps. The ``out_band``
+margin of an input is +127.7 ps at the 1228.8 MHz grade, +41.6 ps at the
+1474.56 MHz grade and +130.4 ps in the derivative, and ``out_band0`` and
+``out_band1`` leave +102.0 ps, +16.0 ps and +29.9 ps. The ``out_band``
 registers lie within 30.3 um of their pins at the 1228.8 MHz grade, 33.5 um
 at the 1474.56 MHz grade and 34.2 um in the derivative, and the ``dp_clk``
 scan chains end within 7.1, 10.5 and 7.6 um of their scan outputs
@@ -763,9 +764,11 @@ meets shift-mode hold only with the clock-path credit, either a hold cell or a
 port buffer that hold repair sized into a delay cell. In the netlists of run
 16, 12 outputs pass through one at the 1228.8 MHz grade: eight bits of
 ``scan_out`` (six ``dp_clk`` chains and both ``obs_clk`` chains) and four of
-``obs_out``. At the 1474.56 MHz grade 36 do (17 bits of ``out_band0`` and 19
-of ``out_band1``), and in the derivative 11 bits of ``scan_out``, all on
-``dp_clk`` chains. The figures above include these cells.
+``obs_out``. At the 1474.56 MHz grade 37 do (12 bits of ``out_band0``, 18
+of ``out_band1``, five of ``obs_out`` and two bits of ``scan_out``, both
+``obs_clk`` chains), and in the derivative 14 do (12 bits of ``scan_out``,
+all on ``dp_clk`` chains, and two of ``obs_out``). The figures above include
+these cells.
 
 The inputs that a flop captures straight from the pin, ``obs_in``,
 ``in_band0``, ``in_band1`` and ``in_frame``, pass through one or two hold
@@ -780,9 +783,9 @@ the block's timing (up to 7.9 ps at ``obs_in``, 2.2 ps or less at the other
 inputs). From release 1.4 the block repairs every input to 16 ps of hold in
 its own timing, 8 ps more than inside, so that the models keep the 8 ps of the
 inside. The least hold margin of an input as your timer reads the models is
-+14.8 ps at the 1228.8 MHz grade, +12.4 ps at the 1474.56 MHz grade and +9.4
++14.8 ps at the 1228.8 MHz grade, +14.3 ps at the 1474.56 MHz grade and +11.1
 ps in the derivative, each at FF in shift mode (``obs_in``), against +3.1 ps
-in release 1.3. That of the register port's inputs is +25.6, +22.1 and +24.6
+in release 1.3. That of the register port's inputs is +25.6, +20.9 and +29.5
 ps, also at FF in shift mode (+6.8 ps in release 1.3). The figures above take
 an ideal edge at the pin, so your own driver's delay adds to them.
 
@@ -793,20 +796,19 @@ Known limitations
   models. They have a typical timing view only and no layout, so the GDS
   holds them as empty cells and every figure that rests on them is an
   estimate (see below).
+- At the 1474.56 MHz grade the two clock pins of band 1's kernel 0 table
+  see 79.6 ps of slew at TT, over the 60 ps that the project holds its
+  clock pins to. Sign-off's own clock checks pass, and the Liberty views
+  carry the table's clock arrival as built. The other designs' clock pins
+  stay under 56 ps.
 - The register port's access timing holds for a ``dp_clk`` period shorter
   than the ``reg_clk`` period. In test mode every tree runs on ``scan_clk``,
   so an access takes more ``scan_clk`` cycles there.
 - The inputs that a flop captures straight from the pin carry hold delay
   cells that the minimum input budget of 0 needs (see Port timing). In shift
   mode the least hold margin at such an input, as your timer reads the
-  models, is +14.8 ps (1228.8 MHz grade), +12.4 ps (1474.56 MHz grade) and
-  +9.4 ps (derivative) at FF (``obs_in``), in run 16.
-- In run 16 the skew schedule as built misses its 15 ps tolerance at two
-  pins of the 1474.56 MHz grade (both clock pins of one band 1 table, by up
-  to 24.8 ps) and at ten pins of the derivative (five tables, by 16.7 to
-  41.6 ps), so ``make reports`` fails there. Sign-off's timing, which
-  includes these offsets, passes: setup +12.8 and +12.2 ps at SS, hold +7.9
-  and +8.2 ps at FF. The offsets are internal and reach no port.
+  models, is +14.8 ps (1228.8 MHz grade), +14.3 ps (1474.56 MHz grade) and
+  +11.1 ps (derivative) at FF (``obs_in``), in run 16.
 - Four mutants of the RTL survive the testbench, because no port sequence can
   show them. The derivative has a fifth, which drops the reset of a flag
   that only a ``reg_rst_n`` reset inside a ``dp_clk`` reset could leave set.

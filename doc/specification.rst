@@ -409,9 +409,15 @@ offsets spread from -90 to -10 ps can all be met (run 16i). The ``dp_clk`` tree 
 further east than in the released cell, and the plan expected an insertion of
 325 to 330 ps.
 
+As built in run 16 the derivative's ``dp_clk`` tree reaches the registers
+at 311.2 ps at SS with 23.6 ps of skew, and every scheduled pin lies within
+7.7 ps of its offset.
+
 The power grid is the released one over the larger die. Sign-off judges the
 static drop with 10.8 mW of stated macro power (8 x 1.2 mW and 2 x 0.6 mW)
-added to each macro's own view power at the workload. The scan chains, the
+added to each macro's own view power at the workload. In run 16 that gave
+87.84 mW at the workload and a drop of 1.95% on ``VDD`` and 2.26% on
+``VSS``, worst at the alignment memories. The scan chains, the
 spare clusters (on a 5 x 3 grid for the larger core) and every later stage
 follow the released plan.
 

@@ -59,4 +59,17 @@ Run  Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cel
 16f  final, flow (1228)      +10.0     0         +8.5     --        0        --     --            ``16_derivative.rst``
 16f  final, flow (1474)      +10.0     0         +8.1     --        0        --     --            ``16_derivative.rst``
 16f  final, flow (k4)        +10.0     0         +8.4     --        0        --     --            ``16_derivative.rst``
+16g  final, flow (1228)      +10.0     0         +8.5     --        0        --     --            ``16_derivative.rst``
+16g  final, flow (1474)      +10.0     0         +8.1     --        0        --     --            ``16_derivative.rst``
+16g  final, flow (k4)        +10.0     0         +8.4     --        0        --     --            ``16_derivative.rst``
+16h  final, sign-off (1228)  +13.3     0         +8.3     --        0        40124  5593 (std)    ``16_release.rst``
+16h  final, sign-off (1474)  +12.8     0         +7.9     --        0        --     --            ``16_release.rst``
+16h  final, sign-off (k4)    +12.2     0         +8.2     --        0        --     --            ``16_release.rst``
+16i  final, flow (1474)      +10.0     0         +8.7     --        0        --     --            ``16_release.rst``
+16i  final, flow (k4)        +10.0     0         +8.4     --        0        --     --            ``16_release.rst``
+16   final, sign-off (1228)  +13.3     0         +8.3     --        0        40124  5593 (std)    ``16_release.rst``
+16   final, sign-off (1474)  +11.8     0         +7.9     --        0        43481  5915 (std)    ``16_release.rst``
+16   final, sign-off (k4)    +10.4     0         +8.3     --        0        48724  6788 (std)    ``16_release.rst``
+16j  final, flow (k4)        --        --        --       --        0        --     --            ``16_release.rst``
+16k  leakage failed (1474)   +9.9      0         --       --        --       --     --            ``16_release.rst``
 ===  ======================  ========  ========  =======  ========  =======  =====  ============  ==================================

@@ -85,3 +85,9 @@ max = 22
 [[goal]]
 figure = "bench_error_db"
 max = -50.0
+
+# Outline fixed at the derivative's first synthesis: die 185.76 x 92.88 um, 2:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 17253.0
+max = 17253.5

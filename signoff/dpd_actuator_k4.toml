@@ -31,10 +31,3 @@ built = "build/k4/views/*.lef"
 committed = "views/k4/*.lib"
 built = "build/k4/views/*.lib"
 
-# Outline fixed at the first synthesis: die 185.76 x 92.88 um, 2:1, from
-# 52% starting utilization (40,227 cells, 5,798.1 um2 of cells, 107.8 um2
-# of taps and 2,451.5 um2 of macros in a 181.44 x 88.56 um core, 52.01%)
-[[goal]]
-figure = "die_area_um2"
-min = 17253.0
-max = 17253.5

@@ -487,6 +487,15 @@ path are not affected. The pin side accepts a request from the third
 in flight. A ``csr_req`` held high through the reset is taken as a new request
 then.
 
+Both resets
+~~~~~~~~~~~
+
+If ``reg_rst_n`` is asserted while the ``dp_clk`` side is in reset, the request
+in flight is dropped as in a ``reg_rst_n`` reset alone, and it is not performed
+after the ``dp_clk`` reset ends. A request raised after ``reg_rst_n`` is
+released waits until the ``dp_clk`` side is out of reset, and it is then
+performed and acknowledged.
+
 Capture bus
 -----------
 

@@ -36,6 +36,15 @@ NO_DEADLINE = 0xFFFFF
 CANDIDATES = 16
 SPREAD_LIMIT = 48
 
+# reg_clk starts this much after dp_clk in the reset cases, so that their reset
+# phases are also shown away from a common start. Both dp_clk half periods (407
+# and 339 ps) are odd, so an even offset keeps the rising edges of the two
+# clocks apart.
+RESET_REG_OFFSET_PS = 2346
+RESET_DP_OFFSET_PS = 3142
+BOTH_RESETS_LENGTH = 200
+LOWERED_RESET_LENGTH = 40
+
 OP_WRITE = 1
 OP_READ = 2
 OP_ABORT_WRITE = 3
@@ -44,6 +53,7 @@ OP_REG_RESET = 5
 OP_CALIBRATE = 6
 OP_ADAPTIVE = 7
 OP_EDGE_WRITE = 8
+OP_LOWERED_WRITE = 9
 
 STATUS_RESET_SEEN = 0x1
 STATUS_WRITE_ERROR = 0x2
@@ -239,13 +249,15 @@ class Op:
         self.spread = False
         self.bounded = False
         self.ghost = None
+        self.dropped = False
 
 
 class Case:
-    def __init__(self, name, seed, summary, period_ns=PERIOD_NS, kernels=dm.KERNELS):
+    def __init__(self, name, seed, summary, period_ns=PERIOD_NS, kernels=dm.KERNELS, reg_offset_ps=0):
         self.name = name
         self.summary = summary
         self.period_ns = period_ns
+        self.reg_offset_ps = reg_offset_ps
         self.kernels = kernels
         self.all_kernels = ((1 << kernels) - 1) << 4
         self.access = self.cycles(W_ACCESS)
@@ -266,6 +278,7 @@ class Case:
         self.spreads = []
         self.marks = set()
         self.resets = []
+        self.contrast = None
 
     @property
     def now(self):
@@ -359,6 +372,21 @@ class Case:
         repeat.paired = True
         self.ops.append(repeat)
 
+    def lowered_write(self, start, addr, data, held=1, label=""):
+        # The request is lowered `held` reg_clk cycles after it is raised, before
+        # csr_ack, and the access must still be performed and acknowledged
+        op = Op(OP_LOWERED_WRITE, start, addr, data, mask=held, label=label)
+        self.ops.append(op)
+        return op
+
+    def abort_in_reset(self, start, addr, data, before=6, length=3, label=""):
+        # A write caught by a dp_clk reset, whose port reset comes while the
+        # dp_clk side is still held. Both resets drop it, so it is not repeated.
+        op = Op(OP_ABORT_WRITE, start, addr, data, param=before | length << 8, label=label)
+        op.dropped = True
+        self.ops.append(op)
+        return op
+
     def abort_read(self, start, addr, expect=None, before=1, length=2, label=""):
         self.ops.append(Op(OP_ABORT_READ, start, addr, 0, param=before | length << 8, label=label))
         repeat = Op(OP_READ, None, addr, 0, 0xFFFFFFFF, expect, label=label + " repeated")
@@ -407,6 +435,7 @@ class BenchTiming:
         self.case = case
         self.levels = levels
         self.half = dm.half_period_ps(case.period_ns)
+        self.offset = case.reg_offset_ps
         self.crossing = dm.Crossing()
         self.now = 0
         self.last_edge = -1
@@ -485,7 +514,7 @@ class BenchTiming:
             immediate = False
             if op.kind == OP_EDGE_WRITE:
                 yield ("edge", start - 1)
-                phase = self.now % REG_HALF_PS
+                phase = (self.now - self.offset) % REG_HALF_PS
                 if phase < 50 or phase > REG_HALF_PS - 50:
                     yield ("edge", start)
             if op.kind in (OP_ABORT_WRITE, OP_ABORT_READ):
@@ -493,11 +522,25 @@ class BenchTiming:
                 self.request = number
                 for _ in range(op.param & 0xFF):
                     yield "reg"
+                record["retry"] = self.crossing.retry
                 yield from self.port_reset(op.param >> 8)
                 immediate = True
             elif op.kind == OP_REG_RESET:
                 yield from self.port_reset(op.param >> 8)
                 immediate = True
+            elif op.kind == OP_LOWERED_WRITE:
+                self.csr_req = 1
+                self.request = number
+                for _ in range(op.mask):
+                    yield "reg"
+                self.csr_req = 0
+                waited = 0
+                while not self.crossing.csr_ack and waited < 64:
+                    yield "reg"
+                    waited += 1
+                if not self.crossing.csr_ack:
+                    raise CaseError(f"{self.case.name}: access {number} ({op.label}) is never acknowledged "
+                                    f"after its request is lowered")
             else:
                 yield from self.access(number)
             record["acked"] = self.last_edge
@@ -510,7 +553,7 @@ class BenchTiming:
         negedges = 0
         while wait is not None:
             dp_time = (dp_toggles + 1) * self.half
-            reg_time = (reg_toggles + 1) * REG_HALF_PS
+            reg_time = self.offset + (reg_toggles + 1) * REG_HALF_PS
             self.now = min(dp_time, reg_time)
             self.tie = dp_time == reg_time
             events = []
@@ -644,6 +687,10 @@ class Build:
             op.high = deadline + W_AFTER
             if op.window is not None:
                 op.low, op.high = op.window
+            if op.dropped:
+                self.dropped(number)
+                previous = op
+                continue
             for start, first in resets:
                 if op.low <= start <= op.high:
                     performs = self.performs(number, start, first)
@@ -663,6 +710,34 @@ class Build:
                     fail(case, f"access {number} ({op.label}) sees csr_ack after edge {record['acked']}, "
                                f"past its deadline {op.deadline}")
 
+    def dropped(self, number):
+        """Checks that a write which a dp_clk reset catches waiting, and a
+        reg_clk reset then drops while that side is still held, is never
+        performed, in the replay of the crossing."""
+        case = self.case
+        op = case.ops[number]
+        held = [(start, first) for start, first in self.timeline.resets
+                if op.start < start <= op.start + case.reg_cycle * 3]
+        if not held:
+            fail(case, f"access {number} ({op.label}) meets no dp_clk reset within three reg_clk cycles")
+        start, first = held[0]
+        if self.timing is None:
+            self.timing = BenchTiming(case, self.timeline.reset_levels).run()
+        if number in self.timing.raced:
+            fail(case, f"access {number} ({op.label}) is raised where dp_clk and reg_clk fall together")
+        record = self.timing.records[number]
+        if not record["captures"]:
+            fail(case, f"access {number} ({op.label}) is not captured before its port reset")
+        if not record["retry"]:
+            fail(case, f"the port reset of access {number} ({op.label}) comes before the dp_clk reset "
+                       f"from {start} has dropped the request, so nothing waits to be sent again")
+        if record["performs"]:
+            fail(case, f"access {number} ({op.label}) is performed at {record['performs']}, though both "
+                       f"resets drop it (dp_clk reset from {start} to {first})")
+        if record["acked"] is None or record["acked"] >= first:
+            fail(case, f"the port reset of access {number} ({op.label}) ends at edge {record['acked']}, "
+                       f"not while the dp_clk reset from {start} to {first} holds")
+
     def performs(self, number, start, first):
         """Timeline edges at which the dp_clk side performs an access that
         meets the dp_clk reset from edge `start`. The reset clears an access
@@ -677,7 +752,7 @@ class Build:
         if op.start is not None and op.start >= start and op.kind != OP_EDGE_WRITE:
             return [first]
 
-        if op.kind not in (OP_WRITE, OP_READ, OP_CALIBRATE, OP_EDGE_WRITE):
+        if op.kind not in (OP_WRITE, OP_READ, OP_CALIBRATE, OP_EDGE_WRITE, OP_LOWERED_WRITE):
             fail(case, f"access {number} ({op.label}) meets a dp_clk reset, which is not modelled "
                        f"for its kind")
         if self.timing is None:
@@ -719,10 +794,13 @@ class Build:
         case = self.case
         effects = []
         for number, op in enumerate(case.ops):
+            if op.kind == OP_ABORT_WRITE and op.dropped:
+                continue
             if op.kind == OP_ABORT_WRITE:
                 repeat = case.ops[number + 1]
                 effects.append((number, "write", op.low, repeat.high))
-            elif op.kind in (OP_WRITE, OP_CALIBRATE, OP_ADAPTIVE, OP_EDGE_WRITE) and not op.paired:
+            elif op.kind in (OP_WRITE, OP_CALIBRATE, OP_ADAPTIVE, OP_EDGE_WRITE, OP_LOWERED_WRITE) and \
+                    not op.paired:
                 # A write performed before a reset whose acknowledge the reset
                 # cleared acts twice, and the first one can reach the outputs
                 if op.ghost is not None:
@@ -1126,11 +1204,12 @@ def write_case(build):
     watchdog_us = int(2 * (preload_us + timeline.length * case.period_ns / 1000.0 + test_us) + 40)
     parameters = [len(stimulus), timeline.length, len(expected), len(alternate[0]), len(case.ops),
                   len(case.pre), watchdog_us, 1 if case.figures else 0] + figures + \
-                 [len(reference), len(case.tone_sets), case.test_samples, round(case.period_ns * 1e6)]
+                 [len(reference), len(case.tone_sets), case.test_samples, round(case.period_ns * 1e6),
+                  case.reg_offset_ps]
     write_lines(os.path.join(folder, "run.hex"), f"{case.name}: {case.summary}; stimulus lines, "
                 "cycles, expected lines, flagged edges of band 0, accesses, preload accesses, "
                 "watchdog us, figures, band 0 and band 1 figure start, figure length, "
-                "reference lines, tone sets, test mode samples, dp_clk period fs",
+                "reference lines, tone sets, test mode samples, dp_clk period fs, reg_clk offset ps",
                 [hex_value(value, 8) for value in parameters])
     return sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
 
@@ -1180,14 +1259,19 @@ def case_workload(name="workload", period_ns=PERIOD_NS, kernels=dm.KERNELS):
     return case
 
 
-def case_reset_dp(name="reset_dp", period_ns=PERIOD_NS, in_flight=25, kernels=dm.KERNELS):
+def case_reset_dp(name="reset_dp", period_ns=PERIOD_NS, in_flight=25, kernels=dm.KERNELS,
+                  reg_offset_ps=RESET_DP_OFFSET_PS, late_second_tap=True):
     case = Case(name, 202, at_period("dp_rst_n alone in mid-traffic and mid-access", period_ns),
-                period_ns=period_ns, kernels=kernels)
+                period_ns=period_ns, kernels=kernels, reg_offset_ps=reg_offset_ps)
+
+    # Kernel 3 of the derivative counts on both bands before the resets and after the last one
+    second_tap = 0x80 if kernels > 3 else 0
+    ctrl = (0x30 | second_tap, 0x10 | second_tap)
     case.pre_clear_reset_seen()
     case.pre_write(band_reg(1, REG_ALIGN), 5)
     case.pre_write(band_reg(0, REG_DECAY), 15)
-    case.pre_write(band_reg(0, REG_CTRL), 0x30)
-    case.pre_write(band_reg(1, REG_CTRL), 0x10)
+    case.pre_write(band_reg(0, REG_CTRL), ctrl[0])
+    case.pre_write(band_reg(1, REG_CTRL), ctrl[1])
 
     # Traffic with kernels on
     swap = case.write(0, ADDR_SWAP, 3, "swap both")
@@ -1213,8 +1297,8 @@ def case_reset_dp(name="reset_dp", period_ns=PERIOD_NS, in_flight=25, kernels=dm
 
     # Enable kernels while the tables count as unloaded: the outputs go to zero
     start = case.now
-    case.write(start, band_reg(0, REG_CTRL), 0x30, "kernels on, unloaded")
-    case.write(start + case.access, band_reg(1, REG_CTRL), 0x10, "kernels on, unloaded")
+    case.write(start, band_reg(0, REG_CTRL), ctrl[0], "kernels on, unloaded")
+    case.write(start + case.access, band_reg(1, REG_CTRL), ctrl[1], "kernels on, unloaded")
     traffic(case, start + 2 * case.access + W_AFTER + 40 - case.now, 0.25, 0.25)
     start += 2 * case.access
     for addr, value, label in ((ADDR_STATUS, status(reset_seen=1), "status after reset"),
@@ -1237,8 +1321,9 @@ def case_reset_dp(name="reset_dp", period_ns=PERIOD_NS, in_flight=25, kernels=dm
     case.read(None, ADDR_STATUS, status(reset_seen=1), label="status after reset")
     release = reset_start + 30
     case.read(release + 3 * case.access + 20, band_reg(0, REG_DECAY), 15, label="decay after reset")
-    case.write(release + 4 * case.access + 20, band_reg(0, REG_CTRL), 0x30, "kernels on")
-    case.write(release + 5 * case.access + 20, band_reg(1, REG_CTRL), 0x10, "kernels on")
+    late = ctrl if late_second_tap else (ctrl[0] & 0x7F, ctrl[1] & 0x7F)
+    case.write(release + 4 * case.access + 20, band_reg(0, REG_CTRL), late[0], "kernels on")
+    case.write(release + 5 * case.access + 20, band_reg(1, REG_CTRL), late[1], "kernels on")
     swap = case.write(release + 6 * case.access + 20, ADDR_SWAP, 3, "swap both")
     case.silence(swap.start + case.access + W_AFTER + 40 - case.now)
     case.frame(case.now)
@@ -1248,8 +1333,8 @@ def case_reset_dp(name="reset_dp", period_ns=PERIOD_NS, in_flight=25, kernels=dm
 
     # Tables keep their content over the reset, so one load serves the whole case
     top = max(top_entry(case.samples0, case.samples1) + 2, 8)
-    case.pre_tables("A", range(min(64, top)), bands=(0,), kernels=(0, 1))
-    case.pre_tables("A", range(min(64, top)), bands=(1,), kernels=(0,))
+    case.pre_tables("A", range(min(64, top)), bands=(0,), kernels=(0, 1) + (3,) * bool(second_tap))
+    case.pre_tables("A", range(min(64, top)), bands=(1,), kernels=(0,) + (3,) * bool(second_tap))
 
     # Place each reset from the edges of its write, which the preload fixes
     for phase, align in writes:
@@ -1257,6 +1342,11 @@ def case_reset_dp(name="reset_dp", period_ns=PERIOD_NS, in_flight=25, kernels=dm
             case.dp_reset(align.start + in_flight, 2)
         else:
             case.dp_reset(reset_edge(case, align, phase), 2)
+
+    # Require kernel 3 to show on both bands after the last reset
+    if second_tap and late_second_tap:
+        case.contrast = (lambda: case_reset_dp(name, period_ns, in_flight, kernels, reg_offset_ps, False),
+                         release, case.now, (0, 1), "kernel 3 enabled after the last reset")
     return case
 
 
@@ -1297,10 +1387,12 @@ def reset_edge(case, write, phase):
     def rise(edge):
         return (2 * (timing.timeline_start + edge) + 1) * half
 
+    # reg_clk rises at odd multiples of its half period after the case's offset
     first = next(edge for edge in range(write.start, case.now) if rise(edge) > capture)
     perform = first + 3
-    sample = (rise(perform) // REG_HALF_PS + 1) | 1
-    last = max(edge for edge in range(perform, case.now) if rise(edge) < sample * REG_HALF_PS)
+    sample = ((rise(perform) - timing.offset) // REG_HALF_PS + 1) | 1
+    sample_time = timing.offset + sample * REG_HALF_PS
+    last = max(edge for edge in range(perform, case.now) if rise(edge) < sample_time)
     edges = {
         "before the perform edge": perform - 1,
         "at the perform edge": perform,
@@ -1312,8 +1404,9 @@ def reset_edge(case, write, phase):
     return edges[phase]
 
 
-def case_reset_reg(name="reset_reg", kernels=dm.KERNELS):
-    case = Case(name, 303, "reg_rst_n alone in mid-traffic and mid-access", kernels=kernels)
+def case_reset_reg(name="reset_reg", kernels=dm.KERNELS, reg_offset_ps=RESET_REG_OFFSET_PS):
+    case = Case(name, 303, "reg_rst_n alone in mid-traffic and mid-access, then inside a dp_rst_n reset",
+                kernels=kernels, reg_offset_ps=reg_offset_ps)
     case.pre_clear_reset_seen()
     case.pre_write(band_reg(0, REG_CTRL), case.all_kernels)
     case.pre_write(band_reg(1, REG_CTRL), case.all_kernels)
@@ -1329,11 +1422,29 @@ def case_reset_reg(name="reset_reg", kernels=dm.KERNELS):
     case.abort_read(940, ADDR_STATUS, label="status interrupted")
     case.ops[-1].expect = status(loaded=3, active=3)
     case.read(1320, band_reg(0, REG_TAU), 3, label="tau kept")
-    case.pre_tables("A", entries_for(samples0, samples1))
+
+    # An ALIGN write caught waiting by a dp_clk reset, then a port reset while that
+    # reset holds. Neither side may send it again, and the read raised in the first
+    # cycle that the port accepts must return STATUS, not the write's acknowledge.
+    case.silence(1400 - case.now)
+    traffic(case, 1800, 0.30, 0.30)
+    dropped = case.abort_in_reset(1500, band_reg(0, REG_ALIGN), 31, label="align 31 in both resets")
+    case.read(None, ADDR_STATUS, status(reset_seen=1), label="status after both resets")
+    case.read(2400, band_reg(0, REG_ALIGN), 0, label="align dropped")
+
+    # A write whose request is lowered before csr_ack and then caught waiting by a
+    # dp_clk reset. The port must send it again from its own copy after the reset.
+    lowered = case.lowered_write(2600, band_reg(0, REG_ALIGN), 7, label="align 7, request lowered")
+    case.read(None, band_reg(0, REG_ALIGN), 7, label="align after the lowered write")
+    case.pre_tables("A", entries_for(case.samples0, case.samples1))
+
+    # Drop dp_rst_n one edge before each write would be performed, which the preload fixes
+    case.dp_reset(reset_edge(case, dropped, "before the perform edge"), BOTH_RESETS_LENGTH)
+    case.dp_reset(reset_edge(case, lowered, "before the perform edge"), LOWERED_RESET_LENGTH)
     return case
 
 
-def case_swap(name="swap", kernels=dm.KERNELS):
+def case_swap(name="swap", kernels=dm.KERNELS, kernel3_write=None):
     case = Case(name, 404, "coefficient load, swap on the frame mark and every collision", kernels=kernels)
     case.pre_clear_reset_seen()
     case.pre_write(band_reg(1, REG_ALIGN), 25)
@@ -1386,6 +1497,9 @@ def case_swap(name="swap", kernels=dm.KERNELS):
             ("write", ADDR_STATUS, STATUS_WRITE_ERROR, "clear error"),
             ("write", table_addr(1, 3, entry, 1), 0x01000100, "other band accepts kernel 3"),
         ]
+        if kernel3_write is not None:
+            index = [step[3] for step in steps].index("other band accepts kernel 3")
+            steps[index] = ("write",) + kernel3_write + (steps[index][3],)
     for kind, addr, value, label in steps:
         if kind == "write":
             case.write(start, addr, value, label)
@@ -1424,6 +1538,14 @@ def case_swap(name="swap", kernels=dm.KERNELS):
     case.read(mark + 4 + 10 + W_ACCESS, ADDR_STATUS, status(loaded=3, active=2),
               label="no second swap")
     case.pre_tables("A", entries)
+
+    # Require the kernel 3 write to band 1 to show in its outputs after the swap to bank 0
+    if case.kernels > 3 and kernel3_write is None:
+        addr = table_addr(1, 3, entry, 1)
+        si, sq = table_word("B", 3, entry)[2:]
+        unchanged = (addr, (sq & 0xFFFF) << 16 | si & 0xFFFF)
+        case.contrast = (lambda: case_swap(name, kernels, unchanged), 0, case.now, (1,),
+                         "the kernel 3 write to band 1")
     return case
 
 
@@ -2242,6 +2364,23 @@ def cordic_sizing():
               f"{np.abs(errors).max():5.2f}     {workload_error(build):6.2f}   {part:6.2f}")
 
 
+def check_contrast(build):
+    """Builds the case's contrast, the same case without one of its accesses'
+    effects, and requires each named band's outputs to differ from it over the
+    given aligned cycles."""
+    case = build.case
+    variant, first, last, bands, what = case.contrast
+    other = Build(variant())
+    other.run()
+    counts = []
+    for band in bands:
+        count = sum(build.aligned[cycle][band] != other.aligned[cycle][band] for cycle in range(first, last))
+        if not count:
+            fail(case, f"{what} leaves band {band} unchanged from sample {first} to {last}")
+        counts.append(f"band {band} {count}")
+    return f"{what} changes {', '.join(counts)} samples"
+
+
 def generate(builder):
     case = builder()
     lines = [f"{case.name}: {case.now} cycles, {len(case.pre)} preload and "
@@ -2255,6 +2394,8 @@ def generate(builder):
         lines.append(f"{case.name}: saturations {build.saturations}")
     if case.figures is not None:
         lines.append(f"{case.name}: error {check_workload(build):.2f} dB")
+    if case.contrast is not None:
+        lines.append(f"{case.name}: {check_contrast(build)}")
     windows = ", ".join(f"band {band} {first}-{last}" for band, first, last, _ in case.windows)
     lines.append(f"{case.name}: change-over windows: {windows or 'none'}")
     for (first, length, streams), mixed in zip(case.spreads, build.mixed.values()):

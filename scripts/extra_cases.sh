@@ -52,7 +52,7 @@ if [ ${#cases[@]} -eq 0 ]; then
 fi
 echo "extra_cases: ${#cases[@]} cases: ${cases[*]}"
 
-# Read each case's dp_clk period, the last word of its run.hex, in fs
+# Read each case's dp_clk period, the fifteenth word of its run.hex, in fs
 declare -A periods
 for name in "${cases[@]}"; do
   run_file=tests/cases/$name/run.hex
@@ -60,8 +60,8 @@ for name in "${cases[@]}"; do
     fail "$name has no $run_file"
   fi
   mapfile -t words < <(grep -v '^//' "$run_file" | grep -v '^[[:space:]]*$')
-  if [ ${#words[@]} -ne 15 ]; then
-    fail "$run_file holds ${#words[@]} words, not 15"
+  if [ ${#words[@]} -ne 16 ]; then
+    fail "$run_file holds ${#words[@]} words, not 16"
   fi
   for word in "${words[@]}"; do
     if [[ ! "$word" =~ ^[0-9a-fA-F]{8}$ ]]; then

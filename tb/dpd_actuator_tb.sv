@@ -33,6 +33,7 @@ module dpd_actuator_tb;
   localparam logic [3:0] OP_CALIBRATE = 4'd6;
   localparam logic [3:0] OP_ADAPTIVE = 4'd7;
   localparam logic [3:0] OP_EDGE_WRITE = 4'd8;
+  localparam logic [3:0] OP_LOWERED_WRITE = 4'd9;
   localparam real REG_HALF_NS = 5.0;
   localparam int LATENCY = 19;
   localparam logic [31:0] ID_VALUE = {24'h445044, 8'(`DPD_KERNELS)};
@@ -109,6 +110,7 @@ module dpd_actuator_tb;
   string test_name = "";
   real dp_period_ns = 0.8138;
   real case_period_ns = 0.8138;
+  real reg_offset_ns = 0.0;
   int cycles = 0;
   int op_count = 0;
   int pre_count = 0;
@@ -132,6 +134,7 @@ module dpd_actuator_tb;
   bit idle_check = 1'b0;
   bit port_check = 1'b0;
   bit immediate = 1'b0;
+  bit ack_owed = 1'b0;
   logic req_at_edge = 1'b0;
   logic write_at_edge = 1'b0;
 
@@ -242,6 +245,32 @@ module dpd_actuator_tb;
     immediate = 1'b1;
   endtask
 
+  // A write whose request is lowered before csr_ack, which the port must still acknowledge
+  task automatic lowered_access(input logic [15:0] addr, input logic [31:0] wdata, input int held_cycles);
+    int waited;
+    raise(1'b1, addr, wdata);
+    repeat (held_cycles) begin
+      @(negedge reg_tree);
+      if (csr_ack === 1'b1)
+        report($sformatf("write to %h acknowledged before its request was lowered", addr));
+    end
+    idle_port();
+    ack_owed = 1'b1;
+    waited = 0;
+    while (csr_ack !== 1'b1 && waited < ACCESS_LIMIT) begin
+      @(negedge reg_tree);
+      waited++;
+    end
+    if (csr_ack !== 1'b1) begin
+      report($sformatf("no csr_ack %0d reg_clk cycles after the request to %h was lowered", waited, addr));
+      ack_owed = 1'b0;
+    end else begin
+      $display("[bench] write to %h acknowledged %0d reg_clk cycles after its request was lowered", addr,
+               waited);
+    end
+    accesses++;
+  endtask
+
   task automatic interrupted_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
                                     input int wait_cycles, input int length);
     raise(write, addr, wdata);
@@ -291,7 +320,7 @@ module dpd_actuator_tb;
     if (kind == OP_EDGE_WRITE) begin
       real phase;
       wait (last_edge >= start - 1);
-      phase = $realtime / REG_HALF_NS;
+      phase = ($realtime - reg_offset_ns) / REG_HALF_NS;
       if (phase - $floor(phase) < 0.01 || phase - $floor(phase) > 0.99)
         wait (last_edge >= start);
       $display("[bench] write to %h raised before edge %0d, dp_rst_n %b", addr, last_edge + 1, dp_rst_n);
@@ -315,6 +344,7 @@ module dpd_actuator_tb;
       OP_ABORT_WRITE: interrupted_access(1'b1, addr, data, int'(mask[7:0]), int'(mask[15:8]));
       OP_ABORT_READ: interrupted_access(1'b0, addr, '0, int'(mask[7:0]), int'(mask[15:8]));
       OP_REG_RESET: port_reset(int'(mask[15:8]));
+      OP_LOWERED_WRITE: lowered_access(addr, data, int'(mask[7:0]));
       default: report($sformatf("unknown access kind %0d in the case file", kind));
     endcase
     if (timed && op[99:80] != NO_DEADLINE && last_edge > deadline)
@@ -337,8 +367,13 @@ module dpd_actuator_tb;
 
   always @(negedge reg_tree) begin
     if (port_check) begin
-      if (csr_ack === 1'b1 && req_at_edge !== 1'b1)
-        report("csr_ack without a request");
+      // Accept the one acknowledge that a lowered request is owed
+      if (csr_ack === 1'b1 && req_at_edge !== 1'b1) begin
+        if (ack_owed)
+          ack_owed = 1'b0;
+        else
+          report("csr_ack without a request");
+      end
       if (csr_ack !== 1'b1 && csr_ack !== 1'b0)
         report("csr_ack unknown");
       if ((csr_ack !== 1'b1 || write_at_edge === 1'b1) && csr_rdata !== '0)
@@ -641,8 +676,11 @@ module dpd_actuator_tb;
     forever #(dp_half) dp_clk = ~dp_clk & functional_clocks;
   end
 
+  // Start reg_clk late by the case's offset, so that its edges take another phase against dp_clk
   initial begin
     wait (clocks_on);
+    if (reg_offset_ns > 0.0)
+      #(reg_offset_ns);
     forever #(REG_HALF_NS) reg_clk = ~reg_clk & functional_clocks;
   end
 
@@ -678,7 +716,10 @@ module dpd_actuator_tb;
       test_name = "workload";
     folder = {"tests/cases/", test_name, "/"};
 
-    // Load the case
+    // Load the case. Fill the parameters with ones first, so that a word the file lacks reads as
+    // out of range in a two-state simulator too.
+    foreach (run_mem[index])
+      run_mem[index] = '1;
     $readmemh({folder, "run.hex"}, run_mem);
     $readmemh({folder, "stim.hex"}, stim_mem);
     $readmemh({folder, "exp.hex"}, exp_mem);
@@ -689,7 +730,7 @@ module dpd_actuator_tb;
     $readmemh({folder, "ref.hex"}, ref_mem);
     $readmemh({folder, "tones.hex"}, tone_mem);
     $readmemh("tests/cases/sine.hex", sine_mem);
-    if ($isunknown(run_mem[1]) || run_mem[1] == 0) begin
+    if ($isunknown(run_mem[1]) || run_mem[1] == 0 || run_mem[1] == '1) begin
       $display("[bench] no case files for test %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -709,6 +750,14 @@ module dpd_actuator_tb;
     end
     dp_half = dp_period_ns / 2.0;
 
+    // Take the reg_clk offset that the model replayed the crossing with
+    if ($isunknown(run_mem[15]) || run_mem[15] >= 32'(int'(REG_HALF_NS * 2000.0))) begin
+      $display("[bench] test %s gives no reg_clk offset below one period", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    reg_offset_ns = real'(run_mem[15]) / 1000.0;
+
     cycles = int'(run_mem[1]);
     op_count = int'(run_mem[4]);
     pre_count = int'(run_mem[5]);
@@ -721,6 +770,8 @@ module dpd_actuator_tb;
     alt_next[1] = int'(run_mem[3]);
     $display("[bench] test %s: %0d preload accesses, %0d cycles, %0d accesses, dp_clk %0.4f ns",
              test_name, pre_count, cycles, op_count, dp_period_ns);
+    if (reg_offset_ns > 0.0)
+      $display("[bench] reg_clk starts %0.3f ns after dp_clk", reg_offset_ns);
 
     clocks_on = 1'b1;
 

@@ -13,13 +13,9 @@ proc repair_hold {margin} {
     set_dont_use [get_lib_cells $delay_cells]
 }
 
-# Setup, slew and hold repair on extracted wires, routed again after
-# each round
-# The delay cells stay barred here, because the same rounds also repair
-# setup and slew. An endpoint that meets the hold margin gets no cell.
-proc repair_routed {margin extraction drc_report} {
-    repair_routed_timing -hold_margin $margin -extract_args $extraction \
-        -hold_args {-hold_missed_only} -route_args [list -output_drc $drc_report]
+# Time a gate's inputs on one net one at a time, as sign-off's timer does
+proc time_inputs_apart {} {
+    set_joint_inputs 0
 }
 
 # Count of wiring faults in the routed nets

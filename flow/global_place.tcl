@@ -68,8 +68,7 @@ foreach {name walk box} $strips {
 # Keep each band's kernel between its tables and its output pins
 # The kernel takes the gains from the tables' east edges and drives the
 # out_bandN pins on the east edge. Its registers and the logic in front of
-# them go in a region against the east edge, from the centerline to the
-# band's edge of the core, sized for the region density. The band's saturation flag in the
+# them go in a region against the east edge, sized for the region density. The band's saturation flag in the
 # register bank and the last gates of its set term join them, beside the
 # comparator that sets it, and the flag's read path to the register bank
 # takes the distance instead. The placer closes a region to every other
@@ -136,18 +135,30 @@ for {set band 0} {$band < 2} {incr band} {
         set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
     }
 
-    # Size the region against the east edge, on the band's side of the centerline
-    # It starts no further west than the end of the last column, so that
-    # the last table's channel keeps its interpolation.
+    # Size the region against the east edge, level with the band's tables
+    # Where the room east of the last table falls short of that width by
+    # more than a tenth, as with four columns, the region takes the band's
+    # side of the core from the centerline instead and starts no further
+    # west than the end of the last column's channel, so that the last
+    # table keeps its interpolation.
     set boxes [lmap inst [$block getInsts] {
         if {![string match "u_band$band.g_kernel*.u_macro" [$inst getName]]} continue
         $inst getBBox
     }]
-    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-    set south [expr {$band == 0 ? $middle : [$core yMin]}]
-    set north [expr {$band == 0 ? [$core yMax] : $middle}]
+    set south [expr {max([$core yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]])}]
+    set north [expr {min([$core yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]])}]
     set width [expr {round($area / ($north - $south) / $kernel_region_density)}]
-    set west [expr {max([$core xMax] - $width, $x1)}]
+    set east_of_tables [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + round($macro_pin_keepout * $dbu)}]
+    set west [expr {max([$core xMax] - $width, $east_of_tables)}]
+    set extent "level with the tables"
+    if {$width > 1.1 * ([$core xMax] - $east_of_tables)} {
+        set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+        set south [expr {$band == 0 ? $middle : [$core yMin]}]
+        set north [expr {$band == 0 ? [$core yMax] : $middle}]
+        set width [expr {round($area / ($north - $south) / $kernel_region_density)}]
+        set west [expr {max([$core xMax] - $width, $x1)}]
+        set extent "on the band's side of the centerline"
+    }
     set box [list $west $south [$core xMax] $north]
     set region [odb::dbRegion_create $block kernel_band$band]
     odb::dbBox_create $region {*}$box
@@ -156,8 +167,8 @@ for {set band 0} {$band < 2} {incr band} {
         $group addInst $inst
     }
     lappend kernel_regions $region $group
-    puts [format "global_place: band %d kernel region %.1f %.1f %.1f %.1f um, %d registers and %d gates, %.0f um2, flag %s with %d set gates" \
-        $band {*}[lmap value $box {expr {$value / double($dbu)}}] [llength $registers] \
+    puts [format "global_place: band %d kernel region %.1f %.1f %.1f %.1f um %s, %d registers and %d gates, %.0f um2, flag %s with %d set gates" \
+        $band {*}[lmap value $box {expr {$value / double($dbu)}}] $extent [llength $registers] \
         [expr {[dict size $members] - [llength $registers] - 1}] [expr {$area / double($dbu) / $dbu}] [$flag getName] [llength $set_gates]]
 }
 

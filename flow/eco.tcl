@@ -8,11 +8,10 @@ set_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+read_signoff_parasitics eco
 
 # Find each tap and the error of its pins at SS
 proc tap_errors {} {
@@ -40,7 +39,8 @@ set skip [lmap row $scheduled {lindex $row 0}]
 
 # Resize the taps that routing moved off their latency
 # A tap is resized on the extracted wires, where the timer already counts
-# the new cell against the old wire, and then routed again.
+# the new cell against the old wire, and then routed again. A size that
+# breaks the taps' slew limit is passed over.
 set retune [expr {$schedule_tolerance / 3.0}]
 set resized 0
 global_route -start_incremental
@@ -57,7 +57,8 @@ dict for {tap pins} [tap_errors] {
     foreach size $sizes {
         $tap swapMaster [[ord::get_db] findMaster $size]
         set trial [expr {[mean_arrival $pin_objects $clock $schedule_corner] - $target}]
-        if {abs($trial) < abs([lindex $best 0])} {
+        set slew [tcl::mathfunc::max {*}[lmap pin $pin_objects {get_property $pin slew_max}]]
+        if {$slew <= $tap_slew_limit && abs($trial) < abs([lindex $best 0])} {
             set best [list $trial $size]
         }
     }
@@ -74,27 +75,13 @@ dict for {tap pins} [tap_errors] {
 detailed_placement
 global_route -end_incremental
 if {$resized} {
-    detailed_route
-    extract_parasitics -for_timing {*}$extraction
+    detailed_route -output_drc $build_dir/eco/drc.rpt
 }
 puts "eco: $resized taps resized"
 
-# Repair the last violations
-repair_routed $hold_margin $extraction $build_dir/eco/drc.rpt
-
-# Repair hold again on sign-off's extraction
-read_signoff_parasitics eco
-puts [format "eco: hold WNS %.1f ps on sign-off's extraction" [worst_slack -min]]
-set cells [llength [$block getInsts]]
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-set hold_cells [expr {[llength [$block getInsts]] - $cells}]
-detailed_placement
-global_route -end_incremental
-if {$hold_cells} {
-    detailed_route -output_drc $build_dir/eco/drc.rpt
-}
-puts "eco: $hold_cells hold buffers on sign-off's extraction"
+# Repair the last violations on sign-off's extraction
+set added [repair_signoff_rounds eco $hold_margin 2 $build_dir/eco/drc.rpt]
+puts "eco: $added cells added on sign-off's extraction"
 
 # Mend the markers that the router left
 detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
@@ -105,11 +92,9 @@ if {$markers} {
 }
 puts "eco: $markers router markers, [wiring_faults] wiring faults"
 
-# Write before extraction, which drops the router's patches
 write_db $build_dir/eco/$design.odb
 write_def $build_dir/eco/$design.def
-
-extract_parasitics -for_timing {*}$extraction
+read_signoff_parasitics eco
 dict for {tap pins} [tap_errors] {
     foreach entry $pins {
         lassign $entry name clock error

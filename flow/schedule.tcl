@@ -151,21 +151,86 @@ proc hang {buffer pins clock target nets {follow 0}} {
     return [lindex $best 0]
 }
 
+# Worst slew at a list of pins at the slow corner, in ps
+proc worst_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]
+}
+
 # Size a buffer for the latency at its pins
+# A size whose slew at the pins exceeds the limit is passed over. Where
+# every size does, the strongest is kept.
 proc size_for {buffer pins clock target sizes} {
-    global schedule_corner
+    global schedule_corner tap_slew_limit
     set best {}
     foreach size $sizes {
         $buffer swapMaster [[ord::get_db] findMaster $size]
         estimate_parasitics -placement
+        if {[worst_slew $pins] > $tap_slew_limit} continue
         set error [expr {[mean_arrival $pins $clock $schedule_corner] - $target}]
         if {![llength $best] || abs($error) < abs([lindex $best 0])} {
             set best [list $error $size]
         }
     }
+    if {![llength $best]} {
+        set best [list {} [lindex $sizes end]]
+    }
     $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
     estimate_parasitics -placement
-    return [lindex $best 0]
+    expr {[mean_arrival $pins $clock $schedule_corner] - $target}
+}
+
+# Hang a tap on the register tree and size it together
+# Six nets are tried, each chosen as hang chooses them, with every size
+# whose slew at the tap's pins stays within the limit, and the pair that
+# comes nearest the latency is kept. The delay then comes from where the
+# tap hangs, not from a weak stage with a slow edge at its pins. The middle
+# size measures the overhead on the first net.
+proc hang_sized {buffer pins clock target nets sizes} {
+    global schedule_corner tap_slew_limit
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [middle $pins] x y
+    set candidates {}
+    foreach entry $nets {
+        lassign $entry net driver
+        set arrival [clock_arrival $driver $clock $schedule_corner]
+        if {$arrival eq ""} continue
+        lassign [pin_place $driver] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        lappend candidates [list $net [expr {$arrival + 0.15 * $distance}] $distance]
+    }
+    set input [$buffer findITerm A]
+    set middle_size [lindex $sizes [expr {[llength $sizes] / 2}]]
+    set overhead 25.0
+    set best {}
+    for {set tried 0} {$tried < 6 && [llength $candidates]} {incr tried} {
+        set ranked [lmap candidate $candidates {
+            lassign $candidate net estimate distance
+            list [expr {abs($estimate + $overhead - $target) + 0.05 * $distance}] $candidate
+        }]
+        set candidate [lindex [lsort -real -index 0 $ranked] 0 1]
+        set candidates [lsearch -all -inline -not -exact $candidates $candidate]
+        lassign $candidate net estimate
+        $input connect $net
+        foreach size $sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set arrival [mean_arrival $pins $clock $schedule_corner]
+            if {$tried == 0 && $size eq $middle_size} {
+                set overhead [expr {$arrival - $estimate}]
+            }
+            if {[worst_slew $pins] > $tap_slew_limit} continue
+            if {![llength $best] || abs($arrival - $target) < abs([lindex $best 0])} {
+                set best [list [expr {$arrival - $target}] $net $size]
+            }
+        }
+    }
+    if {![llength $best]} {
+        set best [list {} [$input getNet] [lindex $sizes end]]
+    }
+    $input connect [lindex $best 1]
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+    estimate_parasitics -placement
+    expr {[mean_arrival $pins $clock $schedule_corner] - $target}
 }
 
 # Make a tap buffer next to each group of pins
@@ -247,18 +312,19 @@ foreach pass {1 2} {
         set mean [mean_arrival [register_clock_pins $clock $skip] $clock $schedule_corner]
         set target [expr {$mean + $offset}]
         set on_branch [dict exists $branched $key]
+        set sizes [expr {$on_branch ? $early_tap_buffers : $tap_buffers}]
         if {$pass == 1 && !$on_branch} {
             set nets [lmap entry [tree_nets $clock] {
                 if {[lindex $entry 2] < $tap_depth} continue
                 set entry
             }]
-            hang $buffer $tap_pins $clock $target $nets
+            set error [hang_sized $buffer $tap_pins $clock $target $nets $sizes]
+        } else {
+            set error [size_for $buffer $tap_pins $clock $target $sizes]
         }
-        set sizes [expr {$on_branch ? $early_tap_buffers : $tap_buffers}]
-        set error [size_for $buffer $tap_pins $clock $target $sizes]
-        puts [format "schedule: pass %d, %s on %s, %s, %d pins of %s, intended %.1f ps, off by %+.1f ps" \
+        puts [format "schedule: pass %d, %s on %s, %s, %d pins of %s, intended %.1f ps, off by %+.1f ps, slew %.1f ps" \
             $pass [$buffer getName] [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName] \
-            [llength $tap_pins] $register $target $error]
+            [llength $tap_pins] $register $target $error [worst_slew $tap_pins]]
     }
 }
 

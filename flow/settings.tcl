@@ -174,6 +174,11 @@ set loop_registers {u_band*.u_envelope.env*}
 # Taps hang no nearer the root than the second level behind the clock mux.
 set tap_depth 2
 set tap_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# A tap's size must keep the slew at its pins within this limit at SS on
+# placed wires. A macro's clock pins read about 1.5 times slower at SS than
+# at TT, where the project holds every clock pin to 60 ps, and routing adds
+# a little.
+set tap_slew_limit 80
 # The early branch is built in SLVT. A macro's two clock pins load its tap
 # with 50 fF, and an LVT stage then takes about 60 ps at SS.
 set early_root_buffer BUFx24_ASAP7_75t_SL

@@ -12,14 +12,14 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
 # Route
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build_dir/detail_route/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
-# Repair on extracted wires
-repair_routed $hold_margin $extraction $build_dir/detail_route/drc.rpt
+# Repair on sign-off's extraction
+set added [repair_signoff_rounds detail_route $hold_margin 2 $build_dir/detail_route/drc.rpt]
+puts "detail_route: $added cells added on sign-off's extraction"
 
 # Check the wiring
 detailed_route -check_only -output_drc $build_dir/detail_route/drc.rpt
@@ -28,9 +28,6 @@ close $file
 set faults [wiring_faults]
 puts "detail_route: $markers router markers, $faults wiring faults"
 
-# Write before extraction, which drops the router's patches
 write_db $build_dir/detail_route/$design.odb
 write_def $build_dir/detail_route/$design.def
-
-extract_parasitics -for_timing {*}$extraction
 report_stage detail_route

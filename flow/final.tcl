@@ -32,8 +32,9 @@ stream_layout $platform_dir/KLayout/asap7.lyt $cell_layouts $build_dir/final/$de
 puts "final: wrote $build_dir/final/$design.gds"
 
 # Report the timing of the finished design
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# The reports after this stage read the parasitics written here.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+read_signoff_parasitics final
 report_stage final

@@ -19,12 +19,17 @@ read_db $database
 set_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set block [ord::get_db_block]
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 file mkdir $build_dir/leakage
 
 # Time the functional mode at SS and FF
+# The stage swaps masters alone and leaves the wires, so it reads the ECO
+# stage's parasitics from the open extractor, as sign-off extracts them.
+set parasitics $build_dir/eco/extract.spef
+if {![file isfile $parasitics]} {
+    fail "$parasitics is missing"
+}
 set_mode func
-extract_parasitics -for_timing {*}$extraction
+read_spef $parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
@@ -32,12 +37,12 @@ unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
 # Time the shift mode in scenes of its own
 # The port budgets of an SDC are set against every scene of the session, so
 # the functional constraints are read before the shift scenes exist. The
-# second extraction gives the new scenes their wires.
+# second reading gives the new scenes their wires.
 set libraries [lmap library [get_libs *] {get_property $library filename}]
 set_mode shift
 define_scene shift_slow -mode shift -liberty [lsearch -all -inline -regexp $libraries {_SS_|fakeregfile}]
 define_scene shift_fast -mode shift -liberty [lsearch -all -inline -regexp $libraries {_FF_|fakeregfile}]
-extract_parasitics -for_timing {*}$extraction
+read_spef $parasitics
 read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
 set setup_scenes {func slow shift shift_slow}
 set hold_scenes {func fast shift shift_fast}

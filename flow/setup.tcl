@@ -33,6 +33,12 @@ foreach corner $corners {
     }
 }
 
+# Time the inputs of a gate that share a net one at a time
+# The router's timer takes them as switching together by default, which
+# read up to 3.4 ps more delay than sign-off on one AO32 and more on the
+# dp_clk mux.
+time_inputs_apart
+
 # Read the layout views for the first stage only
 proc read_views {} {
     global platform_dir vt_list macro_cells
@@ -150,6 +156,38 @@ proc read_signoff_parasitics {stage} {
         >& $build_dir/$stage/extract.log
     read_spef $spef
     puts "$stage: read $spef"
+}
+
+# Repair setup and hold on the routed wires as sign-off extracts them
+# Each round reads the stage's layout through the open extractor, repairs
+# what misses and routes the new cells. The session ends on the wires of
+# the last round's layout. Returns the number of cells added.
+proc repair_signoff_rounds {stage margin rounds drc_report} {
+    set block [ord::get_db_block]
+    set start [llength [$block getInsts]]
+    for {set round 1} {1} {incr round} {
+        read_signoff_parasitics $stage
+        set setup [worst_slack -max]
+        set hold [worst_slack -min]
+        set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        puts [format "%s: round %d, setup WNS %.1f ps, hold WNS %.1f ps, %d limits broken on sign-off's extraction" \
+            $stage $round $setup $hold $limits]
+        if {($setup >= 0 && $hold >= $margin && !$limits) || $round > $rounds} break
+        set cells [llength [$block getInsts]]
+        global_route -start_incremental
+        if {$limits} {
+            repair_design
+        }
+        if {$setup < 0} {
+            repair_timing -setup
+        }
+        repair_timing -hold -hold_margin $margin -hold_missed_only
+        detailed_placement
+        global_route -end_incremental
+        if {$setup >= 0 && !$limits && [llength [$block getInsts]] == $cells} break
+        detailed_route -output_drc $drc_report
+    }
+    expr {[llength [$block getInsts]] - $start}
 }
 
 # Middle of a cell in microns

@@ -7,8 +7,6 @@ read_db $build_dir/detail_route/$design.odb
 set_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction
 
 # Read the shift constraints alone
 # The functional constraints keep the scan inputs constant and bound the
@@ -17,24 +15,14 @@ extract_parasitics -for_timing {*}$extraction
 # scan_clk only here.
 set ::clock_tree_built 1
 read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
-puts [format "shift_hold: hold WNS %.1f ps before repair" [worst_slack -min]]
 
-# Repair hold at both corners
-repair_routed $shift_hold_margin $extraction $build_dir/shift_hold/drc.rpt
-
-# Read the wires as sign-off does
-read_signoff_parasitics shift_hold
-puts [format "shift_hold: hold WNS %.1f ps on sign-off's extraction" [worst_slack -min]]
-
-# Repair hold again on sign-off's extraction
+# Repair hold at both corners on sign-off's extraction
 # This comes ahead of the output padding, which times without clock-path
-# credit, and the wires of both are routed once after it.
+# credit.
 set block [ord::get_db_block]
-set cells [llength [$block getInsts]]
-global_route -start_incremental
-repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only
-set hold_cells [expr {[llength [$block getInsts]] - $cells}]
+set hold_cells [repair_signoff_rounds shift_hold $shift_hold_margin 2 $build_dir/shift_hold/drc.rpt]
 puts "shift_hold: $hold_cells hold buffers on sign-off's extraction"
+global_route -start_incremental
 
 # Hold the outputs without clock-path credit
 # A chip timer reads the block's outputs through its timing model, which
@@ -74,7 +62,7 @@ foreach cell $port_buffers {
 set ::sta_crpr_enabled 1
 detailed_placement
 global_route -end_incremental
-if {$padded || $hold_cells} {
+if {$padded} {
     detailed_route -output_drc $build_dir/shift_hold/drc.rpt
 }
 puts "shift_hold: $padded delay cells ahead of outputs"
@@ -85,9 +73,7 @@ set markers [regexp -all {violation type} [read [set file [open $build_dir/shift
 close $file
 puts "shift_hold: $markers router markers, [wiring_faults] wiring faults"
 
-# Write before extraction, which drops the router's patches
 write_db $build_dir/shift_hold/$design.odb
 write_def $build_dir/shift_hold/$design.def
-
-extract_parasitics -for_timing {*}$extraction
+read_signoff_parasitics shift_hold
 report_stage shift_hold

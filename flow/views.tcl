@@ -37,10 +37,14 @@ proc copy_with_header {written path header} {
 # Write the layout views once
 if {![info exists ::env(VIEW_MODE)]} {
 
-    # Extract the routed wires
-    # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $view_dir/$design.spef
+    # Take the routed wires as sign-off extracts them
+    # The stage wrote them with the open extractor. ASAP7 has one set of
+    # extraction rules, so one SPEF serves every corner.
+    set parasitics $build_dir/$layout_stage/extract.spef
+    if {![file isfile $parasitics]} {
+        error "views: $parasitics is missing"
+    }
+    file copy -force $parasitics $view_dir/$design.spef
     puts "views: wrote $design.spef"
 
     # Write the netlist without taps and fill

@@ -84,13 +84,16 @@ if {$corner eq "slow"} {
             }
         }
         if {!$routed} {
-            fail "$database has no routed wires to extract, and LEAKAGE_SPEF is not set"
+            fail "$database has no routed wires, and LEAKAGE_SPEF is not set"
         }
-        puts "leakage_report: extracting the routed wires"
+        set spef [file dirname $database]/extract.spef
+        if {![file isfile $spef]} {
+            fail "$spef is missing, and LEAKAGE_SPEF is not set"
+        }
+        puts "leakage_report: reading $spef"
         set_layers
-        set_extraction_rules $platform_dir/rcx_patterns.rules
-        extract_routed_wires
-        set wires "parasitics extracted from the routed wires"
+        read_spef $spef
+        set wires "parasitics extracted as sign-off extracts them"
     }
 }
 

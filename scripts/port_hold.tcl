@@ -30,7 +30,7 @@ puts "$report: reading $database"
 read_db $database
 set block [ord::get_db_block]
 
-# Extract the routed wires
+# Read the routed wires as sign-off extracts them
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -42,9 +42,12 @@ if {!$routed} {
     fail "the $stage database has no routed wires"
 }
 set_layers
-set_extraction_rules $platform_dir/rcx_patterns.rules
-puts "$report: extracting the routed wires"
-extract_routed_wires
+set parasitics $build_dir/$stage/extract.spef
+if {![file isfile $parasitics]} {
+    fail "$parasitics is missing"
+}
+puts "$report: reading $parasitics"
+read_spef $parasitics
 
 # Read the constraints of the mode as they stand
 # The constraints lower the input ports' minimum delay by
@@ -53,6 +56,31 @@ extract_routed_wires
 # constraints as sign-off reads them.
 set ::input_hold_extra 0
 set ::clock_tree_built 1
+
+# Take the driving cells out if asked
+# The hand-off views leave each input's driver to the chip, so the
+# difference between the two readings is the credit that the constraints'
+# driving cell gives an input.
+set undriven [expr {[info exists ::env(PORT_HOLD_UNDRIVEN)] && $::env(PORT_HOLD_UNDRIVEN) eq "1"}]
+if {$undriven} {
+    file mkdir $build_dir/reports
+    set source [open $sdc]
+    set copy [open $build_dir/reports/port_hold_${mode}_undriven.sdc w]
+    set dropped 0
+    foreach line [split [read $source] \n] {
+        if {[string match set_driving_cell* [string trim $line]]} {
+            incr dropped
+            continue
+        }
+        puts $copy $line
+    }
+    close $source
+    close $copy
+    if {!$dropped} {
+        fail "$sdc has no set_driving_cell line to take out"
+    }
+    set sdc $build_dir/reports/port_hold_${mode}_undriven.sdc
+}
 puts "$report: reading $sdc, FF only"
 read_sdc $sdc
 
@@ -134,6 +162,16 @@ proc buses {ports} {
     join $names {, }
 }
 
+# Write every timed port's worst hold slack
+set table $build_dir/reports/port_hold_${mode}_${stage}[expr {$undriven ? "_undriven" : ""}].tsv
+file mkdir [file dirname $table]
+set output [open $table w]
+dict for {port worst} $slacks {
+    puts $output [format "%s\t%.3f" $port [lindex $worst 0]]
+}
+close $output
+puts "$report: wrote $table"
+
 # Ports without a hold path
 dict for {reason ports} $untimed {
     puts "$report: apart, $reason: [buses $ports]"
@@ -160,6 +198,11 @@ foreach row [lrange $ranked 0 9] {
         [expr {max(0.0, $port_basis - $slack)}] [string map {\\ ""} $endpoint]]
 }
 
+if {$undriven} {
+    puts "$report: read without driving cells, so the basis is not judged"
+    puts "$report: PASS"
+    exit 0
+}
 if {[llength $short]} {
     fail [format "%d input ports under the %g ps basis in %s mode at FF, the worst %s by %.2f ps" [llength $short] \
         $port_basis $mode [lindex $short 0 0] [expr {$port_basis - [lindex $short 0 1]}]]

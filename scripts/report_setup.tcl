@@ -39,7 +39,9 @@ set_extraction_rules $platform_dir/rcx_patterns.rules
 set block [ord::get_db_block]
 
 # Time the routed wires, or the placed ones before routing
-# A committed report must rest on extracted wires.
+# Routed wires are read from the stage's parasitics file, which the open
+# extractor wrote as sign-off extracts them. A committed report must rest
+# on extracted wires.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -48,15 +50,19 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    puts "$report: extracting the routed wires"
-    extract_routed_wires
+    set parasitics $build_dir/$stage/extract.spef
+    if {![file isfile $parasitics]} {
+        fail "$parasitics is missing, and the routed $stage database must be timed on it"
+    }
+    puts "$report: reading $parasitics"
+    read_spef $parasitics
 } elseif {$document ne ""} {
     fail "the $stage database has no routed wires, and $document needs extracted parasitics"
 } else {
     puts "$report: estimating the placed wires"
     estimate_parasitics -placement
 }
-set wires [expr {$routed ? "extracted parasitics" : "placement-estimated wires"}]
+set wires [expr {$routed ? "parasitics extracted as sign-off extracts them" : "placement-estimated wires"}]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

@@ -5,6 +5,11 @@ proc set_extraction_rules {rules} {
     set_extraction_rules_file $rules
 }
 
+# Extract the routed wires with the router's own extraction
+proc extract_routed_wires {} {
+    extract_parasitics -for_timing
+}
+
 # Timer instance of a cell
 proc timer_instance {inst} {
     sta::db_to_sta_inst $inst

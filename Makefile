@@ -82,11 +82,11 @@ $(eval $(call stamp,cts,$(BUILD)/detail_place/$(DESIGN).odb flow/cts.tcl $(SCHED
 $(eval $(call stamp,shift_clock,$(BUILD)/cts/$(DESIGN).odb flow/shift_clock.tcl constraints/shift.sdc $(SETTINGS)))
 $(eval $(call stamp,schedule,$(BUILD)/shift_clock/$(DESIGN).odb $(BUILD)/scan_stitch/chains.txt flow/schedule.tcl flow/scan_order.tcl $(SCHEDULE) $(SETTINGS)))
 $(eval $(call stamp,global_route,$(BUILD)/schedule/$(DESIGN).odb flow/global_route.tcl $(SETTINGS)))
-$(eval $(call stamp,detail_route,$(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl $(SETTINGS)))
+$(eval $(call stamp,detail_route,$(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl flow/extract.tcl $(SETTINGS)))
 $(eval $(call stamp,shift_hold,$(BUILD)/detail_route/$(DESIGN).odb flow/shift_hold.tcl flow/extract.tcl constraints/shift.sdc $(SETTINGS)))
 $(eval $(call stamp,eco,$(BUILD)/shift_hold/$(DESIGN).odb flow/eco.tcl flow/extract.tcl $(SCHEDULE) $(SETTINGS)))
-$(eval $(call stamp,leakage,$(BUILD)/eco/$(DESIGN).odb flow/leakage.tcl constraints/shift.sdc $(SETTINGS)))
-$(eval $(call stamp,final,$(BUILD)/leakage/$(DESIGN).odb flow/final.tcl $(SETTINGS)))
+$(eval $(call stamp,leakage,$(BUILD)/eco/$(DESIGN).odb flow/leakage.tcl constraints/shift.sdc flow/extract.tcl $(SETTINGS)))
+$(eval $(call stamp,final,$(BUILD)/leakage/$(DESIGN).odb flow/final.tcl flow/extract.tcl $(SETTINGS)))
 $(eval $(call stamp,views,$(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb flow/views.tcl constraints/shift.sdc $(SETTINGS)))
 
 # Synthesis
@@ -194,6 +194,30 @@ spare-report:
 scan-pair-hold:
 	@$(RUN_CHECK) $@ $(REPORT_LOGS)/scan_pair_hold_$(REPORT_STAGE).log "scan_pair_hold: PASS" $(CHECK_TIMEOUT) \
 	    $(PLACE_ROUTE) scripts/scan_pair_hold.tcl
+
+# Flow timing against sign-off, endpoint by endpoint
+# The flow times the database of REPORT_STAGE on CORRELATION_PARASITICS,
+# the stage's own parasitics unless it names another SPEF of that layout or
+# is router, for the router's own extraction. SIGNOFF_DIR must hold
+# sign-off's timing of the same layout.
+CORRELATION_PARASITICS ?= $(abspath $(BUILD))/$(REPORT_STAGE)/extract.spef
+SIGNOFF_DIR ?= $(SIGNOFF_OUT)
+CORRELATION_TOLERANCE ?= 1
+CORRELATION_SOURCE := $(if $(filter router,$(CORRELATION_PARASITICS)),router,spef)
+CORRELATION_BASE := $(REPORT_LOGS)/correlation_$(REPORT_STAGE)_$(CORRELATION_SOURCE)
+CORRELATION_SUMMARIES ?= $(wildcard build/*/reports/correlation_$(REPORT_STAGE)_*_summary.tsv)
+CORRELATION_TABLE ?= build/correlation_$(REPORT_STAGE).rst
+.PHONY: timing-correlation correlation-table
+timing-correlation:
+	@$(RUN_CHECK) $@-slacks $(CORRELATION_BASE)_slacks.log "timing_correlation: PASS" $(CHECK_TIMEOUT) \
+	    env CORRELATION_PARASITICS=$(CORRELATION_PARASITICS) CORRELATION_TSV=$(abspath $(CORRELATION_BASE)_slacks.tsv) \
+	    $(PLACE_ROUTE) scripts/timing_correlation.tcl
+	@$(RUN_CHECK) $@ $(CORRELATION_BASE).log "correlation: PASS" $(CHECK_TIMEOUT) \
+	    $(PYTHON_EXE) scripts/timing_correlation.py compare $(CORRELATION_BASE)_slacks.tsv $(SIGNOFF_DIR) \
+	    --tolerance $(CORRELATION_TOLERANCE) --label "$(GRADE), $(CORRELATION_SOURCE)" --summary $(CORRELATION_BASE)_summary.tsv
+correlation-table:
+	$(PYTHON_EXE) scripts/timing_correlation.py table $(CORRELATION_TABLE) $(CORRELATION_SUMMARIES)
+
 
 # Setup by path class at the slow corner, on placement-estimated wires
 # It reads the database of PATHS_STAGE as it stands.
@@ -433,7 +457,7 @@ figures: $(FIRST_DB) $(CHECK_DB)
 
 # Every own check, the rest still run after a failure
 OWN_CHECKS = check-plan check-layout check-plan-release check-layout-release check-views scan-sim reset-sim figures \
-    equiv-final change-mutants extra-cases unloaded-cells port-hold $(EXTRA_CHECKS)
+    equiv-final change-mutants extra-cases unloaded-cells port-hold port-credit timing-correlation $(EXTRA_CHECKS)
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -445,10 +469,7 @@ own-checks:
 
 # Whole sign-off
 # Builds the layout and views of both grades and of the derivative side by
-# side, each in its own build folder with its log there, and beside them
-# the release whose abstract both grades must keep. The rebuild of that
-# release runs its own flow at its own six threads, so this first phase
-# asks for 21 threads of the 15 cores. Once all stand, each runs the
+# side, each in its own build folder with its log there. Then each runs the
 # sign-off command and the project's own scripts, and the run fails if any
 # of them fails.
 .PHONY: signoff signoff-layout signoff-grade
@@ -456,11 +477,15 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 # More options of the sign-off command, such as --record
 SIGNOFF_ARGS ?=
 SIGNOFF_GRADES ?= $(GRADES)
+# Phases of make signoff
+# The layouts build side by side first. Release 1.3's rebuild keeps its
+# own six threads, since its DEF must equal the released one, so it runs
+# next beside the sign-off of the derivative, and the two grades whose
+# abstracts are checked against it follow once it has passed or failed.
+# No phase asks for more than the machine's 15 threads.
+FROZEN_GRADES := 1228 1474
 signoff:
 	@status=0; jobs=""; mkdir -p build; \
-	echo "signoff: release 1.3, log in build/check_start.log"; \
-	$(MAKE) --no-print-directory check-start > build/check_start.log 2>&1 & \
-	start_job=$$!; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    mkdir -p build/$$grade; \
 	    echo "signoff: $$grade, log in build/$$grade/signoff.log"; \
@@ -468,11 +493,18 @@ signoff:
 	    jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, a layout failed"; exit 1; fi; \
+	echo "signoff: release 1.3, log in build/check_start.log"; \
+	$(MAKE) --no-print-directory check-start > build/check_start.log 2>&1 & \
+	start_job=$$!; \
+	jobs=""; \
+	for grade in $(filter-out $(FROZEN_GRADES),$(SIGNOFF_GRADES)); do \
+	    $(MAKE) --no-print-directory signoff-grade GRADE=$$grade >> build/$$grade/signoff.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	done; \
 	wait $$start_job || status=1; \
 	grep "^check-start:" build/check_start.log || true; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAIL, a layout or the start check failed"; exit 1; fi; \
-	jobs=""; \
-	for grade in $(SIGNOFF_GRADES); do \
+	for grade in $(filter $(FROZEN_GRADES),$(SIGNOFF_GRADES)); do \
 	    $(MAKE) --no-print-directory signoff-grade GRADE=$$grade >> build/$$grade/signoff.log 2>&1 & \
 	    jobs="$$jobs $$!"; \
 	done; \
@@ -555,6 +587,19 @@ port-hold:
 	done; \
 	if [ -n "$$failed" ]; then echo "port-hold: FAIL,$$failed"; exit 1; fi; \
 	echo "port-hold: both modes passed"
+
+# Hold credit of the constraints' driving cell at each input
+# The input ports are timed again without their driving cells, which the
+# hand-off views leave to the chip, and compared with port-hold's reading.
+.PHONY: port-credit
+port-credit:
+	@for mode in func shift; do \
+	    PORT_HOLD_UNDRIVEN=1 HOLD_MODE=$$mode $(RUN_CHECK) port-credit-$$mode \
+	        $(REPORT_LOGS)/port_hold_$${mode}_$(REPORT_STAGE)_undriven.log "port_hold: PASS" $(CHECK_TIMEOUT) \
+	        $(PLACE_ROUTE) scripts/port_hold.tcl || exit 1; \
+	done
+	@$(RUN_CHECK) port-credit $(REPORT_LOGS)/port_credit_$(REPORT_STAGE).log "port_credit: PASS" $(CHECK_TIMEOUT) \
+	    python3 scripts/port_credit.py $(REPORT_LOGS) $(REPORT_STAGE)
 
 # Leakage by threshold and group at each corner of the power figure and views
 # On the release layout, once sign-off's power check has run on it, the

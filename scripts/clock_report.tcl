@@ -50,6 +50,33 @@ foreach clock $clock_muxes {
         [format %.1f $skew] [format %.1f $slew] "$insertion_limit, $skew_limit, $clock_slew_limit" $result]
 }
 
+# Measure the macro clock pins
+# Each is driven by its tap of the schedule, and the same 60 ps at TT
+# holds for them as for the registers.
+set macro_rows {}
+set macro_worst {typical 0.0 slow 0.0}
+foreach row $scheduled {
+    set pin [get_pins [lindex $row 0]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} continue
+    set driver -
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    set slews [lmap corner {typical slow} {pin_slew $pin $corner}]
+    foreach corner {typical slow} slew $slews {
+        dict set macro_worst $corner [expr {max([dict get $macro_worst $corner], $slew)}]
+    }
+    lappend macro_rows [list "``[get_full_name $pin]``" $driver {*}[lmap slew $slews {format %.1f $slew}]]
+}
+if {![llength $macro_rows]} {
+    fail "the schedule names no macro clock pin"
+}
+puts [format "%s: %d macro clock pins, worst slew %.1f ps at TT and %.1f ps at SS" $report [llength $macro_rows] \
+    [dict get $macro_worst typical] [dict get $macro_worst slow]]
+
 # Measure the trees in shift mode
 # scan_clk reaches every tree through its mux, and the port budgets of
 # shift mode count from its mean arrival over all registers. Each tree's
@@ -99,6 +126,9 @@ set lines [paragraph "Clock trees of ``$design``. [provenance] Arrivals, inserti
     registers outside the schedule, and the clock pin slew is at TT over every register."]
 lappend lines "" {*}[table {Clock Registers "Min (ps)" "Mean (ps)" "Insertion (ps)" "Skew (ps)" "TT slew (ps)" \
     "Limits (ps)" Result} $rows]
+lappend lines "" {*}[paragraph [format "Every macro clock pin hangs on a tap of the schedule. The worst\
+    slew is %.1f ps at TT and %.1f ps at SS." [dict get $macro_worst typical] [dict get $macro_worst slow]]]
+lappend lines "" {*}[table {"Macro clock pin" "Tap" "TT slew (ps)" "SS slew (ps)"} $macro_rows]
 lappend lines "" {*}[paragraph "In shift mode scan_clk drives every tree through its mux. The mean scan_clk\
     arrival over each tree's registers outside the schedule is given in ps, with its offset from the mean over\
     all of them, from which the shift-mode port budgets count. These figures are not judged."]

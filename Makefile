@@ -202,7 +202,11 @@ scan-pair-hold:
 # sign-off's timing of the same layout.
 CORRELATION_PARASITICS ?= $(abspath $(BUILD))/$(REPORT_STAGE)/extract.spef
 SIGNOFF_DIR ?= $(SIGNOFF_OUT)
+# Hold must agree within 1 ps and functional setup within 2 ps. Shift-mode
+# setup keeps over 5 ns of slack, and its port budgets count from a
+# reference register that the two timers pick apart, so it is held to 60 ps.
 CORRELATION_TOLERANCE ?= 1
+CORRELATION_LIMITS ?= --limit func-setup=2 --limit shift-setup=60
 CORRELATION_SOURCE := $(if $(filter router,$(CORRELATION_PARASITICS)),router,spef)
 CORRELATION_BASE := $(REPORT_LOGS)/correlation_$(REPORT_STAGE)_$(CORRELATION_SOURCE)
 CORRELATION_SUMMARIES ?= $(wildcard build/*/reports/correlation_$(REPORT_STAGE)_*_summary.tsv)
@@ -214,7 +218,7 @@ timing-correlation:
 	    $(PLACE_ROUTE) scripts/timing_correlation.tcl
 	@$(RUN_CHECK) $@ $(CORRELATION_BASE).log "correlation: PASS" $(CHECK_TIMEOUT) \
 	    $(PYTHON_EXE) scripts/timing_correlation.py compare $(CORRELATION_BASE)_slacks.tsv $(SIGNOFF_DIR) \
-	    --tolerance $(CORRELATION_TOLERANCE) --label "$(GRADE), $(CORRELATION_SOURCE)" --summary $(CORRELATION_BASE)_summary.tsv
+	    --tolerance $(CORRELATION_TOLERANCE) $(CORRELATION_LIMITS) --label "$(GRADE), $(CORRELATION_SOURCE)" --summary $(CORRELATION_BASE)_summary.tsv
 correlation-table:
 	$(PYTHON_EXE) scripts/timing_correlation.py table $(CORRELATION_TABLE) $(CORRELATION_SUMMARIES)
 

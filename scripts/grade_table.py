@@ -10,6 +10,10 @@ import shutil
 import subprocess
 import sys
 import tempfile
+from pathlib import Path
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import timing_correlation
 
 # Build folders of make signoff: design, column title, kernels per band and
 # whether the configuration freezes the abstract
@@ -111,123 +115,181 @@ def column(path, rows, key, name, field):
     return number(path, hits[0][field], f"row '{name}'")
 
 
-# Release 1.5, run 15 at commit 53c6045, typed in from its figures table
-RELEASE_1_5_1228 = {
+# Release 1.6, run 16 at commit 9546c12, typed in from its figures table and record
+RELEASE_1_6_1228 = {
     "period": "813.8 ps",
-    "setup_func": "+11.9 ps",
-    "setup_func_path": ["``u_band0.u_basis.g_cross.cross_term[13]``",
-                        "-> ``u_band0.u_kernel.g_kernel[2].u_multiply.qq_low[16]/D``"],
-    "setup_shift": "+5,044.1 ps",
-    "setup_shift_path": ["``csr_req``", "-> ``u_csr_port.hold_wdata[8]/D``"],
-    "hold_func": "+6.8 ps",
-    "hold_func_path": ["``u_band0.g_kernel[1].u_gain_table.g_part[0].upper[0]``",
-                       "-> ``u_band1.u_basis.rounded_line[4][23]/SI``"],
-    "hold_shift": "+6.8 ps",
-    "hold_shift_path": ["``u_band0.g_kernel[1].u_gain_table.g_part[0].upper[0]``",
-                        "-> ``u_band1.u_basis.rounded_line[4][23]/SI``"],
-    "wall_func": "1 / 564",
+    "setup_func": "+13.3 ps",
+    "setup_func_path": ["``u_band0.u_magnitude.y[6][18]``", "-> ``u_band0.u_magnitude.x[7][18]/D``"],
+    "setup_shift": "+4,979.2 ps",
+    "setup_shift_path": ["``csr_req``", "-> ``u_csr_port.hold_wdata[18]/D``"],
+    "hold_func": "+8.3 ps",
+    "hold_func_path": ["``spare_c14_sdfhx1_1/QN``", "-> ``u_band1.u_kernel.out_sample[1]/SI``"],
+    "hold_shift": "+8.3 ps",
+    "hold_shift_path": ["``spare_c14_sdfhx1_1/QN``", "-> ``u_band1.u_kernel.out_sample[1]/SI``"],
+    "wall_func": "0 / 596",
     "wall_shift": "0 / 0",
-    "slvt": "4.18%",
-    "leak_ss": "348.0 uW",
-    "leak_ss_parts": "145.3, 155.0, 47.7 uW",
-    "leak_tt": "43.0 uW",
-    "leak_ff": "26.0 uW",
-    "leak_groups": "127.7, 80.9, 44.5, 57.5 uW",
+    "correlation": ["func setup 8.23, hold 1.07;", "shift setup 13.49, hold 1.07 ps (max of 100)"],
+    "latency": "19 cycles",
+    "samples": "1.0 per band",
+    "error": "-60.09 dB",
+    "slvt": "4.10%",
+    "leak_ss": "340.2 uW",
+    "leak_ss_parts": "134.6, 158.6, 47.1 uW",
+    "leak_tt": "41.8 uW",
+    "leak_ff": "25.2 uW",
+    "leak_groups": "122.8, 80.1, 44.8, 55.3 uW",
     "leak_small": "12.5, 2.1, 0.3 uW",
     "leak_macros": "1,031.2 uW",
-    "power": "70.72 mW, leakage 1.38 mW",
-    "dp_clk": "307.6 ps, 23.1 ps",
-    "obs_clk": "192.4 ps, 3.1 ps",
-    "schedule": "58 pins, worst +5.4 ps",
-    "hold_cells": "768 (1.15%, 64.3 um2)",
-    "instances": "40,362 / 40,122",
-    "area": "5,616.6 / 5,584.9 um2",
+    "power": "70.65 mW, leakage 1.37 mW",
+    "dp_clk": "322.2 ps, 41.8 ps",
+    "obs_clk": "194.9 ps, 5.0 ps",
+    "schedule": "58 pins, worst +6.4 ps",
+    "macro_slew_tt": "--",
+    "macro_slew_ss": "--",
+    "hold_cells": "829 (1.21%, 67.3 um2)",
+    "instances": "40,124 / 39,884",
+    "area": "5,593.4 / 5,561.7 um2",
+    "macros": "8",
+    "die": "167.40 x 83.70 um",
+    "core": "163.08 x 79.38 um",
+    "die_area": "14,011.4 um2",
     "util_synth": "52.57%",
-    "util_layout": "58.65%",
-    "ir": "PASS, 2.18%, 2.26%",
+    "util_layout": "58.48%",
+    "ir": "PASS, 2.19%, 2.26%",
+    "layers": "M2 to M7",
     "drc": "PASS, 0, 0",
+    "lvs": "PASS, 0 shorts, 0 opens",
     "chains": "16, longest 413 flops",
-    "port_hold_func": ["+31.47 ps at ``obs_in[249]``,", "0 under 16 ps"],
-    "port_hold_shift": ["+18.72 ps at ``csr_addr[15]``,", "0 under 16 ps"],
-    "distance_band0": "mean 8.7, worst 13.6 um",
-    "distance_band1": "mean 10.6, worst 20.0 um",
-    "distance_scan_dp": "mean 4.8, worst 6.0 um",
-    "distance_scan_all": "mean 12.9, worst 84.4 um",
+    "port_hold_func": ["+33.03 ps at ``obs_in[211]``,", "0 under 16 ps"],
+    "port_hold_shift": ["+19.88 ps at ``obs_in[211]``,", "0 under 16 ps"],
+    "port_credit": "--",
+    "distance_band0": "mean 23.8, worst 30.3 um",
+    "distance_band1": "mean 10.6, worst 21.0 um",
+    "distance_scan_dp": "mean 5.5, worst 7.1 um",
+    "distance_scan_all": "mean 13.2, worst 83.4 um",
     "frozen": ["PASS, 4 of 4 items,", "0 changes each"],
     "verdict": ["PASS: 31 passed,", "not applicable: antenna, levels, record"],
     "own": ["reports: all passed,", "own checks: all passed"],
-
-    # From the run's record and the README's targets and results
-    "latency": "19 cycles",
-    "samples": "1.0 per band",
-    "error": "-60.09 dB",
-    "lvs": "PASS",
-    "layers": "M2 to M7",
-    "die": "167.40 x 83.70 um",
-    "core": "--",
-    "die_area": "--",
-    "macros": "8",
-    "time_flow": "14.1 min",
-    "time_run": "--",
+    "time_flow": "11.3 min",
+    "time_run": "65.5 min",
 }
 
-RELEASE_1_5_1474 = {
+RELEASE_1_6_1474 = {
     "period": "678.17 ps",
-    "setup_func": "+12.7 ps",
-    "setup_func_path": ["``u_band0.g_kernel[1].u_gain_table.u_memory.u_macro/rdata_out[35]``",
-                        "-> ``u_band0.g_kernel[1].u_gain_table.g_part[0].lower[19]/D``"],
-    "setup_shift": "+5,127.8 ps",
-    "setup_shift_path": ["``csr_req``", "-> ``u_csr_port.hold_wdata[18]/D``"],
-    "hold_func": "+6.2 ps",
-    "hold_func_path": ["``u_band1.u_kernel.g_kernel[0].kernel_i[5]``",
-                       "-> ``u_band1.g_kernel[2].u_gain_table.g_part[1].upper[14]/SI``"],
-    "hold_shift": "+6.2 ps",
-    "hold_shift_path": ["``u_band1.u_kernel.g_kernel[0].kernel_i[5]``",
-                        "-> ``u_band1.g_kernel[2].u_gain_table.g_part[1].upper[14]/SI``"],
-    "wall_func": "4 / 1151",
+    "setup_func": "+11.8 ps",
+    "setup_func_path": ["``u_band1.u_basis.g_cross.cross_term[9]``",
+                        "-> ``u_band1.u_kernel.g_kernel[2].u_multiply.ii_high[13]/D``"],
+    "setup_shift": "+5,154.3 ps",
+    "setup_shift_path": ["``csr_req``", "-> ``u_csr_port.hold_addr[5]/D``"],
+    "hold_func": "+7.9 ps",
+    "hold_func_path": ["``spare_c05_sdfhx1_1/QN``", "-> ``u_band0.g_kernel[0].u_gain_table.g_part[0].upper[7]/SI``"],
+    "hold_shift": "+7.9 ps",
+    "hold_shift_path": ["``spare_c05_sdfhx1_1/QN``", "-> ``u_band0.g_kernel[0].u_gain_table.g_part[0].upper[7]/SI``"],
+    "wall_func": "4 / 1084",
     "wall_shift": "0 / 0",
-    "slvt": "5.53%",
-    "leak_ss": "490.7 uW",
-    "leak_ss_parts": "217.3, 230.7, 42.7 uW",
-    "leak_tt": "61.4 uW",
-    "leak_ff": "36.7 uW",
-    "leak_groups": "193.2, 123.7, 56.7, 57.9 uW",
-    "leak_small": "14.4, 2.1, 0.4 uW",
-    "leak_macros": "1,031.2 uW",
-    "power": "83.07 mW, leakage 1.52 mW",
-    "dp_clk": "297.2 ps, 19.5 ps",
-    "obs_clk": "198.6 ps, 6.3 ps",
-    "schedule": "58 pins, worst +12.5 ps",
-    "hold_cells": "810 (1.14%, 67.7 um2)",
-    "instances": "43,832 / 43,592",
-    "area": "5,965.8 / 5,934.1 um2",
-    "util_synth": "54.69% (OPEN)",
-    "util_layout": "61.35%",
-    "ir": "PASS, 2.58%, 2.66%",
-    "drc": "PASS, 0, 0",
-    "chains": "16, longest 413 flops",
-    "port_hold_func": ["+33.84 ps at ``in_frame``,", "0 under 16 ps"],
-    "port_hold_shift": ["+17.50 ps at ``obs_in[228]``,", "0 under 16 ps"],
-    "distance_band0": "mean 8.1, worst 14.0 um",
-    "distance_band1": "mean 7.2, worst 10.4 um",
-    "distance_scan_dp": "mean 7.3, worst 9.1 um",
-    "distance_scan_all": "mean 14.9, worst 85.6 um",
-    "frozen": ["PASS, 4 of 4 items,", "0 changes each"],
-    "verdict": ["PASS: 30 passed,", "not applicable: antenna, levels, faults, record"],
-    "own": ["reports: all passed,", "own checks: all passed"],
-
-    # From the run's record and the README's targets and results
+    "correlation": ["func setup 5.55, hold 2.12;", "shift setup 14.03, hold 2.12 ps (max of 100)"],
     "latency": "19 cycles",
     "samples": "1.0 per band",
     "error": "-60.09 dB",
-    "lvs": "PASS",
-    "layers": "M2 to M7",
-    "die": "167.40 x 83.70 um",
-    "core": "--",
-    "die_area": "--",
+    "slvt": "5.39%",
+    "leak_ss": "479.7 uW",
+    "leak_ss_parts": "213.8, 223.3, 42.6 uW",
+    "leak_tt": "59.9 uW",
+    "leak_ff": "35.8 uW",
+    "leak_groups": "184.5, 120.4, 56.6, 56.2 uW",
+    "leak_small": "11.8, 2.1, 0.4 uW",
+    "leak_macros": "1,031.2 uW",
+    "power": "82.75 mW, leakage 1.51 mW",
+    "dp_clk": "303.6 ps, 18.4 ps (FAIL)",
+    "obs_clk": "193.8 ps, 10.7 ps",
+    "schedule": "58 pins, worst -11.7 ps",
+    "macro_slew_tt": "79.6 ps",
+    "macro_slew_ss": "--",
+    "hold_cells": "923 (1.26%, 74.1 um2)",
+    "instances": "43,481 / 43,241",
+    "area": "5,914.8 / 5,883.1 um2",
     "macros": "8",
-    "time_flow": "19.2 min",
-    "time_run": "--",
+    "die": "167.40 x 83.70 um",
+    "core": "163.08 x 79.38 um",
+    "die_area": "14,011.4 um2",
+    "util_synth": "54.69% (OPEN)",
+    "util_layout": "60.96%",
+    "ir": "PASS, 2.58%, 2.67%",
+    "layers": "M2 to M7",
+    "drc": "PASS, 0, 0",
+    "lvs": "PASS, 0 shorts, 0 opens",
+    "chains": "16, longest 413 flops",
+    "port_hold_func": ["+30.94 ps at ``in_band1[3]``,", "0 under 16 ps"],
+    "port_hold_shift": ["+18.92 ps at ``scan_in[13]``,", "0 under 16 ps"],
+    "port_credit": "--",
+    "distance_band0": "mean 10.7, worst 21.1 um",
+    "distance_band1": "mean 12.6, worst 33.5 um",
+    "distance_scan_dp": "mean 7.9, worst 10.5 um",
+    "distance_scan_all": "mean 15.4, worst 85.1 um",
+    "frozen": ["PASS, 4 of 4 items,", "0 changes each"],
+    "verdict": ["PASS: 30 passed,", "not applicable: antenna, levels, faults, record"],
+    "own": ["reports: FAIL, clock-report,", "own checks: all passed"],
+    "time_flow": "19.3 min",
+    "time_run": "61.1 min",
+}
+
+RELEASE_1_6_K4 = {
+    "period": "813.8 ps",
+    "setup_func": "+10.4 ps",
+    "setup_func_path": ["``u_band1.g_kernel[2].u_gain_table.u_memory.u_macro/rdata_out[33]``",
+                        "-> ``u_band1.g_kernel[2].u_gain_table.g_part[0].lower[17]/D``"],
+    "setup_shift": "+5,154.9 ps",
+    "setup_shift_path": ["``csr_req``", "-> ``u_csr_port.hold_wdata[8]/D``"],
+    "hold_func": "+8.3 ps",
+    "hold_func_path": ["``spare_c02_sdfhx1_1/QN``", "-> ``u_band1.u_basis.rounded_line[7][11]/SI``"],
+    "hold_shift": "+8.3 ps",
+    "hold_shift_path": ["``spare_c02_sdfhx1_1/QN``", "-> ``u_band1.u_basis.rounded_line[7][11]/SI``"],
+    "wall_func": "3 / 799",
+    "wall_shift": "0 / 0",
+    "correlation": ["func setup 7.17, hold 1.37;", "shift setup 17.17, hold 1.37 ps (max of 100)"],
+    "latency": "19 cycles",
+    "samples": "1.0 per band",
+    "error": "-59.09 dB",
+    "slvt": "4.97%",
+    "leak_ss": "462.1 uW",
+    "leak_ss_parts": "202.9, 203.8, 55.4 uW",
+    "leak_tt": "57.5 uW",
+    "leak_ff": "34.6 uW",
+    "leak_groups": "204.7, 82.8, 55.7, 73.3 uW",
+    "leak_small": "15.6, 2.5, 0.5 uW",
+    "leak_macros": "1,289.0 uW",
+    "power": "87.84 mW, leakage 1.75 mW",
+    "dp_clk": "311.2 ps, 23.6 ps",
+    "obs_clk": "204.4 ps, 5.4 ps",
+    "schedule": "62 pins, worst -7.7 ps",
+    "macro_slew_tt": "--",
+    "macro_slew_ss": "--",
+    "hold_cells": "998 (1.19%, 80.4 um2)",
+    "instances": "48,724 / 48,436",
+    "area": "6,788.3 / 6,750.3 um2",
+    "macros": "10",
+    "die": "185.76 x 92.88 um",
+    "core": "181.44 x 88.56 um",
+    "die_area": "17,253.4 um2",
+    "util_synth": "52.01%",
+    "util_layout": "58.17%",
+    "ir": "PASS, 1.95%, 2.26%",
+    "layers": "M2 to M7",
+    "drc": "PASS, 0, 0",
+    "lvs": "PASS, 0 shorts, 0 opens",
+    "chains": "16, longest 508 flops",
+    "port_hold_func": ["+32.76 ps at ``in_frame``,", "0 under 16 ps"],
+    "port_hold_shift": ["+20.23 ps at ``obs_in[24]``,", "0 under 16 ps"],
+    "port_credit": "--",
+    "distance_band0": "mean 26.4, worst 34.2 um",
+    "distance_band1": "mean 6.8, worst 13.5 um",
+    "distance_scan_dp": "mean 6.2, worst 7.6 um",
+    "distance_scan_all": "mean 15.4, worst 98.5 um",
+    "frozen": "--",
+    "verdict": ["PASS: 29 passed,", "not applicable: frozen, antenna, levels, faults, record"],
+    "own": ["reports: all passed,", "own checks: all passed"],
+    "time_flow": "15.2 min",
+    "time_run": "67.3 min",
 }
 
 ROWS = [
@@ -242,6 +304,7 @@ ROWS = [
     ("hold_shift_path", "  worst path"),
     ("wall_func", "func endpoints under 10 / 25 ps, SS (flow)"),
     ("wall_shift", "shift endpoints under 10 / 25 ps, SS (flow)"),
+    ("correlation", "flow slack against sign-off, residual"),
     ("latency", "latency at minimum alignment (bench)"),
     ("samples", "samples a cycle (bench)"),
     ("error", "output error (bench)"),
@@ -257,6 +320,8 @@ ROWS = [
     ("dp_clk", "dp_clk insertion, skew"),
     ("obs_clk", "obs_clk insertion, skew"),
     ("schedule", "schedule, worst error"),
+    ("macro_slew_tt", "macro clock pin slew at TT, worst"),
+    ("macro_slew_ss", "macro clock pin slew at SS, worst"),
     ("hold_cells", "hold cells (share, area)"),
     ("instances", "instances, with / without spares"),
     ("area", "cell area, with / without spares"),
@@ -273,6 +338,7 @@ ROWS = [
     ("chains", "scan chains"),
     ("port_hold_func", "input-port hold at FF, func"),
     ("port_hold_shift", "input-port hold at FF, shift"),
+    ("port_credit", "driving-cell hold credit at FF"),
     ("distance_band0", "out_band0 registers to pins"),
     ("distance_band1", "out_band1 registers to pins"),
     ("distance_scan_dp", "dp_clk chain ends to scan_out"),
@@ -505,6 +571,14 @@ def reports(grade, figures):
         insertion, skew, result = match.groups()
         figures[clock] = f"{insertion} ps, {skew} ps" + ("" if result == "PASS" else f" ({result})")
 
+    # Take the macro clock pins apart from the registers
+    match = one_line(path, lines, r"clock_report: \S+ macro clock pins",
+                     r"clock_report: (\d+) macro clock pins, worst slew (\d+\.\d) ps at TT and (\d+\.\d) ps at SS")
+    if int(match.group(1)) == 0:
+        raise Missing(f"{path} counts no macro clock pin")
+    figures["macro_slew_tt"] = f"{match.group(2)} ps"
+    figures["macro_slew_ss"] = f"{match.group(3)} ps"
+
     path = f"{folder}/schedule_final.log"
     lines = read_lines(path)
     result = verdict(path, lines, "schedule_report")
@@ -533,6 +607,55 @@ def reports(grade, figures):
                          r"port_hold: (\d+) ports under the (\d+(?:\.\d+)?) ps basis, \d+ of them under 0 ps")
         figures[f"port_hold_{mode}"] = [f"{worst.group(2)} ps at ``{worst.group(1)}``,",
                                         f"{short.group(1)} under {short.group(2)} ps"]
+
+
+def port_credit(grade, figures):
+    path = f"{grade}/reports/port_credit_final.log"
+    lines = read_lines(path)
+    result = verdict(path, lines, "port_credit")
+    if result != "PASS":
+        raise Missing(f"{path} gives no credit, the report says '{result}'")
+    capture = one_line(path, lines, r"port_credit: obs_in up to",
+                       r"port_credit: obs_in up to (-?\d+\.\d) ps \((obs_in\[\d+\]), (func|shift) mode\), "
+                       r"median (-?\d+\.\d) ps")
+    others = one_line(path, lines, r"port_credit: other inputs up to",
+                      r"port_credit: other inputs up to (-?\d+\.\d) ps \((\S+), (func|shift) mode\)")
+    worst, port, mode, median = capture.groups()
+    figures["port_credit"] = [f"obs_in up to {worst} ps at ``{port}`` ({mode}), median {median} ps,",
+                              f"others up to {others[1]} ps at ``{others[2]}`` ({others[3]})"]
+
+
+def correlation(grade, figures):
+    path = f"{grade}/reports/correlation_final_spef_summary.tsv"
+    progress(f"reading {path}")
+    try:
+        rows = timing_correlation.read_summary(Path(path))
+    except timing_correlation.Failure as error:
+        raise Missing(str(error)) from None
+
+    # Hold the summary to the final stage's parasitics and to one row per group
+    # The router's own extraction writes a summary of the same form, labelled router.
+    groups = {}
+    for row in rows:
+        if not row["label"].endswith(", spef"):
+            raise Missing(f"{path} is labelled '{row['label']}', not a reading on the final stage's parasitics")
+        group = (row["mode"], row["check"], row["corner"])
+        if group in groups:
+            raise Missing(f"{path} has two rows {' '.join(group)}")
+        if not math.isfinite(row["max_ps"]):
+            raise Missing(f"{path}: cannot parse the residual {row['max_ps']} of {' '.join(group)}")
+        groups[group] = row
+    for group in timing_correlation.GROUPS:
+        if group not in groups:
+            raise Missing(f"{path} has no row {' '.join(group)}")
+    counts = sorted({row["matched"] for row in rows})
+    if len(counts) != 1:
+        raise Missing(f"{path} matches {', '.join(map(str, counts))} endpoints in its groups, expected one count")
+
+    largest = {(mode, check): row["max_ps"] for (mode, check, _), row in groups.items()}
+    figures["correlation"] = [
+        f"func setup {largest['func', 'setup']:.2f}, hold {largest['func', 'hold']:.2f};",
+        f"shift setup {largest['shift', 'setup']:.2f}, hold {largest['shift', 'hold']:.2f} ps (max of {counts[0]})"]
 
 
 def leakage(grade, kind, figures):
@@ -732,6 +855,8 @@ def grade_figures(grade):
         chains = attempt(make_log, grade, report, figures)
     attempt(run_times, grade, kind, figures)
     attempt(reports, grade, figures)
+    attempt(port_credit, grade, figures)
+    attempt(correlation, grade, figures)
     attempt(leakage, grade, kind, figures)
     attempt(own_checks, grade, chains, figures)
     attempt(distances, grade, chains, figures)
@@ -776,19 +901,28 @@ def table(grades):
     if failed:
         raise Missing("no table, since the figures listed above are missing")
 
-    head = ["Figure", "Release 1.5, 1228.8 MHz", "Release 1.5, 1474.56 MHz"]
-    head += [folder_kind(grade)["title"] for grade in grades]
-    rows = [(label, [RELEASE_1_5_1228[key], RELEASE_1_5_1474[key]] + [figures[key] for figures in columns])
+    release = [(f"Release 1.6, {title}", values) for title, values in
+               (("1228.8 MHz", RELEASE_1_6_1228), ("1474.56 MHz", RELEASE_1_6_1474),
+                ("dpd_actuator_k4", RELEASE_1_6_K4))]
+    head = ["Figure"] + [title for title, _ in release] + [folder_kind(grade)["title"] for grade in grades]
+    rows = [(label, [values[key] for _, values in release] + [figures[key] for figures in columns])
             for key, label in ROWS]
     names = [folder_kind(grade)["name"] for grade in grades]
     title = "Figures by build folder"
-    note = """Release 1.5 is run 15 at commit ``53c6045``. Its two columns are typed in
-from the run's figures table (Figures by grade), and the bench, LVS, routing
-layers, die, macros and flow times from the run's record (Sign-off, and Both
-grades against release 1.4) and from the README (Targets and results). A dash
-marks a figure that these do not give, or one that does not apply, such as
-``[frozen]`` of the derivative, whose abstract is new. Run 15's whole
-``make signoff`` took 68 minutes 2 seconds for both grades at six threads.
+    note = """Release 1.6 is run 16 at commit ``9546c12``. Its three columns are typed
+in from the build folders' columns of run 16's figures table (Figures by
+build folder), and the fast grade's macro clock pin slew at TT from the run's
+record (16, the release run). A dash marks a figure that did not exist in run
+16, or one that does not apply, such as ``[frozen]`` of the derivative, whose
+abstract is new. Run 16's whole ``make signoff`` ended 61 to 67 minutes after
+its start.
+
+The residual is the difference between the flow's slack and sign-off's at
+each of sign-off's worst endpoints of a group, as ``make timing-correlation``
+gives it, with setup at SS and hold at FF. The build folders are read on the
+parasitics that their final stage extracted. Release 1.6's figures are the
+flow's reading of its layouts on the router's own extraction, so they show
+how far that extraction parted from sign-off's.
 
 The times of the build folders come from their files' modification times,
 from the first synthesis input to the final database and to the last line of
@@ -869,6 +1003,7 @@ def inputs(kind):
     read = [f"signoff/{design}/report.json", "signoff.log",
             "reports/clock_final.log", "reports/schedule_final.log", "reports/hold_final.log",
             "reports/port_hold_func_final.log", "reports/port_hold_shift_final.log",
+            "reports/port_credit_final.log", "reports/correlation_final_spef_summary.tsv",
             "reports/leakage_final_slow.txt", "reports/leakage_final_typical.txt",
             "reports/leakage_final_fast.txt", "reports/output_distance_final.txt",
             "own_checks/figures/synthesis.txt", "own_checks/figures/now.txt", "own_checks/scan_sim/log.txt"]
@@ -913,6 +1048,28 @@ def damages(kind):
          edit(lambda text: text.replace("\nlayout: global_route\n", "\n", 1)),
          "does not run the whole flow in order (no global_route)"),
         ("final_database_older", f"final/{design}.odb", a_day_older, "is older than"),
+        ("macro_line_removed", "reports/clock_final.log",
+         edit(lambda text: re.sub(r"^clock_report: \d+ macro clock pins.*\n", "", text, flags=re.M)),
+         "has no line that begins 'clock_report: \\S+ macro clock pins'"),
+        ("macro_line_garbled", "reports/clock_final.log",
+         edit(lambda text: re.sub(r"(macro clock pins, .* at TT and )\S+", r"\1n/a", text)), "and n/a ps at SS'"),
+        ("credit_report_missing", "reports/port_credit_final.log", remove, "port_credit_final.log is missing"),
+        ("credit_line_removed", "reports/port_credit_final.log",
+         edit(lambda text: re.sub(r"^port_credit: other inputs .*\n", "", text, flags=re.M)),
+         "has no line that begins 'port_credit: other inputs up to'"),
+        ("credit_line_garbled", "reports/port_credit_final.log",
+         edit(lambda text: re.sub(r"(port_credit: obs_in .*, median )\S+", r"\1n/a", text)), "median n/a ps'"),
+        ("credit_log_cut", "reports/port_credit_final.log",
+         edit(lambda text: text.replace("port_credit: PASS\n", "", 1)), "has no line that begins 'port_credit: (PASS"),
+        ("correlation_missing", "reports/correlation_final_spef_summary.tsv", remove,
+         "correlation_final_spef_summary.tsv is missing"),
+        ("correlation_row_garbled", "reports/correlation_final_spef_summary.tsv",
+         edit(lambda text: re.sub(r"^(.*\tfunc\thold\tFF\t\d+\t\S+\t\S+\t)\S+", r"\1n/a", text, flags=re.M)),
+         "summary.tsv:3: cannot parse"),
+        ("correlation_group_removed", "reports/correlation_final_spef_summary.tsv",
+         edit(lambda text: re.sub(r"^.*\tshift\thold\tFF\t.*\n", "", text, flags=re.M)), "has 3 groups, not 4"),
+        ("correlation_of_router", "reports/correlation_final_spef_summary.tsv",
+         edit(lambda text: text.replace(", spef\t", ", router\t")), "not a reading on the final stage's parasitics"),
     ]
     if kind["frozen"]:
         cases.append(("frozen_not_applicable", report, in_report(frozen_not_applicable), "is not applicable"))
@@ -1006,7 +1163,7 @@ def selftest(grades, scratch):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Figures of release 1.5 and of each build folder of a release run")
+    parser = argparse.ArgumentParser(description="Figures of release 1.6 and of each build folder of a release run")
     parser.add_argument("grades", nargs="+", help="build folders, such as build/1228, build/1474 and build/k4")
     parser.add_argument("--selftest", action="store_true", help="damage copies of the inputs and expect failures")
     parser.add_argument("--scratch", help="folder for the self-test's copies, kept afterwards")

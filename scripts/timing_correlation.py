@@ -133,10 +133,22 @@ def compare(arguments):
                                 for field in SUMMARY_FIELDS), file=file)
         print(f"correlation: wrote {arguments.summary}")
 
-    over = [row for row in rows if row["max_ps"] > arguments.tolerance]
+    limits = {}
+    for entry in arguments.limit:
+        group, _, value = entry.partition("=")
+        if group not in {f"{mode}-{check}" for mode, check, _ in GROUPS}:
+            raise Failure(f"--limit {entry} names no group of the form mode-check")
+        try:
+            limits[group] = float(value)
+        except ValueError:
+            raise Failure(f"--limit {entry} gives no number of ps")
+    over = []
+    for row in rows:
+        limit = limits.get(f"{row['mode']}-{row['check']}", arguments.tolerance)
+        if row["max_ps"] > limit:
+            over.append(f"{row['mode']} {row['check']} {row['max_ps']:.2f} ps over {limit:g} ps")
     if over:
-        names = ", ".join(f"{row['mode']} {row['check']} {row['max_ps']:.2f} ps" for row in over)
-        print(f"correlation: FAIL, residual over {arguments.tolerance:g} ps in {names}")
+        print(f"correlation: FAIL, residual in {', '.join(over)}")
         return 1
     print("correlation: PASS")
     return 0
@@ -208,6 +220,8 @@ def main():
     join.add_argument("flow_tsv")
     join.add_argument("signoff_dir")
     join.add_argument("--tolerance", type=float, default=1.0, help="largest residual that passes, in ps")
+    join.add_argument("--limit", action="append", default=[],
+                      help="largest residual of one group that passes, as mode-check=ps, in place of --tolerance")
     join.add_argument("--count", type=int, default=100, help="sign-off's worst endpoints per group")
     join.add_argument("--label", default="flow", help="name of the run in the summary")
     join.add_argument("--summary", help="summary file for the table")

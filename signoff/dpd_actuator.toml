@@ -82,6 +82,8 @@ says = "FAIL (at most 28"
 needs = ["build/1228/synth/dpd_actuator.v", "build/1228/*/dpd_actuator.odb"]
 
 # Reports of the schedule, the trees and the hold buffers
+# Each report times the final database on the parasitics file that the
+# final stage wrote beside it.
 # One macro clock pin intended 20 ps later than built: its error, about
 # -1 ps in the release layout, becomes about -21 ps against the 15 ps
 # tolerance
@@ -90,21 +92,21 @@ name = "schedule_pin_off_20ps"
 build = "cp tests/cases/schedule_pin_off_20ps.csv flow/schedule_1228.csv"
 command = "make schedule-report THREADS=1"
 says = "1 of 58 pins miss the 15 ps tolerance"
-needs = ["build/1228/final/dpd_actuator.odb"]
+needs = ["build/1228/final/dpd_actuator.odb", "build/1228/final/extract.spef"]
 
 [[fault]]
 name = "late_clock_branch"
 build = "make plant-fault FAULT_SCRIPT=tests/faults/late_clock_branch.tcl THREADS=1"
 command = "make clock-report THREADS=1"
 says = "dp_clk skew"
-needs = ["build/1228/final/dpd_actuator.odb"]
+needs = ["build/1228/final/dpd_actuator.odb", "build/1228/final/extract.spef"]
 
 [[fault]]
 name = "hold_cells_over_budget"
 build = "make plant-fault FAULT_SCRIPT=tests/faults/extra_hold_cells.tcl THREADS=1"
 command = "make hold-report THREADS=1"
 says = "over the 8% budget"
-needs = ["build/1228/final/dpd_actuator.odb"]
+needs = ["build/1228/final/dpd_actuator.odb", "build/1228/final/extract.spef"]
 
 [[fault]]
 name = "view_pin_on_wrong_layer"
@@ -126,4 +128,4 @@ name = "capture_bus_hold_short"
 patch = "tests/faults/input_hold.patch"
 command = "make port-hold"
 says = "under the 16 ps basis in shift mode"
-needs = ["build/1228/final/dpd_actuator.odb"]
+needs = ["build/1228/final/dpd_actuator.odb", "build/1228/final/extract.spef"]

@@ -9,7 +9,8 @@ interface specification. Every fix of R1 to R12 is in the specification or the
 interface specification. The plan of the 1474.56 MHz grade was read against
 its budgets before work on that grade began, and R13 to R19 under Release 1.5
 belong to that release. R20 to R28 under Release 1.6 belong to the
-four-kernel derivative and to a reading of release 1.5.
+four-kernel derivative and to a reading of release 1.5, and R29 to R34 under
+Release 1.7 to a reading of release 1.6.
 
 The tests are runs of the top-level testbench ``tb/dpd_actuator_tb.sv``, whose
 run names and status are listed in ``tb/README.rst``. Flow runs are named by
@@ -336,7 +337,7 @@ Run 16, the release run of all three designs, judged every row.
        derivative's die is 185.76 x 92.88 um, and the released derivation
        is corrected.
      - ``make check-plan`` (die ratio 2.000 to 1) and the goal on
-       ``die_area_um2`` in the derivative's configuration.
+       ``die_area_um2`` among the derivative's locked limits.
      - passes
    * - R21
      - The released column pitch, a third of the core width over the
@@ -379,8 +380,9 @@ Run 16, the release run of all three designs, judged every row.
        ``make signoff``, would ask for 18 threads of the 15 cores.
      - minor
      - Every flow is pinned at five threads and every sign-off run at five
-       jobs. The rebuild of release 1.3 keeps its own six threads beside
-       the three layouts in ``make signoff``.
+       jobs. The rebuild of release 1.3 kept its own six threads beside
+       the three layouts in ``make signoff``, 21 threads in all, until
+       release 1.7 put it in a phase of its own (R34).
      - The Makefile (``THREADS``, ``SIGNOFF_JOBS``), CI.
      - fixed
    * - R25
@@ -417,7 +419,8 @@ Run 16, the release run of all three designs, judged every row.
        margin.
      - Run 16c (+8.5 and +8.0 ps at FF in sign-off at the two grades).
        Hold at FF in sign-off of run 16: +8.3 ps (1228.8 MHz), +7.9 ps
-       (1474.56 MHz) and +8.3 ps (derivative).
+       (1474.56 MHz) and +8.3 ps (derivative). Closed by R31 in release
+       1.7, which times every post-route stage on sign-off's parasitics.
      - passes
    * - R28
      - ``make figures`` printed a FAIL line for the fast grade's listed
@@ -426,4 +429,95 @@ Run 16, the release run of all three designs, judged every row.
      - A check whose only misses stand in ``signoff/pending`` reports OPEN,
        and the figure's line carries its pending row.
      - ``make figures GRADE=1474`` in run 16.
+     - fixed
+
+Release 1.7
+-----------
+
+Release 1.7 lays the three designs out again with the same function and
+abstracts. R29 to R34 come from a reading of release 1.6 and its run
+record.
+
+Run 17, the release run of all three designs, judged every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R29
+     - At 1474.56 MHz the clock pins of band 1's kernel 0 table saw 79.6 ps
+       of slew at TT, over the project's 60 ps. The schedule stage had hung
+       that table's tap on the register tree and sized it as a ``BUFx4f``
+       for its latency.
+     - serious
+     - A tap on the register tree chooses its net and size together, each
+       size held to 80 ps at SS at the tap's pins, and the ECO stage's
+       resizing keeps the same limit.
+     - The clock report's macro clock pins in run 17 (worst 42.8, 44.2 and
+       45.6 ps at TT), ``runs/17_clock_pin_slew.rst``.
+     - passes
+   * - R30
+     - The kernel regions of release 1.6 spanned the band's half of the core
+       for every design. The three-kernel cell's ``out_band`` registers
+       stood up to 30.3 and 33.5 um from their pins (20.0 and 14.0 in
+       release 1.5), and the 1228.8 MHz ``dp_clk`` tree grew to 322.2 ps
+       with 41.8 ps of skew, from band 0's registers among the tables.
+     - serious
+     - Each region is found from the design's own columns: level with the
+       tables as in release 1.5, and the band's half only where the room
+       east of the last table is over a tenth short, as at four columns.
+     - Output distance and clock reports of run 17,
+       ``runs/17_kernel_regions.rst``.
+     - passes
+   * - R31
+     - The flow's stage logs and reports timed routed wires on the router's
+       own extraction and took a gate's inputs on one net as switching
+       together. Over sign-off's worst 100 endpoints they differed from
+       sign-off by up to 8.2 ps in functional setup and 2.1 ps in hold.
+     - serious
+     - Every stage after detailed routing and every report reads the open
+       extractor's parasitics of its layout, the repairs run in rounds on
+       them, and the timer takes such inputs one at a time.
+     - ``make timing-correlation`` in run 17 (hold within 1 ps, functional
+       setup within 2 ps), ``runs/17_correlation.rst``.
+     - passes
+   * - R32
+     - The derivative's write controls reach the eight tables through a
+       mask tree up to 12 stages deep, and four tables are clocked 10 to
+       55 ps early instead of 90 ps.
+     - minor
+     - The depth comes from one register driving 512 mask pins, which
+       placement repair buffers in series. Per-table copies of the mask
+       registers remove it and return every table to -90 or -80 ps (17e).
+       They reach the shared RTL, so they are deferred to the next revision
+       that changes the RTL.
+     - ``runs/17_write_controls.rst`` and its patch.
+     - open
+   * - R33
+     - No derivative run enabled kernel 3 across a ``dp_clk`` reset,
+       ``swap_k4`` did not check that a kernel 3 write reached the outputs,
+       the register port's ``retry`` faults survived the bench, and every
+       reset run started both clocks together.
+     - serious
+     - ``reset_dp_k4``, ``swap_k4``, ``reset_reg`` and ``reset_reg_k4``
+       check each of these, and five reset cases start ``reg_clk`` late.
+     - Sign-off's bench and mutants of run 17 (derivative's control draw
+       18 of 20), ``runs/17_derivative_tests.rst``.
+     - passes
+   * - R34
+     - ``make signoff`` asked for 21 threads of the 15 cores in its first
+       phase, and the integration notes held drop-map figures of run 15 and
+       driving-cell figures of run 13.
+     - minor
+     - The rebuild of release 1.3 runs beside the derivative's sign-off,
+       after the layouts, and both grades' sign-off follows it. The notes
+       take every figure from run 17, with ``make port-credit`` and
+       ``make ir-map`` on its build.
+     - ``make signoff`` of run 17.
      - fixed

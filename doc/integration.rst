@@ -2,16 +2,16 @@ Integrating the dual-band DPD actuator
 ======================================
 
 ``dpd_actuator`` is one of the four predistortion actuators of the transmit
-chains, a flat ASAP7 block with eight register-file macros. It holds 40,124
-instances at the 1228.8 MHz grade and 43,481 at the 1474.56 MHz grade, with
-the 240 spare cells and without fill (run 16). Its band inputs enter on the
+chains, a flat ASAP7 block with eight register-file macros. It holds 40,232
+instances at the 1228.8 MHz grade and 43,186 at the 1474.56 MHz grade, with
+the 240 spare cells and without fill (run 17). Its band inputs enter on the
 west edge and its outputs leave on the east edge toward the DAC interface.
 The capture bus enters on the south edge and leaves on the north edge, and
 the register port is on the north edge. The port list, the register map and
 the reset behaviour are in *Interface of the dual-band DPD actuator*. The
 floorplan and the budgets behind the figures below are in the specification.
 The four-kernel derivative ``dpd_actuator_k4`` has the same ports on the same
-edges, with ten macros and 48,724 instances, its 288 spare cells included
+edges, with ten macros and 48,945 instances, its 288 spare cells included
 (see Four-kernel derivative).
 
 Speed grades
@@ -90,8 +90,8 @@ while its band's swap is pending is dropped and sets WRITE_ERROR, as for the
 other kernels.
 
 What differs is the abstract, the size and what follows from them. The
-figures are from run 16, the sign-off run of release 1.6 at commit
-``9546c12``, and their sources are named in the later sections.
+figures are from run 17, release 1.7, at commit ``ed2e943``, and their
+sources are named in the later sections.
 
 ================================  ==========================  ==========================
 Item                              ``dpd_actuator``,           ``dpd_actuator_k4``
@@ -100,15 +100,15 @@ Item                              ``dpd_actuator``,           ``dpd_actuator_k4`
 kernels per band                  3                           4
 macros                            6 tables, 2 alignment       8 tables, 2 alignment
 outline                           167.40 x 83.70 um           185.76 x 92.88 um
-instances, spares included        40,124                      48,724
+instances, spares included        40,232                      48,945
 spare cells                       240 in 15 clusters          288 in 18 clusters
 flops of a ``dp_clk`` chain       412 or 413                  507 or 508
 M8 straps, ``VDD`` and ``VSS``    7 and 8                     8 and 8
 M9 straps, ``VDD`` and ``VSS``    15 and 15                   17 and 17
-``dp_clk`` insertion, skew, SS    322.2 ps, 41.8 ps           311.2 ps, 23.6 ps
-``dp_clk`` mean arrival, SS       271.4 ps (model)            285.6 ps (model)
-power at the workload             70.65 mW                    87.84 mW
-static drop, ``VDD`` and ``VSS``  2.19%, 2.26%                1.95%, 2.26%
+``dp_clk`` insertion, skew, SS    296.5 ps, 16.5 ps           326.9 ps, 41.5 ps
+``dp_clk`` mean arrival, SS       272.1 ps (model)            286.6 ps (model)
+power at the workload             70.65 mW                    87.81 mW
+static drop, ``VDD`` and ``VSS``  2.19%, 2.26%                1.94%, 2.25%
 ``ID``                            0x44504403                  0x44504404
 ================================  ==========================  ==========================
 
@@ -266,9 +266,9 @@ chain 15 on ``reg_clk`` (86). A ``dp_clk`` chain holds 412 or 413 flops in
 36) among them, so the longest chain has 413 or 508 flops. In shift mode
 (``test_mode`` and ``scan_en`` high) each tree runs on ``scan_clk`` at up to
 100 MHz, and the mean arrivals of the three trees at their registers lie
-within 4 ps of each other at the 1228.8 MHz grade, within 7 ps at the 1474.56
-MHz grade and within 14 ps in the derivative, at every corner (see Clock
-insertion). The kit's scan flop has only an inverted output, so a chain
+within 4.1 ps of each other at the 1228.8 MHz grade, within 6.9 ps at the
+1474.56 MHz grade and within 15.7 ps in the derivative, at every corner (see
+Clock insertion). The kit's scan flop has only an inverted output, so a chain
 inverts or not according to its length. The scan report gives each chain's
 length and parity. The block has no capture mode.
 
@@ -286,20 +286,22 @@ alone: twelve on a 4 x 3 grid over the core, one at the register bank and one
 beside each band's output register. The derivative's larger core holds 288 in
 18 clusters, fifteen of them on a 5 x 3 grid. A cluster holds two scan flops,
 two each of NAND2, NOR2, INV, AOI22 and OAI22, an XOR2, a BUFx2, a tie-low and
-a tie-high cell. Every register lies within 28.1 um (1228.8 MHz grade), 28.6
-um (1474.56 MHz grade) or 23.2 um (derivative) of a cluster's center. The
-spare flops are clocked by ``dp_clk`` and sit on the ``dp_clk`` chains, so
-they shift with the rest, and their data inputs are tied low. At SS with the
-flops clocked, the pool leaks 2.2 uW and draws 39.6 uW at the 1228.8 MHz grade
-and 48.7 uW at the 1474.56 MHz grade, and in the derivative it leaks 2.6 uW
-and draws 48.6 uW (run 16, ``make reports``). The instance names begin with
+a tie-high cell. Every register lies within 28.6 um (both grades) or 23.2 um
+(derivative) of a cluster's center. The spare flops are clocked by ``dp_clk``
+and sit on the ``dp_clk`` chains, so they shift with the rest, and their data
+inputs are tied low. At SS with the
+flops clocked, the pool leaks 2.2 uW and draws 41.5 uW at the 1228.8 MHz grade
+and 49.1 uW at the 1474.56 MHz grade, and in the derivative it leaks 2.6 uW
+and draws 48.4 uW (run 17, ``make reports``). The instance names begin with
 ``spare_``. Keep them in any flattening or renaming of the block, since a
 later change relies on them.
 
-The pool of release 1.3 is gone with its layout. Release 1.4, both grades
-of releases 1.5 and 1.6 and the derivative are placed anew, and the logic
-that release 1.3 put on its spares is synthesized from the RTL like the
-rest.
+The pool of release 1.3 is gone with its layout. Release 1.4 and every
+later release place the block anew, and the logic that release 1.3 put on
+its spares is synthesized from the RTL like the rest. Release 1.7 places all
+three designs anew, with the kernel regions of release 1.5 at both grades
+and those of release 1.6 in the derivative, and its flow times every routed
+stage on parasitics extracted as sign-off extracts them.
 
 Power
 -----
@@ -326,8 +328,8 @@ the straps.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The figures below come from sign-off in run 16, release 1.6, at commit
-``9546c12``, at SS with the activity of the testbench's sustained workload
+The figures below come from sign-off in run 17, release 1.7, at commit
+``ed2e943``, at SS with the activity of the testbench's sustained workload
 at each grade's ``dp_clk``. The drop is static, with every M9 strap held at
 the supply. It is worst at the alignment memory of band 1 at both grades,
 and in the derivative at that of band 0 on ``VDD`` and band 1 on ``VSS``.
@@ -335,12 +337,12 @@ and in the derivative at that of band 0 on ``VDD`` and band 1 on ``VSS``.
 ===================================  ================  =================  ===================
 Figure                               1228.8 MHz grade  1474.56 MHz grade  ``dpd_actuator_k4``
 ===================================  ================  =================  ===================
-power at the workload                70.65 mW          82.75 mW           87.84 mW
-leakage part                         1.37 mW           1.51 mW            1.75 mW
+power at the workload                70.65 mW          82.70 mW           87.81 mW
+leakage part                         1.35 mW           1.49 mW            1.73 mW
 macros (eight, or ten)               62.3 mW           72.9 mW            78.2 mW
-standard cells                       8.3 mW            9.8 mW             9.7 mW
-static drop, ``VDD``                 2.19% (13.8 mV)   2.58% (16.3 mV)    1.95% (12.3 mV)
-static drop, ``VSS``                 2.26% (14.2 mV)   2.67% (16.8 mV)    2.26% (14.2 mV)
+standard cells                       8.3 mW            9.8 mW             9.6 mW
+static drop, ``VDD``                 2.19% (13.8 mV)   2.58% (16.3 mV)    1.94% (12.2 mV)
+static drop, ``VSS``                 2.26% (14.2 mV)   2.66% (16.8 mV)    2.25% (14.2 mV)
 ===================================  ================  =================  ===================
 
 The macro figures are estimates. Each macro has a typical-only view, which
@@ -351,25 +353,25 @@ these figures, so they are estimates as well.
 
 A macro's power grows with its clock, and the specification states its
 figures at 1228.8 MHz, so they understate the macros of the fast grade. For
-that grade the drop was also estimated in run 15 (release 1.5) with those
-figures scaled by 1474.56/1228.8, to 1.44 mW a table and 0.72 mW an
-alignment memory. The estimate comes from the project's own analysis of the
-same grid (``make ir-map``), whose solver reads differently from
-sign-off's. It gave 2.29% on ``VDD`` and 2.77% on ``VSS`` with the stated
-figures, and 2.32% and 2.81% with the scaled ones, so the scaling added 0.03
-and 0.04 points. Run 16 did not repeat that analysis.
+that grade the drop was also estimated in run 17 with those figures scaled
+by 1474.56/1228.8, to 1.44 mW a table and 0.72 mW an alignment memory. The
+estimate comes from the project's own analysis of the same grid
+(``make ir-map``), whose solver reads differently from sign-off's. It gave
+2.29% on ``VDD`` and 2.77% on ``VSS`` with the stated figures, and 2.32% and
+2.81% with the scaled ones, so the scaling added 0.03 and 0.04 points, as it
+did in run 15.
 
 The specification gives the block 3% per rail, so the drop in your grid up
 to the block's M9 straps must stay within what your chip budget leaves after
 these figures. With a 3% budget for the whole path, that is 0.74% (4.7 mV)
-on each rail at SS at the 1228.8 MHz grade and in the derivative, and 0.33%
-(2.1 mV) at the 1474.56 MHz grade, a little less with the scaled macro
-power. The drop counts each macro at its view's power and the
+on each rail at SS at the 1228.8 MHz grade, 0.75% (4.7 mV) in the
+derivative and 0.34% (2.1 mV) at the 1474.56 MHz grade, a little less with
+the scaled macro power. The drop counts each macro at its view's power and the
 specification's together, several times the specification's figure even
 when scaled, so the block's real share is likely smaller.
 
 Release 1.4 raised the threshold of most cells that had slack to spare, for
-the radio unit's leakage budget, and releases 1.5 and 1.6 do the same at both
+the radio unit's leakage budget, and releases 1.5 to 1.7 do the same at both
 grades and in the derivative. The leakage, with each cell's states weighted
 by the workload, is:
 
@@ -377,9 +379,9 @@ by the workload, is:
 Corner  Cells, 1228.8  Cells, 1474.56  Cells,               Macros      Macros,              Release 1.3, cells
         MHz grade      MHz grade       ``dpd_actuator_k4``              ``dpd_actuator_k4``
 ======  =============  ==============  ===================  ==========  ===================  ==================
-SS      340.3 uW       479.7 uW        462.1 uW             1,031.2 uW  1,289.0 uW           725.3 uW
-TT      41.8 uW        59.9 uW         57.5 uW              1,031.2 uW  1,289.0 uW           100.7 uW
-FF      25.2 uW        35.8 uW         34.6 uW              1,031.2 uW  1,289.0 uW           61.5 uW
+SS      316.1 uW       461.8 uW        438.0 uW             1,031.2 uW  1,289.0 uW           725.3 uW
+TT      38.0 uW        57.1 uW         53.8 uW              1,031.2 uW  1,289.0 uW           100.7 uW
+FF      22.9 uW        34.1 uW         32.3 uW              1,031.2 uW  1,289.0 uW           61.5 uW
 ======  =============  ==============  ===================  ==========  ===================  ==================
 
 The macros' figure is their typical view's own leakage at every corner, so
@@ -428,15 +430,15 @@ as this section describes (``scripts/read_views.py``).
 The abstract is a ``CLASS BLOCK`` macro of 167.40 x 83.70 um
 (``dpd_actuator``) or 185.76 x 92.88 um (``dpd_actuator_k4``). Its signal
 pins sit on the die edge as listed below, in the same numbers on both cells.
-Releases 1.4 to 1.6 keep the abstract of ``dpd_actuator`` from release 1.3:
+Releases 1.4 to 1.7 keep the abstract of ``dpd_actuator`` from release 1.3:
 the same pins at the same places, the same outline, blockages and supply
 straps, which sign-off checks against the release 1.3 layout. The LEF lists
 the signal pins in name order and the supply pins last, whatever order the
 database holds them in, so that a diff of two releases' abstracts shows only
 a real change. Release 1.3's LEF listed the supplies first. In the fixed
 order the release 1.4 LEF equals release 1.2's byte for byte, and the LEF of
-each grade of releases 1.5 and 1.6 equals release 1.4's (run 16 for
-release 1.6).
+each grade of releases 1.5 to 1.7 equals release 1.4's (run 17 for
+release 1.7).
 
 =====  =====  ========================================================  =====
 Edge   Layer  Pins                                                      Count
@@ -492,17 +494,17 @@ Clock insertion
 The port budgets count from the mean clock arrival at the block's registers,
 which the tables give with the clock tree delays of the models. Both are
 counted from an ideal edge at the clock pin. The figures come from the views
-of run 16, release 1.6, at commit ``9546c12`` (``make check-views``).
+of run 17, release 1.7, at commit ``ed2e943`` (``make check-views``).
 
 .. table:: Clock tree delays of the models in ps, 1228.8 MHz grade
 
    ========  =====  ======================  ======================  ======================
    Clock     Mode   SS                      TT                      FF
    ========  =====  ======================  ======================  ======================
-   dp_clk    func   174.0 to 316.9 (271.4)  137.3 to 232.7 (201.1)  116.1 to 185.3 (162.1)
-   obs_clk   func   164.3 to 183.7 (174.5)  121.0 to 136.4 (129.2)  97.0 to 110.5 (104.3)
-   reg_clk   func   107.3 to 125.4 (116.8)  80.1 to 93.3 (87.0)     64.9 to 75.6 (70.5)
-   scan_clk  shift  260.1 to 406.1 (359.4)  196.4 to 298.1 (261.5)  162.6 to 239.2 (209.7)
+   dp_clk    func   178.9 to 292.9 (272.1)  138.4 to 217.3 (202.0)  116.3 to 175.2 (163.1)
+   obs_clk   func   161.4 to 174.9 (168.1)  119.5 to 130.4 (125.1)  96.6 to 105.8 (101.4)
+   reg_clk   func   108.9 to 122.7 (112.9)  79.0 to 90.0 (84.8)     64.6 to 73.5 (69.3)
+   scan_clk  shift  262.0 to 381.8 (359.6)  202.3 to 285.0 (262.9)  169.7 to 232.1 (211.6)
    ========  =====  ======================  ======================  ======================
 
 .. table:: Clock tree delays of the models in ps, 1474.56 MHz grade
@@ -510,10 +512,10 @@ of run 16, release 1.6, at commit ``9546c12`` (``make check-views``).
    ========  =====  ======================  ======================  ======================
    Clock     Mode   SS                      TT                      FF
    ========  =====  ======================  ======================  ======================
-   dp_clk    func   171.4 to 301.9 (279.0)  133.4 to 223.5 (205.1)  112.1 to 180.9 (164.1)
-   obs_clk   func   153.5 to 185.4 (172.2)  113.0 to 138.3 (128.2)  90.7 to 113.0 (104.6)
-   reg_clk   func   106.3 to 125.0 (116.2)  79.4 to 93.0 (86.6)     64.4 to 75.5 (70.2)
-   scan_clk  shift  250.4 to 385.4 (358.9)  188.7 to 284.8 (261.3)  156.1 to 232.0 (209.2)
+   dp_clk    func   175.0 to 292.8 (270.3)  134.5 to 216.6 (201.3)  112.4 to 176.9 (162.9)
+   obs_clk   func   164.3 to 178.2 (171.7)  121.9 to 132.6 (127.6)  98.6 to 107.4 (103.3)
+   reg_clk   func   109.8 to 123.2 (113.6)  79.2 to 89.9 (84.7)     64.3 to 72.9 (68.8)
+   scan_clk  shift  262.0 to 384.6 (357.3)  201.1 to 286.8 (262.9)  167.6 to 235.5 (212.5)
    ========  =====  ======================  ======================  ======================
 
 .. table:: Clock tree delays of the models in ps, ``dpd_actuator_k4``
@@ -521,15 +523,15 @@ of run 16, release 1.6, at commit ``9546c12`` (``make check-views``).
    ========  =====  ======================  ======================  ======================
    Clock     Mode   SS                      TT                      FF
    ========  =====  ======================  ======================  ======================
-   dp_clk    func   182.5 to 308.6 (285.6)  139.8 to 229.9 (212.0)  116.0 to 186.7 (171.6)
-   obs_clk   func   161.9 to 188.3 (176.1)  120.6 to 140.4 (131.3)  97.2 to 113.8 (106.3)
-   reg_clk   func   106.5 to 125.5 (116.4)  80.0 to 94.1 (87.3)     65.3 to 76.8 (71.2)
-   scan_clk  shift  257.7 to 398.7 (363.3)  195.8 to 295.7 (269.9)  163.2 to 244.0 (220.4)
+   dp_clk    func   185.1 to 322.7 (286.6)  138.9 to 238.8 (212.5)  114.7 to 192.3 (171.9)
+   obs_clk   func   164.1 to 184.6 (174.2)  120.9 to 137.6 (130.1)  97.6 to 111.7 (105.5)
+   reg_clk   func   110.0 to 123.7 (113.9)  79.5 to 90.3 (85.0)     64.5 to 73.5 (69.1)
+   scan_clk  shift  260.0 to 403.5 (364.2)  200.4 to 304.9 (270.3)  167.5 to 250.3 (220.5)
    ========  =====  ======================  ======================  ======================
 
 Each cell gives the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
 model, and in brackets the mean register arrival. For ``dp_clk`` the minimum
-is the early arrival at the macro clock pins, which are clocked 97 to 108 ps
+is the early arrival at the macro clock pins, which are clocked 93 to 102 ps
 ahead of the registers at SS, so the midpoint of the two lies well before the
 mean.
 Balance your tree to the mean given here, not to that midpoint.
@@ -539,26 +541,27 @@ release 1.1 the ``scan_clk`` legs into the ``obs_clk`` and ``reg_clk`` muxes
 carry chains of buffers that bring those trees to the ``dp_clk`` tree's mean
 arrival at every corner, so the ``scan_clk`` range above starts at the
 macros' early clock pins, not at the ``reg_clk`` tree as in release 1.0 (151.4
-ps at SS). The clock report of run 16 gives each tree's shift-mode mean
+ps at SS). The clock report of run 17 gives each tree's shift-mode mean
 over its registers outside the schedule, in ps:
 
 =======  =====  =====  =====  =====
 Tree     Grade  SS     TT     FF
 =======  =====  =====  =====  =====
-dp_clk   1228   369.2  268.1  214.2
-obs_clk  1228   371.7  268.4  213.7
-reg_clk  1228   370.8  270.1  217.4
-dp_clk   1474   367.1  266.5  212.5
-obs_clk  1474   362.1  265.0  214.2
-reg_clk  1474   360.7  264.6  213.8
-dp_clk   k4     373.3  276.3  224.8
-obs_clk  k4     386.8  286.1  232.5
-reg_clk  k4     374.5  278.6  228.2
+dp_clk   1228   369.2  269.3  215.9
+obs_clk  1228   366.3  266.1  213.7
+reg_clk  1228   365.1  267.1  216.0
+dp_clk   1474   365.3  268.3  216.3
+obs_clk  1474   360.8  263.2  211.5
+reg_clk  1474   358.4  262.2  211.5
+dp_clk   k4     374.2  276.8  225.1
+obs_clk  k4     385.5  283.5  228.8
+reg_clk  k4     369.8  274.3  224.2
 =======  =====  =====  =====  =====
 
-In the derivative the ``obs_clk`` and ``reg_clk`` trees reach their registers
-up to 13.5 ps after the ``dp_clk`` tree in shift mode, against 3.2 ps or less
-in ``dpd_actuator``. The shift-mode tables under Port timing include this.
+In the derivative the ``obs_clk`` tree reaches its registers up to 11.3 ps
+after the ``dp_clk`` tree in shift mode, while in ``dpd_actuator`` neither
+of the other trees reaches its registers more than 0.1 ps after it. The
+shift-mode tables under Port timing include this.
 
 The functional legs of the muxes carry no such buffers, so the functional
 trees are as the tables above give them.
@@ -578,8 +581,8 @@ transition on the data and clock pins and the 4 fF load of the constraints.
 Your timer cannot give the credit for the clock path that an output register
 shares with the reference register of its budget, so an output margin here is
 smaller than the block's own slack by that credit. The figures come from the
-views of each grade and of the derivative in run 16, release 1.6, at commit
-``9546c12`` (``make check-views``). The derivative's ports have the budgets of
+views of each grade and of the derivative in run 17, release 1.7, at commit
+``ed2e943`` (``make check-views``). The derivative's ports have the budgets of
 ``dpd_actuator``.
 
 .. table:: Functional mode, 1228.8 MHz grade, worst figure (least margin) in ps
@@ -587,26 +590,26 @@ views of each grade and of the derivative in run 16, release 1.6, at commit
    =======================================  =============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget  Arc                   SS               TT               FF
    =======================================  =============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       dp_clk, 325    setup                 1.6 (+165.8)     -26.3 (+271.9)   -36.1 (+323.3)
-                                                           hold                  136.1 (+100.4)   111.7 (+62.3)    98.8 (+38.8)
-   in_frame                                 dp_clk, 325    setup                 39.8 (+127.7)    1.3 (+244.3)     -14.7 (+301.9)
-                                                           hold                  137.0 (+99.5)    113.9 (+60.1)    103.9 (+33.7)
-   out_band0, out_band1                     dp_clk, 405    clock to output, max  503.1 (+102.0)   351.6 (+198.7)   267.2 (+250.8)
-                                                           clock to output, min  394.0 (+68.0)    285.2 (+42.8)    222.4 (+24.7)
-   obs_in                                   obs_clk, 1120  setup                 66.2 (+597.3)    26.6 (+686.7)    9.1 (+731.9)
-                                                           hold                  66.8 (+81.2)     56.6 (+50.6)     56.5 (+28.5)
-   obs_out                                  obs_clk, 915   clock to output, max  472.7 (+721.2)   320.9 (+839.8)   236.4 (+906.3)
-                                                           clock to output, min  311.4 (+94.9)    220.2 (+58.1)    169.1 (+37.1)
-   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 561.7 (+5007.1)  364.1 (+5238.3)  254.9 (+5366.1)
-                                                           hold                  -19.9 (+112.3)   -3.9 (+70.3)     7.4 (+44.6)
-   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  313.1 (+5473.6)  215.1 (+5550.6)  160.0 (+5594.0)
-                                                           clock to output, min  228.0 (+75.3)    162.3 (+46.6)    124.6 (+29.4)
-   scan_out                                 dp_clk, 405    clock to output, max  483.0 (+123.2)   339.4 (+211.4)   259.4 (+259.0)
-                                                           clock to output, min  382.1 (+56.7)    275.8 (+33.8)    216.1 (+18.7)
-   scan_out                                 obs_clk, 915   clock to output, max  366.4 (+832.8)   257.2 (+906.7)   195.9 (+948.7)
-                                                           clock to output, min  341.2 (+123.1)   239.0 (+75.9)    182.6 (+49.9)
-   scan_out                                 reg_clk, 4000  clock to output, max  297.6 (+5489.9)  207.4 (+5558.7)  157.0 (+5597.2)
-                                                           clock to output, min  269.0 (+114.3)   187.5 (+70.6)    142.4 (+46.3)
+   in_band0, in_band1                       dp_clk, 325    setup                 -21.4 (+188.0)   -41.9 (+286.2)   -47.3 (+335.5)
+                                                           hold                  151.2 (+85.8)    123.0 (+51.6)    109.9 (+30.6)
+   in_frame                                 dp_clk, 325    setup                 26.1 (+140.5)    -6.7 (+251.1)    -20.5 (+308.7)
+                                                           hold                  147.4 (+89.6)    120.9 (+53.6)    110.2 (+30.3)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  476.0 (+130.9)   334.1 (+217.5)   255.0 (+266.6)
+                                                           clock to output, min  401.2 (+74.0)    286.5 (+42.7)    222.1 (+25.3)
+   obs_in                                   obs_clk, 1120  setup                 117.4 (+555.0)   58.7 (+660.4)    30.3 (+714.8)
+                                                           hold                  70.7 (+73.3)     60.7 (+44.1)     58.6 (+24.7)
+   obs_out                                  obs_clk, 915   clock to output, max  438.9 (+752.7)   301.0 (+858.3)   223.7 (+917.9)
+                                                           clock to output, min  294.9 (+88.0)    211.4 (+55.5)    164.5 (+36.8)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 446.7 (+5127.9)  283.8 (+5322.2)  193.7 (+5429.7)
+                                                           hold                  -0.7 (+91.2)     8.3 (+57.3)      17.7 (+34.1)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  294.0 (+5491.9)  203.0 (+5562.5)  152.8 (+5601.5)
+                                                           clock to output, min  243.8 (+96.2)    171.6 (+59.1)    130.8 (+37.7)
+   scan_out                                 dp_clk, 405    clock to output, max  480.8 (+125.9)   338.0 (+213.4)   258.4 (+263.1)
+                                                           clock to output, min  382.7 (+56.4)    276.2 (+33.0)    216.8 (+20.3)
+   scan_out                                 obs_clk, 915   clock to output, max  330.0 (+867.0)   232.4 (+930.3)   178.0 (+965.9)
+                                                           clock to output, min  309.5 (+101.9)   218.6 (+62.3)    167.3 (+39.5)
+   scan_out                                 reg_clk, 4000  clock to output, max  268.4 (+5518.6)  191.4 (+5574.7)  148.5 (+5606.0)
+                                                           clock to output, min  242.7 (+95.2)    173.9 (+61.2)    136.0 (+42.6)
    =======================================  =============  ====================  ===============  ===============  ===============
 
 .. table:: Shift mode, 1228.8 MHz grade, worst figure (least margin) in ps
@@ -614,24 +617,24 @@ views of each grade and of the derivative in run 16, release 1.6, at commit
    =======================================  ==============  ====================  ================  ===============  ===============
    Ports                                    Clock, budget   Arc                   SS                TT               FF
    =======================================  ==============  ====================  ================  ===============  ===============
-   in_band0, in_band1                       scan_clk, 4000  setup                 -80.1 (+5392.8)   -82.5 (+5498.3)  -80.3 (+5553.8)
-                                                            hold                  229.8 (+91.6)     176.2 (+52.6)    149.7 (+33.1)
-   in_frame                                 scan_clk, 4000  setup                 -42.1 (+5354.7)   -54.9 (+5470.7)  -58.9 (+5532.4)
-                                                            hold                  230.7 (+90.7)     178.5 (+50.3)    154.8 (+28.0)
-   out_band0, out_band1                     scan_clk, 4000  clock to output, max  592.7 (+5409.1)   412.9 (+5505.3)  316.0 (+5561.0)
-                                                            clock to output, min  479.9 (+58.5)     344.4 (+32.9)    268.8 (+18.8)
-   obs_in                                   scan_clk, 4000  setup                 -109.1 (+5421.7)  -97.6 (+5513.4)  -89.3 (+5562.8)
-                                                            hold                  266.0 (+55.4)     197.7 (+31.1)    168.1 (+14.8)
-   obs_out                                  scan_clk, 4000  clock to output, max  662.6 (+5335.7)   455.4 (+5460.6)  342.9 (+5532.8)
-                                                            clock to output, min  495.6 (+73.5)     350.8 (+39.0)    272.5 (+22.4)
-   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 330.9 (+4981.7)   197.1 (+5218.7)  119.7 (+5353.8)
-                                                            hold                  237.4 (+84.0)     182.1 (+46.7)    157.3 (+25.6)
-   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  558.5 (+5445.0)   392.4 (+5526.8)  302.9 (+5574.7)
-                                                            clock to output, min  470.5 (+49.6)     338.0 (+26.9)    266.7 (+16.9)
-   scan_in                                  scan_clk, 4000  setup                 -15.3 (+5327.9)   -35.5 (+5451.3)  -51.3 (+5524.8)
-                                                            hold                  249.1 (+72.3)     183.9 (+44.9)    157.2 (+25.7)
-   scan_out                                 scan_clk, 4000  clock to output, max  572.4 (+5430.4)   401.0 (+5517.7)  308.1 (+5569.3)
-                                                            clock to output, min  468.2 (+47.5)     334.9 (+23.9)    262.4 (+12.8)
+   in_band0, in_band1                       scan_clk, 4000  setup                 -103.7 (+5416.8)  -99.1 (+5516.6)  -92.8 (+5564.1)
+                                                            hold                  244.6 (+77.7)     188.1 (+45.2)    161.8 (+22.7)
+   in_frame                                 scan_clk, 4000  setup                 -56.2 (+5369.3)   -64.0 (+5481.5)  -66.0 (+5537.3)
+                                                            hold                  240.8 (+81.5)     186.1 (+47.3)    162.2 (+22.4)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  565.2 (+5438.8)   396.3 (+5527.2)  304.6 (+5574.7)
+                                                            clock to output, min  487.6 (+66.3)     346.6 (+36.8)    269.8 (+17.7)
+   obs_in                                   scan_clk, 4000  setup                 -59.5 (+5372.6)   -67.6 (+5485.1)  -71.0 (+5542.4)
+                                                            hold                  271.8 (+50.5)     204.3 (+29.0)    173.8 (+10.8)
+   obs_out                                  scan_clk, 4000  clock to output, max  630.4 (+5370.4)   437.7 (+5483.7)  333.3 (+5544.6)
+                                                            clock to output, min  481.1 (+60.1)     344.3 (+34.6)    271.2 (+19.0)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 216.9 (+5096.1)   117.0 (+5300.5)  58.4 (+5413.0)
+                                                            hold                  255.5 (+66.8)     194.0 (+39.3)    167.7 (+16.8)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  538.3 (+5467.0)   380.0 (+5544.3)  295.8 (+5584.0)
+                                                            clock to output, min  485.3 (+64.1)     347.1 (+37.2)    273.1 (+20.8)
+   scan_in                                  scan_clk, 4000  setup                 -52.5 (+5365.6)   -61.2 (+5478.7)  -68.7 (+5540.1)
+                                                            hold                  258.1 (+64.2)     195.3 (+38.0)    165.0 (+19.6)
+   scan_out                                 scan_clk, 4000  clock to output, max  569.9 (+5433.9)   400.2 (+5523.1)  308.0 (+5571.2)
+                                                            clock to output, min  469.3 (+48.9)     336.5 (+27.2)    264.5 (+12.6)
    =======================================  ==============  ====================  ================  ===============  ===============
 
 .. table:: Functional mode, 1474.56 MHz grade, worst figure (least margin) in ps
@@ -639,26 +642,26 @@ views of each grade and of the derivative in run 16, release 1.6, at commit
    =======================================  =============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget  Arc                   SS               TT               FF
    =======================================  =============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       dp_clk, 325    setup                 -19.6 (+41.6)    -36.6 (+142.6)   -40.2 (+191.1)
-                                                           hold                  165.5 (+76.4)    128.3 (+49.7)    110.8 (+30.2)
-   in_frame                                 dp_clk, 325    setup                 -21.4 (+43.4)    -29.6 (+135.6)   -29.8 (+180.7)
-                                                           hold                  161.6 (+80.3)    126.2 (+51.9)    108.7 (+32.3)
-   out_band0, out_band1                     dp_clk, 405    clock to output, max  461.0 (+16.0)    327.1 (+92.8)    252.2 (+134.4)
-                                                           clock to output, min  381.8 (+46.6)    277.5 (+31.5)    217.3 (+19.2)
-   obs_in                                   obs_clk, 1120  setup                 91.5 (+570.9)    44.4 (+667.6)    20.0 (+718.6)
-                                                           hold                  67.0 (+75.5)     57.2 (+46.7)     56.2 (+27.0)
-   obs_out                                  obs_clk, 915   clock to output, max  453.3 (+736.0)   310.0 (+847.9)   230.8 (+910.4)
-                                                           clock to output, min  314.8 (+97.0)    222.7 (+59.0)    171.2 (+36.7)
-   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 382.2 (+5187.2)  240.9 (+5361.9)  165.7 (+5455.5)
-                                                           hold                  -10.1 (+101.9)   4.2 (+61.8)      13.5 (+38.2)
-   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  294.9 (+5492.1)  202.8 (+5563.0)  152.2 (+5602.0)
-                                                           clock to output, min  231.9 (+79.8)    165.4 (+50.0)    127.1 (+32.0)
-   scan_out                                 dp_clk, 405    clock to output, max  451.8 (+25.7)    318.1 (+102.2)   245.4 (+141.5)
-                                                           clock to output, min  389.6 (+53.9)    280.8 (+34.6)    219.9 (+21.7)
-   scan_out                                 obs_clk, 915   clock to output, max  382.4 (+810.4)   267.7 (+892.3)   204.4 (+938.2)
-                                                           clock to output, min  340.7 (+121.7)   240.1 (+75.5)    184.0 (+49.0)
-   scan_out                                 reg_clk, 4000  clock to output, max  299.0 (+5487.8)  208.3 (+5557.3)  157.8 (+5596.0)
-                                                           clock to output, min  269.8 (+115.7)   188.2 (+71.6)    143.1 (+47.2)
+   in_band0, in_band1                       dp_clk, 325    setup                 -7.1 (+40.3)     -33.3 (+144.2)   -41.9 (+194.7)
+                                                           hold                  150.4 (+85.3)    123.2 (+52.1)    110.3 (+30.1)
+   in_frame                                 dp_clk, 325    setup                 2.4 (+30.9)      -19.3 (+130.2)   -26.9 (+179.7)
+                                                           hold                  149.7 (+86.0)    121.4 (+53.9)    107.3 (+33.1)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  447.7 (+23.7)    317.2 (+100.4)   243.9 (+142.4)
+                                                           clock to output, min  374.9 (+51.2)    272.9 (+32.0)    214.6 (+18.4)
+   obs_in                                   obs_clk, 1120  setup                 98.2 (+570.7)    44.7 (+671.9)    18.0 (+725.1)
+                                                           hold                  73.8 (+73.9)     64.3 (+43.2)     61.0 (+24.3)
+   obs_out                                  obs_clk, 915   clock to output, max  507.5 (+684.4)   343.3 (+816.5)   250.3 (+892.0)
+                                                           clock to output, min  301.6 (+90.9)    215.7 (+57.1)    167.6 (+37.9)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 379.8 (+5194.1)  240.9 (+5365.2)  168.0 (+5455.9)
+                                                           hold                  3.5 (+87.7)      13.2 (+52.4)     22.9 (+28.6)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  296.9 (+5489.4)  203.9 (+5561.5)  152.4 (+5601.4)
+                                                           clock to output, min  245.9 (+97.5)    171.9 (+59.4)    130.3 (+37.7)
+   scan_out                                 dp_clk, 405    clock to output, max  439.9 (+31.9)    311.6 (+106.3)   240.9 (+145.6)
+                                                           clock to output, min  382.0 (+57.9)    276.7 (+35.7)    217.4 (+21.1)
+   scan_out                                 obs_clk, 915   clock to output, max  388.9 (+809.0)   270.7 (+892.8)   204.6 (+940.0)
+                                                           clock to output, min  302.6 (+91.8)    214.8 (+56.2)    165.3 (+35.7)
+   scan_out                                 reg_clk, 4000  clock to output, max  270.7 (+5516.9)  192.2 (+5573.8)  148.3 (+5605.7)
+                                                           clock to output, min  244.4 (+96.1)    174.3 (+61.7)    135.7 (+42.8)
    =======================================  =============  ====================  ===============  ===============  ===============
 
 .. table:: Shift mode, 1474.56 MHz grade, worst figure (least margin) in ps
@@ -666,24 +669,24 @@ views of each grade and of the derivative in run 16, release 1.6, at commit
    =======================================  ==============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget   Arc                   SS               TT               FF
    =======================================  ==============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       scan_clk, 4000  setup                 -94.6 (+5406.7)  -89.1 (+5505.1)  -82.0 (+5555.3)
-                                                            hold                  251.2 (+68.6)    188.5 (+40.1)    158.9 (+22.9)
-   in_frame                                 scan_clk, 4000  setup                 -97.2 (+5409.3)  -82.3 (+5498.3)  -71.7 (+5545.0)
-                                                            hold                  247.3 (+72.6)    186.3 (+42.3)    156.8 (+25.0)
-   out_band0, out_band1                     scan_clk, 4000  clock to output, max  542.6 (+5460.2)  384.7 (+5534.7)  298.0 (+5578.9)
-                                                            clock to output, min  460.7 (+39.7)    332.8 (+22.2)    261.2 (+11.4)
-   obs_in                                   scan_clk, 4000  setup                 -82.3 (+5394.4)  -81.4 (+5497.4)  -81.4 (+5554.7)
-                                                            hold                  257.8 (+62.1)    195.2 (+33.4)    167.4 (+14.3)
-   obs_out                                  scan_clk, 4000  clock to output, max  634.7 (+5363.4)  441.5 (+5475.1)  336.5 (+5538.4)
-                                                            clock to output, min  497.4 (+74.6)    355.0 (+43.2)    277.9 (+27.3)
-   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 157.8 (+5154.3)  76.9 (+5339.1)   32.4 (+5440.9)
-                                                            hold                  239.6 (+80.3)    186.3 (+42.3)    160.9 (+20.9)
-   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  532.7 (+5470.5)  376.6 (+5543.2)  292.4 (+5584.7)
-                                                            clock to output, min  467.6 (+46.3)    337.9 (+27.0)    267.2 (+17.1)
-   scan_in                                  scan_clk, 4000  setup                 -31.6 (+5343.7)  -45.6 (+5461.6)  -56.4 (+5529.7)
-                                                            hold                  260.2 (+59.7)    195.3 (+33.4)    164.7 (+17.0)
-   scan_out                                 scan_clk, 4000  clock to output, max  564.0 (+5437.7)  399.3 (+5519.3)  310.2 (+5566.0)
-                                                            clock to output, min  468.4 (+47.1)    336.0 (+25.2)    263.8 (+13.9)
+   in_band0, in_band1                       scan_clk, 4000  setup                 -89.0 (+5404.2)  -91.4 (+5508.7)  -88.7 (+5560.6)
+                                                            hold                  243.3 (+76.5)    189.3 (+43.7)    163.7 (+23.3)
+   in_frame                                 scan_clk, 4000  setup                 -80.0 (+5395.3)  -77.6 (+5494.8)  -74.0 (+5545.9)
+                                                            hold                  242.6 (+77.2)    187.5 (+45.5)    160.7 (+26.2)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  536.2 (+5466.8)  380.4 (+5543.6)  294.8 (+5587.4)
+                                                            clock to output, min  460.8 (+43.0)    334.0 (+24.6)    263.7 (+12.4)
+   obs_in                                   scan_clk, 4000  setup                 -70.5 (+5385.7)  -77.2 (+5494.5)  -79.1 (+5551.0)
+                                                            hold                  267.5 (+52.3)    203.6 (+29.3)    172.8 (+14.1)
+   obs_out                                  scan_clk, 4000  clock to output, max  692.0 (+5303.2)  476.4 (+5442.8)  356.8 (+5522.3)
+                                                            clock to output, min  480.3 (+61.5)    344.3 (+34.3)    270.7 (+19.1)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 155.3 (+5159.9)  77.3 (+5340.0)   35.6 (+5436.3)
+                                                            hold                  253.8 (+66.0)    195.0 (+38.0)    169.7 (+17.3)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  535.3 (+5467.7)  377.4 (+5546.7)  292.2 (+5590.2)
+                                                            clock to output, min  481.7 (+62.9)    343.8 (+33.8)    269.3 (+17.8)
+   scan_in                                  scan_clk, 4000  setup                 -86.1 (+5401.3)  -75.1 (+5492.4)  -70.1 (+5542.0)
+                                                            hold                  256.6 (+63.2)    193.9 (+39.1)    164.7 (+22.2)
+   scan_out                                 scan_clk, 4000  clock to output, max  573.2 (+5427.9)  403.6 (+5519.2)  311.0 (+5570.4)
+                                                            clock to output, min  468.2 (+50.0)    337.8 (+28.2)    266.4 (+15.1)
    =======================================  ==============  ====================  ===============  ===============  ===============
 
 .. table:: Functional mode, ``dpd_actuator_k4``, worst figure (least margin) in ps
@@ -691,52 +694,52 @@ views of each grade and of the derivative in run 16, release 1.6, at commit
    =======================================  =============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget  Arc                   SS               TT               FF
    =======================================  =============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       dp_clk, 325    setup                 17.0 (+134.5)    -18.1 (+251.8)   -32.3 (+310.4)
-                                                           hold                  151.8 (+97.1)    121.7 (+62.3)    106.7 (+40.8)
-   in_frame                                 dp_clk, 325    setup                 21.2 (+130.4)    -9.5 (+243.2)    -23.7 (+301.8)
-                                                           hold                  158.6 (+90.4)    129.0 (+55.0)    115.8 (+31.7)
-   out_band0, out_band1                     dp_clk, 405    clock to output, max  583.7 (+29.9)    407.2 (+150.2)   308.1 (+217.8)
-                                                           clock to output, min  402.8 (+60.4)    293.4 (+38.7)    231.8 (+24.6)
-   obs_in                                   obs_clk, 1120  setup                 82.1 (+577.1)    36.8 (+672.4)    16.1 (+720.8)
-                                                           hold                  56.5 (+90.4)     51.9 (+55.3)     54.6 (+30.3)
-   obs_out                                  obs_clk, 915   clock to output, max  427.6 (+767.5)   294.4 (+867.6)   220.5 (+922.9)
-                                                           clock to output, min  309.6 (+88.8)    222.0 (+55.5)    172.2 (+36.0)
-   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 385.9 (+5183.0)  246.1 (+5355.9)  172.1 (+5448.0)
-                                                           hold                  -37.4 (+129.2)   -15.7 (+82.3)    3.5 (+49.1)
-   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  298.0 (+5488.9)  205.8 (+5560.5)  154.7 (+5600.1)
-                                                           clock to output, min  227.4 (+74.9)    163.1 (+46.9)    125.8 (+29.6)
-   scan_out                                 dp_clk, 405    clock to output, max  512.3 (+104.8)   359.5 (+200.3)   274.4 (+253.2)
-                                                           clock to output, min  397.8 (+55.6)    287.4 (+32.9)    225.9 (+18.9)
-   scan_out                                 obs_clk, 915   clock to output, max  348.2 (+850.9)   245.8 (+918.7)   188.7 (+956.4)
-                                                           clock to output, min  319.1 (+97.9)    226.1 (+59.4)    173.1 (+36.9)
-   scan_out                                 reg_clk, 4000  clock to output, max  296.0 (+5491.0)  207.9 (+5558.3)  159.2 (+5595.4)
-                                                           clock to output, min  267.6 (+113.2)   188.1 (+70.6)    144.4 (+47.3)
+   in_band0, in_band1                       dp_clk, 325    setup                 -9.5 (+163.4)    -33.8 (+268.4)   -42.3 (+320.5)
+                                                           hold                  160.2 (+93.2)    128.6 (+57.2)    109.9 (+38.3)
+   in_frame                                 dp_clk, 325    setup                 30.2 (+123.7)    -6.0 (+240.6)    -23.1 (+301.3)
+                                                           hold                  143.6 (+109.8)   119.5 (+66.4)    108.6 (+39.6)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  515.7 (+105.7)   358.6 (+203.1)   272.2 (+256.2)
+                                                           clock to output, min  414.4 (+73.7)    298.1 (+44.0)    233.1 (+25.8)
+   obs_in                                   obs_clk, 1120  setup                 66.3 (+596.7)    24.4 (+687.2)    7.3 (+731.5)
+                                                           hold                  64.5 (+82.3)     59.4 (+48.0)     58.4 (+26.9)
+   obs_out                                  obs_clk, 915   clock to output, max  417.6 (+777.9)   289.0 (+873.4)   217.0 (+926.9)
+                                                           clock to output, min  296.3 (+79.9)    212.6 (+49.0)    165.3 (+31.3)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 361.8 (+5211.9)  231.7 (+5374.2)  162.2 (+5461.4)
+                                                           hold                  -7.3 (+98.8)     4.3 (+61.7)      13.6 (+38.2)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  316.1 (+5469.6)  216.5 (+5548.6)  161.7 (+5592.0)
+                                                           clock to output, min  228.6 (+80.8)    163.2 (+51.0)    125.5 (+32.8)
+   scan_out                                 dp_clk, 405    clock to output, max  488.1 (+134.7)   344.2 (+218.2)   264.3 (+264.5)
+                                                           clock to output, min  395.9 (+56.2)    286.1 (+32.6)    225.4 (+18.5)
+   scan_out                                 obs_clk, 915   clock to output, max  319.8 (+880.5)   229.4 (+936.0)   178.1 (+967.8)
+                                                           clock to output, min  292.5 (+76.3)    209.8 (+46.4)    163.4 (+29.5)
+   scan_out                                 reg_clk, 4000  clock to output, max  287.6 (+5499.6)  201.7 (+5564.2)  154.1 (+5600.0)
+                                                           clock to output, min  263.9 (+114.4)   185.0 (+71.7)    142.0 (+48.5)
    =======================================  =============  ====================  ===============  ===============  ===============
 
 .. table:: Shift mode, ``dpd_actuator_k4``, worst figure (least margin) in ps
 
-   =======================================  ==============  ====================  ================  ================  ===============
+   =======================================  ==============  ====================  ================  ================  ================
    Ports                                    Clock, budget   Arc                   SS                TT                FF
-   =======================================  ==============  ====================  ================  ================  ===============
-   in_band0, in_band1                       scan_clk, 4000  setup                 -54.5 (+5360.6)   -71.3 (+5479.6)   -77.1 (+5539.1)
-                                                            hold                  233.8 (+89.0)     182.8 (+55.3)     158.3 (+34.5)
-   in_frame                                 scan_clk, 4000  setup                 -50.3 (+5356.5)   -62.6 (+5470.9)   -68.5 (+5530.5)
-                                                            hold                  240.5 (+82.2)     190.1 (+48.0)     167.4 (+25.4)
-   out_band0, out_band1                     scan_clk, 4000  clock to output, max  662.2 (+5337.4)   465.2 (+5459.6)   357.2 (+5527.8)
-                                                            clock to output, min  477.9 (+50.1)     349.4 (+30.2)     279.0 (+17.0)
-   obs_in                                   scan_clk, 4000  setup                 -107.7 (+5413.8)  -103.8 (+5512.1)  -99.4 (+5561.3)
-                                                            hold                  266.3 (+56.5)     206.9 (+31.2)     181.8 (+11.1)
-   obs_out                                  scan_clk, 4000  clock to output, max  627.4 (+5374.0)   441.8 (+5484.2)   341.9 (+5543.8)
-                                                            clock to output, min  509.3 (+80.0)     369.9 (+49.7)     293.7 (+31.0)
-   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 151.8 (+5154.4)   71.4 (+5336.9)    27.6 (+5434.3)
-                                                            hold                  223.1 (+99.7)     178.3 (+59.8)     163.4 (+29.5)
-   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  546.5 (+5458.9)   390.7 (+5537.8)   307.2 (+5580.3)
-                                                            clock to output, min  473.3 (+45.8)     346.6 (+27.5)     277.7 (+15.7)
-   scan_in                                  scan_clk, 4000  setup                 -17.8 (+5324.0)   -42.5 (+5450.8)   -44.4 (+5506.4)
-                                                            hold                  254.5 (+68.2)     193.7 (+44.4)     166.4 (+26.5)
-   scan_out                                 scan_clk, 4000  clock to output, max  590.7 (+5412.5)   417.8 (+5509.4)   323.8 (+5562.8)
-                                                            clock to output, min  473.0 (+45.6)     343.1 (+24.3)     272.9 (+11.2)
-   =======================================  ==============  ====================  ================  ================  ===============
+   =======================================  ==============  ====================  ================  ================  ================
+   in_band0, in_band1                       scan_clk, 4000  setup                 -81.2 (+5388.7)   -87.2 (+5495.3)   -87.3 (+5550.2)
+                                                            hold                  242.1 (+83.8)     189.9 (+48.8)     161.7 (+32.3)
+   in_frame                                 scan_clk, 4000  setup                 -41.5 (+5349.0)   -59.4 (+5467.5)   -68.0 (+5531.0)
+                                                            hold                  225.5 (+100.4)    180.7 (+58.0)     160.4 (+33.7)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  594.1 (+5412.1)   416.7 (+5511.1)   321.8 (+5566.2)
+                                                            clock to output, min  489.6 (+62.6)     354.3 (+34.7)     280.3 (+19.3)
+   obs_in                                   scan_clk, 4000  setup                 -123.9 (+5431.4)  -114.6 (+5522.7)  -105.3 (+5568.3)
+                                                            hold                  275.5 (+50.3)     213.2 (+25.5)     182.8 (+11.3)
+   obs_out                                  scan_clk, 4000  clock to output, max  618.8 (+5386.1)   435.5 (+5491.4)   335.6 (+5551.7)
+                                                            clock to output, min  496.4 (+69.0)     358.9 (+39.1)     283.9 (+22.6)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 129.9 (+5177.5)   59.1 (+5349.0)    19.6 (+5443.3)
+                                                            hold                  251.5 (+74.3)     196.6 (+42.0)     171.8 (+22.2)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  563.1 (+5444.6)   399.8 (+5528.9)   312.8 (+5575.7)
+                                                            clock to output, min  472.1 (+45.9)     344.5 (+25.4)     275.3 (+14.5)
+   scan_in                                  scan_clk, 4000  setup                 -69.5 (+5377.0)   -74.4 (+5482.5)   -77.5 (+5540.5)
+                                                            hold                  272.5 (+53.4)     206.2 (+32.5)     175.8 (+18.3)
+   scan_out                                 scan_clk, 4000  clock to output, max  566.3 (+5441.2)   402.6 (+5525.9)   313.9 (+5574.5)
+                                                            clock to output, min  471.5 (+45.4)     342.3 (+23.3)     272.5 (+11.9)
+   =======================================  ==============  ====================  ================  ================  ================
 
 "Clock to output, max" and "min" are the late and early clock-to-output arcs
 before your derate. The reset inputs are left out of the tables, because their
@@ -745,13 +748,13 @@ budget. Their models hold a setup arc only.
 
 The budgets are the same in ns at both grades, so the ``dp_clk`` ports have
 less margin at the fast grade. At SS in functional mode the least setup
-margin of an input is +127.7 ps at the 1228.8 MHz grade, +41.6 ps at the
-1474.56 MHz grade and +130.4 ps in the derivative, and ``out_band0`` and
-``out_band1`` leave +102.0 ps, +16.0 ps and +29.9 ps. The ``out_band``
-registers lie within 30.3 um of their pins at the 1228.8 MHz grade, 33.5 um
-at the 1474.56 MHz grade and 34.2 um in the derivative, and the ``dp_clk``
-scan chains end within 7.1, 10.5 and 7.6 um of their scan outputs
-(``make output-distance``).
+margin of an input is +140.5 ps at the 1228.8 MHz grade, +30.9 ps at the
+1474.56 MHz grade and +123.7 ps in the derivative, each at ``in_frame``, and
+``out_band0`` and ``out_band1`` leave +130.9 ps, +23.7 ps and +105.7 ps. The
+``out_band`` registers lie within 19.7 um of their pins at the 1228.8 MHz
+grade, 19.2 um at the 1474.56 MHz grade and 34.5 um in the derivative, and
+the ``dp_clk`` scan chains end within 7.1, 9.9 and 7.2 um of their scan
+outputs (``make output-distance``).
 
 In release 1.0 the ``obs_clk`` and ``reg_clk`` trees reached their registers
 100 to 150 ps before the ``scan_clk`` mean in shift mode, so ``obs_out``,
@@ -762,13 +765,11 @@ leave through their port buffer alone: 284.6 to 372.3 ps and 224.7 to 271.7 ps
 in release 1.2. The flow still puts a delay cell ahead of any output that
 meets shift-mode hold only with the clock-path credit, either a hold cell or a
 port buffer that hold repair sized into a delay cell. In the netlists of run
-16, 12 outputs pass through one at the 1228.8 MHz grade: eight bits of
-``scan_out`` (six ``dp_clk`` chains and both ``obs_clk`` chains) and four of
-``obs_out``. At the 1474.56 MHz grade 37 do (12 bits of ``out_band0``, 18
-of ``out_band1``, five of ``obs_out`` and two bits of ``scan_out``, both
-``obs_clk`` chains), and in the derivative 14 do (12 bits of ``scan_out``,
-all on ``dp_clk`` chains, and two of ``obs_out``). The figures above include
-these cells.
+17, six outputs pass through one at the 1228.8 MHz grade, all of them bits
+of ``scan_out`` on ``dp_clk`` chains. At the 1474.56 MHz grade one does
+(``scan_out[14]``, an ``obs_clk`` chain), and in the derivative 19 do (eight
+bits of ``obs_out``, six of ``csr_rdata`` and five bits of ``scan_out``, all
+on ``dp_clk`` chains). The figures above include these cells.
 
 The inputs that a flop captures straight from the pin, ``obs_in``,
 ``in_band0``, ``in_band1`` and ``in_frame``, pass through one or two hold
@@ -777,17 +778,24 @@ delay cells, which functional mode needs with the minimum budget of 0: the
 of the pin and its buffer. Their setup figures include these cells.
 
 The models read input hold lower than the block's own timing, because they
-leave the driving cell to you: the block's constraints drive each input
+leave the driving cell to you. The block's constraints drive each input
 through a ``BUFx2``, whose delay into the pin's load counts as hold slack in
-the block's timing (up to 7.9 ps at ``obs_in``, 2.2 ps or less at the other
-inputs). From release 1.4 the block repairs every input to 16 ps of hold in
-its own timing, 8 ps more than inside, so that the models keep the 8 ps of the
-inside. The least hold margin of an input as your timer reads the models is
-+14.8 ps at the 1228.8 MHz grade, +14.3 ps at the 1474.56 MHz grade and +11.1
-ps in the derivative, each at FF in shift mode (``obs_in``), against +3.1 ps
-in release 1.3. That of the register port's inputs is +25.6, +20.9 and +29.5
-ps, also at FF in shift mode (+6.8 ps in release 1.3). The figures above take
-an ideal edge at the pin, so your own driver's delay adds to them.
+the block's timing. In run 17 (``make port-credit``) this credit reaches
+8.1 ps at ``obs_in`` at the 1228.8 MHz grade, 7.3 ps at the 1474.56 MHz
+grade and 9.4 ps in the derivative, and 3.1 ps or less at the other inputs,
+each at FF in shift mode. From release 1.4 the block repairs every input to
+16 ps of hold in its own timing, 8 ps more than inside, so that the models
+keep the 8 ps of the inside. Where the credit exceeds 8 ps (one bit of
+``obs_in`` at the 1228.8 MHz grade and 33 in the derivative), an input
+repaired to exactly 16 ps would keep less than that in the models. In
+run 17 those bits have at least 18.9 ps in the block's own timing, so the
+least hold margin of an input as your timer reads the models is +10.8 ps
+at the 1228.8 MHz grade, +14.1 ps at the 1474.56 MHz grade and +11.3 ps in
+the derivative, each at FF in shift mode (``obs_in``), against +3.1 ps in
+release 1.3. That of the register port's inputs is +16.8, +17.3 and
++22.2 ps, also at FF in shift mode (+6.8 ps in release 1.3). The figures
+above take an ideal edge at the pin, so your own driver's delay adds to
+them.
 
 Known limitations
 -----------------
@@ -796,19 +804,14 @@ Known limitations
   models. They have a typical timing view only and no layout, so the GDS
   holds them as empty cells and every figure that rests on them is an
   estimate (see below).
-- At the 1474.56 MHz grade the two clock pins of band 1's kernel 0 table
-  see 79.6 ps of slew at TT, over the 60 ps that the project holds its
-  clock pins to. Sign-off's own clock checks pass, and the Liberty views
-  carry the table's clock arrival as built. The other designs' clock pins
-  stay under 56 ps.
 - The register port's access timing holds for a ``dp_clk`` period shorter
   than the ``reg_clk`` period. In test mode every tree runs on ``scan_clk``,
   so an access takes more ``scan_clk`` cycles there.
 - The inputs that a flop captures straight from the pin carry hold delay
   cells that the minimum input budget of 0 needs (see Port timing). In shift
   mode the least hold margin at such an input, as your timer reads the
-  models, is +14.8 ps (1228.8 MHz grade), +14.3 ps (1474.56 MHz grade) and
-  +11.1 ps (derivative) at FF (``obs_in``), in run 16.
+  models, is +10.8 ps (1228.8 MHz grade), +14.1 ps (1474.56 MHz grade) and
+  +11.3 ps (derivative) at FF (``obs_in``), in run 17.
 - Four mutants of the RTL survive the testbench, because no port sequence can
   show them. The derivative has a fifth, which drops the reset of a flag
   that only a ``reg_rst_n`` reset inside a ``dp_clk`` reset could leave set.

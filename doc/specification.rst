@@ -685,17 +685,22 @@ cycle in which the kernel's rail compare sees a clip. It is therefore placed
 beside the comparator, and the flag's read path to the register bank takes
 the distance instead.
 
-The region reaches from the centerline to the band's edge of the core and
-stands against the east edge of the core. Its width is the members' area
-over that height at a density of 0.45, but its west side never lies west of
-the end of the last table column, so that the last column's channel keeps
-its interpolation. In release 1.5 the region spanned only the tables' y
-range and could start at the last table's pin keep-out. It then covered that
-table's channel, and the placer moved the channel's interpolation out of it:
-at four columns the interpolation of kernel 3 missed setup by 22.9 ps at
-global route. With the region of release 1.6 that path meets it, and the
-worst global-route slack of the 1474.56 MHz grade rose from -9.8 to
-+19.1 ps.
+The region stands against the east edge of the core, level with the band's
+tables and east of the last table's pin keep-out, and its width is the
+members' area over that height at a density of 0.45. Where the room east of
+the last table falls short of that width by more than a tenth, the region
+instead reaches from the centerline to the band's edge of the core, and its
+west side never lies west of the end of the last table column, so that the
+last column's channel keeps its interpolation. Both are found from the
+placed macros. At three kernels the first rule applies at both grades. At
+four columns the width asked for is over a third more than the room, the
+region level with the tables covered the last channel, and the placer moved
+that channel's interpolation out of it: the interpolation of kernel 3 missed
+setup by 22.9 ps at global route (run 16d). The second rule serves the
+derivative. Release 1.6 took the second rule for every design, which put the
+three-kernel cell's ``out_band`` registers up to 33.5 um from their pins and
+deepened the 1228.8 MHz ``dp_clk`` tree to 322.2 ps with 41.8 ps of skew
+(run 17's record of the kernel regions).
 
 The regions are removed after global placement. The placer keeps every other
 cell out of a region, and the repair and clock buffers that later stages add
@@ -782,7 +787,13 @@ scripted stage after the register tree then connects each scheduled pin to a
 tree node upstream of the leaves for an early pin, or adds delay cells for a
 late one. The earliest pins of a clock, those within 10 ps of its earliest
 offset, share an early branch of their own, and later ones hang on the
-register tree below its first two levels. The intended latencies are derived from placed timing and kept in
+register tree below its first two levels. A tap on the register tree
+chooses its net and its size together: six nets, each with every tap size,
+and the pair nearest its latency wins. Its slew at the pins must stay within
+80 ps at SS on placed wires, which keeps a macro's clock pins within about
+53 ps at TT, so that the delay comes from where the tap hangs and not from a
+weak last stage (release 1.6 took a ``BUFx4f`` and reached 79.6 ps at TT).
+The intended latencies are derived from placed timing and kept in
 a committed schedule file of each grade. The schedule report lists, for
 every macro clock pin and loop register, the intended and the achieved
 latency at SS, and each achieved value must be within 15 ps of the intended
@@ -1104,10 +1115,14 @@ it, and from release 1.4 every hold repair of the flow uses it. In release
 the 1228.8 MHz grade (run 15), on scan pairs that leave the kernel regions.
 The router's own extraction gives about 10% more capacitance than
 sign-off's on short nets, and on it the flow read up to 3.8 ps more hold
-slack than sign-off. The shift-mode hold stage and the ECO stage therefore
-repair hold once more to the same margin on the parasitics that OpenROAD's
-extractor writes from the stage's layout, as sign-off's does, and the flow
-reads these within 0.2 ps of sign-off (run 16). A margin of 10 ps was tried
+slack than sign-off. From release 1.7 every stage after detailed routing and
+every report times the wires on the parasitics that OpenROAD's extractor
+writes from the stage's layout, as sign-off's does, and the flow's timer
+takes a gate's inputs on one net one at a time, as sign-off's does. Over
+sign-off's worst 100 endpoints of each group the flow then reads hold within
+0.06 ps and functional setup within 1.24 ps of sign-off (run 17's record of
+the timing correlation), and ``make timing-correlation`` holds them to 1 and
+2 ps. A margin of 10 ps was tried
 and left router markers over a band 0 table that no round of routing
 cleared (run 15).
 
@@ -1116,12 +1131,20 @@ input through a ``BUFx2``, and the flow and sign-off count that cell's
 delay into the pin's load, and the later edge that it gives the first cell
 inside, as hold slack. The hand-off views leave it out, since the chip
 times the pin with its own driver, and they are read with an ideal edge at
-the pin. The credit follows the load of the pin's net: up to 7.9 ps at
-``obs_in`` in shift mode at FF, a median of 5.4 ps on the capture bus, and
-2.2 ps or less at the other inputs. An input port must therefore meet 16 ps
-in the flow's timing: 8 ps as inside the block, and 8 ps for the driving
-cell. Every stage that repairs hold passes ``input_hold_extra`` to the
-constraints, which take it off each input's minimum delay, so the repair
+the pin. The credit follows the load of the pin's net. In run 17
+(``make port-credit``) it reaches 8.1 ps at ``obs_in`` at the 1228.8 MHz
+grade, 7.3 ps at the 1474.56 MHz grade and 9.4 ps in the derivative, with a
+median of 4.7, 4.7 and 6.6 ps on the capture bus, and 3.1 ps or less at the
+other inputs, each in shift mode at FF. An input port must therefore meet
+16 ps in the flow's timing: 8 ps as inside the block, and 8 ps for the
+driving cell. The credit exceeds those 8 ps at one bit of ``obs_in`` at the
+1228.8 MHz grade and at 33 in the derivative, where an input repaired to
+exactly 16 ps would keep less than 8 ps in the views. These bits have at
+least 18.9 ps in ``make port-hold`` in run 17, and the least hold margin of
+an input in the views is +10.8 ps at the 1228.8 MHz grade, +14.1 ps at the
+1474.56 MHz grade and +11.3 ps in the derivative, each at ``obs_in`` at FF
+in shift mode. Every stage that repairs hold passes ``input_hold_extra`` to
+the constraints, which take it off each input's minimum delay, so the repair
 aims at 19 ps there. The extra 3 ps are there because the repair stops at
 the margin as a session of both corners reads it, and a session of FF alone
 read up to 0.2 ps less at 813.8 ps and up to 1.4 ps less on the capture bus

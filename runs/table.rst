@@ -72,4 +72,16 @@ Run  Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cel
 16   final, sign-off (k4)    +10.4     0         +8.3     --        0        48724  6788 (std)    ``16_release.rst``
 16j  final, flow (k4)        --        --        --       --        0        --     --            ``16_release.rst``
 16k  leakage failed (1474)   +9.9      0         --       --        --       --     --            ``16_release.rst``
+17a  schedule stage (k4)     --        --        --       --        --       --     --            ``17_clock_pin_slew.rst``
+17b  final, flow (1474)      +9.7      0         +9.0     --        0        --     --            ``17_correlation.rst``
+17b  final, flow (k4)        +10.0     0         +8.2     --        0        --     --            ``17_correlation.rst``
+17c  final, sign-off (1228)  +10.0     0         +8.5     --        0        --     --            ``17_correlation.rst``
+17c  final, sign-off (1474)  +10.0     0         +8.1     --        0        --     --            ``17_correlation.rst``
+17c  final, sign-off (k4)    +10.0     0         +8.0     --        0        --     --            ``17_correlation.rst``
+17d  bench, three designs    --        --        --       --        --       --     --            ``17_derivative_tests.rst``
+17e  schedule stage (k4)     +22.0     0         +8.1     --        --       --     --            ``17_write_controls.rst``
+17f  faults failed (1228)    +10.0     0         +8.5     --        0        40232  5603 (std)    ``17_release.rst``
+17   final, sign-off (1228)  +10.0     0         +8.5     --        0        40232  5603 (std)    ``17_release.rst``
+17   final, sign-off (1474)  +10.0     0         +8.1     --        0        43186  5903 (std)    ``17_release.rst``
+17   final, sign-off (k4)    +10.0     0         +8.0     --        0        48945  6777 (std)    ``17_release.rst``
 ===  ======================  ========  ========  =======  ========  =======  =====  ============  ==================================

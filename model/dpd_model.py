@@ -504,67 +504,90 @@ def half_period_ps(period_ns):
 class Crossing:
     """The request and acknowledge of the register port, one flop at a time.
     Each side resets synchronously, and each reset is asserted at once and
-    released through two flops of its own clock. A request captured on the
-    reg_clk side is performed at the dp_clk edge after `active`, and its
-    acknowledge is lost if the dp_clk reset clears it before the first
-    reg_clk stage samples it."""
+    released through two flops of its own clock. Either reset clears the
+    request at once, and the reg_clk reset also resets the dp_clk side's
+    handshake through two flops of dp_clk. A request captured on the reg_clk
+    side is performed at the dp_clk edge after `active`, and its acknowledge
+    is lost if the dp_clk reset clears it before the first reg_clk stage
+    samples it. A pending request whose request line a dp_clk reset cleared
+    is raised again once that reset has ended."""
 
     def __init__(self):
         self.dp_release = [0, 0]
         self.reg_release = [0, 0]
+        self.port_release = [0, 0]
         self.dp_rst_n = 0
         self.reg_rst_n = 0
 
         # reg_clk side
         self.req = 0
-        self.retry = 0
+        self.pending = 0
+        self.pending_line = [0, 0]
+        self.noted = 0
         self.csr_ack = 0
         self.ack_stages = [1, 1]
-        self.ready_stages = [0, 0]
+        self.req_stages = [0, 0]
         self.held = None
 
         # dp_clk side
-        self.req_stages = [1, 1]
-        self.ready = 0
+        self.sync_stages = [0, 0]
         self.active = 0
         self.ack = 0
         self.access = None
+
+    @property
+    def retry(self):
+        """A request that waits for the dp_clk side to take it again."""
+        return int(bool(self.pending and not self.req))
 
     def set_dp_reset(self, level):
         self.dp_rst_n = level
         if not level:
             self.dp_release = [0, 0]
+            self.req = 0
 
     def set_reg_reset(self, level):
         self.reg_rst_n = level
         if not level:
             self.reg_release = [0, 0]
+            self.port_release = [0, 0]
+            self.req = 0
 
     def reg_edge(self, csr_req, request):
         """One rising edge of reg_clk. Returns True when it captures `request`."""
         in_reset = not self.reg_release[1]
+        req_cleared = in_reset or not self.dp_release[1]
         ack_sync = self.ack_stages[1]
-        ready_sync = self.ready_stages[1]
-        accept = (not in_reset and csr_req and not self.req and not self.retry and not self.csr_ack
-                  and not ack_sync and ready_sync)
-        done = self.req and ack_sync
-        dropped = self.req and not ack_sync and not ready_sync
-        resend = self.retry and not ack_sync and ready_sync
+        req_sync = self.req_stages[1]
+        accept = ((csr_req or self.noted) and not in_reset and not self.pending and not self.csr_ack
+                  and not ack_sync)
+        done = self.pending and ack_sync
+        resend = self.pending and self.pending_line[1] and not req_sync and not ack_sync
 
         if in_reset:
-            self.req = self.retry = self.csr_ack = 0
+            self.pending = self.noted = self.csr_ack = 0
+            self.pending_line = [0, 0]
             self.ack_stages = [1, 1]
-            self.ready_stages = [0, 0]
+            self.req_stages = [0, 0]
         else:
             self.ack_stages = [self.ack, self.ack_stages[0]]
-            self.ready_stages = [self.ready, self.ready_stages[0]]
+            self.req_stages = [self.req, self.req_stages[0]]
+            self.pending_line = [self.pending, self.pending_line[0]]
+            if accept:
+                self.noted = 0
+            elif csr_req and not self.pending and not self.csr_ack:
+                self.noted = 1
+            if accept:
+                self.pending = 1
+            elif done:
+                self.pending = 0
             if accept or resend:
-                self.req, self.retry = 1, 0
+                self.req = 1
             elif done:
                 self.req = 0
-            elif dropped:
-                self.req, self.retry = 0, 1
             self.csr_ack = int(bool(done))
+        if req_cleared:
+            self.req = 0
         if accept:
             self.held = request
         self.reg_release = [1, self.reg_release[0]] if self.reg_rst_n else [0, 0]
@@ -573,25 +596,25 @@ class Crossing:
     def dp_edge(self):
         """One rising edge of dp_clk. Returns the request performed at it, or None."""
         in_reset = not self.dp_release[1]
-        req_sync = self.req_stages[1]
-        start = self.ready and req_sync and not self.ack and not self.active
+        handshake_reset = in_reset or not self.port_release[1]
+        req_sync = self.sync_stages[1]
+        start = req_sync and not self.ack and not self.active
         performed = self.access if self.active and not in_reset else None
 
-        if in_reset:
-            self.req_stages = [1, 1]
-            self.ready = self.active = self.ack = 0
+        if handshake_reset:
+            self.sync_stages = [0, 0]
+            self.active = self.ack = 0
         else:
-            self.req_stages = [self.req, self.req_stages[0]]
-            if not req_sync:
-                self.ready = 1
+            self.sync_stages = [self.req, self.sync_stages[0]]
             if self.active:
                 self.ack = 1
             elif not req_sync:
                 self.ack = 0
             self.active = int(bool(start))
-        if start:
+        if start and not handshake_reset:
             self.access = self.held
         self.dp_release = [1, self.dp_release[0]] if self.dp_rst_n else [0, 0]
+        self.port_release = [1, self.port_release[0]] if self.reg_rst_n else [0, 0]
         return performed
 
 

@@ -5,6 +5,7 @@ module csr_bank #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
 
   // crossing from the reg_clk side
   input  logic            req,
@@ -12,7 +13,6 @@ module csr_bank #(
   input  logic [15:2]     hold_addr,
   input  logic [31:0]     hold_wdata,
   output logic            ack,
-  output logic            ready,
   output logic [31:0]     read_data,
 
   // settings per band
@@ -48,6 +48,7 @@ module csr_bank #(
   localparam logic [1:0] FIELD_TAU = 2'd2;
   localparam logic [1:0] FIELD_DECAY = 2'd3;
 
+  logic        handshake_rst_n;
   logic        req_sync;
   logic        start;
   logic        active;
@@ -73,32 +74,28 @@ module csr_bank #(
   logic [31:0] read_value;
   logic [1:0][KERNELS-1:0] kernel_enable;
 
+  // Reset the handshake with either side
+  // A reg_clk reset ends any access in flight here too, so that no
+  // acknowledge from before it can answer a later request.
+  assign handshake_rst_n = rst_n & port_rst_n;
+
   // Synchronize the request
-  // The request reads high in reset, so after a reset only a real low sample
-  // makes this side ready, and a request left up from before it is never taken.
+  // Either reset clears the request at once, so every high sample after
+  // the handshake's reset comes from a request raised since.
   sync_2ff #(
-    .RESET_VALUE(1'b1)
+    .RESET_VALUE(1'b0)
   ) u_req_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(handshake_rst_n),
     .d(req),
     .q(req_sync)
   );
 
-  // Become ready once the request line is low
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready <= 1'b0;
-    end else if (!req_sync) begin
-      ready <= 1'b1;
-    end
-  end
-
   // Start, perform and acknowledge
-  assign start = ready & req_sync & ~ack & ~active;
+  assign start = req_sync & ~ack & ~active;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       active <= 1'b0;
       ack <= 1'b0;
     end else begin

@@ -3,6 +3,7 @@
 module csr_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        dp_rst_n,
 
   // pins
   input  logic        csr_req,
@@ -20,19 +21,20 @@ module csr_port (
   output logic [15:2] hold_addr,
   output logic [31:0] hold_wdata,
   input  logic        ack,
-  input  logic        ready,
   input  logic [31:0] read_data
 );
 
   logic ack_sync;
-  logic ready_sync;
-  logic retry;
+  logic req_sync;
+  logic req_clear_n;
+  logic pending;
+  logic [1:0] pending_line;
+  logic noted;
   logic accept;
   logic done;
-  logic dropped;
   logic resend;
 
-  // Synchronize the acknowledge and the ready flag
+  // Synchronize the acknowledge
   // The acknowledge reads high in reset, so a request waits for a real low
   // sample and never meets the tail of an access from before the reset.
   sync_2ff #(
@@ -44,21 +46,39 @@ module csr_port (
     .q(ack_sync)
   );
 
+  // Synchronize the request as the dp_clk side's reset leaves it
   sync_2ff #(
     .RESET_VALUE(1'b0)
-  ) u_ready_sync (
+  ) u_req_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(ready),
-    .q(ready_sync)
+    .d(req),
+    .q(req_sync)
   );
 
   // Decode the handshake
-  // The request held in the acknowledge cycle is the old one, so it is not taken.
-  assign accept = rst_n & csr_req & ~req & ~retry & ~csr_ack & ~ack_sync & ready_sync;
-  assign done = req & ack_sync;
-  assign dropped = req & ~ack_sync & ~ready_sync;
-  assign resend = retry & ~ack_sync & ready_sync;
+  // The request held in the acknowledge cycle is the old one, so it is not
+  // taken. A request seen at an earlier edge is taken even if it has been
+  // lowered since.
+  assign accept = rst_n & (csr_req | noted) & ~pending & ~csr_ack & ~ack_sync;
+  assign done = pending & ack_sync;
+
+  // Raise the request again once a sample shows it cleared
+  // The request sample is compared with the pending flag of the same edge,
+  // so that the samples from before the request was raised are not taken
+  // as a clear.
+  assign resend = pending & pending_line[1] & ~req_sync & ~ack_sync;
+
+  // Note a request that cannot be taken yet
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noted <= 1'b0;
+    end else if (accept) begin
+      noted <= 1'b0;
+    end else if (csr_req && !pending && !csr_ack) begin
+      noted <= 1'b1;
+    end
+  end
 
   // Hold the request for the other side
   always_ff @(posedge clk) begin
@@ -69,21 +89,38 @@ module csr_port (
     end
   end
 
-  // Raise, drop and resend the request
-  // A dp_clk reset drops ready while the request is up, so the request is
-  // lowered and raised again from the held copy once that side is ready.
+  // Keep the request until it is acknowledged
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (accept) begin
+      pending <= 1'b1;
+    end else if (done) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_line <= '0;
+    end else begin
+      pending_line <= {pending_line[0], pending};
+    end
+  end
+
+  // Raise and lower the request
+  // Either reset clears the request at once. The dp_clk side then takes only
+  // a request raised after its reset, so a waiting one is raised again from
+  // the held copy and nothing from before the reset is performed twice.
+  assign req_clear_n = rst_n & dp_rst_n;
+
+  always_ff @(posedge clk or negedge req_clear_n) begin
+    if (!req_clear_n) begin
       req <= 1'b0;
-      retry <= 1'b0;
     end else if (accept || resend) begin
       req <= 1'b1;
-      retry <= 1'b0;
     end else if (done) begin
       req <= 1'b0;
-    end else if (dropped) begin
-      req <= 1'b0;
-      retry <= 1'b1;
     end
   end
 
@@ -105,6 +142,6 @@ module csr_port (
   // Check the acknowledge pulse
   assert property (@(posedge clk) disable iff (!rst_n) csr_ack |=> !csr_ack);
   assert property (@(posedge clk) disable iff (!rst_n) !csr_ack |-> csr_rdata == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !(req && retry));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pending && noted));
 
 endmodule

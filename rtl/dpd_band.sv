@@ -134,8 +134,32 @@ module dpd_band #(
   assign aligned_sample = aligned_word[31:0];
   assign mag_out = aligned_mag;
 
+  // Count down from the pending mark's write to its read
+  // ALIGN cannot change while a swap is pending, so the mark is read exactly
+  // ALIGN + 1 cycles after its write. An older mark read again after ALIGN
+  // was raised comes before that and must not swap.
+  logic       mark_written;
+  logic [5:0] mark_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_written <= 1'b0;
+      mark_wait <= '0;
+    end else if (word_mark && in_flight) begin
+      mark_written <= 1'b1;
+      mark_wait <= 6'(align) + 6'd1;
+    end else begin
+      if (swap_now) begin
+        mark_written <= 1'b0;
+      end
+      if (mark_wait != '0) begin
+        mark_wait <= mark_wait - 6'd1;
+      end
+    end
+  end
+
   // Flip the bank when the pending mark reaches the tables
-  assign swap_now = in_flight & aligned_mark;
+  assign swap_now = in_flight & aligned_mark & mark_written & (mark_wait == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

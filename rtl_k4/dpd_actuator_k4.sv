@@ -38,13 +38,13 @@ module dpd_actuator_k4 #(
   logic reg_clk_root;
   logic dp_reset_n;
   logic reg_reset_n;
+  logic port_reset_n;
 
   logic        req;
   logic        hold_write;
   logic [15:2] hold_addr;
   logic [31:0] hold_wdata;
   logic        ack;
-  logic        ready;
   logic [31:0] read_data;
 
   logic [1:0]      bypass;
@@ -108,10 +108,19 @@ module dpd_actuator_k4 #(
     .rst_n_sync(reg_reset_n)
   );
 
+  // Release the register port's reset into the dp_clk side as well
+  reset_sync u_port_reset_sync (
+    .clk(dp_clk_root),
+    .rst_n(reg_rst_n),
+    .test_mode(test_mode),
+    .rst_n_sync(port_reset_n)
+  );
+
   // Register port
   csr_port u_csr_port (
     .clk(reg_clk_root),
     .rst_n(reg_reset_n),
+    .dp_rst_n(dp_reset_n),
     .csr_req(csr_req),
     .csr_write(csr_write),
     .csr_addr(csr_addr),
@@ -123,7 +132,6 @@ module dpd_actuator_k4 #(
     .hold_addr(hold_addr),
     .hold_wdata(hold_wdata),
     .ack(ack),
-    .ready(ready),
     .read_data(read_data)
   );
 
@@ -132,12 +140,12 @@ module dpd_actuator_k4 #(
   ) u_csr_bank (
     .clk(dp_clk_root),
     .rst_n(dp_reset_n),
+    .port_rst_n(port_reset_n),
     .req(req),
     .hold_write(hold_write),
     .hold_addr(hold_addr),
     .hold_wdata(hold_wdata),
     .ack(ack),
-    .ready(ready),
     .read_data(read_data),
     .bypass(bypass),
     .kernel_en(kernel_en),
@@ -228,10 +236,9 @@ module dpd_actuator_k4 #(
 
   // Check that no acknowledge rises while the dp_clk side is held in reset
   // The reset must be seen at two earlier reg_clk samples, because the
-  // acknowledge spends two more cycles in its synchronizer.
-  /* verilator lint_off SYNCASYNCNET */
+  // acknowledge spends two more cycles in its synchronizer. The check reads
+  // the synchronized reset, which test_mode holds inactive.
   assert property (@(posedge reg_clk_root) disable iff (!reg_reset_n)
-    $past(!dp_rst_n, 4) && $past(!dp_rst_n, 3) |-> !$rose(csr_ack));
-  /* verilator lint_on SYNCASYNCNET */
+    $past(!dp_reset_n, 4) && $past(!dp_reset_n, 3) |-> !$rose(csr_ack));
 
 endmodule

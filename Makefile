@@ -332,6 +332,7 @@ ci: ci-model ci-bench ci-changes ci-derivative ci-grades
 .PHONY: ci-derivative
 ci-derivative:
 	bash scripts/derivative_top.sh --check
+	@$(MAKE) --no-print-directory port-sim GRADE=k4
 	@mkdir -p build
 	@python3 scripts/derivative_pins.py flow/pins.csv build/pins_k4.csv > /dev/null
 	@cmp -s flow/pins_k4.csv build/pins_k4.csv \
@@ -368,7 +369,7 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG_k4) --only lock,design,bench,mutants,coverage --out build/k4/signoff_bench -j 8
 
 # Mutants of the logic of the changes since release 1.1
-ci-changes: change-mutants extra-cases
+ci-changes: change-mutants extra-cases port-sim
 
 ci-flow: check-layout check-plan
 
@@ -398,7 +399,7 @@ FORCE:
 # that has written one, in flow order, unless CHECK_DB and CHECK_NETLIST
 # name others. A stale later stage is still taken, so rebuild or remove it
 # after going back in the flow.
-.PHONY: scan-sim reset-sim figures own-checks
+.PHONY: scan-sim reset-sim port-sim figures own-checks
 OWN_DIR := $(BUILD)/own_checks
 CHECK_STAGES = $(STAGES) final $(LAYOUT_STAGE)
 last_built = $(or $(lastword $(foreach stage,$(CHECK_STAGES),$(wildcard $(BUILD)/$(stage)/$(DESIGN).$(1)))),$(BUILD)/detail_place/$(DESIGN).$(1))
@@ -442,6 +443,25 @@ reset-sim: tb/reset_x_tb.sv
 	@$(RUN_CHECK) reset-sim $(OWN_DIR)/reset_sim/log.txt "RESET PASS" $(CHECK_TIMEOUT) \
 	    $(call SIM_RTL,$(OWN_DIR)/reset_sim/files.f,reset_x_tb)
 
+# Register port and bank swap rules, one run and log per test
+# PORT_RTL names another RTL folder, such as a copy with a mend applied.
+PORT_RTL ?= rtl
+PORT_TESTS := reset_short lowered_early reg_reset_cut swap_reread test_mode_reset
+PORT_FILES = $(sort $(wildcard $(PORT_RTL)/*.sv)) $(sort $(wildcard $(PORT_RTL)/macros/*.sv))
+port-sim: tb/port_rules_tb.sv
+	@echo "port-sim: RTL of $(PORT_RTL)"
+	@test -n "$(PORT_FILES)" || { echo "port-sim: FAIL, no RTL in $(PORT_RTL)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/port_sim
+	@for define in $(TB_DEFINES); do echo $$define; done > $(OWN_DIR)/port_sim/files.f
+	@realpath $(PORT_FILES) $(DERIVATIVE_FILES) tb/port_rules_tb.sv >> $(OWN_DIR)/port_sim/files.f
+	@failed=""; \
+	for test in $(PORT_TESTS); do \
+	    $(RUN_CHECK) port-sim-$$test $(OWN_DIR)/port_sim/$$test.log "PORT PASS" $(CHECK_TIMEOUT) \
+	        $(call SIM_RTL,$(OWN_DIR)/port_sim/files.f,port_rules_tb) +test=$$test || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "port-sim: FAIL,$$failed"; exit 1; fi; \
+	echo "port-sim: all tests passed"
+
 # Utilization, outline, threshold mix and size
 # Both databases are measured even when the first misses.
 # A figure listed under figures-GRADE in signoff/pending is open, not met:
@@ -460,7 +480,7 @@ figures: $(FIRST_DB) $(CHECK_DB)
 	exit $$status
 
 # Every own check, the rest still run after a failure
-OWN_CHECKS = check-plan check-layout check-plan-release check-layout-release check-views scan-sim reset-sim figures \
+OWN_CHECKS = check-plan check-layout check-plan-release check-layout-release check-views scan-sim reset-sim port-sim figures \
     equiv-final change-mutants extra-cases unloaded-cells port-hold port-credit timing-correlation $(EXTRA_CHECKS)
 own-checks:
 	@failed=""; \

@@ -39,6 +39,21 @@ module dpd_actuator_tb;
   localparam logic [31:0] ID_VALUE = {24'h445044, 8'(`DPD_KERNELS)};
   localparam int TEST_ALIGN = 6;
 
+  // Swap rounds in test mode
+  localparam logic [15:0] ADDR_SWAP = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_BAND_CTRL = 16'h0010;
+  localparam logic [15:0] ADDR_BAND_ALIGN = 16'h0014;
+  localparam logic [15:0] ADDR_TABLE = 16'h1000;
+  localparam logic [15:0] ROUND_Q = 16'd16000;
+  localparam logic [15:0] COEFFICIENT_FULL = 16'd16384;
+  localparam logic [15:0] COEFFICIENT_HALF = 16'd8192;
+  localparam int ROUND_ENTRY = 25;
+  localparam int REREAD_ALIGN = 31;
+  localparam int ALIGN_WAIT = 12;
+  localparam int SECOND_MARK = 38;
+  localparam logic [31:0] ROUND_STATUS = 32'h0000_0331;
+
   // Ports
   logic dp_clk = 1'b0;
   logic dp_rst_n = 1'b0;
@@ -670,6 +685,216 @@ module dpd_actuator_tb;
     $display("[bench] test mode done, %0d output samples and %0d capture words checked", checked, words);
   endtask
 
+  // Bank swaps in test mode
+
+  bit round_traffic = 1'b0;
+  bit round_recording = 1'b0;
+  int round_sample = 0;
+  int frame_sample = -1;
+  logic [31:0] round_outputs [2][$];
+
+  // Drive both bands with Q fixed and I stepping by 16 over 128 values, so that every output
+  // names its sample and its gain. The magnitudes stay within 3293 to 3300, all in entry 25.
+  always @(negedge dp_tree) begin
+    if (round_traffic) begin
+      if (round_recording) begin
+        round_outputs[0].push_back(out_band0);
+        round_outputs[1].push_back(out_band1);
+      end
+      round_sample++;
+      in_band0 = {ROUND_Q, 16'(16 * (round_sample % 128) - 1024)};
+      in_band1 = in_band0;
+      in_frame = round_sample == frame_sample;
+    end
+  end
+
+  // Gain of an output, 2 for 1.0, 1 for 0.5 or 0 for neither, and its sample number modulo 128
+  function automatic int round_gain(input logic [31:0] sample, output int number);
+    int value;
+    number = -1;
+    if ($isunknown(sample))
+      return 0;
+    value = int'($signed(sample[15:0]));
+    if (sample[31:16] == ROUND_Q && value % 16 == 0 && value >= -1024 && value < 1024) begin
+      number = (value + 1024) / 16;
+      return 2;
+    end
+    if (sample[31:16] == ROUND_Q / 2 && value % 8 == 0 && value >= -512 && value < 512) begin
+      number = (value + 512) / 8;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Distance of a sample number from a mark, over the 128-sample wrap
+  function automatic int round_distance(input int number, input int mark);
+    int distance;
+    distance = (number - mark % 128 + 128) % 128;
+    return distance >= 64 ? distance - 128 : distance;
+  endfunction
+
+  function automatic string mark_name(input int distance);
+    if (distance == 0)
+      return "m";
+    return distance > 0 ? $sformatf("m + %0d", distance) : $sformatf("m - %0d", -distance);
+  endfunction
+
+  task automatic write_table_entry(input int band, input logic [15:0] coefficient);
+    logic [31:0] rdata;
+    logic [15:0] entry_address;
+    entry_address = ADDR_TABLE + 16'(16'h0800 * band + 8 * ROUND_ENTRY);
+    @(negedge reg_tree);
+    csr_access(1'b1, entry_address, {16'd0, coefficient}, rdata);
+    @(negedge reg_tree);
+    csr_access(1'b1, entry_address + 16'd4, '0, rdata);
+  endtask
+
+  task automatic expect_status(input string when);
+    logic [31:0] rdata;
+    @(negedge reg_tree);
+    csr_access(1'b0, ADDR_STATUS, '0, rdata);
+    if (rdata !== ROUND_STATUS)
+      report($sformatf("STATUS reads %h %s, expected %h", rdata, when, ROUND_STATUS));
+  endtask
+
+  // Check that the armed band flips to gain 0.5 at mark m and back at m + SECOND_MARK, and the other never
+  task automatic check_round(input int band, input int first_mark);
+    for (int side = 0; side < 2; side++) begin
+      int gain;
+      int number;
+      int expected;
+      int flips;
+      int previous;
+      int repeats;
+      int mark_reads;
+      expected = 2;
+      flips = 0;
+      previous = -1;
+      repeats = 0;
+      mark_reads = 0;
+      foreach (round_outputs[side][position]) begin
+        gain = round_gain(round_outputs[side][position], number);
+        if (gain == 0) begin
+          report($sformatf("band %0d output %h in the swap round fits neither gain", side,
+                           round_outputs[side][position]));
+          continue;
+        end
+        if (previous >= 0 && round_distance(number, previous) < 0)
+          repeats++;
+        if (number == first_mark % 128)
+          mark_reads++;
+        previous = number;
+        if (gain == expected)
+          continue;
+        flips++;
+        expected = gain;
+        if (side != band)
+          report($sformatf("band %0d flips to gain %s at the output of %s though it is not armed", side,
+                           gain == 2 ? "1.0" : "0.5", mark_name(round_distance(number, first_mark))));
+        else if (flips == 1 && gain == 1 && round_distance(number, first_mark) != 0)
+          report($sformatf("band %0d flips to gain 0.5 at the output of %s, expected at m", side,
+                           mark_name(round_distance(number, first_mark))));
+        else if (flips == 2 && gain == 2 && round_distance(number, first_mark) != SECOND_MARK)
+          report($sformatf("band %0d flips back to gain 1.0 at the output of %s, expected at m + %0d", side,
+                           mark_name(round_distance(number, first_mark)), SECOND_MARK));
+        else if (flips > 2)
+          report($sformatf("band %0d flip number %0d, to gain %s at the output of %s", side, flips,
+                           gain == 2 ? "1.0" : "0.5", mark_name(round_distance(number, first_mark))));
+      end
+      if (side == band) begin
+        if (flips < 2)
+          report($sformatf("band %0d flips %0d times in the swap round, expected twice", side, flips));
+        if (repeats == 0 || mark_reads < 2)
+          report($sformatf("band %0d reads m %0d times, so ALIGN %0d did not take effect", side, mark_reads,
+                           REREAD_ALIGN));
+        $display("[bench] band %0d swap round: %0d outputs, %0d flips, m read %0d times, %0d errors so far",
+                 side, round_outputs[side].size(), flips, mark_reads, errors);
+      end
+    end
+  endtask
+
+  // Swap at m, raise ALIGN to 31 once that swap is done, and arm again for m + SECOND_MARK
+  task automatic swap_round(input int band);
+    logic [31:0] rdata;
+    int first_mark;
+    int second_mark;
+
+    // Record from a rising edge, where the traffic process does not run
+    @(posedge dp_tree);
+    round_outputs[0].delete();
+    round_outputs[1].delete();
+    round_recording = 1'b1;
+
+    // Arm the band and mark the second sample after csr_ack
+    @(negedge reg_tree);
+    csr_access(1'b1, ADDR_SWAP, 32'(1 << band), rdata);
+    @(posedge dp_tree);
+    first_mark = round_sample + 1;
+    frame_sample = first_mark;
+
+    // Raise ALIGN so that its write is performed a few edges after m has reached the tables
+    wait (round_sample >= first_mark + ALIGN_WAIT);
+    csr_access(1'b1, ADDR_BAND_ALIGN + 16'(16 * band), 32'(REREAD_ALIGN), rdata);
+
+    // Arm again and mark a sample that is still in the magnitude stages when m is read again
+    @(negedge reg_tree);
+    csr_access(1'b1, ADDR_SWAP, 32'(1 << band), rdata);
+    @(posedge dp_tree);
+    second_mark = first_mark + SECOND_MARK;
+    if (round_sample >= second_mark)
+      report($sformatf("second SWAP of band %0d acknowledged before sample m + %0d, too late for its mark", band,
+                       round_sample - first_mark));
+    frame_sample = second_mark;
+    $display("[bench] band %0d marks on samples %0d and %0d, the second SWAP acknowledged before m + %0d",
+             band, first_mark, second_mark, round_sample - first_mark);
+
+    // Record until the second mark has passed the output
+    wait (round_sample >= second_mark + LATENCY + REREAD_ALIGN + 8);
+    round_recording = 1'b0;
+    frame_sample = -1;
+    check_round(band, first_mark);
+  endtask
+
+  task automatic run_test_swaps();
+    logic [31:0] rdata;
+
+    // Turn bypass off with kernel 0 on, and bring band 1 back to ALIGN 0
+    round_sample = 0;
+    round_traffic = 1'b1;
+    for (int band = 0; band < 2; band++) begin
+      @(negedge reg_tree);
+      csr_access(1'b1, ADDR_BAND_CTRL + 16'(16 * band), 32'h0000_0010, rdata);
+    end
+    @(negedge reg_tree);
+    csr_access(1'b1, ADDR_BAND_ALIGN + 16'h0010, '0, rdata);
+
+    // Swap gain 1.0 in on both bands, then load gain 0.5 into the shadow banks
+    for (int band = 0; band < 2; band++)
+      write_table_entry(band, COEFFICIENT_FULL);
+    @(negedge reg_tree);
+    csr_access(1'b1, ADDR_SWAP, 32'h0000_0003, rdata);
+    @(posedge dp_tree);
+    frame_sample = round_sample + 1;
+
+    // Read STATUS once the mark has reached the tables
+    wait (round_sample >= frame_sample + ALIGN_WAIT);
+    frame_sample = -1;
+    expect_status("after the first swap");
+    for (int band = 0; band < 2; band++)
+      write_table_entry(band, COEFFICIENT_HALF);
+    $display("[bench] test mode tables loaded, %0d errors", errors);
+
+    // Play a round on each band, then require three swaps each and no WRITE_ERROR
+    for (int band = 0; band < 2; band++)
+      swap_round(band);
+    round_traffic = 1'b0;
+    in_band0 = '0;
+    in_band1 = '0;
+    in_frame = 1'b0;
+    expect_status("after the swap rounds");
+    $display("[bench] test mode swaps done, %0d errors", errors);
+  endtask
+
   // Clocks and watchdog
   initial begin
     wait (clocks_on);
@@ -800,8 +1025,10 @@ module dpd_actuator_tb;
     $display("[bench] timeline done, %0d cycles, %0d accesses, %0d capture words checked",
              cycles, accesses, obs_checked);
     $display("[bench] %0d output samples compared, %0d change-overs seen", compared, change_overs);
-    if (test_samples > 0)
+    if (test_samples > 0) begin
       run_test_mode(test_samples);
+      run_test_swaps();
+    end
 
     if (figures) begin
       real rate;

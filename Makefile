@@ -552,7 +552,7 @@ signoff-grade: signoff-layout
 # Each release builds from its own commit, in a folder of its own under
 # the build folder, with the scripts of that commit. Sign-off compares
 # this layout's abstract with the release 1.3 DEF, which must equal the
-# released one by checksum. Release 1.3's RTL is this commit's RTL.
+# released one by checksum.
 .PHONY: release-1.3 check-start
 RELEASE_1.3 := 7d7e616
 RELEASE_1.3_DIR := build/release_1.3
@@ -564,9 +564,6 @@ check-start: release-1.3
 	@cd $(RELEASE_1.3_LAYOUT) && sha256sum -c $(abspath releases/1.3.sha256) \
 	    && echo "check-start: PASS, the rebuilt release 1.3 equals the released one" \
 	    || { echo "check-start: FAIL, the rebuilt release 1.3 differs from the released one"; exit 1; }
-	@diff -r rtl $(RELEASE_1.3_DIR)/source/build/metal_src/rtl \
-	    && echo "check-start: PASS, the RTL is release 1.3's" \
-	    || { echo "check-start: FAIL, the RTL differs from release 1.3's"; exit 1; }
 
 # Proof of the routed netlist against the RTL
 # The synthesis of the same RTL guides the search.

@@ -106,6 +106,10 @@ set_false_path -hold -from [get_ports dp_rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
+# reg_rst_n also resets the register port's handshake on the dp_clk side,
+# through a synchronizer of that clock, so its wire there has a dp_clk
+# period.
+set_max_delay -ignore_clock_latency $dp_period -from [get_ports reg_rst_n] -to [get_cells u_port_reset_sync.*]
 
 # Register port, reg_clk to dp_clk
 # The request enters a two-flop synchronizer. Its wire is bounded by one
@@ -123,9 +127,9 @@ set_max_delay -ignore_clock_latency $dp_period -from $held_request -to [get_cloc
 set_false_path -hold -from $held_request -to [get_clocks dp_clk]
 
 # Register port, dp_clk to reg_clk
-# The acknowledge and ready flags enter two-flop synchronizers on reg_clk,
-# bounded by one reg_clk period for the same reason as the request.
-set response_sync [get_cells {u_csr_port.u_ack_sync.first_stage* u_csr_port.u_ready_sync.first_stage*}]
+# The acknowledge enters a two-flop synchronizer on reg_clk, bounded by one
+# reg_clk period for the same reason as the request.
+set response_sync [get_cells u_csr_port.u_ack_sync.first_stage*]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks dp_clk] -to $response_sync
 set_false_path -hold -from [get_clocks dp_clk] -to $response_sync
 # The read data register is loaded before the acknowledge rises and holds
@@ -134,3 +138,10 @@ set_false_path -hold -from [get_clocks dp_clk] -to $response_sync
 set held_response [get_cells u_csr_bank.read_data*]
 set_max_delay -ignore_clock_latency 10000 -from $held_response -to [get_clocks reg_clk]
 set_false_path -hold -from $held_response -to [get_clocks reg_clk]
+# The dp_clk side's reset clears the request flop at once. Its release is
+# asynchronous to reg_clk, and the flop then keeps its value or takes a
+# resend, which the port reads through its own synchronizer either way. One
+# reg_clk period bounds it, and removal has no meaning for it.
+set request_clear [get_cells u_dp_reset_sync.second_stage*]
+set_max_delay -ignore_clock_latency 10000 -from $request_clear -to [get_cells u_csr_port.req*]
+set_false_path -hold -from $request_clear -to [get_cells u_csr_port.req*]

@@ -79,9 +79,9 @@ set_false_path -hold -from [get_cells u_csr_port.req*] -to $request_sync
 set held_request [get_cells {u_csr_port.hold_write* u_csr_port.hold_addr* u_csr_port.hold_wdata*}]
 set_max_delay -ignore_clock_latency 10000 -from $held_request -to [get_cells u_csr_bank.access_*]
 set_false_path -hold -from $held_request -to [get_cells u_csr_bank.access_*]
-set response_sync [get_cells {u_csr_port.u_ack_sync.first_stage* u_csr_port.u_ready_sync.first_stage*}]
-set_max_delay -ignore_clock_latency 10000 -from [get_cells {u_csr_bank.ack* u_csr_bank.ready*}] -to $response_sync
-set_false_path -hold -from [get_cells {u_csr_bank.ack* u_csr_bank.ready*}] -to $response_sync
+set response_sync [get_cells u_csr_port.u_ack_sync.first_stage*]
+set_max_delay -ignore_clock_latency 10000 -from [get_cells u_csr_bank.ack*] -to $response_sync
+set_false_path -hold -from [get_cells u_csr_bank.ack*] -to $response_sync
 set held_response [get_cells u_csr_bank.read_data*]
 set_max_delay -ignore_clock_latency 10000 -from $held_response -to [get_cells u_csr_port.csr_rdata*]
 set_false_path -hold -from $held_response -to [get_cells u_csr_port.csr_rdata*]

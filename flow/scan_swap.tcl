@@ -7,7 +7,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Swap every flop but the reset synchronizers
+# Swap every flop but those with an asynchronous clear
 # The kit's scan flop has extra pins, so each flop is taken out and made
 # again under its own name and place, with D, CLK and QN on their nets and
 # SE on scan_en. SI stays open until the chains are stitched.
@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(DFF\w+)_ASAP7_75t_(\w+)$} $master_name -> base vt]} continue
     set name [$inst getName]
-    if {[string match $scan_exclude_pattern $name]} {
+    if {[string match $scan_exclude_master $master_name]} {
         incr kept
         continue
     }
@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 global_connect
-puts "scan_swap: $swapped flops swapped, $kept reset synchronizer flops kept"
+puts "scan_swap: $swapped flops swapped, $kept flops with an asynchronous clear kept"
 
 # Read the constraints once the flops have their new cells
 read_sdc $::env(SDC_FILE)

@@ -68,8 +68,9 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 2.04 pitch 4.32 offset 0.54}
 set strap_m6 {width 0.288 spacing 1.872 pitch 4.32 offset 1.08}
 set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.35}
-# M8 and M9 at half the M7 pitch keep every M7 strap within 5.4 um of an
-# M8 one, so that the macros' current has a short way up
+# M8 and M9 at the M7 pitch of 10.8 um put every point of an M7 strap
+# within 5.4 um of an M8 crossing, so that the macros' current has a short
+# way up
 set strap_m8 {width 1.6 spacing 3.8 pitch 10.8 offset 2.7}
 set strap_m9 {width 1.6 spacing 3.8 pitch 10.8 offset 2.7}
 set macro_strap_m5 {width 0.12 spacing 0.6 pitch 1.44 offset 0.24}
@@ -95,7 +96,9 @@ set scan_flop_map {
     DFFHQNx2 SDFHx2
     DFFHQNx3 SDFHx3
 }
-set scan_exclude_pattern {*reset_sync*}
+# The kit has no scan flop with an asynchronous set or clear, so the reset
+# synchronizers and the register port's request flop stay out of the chains.
+set scan_exclude_master {DFFASR*}
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement

@@ -343,7 +343,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
         dict set scan_flops [$inst getName] 0
-    } elseif {[string match DFF* $master] && ![string match $scan_exclude_pattern [$inst getName]]} {
+    } elseif {[string match DFF* $master] && ![string match $scan_exclude_master $master]} {
         fail "[$inst getName] is a $master, not a scan flop"
     }
 }

@@ -36,8 +36,15 @@ load_ff = 4
 # Register port crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_port.req", "u_csr_bank.ack", "u_csr_bank.ready"]
-reason = "four-phase request, acknowledge and ready flags of the register port, each through sync_2ff"
+from = ["u_csr_port.req", "u_csr_bank.ack"]
+reason = "four-phase request and acknowledge of the register port, each through sync_2ff"
+
+[[crossing]]
+scheme = "other"
+from = ["u_dp_reset_sync.second_stage"]
+to = ["u_csr_port.req"]
+modes = ["func"]
+reason = "the dp_clk side's synchronized reset clears the request flop at once; both sides read the request only through sync_2ff, and a release that meets a reg_clk edge leaves the flop at its old value or at a resend, either of which the port takes; the bench's reset cases test it"
 
 [[crossing]]
 scheme = "qualified"
@@ -53,7 +60,7 @@ reason = "read data holding register, stable while the synchronized acknowledge 
 scheme = "reset"
 from = ["dp_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each released through its own reset_sync"
+reason = "asynchronous resets, each released through reset_sync in its own domain, and reg_rst_n through a second one in the dp_clk domain for the register port's handshake"
 
 # Structure
 [[allow]]

@@ -9,8 +9,9 @@ interface specification. Every fix of R1 to R12 is in the specification or the
 interface specification. The plan of the 1474.56 MHz grade was read against
 its budgets before work on that grade began, and R13 to R19 under Release 1.5
 belong to that release. R20 to R28 under Release 1.6 belong to the
-four-kernel derivative and to a reading of release 1.5, and R29 to R34 under
-Release 1.7 to a reading of release 1.6.
+four-kernel derivative and to a reading of release 1.5, R29 to R34 under
+Release 1.7 to a reading of release 1.6, and R35 to R39 under Release 1.8 to
+faults of release 1.7 seen at the ports.
 
 The tests are runs of the top-level testbench ``tb/dpd_actuator_tb.sv``, whose
 run names and status are listed in ``tb/README.rst``. Flow runs are named by
@@ -521,3 +522,87 @@ Run 17, the release run of all three designs, judged every row.
        ``make ir-map`` on its build.
      - ``make signoff`` of run 17.
      - fixed
+
+Release 1.8
+-----------
+
+Release 1.8 changes the RTL of the register port and of the bank swap. R35 to
+R39 are faults of release 1.7 that showed at the ports, and every one breaks a
+rule of the interface specification that stays as it was. The tests are the
+runs of the port rules testbench ``tb/port_rules_tb.sv`` (``make port-sim``),
+each of which fails on the RTL of release 1.7, and the capture run of the
+top-level testbench. Run 18, the release run of all three designs, judged
+every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R35
+     - A request captured just after a short ``dp_rst_n`` pulse was
+       performed twice. The pin side took a late low sample of the ready
+       flag, which crossed on its own synchronizer, as a drop of the request
+       that the ``dp_clk`` side had already performed, and sent it again
+       (``STATUS`` 0x00001003 after one ``SWAP`` write). At ``dp_clk``
+       periods of 4 to 7.8 ns the second acknowledge then answered the next
+       read, so reads came back one behind.
+     - serious
+     - The ready flag is gone. Either synchronized reset clears the request
+       line at once, so the ``dp_clk`` side takes only a request raised
+       after its reset. The pin side keeps the request pending and raises
+       the line again when its own synchronizer shows it cleared while
+       pending and no acknowledge has come.
+     - ``make port-sim``, run ``reset_short``: 40 pulse phases at each of
+       0.8138, 0.67817, 2 and 5 ns, and back-to-back reads around a 346 ps
+       pulse.
+     - passes
+   * - R36
+     - A request lowered before ``csr_ack`` was lost when the edge that
+       could capture it came after it was lowered, for example one raised in
+       the cycle after the previous ``csr_ack`` and sampled once, or one
+       raised for one cycle inside a ``dp_clk`` reset.
+     - serious
+     - The pin side notes a request that a ``reg_clk`` edge sees high while
+       the port cannot take it, and captures it as soon as it can, from the
+       held pins.
+     - ``make port-sim``, run ``lowered_early``.
+     - passes
+   * - R37
+     - With ``dp_clk`` at 9 ns or slower, a ``reg_rst_n`` reset just after a
+       write's capture let the ``dp_clk`` side perform that write after the
+       pin side had left its reset, and its acknowledge answered the next
+       request with a stale word.
+     - serious
+     - ``reg_rst_n`` also resets the port's handshake on the ``dp_clk`` side,
+       through a ``reset_sync`` on ``dp_clk``, and clears the request line at
+       once, so no access from before the reset survives it.
+     - ``make port-sim``, run ``reg_reset_cut``: 36 phases each at 9 and
+       9.998 ns.
+     - passes
+   * - R38
+     - A swap mark read a second time after ALIGN was raised flipped the
+       bank if the band's next swap was already pending, before that swap's
+       own mark. It needs a ``dp_clk`` period of about 3 ns or more, or test
+       mode.
+     - serious
+     - The band counts ALIGN + 1 cycles from the pending mark's write into
+       the alignment memory and flips only at that read. The reference model
+       already swapped only at the pending mark.
+     - ``make port-sim``, run ``swap_reread`` (9.998 ns and test mode), and
+       the test mode stretch of the capture run.
+     - passes
+   * - R39
+     - An assertion in ``dpd_actuator`` sampled the ``dp_rst_n`` pin, so a
+       legal access in test mode with ``dp_rst_n`` low stopped the
+       simulation.
+     - minor
+     - The assertion reads the synchronized reset, which ``test_mode``
+       holds inactive.
+     - ``make port-sim``, run ``test_mode_reset``.
+     - passes

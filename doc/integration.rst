@@ -159,15 +159,20 @@ Reset          Domain     Effect
 =============  =========  ===================================================
 ``dp_rst_n``   dp_clk     data path, settings, status and bank state (tables
                           are kept but treated as invalid)
-``reg_rst_n``  reg_clk    pin side of the register port only
+``reg_rst_n``  reg_clk    the register port: its pin side and its handshake
+                          on the ``dp_clk`` side, through a second
+                          synchronizer on ``dp_clk``
 =============  =========  ===================================================
 
 Both resets are active low, asserted asynchronously and released through two
-flops in their own domain, so the clock must run for a release to take effect.
-Either reset may be asserted alone at any time. What each does alone, and when
-the first sample and the first register access are accepted after it, is given
-in the Resets section of the interface specification. In ``test_mode`` both
-internal resets are held inactive.
+flops of the clock that they serve, so the clock must run for a release to
+take effect. You may stop a clock while its reset is held, once two of its
+rising edges have passed in reset. A request raised while ``dp_clk`` is
+stopped in reset waits for the release. Either reset may be asserted alone at
+any time. What each does alone, and when the first sample and the first
+register access are accepted after it, is given in the Resets section of the
+interface specification. In ``test_mode`` every internal reset is held
+inactive.
 
 At power-up, hold both resets low until the clocks run, then release them in
 either order. Then bring the block into service in this order:
@@ -187,7 +192,7 @@ the block is in bypass, and the output is the aligned input sample. After a
 repeat steps 1 to 5. A register request that is raised while
 the ``dp_clk`` side is in reset is not acknowledged until that reset ends, so
 any time-out in the control fabric must allow for the longest ``dp_rst_n``
-pulse.
+pulse and the bound after it that the interface specification gives.
 
 Latency and throughput
 ----------------------
@@ -806,18 +811,16 @@ Known limitations
   estimate (see below).
 - The register port's access timing holds for a ``dp_clk`` period shorter
   than the ``reg_clk`` period. In test mode every tree runs on ``scan_clk``,
-  so an access takes more ``scan_clk`` cycles there.
+  so an access takes 13 ``scan_clk`` cycles there, as Access timing in the
+  interface specification gives.
 - The inputs that a flop captures straight from the pin carry hold delay
   cells that the minimum input budget of 0 needs (see Port timing). In shift
   mode the least hold margin at such an input, as your timer reads the
   models, is +10.8 ps (1228.8 MHz grade), +14.1 ps (1474.56 MHz grade) and
   +11.3 ps (derivative) at FF (``obs_in``), in run 17.
-- Four mutants of the RTL survive the testbench, because no port sequence can
-  show them. The derivative has a fifth, which drops the reset of a flag
-  that only a ``reg_rst_n`` reset inside a ``dp_clk`` reset could leave set.
-  The testbench applies each reset alone, and the four-state reset run
-  catches it. *Testbench* gives the reason for each, under Surviving mutants
-  and Runs of the four-kernel derivative.
+- Two mutants of the RTL survive sign-off's draw at each grade, and three in
+  the derivative, because no port sequence can show them. *Testbench* gives
+  the reason for each, under Surviving mutants.
 
 What is an estimate
 -------------------

@@ -48,8 +48,10 @@ The three functional clocks are asynchronous to each other. ``test_mode`` and
 ``scan_en`` low, every register is clocked by ``scan_clk`` and the block works
 as in functional operation, with one ``scan_clk`` edge in place of each edge of
 ``dp_clk``, ``obs_clk`` and ``reg_clk``. Change ``test_mode`` only while
-``scan_clk`` and the functional clocks are low. In the RTL ``scan_out`` is tied
-low and ``scan_in`` is unread. The chains are inserted after the floorplan.
+``scan_clk`` and the functional clocks are low. An access in flight then goes
+on with the new clocks and is acknowledged once. In the RTL ``scan_out`` is
+tied low and ``scan_in`` is unread. The chains are inserted after the
+floorplan.
 
 Every input is expected from a driver equivalent to the kit's ``BUFx2`` cell,
 and every output drives 4 fF. These are the figures that the constraints use.
@@ -183,7 +185,9 @@ before its first valid sample.
 
 Changing ALIGN while traffic runs skips or repeats samples at the change. Every
 output sample is computed either wholly with the old setting or wholly with the
-new one, and there is exactly one change-over sample.
+new one, and there is exactly one change-over sample. Which sample is the
+change-over sample is free, but every sample accepted after the write's
+``csr_ack`` is processed with the new setting.
 
 Envelope
 ~~~~~~~~
@@ -276,7 +280,9 @@ A kernel counts in the sum only if its enable bit in ``BANDn_CTRL`` is set and
 the band's tables have been swapped in since the last ``dp_clk`` reset (the
 ``LOADED`` status bit). Enables, bypass, TAU and DECAY take effect at a sample
 boundary. Each output sample is computed wholly with the old or wholly with the
-new setting, and there is exactly one change-over sample. A kernel enabled for
+new setting, and there is exactly one change-over sample. Which sample is the
+change-over sample is free, but every sample accepted after the write's
+``csr_ack`` is processed with the new setting. A kernel enabled for
 the first time after reset contributes only from its change-over sample on,
 because its disabled value is never used.
 
@@ -286,7 +292,9 @@ Bank swap
 You load coefficients into the shadow bank of a band and then arm a swap by
 writing ``SWAP``. One write can arm both bands. The arm bits are sampled when a
 valid sample with ``in_frame`` high is accepted at the input, so bands armed in
-one write swap on the same strobe whatever their ALIGN. That sample then
+one write swap on the same strobe whatever their ALIGN. A frame at the
+``dp_clk`` edge that performs the ``SWAP`` write may or may not take the arm,
+and the first valid frame after it does. That sample then
 carries the swap mark through the magnitude stages and the alignment memory.
 When the mark reaches the band's tables, the active bank of every table of the
 band flips, and the marked sample is the first one processed with the new
@@ -303,8 +311,8 @@ While a band's swap is pending:
   and sets ``WRITE_ERROR``.
 
 A mark that is read twice, which can happen when ALIGN is raised once the swap
-has completed, does not swap again. Only the first read of a pending mark
-swaps.
+has completed, does not swap again, even while the band's next swap is
+pending. Only the first read of a pending mark swaps.
 
 Register port
 -------------
@@ -318,7 +326,9 @@ holds the data in that cycle. ``csr_rdata`` is zero in every other cycle and
 for writes. You may raise the next request in the cycle after ``csr_ack``.
 
 If you drop ``csr_req`` before ``csr_ack``, the access is still performed and
-acknowledged.
+acknowledged. A request that a rising edge of ``reg_clk`` sees high after the
+cycle of the previous ``csr_ack`` counts, even if it is dropped before the
+port can capture it.
 
 Requests are performed one at a time, in the order in which they are
 acknowledged. A write is performed before its ``csr_ack``, so a following read
@@ -374,6 +384,11 @@ cycles after edge 0 (4.1 ns at 0.8138 ns and 3.4 ns at 0.67817 ns), well
 before edge 1. Near the slowest ``dp_clk``, allow for
 ``csr_ack`` up to edge 8.
 
+In test mode the three steps hold with ``scan_clk`` as both clocks:
+``csr_ack`` is high after edge 7, and a request raised in the cycle after
+``csr_ack`` is captured at edge E + 6, so back to back accesses take 13
+``scan_clk`` cycles.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -384,6 +399,7 @@ not name (0x000C and 0x0030 to 0x0FFC) and everything from 0x2000 up. Reads of
 write-only or unmapped addresses return zero and never set WRITE_ERROR. Writes
 to read-only fields (``ID``, the RO fields of ``STATUS``) are ignored and never
 set WRITE_ERROR. A write to an unmapped address is ignored and sets
+WRITE_ERROR. A ``SWAP`` write with bits [1:0] at zero does nothing and sets no
 WRITE_ERROR.
 ``STATUS`` shows its flags, LOADED, bank and pending as they are in the
 ``dp_clk`` cycle in which the read is performed, and one write can clear all
@@ -422,6 +438,7 @@ Address    Name             Type  Fields (reset value)
 0x1000     tables           WO    see below
 =========  ===============  ====  =======================================================
 
+Bits that no field names read as zero, and writes to them have no effect.
 KEN bits of kernels that are not built read as zero and have no effect.
 
 A table entry is written in two halves. The address is
@@ -434,8 +451,10 @@ Resets
 ------
 
 Each of ``dp_rst_n`` and ``reg_rst_n`` is asserted asynchronously and released
-through a two-flop synchronizer in its own domain. The capture bus has no reset.
-In ``test_mode`` both synchronized resets are held inactive.
+through a two-flop synchronizer in its own domain. ``reg_rst_n`` also resets
+the register port's handshake on the ``dp_clk`` side, through a second
+synchronizer on that clock. The capture bus has no reset. In ``test_mode``
+every synchronized reset is held inactive.
 
 ``dp_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~
@@ -453,11 +472,18 @@ so the kernels of a band stay off until you load a shadow bank and a swap has
 completed. The outputs are zero from the second edge of the internal reset until
 the first accepted sample reaches them.
 
-While the ``dp_clk`` side is in reset the register port accepts no request. A
-request that is waiting when the reset starts is performed again after the
-reset ends, and acknowledged then. A write that the ``dp_clk`` side performed
-just before the reset can still be acknowledged up to three ``reg_clk`` cycles
-after ``dp_rst_n`` falls, and the reset clears its effect.
+While the ``dp_clk`` side is in reset the register port captures a request
+but sends it on only once the reset has ended. A request that is waiting when
+the reset starts is performed again after the reset ends, and acknowledged
+then, once. So is a request that you raise before the ``dp_clk`` side leaves
+reset. Either is acknowledged by the eleventh ``reg_clk`` edge after
+``dp_rst_n`` rises at the slowest ``dp_clk``, and by the seventh at either
+grade (``csr_ack`` high after that edge at the latest). Each synchronizer on
+the way that resolves one edge late in silicon can add one edge, so near the
+slowest ``dp_clk`` allow for ``csr_ack`` up to edge 14. A write that the
+``dp_clk`` side performed just before the reset can still be acknowledged up
+to three ``reg_clk`` cycles after ``dp_rst_n`` falls, and the reset clears its
+effect.
 
 The first rising edge of ``reg_clk`` after the ``dp_clk`` edge that performs
 the access decides between the two. If that edge comes before the first
@@ -478,23 +504,26 @@ any write of the sequence, the last one included.
 ``reg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
 
-The register port's pin side returns to idle, drops any request in flight and
-gives no ``csr_ack`` for it. The ``dp_clk`` side may or may not have performed
-that request, so repeat it after the reset. The settings, tables and the data
-path are not affected. The pin side accepts a request from the third
-``reg_clk`` edge after the internal reset is released (the fifth after
-``reg_rst_n`` rises), once the ``dp_clk`` side has finished any access that was
-in flight. A ``csr_req`` held high through the reset is taken as a new request
-then.
+The register port returns to idle, drops any request in flight and gives no
+``csr_ack`` for it. The reset reaches the port's handshake on the ``dp_clk``
+side too, so that side performs the dropped request at most once, no later
+than its first edge after ``reg_rst_n`` falls, or not at all. Repeat the
+request after the reset. The settings, tables and the data path are not
+affected. The pin side accepts a request from the third ``reg_clk`` edge after
+the internal reset is released, the fifth after ``reg_rst_n`` rises, at any
+``dp_clk`` period. A ``csr_req`` held high through the reset is captured at
+that edge as a new request.
 
 Both resets
 ~~~~~~~~~~~
 
 If ``reg_rst_n`` is asserted while the ``dp_clk`` side is in reset, the request
 in flight is dropped as in a ``reg_rst_n`` reset alone, and it is not performed
-after the ``dp_clk`` reset ends. A request raised after ``reg_rst_n`` is
-released waits until the ``dp_clk`` side is out of reset, and it is then
-performed and acknowledged.
+after the ``dp_clk`` reset ends. The same holds when ``dp_rst_n`` falls while
+``reg_rst_n`` is low: the request that ``reg_rst_n`` dropped is performed
+before the ``dp_clk`` reset or not at all. A request raised after
+``reg_rst_n`` is released waits until the ``dp_clk`` side is out of reset, and
+it is then performed and acknowledged.
 
 Capture bus
 -----------

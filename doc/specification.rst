@@ -177,8 +177,11 @@ LOADED is set, and the pending flag clears. Both bands therefore swap on the
 same frame sample whatever their ALIGN. While a band's swap is pending, table
 writes to its built kernels, ALIGN writes to that band and a second arm of it
 are dropped and set WRITE_ERROR, as the interface specification lists. A mark
-that is read a second time after ALIGN was lowered finds no pending swap and
-does nothing.
+that is read a second time after ALIGN was raised does nothing. ALIGN cannot
+change while a swap is pending, so the pending mark is read exactly ALIGN + 1
+cycles after it is written into the alignment memory. The band counts those
+cycles down from the write and flips the bank only at that read, so an older
+mark read again while the next swap is pending is ignored as well.
 
 The swap exchanges the banks of the built tables and nothing else. A table
 write to a kernel that is not built (kernel 3 at ``KERNELS = 3``) reaches no
@@ -447,12 +450,15 @@ Mode       ``test_mode``  ``scan_en``  Timed clocks
 =========  =============  ===========  ===================================
 
 ``dp_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously
-and released through a ``reset_sync`` of two flops in its own domain. The logic
-uses the synchronized reset synchronously, because the kit's scan flops have no
-asynchronous reset. Only the flops of the two reset synchronizers use the
-kit's flop with an asynchronous clear, and they stay out of the scan chains. In shift mode
-``test_mode`` holds both synchronized resets inactive. Control state, the
-envelope loop and the valid bits are reset. The capture bus has no reset.
+and released through a ``reset_sync`` of two flops in its own domain, and
+``reg_rst_n`` through a third ``reset_sync`` on ``dp_clk`` for the register
+port's handshake on that side. The logic uses the synchronized resets
+synchronously, because the kit's scan flops have no asynchronous reset. The
+kit's flop with an asynchronous clear is used only in the three reset
+synchronizers and for the register port's request line, and these seven flops
+stay out of the scan chains. In shift mode ``test_mode`` holds every
+synchronized reset inactive. Control state, the envelope loop and the valid
+bits are reset. The capture bus has no reset.
 
 Register port
 ~~~~~~~~~~~~~
@@ -471,20 +477,35 @@ over the allowed ``dp_clk`` range. Holding registers are read only while the
 synchronized request or acknowledge qualifies them, so the data that crosses
 is stable when it is sampled.
 
-A ready flag from ``csr_bank`` is low while the ``dp_clk`` side is in reset and
-crosses through a third ``sync_2ff``. While it is low the pin side takes no new
-request. A request that was in flight when the reset started is lowered and
-raised again from the held copy once the flag returns, and is acknowledged
-then. The synchronizers of the request and the acknowledge read high in reset,
-so neither side can take the tail of a handshake from before a reset as a new
-one.
+A reset of either side ends the handshake on both. The request line is a
+flop that either synchronized reset clears at once, and the ``dp_clk`` side's
+synchronizer of it, its start and its acknowledge are reset by its own reset
+and by ``reg_rst_n`` through the ``dp_clk`` side's ``reset_sync`` of it. Every
+high sample of the request after such a reset therefore comes from a request
+raised since, and no acknowledge from before a ``reg_rst_n`` reset can answer
+a later request. The acknowledge's synchronizer reads high in the pin side's
+reset, so a request waits for a real low sample of it.
+
+The pin side keeps a request pending from its capture to its acknowledge. It
+also reads its own request line through a ``sync_2ff``. When a sample taken
+while the request was pending shows the line cleared by a ``dp_clk`` reset,
+and no acknowledge has come back, the pin side raises the line again from the
+held copy. The ``dp_clk`` side performs it once it is out of reset, so a
+waiting request is performed once after the reset and acknowledged then. A
+request that is seen high at a ``reg_clk`` edge but cannot be captured yet,
+because the previous acknowledge is still high or the pin side is leaving its
+reset, is noted and captured as soon as the port can take it, even if
+``csr_req`` has been lowered since.
 
 Each crossing path is bounded at one period of the receiving clock (the
 grade's ``dp_clk`` period into ``dp_clk``, 10 ns into ``reg_clk``), counted
 without clock latency and with no hold check. The bound gives the first synchronizer stage a full period
 to resolve. It is safe for the holding registers because the receiving side
 reads them at least two edges of its clock after the qualifying signal is
-seen.
+seen. The ``dp_clk`` side's reset reaches the clear of the request line under
+the same 10 ns bound and with no removal check. A release that meets a
+``reg_clk`` edge leaves the line at its old value or at a resend, and both
+sides read the line only through their synchronizers.
 
 Scan and test
 -------------
@@ -508,9 +529,9 @@ Chains 0 to 12 are on ``dp_clk``, 13 and 14 on ``obs_clk`` and 15 on
 ``reg_clk``. Each chain stays inside one clock tree, so no lockup latch is
 needed. The chains of each tree are balanced in length, and the longest chain,
 which sets the shift time, is a ``dp_clk`` one of 413 flops, the 30 spare
-flops included (412 in releases 1.2 and 1.3, 410 before). The reset
-synchronizer flops stay out of the chains, and no chain ends on the first
-stage of a synchronizer. No chain starts or ends on a scheduled flop, whose
+flops included (412 in releases 1.2 and 1.3, 410 before). The flops
+with an asynchronous clear stay out of the chains, and no chain ends on the
+first stage of a synchronizer. No chain starts or ends on a scheduled flop, whose
 offset would otherwise reach a scan port. Clock gates are the kit's ICG with
 the test enable on ``scan_en``, so gated registers shift. ``scan_en`` gets a
 buffer tree.

@@ -10,8 +10,10 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+read_stage_constraints {
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+}
 
 # Route
 lassign [split $signal_layers -] bottom_layer top_layer

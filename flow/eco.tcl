@@ -9,8 +9,10 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+read_stage_constraints {
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+}
 read_signoff_parasitics eco
 
 # Find each tap and the error of its pins at SS

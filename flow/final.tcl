@@ -34,7 +34,9 @@ puts "final: wrote $build_dir/final/$design.gds"
 # Report the timing of the finished design
 # The reports after this stage read the parasitics written here.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+read_stage_constraints {
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+}
 read_signoff_parasitics final
 report_stage final

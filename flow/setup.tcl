@@ -147,6 +147,18 @@ proc set_layers {} {
 # Read the routed wires as sign-off extracts them
 # The open extractor writes them from the stage's DEF, because the router's
 # own extraction reads more capacitance and so more hold slack.
+# Read the stage's constraints, and again on every extraction
+# The port budgets count from the registers' mean clock arrival, which the
+# timer takes when the constraints are read. Taken on the wires that global
+# routing estimated, it put an input's hold up to 7 ps higher than sign-off
+# reads it, so each read of sign-off's parasitics reads the constraints
+# again on the new wires.
+set ::stage_constraints {}
+proc read_stage_constraints {commands} {
+    set ::stage_constraints $commands
+    uplevel #0 $commands
+}
+
 proc read_signoff_parasitics {stage} {
     global build_dir
     set def $build_dir/$stage/extract.def
@@ -156,6 +168,10 @@ proc read_signoff_parasitics {stage} {
         >& $build_dir/$stage/extract.log
     read_spef $spef
     puts "$stage: read $spef"
+    if {$::stage_constraints ne ""} {
+        uplevel #0 $::stage_constraints
+        puts "$stage: read the constraints again on these wires"
+    }
 }
 
 # Repair setup and hold on the routed wires as sign-off extracts them

@@ -14,7 +14,9 @@ set_dont_use $dont_use_cells
 # crossings and the register port's pins get their hold checks on
 # scan_clk only here.
 set ::clock_tree_built 1
-read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
+read_stage_constraints {
+    read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
+}
 
 # Repair hold at both corners on sign-off's extraction
 # This comes ahead of the output padding, which times without clock-path

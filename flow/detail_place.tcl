@@ -25,6 +25,7 @@ foreach iterm [[$scan_clock_port getNet] getITerms] {
 }
 set_dont_touch [sta::db_to_sta_net [$scan_clock_port getNet]]
 estimate_parasitics -placement
+set_max_capacitance $net_capacitance_limit [current_design]
 repair_design
 detailed_placement
 

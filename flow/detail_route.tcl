@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_stage_constraints {
     read_sdc $::env(SDC_FILE)
     unset_case_analysis [get_ports {test_mode scan_en scan_clk scan_in*}]
+    set_max_capacitance $net_capacitance_limit [current_design]
 }
 
 # Route

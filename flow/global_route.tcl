@@ -32,6 +32,7 @@ global_route -congestion_report_file $build_dir/global_route/congestion.rpt
 
 # Repair on the routes
 estimate_parasitics -global_routing
+set_max_capacitance $net_capacitance_limit [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

@@ -362,6 +362,7 @@ foreach clock [lsort -unique [lmap row $scheduled {lindex $row 1}]] {
 }
 
 # Repair setup, then hold at both corners
+set_max_capacitance $net_capacitance_limit [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

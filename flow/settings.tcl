@@ -111,6 +111,10 @@ set kernel_region_density 0.45
 set saturation_flag_pattern {u_csr_bank.saturated\[%d\]*}
 set saturation_set_depth 2
 set setup_margin 20
+# Signal nets stay under the fifth load point of the kit's delay tables,
+# 92.16 fF. Above it the flow's timer and sign-off's parted on the effective
+# load of a long net, by 8.7 ps on a 121 fF write mask net.
+set net_capacitance_limit 92
 
 # Spare cells
 # Clusters on a grid, one at the register bank and one beside

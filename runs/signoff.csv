@@ -2,35 +2,35 @@ name,figure,value
 dpd_actuator,bench_band_samples_per_cycle,1
 dpd_actuator,bench_error_db,-60.09
 dpd_actuator,bench_latency_cycles,19
-dpd_actuator,cell_area_um2,5603.43
+dpd_actuator,cell_area_um2,5619.96
 dpd_actuator,core_area_um2,12945.3
 dpd_actuator,die_area_um2,14011.4
-dpd_actuator,excepted_endpoints,426
-dpd_actuator,exceptions,30
-dpd_actuator,hold_slack_ns,0.008509
+dpd_actuator,excepted_endpoints,436
+dpd_actuator,exceptions,33
+dpd_actuator,hold_slack_ns,0.008559
 dpd_actuator,max_delays_ns,10.8138
 dpd_actuator,period_ns,0.8138
-dpd_actuator,power_mw,70.6516
-dpd_actuator,setup_slack_ns,0.010024
-dpd_actuator,synth_cells,33717
-dpd_actuator,timed_endpoints,26484
-dpd_actuator,wire_length_um,242042
+dpd_actuator,power_mw,70.6898
+dpd_actuator,setup_slack_ns,0.009997
+dpd_actuator,synth_cells,33409
+dpd_actuator,timed_endpoints,26553
+dpd_actuator,wire_length_um,256552
 dpd_actuator-1474,bench_band_samples_per_cycle,1
 dpd_actuator-1474,bench_error_db,-60.09
 dpd_actuator-1474,bench_latency_cycles,19
-dpd_actuator-1474,cell_area_um2,5902.6
+dpd_actuator-1474,cell_area_um2,5971.73
 dpd_actuator-1474,core_area_um2,12945.3
 dpd_actuator-1474,die_area_um2,14011.4
-dpd_actuator-1474,excepted_endpoints,426
-dpd_actuator-1474,exceptions,30
-dpd_actuator-1474,hold_slack_ns,0.008122
+dpd_actuator-1474,excepted_endpoints,436
+dpd_actuator-1474,exceptions,33
+dpd_actuator-1474,hold_slack_ns,0.008039
 dpd_actuator-1474,max_delays_ns,10.6782
 dpd_actuator-1474,period_ns,0.67817
-dpd_actuator-1474,power_mw,82.703
-dpd_actuator-1474,setup_slack_ns,0.009965
-dpd_actuator-1474,synth_cells,36614
-dpd_actuator-1474,timed_endpoints,26484
-dpd_actuator-1474,wire_length_um,247087
+dpd_actuator-1474,power_mw,82.8553
+dpd_actuator-1474,setup_slack_ns,0.009973
+dpd_actuator-1474,synth_cells,37284
+dpd_actuator-1474,timed_endpoints,26553
+dpd_actuator-1474,wire_length_um,253642
 dpd_actuator_eco,bench_band_samples_per_cycle,1
 dpd_actuator_eco,bench_error_db,-60.09
 dpd_actuator_eco,bench_latency_cycles,19
@@ -50,19 +50,19 @@ dpd_actuator_eco,wire_length_um,216558
 dpd_actuator_k4,bench_band_samples_per_cycle,1
 dpd_actuator_k4,bench_error_db,-59.09
 dpd_actuator_k4,bench_latency_cycles,19
-dpd_actuator_k4,cell_area_um2,6777.15
+dpd_actuator_k4,cell_area_um2,6879.94
 dpd_actuator_k4,core_area_um2,16068.3
 dpd_actuator_k4,die_area_um2,17253.4
-dpd_actuator_k4,excepted_endpoints,426
-dpd_actuator_k4,exceptions,30
-dpd_actuator_k4,hold_slack_ns,0.008039
+dpd_actuator_k4,excepted_endpoints,436
+dpd_actuator_k4,exceptions,33
+dpd_actuator_k4,hold_slack_ns,0.008706
 dpd_actuator_k4,max_delays_ns,10.8138
 dpd_actuator_k4,period_ns,0.8138
-dpd_actuator_k4,power_mw,87.8052
-dpd_actuator_k4,setup_slack_ns,0.010038
-dpd_actuator_k4,synth_cells,40227
-dpd_actuator_k4,timed_endpoints,31980
-dpd_actuator_k4,wire_length_um,293097
+dpd_actuator_k4,power_mw,88.0566
+dpd_actuator_k4,setup_slack_ns,0.01
+dpd_actuator_k4,synth_cells,41680
+dpd_actuator_k4,timed_endpoints,32049
+dpd_actuator_k4,wire_length_um,304106
 dpd_actuator_metal,bench_band_samples_per_cycle,1
 dpd_actuator_metal,bench_error_db,-60.09
 dpd_actuator_metal,bench_latency_cycles,19

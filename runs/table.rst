@@ -84,4 +84,17 @@ Run  Stage reached           WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cel
 17   final, sign-off (1228)  +10.0     0         +8.5     --        0        40232  5603 (std)    ``17_release.rst``
 17   final, sign-off (1474)  +10.0     0         +8.1     --        0        43186  5903 (std)    ``17_release.rst``
 17   final, sign-off (k4)    +10.0     0         +8.0     --        0        48945  6777 (std)    ``17_release.rst``
+18a  bench, three designs    --        --        --       --        --       --     --            ``18_port_mend.rst``
+18b  final, sign-off (1228)  +10.0     0         +8.6     --        0        --     --            ``18_port_mend.rst``
+18c  leakage failed (1474)   +5.4      0         --       --        --       --     --            ``18_port_mend.rst``
+18c  leakage failed (k4)     +5.6      0         --       --        --       --     --            ``18_port_mend.rst``
+18d  final, sign-off (1228)  +10.0     0         +8.6     --        0        --     --            ``18_port_mend.rst``
+18d  final, sign-off (1474)  +10.0     0         +8.2     --        0        --     --            ``18_port_mend.rst``
+18d  final, sign-off (k4)    +10.0     0         +8.3     --        0        --     --            ``18_port_mend.rst``
+18e  final, sign-off (1228)  +10.0     0         +8.6     --        0        --     --            ``18_port_mend.rst``
+18e  final, sign-off (1474)  +10.0     0         +8.0     --        0        --     --            ``18_port_mend.rst``
+18e  final, sign-off (k4)    +10.0     0         +8.7     --        0        --     --            ``18_port_mend.rst``
+18   final, sign-off (1228)  +10.0     0         +8.6     --        0        40338  5620 (std)    ``18_release.rst``
+18   final, sign-off (1474)  +10.0     0         +8.0     --        0        44405  5972 (std)    ``18_release.rst``
+18   final, sign-off (k4)    +10.0     0         +8.7     --        0        49787  6880 (std)    ``18_release.rst``
 ===  ======================  ========  ========  =======  ========  =======  =====  ============  ==================================

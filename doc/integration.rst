@@ -2,16 +2,16 @@ Integrating the dual-band DPD actuator
 ======================================
 
 ``dpd_actuator`` is one of the four predistortion actuators of the transmit
-chains, a flat ASAP7 block with eight register-file macros. It holds 40,232
-instances at the 1228.8 MHz grade and 43,186 at the 1474.56 MHz grade, with
-the 240 spare cells and without fill (run 17). Its band inputs enter on the
+chains, a flat ASAP7 block with eight register-file macros. It holds 40,338
+instances at the 1228.8 MHz grade and 44,405 at the 1474.56 MHz grade, with
+the 240 spare cells and without fill (run 18). Its band inputs enter on the
 west edge and its outputs leave on the east edge toward the DAC interface.
 The capture bus enters on the south edge and leaves on the north edge, and
 the register port is on the north edge. The port list, the register map and
 the reset behaviour are in *Interface of the dual-band DPD actuator*. The
 floorplan and the budgets behind the figures below are in the specification.
 The four-kernel derivative ``dpd_actuator_k4`` has the same ports on the same
-edges, with ten macros and 48,945 instances, its 288 spare cells included
+edges, with ten macros and 49,787 instances, its 288 spare cells included
 (see Four-kernel derivative).
 
 Speed grades
@@ -90,8 +90,8 @@ while its band's swap is pending is dropped and sets WRITE_ERROR, as for the
 other kernels.
 
 What differs is the abstract, the size and what follows from them. The
-figures are from run 17, release 1.7, at commit ``ed2e943``, and their
-sources are named in the later sections.
+figures are from run 18, release 1.8, at commit ``96c5604``, and
+their sources are named in the later sections.
 
 ================================  ==========================  ==========================
 Item                              ``dpd_actuator``,           ``dpd_actuator_k4``
@@ -100,15 +100,15 @@ Item                              ``dpd_actuator``,           ``dpd_actuator_k4`
 kernels per band                  3                           4
 macros                            6 tables, 2 alignment       8 tables, 2 alignment
 outline                           167.40 x 83.70 um           185.76 x 92.88 um
-instances, spares included        40,232                      48,945
+instances, spares included        40,338                      49,787
 spare cells                       240 in 15 clusters          288 in 18 clusters
-flops of a ``dp_clk`` chain       412 or 413                  507 or 508
+flops of a ``dp_clk`` chain       413 or 414                  508 or 509
 M8 straps, ``VDD`` and ``VSS``    7 and 8                     8 and 8
 M9 straps, ``VDD`` and ``VSS``    15 and 15                   17 and 17
-``dp_clk`` insertion, skew, SS    296.5 ps, 16.5 ps           326.9 ps, 41.5 ps
-``dp_clk`` mean arrival, SS       272.1 ps (model)            286.6 ps (model)
-power at the workload             70.65 mW                    87.81 mW
-static drop, ``VDD`` and ``VSS``  2.19%, 2.26%                1.94%, 2.25%
+``dp_clk`` insertion, skew, SS    304.5 ps, 17.1 ps           319.9 ps, 29.0 ps
+``dp_clk`` mean arrival, SS       279.7 ps (model)            289.7 ps (model)
+power at the workload             70.69 mW                    88.06 mW
+static drop, ``VDD`` and ``VSS``  2.18%, 2.25%                1.94%, 2.25%
 ``ID``                            0x44504403                  0x44504404
 ================================  ==========================  ==========================
 
@@ -266,13 +266,13 @@ Test
 
 There are 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to
 12 are on the ``dp_clk`` tree, chains 13 and 14 on ``obs_clk`` (256 each) and
-chain 15 on ``reg_clk`` (86). A ``dp_clk`` chain holds 412 or 413 flops in
-``dpd_actuator`` and 507 or 508 in ``dpd_actuator_k4``, the spare flops (30 or
-36) among them, so the longest chain has 413 or 508 flops. In shift mode
+chain 15 on ``reg_clk`` (88). A ``dp_clk`` chain holds 413 or 414 flops in
+``dpd_actuator`` and 508 or 509 in ``dpd_actuator_k4``, the spare flops (30 or
+36) among them, so the longest chain has 414 or 509 flops. In shift mode
 (``test_mode`` and ``scan_en`` high) each tree runs on ``scan_clk`` at up to
 100 MHz, and the mean arrivals of the three trees at their registers lie
-within 4.1 ps of each other at the 1228.8 MHz grade, within 6.9 ps at the
-1474.56 MHz grade and within 15.7 ps in the derivative, at every corner (see
+within 7.9 ps of each other at the 1228.8 MHz grade, within 9.1 ps at the
+1474.56 MHz grade and within 15.4 ps in the derivative, at every corner (see
 Clock insertion). The kit's scan flop has only an inverted output, so a chain
 inverts or not according to its length. The scan report gives each chain's
 length and parity. The block has no capture mode.
@@ -291,15 +291,15 @@ alone: twelve on a 4 x 3 grid over the core, one at the register bank and one
 beside each band's output register. The derivative's larger core holds 288 in
 18 clusters, fifteen of them on a 5 x 3 grid. A cluster holds two scan flops,
 two each of NAND2, NOR2, INV, AOI22 and OAI22, an XOR2, a BUFx2, a tie-low and
-a tie-high cell. Every register lies within 28.6 um (both grades) or 23.2 um
-(derivative) of a cluster's center. The spare flops are clocked by ``dp_clk``
-and sit on the ``dp_clk`` chains, so they shift with the rest, and their data
-inputs are tied low. At SS with the
-flops clocked, the pool leaks 2.2 uW and draws 41.5 uW at the 1228.8 MHz grade
-and 49.1 uW at the 1474.56 MHz grade, and in the derivative it leaks 2.6 uW
-and draws 48.4 uW (run 17, ``make reports``). The instance names begin with
-``spare_``. Keep them in any flattening or renaming of the block, since a
-later change relies on them.
+a tie-high cell. Every register lies within 28.1 um (1228.8 MHz grade),
+28.4 um (1474.56 MHz grade) or 23.1 um (derivative) of a cluster's center.
+The spare flops are clocked by ``dp_clk`` and sit on the ``dp_clk`` chains,
+so they shift with the rest, and their data inputs are tied low. At SS with
+the flops clocked, the pool leaks 2.2 uW and draws 39.4 uW at the 1228.8 MHz
+grade and 48.1 uW at the 1474.56 MHz grade, and in the derivative it leaks
+2.6 uW and draws 48.4 uW (run 18, ``make reports``). The instance names
+begin with ``spare_``. Keep them in any flattening or renaming of the
+block, since a later change relies on them.
 
 The pool of release 1.3 is gone with its layout. Release 1.4 and every
 later release place the block anew, and the logic that release 1.3 put on
@@ -333,21 +333,22 @@ the straps.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The figures below come from sign-off in run 17, release 1.7, at commit
-``ed2e943``, at SS with the activity of the testbench's sustained workload
-at each grade's ``dp_clk``. The drop is static, with every M9 strap held at
-the supply. It is worst at the alignment memory of band 1 at both grades,
-and in the derivative at that of band 0 on ``VDD`` and band 1 on ``VSS``.
+The figures below come from sign-off in run 18, release 1.8, at commit
+``96c5604``, at SS with the activity of the testbench's sustained
+workload at each grade's ``dp_clk``. The drop is static, with every M9
+strap held at the supply. It is worst at the alignment memory of band 1 at
+both grades, and in the derivative at that of band 0 on ``VDD`` and band 1
+on ``VSS``.
 
 ===================================  ================  =================  ===================
 Figure                               1228.8 MHz grade  1474.56 MHz grade  ``dpd_actuator_k4``
 ===================================  ================  =================  ===================
-power at the workload                70.65 mW          82.70 mW           87.81 mW
-leakage part                         1.35 mW           1.49 mW            1.73 mW
+power at the workload                70.69 mW          82.86 mW           88.06 mW
+leakage part                         1.36 mW           1.51 mW            1.73 mW
 macros (eight, or ten)               62.3 mW           72.9 mW            78.2 mW
-standard cells                       8.3 mW            9.8 mW             9.6 mW
-static drop, ``VDD``                 2.19% (13.8 mV)   2.58% (16.3 mV)    1.94% (12.2 mV)
-static drop, ``VSS``                 2.26% (14.2 mV)   2.66% (16.8 mV)    2.25% (14.2 mV)
+standard cells                       8.4 mW            9.9 mW             9.9 mW
+static drop, ``VDD``                 2.18% (13.7 mV)   2.58% (16.3 mV)    1.94% (12.2 mV)
+static drop, ``VSS``                 2.25% (14.2 mV)   2.67% (16.8 mV)    2.25% (14.2 mV)
 ===================================  ================  =================  ===================
 
 The macro figures are estimates. Each macro has a typical-only view, which
@@ -358,7 +359,7 @@ these figures, so they are estimates as well.
 
 A macro's power grows with its clock, and the specification states its
 figures at 1228.8 MHz, so they understate the macros of the fast grade. For
-that grade the drop was also estimated in run 17 with those figures scaled
+that grade the drop was also estimated in run 18 with those figures scaled
 by 1474.56/1228.8, to 1.44 mW a table and 0.72 mW an alignment memory. The
 estimate comes from the project's own analysis of the same grid
 (``make ir-map``), whose solver reads differently from sign-off's. It gave
@@ -368,15 +369,15 @@ did in run 15.
 
 The specification gives the block 3% per rail, so the drop in your grid up
 to the block's M9 straps must stay within what your chip budget leaves after
-these figures. With a 3% budget for the whole path, that is 0.74% (4.7 mV)
-on each rail at SS at the 1228.8 MHz grade, 0.75% (4.7 mV) in the
-derivative and 0.34% (2.1 mV) at the 1474.56 MHz grade, a little less with
-the scaled macro power. The drop counts each macro at its view's power and the
+these figures. With a 3% budget for the whole path, that is 0.75% (4.7 mV)
+on each rail at SS at the 1228.8 MHz grade and in the derivative, and 0.33%
+(2.1 mV) at the 1474.56 MHz grade, a little less with the scaled macro
+power. The drop counts each macro at its view's power and the
 specification's together, several times the specification's figure even
 when scaled, so the block's real share is likely smaller.
 
 Release 1.4 raised the threshold of most cells that had slack to spare, for
-the radio unit's leakage budget, and releases 1.5 to 1.7 do the same at both
+the radio unit's leakage budget, and releases 1.5 to 1.8 do the same at both
 grades and in the derivative. The leakage, with each cell's states weighted
 by the workload, is:
 
@@ -384,9 +385,9 @@ by the workload, is:
 Corner  Cells, 1228.8  Cells, 1474.56  Cells,               Macros      Macros,              Release 1.3, cells
         MHz grade      MHz grade       ``dpd_actuator_k4``              ``dpd_actuator_k4``
 ======  =============  ==============  ===================  ==========  ===================  ==================
-SS      316.1 uW       461.8 uW        438.0 uW             1,031.2 uW  1,289.0 uW           725.3 uW
-TT      38.0 uW        57.1 uW         53.8 uW              1,031.2 uW  1,289.0 uW           100.7 uW
-FF      22.9 uW        34.1 uW         32.3 uW              1,031.2 uW  1,289.0 uW           61.5 uW
+SS      327.0 uW       480.4 uW        445.9 uW             1,031.2 uW  1,289.0 uW           725.3 uW
+TT      39.8 uW        60.4 uW         55.0 uW              1,031.2 uW  1,289.0 uW           100.7 uW
+FF      24.1 uW        36.2 uW         33.1 uW              1,031.2 uW  1,289.0 uW           61.5 uW
 ======  =============  ==============  ===================  ==========  ===================  ==================
 
 The macros' figure is their typical view's own leakage at every corner, so
@@ -435,15 +436,15 @@ as this section describes (``scripts/read_views.py``).
 The abstract is a ``CLASS BLOCK`` macro of 167.40 x 83.70 um
 (``dpd_actuator``) or 185.76 x 92.88 um (``dpd_actuator_k4``). Its signal
 pins sit on the die edge as listed below, in the same numbers on both cells.
-Releases 1.4 to 1.7 keep the abstract of ``dpd_actuator`` from release 1.3:
+Releases 1.4 to 1.8 keep the abstract of ``dpd_actuator`` from release 1.3:
 the same pins at the same places, the same outline, blockages and supply
 straps, which sign-off checks against the release 1.3 layout. The LEF lists
 the signal pins in name order and the supply pins last, whatever order the
 database holds them in, so that a diff of two releases' abstracts shows only
 a real change. Release 1.3's LEF listed the supplies first. In the fixed
 order the release 1.4 LEF equals release 1.2's byte for byte, and the LEF of
-each grade of releases 1.5 to 1.7 equals release 1.4's (run 17 for
-release 1.7).
+each grade of releases 1.5 to 1.8 equals release 1.4's (run 18 for
+release 1.8).
 
 =====  =====  ========================================================  =====
 Edge   Layer  Pins                                                      Count
@@ -499,17 +500,17 @@ Clock insertion
 The port budgets count from the mean clock arrival at the block's registers,
 which the tables give with the clock tree delays of the models. Both are
 counted from an ideal edge at the clock pin. The figures come from the views
-of run 17, release 1.7, at commit ``ed2e943`` (``make check-views``).
+of run 18, release 1.8, at commit ``96c5604`` (``make check-views``).
 
 .. table:: Clock tree delays of the models in ps, 1228.8 MHz grade
 
    ========  =====  ======================  ======================  ======================
    Clock     Mode   SS                      TT                      FF
    ========  =====  ======================  ======================  ======================
-   dp_clk    func   178.9 to 292.9 (272.1)  138.4 to 217.3 (202.0)  116.3 to 175.2 (163.1)
-   obs_clk   func   161.4 to 174.9 (168.1)  119.5 to 130.4 (125.1)  96.6 to 105.8 (101.4)
-   reg_clk   func   108.9 to 122.7 (112.9)  79.0 to 90.0 (84.8)     64.6 to 73.5 (69.3)
-   scan_clk  shift  262.0 to 381.8 (359.6)  202.3 to 285.0 (262.9)  169.7 to 232.1 (211.6)
+   dp_clk    func   178.7 to 302.1 (279.7)  138.0 to 224.5 (208.5)  115.7 to 181.8 (168.9)
+   obs_clk   func   157.8 to 176.2 (167.8)  116.7 to 131.7 (125.1)  94.2 to 107.7 (102.1)
+   reg_clk   func   111.2 to 125.8 (116.1)  80.4 to 92.0 (86.4)     65.2 to 74.5 (70.1)
+   scan_clk  shift  273.1 to 401.4 (374.0)  210.2 to 300.6 (275.5)  175.9 to 245.5 (223.2)
    ========  =====  ======================  ======================  ======================
 
 .. table:: Clock tree delays of the models in ps, 1474.56 MHz grade
@@ -517,10 +518,10 @@ of run 17, release 1.7, at commit ``ed2e943`` (``make check-views``).
    ========  =====  ======================  ======================  ======================
    Clock     Mode   SS                      TT                      FF
    ========  =====  ======================  ======================  ======================
-   dp_clk    func   175.0 to 292.8 (270.3)  134.5 to 216.6 (201.3)  112.4 to 176.9 (162.9)
-   obs_clk   func   164.3 to 178.2 (171.7)  121.9 to 132.6 (127.6)  98.6 to 107.4 (103.3)
-   reg_clk   func   109.8 to 123.2 (113.6)  79.2 to 89.9 (84.7)     64.3 to 72.9 (68.8)
-   scan_clk  shift  262.0 to 384.6 (357.3)  201.1 to 286.8 (262.9)  167.6 to 235.5 (212.5)
+   dp_clk    func   183.2 to 301.6 (271.5)  142.1 to 222.9 (202.1)  120.5 to 179.5 (163.5)
+   obs_clk   func   161.7 to 175.5 (168.9)  119.9 to 130.6 (125.6)  96.8 to 105.9 (101.8)
+   reg_clk   func   110.5 to 123.9 (114.5)  79.9 to 90.4 (85.4)     64.8 to 73.3 (69.3)
+   scan_clk  shift  260.5 to 382.0 (350.3)  204.7 to 288.4 (260.3)  175.1 to 236.8 (212.3)
    ========  =====  ======================  ======================  ======================
 
 .. table:: Clock tree delays of the models in ps, ``dpd_actuator_k4``
@@ -528,15 +529,15 @@ of run 17, release 1.7, at commit ``ed2e943`` (``make check-views``).
    ========  =====  ======================  ======================  ======================
    Clock     Mode   SS                      TT                      FF
    ========  =====  ======================  ======================  ======================
-   dp_clk    func   185.1 to 322.7 (286.6)  138.9 to 238.8 (212.5)  114.7 to 192.3 (171.9)
-   obs_clk   func   164.1 to 184.6 (174.2)  120.9 to 137.6 (130.1)  97.6 to 111.7 (105.5)
-   reg_clk   func   110.0 to 123.7 (113.9)  79.5 to 90.3 (85.0)     64.5 to 73.5 (69.1)
-   scan_clk  shift  260.0 to 403.5 (364.2)  200.4 to 304.9 (270.3)  167.5 to 250.3 (220.5)
+   dp_clk    func   186.7 to 319.8 (289.7)  140.1 to 240.5 (217.2)  115.5 to 195.8 (177.0)
+   obs_clk   func   160.4 to 180.5 (169.7)  118.4 to 134.7 (126.7)  95.7 to 109.2 (102.8)
+   reg_clk   func   110.6 to 124.9 (114.9)  80.3 to 91.7 (86.3)     65.6 to 74.9 (70.5)
+   scan_clk  shift  255.6 to 396.0 (353.0)  200.6 to 303.6 (270.3)  169.8 to 253.7 (225.1)
    ========  =====  ======================  ======================  ======================
 
 Each cell gives the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
 model, and in brackets the mean register arrival. For ``dp_clk`` the minimum
-is the early arrival at the macro clock pins, which are clocked 93 to 102 ps
+is the early arrival at the macro clock pins, which are clocked 88 to 103 ps
 ahead of the registers at SS, so the midpoint of the two lies well before the
 mean.
 Balance your tree to the mean given here, not to that midpoint.
@@ -546,27 +547,28 @@ release 1.1 the ``scan_clk`` legs into the ``obs_clk`` and ``reg_clk`` muxes
 carry chains of buffers that bring those trees to the ``dp_clk`` tree's mean
 arrival at every corner, so the ``scan_clk`` range above starts at the
 macros' early clock pins, not at the ``reg_clk`` tree as in release 1.0 (151.4
-ps at SS). The clock report of run 17 gives each tree's shift-mode mean
+ps at SS). The clock report of run 18 gives each tree's shift-mode mean
 over its registers outside the schedule, in ps:
 
 =======  =====  =====  =====  =====
 Tree     Grade  SS     TT     FF
 =======  =====  =====  =====  =====
-dp_clk   1228   369.2  269.3  215.9
-obs_clk  1228   366.3  266.1  213.7
-reg_clk  1228   365.1  267.1  216.0
-dp_clk   1474   365.3  268.3  216.3
-obs_clk  1474   360.8  263.2  211.5
-reg_clk  1474   358.4  262.2  211.5
-dp_clk   k4     374.2  276.8  225.1
-obs_clk  k4     385.5  283.5  228.8
-reg_clk  k4     369.8  274.3  224.2
+dp_clk   1228   381.8  280.7  226.6
+obs_clk  1228   380.5  279.5  226.7
+reg_clk  1228   373.9  274.4  222.5
+dp_clk   1474   361.2  267.2  217.0
+obs_clk  1474   370.3  273.2  221.9
+reg_clk  1474   361.9  267.7  218.4
+dp_clk   k4     368.2  280.5  232.2
+obs_clk  k4     379.0  286.9  236.5
+reg_clk  k4     363.6  276.5  229.4
 =======  =====  =====  =====  =====
 
-In the derivative the ``obs_clk`` tree reaches its registers up to 11.3 ps
-after the ``dp_clk`` tree in shift mode, while in ``dpd_actuator`` neither
-of the other trees reaches its registers more than 0.1 ps after it. The
-shift-mode tables under Port timing include this.
+In shift mode the ``obs_clk`` tree reaches its registers up to 10.8 ps after
+the ``dp_clk`` tree in the derivative and up to 9.1 ps after it at the
+1474.56 MHz grade, while at the 1228.8 MHz grade neither of the other trees
+reaches its registers more than 0.1 ps after it. The shift-mode tables under
+Port timing include this.
 
 The functional legs of the muxes carry no such buffers, so the functional
 trees are as the tables above give them.
@@ -586,35 +588,35 @@ transition on the data and clock pins and the 4 fF load of the constraints.
 Your timer cannot give the credit for the clock path that an output register
 shares with the reference register of its budget, so an output margin here is
 smaller than the block's own slack by that credit. The figures come from the
-views of each grade and of the derivative in run 17, release 1.7, at commit
-``ed2e943`` (``make check-views``). The derivative's ports have the budgets of
-``dpd_actuator``.
+views of each grade and of the derivative in run 18, release 1.8, at commit
+``96c5604`` (``make check-views``). The derivative's ports have the
+budgets of ``dpd_actuator``.
 
 .. table:: Functional mode, 1228.8 MHz grade, worst figure (least margin) in ps
 
    =======================================  =============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget  Arc                   SS               TT               FF
    =======================================  =============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       dp_clk, 325    setup                 -21.4 (+188.0)   -41.9 (+286.2)   -47.3 (+335.5)
-                                                           hold                  151.2 (+85.8)    123.0 (+51.6)    109.9 (+30.6)
-   in_frame                                 dp_clk, 325    setup                 26.1 (+140.5)    -6.7 (+251.1)    -20.5 (+308.7)
-                                                           hold                  147.4 (+89.6)    120.9 (+53.6)    110.2 (+30.3)
-   out_band0, out_band1                     dp_clk, 405    clock to output, max  476.0 (+130.9)   334.1 (+217.5)   255.0 (+266.6)
-                                                           clock to output, min  401.2 (+74.0)    286.5 (+42.7)    222.1 (+25.3)
-   obs_in                                   obs_clk, 1120  setup                 117.4 (+555.0)   58.7 (+660.4)    30.3 (+714.8)
-                                                           hold                  70.7 (+73.3)     60.7 (+44.1)     58.6 (+24.7)
-   obs_out                                  obs_clk, 915   clock to output, max  438.9 (+752.7)   301.0 (+858.3)   223.7 (+917.9)
-                                                           clock to output, min  294.9 (+88.0)    211.4 (+55.5)    164.5 (+36.8)
-   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 446.7 (+5127.9)  283.8 (+5322.2)  193.7 (+5429.7)
-                                                           hold                  -0.7 (+91.2)     8.3 (+57.3)      17.7 (+34.1)
-   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  294.0 (+5491.9)  203.0 (+5562.5)  152.8 (+5601.5)
-                                                           clock to output, min  243.8 (+96.2)    171.6 (+59.1)    130.8 (+37.7)
-   scan_out                                 dp_clk, 405    clock to output, max  480.8 (+125.9)   338.0 (+213.4)   258.4 (+263.1)
-                                                           clock to output, min  382.7 (+56.4)    276.2 (+33.0)    216.8 (+20.3)
-   scan_out                                 obs_clk, 915   clock to output, max  330.0 (+867.0)   232.4 (+930.3)   178.0 (+965.9)
-                                                           clock to output, min  309.5 (+101.9)   218.6 (+62.3)    167.3 (+39.5)
-   scan_out                                 reg_clk, 4000  clock to output, max  268.4 (+5518.6)  191.4 (+5574.7)  148.5 (+5606.0)
-                                                           clock to output, min  242.7 (+95.2)    173.9 (+61.2)    136.0 (+42.6)
+   in_band0, in_band1                       dp_clk, 325    setup                 -9.2 (+167.6)    -35.1 (+274.0)   -43.9 (+325.8)
+                                                           hold                  160.3 (+83.8)    131.1 (+50.9)    116.9 (+29.0)
+   in_frame                                 dp_clk, 325    setup                 5.4 (+153.0)     -19.3 (+258.1)   -30.2 (+312.1)
+                                                           hold                  161.3 (+82.9)    133.4 (+48.7)    117.5 (+28.4)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  488.3 (+125.2)   345.0 (+213.6)   264.8 (+261.7)
+                                                           clock to output, min  385.6 (+51.0)    281.1 (+32.1)    221.4 (+18.5)
+   obs_in                                   obs_clk, 1120  setup                 87.1 (+585.2)    40.7 (+678.3)    17.6 (+726.5)
+                                                           hold                  60.7 (+82.7)     56.5 (+48.1)     54.8 (+28.9)
+   obs_out                                  obs_clk, 915   clock to output, max  485.5 (+703.1)   331.3 (+826.2)   246.6 (+894.3)
+                                                           clock to output, min  306.8 (+99.3)    217.8 (+61.4)    168.4 (+39.5)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 388.3 (+5182.7)  248.5 (+5355.6)  172.4 (+5450.0)
+                                                           hold                  1.5 (+91.7)      9.8 (+57.2)      18.8 (+33.8)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  321.7 (+5465.4)  220.5 (+5545.5)  164.1 (+5590.3)
+                                                           clock to output, min  225.2 (+74.9)    160.5 (+46.5)    123.4 (+29.6)
+   scan_out                                 dp_clk, 405    clock to output, max  452.6 (+162.7)   322.1 (+237.7)   249.3 (+277.9)
+                                                           clock to output, min  382.2 (+47.7)    278.0 (+29.2)    220.0 (+17.1)
+   scan_out                                 obs_clk, 915   clock to output, max  333.5 (+862.7)   235.3 (+927.0)   181.4 (+962.7)
+                                                           clock to output, min  311.0 (+103.2)   220.8 (+64.2)    170.7 (+41.7)
+   scan_out                                 reg_clk, 4000  clock to output, max  288.2 (+5500.6)  202.2 (+5564.7)  154.3 (+5600.5)
+                                                           clock to output, min  264.4 (+112.1)   185.4 (+70.2)    141.9 (+47.3)
    =======================================  =============  ====================  ===============  ===============  ===============
 
 .. table:: Shift mode, 1228.8 MHz grade, worst figure (least margin) in ps
@@ -622,24 +624,24 @@ views of each grade and of the derivative in run 17, release 1.7, at commit
    =======================================  ==============  ====================  ================  ===============  ===============
    Ports                                    Clock, budget   Arc                   SS                TT               FF
    =======================================  ==============  ====================  ================  ===============  ===============
-   in_band0, in_band1                       scan_clk, 4000  setup                 -103.7 (+5416.8)  -99.1 (+5516.6)  -92.8 (+5564.1)
-                                                            hold                  244.6 (+77.7)     188.1 (+45.2)    161.8 (+22.7)
-   in_frame                                 scan_clk, 4000  setup                 -56.2 (+5369.3)   -64.0 (+5481.5)  -66.0 (+5537.3)
-                                                            hold                  240.8 (+81.5)     186.1 (+47.3)    162.2 (+22.4)
-   out_band0, out_band1                     scan_clk, 4000  clock to output, max  565.2 (+5438.8)   396.3 (+5527.2)  304.6 (+5574.7)
-                                                            clock to output, min  487.6 (+66.3)     346.6 (+36.8)    269.8 (+17.7)
-   obs_in                                   scan_clk, 4000  setup                 -59.5 (+5372.6)   -67.6 (+5485.1)  -71.0 (+5542.4)
-                                                            hold                  271.8 (+50.5)     204.3 (+29.0)    173.8 (+10.8)
-   obs_out                                  scan_clk, 4000  clock to output, max  630.4 (+5370.4)   437.7 (+5483.7)  333.3 (+5544.6)
-                                                            clock to output, min  481.1 (+60.1)     344.3 (+34.6)    271.2 (+19.0)
-   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 216.9 (+5096.1)   117.0 (+5300.5)  58.4 (+5413.0)
-                                                            hold                  255.5 (+66.8)     194.0 (+39.3)    167.7 (+16.8)
-   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  538.3 (+5467.0)   380.0 (+5544.3)  295.8 (+5584.0)
-                                                            clock to output, min  485.3 (+64.1)     347.1 (+37.2)    273.1 (+20.8)
-   scan_in                                  scan_clk, 4000  setup                 -52.5 (+5365.6)   -61.2 (+5478.7)  -68.7 (+5540.1)
-                                                            hold                  258.1 (+64.2)     195.3 (+38.0)    165.0 (+19.6)
-   scan_out                                 scan_clk, 4000  clock to output, max  569.9 (+5433.9)   400.2 (+5523.1)  308.0 (+5571.2)
-                                                            clock to output, min  469.3 (+48.9)     336.5 (+27.2)    264.5 (+12.6)
+   in_band0, in_band1                       scan_clk, 4000  setup                 -97.8 (+5395.7)   -98.0 (+5502.1)  -94.6 (+5555.1)
+                                                            hold                  260.6 (+75.3)     202.6 (+42.4)    174.8 (+22.0)
+   in_frame                                 scan_clk, 4000  setup                 -83.3 (+5381.2)   -82.2 (+5486.2)  -81.0 (+5541.5)
+                                                            hold                  261.6 (+74.3)     204.9 (+40.2)    175.4 (+21.5)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  583.8 (+5432.9)   413.4 (+5521.0)  319.9 (+5570.9)
+                                                            clock to output, min  478.6 (+42.6)     347.3 (+24.0)    274.8 (+11.5)
+   obs_in                                   scan_clk, 4000  setup                 -105.0 (+5402.9)  -99.4 (+5503.4)  -96.1 (+5556.6)
+                                                            hold                  279.1 (+56.8)     215.6 (+29.4)    183.8 (+13.1)
+   obs_out                                  scan_clk, 4000  clock to output, max  693.1 (+5318.1)   482.9 (+5448.0)  369.5 (+5518.8)
+                                                            clock to output, min  508.6 (+71.1)     365.2 (+40.9)    287.9 (+24.0)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 151.4 (+5146.5)   75.1 (+5328.9)   30.9 (+5429.6)
+                                                            hold                  265.3 (+70.6)     202.6 (+42.5)    175.6 (+21.2)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  573.3 (+5444.0)   404.6 (+5530.3)  313.6 (+5577.6)
+                                                            clock to output, min  474.2 (+38.4)     342.9 (+19.8)    272.1 (+9.0)
+   scan_in                                  scan_clk, 4000  setup                 -63.5 (+5361.4)   -69.1 (+5473.1)  -76.4 (+5536.9)
+                                                            hold                  285.9 (+50.0)     213.1 (+32.0)    176.8 (+20.0)
+   scan_out                                 scan_clk, 4000  clock to output, max  548.3 (+5470.2)   390.4 (+5545.1)  304.4 (+5587.2)
+                                                            clock to output, min  475.5 (+39.6)     344.3 (+21.0)    273.2 (+10.1)
    =======================================  ==============  ====================  ================  ===============  ===============
 
 .. table:: Functional mode, 1474.56 MHz grade, worst figure (least margin) in ps
@@ -647,26 +649,26 @@ views of each grade and of the derivative in run 17, release 1.7, at commit
    =======================================  =============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget  Arc                   SS               TT               FF
    =======================================  =============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       dp_clk, 325    setup                 -7.1 (+40.3)     -33.3 (+144.2)   -41.9 (+194.7)
-                                                           hold                  150.4 (+85.3)    123.2 (+52.1)    110.3 (+30.1)
-   in_frame                                 dp_clk, 325    setup                 2.4 (+30.9)      -19.3 (+130.2)   -26.9 (+179.7)
-                                                           hold                  149.7 (+86.0)    121.4 (+53.9)    107.3 (+33.1)
-   out_band0, out_band1                     dp_clk, 405    clock to output, max  447.7 (+23.7)    317.2 (+100.4)   243.9 (+142.4)
-                                                           clock to output, min  374.9 (+51.2)    272.9 (+32.0)    214.6 (+18.4)
-   obs_in                                   obs_clk, 1120  setup                 98.2 (+570.7)    44.7 (+671.9)    18.0 (+725.1)
-                                                           hold                  73.8 (+73.9)     64.3 (+43.2)     61.0 (+24.3)
-   obs_out                                  obs_clk, 915   clock to output, max  507.5 (+684.4)   343.3 (+816.5)   250.3 (+892.0)
-                                                           clock to output, min  301.6 (+90.9)    215.7 (+57.1)    167.6 (+37.9)
-   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 379.8 (+5194.1)  240.9 (+5365.2)  168.0 (+5455.9)
-                                                           hold                  3.5 (+87.7)      13.2 (+52.4)     22.9 (+28.6)
-   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  296.9 (+5489.4)  203.9 (+5561.5)  152.4 (+5601.4)
-                                                           clock to output, min  245.9 (+97.5)    171.9 (+59.4)    130.3 (+37.7)
-   scan_out                                 dp_clk, 405    clock to output, max  439.9 (+31.9)    311.6 (+106.3)   240.9 (+145.6)
-                                                           clock to output, min  382.0 (+57.9)    276.7 (+35.7)    217.4 (+21.1)
-   scan_out                                 obs_clk, 915   clock to output, max  388.9 (+809.0)   270.7 (+892.8)   204.6 (+940.0)
-                                                           clock to output, min  302.6 (+91.8)    214.8 (+56.2)    165.3 (+35.7)
-   scan_out                                 reg_clk, 4000  clock to output, max  270.7 (+5516.9)  192.2 (+5573.8)  148.3 (+5605.7)
-                                                           clock to output, min  244.4 (+96.1)    174.3 (+61.7)    135.7 (+42.8)
+   in_band0, in_band1                       dp_clk, 325    setup                 -0.1 (+35.0)     -28.5 (+137.2)   -38.5 (+189.8)
+                                                           hold                  148.1 (+91.5)    121.7 (+53.0)    108.7 (+31.3)
+   in_frame                                 dp_clk, 325    setup                 1.7 (+33.2)      -16.9 (+125.6)   -24.8 (+176.0)
+                                                           hold                  139.7 (+100.0)   115.7 (+59.0)    101.6 (+38.4)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  453.3 (+21.8)    323.1 (+93.7)    250.2 (+135.5)
+                                                           clock to output, min  385.4 (+62.9)    281.2 (+37.7)    222.2 (+24.2)
+   obs_in                                   obs_clk, 1120  setup                 88.6 (+583.3)    39.8 (+679.1)    16.9 (+727.9)
+                                                           hold                  51.1 (+94.0)     49.4 (+56.2)     49.2 (+34.7)
+   obs_out                                  obs_clk, 915   clock to output, max  482.0 (+708.5)   326.9 (+831.9)   240.2 (+901.2)
+                                                           clock to output, min  293.4 (+86.1)    210.7 (+54.5)    164.1 (+36.2)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 377.3 (+5195.8)  238.9 (+5366.5)  163.9 (+5459.5)
+                                                           hold                  -3.9 (+95.9)     6.3 (+59.9)      15.9 (+36.0)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  297.4 (+5489.7)  204.4 (+5561.6)  152.8 (+5601.5)
+                                                           clock to output, min  246.2 (+97.0)    172.3 (+59.1)    130.7 (+37.6)
+   scan_out                                 dp_clk, 405    clock to output, max  436.8 (+39.2)    313.2 (+104.0)   244.4 (+141.5)
+                                                           clock to output, min  373.8 (+51.8)    270.7 (+27.8)    213.1 (+15.6)
+   scan_out                                 obs_clk, 915   clock to output, max  326.7 (+871.6)   229.8 (+933.9)   176.5 (+968.1)
+                                                           clock to output, min  306.9 (+99.0)    217.8 (+61.2)    167.3 (+39.2)
+   scan_out                                 reg_clk, 4000  clock to output, max  271.3 (+5517.1)  192.4 (+5574.1)  148.4 (+5606.1)
+                                                           clock to output, min  244.9 (+95.8)    174.6 (+61.3)    135.8 (+42.4)
    =======================================  =============  ====================  ===============  ===============  ===============
 
 .. table:: Shift mode, 1474.56 MHz grade, worst figure (least margin) in ps
@@ -674,24 +676,24 @@ views of each grade and of the derivative in run 17, release 1.7, at commit
    =======================================  ==============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget   Arc                   SS               TT               FF
    =======================================  ==============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       scan_clk, 4000  setup                 -89.0 (+5404.2)  -91.4 (+5508.7)  -88.7 (+5560.6)
-                                                            hold                  243.3 (+76.5)    189.3 (+43.7)    163.7 (+23.3)
-   in_frame                                 scan_clk, 4000  setup                 -80.0 (+5395.3)  -77.6 (+5494.8)  -74.0 (+5545.9)
-                                                            hold                  242.6 (+77.2)    187.5 (+45.5)    160.7 (+26.2)
-   out_band0, out_band1                     scan_clk, 4000  clock to output, max  536.2 (+5466.8)  380.4 (+5543.6)  294.8 (+5587.4)
-                                                            clock to output, min  460.8 (+43.0)    334.0 (+24.6)    263.7 (+12.4)
-   obs_in                                   scan_clk, 4000  setup                 -70.5 (+5385.7)  -77.2 (+5494.5)  -79.1 (+5551.0)
-                                                            hold                  267.5 (+52.3)    203.6 (+29.3)    172.8 (+14.1)
-   obs_out                                  scan_clk, 4000  clock to output, max  692.0 (+5303.2)  476.4 (+5442.8)  356.8 (+5522.3)
-                                                            clock to output, min  480.3 (+61.5)    344.3 (+34.3)    270.7 (+19.1)
-   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 155.3 (+5159.9)  77.3 (+5340.0)   35.6 (+5436.3)
-                                                            hold                  253.8 (+66.0)    195.0 (+38.0)    169.7 (+17.3)
-   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  535.3 (+5467.7)  377.4 (+5546.7)  292.2 (+5590.2)
-                                                            clock to output, min  481.7 (+62.9)    343.8 (+33.8)    269.3 (+17.8)
-   scan_in                                  scan_clk, 4000  setup                 -86.1 (+5401.3)  -75.1 (+5492.4)  -70.1 (+5542.0)
-                                                            hold                  256.6 (+63.2)    193.9 (+39.1)    164.7 (+22.2)
-   scan_out                                 scan_clk, 4000  clock to output, max  573.2 (+5427.9)  403.6 (+5519.2)  311.0 (+5570.4)
-                                                            clock to output, min  468.2 (+50.0)    337.8 (+28.2)    266.4 (+15.1)
+   in_band0, in_band1                       scan_clk, 4000  setup                 -73.8 (+5394.8)  -82.8 (+5503.1)  -83.9 (+5556.2)
+                                                            hold                  230.6 (+81.1)    182.7 (+48.2)    160.0 (+26.8)
+   in_frame                                 scan_clk, 4000  setup                 -72.4 (+5393.4)  -71.3 (+5491.6)  -70.3 (+5542.5)
+                                                            hold                  222.2 (+89.6)    176.7 (+54.2)    152.9 (+33.8)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  532.2 (+5462.9)  381.3 (+5540.5)  299.3 (+5582.5)
+                                                            clock to output, min  462.8 (+50.7)    338.4 (+31.8)    269.9 (+18.7)
+   obs_in                                   scan_clk, 4000  setup                 -88.7 (+5409.7)  -91.1 (+5511.4)  -90.6 (+5562.8)
+                                                            hold                  253.7 (+58.0)    198.9 (+32.0)    171.7 (+15.1)
+   obs_out                                  scan_clk, 4000  clock to output, max  675.4 (+5312.6)  469.3 (+5448.1)  357.1 (+5521.9)
+                                                            clock to output, min  480.0 (+67.0)    348.5 (+41.4)    277.2 (+25.6)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 154.3 (+5166.7)  73.3 (+5347.0)   27.4 (+5444.9)
+                                                            hold                  245.0 (+66.7)    190.7 (+40.2)    167.5 (+19.3)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  535.0 (+5460.0)  380.1 (+5541.8)  297.3 (+5584.6)
+                                                            clock to output, min  480.6 (+67.6)    346.3 (+39.3)    274.2 (+22.8)
+   scan_in                                  scan_clk, 4000  setup                 -54.7 (+5375.7)  -61.2 (+5481.5)  -68.6 (+5540.9)
+                                                            hold                  255.3 (+56.4)    193.8 (+37.1)    165.8 (+21.0)
+   scan_out                                 scan_clk, 4000  clock to output, max  519.8 (+5475.9)  372.1 (+5550.1)  293.6 (+5588.5)
+                                                            clock to output, min  451.4 (+39.8)    327.9 (+21.8)    260.8 (+10.0)
    =======================================  ==============  ====================  ===============  ===============  ===============
 
 .. table:: Functional mode, ``dpd_actuator_k4``, worst figure (least margin) in ps
@@ -699,26 +701,26 @@ views of each grade and of the derivative in run 17, release 1.7, at commit
    =======================================  =============  ====================  ===============  ===============  ===============
    Ports                                    Clock, budget  Arc                   SS               TT               FF
    =======================================  =============  ====================  ===============  ===============  ===============
-   in_band0, in_band1                       dp_clk, 325    setup                 -9.5 (+163.4)    -33.8 (+268.4)   -42.3 (+320.5)
-                                                           hold                  160.2 (+93.2)    128.6 (+57.2)    109.9 (+38.3)
-   in_frame                                 dp_clk, 325    setup                 30.2 (+123.7)    -6.0 (+240.6)    -23.1 (+301.3)
-                                                           hold                  143.6 (+109.8)   119.5 (+66.4)    108.6 (+39.6)
-   out_band0, out_band1                     dp_clk, 405    clock to output, max  515.7 (+105.7)   358.6 (+203.1)   272.2 (+256.2)
-                                                           clock to output, min  414.4 (+73.7)    298.1 (+44.0)    233.1 (+25.8)
-   obs_in                                   obs_clk, 1120  setup                 66.3 (+596.7)    24.4 (+687.2)    7.3 (+731.5)
-                                                           hold                  64.5 (+82.3)     59.4 (+48.0)     58.4 (+26.9)
-   obs_out                                  obs_clk, 915   clock to output, max  417.6 (+777.9)   289.0 (+873.4)   217.0 (+926.9)
-                                                           clock to output, min  296.3 (+79.9)    212.6 (+49.0)    165.3 (+31.3)
-   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 361.8 (+5211.9)  231.7 (+5374.2)  162.2 (+5461.4)
-                                                           hold                  -7.3 (+98.8)     4.3 (+61.7)      13.6 (+38.2)
-   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  316.1 (+5469.6)  216.5 (+5548.6)  161.7 (+5592.0)
-                                                           clock to output, min  228.6 (+80.8)    163.2 (+51.0)    125.5 (+32.8)
-   scan_out                                 dp_clk, 405    clock to output, max  488.1 (+134.7)   344.2 (+218.2)   264.3 (+264.5)
-                                                           clock to output, min  395.9 (+56.2)    286.1 (+32.6)    225.4 (+18.5)
-   scan_out                                 obs_clk, 915   clock to output, max  319.8 (+880.5)   229.4 (+936.0)   178.1 (+967.8)
-                                                           clock to output, min  292.5 (+76.3)    209.8 (+46.4)    163.4 (+29.5)
-   scan_out                                 reg_clk, 4000  clock to output, max  287.6 (+5499.6)  201.7 (+5564.2)  154.1 (+5600.0)
-                                                           clock to output, min  263.9 (+114.4)   185.0 (+71.7)    142.0 (+48.5)
+   in_band0, in_band1                       dp_clk, 325    setup                 -17.4 (+168.3)   -43.2 (+272.9)   -53.0 (+326.4)
+                                                           hold                  169.2 (+87.4)    138.4 (+51.9)    124.0 (+29.6)
+   in_frame                                 dp_clk, 325    setup                 69.2 (+81.7)     16.2 (+213.5)    -8.0 (+281.4)
+                                                           hold                  152.8 (+103.7)   131.9 (+58.4)    120.7 (+33.0)
+   out_band0, out_band1                     dp_clk, 405    clock to output, max  504.2 (+120.9)   354.9 (+211.5)   271.0 (+262.9)
+                                                           clock to output, min  412.9 (+69.3)    299.6 (+40.5)    236.2 (+24.0)
+   obs_in                                   obs_clk, 1120  setup                 81.0 (+586.7)    36.1 (+678.9)    15.5 (+726.0)
+                                                           hold                  58.0 (+84.8)     53.7 (+50.3)     55.0 (+27.6)
+   obs_out                                  obs_clk, 915   clock to output, max  421.7 (+769.4)   289.7 (+869.4)   216.6 (+924.7)
+                                                           clock to output, min  310.6 (+98.3)    219.3 (+58.9)    168.0 (+36.6)
+   csr_req, csr_write, csr_addr, csr_wdata  reg_clk, 4000  setup                 477.8 (+5094.6)  310.2 (+5294.1)  216.0 (+5406.0)
+                                                           hold                  -23.3 (+115.5)   -4.2 (+71.1)     7.5 (+45.5)
+   csr_ack, csr_rdata                       reg_clk, 4000  clock to output, max  317.5 (+5468.9)  218.0 (+5548.0)  163.1 (+5591.7)
+                                                           clock to output, min  249.2 (+99.1)    174.8 (+60.4)    133.3 (+38.7)
+   scan_out                                 dp_clk, 405    clock to output, max  500.8 (+124.5)   355.3 (+211.0)   272.9 (+260.9)
+                                                           clock to output, min  402.0 (+59.0)    292.4 (+33.6)    230.9 (+19.0)
+   scan_out                                 obs_clk, 915   clock to output, max  363.9 (+830.1)   255.3 (+905.5)   194.4 (+948.0)
+                                                           clock to output, min  318.6 (+105.9)   225.2 (+64.5)    172.0 (+40.4)
+   scan_out                                 reg_clk, 4000  clock to output, max  265.6 (+5523.3)  190.0 (+5577.4)  148.0 (+5607.6)
+                                                           clock to output, min  240.6 (+91.0)    172.7 (+58.4)    135.6 (+40.8)
    =======================================  =============  ====================  ===============  ===============  ===============
 
 .. table:: Shift mode, ``dpd_actuator_k4``, worst figure (least margin) in ps
@@ -726,39 +728,40 @@ views of each grade and of the derivative in run 17, release 1.7, at commit
    =======================================  ==============  ====================  ================  ================  ================
    Ports                                    Clock, budget   Arc                   SS                TT                FF
    =======================================  ==============  ====================  ================  ================  ================
-   in_band0, in_band1                       scan_clk, 4000  setup                 -81.2 (+5388.7)   -87.2 (+5495.3)   -87.3 (+5550.2)
-                                                            hold                  242.1 (+83.8)     189.9 (+48.8)     161.7 (+32.3)
-   in_frame                                 scan_clk, 4000  setup                 -41.5 (+5349.0)   -59.4 (+5467.5)   -68.0 (+5531.0)
-                                                            hold                  225.5 (+100.4)    180.7 (+58.0)     160.4 (+33.7)
-   out_band0, out_band1                     scan_clk, 4000  clock to output, max  594.1 (+5412.1)   416.7 (+5511.1)   321.8 (+5566.2)
-                                                            clock to output, min  489.6 (+62.6)     354.3 (+34.7)     280.3 (+19.3)
-   obs_in                                   scan_clk, 4000  setup                 -123.9 (+5431.4)  -114.6 (+5522.7)  -105.3 (+5568.3)
-                                                            hold                  275.5 (+50.3)     213.2 (+25.5)     182.8 (+11.3)
-   obs_out                                  scan_clk, 4000  clock to output, max  618.8 (+5386.1)   435.5 (+5491.4)   335.6 (+5551.7)
-                                                            clock to output, min  496.4 (+69.0)     358.9 (+39.1)     283.9 (+22.6)
-   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 129.9 (+5177.5)   59.1 (+5349.0)    19.6 (+5443.3)
-                                                            hold                  251.5 (+74.3)     196.6 (+42.0)     171.8 (+22.2)
-   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  563.1 (+5444.6)   399.8 (+5528.9)   312.8 (+5575.7)
-                                                            clock to output, min  472.1 (+45.9)     344.5 (+25.4)     275.3 (+14.5)
-   scan_in                                  scan_clk, 4000  setup                 -69.5 (+5377.0)   -74.4 (+5482.5)   -77.5 (+5540.5)
-                                                            hold                  272.5 (+53.4)     206.2 (+32.5)     175.8 (+18.3)
-   scan_out                                 scan_clk, 4000  clock to output, max  566.3 (+5441.2)   402.6 (+5525.9)   313.9 (+5574.5)
-                                                            clock to output, min  471.5 (+45.4)     342.3 (+23.3)     272.5 (+11.9)
+   in_band0, in_band1                       scan_clk, 4000  setup                 -76.4 (+5396.3)   -92.8 (+5502.6)   -98.0 (+5556.4)
+                                                            hold                  235.3 (+80.5)     194.1 (+46.3)     174.7 (+23.9)
+   in_frame                                 scan_clk, 4000  setup                 10.3 (+5309.6)    -33.4 (+5443.2)   -53.0 (+5511.4)
+                                                            hold                  218.9 (+96.9)     187.6 (+52.8)     171.4 (+27.3)
+   out_band0, out_band1                     scan_clk, 4000  clock to output, max  567.4 (+5430.0)   407.8 (+5522.2)   319.5 (+5573.2)
+                                                            clock to output, min  474.7 (+60.8)     351.8 (+34.0)     283.5 (+17.8)
+   obs_in                                   scan_clk, 4000  setup                 -102.1 (+5422.0)  -104.8 (+5514.6)  -103.5 (+5561.9)
+                                                            hold                  261.1 (+54.7)     210.7 (+29.6)     187.4 (+11.2)
+   obs_out                                  scan_clk, 4000  clock to output, max  615.2 (+5379.8)   439.2 (+5489.2)   342.7 (+5548.8)
+                                                            clock to output, min  504.0 (+88.7)     369.0 (+50.4)     294.5 (+28.2)
+   csr_req, csr_write, csr_addr, csr_wdata  scan_clk, 4000  setup                 257.6 (+5062.3)   140.2 (+5269.6)   72.2 (+5386.2)
+                                                            hold                  222.3 (+93.5)     185.1 (+55.2)     167.0 (+31.7)
+   csr_ack, csr_rdata                       scan_clk, 4000  clock to output, max  551.6 (+5446.6)   398.6 (+5531.9)   315.3 (+5577.6)
+                                                            clock to output, min  480.5 (+66.3)     353.6 (+35.7)     284.5 (+18.7)
+   scan_in                                  scan_clk, 4000  setup                 0.8 (+5319.1)     -38.9 (+5448.7)   -62.6 (+5521.0)
+                                                            hold                  244.4 (+71.4)     194.5 (+45.8)     174.1 (+24.5)
+   scan_out                                 scan_clk, 4000  clock to output, max  563.8 (+5433.8)   408.5 (+5521.4)   321.4 (+5571.2)
+                                                            clock to output, min  464.0 (+50.7)     344.6 (+27.2)     278.1 (+12.7)
    =======================================  ==============  ====================  ================  ================  ================
 
 "Clock to output, max" and "min" are the late and early clock-to-output arcs
 before your derate. The reset inputs are left out of the tables, because their
-constraint bounds the wire to the reset synchronizer instead of giving a
-budget. Their models hold a setup arc only.
+constraints bound the wires to the reset synchronizers instead of giving a
+budget (``reg_rst_n`` reaches one on ``reg_clk`` and one on ``dp_clk``). Their
+models hold a setup arc only.
 
 The budgets are the same in ns at both grades, so the ``dp_clk`` ports have
 less margin at the fast grade. At SS in functional mode the least setup
-margin of an input is +140.5 ps at the 1228.8 MHz grade, +30.9 ps at the
-1474.56 MHz grade and +123.7 ps in the derivative, each at ``in_frame``, and
-``out_band0`` and ``out_band1`` leave +130.9 ps, +23.7 ps and +105.7 ps. The
-``out_band`` registers lie within 19.7 um of their pins at the 1228.8 MHz
-grade, 19.2 um at the 1474.56 MHz grade and 34.5 um in the derivative, and
-the ``dp_clk`` scan chains end within 7.1, 9.9 and 7.2 um of their scan
+margin of an input is +153.0 ps at the 1228.8 MHz grade, +33.2 ps at the
+1474.56 MHz grade and +81.7 ps in the derivative, each at ``in_frame``, and
+``out_band0`` and ``out_band1`` leave +125.2 ps, +21.8 ps and +120.9 ps. The
+``out_band`` registers lie within 31.5 um of their pins at the 1228.8 MHz
+grade, 15.9 um at the 1474.56 MHz grade and 36.1 um in the derivative, and
+the ``dp_clk`` scan chains end within 6.7, 7.8 and 6.3 um of their scan
 outputs (``make output-distance``).
 
 In release 1.0 the ``obs_clk`` and ``reg_clk`` trees reached their registers
@@ -770,14 +773,13 @@ leave through their port buffer alone: 284.6 to 372.3 ps and 224.7 to 271.7 ps
 in release 1.2. The flow still puts a delay cell ahead of any output that
 meets shift-mode hold only with the clock-path credit, either a hold cell or a
 port buffer that hold repair sized into a delay cell. In the netlists of run
-17, six outputs pass through one at the 1228.8 MHz grade, all of them bits
-of ``scan_out`` on ``dp_clk`` chains. At the 1474.56 MHz grade one does
-(``scan_out[14]``, an ``obs_clk`` chain), and in the derivative 19 do (eight
-bits of ``obs_out``, six of ``csr_rdata`` and five bits of ``scan_out``, all
-on ``dp_clk`` chains). The figures above include these cells.
+18, six outputs pass through one at the 1228.8 MHz grade, all of them bits
+of ``csr_rdata``. At the 1474.56 MHz grade none does, and in the derivative
+16 do (seven bits of ``csr_rdata`` and nine bits of ``scan_out``, all on
+``dp_clk`` chains). The figures above include these cells.
 
 The inputs that a flop captures straight from the pin, ``obs_in``,
-``in_band0``, ``in_band1`` and ``in_frame``, pass through one or two hold
+``in_band0``, ``in_band1`` and ``in_frame``, pass through one to three hold
 delay cells, which functional mode needs with the minimum budget of 0: the
 10 ps uncertainty, the flop's hold time and the 5% derates exceed the delay
 of the pin and its buffer. Their setup figures include these cells.
@@ -785,20 +787,20 @@ of the pin and its buffer. Their setup figures include these cells.
 The models read input hold lower than the block's own timing, because they
 leave the driving cell to you. The block's constraints drive each input
 through a ``BUFx2``, whose delay into the pin's load counts as hold slack in
-the block's timing. In run 17 (``make port-credit``) this credit reaches
-8.1 ps at ``obs_in`` at the 1228.8 MHz grade, 7.3 ps at the 1474.56 MHz
-grade and 9.4 ps in the derivative, and 3.1 ps or less at the other inputs,
-each at FF in shift mode. From release 1.4 the block repairs every input to
-16 ps of hold in its own timing, 8 ps more than inside, so that the models
-keep the 8 ps of the inside. Where the credit exceeds 8 ps (one bit of
-``obs_in`` at the 1228.8 MHz grade and 33 in the derivative), an input
-repaired to exactly 16 ps would keep less than that in the models. In
-run 17 those bits have at least 18.9 ps in the block's own timing, so the
-least hold margin of an input as your timer reads the models is +10.8 ps
-at the 1228.8 MHz grade, +14.1 ps at the 1474.56 MHz grade and +11.3 ps in
-the derivative, each at FF in shift mode (``obs_in``), against +3.1 ps in
-release 1.3. That of the register port's inputs is +16.8, +17.3 and
-+22.2 ps, also at FF in shift mode (+6.8 ps in release 1.3). The figures
+the block's timing. In run 18 (``make port-credit``) this credit reaches
+7.8 ps at ``obs_in`` at the 1228.8 MHz grade and 6.7 ps at the 1474.56 MHz
+grade, both at FF in shift mode, and 8.9 ps in the derivative, at FF in
+functional mode. At the other inputs it is 2.5 ps or less. From release 1.4
+the block repairs every input to 16 ps of hold in its own timing, 8 ps more
+than inside, so that the models keep the 8 ps of the inside. Where the
+credit exceeds 8 ps (eight bits of ``obs_in`` in the derivative, none at
+either grade), an input repaired to exactly 16 ps would keep less than that
+in the models. In run 18 those bits have at least 26.7 ps in the block's own
+timing, so the least hold margin of an input as your timer reads the models
+is +13.1 ps at the 1228.8 MHz grade, +15.1 ps at the 1474.56 MHz grade and
++11.2 ps in the derivative, each at FF in shift mode (``obs_in``), against
++3.1 ps in release 1.3. That of the register port's inputs is +21.2, +19.3
+and +31.7 ps, also at FF in shift mode (+6.8 ps in release 1.3). The figures
 above take an ideal edge at the pin, so your own driver's delay adds to
 them.
 
@@ -816,8 +818,8 @@ Known limitations
 - The inputs that a flop captures straight from the pin carry hold delay
   cells that the minimum input budget of 0 needs (see Port timing). In shift
   mode the least hold margin at such an input, as your timer reads the
-  models, is +10.8 ps (1228.8 MHz grade), +14.1 ps (1474.56 MHz grade) and
-  +11.3 ps (derivative) at FF (``obs_in``), in run 17.
+  models, is +13.1 ps (1228.8 MHz grade), +15.1 ps (1474.56 MHz grade) and
+  +11.2 ps (derivative) at FF (``obs_in``), in run 18.
 - Two mutants of the RTL survive sign-off's draw at each grade, and three in
   the derivative, because no port sequence can show them. *Testbench* gives
   the reason for each, under Surviving mutants.

@@ -528,8 +528,9 @@ Chains       Clock tree   Contents
 Chains 0 to 12 are on ``dp_clk``, 13 and 14 on ``obs_clk`` and 15 on
 ``reg_clk``. Each chain stays inside one clock tree, so no lockup latch is
 needed. The chains of each tree are balanced in length, and the longest chain,
-which sets the shift time, is a ``dp_clk`` one of 413 flops, the 30 spare
-flops included (412 in releases 1.2 and 1.3, 410 before). The flops
+which sets the shift time, is a ``dp_clk`` one of 414 flops, the 30 spare
+flops included (413 in releases 1.4 to 1.7, 412 in releases 1.2 and 1.3, 410
+before). The flops
 with an asynchronous clear stay out of the chains, and no chain ends on the
 first stage of a synchronizer. No chain starts or ends on a scheduled flop, whose
 offset would otherwise reach a scan port. Clock gates are the kit's ICG with
@@ -860,11 +861,12 @@ The function of releases 1.2 and 1.3 fills the same core to 52.57% at the
 first synthesis of release 1.4, 0.31 points more. The outline stays, since
 the chip holds the abstract, so the floorplan checks hold the first
 synthesis between 51.5% and 53% from release 1.4 on, where they held it to
-52% plus or minus 0.5 points before.
+52% plus or minus 0.5 points before. The RTL of release 1.8 fills it to
+52.39% at its first synthesis.
 
 The 1474.56 MHz grade misses that bar. Synthesis at 678.17 ps upsizes the
-logic, and the synthesized area, macros included, grows from 6,644.3 um2 at
-813.8 ps to 6,919.7 um2, which fills the frozen core to 54.69%. The outline
+logic from 4,806.0 um2 of standard cells at 813.8 ps to 5,139.7 um2, which
+with the taps and macros fills the frozen core to 54.97% (release 1.8). The outline
 stays for the same reason. The figures check reports the miss as open, not
 failed, while ``signoff/pending`` lists it under
 ``figures-1474:utilization_synthesis_pct``.
@@ -1143,7 +1145,12 @@ takes a gate's inputs on one net one at a time, as sign-off's does. Over
 sign-off's worst 100 endpoints of each group the flow then reads hold within
 0.06 ps and functional setup within 1.24 ps of sign-off (run 17's record of
 the timing correlation), and ``make timing-correlation`` holds them to 1 and
-2 ps. A margin of 10 ps was tried
+2 ps. From release 1.8 those stages read their constraints again on every
+extraction, so the port budgets count from the clock arrival on the same
+wires, and every repair holds signal nets under 92 fF, the fifth load point
+of the kit's delay tables, above which the two timers parted by 8.7 ps on
+the effective load of a long net. In run 18 the flow reads hold within
+0.09 ps and functional setup within 0.81 ps of sign-off. A margin of 10 ps was tried
 and left router markers over a band 0 table that no round of routing
 cleared (run 15).
 
@@ -1152,19 +1159,18 @@ input through a ``BUFx2``, and the flow and sign-off count that cell's
 delay into the pin's load, and the later edge that it gives the first cell
 inside, as hold slack. The hand-off views leave it out, since the chip
 times the pin with its own driver, and they are read with an ideal edge at
-the pin. The credit follows the load of the pin's net. In run 17
-(``make port-credit``) it reaches 8.1 ps at ``obs_in`` at the 1228.8 MHz
-grade, 7.3 ps at the 1474.56 MHz grade and 9.4 ps in the derivative, with a
-median of 4.7, 4.7 and 6.6 ps on the capture bus, and 3.1 ps or less at the
-other inputs, each in shift mode at FF. An input port must therefore meet
-16 ps in the flow's timing: 8 ps as inside the block, and 8 ps for the
-driving cell. The credit exceeds those 8 ps at one bit of ``obs_in`` at the
-1228.8 MHz grade and at 33 in the derivative, where an input repaired to
-exactly 16 ps would keep less than 8 ps in the views. These bits have at
-least 18.9 ps in ``make port-hold`` in run 17, and the least hold margin of
-an input in the views is +10.8 ps at the 1228.8 MHz grade, +14.1 ps at the
-1474.56 MHz grade and +11.3 ps in the derivative, each at ``obs_in`` at FF
-in shift mode. Every stage that repairs hold passes ``input_hold_extra`` to
+the pin. The credit follows the load of the pin's net. In run 18
+(``make port-credit``) it reaches 7.8 ps at ``obs_in`` at the 1228.8 MHz
+grade, 6.7 ps at the 1474.56 MHz grade and 8.9 ps in the derivative, with a
+median of 4.7, 4.6 and 6.0 ps on the capture bus, and 2.5 ps or less at the
+other inputs, each at FF. An input port must therefore meet 16 ps in the
+flow's timing: 8 ps as inside the block, and 8 ps for the driving cell. The
+credit exceeds those 8 ps at 8 bits of ``obs_in`` in the derivative and at
+none in either grade, where an input repaired to exactly 16 ps would keep
+less than 8 ps in the views. These bits have at least 26.7 ps in
+``make port-hold`` in run 18, and the least hold margin of an input in the
+views is +13.1 ps at the 1228.8 MHz grade, +15.1 ps at the 1474.56 MHz grade
+and +11.2 ps in the derivative, each at ``obs_in`` at FF in shift mode. Every stage that repairs hold passes ``input_hold_extra`` to
 the constraints, which take it off each input's minimum delay, so the repair
 aims at 19 ps there. The extra 3 ps are there because the repair stops at
 the margin as a session of both corners reads it, and a session of FF alone

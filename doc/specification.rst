@@ -1150,7 +1150,7 @@ extraction, so the port budgets count from the clock arrival on the same
 wires, and every repair holds signal nets under 92 fF, the fifth load point
 of the kit's delay tables, above which the two timers parted by 8.7 ps on
 the effective load of a long net. In run 18 the flow reads hold within
-0.09 ps and functional setup within 0.81 ps of sign-off. A margin of 10 ps was tried
+0.10 ps and functional setup within 0.81 ps of sign-off. A margin of 10 ps was tried
 and left router markers over a band 0 table that no round of routing
 cleared (run 15).
 

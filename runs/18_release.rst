@@ -3,7 +3,7 @@
 
 Release 1.8 is signed off from one run of ``make signoff SIGNOFF_ARGS=--record``
 on a clean checkout of commit ``96c5604`` with ``build`` linked to an empty
-folder and the shared lock beside it, followed by ``signoff run --release`` on
+folder and the specification's lock beside it, followed by ``signoff run --release`` on
 each of the three configurations on the same checkout and build. The runs
 that led to it are 18a to 18e (``18_port_mend.rst``).
 

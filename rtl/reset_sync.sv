@@ -10,8 +10,9 @@ module reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // These two flops stay out of the scan chains, so the kit's flop with an
-  // asynchronous clear is used here and nowhere else.
+  // These two flops stay out of the scan chains, so they can use the kit's
+  // flop with an asynchronous clear. Only the reset synchronizers and the
+  // register port's request line use it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage <= 1'b0;

@@ -375,6 +375,10 @@ Both speed grades fall in the first row, so back to back accesses take six
 ``reg_clk`` cycles each at either grade and at most 11 at the slowest
 ``dp_clk``.
 
+A ``dp_clk`` reset that starts after the edge that performs an access clears
+that side's acknowledge early, so the next request can be captured before the
+edge that step 3 gives, at the first edge that samples it at the earliest.
+
 The counts take each synchronizer to pass a change at the first edge of its
 clock after the change, as the RTL does in simulation. In silicon a change that
 meets a sampling edge can pass one edge later, which adds up to one ``dp_clk``
